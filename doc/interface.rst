@@ -1,0 +1,520 @@
+Interface
+=========
+
+CHOSHI-RFD (``rfd_top``) takes alignment records in the BAM binary layout
+on up to eight ingest links and hands them out again as eight field streams
+per lane on eight drain ports. This page gives every port and register of
+``rfd_top`` and of the hardened lane ``rfd_lane``, with the outcome of every
+case in which two requests meet on one resource. A testbench can be written
+from it alone.
+
+All times are in cycles of ``core_clk`` (1.0 ns) unless a port is on
+``ctl_clk`` (2.0 ns). ``ctl_clk`` is ``core_clk`` divided by two, and each of
+its rising edges coincides with a rising edge of ``core_clk``. Every input is
+sampled on a rising edge of its clock and every output changes just after one.
+
+Top-level ports
+---------------
+
+``LANES`` is a parameter of ``rfd_top`` (8 in this release). Ingest links
+``ing<l>`` exist for l = 0 to 7 and drain ports ``drn<p>`` for p = 0 to 7.
+An ingest link at or above ``LANES`` holds its ready output low and ignores
+its inputs.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz, entering at the middle of the east edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``core_clk``
+   * - ``ctl_clk``
+     - in
+     - 1
+     - Control clock, 500 MHz, rising edges aligned with ``core_clk``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - Control reset, active low, synchronous to ``ctl_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; hold at 0 in functional and MBIST mode
+   * - ``scan_in``
+     - in
+     - 8 x ``LANES`` + 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8 x ``LANES`` + 8
+     - Scan chain outputs
+
+.. list-table:: Ingest link ``ing<l>``, west edge, on ``core_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ing<l>_valid``
+     - in
+     - 1
+     - A beat is offered
+   * - ``ing<l>_ready``
+     - out
+     - 1
+     - The lane takes the beat; driven from a register
+   * - ``ing<l>_data``
+     - in
+     - 128
+     - 16 bytes of the record stream; byte i of the beat is bits 8i+7 to 8i
+   * - ``ing<l>_bytes``
+     - in
+     - 5
+     - Number of valid bytes (1 to 16), read only on the last beat of a
+       batch; every other beat carries 16 bytes
+   * - ``ing<l>_last``
+     - in
+     - 1
+     - Last beat of a batch
+
+A beat is transferred at a rising edge where ``ing<l>_valid`` and
+``ing<l>_ready`` are both high. Once ``ing<l>_valid`` is high it must stay
+high, with the same data, until the beat is transferred. A batch is a
+sequence of whole records, and its last beat carries ``ing<l>_last``. The
+valid bytes of the last beat are bytes 0 to ``ing<l>_bytes`` - 1.
+
+.. list-table:: Drain port ``drn<p>``, east edge, on ``core_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``drn<p>_req_valid``
+     - in
+     - 1
+     - A read request
+   * - ``drn<p>_req_stream``
+     - in
+     - 3
+     - The field stream to read (table below)
+   * - ``drn<p>_req_ready``
+     - out
+     - 1
+     - The port takes the request; driven from a register
+   * - ``drn<p>_rsp_valid``
+     - out
+     - 1
+     - The response carries a word or a batch end
+   * - ``drn<p>_rsp_data``
+     - out
+     - 128
+     - 16 bytes of the stream; byte i is bits 8i+7 to 8i
+   * - ``drn<p>_rsp_count``
+     - out
+     - 5
+     - Number of valid bytes in the word (0 to 16)
+   * - ``drn<p>_rsp_last``
+     - out
+     - 1
+     - The word is the last of its batch in this stream
+   * - ``drn<p>_avail``
+     - out
+     - 8
+     - Bit s is high while stream s of the port's lane holds a word or a
+       batch end that has not been requested
+
+.. list-table:: AXI4-Lite slave, south edge, on ``ctl_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - Write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - Write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - Write response (``OKAY`` 0 or ``SLVERR`` 2)
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - Read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - Read data (``OKAY`` 0 or ``SLVERR`` 2)
+
+The slave handles one write and one read at a time. It raises
+``axi_awready`` and ``axi_wready`` together, in a cycle where both
+``axi_awvalid`` and ``axi_wvalid`` are high and no write response is
+waiting. Byte lanes whose ``axi_wstrb`` bit is low keep their old value.
+Addresses are byte addresses of 32-bit registers, and the two low bits are
+ignored.
+
+Field streams
+-------------
+
+Every record is split into eight field streams. Numbers in a stream are
+little-endian, as in the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Name
+     - Bytes per record
+     - Contents
+   * - 0
+     - FIXED
+     - 20
+     - ``block_size``, ``refID``, ``l_read_name``, ``mapq``, ``bin``,
+       ``n_cigar_op``, ``flag``, ``l_seq``, as they stand in the record
+       (record bytes 0 to 7, then 12 to 23)
+   * - 1
+     - POS
+     - 1 to 5
+     - Varint of the zigzag of ``pos`` minus the history entry
+   * - 2
+     - MATE
+     - 9 to 13
+     - ``next_refID`` (4 bytes), varint of the zigzag of ``next_pos`` minus
+       ``pos``, ``tlen`` (4 bytes)
+   * - 3
+     - NAME
+     - ``l_read_name``
+     - Read name with its NUL
+   * - 4
+     - CIGAR
+     - 4 x ``n_cigar_op``
+     - CIGAR operations
+   * - 5
+     - SEQ
+     - (``l_seq`` + 1) / 2
+     - Packed bases
+   * - 6
+     - QUAL
+     - ``l_seq``
+     - Base qualities
+   * - 7
+     - TAGS
+     - the rest of the record
+     - Auxiliary tags, unchanged
+
+Differences are taken modulo 2\ :sup:`32` and read as signed 32-bit numbers
+d. The zigzag of d is (d << 1) xor (d >> 31), an unsigned 32-bit number, and
+its varint holds 7 bits a byte, least significant first, with bit 7 set on
+every byte but the last.
+
+The history is a table of 256 positions per lane, indexed by ``refID``
+modulo 256 (the low byte of ``refID``). An entry that has not been written
+since reset or since the last MBIST run reads as 0. Every record whose 36
+bytes of fixed fields arrive, with a ``block_size`` of at least 32, writes
+its ``pos`` to the entry of its ``refID`` after its POS bytes are formed,
+even when a later part of the record turns out to be malformed.
+
+The lane checks the record as it goes. A record is malformed when its
+``block_size`` is under 32, when ``l_read_name`` + 4 x ``n_cigar_op`` +
+(``l_seq`` + 1) / 2 + ``l_seq`` exceeds ``block_size`` - 32, when a tag has a
+type other than ``AcCsSiIfZHB``, when a ``B`` tag has a subtype other than
+``cCsSiIf``, when a tag or its value runs past the end of the record, or when
+``ing<l>_last`` comes before the end of the record. Lengths are compared in
+at least 34 bits, so a ``B`` count near 2\ :sup:`32` is caught. A malformed
+record raises the lane's error bit in ``LANE_ERR``. The streams then hold the
+records before it intact, the malformed record's own bytes are unspecified,
+and every byte after it up to the end of the batch is dropped. The batch
+still ends in every stream as described below. The next batch starts at a
+record start.
+
+Batch ends
+~~~~~~~~~~
+
+When the last beat of a batch has been processed, every stream of the lane
+ends its batch. A stream with bytes not yet in a full word gets a last word
+with those bytes (``rsp_count`` 1 to 15, ``rsp_last`` 1). A stream with no
+such bytes, including one that received nothing in the batch, gets a
+zero-byte batch end (``rsp_count`` 0, ``rsp_last`` 1, ``rsp_data`` 0). A full
+word always has ``rsp_count`` 16 and ``rsp_last`` 0. Bytes of a word at and
+above its count read as zero.
+
+Each stream holds up to 128 words and up to four batch ends that have not
+been read. The lane stops taking beats while a stream is full, and holds a
+last beat while any stream already holds four batch ends.
+
+Drain requests
+~~~~~~~~~~~~~~
+
+Port p serves the lane that its field of ``DRAIN_MAP`` names, or no lane. A
+port with no lane holds ``drn<p>_req_ready`` and ``drn<p>_avail`` low. A
+request is taken at a rising edge where ``drn<p>_req_valid`` and
+``drn<p>_req_ready`` are both high. The port takes one request a cycle, and
+every request taken gets exactly one response. The response is driven just
+after the sixth rising edge that follows the edge that took the request, and
+is held for one cycle. A request for a stream that holds nothing to read at
+that point gets ``drn<p>_rsp_valid`` low, and the stream is unchanged.
+Responses leave in request order, and each stream is read in order, word by
+word, with each batch end in its place.
+
+``drn<p>_avail`` follows the stream with a delay of a few cycles, so a
+request made on a high bit can still find the stream empty when earlier
+requests in flight have taken its last word. A port sees ``avail`` bits only
+of its own lane.
+
+A request for one stream and a word being written to another stream in the
+same bank never stall each other at the port: reads always win the bank, and
+the write waits in the lane's write queue. A word can be read only after it
+has been written to its bank, and ``avail`` rises only then.
+
+Registers
+---------
+
+All registers are 32 bits wide. Bits not listed read as 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5246_0100 + ``LANES``
+     - [31:16] 0x5246, [15:8] version 1, [3:0] ``LANES``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] core side in reset, [1] a ``DRAIN_MAP`` or ``LANE_EN`` write is
+       waiting to take effect, [2] MBIST running
+   * - 0x008
+     - ``LANE_EN``
+     - RW
+     - one bit per lane, all set
+     - [l] lane l takes ingest beats
+   * - 0x00C
+     - ``LANE_IDLE``
+     - RO
+     - \-
+     - [l] lane l is idle: nothing buffered, at a batch boundary, every
+       stream read out
+   * - 0x010
+     - ``LANE_ERR``
+     - RW1C
+     - 0
+     - [l] lane l has met a malformed record; write 1 to clear
+   * - 0x014
+     - ``DRAIN_MAP``
+     - RW
+     - field p = p for p < ``LANES``, else 0xF
+     - [4p+3:4p] the lane that port p serves, 0xF for none
+   * - 0x018
+     - ``MBIST_CTRL``
+     - WO
+     - 0
+     - [0] write 1 to start a run; reads as 0
+   * - 0x01C
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - [0] running, [1] done, [2] a macro failed, [3] start refused
+   * - 0x020
+     - ``MBIST_CYCLES``
+     - RO
+     - 0
+     - Core cycles of the last run, from start to done
+   * - 0x024
+     - ``MBIST_FAIL0``
+     - RO
+     - 0
+     - Fail bits 0 to 31
+   * - 0x028
+     - ``MBIST_FAIL1``
+     - RO
+     - 0
+     - Fail bits 32 to 63
+   * - 0x02C
+     - ``MBIST_FAIL2``
+     - RO
+     - 0
+     - Fail bits 64 to 71
+
+Fail bit 9l + m belongs to macro m of lane l (see the BIST map below).
+
+A read or write of any other offset gets ``SLVERR``, and a write to a
+read-only register gets ``SLVERR`` and changes nothing.
+
+Core copy
+~~~~~~~~~
+
+The register file runs on ``ctl_clk``. The core side keeps its own copy of
+``LANE_EN`` and ``DRAIN_MAP``, and it alone holds ``LANE_IDLE``,
+``LANE_ERR``, the MBIST registers and ``STATUS`` bits 1 and 2. Reads of all
+of these return the core side's values. A write to ``LANE_EN``,
+``DRAIN_MAP``, ``LANE_ERR`` or ``MBIST_CTRL`` is passed to the core side as
+one event, and its write response is given once the core side has taken the
+event. Until a write to ``LANE_EN`` or ``DRAIN_MAP`` takes effect, reads
+return the old value and ``STATUS`` bit 1 is set.
+
+A ``DRAIN_MAP`` write that names a lane at or above ``LANES``, a code from 8
+to 14, or one lane for two ports gets ``SLVERR`` and changes nothing. A new
+map or lane enable takes effect only once every drain port is idle. From the
+write until then, every ``drn<p>_req_ready`` is low, and requests already
+taken are answered under the old map. A lane that is disabled in
+``LANE_EN`` holds its ``ing<l>_ready`` low and still drains.
+
+While the core side is in reset, ``STATUS`` bit 0 is set and writes to
+``LANE_EN``, ``DRAIN_MAP``, ``LANE_ERR`` and ``MBIST_CTRL`` get ``SLVERR``
+and change nothing.
+
+When a read and a write of the same register reach the slave in the same
+``ctl_clk`` cycle, the read returns the value from before the write.
+
+Resets
+------
+
+Each reset is synchronous to its own clock and is pipelined to its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Lanes, crossbar, drain ports, MBIST controller, core copy
+   * - ``ctl_rst_n``
+     - 2 ``ctl_clk`` cycles
+     - AXI4-Lite slave and register file
+
+After ``core_rst_n`` is first sampled low, every ``ing<l>_ready`` and
+``drn<p>_req_ready`` is low from the fourth rising edge of ``core_clk`` at
+the latest. Beats and requests taken before then may be lost, as may every
+record, word and batch end held in the lanes. The register file keeps its
+values. After ``core_rst_n`` is sampled high again, the core side reloads
+its copy of ``LANE_EN`` and ``DRAIN_MAP`` from the register file, and only
+then do the ready outputs rise, within 16 cycles. Streams start empty, the
+history reads as 0, ``LANE_ERR`` and the MBIST registers are cleared.
+
+``ctl_rst_n`` alone returns the register file to its reset values and holds
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` low until two ``ctl_clk`` cycles after it is sampled high. A
+transfer in progress on AXI4-Lite is dropped. The core copy keeps its
+values, so traffic is not disturbed, and reads return them. A later
+``core_rst_n`` reloads the core copy from the register file's reset values.
+
+Both resets together reset everything. A transfer offered in the first cycle
+after a reset ends is held off by its ready output and taken once the port
+is open.
+
+MBIST
+-----
+
+A write of 1 to ``MBIST_CTRL`` bit 0 starts a run, unless a run is already
+in progress, in which case the write has no effect. The start first holds
+every ``ing<l>_ready`` and ``drn<p>_req_ready`` low for 16 cycles, so that
+nothing is in flight. It then checks that every lane is idle. If one is not,
+the run is refused: ``MBIST_STATUS`` bit 3 is set and the ports open again.
+Otherwise the run clears the fail bits and tests all 72 macros with March
+C- and a solid background (10 operations per word), one macro of every lane
+at a time, in the order of the BIST map. Ingest and drain ports take nothing
+during a run. A run ends with ``MBIST_STATUS`` bit 1 set, bit 2 set when any
+fail bit is set, and ``MBIST_CYCLES`` holding its length, at most 30,000
+cycles. It leaves every stream empty and the history reading as 0.
+
+.. list-table:: BIST map (macro m of lane l; step m tests macro m of every lane)
+   :header-rows: 1
+
+   * - m
+     - Macro
+     - Instance below ``g_lane[l].u_lane``
+   * - 0 to 7
+     - ``fakeram_256x64``, bank m / 2, bits 63:0 (m even) or 127:64 (m odd)
+     - ``u_banks.g_bank[b].u_sram_lo.u_macro`` or ``u_banks.g_bank[b].u_sram_hi.u_macro``
+   * - 8
+     - ``fakeram7_256x32``, position history
+     - ``u_delta.u_history.u_macro``
+
+The behavioural models of both macros (``tb/models``) take three plusargs
+that stick one bit of one instance for a test: ``+stuck_path=`` the end of
+the instance path (for example ``g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro``),
+``+stuck_bit=`` the read data bit and ``+stuck_value=`` 0 or 1.
+
+Lane ports
+----------
+
+``rfd_lane`` is built once and placed ``LANES`` times. Its ingest and drain
+ports follow the top's, with one register stage at each edge. Its own
+signals are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - Clock, and the top's pipelined reset
+   * - ``ing_valid``, ``ing_ready``, ``ing_data``, ``ing_bytes``, ``ing_last``
+     - in, out, in, in, in
+     - 1, 1, 128, 5, 1
+     - Ingest link, as ``ing<l>``
+   * - ``ing_hold``
+     - in
+     - 1
+     - Holds ``ing_ready`` low from the next cycle on
+   * - ``drn_req_valid``, ``drn_req_stream``
+     - in
+     - 1, 3
+     - Read request, taken every cycle that it is valid
+   * - ``drn_rsp_valid``, ``drn_rsp_data``, ``drn_rsp_count``, ``drn_rsp_last``
+     - out
+     - 1, 128, 5, 1
+     - Response, four cycles after the request is at the inputs
+   * - ``drn_avail``
+     - out
+     - 8
+     - As ``drn<p>_avail``, from a register
+   * - ``bist_active``, ``bist_macro``, ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_data``, ``bist_check``, ``bist_clear``
+     - in
+     - 1, 4, 1, 1, 8, 1, 1, 1
+     - MBIST operation from the top, registered at the lane's edge
+   * - ``bist_fail``
+     - out
+     - 9
+     - Sticky fail bit per macro
+   * - ``sta_idle``
+     - out
+     - 1
+     - The lane is idle
+   * - ``sta_error``
+     - out
+     - 1
+     - One-cycle pulse for each malformed record
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan, stitched in the flow
