@@ -224,10 +224,13 @@ every byte but the last.
 
 The history is a table of 256 positions per lane, indexed by ``refID``
 modulo 256 (the low byte of ``refID``). An entry that has not been written
-since reset or since the last MBIST run reads as 0. Every record whose 36
-bytes of fixed fields arrive, with a ``block_size`` of at least 32, writes
-its ``pos`` to the entry of its ``refID`` after its POS bytes are formed,
-even when a later part of the record turns out to be malformed.
+since reset or since the last MBIST run reads as 0. A record writes its
+``pos`` to the entry of its ``refID``, after its POS bytes are formed, when
+its bytes 0 to 23 lie in the batch, its ``block_size`` is at least 32, and
+no earlier record of the batch had a ``block_size`` under 32 or sections
+longer than the record. It does so even when a later part of the record, or
+a tag, turns out to be malformed. ``block_size`` and ``l_seq`` are read as
+unsigned numbers.
 
 The lane checks the record as it goes. A record is malformed when its
 ``block_size`` is under 32, when ``l_read_name`` + 4 x ``n_cigar_op`` +
@@ -237,8 +240,10 @@ type other than ``AcCsSiIfZHB``, when a ``B`` tag has a subtype other than
 ``ing<l>_last`` comes before the end of the record. Lengths are compared in
 at least 34 bits, so a ``B`` count near 2\ :sup:`32` is caught. A malformed
 record raises the lane's error bit in ``LANE_ERR``. The streams then hold the
-records before it intact, the malformed record's own bytes are unspecified,
-and every byte after it up to the end of the batch is dropped. The batch
+records before it intact. What they hold of the malformed record and of the
+rest of its batch is unspecified, because the lane drops record bytes from
+the fault up to the end of the batch while the fixed fields of later records
+can already have been taken. The batch
 still ends in every stream as described below. The next batch starts at a
 record start.
 

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design
+work. The review worked concrete cases through the plan step by step. It
+covered area and pin counts against the floorplan, timing budgets across the
+block boundaries and corners, the clock and power plans and the design's own
+hazards, and it recomputed the plan's budgets. Only faults that could be
+shown on a failing case were kept. Each one was fixed in the architecture
+before the RTL was started, and the fixes are part of the Specification and
+the Interface page.
+
+Every later change of the architecture gets the same review, and each
+finding gets a row here, from R11 on. None has been added yet.
+
+The last column names the test or run that covers each finding. The
+``+test=`` names are runs of the top-level testbench. None of these tests or
+runs has been run at the time of writing, and their results are kept in the
+runs pages.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lane was sized at 0.5 um2 a cell. The ASAP7 scan flop is 0.365
+       um2 and most logic cells are 0.06 to 0.13 um2, so 24,000 cells take
+       about 3,600 um2 and a 390 x 92 um lane came out near 29% utilization
+       against 53%.
+     - High
+     - The lane is sized at about 285 x 69 um and the top at 340 x 616 um
+       (1 : 1.81). Both are derived again from the first routed lane at RTL
+       freeze.
+     - ``flow/check_floorplan`` on the placed and routed lane
+   * - R2
+     - With ``LANES`` = 7, port 7's reset value of ``DRAIN_MAP`` named lane
+       7, and eight ports cannot map one to one onto seven lanes. Every
+       write got ``SLVERR``, and four-state simulation left the ``drn7``
+       outputs unknown.
+     - High
+     - Fields are 4 bits with a code for no lane, and only ports that name
+       a lane must differ. Ports at or above ``LANES`` reset to no lane with
+       ready and ``avail`` low.
+     - ``+test=drainmap``, and a build at ``LANES`` = 6 through synthesis
+       with the four-state reset check
+   * - R3
+     - FIXED takes 20 bytes a record, more than the packer's 16-byte
+       append, and 15 staged bytes plus 20 overflow the 32-byte staging
+       buffer.
+     - Medium
+     - FIXED is appended in two cycles of 16 and 4 bytes, which the 36-byte
+       minimum record allows.
+     - ``+test=edge`` (minimum-length records back to back)
+   * - R4
+     - A bank word has 128 data bits and no spare bits, so a flushed word's
+       byte count and batch-end flag could not be stored. A stream with no
+       pending bytes at ``ing_last`` (TAGS in a batch without tags) carried
+       no batch end at all.
+     - High
+     - Each stream has a four-entry batch-end queue of word index and byte
+       count (0 to 16), with an entry for every stream at every
+       ``ing_last``. Zero-byte entries are answered without an SRAM read,
+       and ingest holds while a queue is full.
+     - ``+test=edge`` (batches of one record, empty streams, streams ending
+       on a word boundary, streams drained in another order than filled)
+   * - R5
+     - At drain edge 2 the SRAM address passed the read-pointer select, the
+       bank select, the read-or-write decision, the collar multiplexer and
+       up to 180 um of wire in one cycle. SRAM inputs must come from a
+       register through the collar multiplexer alone.
+     - Medium
+     - A bank command register sits ahead of each collar. The SRAM captures
+       at edge 3, and the drain latency is 6 cycles.
+     - SRAM path slack script (at least 60 ps in ``func``), and the drain
+       latency figure of ``+test=workload``
+   * - R6
+     - With a registered ``ing_ready``, a beat is taken at the MBIST start
+       edge and one more in the cycle after it. A drain request in flight
+       reads the SRAM through the collar during the test, and the batch is
+       corrupted with no error.
+     - High
+     - The start first closes every ingest and drain port and waits out the
+       ready registers, skid buffers and drain pipeline. It then checks
+       that every lane is idle and either runs or refuses and reopens the
+       ports.
+     - ``+test=mbist_race`` (a start in each cycle around the last beat of
+       a batch and around drain requests), ``+test=mbist``
+   * - R7
+     - After a ``DRAIN_MAP`` swap, ``core_rst_n`` alone returned the core
+       copy to the reset map while the register kept the swap. A write
+       during core reset was accepted and lost, and ``ctl_rst_n`` alone
+       changed the map under traffic.
+     - Medium
+     - The core copy is updated by write events only and reloaded from the
+       register file after ``core_rst_n`` ends, before any ready output
+       rises. Reads return the core copy, and core-side writes get
+       ``SLVERR`` while the core is in reset.
+     - ``+test=reset`` (each reset alone and together at its minimum
+       length, mid-traffic, after a remap, with an access in the first
+       cycle after each reset)
+   * - R8
+     - A record with ``block_size`` 400 that ``ing_last`` ended at byte 200
+       passed every listed check, and the next batch's first 200 bytes were
+       taken as its remainder. A ``B`` array of type ``I`` with count
+       0x40000001 wrapped to 4 bytes in 32-bit arithmetic.
+     - Medium
+     - ``ing_last`` before the record end makes the record malformed, every
+       ``ing_last`` returns parsing to a record start, and lengths are
+       computed in 34 bits or compared against the bytes left.
+     - ``+test=malformed`` (a truncated record followed by a good batch,
+       an overflowing ``B`` array)
+   * - R9
+     - Eight 5 mW macros in about 200 um of a lane give over 2 W/mm2.
+       Scaled from a reference figure of 2.7% at 1.6 W/mm2 with one feed
+       point a bump, the top's drop passed its 2.0% share, while the lane
+       used an estimated 0.2 to 0.4% of its 1.0%.
+     - High
+     - The split is 0.5% in the lane and 2.5% at the top. Each bump feeds
+       over its pad footprint, the pin channels between macro pairs hold
+       logic, and the top's grid is sized from an IR run with the real
+       macro positions before the outline is frozen.
+     - ``signoff`` ir at each level, and the early IR run of the top's grid
+       with the lanes' macro power
+   * - R10
+     - The SRAM inputs need about 50 ps of hold at every corner, about five
+       buffers on each of 634 inputs, plus hold buffers in the scan chains.
+       A lane synthesized at 24,000 cells then places near 28,000, which
+       moves the nearest ``LANES`` from 8 to 7 after the outline is set.
+     - Medium
+     - ``LANES`` is set at first synthesis and confirmed before RTL freeze
+       on the placed count of a lane through the clock tree and hold
+       repair. The cell budgets are placed counts.
+     - The cell count record in the runs pages for the lane after hold
+       repair, and the decision in Specification, Lane count

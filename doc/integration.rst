@@ -1,0 +1,194 @@
+Integration notes
+=================
+
+CHOSHI-RFD (``rfd_top``) is a hard block of 340 x 616 um in ASAP7 that takes
+alignment records from the host DMA engines on its west edge and hands field
+streams to the entropy coders on its east edge. It holds ``LANES`` copies of
+the hardened lane ``rfd_lane`` (8 in this release), a crossbar to eight drain
+ports, the AXI4-Lite register file and the MBIST controller. Its ports and
+registers are defined in the Interface page, and its structure in the
+Specification.
+
+The outline is an estimate until it is derived again from the first routed
+lane at RTL freeze. The pin sides below are fixed.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and enters at the middle of the east edge.
+``ctl_clk`` runs at 500 MHz and enters on the south edge. The chip's clock
+unit must divide ``ctl_clk`` from ``core_clk`` by two and deliver it with its
+rising edges aligned with every other rising edge of ``core_clk``. The
+block's constraints declare both clocks with aligned waveforms and time
+every path between them as a synchronous path within one ``core_clk``
+cycle. There are no synchronizers, so any skew that the chip leaves between
+the two clock ports counts directly against these paths and must be given
+to the block as clock latency in its constraints.
+
+In ``shift`` mode the tester drives both clock ports at 10 ns, with
+``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
+mode.
+
+Resets
+------
+
+Both resets are active low and must be driven from registers on their own
+clock, because the ports are timed as synchronous inputs. Each can be
+asserted alone, and the effect of each is described in Interface, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Input budget
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 ``core_clk`` cycles
+     - 0.5 ns
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
+     - 2 ``ctl_clk`` cycles
+     - 1.0 ns
+
+The minimum lengths are derived in Specification, Resets. A shorter reset
+can leave a ready output high in the first cycle after the reset while the
+logic behind it is still being cleared.
+
+Port timing
+-----------
+
+The budgets are the delays outside the block, counted from the launching or
+capturing clock edge at the block's clock port. The last column is what
+remains for the path inside the block after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside, in and out
+     - Inside
+   * - ``ing<l>_*``
+     - West
+     - ``core_clk``
+     - 450 ps
+     - 520 ps
+   * - ``drn<p>_*``
+     - East
+     - ``core_clk``
+     - 400 ps
+     - 570 ps
+   * - ``axi_*``
+     - South
+     - ``ctl_clk``
+     - 1.0 ns
+     - 940 ps
+   * - ``core_rst_n``
+     - South
+     - ``core_clk``
+     - 0.5 ns (in)
+     - 470 ps
+   * - ``ctl_rst_n``
+     - South
+     - ``ctl_clk``
+     - 1.0 ns (in)
+     - 940 ps
+   * - ``scan_*``, and every port in ``shift``
+     - South
+     - Both, at 10 ns
+     - 4 ns
+     - about 6 ns
+
+Every ready output (``ing<l>_ready``, ``drn<p>_req_ready``) and every drain
+response bit is driven from a register. The drain latency is given in
+Interface, Drain requests.
+
+Pins, layers and power
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``ing<l>_*``, each link beside its own lane
+   * - East
+     - ``drn<p>_*``, grouped around the middle, and ``core_clk`` at the
+       middle
+   * - South
+     - ``axi_*``, ``scan_en``, ``scan_in``, ``scan_out``, ``ctl_clk``,
+       ``core_rst_n``, ``ctl_rst_n``
+   * - North
+     - None
+
+The block routes signals on M1 to M7, and the lanes inside it on M1 to M6.
+M8 and M9 carry power only. The supply pins (VDD and VSS) are the M9 straps
+of the block's mesh.
+
+The block expects bumps above it at a 50 um pitch for each rail, with VDD
+and VSS offset by 25 um. Its IR analysis feeds each rail over each bump's
+16 um pad footprint on M9. The drop above the bump pads belongs to the chip.
+
+The specification's 3% of static IR drop is spent inside the block, 0.5% in
+the lanes and 2.5% at the top. The analysis loads 5 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeram7_256x32``. Both figures are
+estimates at full load, because the SRAM models are abstract. The logic
+power comes from the testbench's workload run.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed databases. No routed
+run has been made yet, so none of these views exists at this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Produced after
+   * - SDC, one for each mode (``func``, ``mbist``, ``shift``)
+     - ``rfd_top``, ``rfd_lane``
+     - Synthesis, from the committed constraints
+   * - Gate-level netlist with scan
+     - ``rfd_top``, ``rfd_lane``
+     - Synthesis, and again after routing and any ECO (the final netlist)
+   * - LEF abstract
+     - ``rfd_lane``, then ``rfd_top``
+     - Routing of that level
+   * - Liberty timing model, one for each corner (slow, typical, fast)
+     - ``rfd_lane``, then ``rfd_top``
+     - Routing and extraction of that level
+   * - SPEF, one for each corner
+     - ``rfd_lane``, ``rfd_top``
+     - Routing and extraction of that level
+   * - GDS
+     - ``rfd_top`` with the lanes merged
+     - Routing of the top
+
+Each Liberty view is written in a session with one corner loaded, from an
+SDC without the driving cell of the clock port, so that each view holds the
+clock-to-output delays of its corner. For flat timing, link the final
+netlists of both levels and read the SPEF of each level, that of the lane
+once for each instance.
+
+MBIST and scan
+--------------
+
+An MBIST run is started and read over AXI4-Lite, and takes at most 30,000
+``core_clk`` cycles. The fail bits, the BIST map of macro, lane and test step,
+and the instance path of every macro are given in Interface, MBIST.
+
+All 8 x ``LANES`` + 8 scan chains (72 at eight lanes) are on the south
+edge, and none is longer than 1,000 flops. ``scan_en`` is the only test
+control.
+
+Sign-off status
+---------------
+
+The sign-off status of the block, with every open item and its figure, is
+kept in the README.

@@ -1,0 +1,577 @@
+Specification
+=============
+
+CHOSHI-RFD is the record field decomposer of a genomic storage accelerator.
+It takes uncompressed alignment records in the BAM binary layout from the
+host DMA engines, one record stream per lane, and splits each record into
+eight field streams that the chip's entropy coders read out as columns. It is
+built in ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels. The lane ``rfd_lane`` is a hardened partition
+that is built once and placed ``LANES`` times. The top ``rfd_top`` holds the
+lanes, an 8 x 8 crossbar from the lanes' banks to eight 128-bit drain ports,
+the AXI4-Lite register file and the shared MBIST controller. ``LANES`` is the
+sizing parameter of ``rfd_top`` and is planned at 8 (see `Lane count`_).
+
+The ports, registers and visible behaviour are defined in the Interface
+page. This page gives the structure behind it, the timing of its paths and
+the derivation of the main sizes. Nothing has been synthesized or placed
+yet, so the figures below are planned values or estimates, and measured
+results are kept in the runs pages.
+
+Clocks and modes
+----------------
+
+``core_clk`` has a period of 1.0 ns and clocks the lanes, the crossbar, the
+drain ports and the MBIST controller. ``ctl_clk`` has a period of 2.0 ns and
+clocks the AXI4-Lite slave and the register file. The chip's clock unit
+divides ``ctl_clk`` from ``core_clk`` by two and delivers it on a separate
+port, with its rising edges aligned with alternate rising edges of
+``core_clk``. The constraints declare both as clocks with aligned waveforms.
+Paths between them are then timed as a synchronous path within one
+``core_clk`` cycle, and no crossing needs a synchronizer.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``core_clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - Record traffic and register access
+   * - ``mbist``
+     - ``core_clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - March C- on all macros, started and read over AXI4-Lite
+   * - ``shift``
+     - Both clock ports at 10 ns from the tester
+     - Scan load and unload, with ``scan_en`` high
+
+Lane
+----
+
+A lane is a pipeline of units in data-flow order from its west edge, where
+the ingest link enters, to its east edge, where the drain port leaves.
+
+.. list-table:: Lane units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ingest``
+     - ``rfd_ingest``
+     - Skid buffer on the 128-bit valid/ready link at the west edge, with a
+       registered ``ing_ready``
+   * - ``u_splitter``
+     - ``rfd_splitter``
+     - Reads the 4-byte ``block_size`` of each record, which can straddle two
+       beats, and marks the next record boundary. It holds one beat of
+       lookahead.
+   * - ``u_header``
+     - ``rfd_header``
+     - Collects the 32 bytes of fixed fields after ``block_size``, computes
+       the section lengths and passes them to the walker as one descriptor
+       per record. The length of the tag section is ``block_size`` less the rest.
+   * - ``u_delta``
+     - ``rfd_delta``
+     - Reads the history SRAM (``u_history``) at ``refID`` modulo 256,
+       forms the POS and MATE varints and writes ``pos`` back
+   * - ``u_walker``
+     - ``rfd_walker``
+     - Steps through the read name, CIGAR, packed bases, qualities and
+       auxiliary tags, and hands each segment of a beat to its stream
+   * - ``u_scatter``
+     - ``rfd_scatter``
+     - One packer per field stream, each taking one append of up to 16
+       bytes a cycle into a 32-byte staging buffer and emitting 128-bit
+       words
+   * - ``u_banks``
+     - ``rfd_banks``
+     - Four banks of 256 x 128 bits, the write queue, the stream pointers,
+       the batch-end queues and the read port
+   * - (in each SRAM wrapper)
+     - ``rfd_collar``
+     - MBIST multiplexer on the macro inputs, compare and sticky fail bit
+       on its outputs
+
+Each bank is built from two ``fakeram_256x64`` macros (``u_sram_lo`` for
+bits 63:0 and ``u_sram_hi`` for bits 127:64 in ``g_bank[b]``). The history
+is one ``fakeram7_256x32``. A lane holds nine macros in all.
+
+Throughput
+~~~~~~~~~~
+
+A boundary is a byte position where a new segment starts. These are the
+record start, the start of each non-empty section (NAME, CIGAR, SEQ, QUAL)
+and the start of each tag. A section of zero length has no boundary. The
+lane retires one boundary per cycle. A beat with k boundaries therefore
+takes max(1, k) cycles and no more. This is the specification's rule of one
+16-byte beat per cycle plus one cycle for each boundary after the first in a
+beat. In the cycle that retires a boundary, the bytes before it close the
+current segment and the bytes after it, up to the next boundary or the end
+of the beat, open the next one. A cycle makes at most two beat appends, and
+they go to different streams. Consecutive tags both belong to TAGS and form
+one contiguous append.
+
+A 150-base short read of about 350 bytes spans about 22 beats and holds
+about ten boundaries (the record start, four sections and four to six tags).
+Only a boundary that shares a beat with an earlier one costs a cycle, and
+these gather among the short tags at the end of the record. By estimate they
+add about three cycles, which gives about 25 cycles a record against the
+specification's 28. The workload run of the testbench measures this figure.
+
+The products of the header unit go to FIXED, POS and MATE. No beat segment
+feeds these streams, and the header appends can share a cycle with the beat
+appends. FIXED takes 20 bytes a record. The staging buffer can already hold
+up to 15 bytes, and 15 + 20 bytes would overflow its 32. FIXED is appended
+instead in two cycles of 16 and 4 bytes. A record has at least 36 bytes,
+more than two beats, which leaves room for both appends.
+
+Boundary step
+~~~~~~~~~~~~~
+
+The walker's step from one tag to the next is the one timing path whose
+length is fixed by the throughput rule, because it must complete in one
+cycle for each tag. The walker keeps the 4-bit offset of the current tag
+within the beat. The step selects the type byte from 16 possible offsets
+with a 16:1 byte multiplexer, decodes the type into a value size (1 byte for
+``A``, ``c`` and ``C``, 2 for ``s`` and ``S``, 4 for ``i``, ``I`` and ``f``)
+and adds the offset, the 3-byte tag header and the value size in a 5-bit
+adder. The low four bits of the sum are the offset of the next tag, and the
+carry says that it lies in a later beat. By estimate the multiplexer takes 5
+to 6 gate levels, the decode about 3 and the add 4 to 5, which is about 15
+levels against the 18 to 22 that fit in a 1.0 ns cycle at the slow corner.
+``Z`` and ``H`` tags end at a search for the terminating NUL, and ``B`` tags
+end by a length counter loaded from the subtype and count, and neither sits
+on this path.
+
+Field streams and history
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Streams are numbered 0 FIXED, 1 POS, 2 MATE, 3 NAME, 4 CIGAR, 5 SEQ, 6 QUAL
+and 7 TAGS. Their contents and the varint encoding are given in Interface,
+Field streams. The encoding is lossless, and the reference model rebuilds
+each record from its streams. The testbench checks this round trip.
+
+The history SRAM has 256 entries of 32 bits per lane. It is single-ported,
+and a record's read and write take separate cycles. Its contents are
+undefined after reset and after MBIST, and a valid bit per entry, cleared by
+reset and by MBIST, makes the first record of a reference code against 0.
+When a record reads the entry that the previous record has not yet written,
+it takes the forwarded value instead. Which records write the history is
+given in Interface, Field streams.
+
+Malformed records
+~~~~~~~~~~~~~~~~~
+
+The cases that make a record malformed are listed in Interface, Field
+streams. Section and array lengths are computed in 34 bits, or compared
+against the bytes left in the record, so that a ``B`` array whose count
+overflows 32 bits is caught. A malformed record raises the error pulse of
+the lane, which sets its sticky bit in ``LANE_ERR``. The lane then drops
+bytes up to the end of the batch and does not hang. Each ``ing_last``
+returns the splitter, the header unit and the walker to a record start.
+
+Banks
+-----
+
+Each stream owns 128 words of 128 bits. Word w of stream s is held in bank
+(w + s) mod 4 at address {s, w[6:2]}, and each bank holds 32 words of each
+stream in its 256 entries. Consecutive words of a stream go to consecutive
+banks, which spreads the load of one stream evenly over the four banks. The
+offset by s places the same word index of different streams in different
+banks. This matters at a batch end, when all eight streams write their
+partial words within a few cycles. The offset spreads these writes two to a
+bank instead of all to one.
+
+A bank does one access per cycle. The drain port makes at most one read a
+cycle, and the writes average at most about one word a cycle, because the
+streams carry about as many bytes as the records (the 36 header bytes become
+30 to 38 bytes of FIXED, POS and MATE). The four banks then see at most
+about two accesses a cycle.
+
+Write queue and read priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads win a bank, because the drain latency is fixed. A write that loses
+waits in the write queue and goes to its bank in a later cycle. Ingest
+stalls only when a stream is full or the write queue is full. The queue is
+sized so that the workload run sees no stall beyond the throughput rule. A
+word becomes readable, and its ``avail`` bit rises, only once it has been
+written to its bank.
+
+Batch ends
+~~~~~~~~~~
+
+At the end of a batch (``ing_last``) the partial word of each stream is
+written, and ingest is held during that flush. A bank word holds 128 data
+bits with no spare bits, which leaves no room for the byte count and the
+batch-end flag. Each stream instead keeps a batch-end queue of four entries,
+each holding a word index and a byte count from 0 to 16. Each ``ing_last``
+adds an entry to all eight queues, with a count of 0 for a stream that has
+no pending bytes. The coder thus sees the end of each batch in each column.
+The read port takes the count and the batch-end flag from the head of the
+queue, and answers a zero-byte entry without an SRAM read. Ingest holds a
+last beat while the batch-end queue of any stream is full. The responses
+that you see are given in Interface, Batch ends.
+
+Drain path and crossbar
+-----------------------
+
+A drain request passes one register stage at the top, four in the lane and
+two more at the top. Edges are counted from the ``core_clk`` edge that
+samples the request at the port.
+
+.. list-table:: Drain path
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Register loaded at the edge
+   * - 0
+     - Top, east edge
+     - Request port register
+   * - 1
+     - Lane, east edge
+     - Lane request register, after up to 300 um of wire from the port
+   * - 2
+     - Lane banks
+     - Bank command register, after the read pointer, bank select and
+       read-or-write decision
+   * - 3
+     - Lane banks
+     - SRAM address and command, through the collar multiplexer alone
+   * - 4
+     - Lane, east edge
+     - Response register, after the SRAM output (218 ps, or 240 ps with
+       the 10% derate on the typical-only view) and the bank multiplexer
+   * - 5
+     - Top, crossbar
+     - Crossbar input register, after up to 300 um of wire from the lane
+   * - 6
+     - Top, east edge
+     - Port output register after the 8:1 select. The data leaves the
+       east edge.
+
+The latency is 6 cycles against the specification's 8, which leaves two
+cycles for transport stages if placement needs them. The 300 um follows from
+the floorplan. The drain ports sit around the middle of the 616 um east
+edge, and the centre of the farthest lane is about 270 um from it along the
+edge, plus the run across the 50 um east strip.
+
+Nothing but the bank multiplexer sits between an SRAM output and its first
+register, and each SRAM input comes from a register through the collar
+multiplexer alone. The SRAM read path at edge 4 has 1,000 - 30 - 240 =
+730 ps for the bank multiplexer, the wire to the response register and its
+setup time. The specification's 60 ps of setup slack on the SRAM paths is
+measured on this path and on the command path at edge 3. Both rest on the
+abstract SRAM model, and their slack remains an estimate until the macro has
+real timing views.
+
+Crossbar
+~~~~~~~~
+
+Drain port p serves one lane at a time, the lane that its 4-bit field of
+``DRAIN_MAP`` names, or no lane. The reset value maps port p to lane p for p
+below ``LANES`` and leaves the other ports without a lane. This reset map is
+legal at any value of ``LANES`` from 6 to 8. Ports that name a lane must
+name different lanes. A new map takes effect only when all drain ports are
+idle, and the ports refuse requests until then. Each output register takes
+an 8:1 select of the crossbar input registers. The register, its legal
+values and the outcome of each write are given in Interface, Registers.
+
+Control and clock crossing
+--------------------------
+
+The AXI4-Lite slave (12-bit address, 32-bit data) and the register file run
+on ``ctl_clk`` in the south strip. The register map is in Interface,
+Registers.
+
+A level driven from ``ctl_clk`` is seen by ``core_clk`` registers for two
+core cycles. The core side therefore acts on write events, each taken once,
+and not on register levels. A one-cycle event from the core side can fall
+between two ``ctl_clk`` edges, and the core side holds each event that it
+raises (the acknowledgment of a write, for example) until the control side
+has sampled it. Core-side registers that the control side reads are levels
+and need no event.
+
+The core side keeps a copy of the configuration (``LANE_EN`` and
+``DRAIN_MAP``). Only write events update it, and after ``core_rst_n`` ends
+it is reloaded from the register file before any ready output rises. Reads
+of these registers and of the MBIST status return the core copy, which is
+the value in force. While the core side is in reset, a status bit says so
+and writes to core-side controls get ``SLVERR``.
+
+Resets
+------
+
+``core_rst_n`` and ``ctl_rst_n`` are active low and synchronous to their
+clocks at the ports, and all resets inside the design are synchronous.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - Lanes, crossbar, drain ports, MBIST controller and core copy.
+       Records, words and batch ends in flight are lost. ``ing<l>_ready``
+       and ``drn<p>_req_ready`` stay low until the core copy is reloaded.
+     - Register file
+   * - ``ctl_rst_n``
+     - AXI4-Lite slave and register file. The AXI4-Lite ready outputs stay
+       low, and a transfer in progress is dropped.
+     - Core copy, which leaves traffic in flight undisturbed
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset is long enough when all ready outputs behind it are low before the
+first cycle after the reset ends. A transfer offered in that cycle is then
+held off and is not taken by logic that is still being cleared.
+
+``core_rst_n`` passes three register stages before it reaches the lane's
+logic. These are the port register at the south edge, one distribution stage
+in the top and one more stage at the lane's edge. Count the edge that first
+samples ``core_rst_n`` low as edge 1. The top's registers, among them the
+``drn<p>_req_ready`` registers, are cleared at edge 3. The lane's registers,
+among them the ``ing<l>_ready`` registers, are cleared at edge 4. A reset
+sampled low at edges 1 to 3 only would leave ``ing<l>_ready`` high in the
+first cycle after it, and a beat offered then would be taken at edge 4 by a
+lane that is being cleared at that edge. Held for 4 cycles, the reset is
+sampled low at edges 1 to 4, and all ready outputs are low from edge 4 on.
+``core_rst_n`` must therefore be held low for 4 ``core_clk`` cycles.
+
+The control side must also see the core in reset at one ``ctl_clk`` edge at
+least. It uses that status to refuse writes to the core side and to reload
+the core copy afterwards. The status lasts as long as the reset, and since
+``ctl_clk`` edges fall on alternate ``core_clk`` edges, any 2 core cycles
+contain one of them. The 4-cycle minimum covers this with one edge to spare.
+
+``ctl_rst_n`` has one stage, the port register at the south edge, which
+drives the AXI4-Lite slave and the register file directly, because both sit
+beside the port in the south strip. Counting as above, the slave's ready
+registers are cleared at edge 2, and ``ctl_rst_n`` must be held low for 2
+``ctl_clk`` cycles. It spans 4 ``core_clk`` cycles, and the core side does
+not take it as a reset.
+
+These lengths are the minimum lengths in Interface, Resets. They rest on the
+pipeline depths above, and a change of depth in the RTL changes the minimum
+length by the same number of cycles. The testbench applies each reset at its
+minimum length, alone and together, mid-traffic and in each cycle of an
+event between the two clocks.
+
+MBIST
+-----
+
+One controller in ``rfd_top`` runs March C- with a solid data background. It
+makes 10 operations per word, and a 256-word macro takes 2,560 cycles. The
+controller broadcasts each operation to all lanes through a pipeline of
+fixed latency. The lane registers it at its edge, the collar registers it
+again beside its macro, and the collar compares the read data with the
+expected value in the cycle after the read, keeping a sticky fail bit. The
+nine macros of a lane are tested one after another, and all lanes run in
+parallel, which keeps eight macros active at a time. Test step m covers
+macro m of each lane, and this order is the BIST map given in Interface,
+MBIST.
+
+A run is 9 steps. Each step takes about 2,600 cycles, the 2,560 of the
+march plus the fill and drain of the broadcast pipeline and the compare. The
+whole run, with the start sequence, comes to about 23,500 cycles against the
+specification's 30,000, a margin of about 6,500 cycles. The ``MBIST_CYCLES``
+register reports the length of each run.
+
+A start runs in two phases in the core domain. It first forces all
+``ing<l>_ready`` and ``drn<p>_req_ready`` outputs low for 16 cycles, which
+covers the ready registers, the skid buffers and the 6-cycle drain pipeline.
+It then checks that all lanes are idle, which means that each skid buffer is
+empty, each splitter is at a batch boundary and each stream has been read
+out. If they are, the test runs, and otherwise the start is refused with a
+status bit and the ports open again. A run leaves all streams empty and the
+history cleared. While it runs, the ingest and drain ports accept nothing.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flop. Resets are synchronous, because no ASAP7
+scan flop has an asynchronous reset, and wide data registers that are always
+written before they are read carry no reset. Each lane has eight chains and
+the top has eight, and none holds more than 1,000 flops. A lane with 4,500
+flops gives chains of about 560. All 8 x ``LANES`` + 8 chains (72 at eight
+lanes) reach ``scan_in`` and ``scan_out`` on the south edge. Chains are
+stitched in placement order. The ``ctl_clk`` flops are on chains of their
+own, so that no chain crosses between the two clock trees. ``scan_en`` is
+the only test control.
+
+Synthesis inserts ``ICGx1`` clock gates (through ``rfd_clock_gate``) on
+groups of registers with a common enable. The test enable of each gate is
+``scan_en``, which keeps the gated registers shifting in ``shift`` mode.
+
+Floorplan
+---------
+
+The top is a column of lanes between its two long edges. The ingest link of
+each lane enters on the west edge beside it, and the drain ports leave on
+the east edge, grouped around its middle with the crossbar directly behind
+them. AXI4-Lite, scan, ``ctl_clk`` and both resets are on the south edge,
+and ``core_clk`` enters at the middle of the east edge. Each lane spans from
+a 5 um west strip of port buffers to a 50 um east strip that holds the
+crossbar, the drain registers and the vertical buses. A 30 um south strip
+holds the register file and the MBIST controller. Because each lane reaches
+both long edges, no lane's ingest or drain passes a neighbour. Lanes are
+placed R0, and MX stays allowed because it keeps the ingest pins on the west
+and the drain pins on the east.
+
+Lane size
+~~~~~~~~~
+
+.. list-table:: Lane size (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Placed cells
+     - After the clock tree and hold repair
+     - 24,000, of which about 4,500 scan flops
+   * - Standard-cell area
+     - 4,500 x 0.365 um2 + 19,500 x 0.10 um2
+     - about 3,600 um2
+   * - Standard-cell area, routed
+     - After timing repair, sizing and routing
+     - about 4,450 um2
+   * - Macro area
+     - 8 x 702.2 + 351.1 um2 (16.72 x 42 and 8.36 x 42 um)
+     - 5,969 um2
+   * - Core area
+     - (4,450 + 5,969) / 0.53
+     - about 19,700 um2
+   * - Core outline
+     - 285 x 69 um
+     - 19,665 um2
+
+The scan flop is ``SDFHx1`` (1.35 x 0.27 um), and most logic cells are 0.06
+to 0.13 um2. Utilization is the area of the standard cells (fill, decap and
+taps aside) and the macros over the core area, measured on the routed lane.
+The specification's 53% applies to it. The 69 um height holds the 42 um
+macro row and a logic band of 27 um (100 cell rows) under it.
+
+The nine macros form one row along the north edge. Their pins are on one
+side, and the macros sit back to back in pairs so that each pin side faces a
+12 um channel. The history macro and four bank pairs need five channels,
+which gives a row of 142.1 + 5 x 12 = 202 um, about 205 um with halos. The
+channels also hold the collars and the bank multiplexers, which spreads the
+macros' current. The banks lie in the east part of the row beside the read
+port, and the history macro at its west end beside the delta coder. The
+logic band runs the full length under the row in data-flow order from west
+to east.
+
+The west edge of a lane carries 136 ingest pins and its east edge 147 drain
+pins (4 for the request, 135 for the response and 8 for ``avail``). At the
+M4 pitch of 48 nm, the 69 um edge has about 1,400 tracks.
+
+Top outline
+~~~~~~~~~~~
+
+The outline is 340 x 616 um (0.21 mm2). The width is the 5 um west strip, the
+285 um lane and the 50 um east strip. The height is 8 x 69 um of lanes, seven
+4 um channels between them, the 30 um south strip and 6 um of edge margin.
+The aspect ratio is 1 : 1.81, with the west and east edges as the long
+ones. The plain channels between lanes are 4 um wide against the
+specification's 12 um. The outline is derived again at RTL freeze from the
+first routed lane.
+
+The vertical buses of the crossbar run in the east strip on M5 and over the
+lanes' east ends on M7. The busiest cut lies next to the crossbar, where the
+buses of four lanes pass (4 x 147 = 588 wires). The 50 um strip has about
+1,040 M5 tracks, and M7 over the lanes adds more.
+
+Power grid and IR drop
+----------------------
+
+The lane grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6. The top adds M7 straps over the lanes, which join the lanes' M6
+to an M8 and M9 mesh. The chip feeds the block through bumps above it, taken
+here at a 50 um pitch for each rail, with VDD and VSS offset by 25 um. Over
+the outline this is about 80 bumps a rail. The IR analysis of the top feeds
+each rail over the 16 um pad footprint of each bump on the M9 straps, and
+not at a single point.
+
+The specification's 3% of static IR drop is shared between the levels
+because their drops add. A lane takes 0.5% (3.2 mV at 0.63 V) and the top
+2.5% (15.8 mV). The macro loads are estimates at full load of 5 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeram7_256x32``, or 43 mW a lane.
+The bank row is the densest load, with 40 mW in about 200 x 69 um, near 2.9
+W/mm2. Because this load sets the worst drop, the grid of the top is sized
+from an IR run with the real macro positions before the outline is frozen.
+
+Clock tree
+----------
+
+``core_clk`` has its root at the middle of the east edge and reaches the
+clock pin of each lane at its east edge. The tree of the top takes into
+account the insertion delay given by the timing view of the lane, so that
+the registers of the lanes and of the top see the clock at the same time.
+The SRAM clock pins are on the register tree and are balanced with the
+registers that drive and capture them.
+
+``ctl_clk`` enters on the south edge and clocks only the south strip. Skew
+between the two trees counts against the crossing paths, and the two trees
+must be balanced to each other where they meet.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup uncertainty
+     - 30 ps on ``core_clk``, 60 ps on ``ctl_clk``
+   * - Hold uncertainty
+     - 8 ps
+   * - OCV
+     - 5% on cells and nets, 10% on the typical-only SRAM views
+   * - Ingest ports
+     - 450 ps in and out
+   * - Drain ports
+     - 400 ps in and out, latency at most 8 cycles (6 planned)
+   * - AXI4-Lite ports
+     - 1.0 ns in and out, against ``ctl_clk``
+   * - Reset ports
+     - ``core_rst_n`` 0.5 ns, ``ctl_rst_n`` 1.0 ns
+   * - Scan ports, and all ports in ``shift``
+     - 4 ns
+   * - SRAM read and write paths
+     - At least 60 ps of setup slack in ``func``, with collars and scan in
+       place
+   * - SLVT cells
+     - At most 28% of the cells at each level
+   * - Throughput
+     - At most 28 cycles for a 150-base record of about 350 bytes, and no
+       cycle beyond the rule
+   * - MBIST run
+     - At most 30,000 cycles
+   * - Cells
+     - Lane 24,000 placed (synthesis ceiling 48,000), top logic outside
+       the lanes 18,000 placed (ceiling 36,000)
+   * - Static IR drop
+     - 0.5% in the lane, 2.5% at the top
+
+The port budgets of a lane are derived from those of the top, the wire
+length from the edge of the top to the lane pins and the clock latency of
+the lane. They stand in the sign-off configuration of the lane.
+
+Lane count
+----------
+
+``LANES`` is set at the first synthesis to the value that brings the placed
+cell count of the whole design nearest 210,000. It is confirmed before RTL
+freeze on the placed count of a lane taken through the clock tree and hold
+repair, because hold buffers on the SRAM inputs add several thousand cells
+to each lane. The planned value is 8, from 8 x 24,000 + 18,000 = 210,000.
+The decision and the cell counts that it rests on are recorded in the runs
+pages.

@@ -1,0 +1,394 @@
+# Test case generator
+
+import glob
+import os
+import random
+import struct
+import sys
+
+import rfd_model
+
+CASES = ("workload", "edge", "malformed", "short")
+CIGAR_OPS = "MIDNSHP=X"
+BASE_CODES = "=ACMGRSVTWYHKDBN"
+INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
+REFERENCE_OPS = "MDN=X"
+
+
+def region_bin(begin, end):
+    end -= 1
+    for shift, offset in ((14, 4681), (17, 585), (20, 73), (23, 9), (26, 1)):
+        if begin >> shift == end >> shift:
+            return offset + (begin >> shift)
+    return 0
+
+
+def reference_length(cigar):
+    return sum(length for length, op in cigar if op in REFERENCE_OPS)
+
+
+def tag(name, kind, value):
+    head = (name + kind).encode()
+    if kind == "A":
+        return head + value.encode()
+    if kind in "ZH":
+        return head + value.encode() + b"\0"
+    return head + struct.pack("<" + INTEGER_FORMATS[kind], value)
+
+
+def array_tag(name, subtype, values):
+    body = struct.pack("<%d%s" % (len(values), INTEGER_FORMATS[subtype]), *values)
+    return (name + "B" + subtype).encode() + struct.pack("<I", len(values)) + body
+
+
+def build_record(name, ref_id, pos, cigar, bases, qualities, tags, mapq=60, flag=0,
+                 next_ref_id=-1, next_pos=-1, tlen=0):
+    """Pack one BAM record; name None gives l_read_name 0."""
+    read_name = b"" if name is None else name.encode() + b"\0"
+    packed_cigar = b"".join(struct.pack("<I", length << 4 | CIGAR_OPS.index(op)) for length, op in cigar)
+    codes = [BASE_CODES.index(base) for base in bases] + [0]
+    packed_bases = bytes(codes[i] << 4 | codes[i + 1] for i in range(0, len(bases), 2))
+    span = max(1, reference_length(cigar))
+    # Keep the low 16 bits of bins past 2^29, as the usual BAM writers do.
+    bin_value = region_bin(pos, pos + span) & 0xFFFF if pos >= 0 else 4680
+    body = struct.pack("<iiBBHHHiiii", ref_id, pos, len(read_name), mapq, bin_value, len(cigar), flag,
+                       len(bases), next_ref_id, next_pos, tlen)
+    body += read_name + packed_cigar + packed_bases + bytes(qualities) + b"".join(tags)
+    return struct.pack("<I", len(body)) + body
+
+
+def patch(record, offset, layout, value):
+    record = bytearray(record)
+    struct.pack_into(layout, record, offset, value)
+    return bytes(record)
+
+
+def random_bases(rng, count):
+    return "".join(rng.choice("ACGT") if rng.random() > 0.01 else "N" for _ in range(count))
+
+
+def random_qualities(rng, count):
+    return [min(41, max(2, int(rng.gauss(34, 6)))) for _ in range(count)]
+
+
+def random_name(rng, length):
+    # count the NUL in the length
+    return "".join(rng.choice("ABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789:_") for _ in range(length - 1))
+
+
+def mismatch_string(rng, cigar, mismatches):
+    # mark reference bases, then write MD
+    reference = []
+    for length, op in cigar:
+        if op in "MD":
+            reference += [op] * length
+    matched = [index for index, kind in enumerate(reference) if kind == "M"]
+    for index in rng.sample(matched[1:-1], mismatches):
+        reference[index] = "X"
+
+    text = ""
+    run = 0
+    previous = "M"
+    for kind in reference:
+        if kind == "M":
+            run += 1
+        elif kind == "X":
+            text += "%d%s" % (run, rng.choice("ACGT"))
+            run = 0
+        else:
+            if previous != "D":
+                text += "%d^" % run
+                run = 0
+            text += rng.choice("ACGT")
+        previous = kind
+    return text + str(run)
+
+
+def short_read_cigar(rng, length):
+    shape = rng.random()
+    if shape < 0.6:
+        return [(length, "M")]
+    clip = rng.randint(3, 30)
+    if shape < 0.75:
+        return [(clip, "S"), (length - clip, "M")]
+    if shape < 0.85:
+        return [(length - clip, "M"), (clip, "S")]
+    split = rng.randint(20, length - 20)
+    if shape < 0.93:
+        size = rng.randint(1, 4)
+        return [(split, "M"), (size, "I"), (length - split - size, "M")]
+    return [(split, "M"), (rng.randint(1, 6), "D"), (length - split, "M")]
+
+
+def mate_fields(rng, ref_id, pos, length):
+    # place most mates on the same reference
+    if rng.random() < 0.9:
+        next_pos = max(0, pos + rng.randint(-450, 450))
+        span = abs(next_pos - pos) + length
+        first = next_pos >= pos
+        return ref_id, next_pos, span if first else -span, 99 if first else 147
+    return ref_id + 1, rng.randint(0, 50000000), 0, 65
+
+
+# build the workload case
+
+def workload_lane(lane):
+    rng = random.Random(0x52460000 + lane)
+    references = [lane, lane + 1, lane + 2, lane + 257]
+    positions = {ref_id: rng.randint(1000000, 200000000) for ref_id in references}
+    group = "sample%02d.L%03d" % (lane + 1, rng.randint(1, 8))
+    batch = b""
+    for index in range(48):
+        ref_id = rng.choice(references)
+        positions[ref_id] += rng.randint(0, 600)
+        pos = positions[ref_id]
+        cigar = short_read_cigar(rng, 150)
+        next_ref_id, next_pos, tlen, flag = mate_fields(rng, ref_id, pos, 150)
+        mismatches = rng.randint(0, 4)
+        edits = mismatches + sum(length for length, op in cigar if op in "ID")
+
+        # choose four to six tags
+        tags = [tag("NM", "i", edits), tag("MD", "Z", mismatch_string(rng, cigar, mismatches))]
+        if rng.random() < 0.6:
+            tags.append(tag("MC", "Z", "150M"))
+        tags.append(tag("AS", "C", 150 - 5 * edits))
+        if rng.random() < 0.7:
+            tags.append(tag("XS", "i", rng.randint(0, 140)))
+        tags.append(tag("RG", "Z", group))
+
+        name = "HS%d:8:%d:%d:%d" % (lane, 1101 + index // 16, rng.randint(1000, 21000), rng.randint(1000, 99999))
+        batch += build_record(name, ref_id, pos, cigar, random_bases(rng, 150), random_qualities(rng, 150),
+                              tags, rng.randint(0, 60), flag, next_ref_id, next_pos, tlen)
+    return [batch], 48
+
+
+# build the edge case
+
+def edge_straddle(rng, lane, positions):
+    # Hold one odd record length, so that 16 records start at every offset of a beat.
+    name_length = rng.randint(5, 30)
+    operations = rng.randint(0, 3)
+    bases = rng.randint(3, 40)
+    fixed_tags = 7 + 4 + 5 + 4
+    length = 36 + name_length + 4 * operations + (bases + 1) // 2 + bases + fixed_tags
+    if length % 2 == 0:
+        name_length += 1
+    records = b""
+    for index in range(16):
+        ref_id = rng.choice((lane, lane + 256, -1))
+        pos = -1 if ref_id < 0 else positions.setdefault(ref_id, 0) + rng.randint(-3000, 3000)
+        if ref_id >= 0:
+            positions[ref_id] = min(max(0, pos), 0x7FFF0000)
+            pos = positions[ref_id]
+        cigar = [[], [(bases, "M")], [(1, "S"), (bases - 1, "M")], [(1, "S"), (bases - 2, "M"), (1, "S")]][operations]
+        tags = [tag("NM", "i", rng.randint(-5, 5)), tag("XA", "A", rng.choice("ACGT")),
+                tag("XS", "s", rng.randint(-300, 300)), tag("AS", "C", rng.randint(0, 255))]
+        records += build_record(random_name(rng, name_length), ref_id, pos, cigar, random_bases(rng, bases),
+                                random_qualities(rng, bases), tags, rng.randint(0, 60), 0 if cigar else 4,
+                                ref_id, pos + rng.randint(-500, 500) if pos >= 0 else -1, rng.randint(-600, 600))
+    return records, 16
+
+
+def edge_tag_types(rng, lane, positions):
+    ref_id = 255 - lane
+    pos = rng.randint(0, 1 << 20)
+    scalars = [tag("XA", "A", "Q"), tag("Xc", "c", -100), tag("XC", "C", 200), tag("Xs", "s", -30000),
+               tag("XS", "S", 60000), tag("Xi", "i", -2000000000), tag("XI", "I", 4000000000),
+               tag("Xf", "f", 0.375), tag("XZ", "Z", "tag text"), tag("XH", "H", "1AE301")]
+    arrays = [array_tag("Y" + subtype, subtype, values) for subtype, values in (
+        ("c", [-1, 2, -3]), ("C", [250, 0]), ("s", [-2, 300]), ("S", [65535]),
+        ("i", [-7, 7, 70000]), ("I", [4294967295, 1]), ("f", [1.5, -0.25]))]
+    empty_arrays = [array_tag("Z" + subtype, subtype, []) for subtype in "cCsSiIf"]
+    long_string = "".join(rng.choice("ACGT") for _ in range(200 + 8 * lane))
+    long_array = array_tag("BI", "I", [rng.randint(0, (1 << 32) - 1) for _ in range(24 + lane)])
+
+    records = b""
+    for index, tags in enumerate((scalars, arrays + empty_arrays, [tag("LZ", "Z", long_string), long_array])):
+        bases = rng.randint(10, 30)
+        records += build_record("tag.%d.%d" % (lane, index), ref_id, pos + 100 * index, [(bases, "M")],
+                                random_bases(rng, bases), random_qualities(rng, bases), tags, 30, 0)
+    positions[ref_id] = pos + 200
+    return records, 3
+
+
+def edge_minimum(rng, lane, positions):
+    # chain 36-byte records with aliased refIDs
+    records = b""
+    for ref_id in (-1, 255, 5 + lane, 261 + lane, 517 + lane, -1, 255):
+        pos = -1 if ref_id < 0 else rng.choice((0, 1, 0x7FFFFFFF, rng.randint(0, 1 << 30)))
+        records += build_record(None, ref_id, pos, [], "", [], [], 0, 4, -1, -1, 0)
+    return records, 7
+
+
+def edge_single(rng, lane, positions):
+    bases = 2 * lane + 1
+    record = build_record("single", lane, 0x7FFFFFF0, [(bases, "M")], random_bases(rng, bases),
+                          random_qualities(rng, bases), [tag("NM", "C", 0)], 60, 0, lane, 0, -0x7FFFFFF0)
+    return record, 1
+
+
+def edge_word_aligned(rng, lane, positions):
+    # fill six streams to whole words
+    records = b""
+    pos = rng.randint(0, 1 << 30)
+    for index in range(4):
+        ref_id = lane + 256 * index
+        pos += rng.randint(0, 100)
+        records += build_record("wa%d.%d.." % (lane, index), ref_id, pos, [(16, "M")], random_bases(rng, 16),
+                                random_qualities(rng, 16), [tag("AS", "C", index)], 60, 0, ref_id, pos, 16)
+    return records, 4
+
+
+def edge_empty_sections(rng, lane, positions):
+    ref_id = lane + 1
+    pos = rng.randint(0, 1 << 24)
+    records = build_record(None, ref_id, pos, [(9, "M")], random_bases(rng, 9), random_qualities(rng, 9),
+                           [tag("NM", "i", 1)], 20, 0)
+    records += build_record("unmapped.%d" % lane, ref_id, pos, [], random_bases(rng, 7), random_qualities(rng, 7),
+                            [tag("RG", "Z", "g%d" % lane)], 0, 4, ref_id, pos, 0)
+    records += build_record("secondary.%d" % lane, ref_id, pos + 5, [(20, "M")], "", [],
+                            [tag("NM", "i", 0), tag("AS", "C", 40)], 0, 256)
+    records += build_record("plain.%d" % lane, ref_id, pos - 8, [(5, "M"), (1, "I"), (5, "M")],
+                            random_bases(rng, 11), random_qualities(rng, 11), [], 60, 0)
+    return records, 4
+
+
+def edge_lane(lane):
+    rng = random.Random(0x45440000 + lane)
+    positions = {}
+    makers = [edge_straddle, edge_tag_types, edge_minimum, edge_single, edge_word_aligned, edge_empty_sections]
+
+    # rotate the batch order per lane
+    makers = makers[lane % len(makers):] + makers[:lane % len(makers)]
+    batches = []
+    records = 0
+    for maker in makers:
+        batch, count = maker(rng, lane, positions)
+        batches.append(batch)
+        records += count
+    return batches, records
+
+
+# build the malformed case
+
+def small_record(rng, name, ref_id, pos, tags=None, bases=None):
+    bases = rng.randint(12, 30) if bases is None else bases
+    if tags is None:
+        tags = [tag("NM", "i", rng.randint(0, 3)), tag("RG", "Z", "m")]
+    return build_record(name, ref_id, pos, [(bases, "M")], random_bases(rng, bases), random_qualities(rng, bases),
+                        tags, 50, 0, ref_id, pos + 200, 250)
+
+
+def malformed_record(rng, lane, ref_id, pos):
+    name = "bad.%d" % lane
+    if lane == 0:
+        return small_record(rng, name, ref_id, pos, bases=30)
+    if lane == 1:
+        # Make the 32-bit product of count and size fit the record exactly, so that only a wider check finds the overrun.
+        tags = [tag("NM", "i", 0), b"XBBI" + struct.pack("<I", 0x40000001) + bytes(4)]
+        return small_record(rng, name, ref_id, pos, tags)
+    if lane == 2:
+        return struct.pack("<IiiBBHHHi", 24, ref_id, pos, 0, 0, 4680, 0, 4, 0) + bytes(4)
+    if lane == 3:
+        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XXx" + b"abcd"])
+    if lane == 4:
+        record = small_record(rng, name, ref_id, pos, bases=20)
+        return patch(record, 20, "<i", 40)
+    if lane == 5:
+        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XZZ" + b"no terminator"])
+    return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XBBq" + struct.pack("<I", 2) + bytes(2)])
+
+
+def malformed_lane(lane):
+    rng = random.Random(0x4D410000 + lane)
+    references = [lane, lane + 16, lane + 16 + 256]
+    pos = {ref_id: rng.randint(1 << 20, 1 << 28) for ref_id in references}
+    first = b""
+    records = 0
+
+    # lead lane 6 with good records
+    if lane == 6:
+        for index in range(3):
+            ref_id = references[index % 3]
+            first += small_record(rng, "lead.%d" % index, ref_id, pos[ref_id] + index)
+        records += 3
+
+    # add the malformed record and what trails it
+    ref_id = references[0]
+    if lane == 0:
+        first += malformed_record(rng, lane, ref_id, pos[ref_id] + 1000)[:-20]
+        records += 1
+    elif lane < 7:
+        first += malformed_record(rng, lane, ref_id, pos[ref_id] + 1000)
+        for index in range(2):
+            ref_id = references[1 + index]
+            first += small_record(rng, "after.%d" % index, ref_id, pos[ref_id] + 5000 * (index + 1))
+        records += 3
+    else:
+        for index in range(4):
+            ref_id = references[index % 3]
+            first += small_record(rng, "good.%d" % index, ref_id, pos[ref_id] + 70 * index)
+        records += 4
+
+    # reuse every refID next batch
+    second = b""
+    for index, ref_id in enumerate(references + [references[0]]):
+        second += small_record(rng, "next.%d" % index, ref_id, pos[ref_id] + 9000 + index)
+    return [first, second], records + 4
+
+
+# build the short case
+
+def short_lane(lane):
+    rng = random.Random(0x53480000 + lane)
+    batches = []
+    records = 0
+    pos = rng.randint(0, 1 << 26)
+    for _ in range(2):
+        batch = b""
+        count = rng.randint(3, 6)
+        for index in range(count):
+            pos += rng.randint(0, 300)
+            bases = rng.randint(20, 50)
+            cigar = short_read_cigar(rng, bases) if bases > 40 else [(bases, "M")]
+            batch += build_record("s%d.%d" % (lane, records + index), lane % 3, pos, cigar,
+                                  random_bases(rng, bases), random_qualities(rng, bases),
+                                  [tag("NM", "i", index), tag("AS", "C", bases)], 60, 0, lane % 3, pos + 100, 150)
+        batches.append(batch)
+        records += count
+    return batches, records
+
+
+MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane}
+
+
+def generate(directory, cases=CASES, report=True):
+    os.makedirs(directory, exist_ok=True)
+    summary = {}
+    for case in cases:
+        # drop stale files of the case
+        for path in glob.glob(os.path.join(directory, "%s.lane*.hex" % case)):
+            os.remove(path)
+
+        cycles = 0
+        records = 0
+        for lane in range(rfd_model.LANES):
+            batches, count = MAKERS[case](lane)
+            results, info = rfd_model.write_lane(directory, case, lane, batches, count)
+            cycles += info[3]
+            records += count
+            if report:
+                errors = [result.error for result in results if result.error]
+                print("%s lane %d: %d batches, %d records, %d beats, %d rule cycles, malformed %s" % (
+                    case, lane, len(batches), count, info[0], info[3], errors or "none"), flush=True)
+        summary[case] = (cycles, records)
+        if report:
+            print("%s: %.2f rule cycles per record (%d cycles, %d records)" % (
+                case, cycles / records, cycles, records), flush=True)
+    return summary
+
+
+if __name__ == "__main__":
+    target = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                                "..", "tests", "cases")
+    generate(target)
