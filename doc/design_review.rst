@@ -2,21 +2,21 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before any design
-work. The review worked concrete cases through the plan step by step. It
-covered area and pin counts against the floorplan, timing budgets across the
-block boundaries and corners, the clock and power plans and the design's own
-hazards, and it recomputed the plan's budgets. Only faults that could be
-shown on a failing case were kept. Each one was fixed in the architecture
+work. The review worked concrete cases through the architecture step by
+step. It covered area and pin counts against the floorplan, timing budgets
+across the block boundaries and corners, the clock and power plans and the
+hazards of the design, and it recomputed the budgets. Only faults that could
+be shown on a failing case were kept. Each one was fixed in the architecture
 before the RTL was started, and the fixes are part of the Specification and
 the Interface page.
 
-Every later change of the architecture gets the same review, and each
+Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. None has been added yet.
 
 The last column names the test or run that covers each finding. The
-``+test=`` names are runs of the top-level testbench. None of these tests or
-runs has been run at the time of writing, and their results are kept in the
-runs pages.
+``+test=`` names are runs of the top-level testbench. At this revision none
+of these tests or runs has been made. Their results are kept in the runs
+pages.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -116,7 +116,7 @@ runs pages.
        an overflowing ``B`` array)
    * - R9
      - Eight 5 mW macros in about 200 um of a lane give over 2 W/mm2.
-       Scaled from a reference figure of 2.7% at 1.6 W/mm2 with one feed
+       Scaled from the kit's figure of 2.7% at 1.6 W/mm2 with one feed
        point a bump, the top's drop passed its 2.0% share, while the lane
        used an estimated 0.2 to 0.4% of its 1.0%.
      - High

@@ -16,14 +16,14 @@ Clocks
 ------
 
 ``core_clk`` runs at 1.0 GHz and enters at the middle of the east edge.
-``ctl_clk`` runs at 500 MHz and enters on the south edge. The chip's clock
-unit must divide ``ctl_clk`` from ``core_clk`` by two and deliver it with its
-rising edges aligned with every other rising edge of ``core_clk``. The
-block's constraints declare both clocks with aligned waveforms and time
-every path between them as a synchronous path within one ``core_clk``
-cycle. There are no synchronizers, so any skew that the chip leaves between
-the two clock ports counts directly against these paths and must be given
-to the block as clock latency in its constraints.
+``ctl_clk`` runs at 500 MHz and enters on the south edge. You must drive
+``ctl_clk`` from the chip's clock unit, divided by two from ``core_clk``,
+with its rising edges aligned with alternate rising edges of ``core_clk``.
+The block's constraints declare both clocks with aligned waveforms and time
+all paths between them as a synchronous path within one ``core_clk`` cycle.
+There are no synchronizers. Any skew that the chip leaves between the two
+clock ports counts directly against these paths, and you must give it to the
+block as clock latency in its constraints.
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
@@ -32,7 +32,7 @@ mode.
 Resets
 ------
 
-Both resets are active low and must be driven from registers on their own
+Both resets are active low. You must drive each from a register on its
 clock, because the ports are timed as synchronous inputs. Each can be
 asserted alone, and the effect of each is described in Interface, Resets.
 
@@ -102,8 +102,8 @@ remains for the path inside the block after the setup uncertainty.
      - 4 ns
      - about 6 ns
 
-Every ready output (``ing<l>_ready``, ``drn<p>_req_ready``) and every drain
-response bit is driven from a register. The drain latency is given in
+All ready outputs (``ing<l>_ready``, ``drn<p>_req_ready``) and all drain
+response bits are driven from registers. The drain latency is given in
 Interface, Drain requests.
 
 Pins, layers and power
@@ -115,7 +115,7 @@ Pins, layers and power
    * - Edge
      - Pins
    * - West
-     - ``ing<l>_*``, each link beside its own lane
+     - ``ing<l>_*``, each link beside its lane
    * - East
      - ``drn<p>_*``, grouped around the middle, and ``core_clk`` at the
        middle
@@ -142,8 +142,8 @@ power comes from the testbench's workload run.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed databases. No routed
-run has been made yet, so none of these views exists at this revision.
+The Makefile builds the hand-off views. No synthesis or routed run has been
+made yet, and none of these views exists at this revision.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ MBIST and scan
 
 An MBIST run is started and read over AXI4-Lite, and takes at most 30,000
 ``core_clk`` cycles. The fail bits, the BIST map of macro, lane and test step,
-and the instance path of every macro are given in Interface, MBIST.
+and the instance path of each macro are given in Interface, MBIST.
 
 All 8 x ``LANES`` + 8 scan chains (72 at eight lanes) are on the south
 edge, and none is longer than 1,000 flops. ``scan_en`` is the only test
@@ -190,5 +190,5 @@ control.
 Sign-off status
 ---------------
 
-The sign-off status of the block, with every open item and its figure, is
+The sign-off status of the block, with each open item and its figure, is
 kept in the README.

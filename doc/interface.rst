@@ -412,9 +412,9 @@ Each reset is synchronous to its own clock and is pipelined to its loads.
      - 2 ``ctl_clk`` cycles
      - AXI4-Lite slave and register file
 
-After ``core_rst_n`` is first sampled low, every ``ing<l>_ready`` and
-``drn<p>_req_ready`` is low from the fourth rising edge of ``core_clk`` at
-the latest. Beats and requests taken before then may be lost, as may every
+Counting the rising edge of ``core_clk`` that first samples ``core_rst_n``
+low as edge 1, every ``ing<l>_ready`` and ``drn<p>_req_ready`` is low just
+after edge 4 at the latest. Beats and requests taken before then may be lost, as may every
 record, word and batch end held in the lanes. The register file keeps its
 values. After ``core_rst_n`` is sampled high again, the core side reloads
 its copy of ``LANE_EN`` and ``DRAIN_MAP`` from the register file, and only

@@ -28,7 +28,7 @@ clocks the AXI4-Lite slave and the register file. The chip's clock unit
 divides ``ctl_clk`` from ``core_clk`` by two and delivers it on a separate
 port, with its rising edges aligned with alternate rising edges of
 ``core_clk``. The constraints declare both as clocks with aligned waveforms.
-Paths between them are then timed as a synchronous path within one
+Paths between them are then timed as synchronous paths within one
 ``core_clk`` cycle, and no crossing needs a synchronizer.
 
 .. list-table:: Modes
@@ -72,7 +72,8 @@ the ingest link enters, to its east edge, where the drain port leaves.
      - ``rfd_header``
      - Collects the 32 bytes of fixed fields after ``block_size``, computes
        the section lengths and passes them to the walker as one descriptor
-       per record. The length of the tag section is ``block_size`` less the rest.
+       per record. The length of the tag section is ``block_size`` less
+       the rest.
    * - ``u_delta``
      - ``rfd_delta``
      - Reads the history SRAM (``u_history``) at ``refID`` modulo 256,
@@ -117,9 +118,10 @@ one contiguous append.
 A 150-base short read of about 350 bytes spans about 22 beats and holds
 about ten boundaries (the record start, four sections and four to six tags).
 Only a boundary that shares a beat with an earlier one costs a cycle, and
-these gather among the short tags at the end of the record. By estimate they
-add about three cycles, which gives about 25 cycles a record against the
-specification's 28. The workload run of the testbench measures this figure.
+these gather among the short tags at the end of the record. On the workload
+case the reference model counts about 24 cycles a record by the rule,
+against the specification's 28. The workload run of the testbench measures
+the figure on the RTL.
 
 The products of the header unit go to FIXED, POS and MATE. No beat segment
 feeds these streams, and the header appends can share a cycle with the beat
@@ -143,8 +145,8 @@ carry says that it lies in a later beat. By estimate the multiplexer takes 5
 to 6 gate levels, the decode about 3 and the add 4 to 5, which is about 15
 levels against the 18 to 22 that fit in a 1.0 ns cycle at the slow corner.
 ``Z`` and ``H`` tags end at a search for the terminating NUL, and ``B`` tags
-end by a length counter loaded from the subtype and count, and neither sits
-on this path.
+by a length counter loaded from the subtype and count. Neither sits on this
+path.
 
 Field streams and history
 ~~~~~~~~~~~~~~~~~~~~~~~~~
