@@ -1,0 +1,84 @@
+{
+  "top": "rfd_lane",
+  "files": [
+    "rtl/rfd_bank_queue.v",
+    "rtl/rfd_banks.v",
+    "rtl/rfd_clock_gate.v",
+    "rtl/rfd_collar.v",
+    "rtl/rfd_delta.v",
+    "rtl/rfd_delta_varint.v",
+    "rtl/rfd_header.v",
+    "rtl/rfd_header_queue.v",
+    "rtl/rfd_ingest.v",
+    "rtl/rfd_lane.v",
+    "rtl/rfd_packer.v",
+    "rtl/rfd_scatter.v",
+    "rtl/rfd_splitter.v",
+    "rtl/rfd_sram_256x32.v",
+    "rtl/rfd_sram_256x64.v",
+    "rtl/rfd_stream_pointers.v",
+    "rtl/rfd_walker.v",
+    "rtl/rfd_walker_table.v"
+  ],
+  "inc": [],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rfd_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "bench": {
+    "top": "rfd_top_tb",
+    "files": [
+      "rtl/rfd_control.v",
+      "rtl/rfd_mbist.v",
+      "rtl/rfd_regs.v",
+      "rtl/rfd_xbar.v",
+      "rtl/rfd_top.v",
+      "tb/rfd_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=stuck +stuck_path=g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro +stuck_bit=17 +stuck_value=1",
+      "+test=edge",
+      "+test=malformed",
+      "+test=drainmap",
+      "+test=mbist_race",
+      "+test=reset"
+    ]
+  },
+  "flow": {
+    "config": "flow/rfd_lane/config.mk",
+    "sdc": [
+      "constraints/rfd_lane.sdc"
+    ]
+  }
+}

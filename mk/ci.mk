@@ -1,0 +1,23 @@
+# CI and sign-off targets
+
+SIGNOFF ?= signoff
+
+CI_STEPS ?= signoff-lock model-test vectors-check function-lane function-top
+
+.PHONY: ci signoff-lock function-lane function-top mutants-top early-lane early-top
+
+ci:
+	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
+
+signoff-lock:
+	$(SIGNOFF) lock
+
+# Check design.json and the bench at each level
+function-lane:
+	$(SIGNOFF) run signoff/rfd_lane.toml --only lock,design,bench
+
+function-top:
+	$(SIGNOFF) run signoff/rfd_top.toml --only lock,design,bench
+
+mutants-top:
+	$(SIGNOFF) run signoff/rfd_top.toml --only mutants
