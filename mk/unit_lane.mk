@@ -1,0 +1,23 @@
+# Lane unit benches
+
+VERILATOR ?= verilator
+UNIT_BUILD := $(BUILD)/unit
+UNIT_FLAGS := --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+UNIT_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/icg_model.v
+FRONT_RTL := rtl/rfd_ingest.v rtl/rfd_splitter.v rtl/rfd_header_queue.v rtl/rfd_header.v \
+	rtl/rfd_delta_varint.v rtl/rfd_delta.v rtl/rfd_sram_256x32.v rtl/rfd_collar.v
+
+.PHONY: unit-front unit-lane
+
+unit-front:
+	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_front_tb --Mdir $(UNIT_BUILD)/front -o front_sim \
+		$(FRONT_RTL) $(UNIT_MODELS) tb/unit/rfd_front_tb.sv
+	$(UNIT_BUILD)/front/front_sim | tee $(UNIT_BUILD)/front/front.log
+	@grep -q "front: PASS" $(UNIT_BUILD)/front/front.log
+
+# The lane's units are found by module name in rtl/, and the bench reads tests/cases
+unit-lane:
+	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim \
+		-y rtl rtl/rfd_lane.v $(UNIT_MODELS) tb/unit/rfd_lane_tb.sv
+	$(UNIT_BUILD)/lane/lane_sim | tee $(UNIT_BUILD)/lane/lane.log
+	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/lane.log

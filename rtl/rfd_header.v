@@ -1,0 +1,450 @@
+// Record header unit
+module rfd_header (
+  input          core_clk,
+  input          rst_n,
+
+  input          in_valid,
+  output         in_ready,
+  input  [127:0] in_data,
+  input  [4:0]   in_bytes,
+  input          in_last,
+  input          in_start,
+  input  [3:0]   in_offset,
+  input          in_trunc,
+
+  output         out_valid,
+  input          out_ready,
+  output [127:0] out_data,
+  output [4:0]   out_bytes,
+  output         out_last,
+
+  output         desc_valid,
+  input          desc_pop,
+  output         desc_bad,
+  output [7:0]   desc_name,
+  output [17:0]  desc_cigar,
+  output [31:0]  desc_seq,
+  output [31:0]  desc_qual,
+  output [33:0]  desc_tags,
+
+  input          app_ready,
+  output         fixed_valid,
+  output [127:0] fixed_data,
+  output [4:0]   fixed_count,
+
+  output         pos_event,
+  output         pos_write,
+  output [7:0]   pos_ref,
+  output [31:0]  pos_value,
+  input          pos_release,
+
+  output         mate_event,
+  output [31:0]  mate_ref,
+  output [31:0]  mate_next,
+  output [31:0]  mate_pos,
+  output [31:0]  mate_tlen,
+  input          mate_release,
+
+  output         drop,
+  input          release_batch,
+  output         done,
+  output         idle,
+  output         err_pulse
+);
+
+  localparam FIXED_CREDITS = 3'd2;
+  localparam POS_CREDITS = 3'd4;
+  localparam DESC_CREDITS = 3'd4;
+  localparam MATE_CREDITS = 3'd3;
+
+  // Record position
+  reg          in_batch_q;
+  reg          ended_q;
+  reg          drop_q;
+  reg  [3:0]   offset_q;
+  reg  [1:0]   count_q;
+  reg          size_pending_q;
+  reg          mate_pending_q;
+
+  // Beats before the walker, three stages deep so that a descriptor is pushed
+  // before the walker holds the beat with the record's byte 23
+  reg  [127:0] window1_q;
+  reg  [55:0]  window2_q;
+  reg          stage1_valid_q;
+  reg  [127:0] stage1_data_q;
+  reg  [4:0]   stage1_bytes_q;
+  reg          stage1_last_q;
+  reg          stage2_valid_q;
+  reg  [127:0] stage2_data_q;
+  reg  [4:0]   stage2_bytes_q;
+  reg          stage2_last_q;
+  reg          stage3_valid_q;
+  reg  [127:0] stage3_data_q;
+  reg  [4:0]   stage3_bytes_q;
+  reg          stage3_last_q;
+
+  // Captured fields
+  reg  [31:0]  size_q;
+  reg  [7:0]   ref_q;
+  reg  [31:0]  pos_q;
+  reg  [7:0]   name_q;
+  reg  [15:0]  cigar_q;
+  reg  [31:0]  bases_q;
+  reg          pos_event_q;
+  reg          pos_write_q;
+  reg          mate_event_q;
+  reg  [95:0]  mate_fields_q;
+  reg  [31:0]  mate_pos_q;
+
+  // Descriptor arithmetic
+  reg  [7:0]   sum_name_q;
+  reg  [15:0]  sum_cigar_q;
+  reg  [31:0]  sum_qual_q;
+  reg  [31:0]  sum_seq_q;
+  reg  [32:0]  sum_bases_q;
+  reg  [34:0]  sum_rest_q;
+  reg          sum_small_q;
+  reg          sum_valid_q;
+
+  // Credits and outputs
+  reg  [2:0]   fixed_credit_q;
+  reg  [2:0]   pos_credit_q;
+  reg  [2:0]   desc_credit_q;
+  reg  [2:0]   mate_credit_q;
+  reg          fixed_valid_q;
+  reg  [127:0] fixed_data_q;
+  reg  [4:0]   fixed_count_q;
+  reg          fixed_second_q;
+  reg          done_q;
+  reg          err_q;
+
+  wire [383:0] window;
+  reg  [191:0] fields;
+  reg  [95:0]  mate_fields;
+  wire         size_here;
+  wire         mate_here;
+  wire [3:0]   size_byte;
+  wire [3:0]   mate_byte;
+  wire         size_inside;
+  wire         mate_inside;
+  wire         size_block;
+  wire         mate_block;
+  wire         stage2_load;
+  wire         stage3_load;
+  wire         stage2_free;
+  wire         stage1_free;
+  wire         take;
+  wire         size_event;
+  wire         mate_event_now;
+  wire [34:0]  tags_long;
+  wire         bad;
+  wire         desc_push;
+  wire         cut_early;
+  wire [124:0] desc_entry;
+  wire [124:0] desc_head;
+  wire         desc_empty;
+  wire         fixed_head_valid;
+  wire [159:0] fixed_head;
+  wire         fixed_empty;
+  wire         fixed_take;
+  wire         fixed_load;
+  wire         fixed_pop;
+  integer      k;
+
+  // Join the last three beats
+  assign window = {in_data, window1_q, window2_q, 72'd0};
+
+  // Select bytes 0 to 23 and 24 to 35
+  always @* begin
+    fields = window[191:0];
+    mate_fields = window[95:0];
+    for (k = 0; k < 16; k = k + 1) begin
+      if (offset_q == k[3:0]) begin
+        fields = window[8*((k >= 9) ? k : k + 16) +: 192];
+        mate_fields = window[8*((k <= 12) ? k + 24 : k + 8) +: 96];
+      end
+    end
+  end
+
+  // Find the beats that end each part
+  assign size_here = size_pending_q & (count_q == ((offset_q >= 4'd9) ? 2'd2 : 2'd1));
+  assign mate_here = mate_pending_q & (count_q == ((offset_q >= 4'd13) ? 2'd3 : 2'd2));
+  assign size_byte = offset_q + 4'd7;
+  assign mate_byte = offset_q + 4'd3;
+  assign size_inside = !in_last | ({1'b0, size_byte} < in_bytes);
+  assign mate_inside = !in_last | ({1'b0, mate_byte} < in_bytes);
+
+  // Hold a beat that has no room for its results
+  // Credits stop counting after a bad descriptor, so they are ignored then.
+  assign size_block = size_here & !drop_q & ((fixed_credit_q == FIXED_CREDITS) | (pos_credit_q == POS_CREDITS) | (desc_credit_q == DESC_CREDITS));
+  assign mate_block = mate_here & !drop_q & (mate_credit_q == MATE_CREDITS);
+
+  // Advance the beat pipeline
+  assign stage3_load = stage2_valid_q & (!stage3_valid_q | out_ready);
+  assign stage2_free = !stage2_valid_q | stage3_load;
+  assign stage2_load = stage1_valid_q & stage2_free;
+  assign stage1_free = !stage1_valid_q | stage2_load;
+  assign in_ready = stage1_free & !ended_q & !size_block & !mate_block;
+  assign take = in_valid & in_ready;
+  assign size_event = take & size_here & size_inside & !drop_q;
+  assign mate_event_now = take & mate_here & mate_inside & !drop_q;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+      stage3_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= take | (stage1_valid_q & !stage2_load);
+      stage2_valid_q <= stage2_load | (stage2_valid_q & !stage3_load);
+      stage3_valid_q <= stage3_load | (stage3_valid_q & !out_ready);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (take) begin
+      stage1_data_q <= in_data;
+      stage1_bytes_q <= in_bytes;
+      stage1_last_q <= in_last;
+      window1_q <= in_data;
+      window2_q <= window1_q[127:72];
+    end
+    if (stage2_load) begin
+      stage2_data_q <= stage1_data_q;
+      stage2_bytes_q <= stage1_bytes_q;
+      stage2_last_q <= stage1_last_q;
+    end
+    if (stage3_load) begin
+      stage3_data_q <= stage2_data_q;
+      stage3_bytes_q <= stage2_bytes_q;
+      stage3_last_q <= stage2_last_q;
+    end
+  end
+
+  // Track the record
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_batch_q <= 1'b0;
+      ended_q <= 1'b0;
+      offset_q <= 4'd0;
+      count_q <= 2'd0;
+      size_pending_q <= 1'b0;
+      mate_pending_q <= 1'b0;
+    end else if (release_batch) begin
+      ended_q <= 1'b0;
+    end else if (take) begin
+      in_batch_q <= !in_last;
+      if (in_last) begin
+        ended_q <= 1'b1;
+        size_pending_q <= 1'b0;
+        mate_pending_q <= 1'b0;
+      end else if (in_start) begin
+        offset_q <= in_offset;
+        count_q <= 2'd1;
+        size_pending_q <= 1'b1;
+        mate_pending_q <= 1'b1;
+      end else begin
+        if (count_q != 2'd3) begin
+          count_q <= count_q + 2'd1;
+        end
+        if (size_here) begin
+          size_pending_q <= 1'b0;
+        end
+        if (mate_here) begin
+          mate_pending_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Capture the fixed fields
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      pos_event_q <= 1'b0;
+      mate_event_q <= 1'b0;
+    end else begin
+      pos_event_q <= size_event;
+      mate_event_q <= mate_event_now;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (size_event) begin
+      size_q <= fields[31:0];
+      ref_q <= fields[39:32];
+      pos_q <= fields[95:64];
+      name_q <= fields[103:96];
+      cigar_q <= fields[143:128];
+      bases_q <= fields[191:160];
+      pos_write_q <= (fields[31:5] != 27'd0);
+    end
+    if (mate_event_now) begin
+      mate_fields_q <= mate_fields;
+      mate_pos_q <= size_event ? fields[95:64] : pos_q;
+    end
+  end
+
+  // Sum the section lengths
+  always @(posedge core_clk) begin
+    if (pos_event_q) begin
+      sum_name_q <= name_q;
+      sum_cigar_q <= cigar_q;
+      sum_qual_q <= bases_q;
+      sum_seq_q <= {1'b0, bases_q[31:1]} + {31'd0, bases_q[0]};
+      sum_bases_q <= {1'b0, bases_q} + {2'd0, bases_q[31:1]} + {32'd0, bases_q[0]};
+      sum_rest_q <= {3'd0, size_q} - {27'd0, name_q} - {17'd0, cigar_q, 2'd0} - 35'd32;
+      sum_small_q <= (size_q[31:5] == 27'd0);
+    end
+  end
+
+  // Take the tags length and push the descriptor
+  assign tags_long = sum_rest_q - {2'd0, sum_bases_q};
+  assign bad = sum_small_q | tags_long[34];
+  assign desc_push = sum_valid_q & !drop_q;
+  assign desc_entry = {bad, sum_name_q, sum_cigar_q, 2'd0, sum_seq_q, sum_qual_q, tags_long[33:0]};
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= pos_event_q;
+    end
+  end
+
+  rfd_header_queue #(
+    .WIDTH(125),
+    .DEPTH(4)
+  ) u_desc_queue (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .clear(release_batch),
+    .push(desc_push),
+    .push_data(desc_entry),
+    .pop(desc_pop),
+    .head_valid(desc_valid),
+    .head_data(desc_head),
+    .empty(desc_empty)
+  );
+
+  // Flag a record cut before its descriptor
+  assign cut_early = take & in_last & in_trunc & !drop_q & (in_start | (size_pending_q & !size_event));
+
+  // Stop the batch after a bad descriptor
+  // The flag is set two cycles after the fields are captured, which is before
+  // the delta issues the history write of the next record.
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+      err_q <= 1'b0;
+    end else begin
+      err_q <= (desc_push & bad) | cut_early;
+      if (release_batch) begin
+        drop_q <= 1'b0;
+      end else if (desc_push & bad) begin
+        drop_q <= 1'b1;
+      end
+    end
+  end
+
+  // Queue the FIXED entries
+  rfd_header_queue #(
+    .WIDTH(160),
+    .DEPTH(2)
+  ) u_fixed_queue (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .clear(drop_q),
+    .push(size_event),
+    .push_data({fields[191:96], fields[63:0]}),
+    .pop(fixed_pop),
+    .head_valid(fixed_head_valid),
+    .head_data(fixed_head),
+    .empty(fixed_empty)
+  );
+
+  // Send FIXED as 16 bytes, then 4
+  assign fixed_take = fixed_valid_q & app_ready;
+  assign fixed_load = !fixed_valid_q | app_ready;
+  assign fixed_pop = fixed_load & fixed_head_valid & fixed_second_q & !drop_q;
+
+  always @(posedge core_clk) begin
+    if (!rst_n | drop_q) begin
+      fixed_valid_q <= 1'b0;
+      fixed_second_q <= 1'b0;
+    end else if (fixed_load) begin
+      fixed_valid_q <= fixed_head_valid;
+      if (fixed_head_valid) begin
+        fixed_second_q <= !fixed_second_q;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (fixed_load & fixed_head_valid) begin
+      if (fixed_second_q) begin
+        fixed_data_q <= {96'd0, fixed_head[159:128]};
+        fixed_count_q <= 5'd4;
+      end else begin
+        fixed_data_q <= fixed_head[127:0];
+        fixed_count_q <= 5'd16;
+      end
+    end
+  end
+
+  // Count room in every result queue
+  always @(posedge core_clk) begin
+    if (!rst_n | release_batch) begin
+      fixed_credit_q <= 3'd0;
+      pos_credit_q <= 3'd0;
+      desc_credit_q <= 3'd0;
+      mate_credit_q <= 3'd0;
+    end else begin
+      fixed_credit_q <= fixed_credit_q + {2'd0, size_event} - {2'd0, fixed_take & (fixed_count_q == 5'd4)};
+      pos_credit_q <= pos_credit_q + {2'd0, size_event} - {2'd0, pos_release};
+      desc_credit_q <= desc_credit_q + {2'd0, size_event} - {2'd0, desc_pop & (desc_credit_q != 3'd0)};
+      mate_credit_q <= mate_credit_q + {2'd0, mate_event_now} - {2'd0, mate_release};
+    end
+  end
+
+  // Report the batch end
+  always @(posedge core_clk) begin
+    if (!rst_n | release_batch) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= ended_q & !pos_event_q & !sum_valid_q & !mate_event_q & fixed_empty & !fixed_valid_q;
+    end
+  end
+
+  assign out_valid = stage3_valid_q;
+  assign out_data = stage3_data_q;
+  assign out_bytes = stage3_bytes_q;
+  assign out_last = stage3_last_q;
+
+  assign desc_bad = desc_head[124];
+  assign desc_name = desc_head[123:116];
+  assign desc_cigar = desc_head[115:98];
+  assign desc_seq = desc_head[97:66];
+  assign desc_qual = desc_head[65:34];
+  assign desc_tags = desc_head[33:0];
+
+  assign fixed_valid = fixed_valid_q & app_ready;
+  assign fixed_data = fixed_data_q;
+  assign fixed_count = fixed_count_q;
+
+  assign pos_event = pos_event_q;
+  assign pos_write = pos_write_q;
+  assign pos_ref = ref_q;
+  assign pos_value = pos_q;
+
+  assign mate_event = mate_event_q;
+  assign mate_ref = mate_fields_q[31:0];
+  assign mate_next = mate_fields_q[63:32];
+  assign mate_tlen = mate_fields_q[95:64];
+  assign mate_pos = mate_pos_q;
+
+  assign drop = drop_q;
+  assign done = done_q;
+  assign idle = !in_batch_q & !ended_q & !stage1_valid_q & !stage2_valid_q & !stage3_valid_q & !pos_event_q & !sum_valid_q & !mate_event_q & fixed_empty & !fixed_valid_q & desc_empty;
+  assign err_pulse = err_q;
+
+endmodule
