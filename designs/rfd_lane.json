@@ -72,7 +72,9 @@
       "+test=malformed",
       "+test=drainmap",
       "+test=mbist_race",
-      "+test=reset"
+      "+test=reset",
+      "+test=registers",
+      "+test=backpressure"
     ]
   },
   "flow": {

@@ -83,7 +83,9 @@
       "+test=malformed",
       "+test=drainmap",
       "+test=mbist_race",
-      "+test=reset"
+      "+test=reset",
+      "+test=registers",
+      "+test=backpressure"
     ]
   },
   "flow": {

@@ -16,8 +16,9 @@ sampled on a rising edge of its clock and every output changes just after one.
 Top-level ports
 ---------------
 
-``LANES`` is a parameter of ``rfd_top`` (8 in this release). Ingest links
-``ing<l>`` exist for l = 0 to 7 and drain ports ``drn<p>`` for p = 0 to 7.
+``LANES`` is a parameter of ``rfd_top`` (6 in this release, see the
+specification, Lane count), and ``ID`` reads it back. Ingest links ``ing<l>``
+exist for l = 0 to 7 and drain ports ``drn<p>`` for p = 0 to 7.
 An ingest link at or above ``LANES`` holds its ready output low and ignores
 its inputs.
 
@@ -363,7 +364,8 @@ writes.
      - 0
      - Fail bits 64 to 71
 
-Fail bit 9l + m belongs to macro m of lane l (see the BIST map below).
+Fail bit 9l + m belongs to macro m of lane l (see the BIST map below). Bits
+at and above 9 x ``LANES`` read as 0.
 
 A read or write of any other offset gets ``SLVERR``, and a write to a
 read-only register gets ``SLVERR`` and changes nothing.
@@ -440,7 +442,7 @@ in progress, in which case the write has no effect. The start first holds
 every ``ing<l>_ready`` and ``drn<p>_req_ready`` low for 16 cycles, so that
 nothing is in flight. It then checks that every lane is idle. If one is not,
 the run is refused: ``MBIST_STATUS`` bit 3 is set and the ports open again.
-Otherwise the run clears the fail bits and tests all 72 macros with March
+Otherwise the run clears the fail bits and tests the 9 x ``LANES`` macros with March
 C- and a solid background (10 operations per word), one macro of every lane
 at a time, in the order of the BIST map. Ingest and drain ports take nothing
 during a run. A run ends with ``MBIST_STATUS`` bit 1 set, bit 2 set when any

@@ -23,6 +23,8 @@ runs = [
     "+test=drainmap",
     "+test=mbist_race",
     "+test=reset",
+    "+test=registers",
+    "+test=backpressure",
 ]
 
 common = {

@@ -1,0 +1,2155 @@
+// rfd_top testbench
+`timescale 1ns/1ps
+
+module rfd_top_tb;
+
+  localparam int LANES = 8;
+  localparam int PORTS = 8;
+  localparam int STREAMS = 8;
+  localparam int LATENCY = 6;
+  localparam int ING_DEPTH = 4096;
+  localparam int EXP_DEPTH = 2048;
+  localparam int MAX_BATCHES = 64;
+  localparam int INFLIGHT_DEPTH = 16;
+  localparam int NO_LANE = 15;
+  localparam int OPEN_BOUND = 16;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_LANE_EN = 12'h008;
+  localparam logic [11:0] REG_LANE_IDLE = 12'h00C;
+  localparam logic [11:0] REG_LANE_ERR = 12'h010;
+  localparam logic [11:0] REG_DRAIN_MAP = 12'h014;
+  localparam logic [11:0] REG_MBIST_CTRL = 12'h018;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h01C;
+  localparam logic [11:0] REG_MBIST_CYCLES = 12'h020;
+  localparam logic [11:0] REG_MBIST_FAIL0 = 12'h024;
+  localparam logic [11:0] REG_MBIST_FAIL1 = 12'h028;
+  localparam logic [11:0] REG_MBIST_FAIL2 = 12'h02C;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_DROPPED = 16;
+  localparam logic [31:0] MAP_IDENTITY = 32'h7654_3210;
+
+  // Clocks and resets
+  real         period_ns;
+  logic        core_clk;
+  logic        ctl_clk;
+  logic        core_rst_n;
+  logic        ctl_rst_n;
+  int unsigned edge_count;
+
+  // Hold scan off
+  logic        scan_en;
+  logic [71:0] scan_in;
+  wire  [71:0] scan_out;
+
+  // Ingest links
+  logic [LANES-1:0] ing_valid;
+  wire  [LANES-1:0] ing_ready;
+  logic [127:0]     ing_data [LANES];
+  logic [4:0]       ing_bytes [LANES];
+  logic [LANES-1:0] ing_last;
+
+  // Drain ports
+  logic [PORTS-1:0] drn_req_valid;
+  logic [2:0]       drn_req_stream [PORTS];
+  wire  [PORTS-1:0] drn_req_ready;
+  wire  [PORTS-1:0] drn_rsp_valid;
+  wire  [127:0]     drn_rsp_data [PORTS];
+  wire  [4:0]       drn_rsp_count [PORTS];
+  wire  [PORTS-1:0] drn_rsp_last;
+  wire  [7:0]       drn_avail [PORTS];
+
+  // AXI4-Lite
+  logic        axi_awvalid;
+  wire         axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  wire         axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  wire         axi_bvalid;
+  logic        axi_bready;
+  wire  [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  wire         axi_arready;
+  logic [11:0] axi_araddr;
+  wire         axi_rvalid;
+  logic        axi_rready;
+  wire  [31:0] axi_rdata;
+  wire  [1:0]  axi_rresp;
+
+  rfd_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ctl_clk(ctl_clk),
+    .ctl_rst_n(ctl_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ing0_valid(ing_valid[0]),
+    .ing0_ready(ing_ready[0]),
+    .ing0_data(ing_data[0]),
+    .ing0_bytes(ing_bytes[0]),
+    .ing0_last(ing_last[0]),
+    .ing1_valid(ing_valid[1]),
+    .ing1_ready(ing_ready[1]),
+    .ing1_data(ing_data[1]),
+    .ing1_bytes(ing_bytes[1]),
+    .ing1_last(ing_last[1]),
+    .ing2_valid(ing_valid[2]),
+    .ing2_ready(ing_ready[2]),
+    .ing2_data(ing_data[2]),
+    .ing2_bytes(ing_bytes[2]),
+    .ing2_last(ing_last[2]),
+    .ing3_valid(ing_valid[3]),
+    .ing3_ready(ing_ready[3]),
+    .ing3_data(ing_data[3]),
+    .ing3_bytes(ing_bytes[3]),
+    .ing3_last(ing_last[3]),
+    .ing4_valid(ing_valid[4]),
+    .ing4_ready(ing_ready[4]),
+    .ing4_data(ing_data[4]),
+    .ing4_bytes(ing_bytes[4]),
+    .ing4_last(ing_last[4]),
+    .ing5_valid(ing_valid[5]),
+    .ing5_ready(ing_ready[5]),
+    .ing5_data(ing_data[5]),
+    .ing5_bytes(ing_bytes[5]),
+    .ing5_last(ing_last[5]),
+    .ing6_valid(ing_valid[6]),
+    .ing6_ready(ing_ready[6]),
+    .ing6_data(ing_data[6]),
+    .ing6_bytes(ing_bytes[6]),
+    .ing6_last(ing_last[6]),
+    .ing7_valid(ing_valid[7]),
+    .ing7_ready(ing_ready[7]),
+    .ing7_data(ing_data[7]),
+    .ing7_bytes(ing_bytes[7]),
+    .ing7_last(ing_last[7]),
+    .drn0_req_valid(drn_req_valid[0]),
+    .drn0_req_stream(drn_req_stream[0]),
+    .drn0_req_ready(drn_req_ready[0]),
+    .drn0_rsp_valid(drn_rsp_valid[0]),
+    .drn0_rsp_data(drn_rsp_data[0]),
+    .drn0_rsp_count(drn_rsp_count[0]),
+    .drn0_rsp_last(drn_rsp_last[0]),
+    .drn0_avail(drn_avail[0]),
+    .drn1_req_valid(drn_req_valid[1]),
+    .drn1_req_stream(drn_req_stream[1]),
+    .drn1_req_ready(drn_req_ready[1]),
+    .drn1_rsp_valid(drn_rsp_valid[1]),
+    .drn1_rsp_data(drn_rsp_data[1]),
+    .drn1_rsp_count(drn_rsp_count[1]),
+    .drn1_rsp_last(drn_rsp_last[1]),
+    .drn1_avail(drn_avail[1]),
+    .drn2_req_valid(drn_req_valid[2]),
+    .drn2_req_stream(drn_req_stream[2]),
+    .drn2_req_ready(drn_req_ready[2]),
+    .drn2_rsp_valid(drn_rsp_valid[2]),
+    .drn2_rsp_data(drn_rsp_data[2]),
+    .drn2_rsp_count(drn_rsp_count[2]),
+    .drn2_rsp_last(drn_rsp_last[2]),
+    .drn2_avail(drn_avail[2]),
+    .drn3_req_valid(drn_req_valid[3]),
+    .drn3_req_stream(drn_req_stream[3]),
+    .drn3_req_ready(drn_req_ready[3]),
+    .drn3_rsp_valid(drn_rsp_valid[3]),
+    .drn3_rsp_data(drn_rsp_data[3]),
+    .drn3_rsp_count(drn_rsp_count[3]),
+    .drn3_rsp_last(drn_rsp_last[3]),
+    .drn3_avail(drn_avail[3]),
+    .drn4_req_valid(drn_req_valid[4]),
+    .drn4_req_stream(drn_req_stream[4]),
+    .drn4_req_ready(drn_req_ready[4]),
+    .drn4_rsp_valid(drn_rsp_valid[4]),
+    .drn4_rsp_data(drn_rsp_data[4]),
+    .drn4_rsp_count(drn_rsp_count[4]),
+    .drn4_rsp_last(drn_rsp_last[4]),
+    .drn4_avail(drn_avail[4]),
+    .drn5_req_valid(drn_req_valid[5]),
+    .drn5_req_stream(drn_req_stream[5]),
+    .drn5_req_ready(drn_req_ready[5]),
+    .drn5_rsp_valid(drn_rsp_valid[5]),
+    .drn5_rsp_data(drn_rsp_data[5]),
+    .drn5_rsp_count(drn_rsp_count[5]),
+    .drn5_rsp_last(drn_rsp_last[5]),
+    .drn5_avail(drn_avail[5]),
+    .drn6_req_valid(drn_req_valid[6]),
+    .drn6_req_stream(drn_req_stream[6]),
+    .drn6_req_ready(drn_req_ready[6]),
+    .drn6_rsp_valid(drn_rsp_valid[6]),
+    .drn6_rsp_data(drn_rsp_data[6]),
+    .drn6_rsp_count(drn_rsp_count[6]),
+    .drn6_rsp_last(drn_rsp_last[6]),
+    .drn6_avail(drn_avail[6]),
+    .drn7_req_valid(drn_req_valid[7]),
+    .drn7_req_stream(drn_req_stream[7]),
+    .drn7_req_ready(drn_req_ready[7]),
+    .drn7_rsp_valid(drn_rsp_valid[7]),
+    .drn7_rsp_data(drn_rsp_data[7]),
+    .drn7_rsp_count(drn_rsp_count[7]),
+    .drn7_rsp_last(drn_rsp_last[7]),
+    .drn7_avail(drn_avail[7]),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  // Case data
+  string        case_name;
+  logic [143:0] load_buffer [ING_DEPTH];
+  logic [143:0] ing_mem [LANES][ING_DEPTH];
+  int           ing_len [LANES];
+  int           ing_batches [LANES];
+  int           ing_batch_start [LANES][MAX_BATCHES+1];
+  logic [31:0]  info_buffer [16];
+  logic [31:0]  info [LANES][13];
+  logic [143:0] exp_mem [LANES][STREAMS][EXP_DEPTH];
+  int           exp_len [LANES][STREAMS];
+  int           exp_batches [LANES][STREAMS];
+  int           exp_batch_start [LANES][STREAMS][MAX_BATCHES+1];
+
+  // Ingest drivers
+  bit feed_on [LANES];
+  int feed_next [LANES];
+  int feed_stop [LANES];
+  int feed_offered [LANES];
+  int feed_gap [LANES];
+  bit feed_ready_seen [LANES];
+  int feed_first_edge [LANES];
+  int feed_last_edge [LANES];
+  int feed_count [LANES];
+
+  // Drain coders
+  int port_lane [PORTS];
+  bit coder_on [PORTS];
+  bit coder_shuffle;
+  int coder_next [PORTS];
+  int stream_order [LANES][STREAMS];
+  int req_hold [PORTS];
+  bit req_ready_seen [PORTS];
+  int inflight_edge [PORTS][INFLIGHT_DEPTH];
+  int inflight_lane [PORTS][INFLIGHT_DEPTH];
+  int inflight_stream [PORTS][INFLIGHT_DEPTH];
+  int inflight_head [PORTS];
+  int inflight_count [PORTS];
+  int stream_inflight [PORTS][STREAMS];
+  bit rsp_ignore;
+  int latency_max;
+  int unsigned last_request_edge;
+
+  // Expected streams
+  int exp_ptr [LANES][STREAMS];
+  int exp_stop [LANES][STREAMS];
+  bit exp_skipping [LANES][STREAMS];
+  int words_checked;
+  int empty_responses;
+  int skipped_words;
+
+  // Register expectations
+  logic [7:0]  lane_enabled;
+  bit          lane_check;
+  logic [31:0] map_next;
+  logic [31:0] reg_map;
+  logic [7:0]  reg_lane_en;
+  bit          map_armed;
+  bit          map_settling;
+
+  // Reset monitors
+  bit          core_in_reset;
+  int unsigned core_low_edge;
+  int unsigned core_high_edge;
+  bit          core_opening;
+  bit          open_check_ports;
+  logic [7:0]  ing_opened;
+  logic [7:0]  req_opened;
+  bit          ctl_in_reset;
+  int unsigned ctl_low_edge;
+  int unsigned ctl_high_edge;
+  bit          ctl_was_reset;
+
+  // AXI master
+  bit          write_start;
+  bit          write_busy;
+  bit          write_aw_done;
+  bit          write_w_done;
+  logic [11:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_result;
+  int unsigned write_aw_edge;
+  int unsigned write_b_edge;
+  bit          read_start;
+  bit          read_busy;
+  logic [11:0] read_addr;
+  logic [31:0] read_data;
+  int          read_result;
+  int unsigned read_ar_edge;
+  int unsigned read_r_edge;
+  bit          awready_seen;
+  bit          wready_seen;
+  bit          arready_seen;
+  bit          bvalid_seen;
+  bit          rvalid_seen;
+  logic [1:0]  bresp_seen;
+  logic [1:0]  rresp_seen;
+  logic [31:0] rdata_seen;
+
+  // MBIST port watch
+  bit          mbist_watch;
+  bit          mbist_closed_seen;
+  bit          mbist_open_seen;
+  int unsigned mbist_close_edge;
+  int unsigned mbist_open_edge;
+
+  // Keep loop bounds in variables. Verilator unrolls loops with constant bounds and
+  // inlines every task, which made the bench too large to compile.
+  int          lane_total;
+  int          port_total;
+  int          stream_total;
+  int          stream_inflight_limit;
+
+  // Run control
+  string       test_name;
+  int unsigned watchdog_edges;
+  int          error_count;
+  string       first_error;
+  bit [31:0]   random_state;
+
+  // Report errors
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) first_error = message;
+    if (error_count <= 40) $display("[%0d] ERROR %s", edge_count, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0d] %0d errors in run %s", edge_count, error_count, test_name);
+      $display("BENCH FAIL %s", first_error);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void abort(string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  // Draw pseudo-random numbers
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random_next() % limit);
+  endfunction
+
+  // Load one case
+  task automatic load_hex(string path, int depth);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) abort($sformatf("cannot open %s", path));
+    $fclose(handle);
+    for (int i = 0; i < depth; i++) load_buffer[i] = '1;
+    $readmemh(path, load_buffer);
+  endtask
+
+  task automatic load_case(string name);
+    string path;
+    int lines;
+    int batch;
+    $display("[%0d] loading case %s", edge_count, name);
+    case_name = name;
+    for (int l = 0; l < lane_total; l++) begin
+
+      // Read ingest beats
+      path = $sformatf("tests/cases/%s.lane%0d.ing.hex", name, l);
+      load_hex(path, ING_DEPTH);
+      lines = -1;
+      batch = 0;
+      ing_batch_start[l][0] = 0;
+      for (int i = 0; i < ING_DEPTH; i++) begin
+        if (load_buffer[i][143]) abort($sformatf("%s ends without its end line", path));
+        if (load_buffer[i][136]) begin
+          lines = i;
+          break;
+        end
+        ing_mem[l][i] = load_buffer[i];
+        if (load_buffer[i][133]) begin
+          if (batch >= MAX_BATCHES) abort($sformatf("%s has over %0d batches", path, MAX_BATCHES));
+          batch++;
+          ing_batch_start[l][batch] = i + 1;
+        end
+      end
+      if (lines < 0) abort($sformatf("%s is longer than %0d lines", path, ING_DEPTH));
+      ing_len[l] = lines;
+      ing_batches[l] = batch;
+
+      // Read counts
+      path = $sformatf("tests/cases/%s.lane%0d.info.hex", name, l);
+      for (int i = 0; i < 16; i++) info_buffer[i] = '1;
+      begin
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) abort($sformatf("cannot open %s", path));
+        $fclose(handle);
+      end
+      $readmemh(path, info_buffer);
+      for (int i = 0; i < 13; i++) info[l][i] = info_buffer[i];
+      if (info[l][0] != ing_len[l]) begin
+        abort($sformatf("%s gives %0d beats, the ingest file holds %0d", path, info[l][0], ing_len[l]));
+      end
+      if (info[l][2] != ing_batches[l]) begin
+        abort($sformatf("%s gives %0d batches, the ingest file holds %0d", path, info[l][2], ing_batches[l]));
+      end
+
+      // Read expected streams
+      for (int s = 0; s < stream_total; s++) begin
+        path = $sformatf("tests/cases/%s.lane%0d.s%0d.hex", name, l, s);
+        load_hex(path, EXP_DEPTH);
+        lines = -1;
+        batch = 0;
+        exp_batch_start[l][s][0] = 0;
+        for (int i = 0; i < EXP_DEPTH; i++) begin
+          if (load_buffer[i][143]) abort($sformatf("%s ends without its end line", path));
+          if (load_buffer[i][136]) begin
+            lines = i;
+            break;
+          end
+          exp_mem[l][s][i] = load_buffer[i];
+          if (load_buffer[i][133] || load_buffer[i][137]) begin
+            if (batch >= MAX_BATCHES) abort($sformatf("%s has over %0d batches", path, MAX_BATCHES));
+            batch++;
+            exp_batch_start[l][s][batch] = i + 1;
+          end
+        end
+        if (lines < 0) abort($sformatf("%s is longer than %0d lines", path, EXP_DEPTH));
+        if (lines != int'(info[l][5+s])) begin
+          abort($sformatf("%s holds %0d lines, the info file gives %0d", path, lines, info[l][5+s]));
+        end
+        if (batch != ing_batches[l]) begin
+          abort($sformatf("%s ends %0d batches, the ingest file %0d", path, batch, ing_batches[l]));
+        end
+        exp_len[l][s] = lines;
+        exp_batches[l][s] = batch;
+      end
+    end
+    $display("[%0d] case %s: beats per lane %0d %0d %0d %0d %0d %0d %0d %0d", edge_count, name,
+             ing_len[0], ing_len[1], ing_len[2], ing_len[3], ing_len[4], ing_len[5], ing_len[6], ing_len[7]);
+  endtask
+
+  // Plan traffic of a range of batches
+  function automatic void plan_lane(int l, int first, int last);
+    if (last >= ing_batches[l]) last = ing_batches[l] - 1;
+    if (first > last) begin
+      feed_next[l] = ing_len[l];
+      feed_stop[l] = ing_len[l];
+      for (int s = 0; s < stream_total; s++) begin
+        exp_ptr[l][s] = exp_len[l][s];
+        exp_stop[l][s] = exp_len[l][s];
+        exp_skipping[l][s] = 1'b0;
+      end
+      return;
+    end
+    feed_next[l] = ing_batch_start[l][first];
+    feed_stop[l] = ing_batch_start[l][last+1];
+    feed_on[l] = 1'b1;
+    for (int s = 0; s < stream_total; s++) begin
+      exp_ptr[l][s] = exp_batch_start[l][s][first];
+      exp_stop[l][s] = exp_batch_start[l][s][last+1];
+      exp_skipping[l][s] = 1'b0;
+    end
+  endfunction
+
+  // Extend the planned traffic by further batches
+  function automatic void extend_lane(int l, int last);
+    if (last >= ing_batches[l]) last = ing_batches[l] - 1;
+    feed_stop[l] = ing_batch_start[l][last+1];
+    for (int s = 0; s < stream_total; s++) exp_stop[l][s] = exp_batch_start[l][s][last+1];
+  endfunction
+
+  function automatic void plan_all(int first, int last);
+    for (int l = 0; l < lane_total; l++) plan_lane(l, first, last);
+  endfunction
+
+  function automatic bit feeds_done();
+    for (int l = 0; l < lane_total; l++) begin
+      if (feed_next[l] < feed_stop[l] || ing_valid[l]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit lane_drained(int l);
+    for (int s = 0; s < stream_total; s++) begin
+      if (exp_ptr[l][s] < exp_stop[l][s] || exp_skipping[l][s]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit streams_done();
+    for (int l = 0; l < lane_total; l++) begin
+      if (!lane_drained(l)) return 1'b0;
+    end
+    for (int p = 0; p < port_total; p++) begin
+      if (inflight_count[p] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string progress_text();
+    string text;
+    int beats;
+    beats = 0;
+    for (int l = 0; l < lane_total; l++) beats += feed_count[l];
+    text = $sformatf("%0d beats in, %0d words checked, %0d empty responses", beats, words_checked, empty_responses);
+    for (int l = 0; l < lane_total; l++) begin
+      if (!lane_drained(l)) text = {text, $sformatf(", lane %0d waits", l)};
+    end
+    return text;
+  endfunction
+
+  // Drive one ingest beat
+  function automatic void offer_beat(int l);
+    logic [143:0] line;
+    line = ing_mem[l][feed_next[l]];
+    ing_valid[l] = 1'b1;
+    ing_data[l] = line[127:0];
+    ing_bytes[l] = line[132:128];
+    ing_last[l] = line[133];
+    feed_offered[l] = feed_next[l];
+  endfunction
+
+  function automatic void feed_cycle(int l, int unsigned now);
+    bit moved;
+    moved = ing_valid[l] && feed_ready_seen[l];
+    if (moved) begin
+      if (feed_first_edge[l] < 0) feed_first_edge[l] = now;
+      feed_last_edge[l] = now;
+      feed_count[l]++;
+      feed_next[l] = feed_offered[l] + 1;
+      if (lane_check && !lane_enabled[l]) fail($sformatf("lane %0d took a beat while disabled", l));
+    end
+    feed_ready_seen[l] = ing_ready[l];
+    if (ing_valid[l] && !moved) return;
+    if (feed_on[l] && feed_next[l] < feed_stop[l] && !(feed_gap[l] > 0 && random_below(100) < feed_gap[l])) begin
+      offer_beat(l);
+    end else begin
+      ing_valid[l] = 1'b0;
+    end
+  endfunction
+
+  // Check one drain response
+  function automatic void check_word(int p, int l, int s, logic [127:0] data, logic [4:0] count, logic last);
+    logic [143:0] line;
+    if (exp_skipping[l][s]) begin
+      skipped_words++;
+      if (last === 1'b1) begin
+        exp_skipping[l][s] = 1'b0;
+        exp_ptr[l][s]++;
+      end
+      return;
+    end
+    if (exp_ptr[l][s] >= exp_stop[l][s]) begin
+      fail($sformatf("port %0d lane %0d stream %0d: word beyond the expected end (count %0d last %0d data %h)",
+                     p, l, s, count, last, data));
+      return;
+    end
+    line = exp_mem[l][s][exp_ptr[l][s]];
+    if (line[137]) begin
+      skipped_words++;
+      if (last === 1'b1) exp_ptr[l][s]++;
+      else exp_skipping[l][s] = 1'b1;
+      return;
+    end
+    if (data !== line[127:0] || count !== line[132:128] || last !== line[133]) begin
+      fail($sformatf("port %0d lane %0d stream %0d line %0d: got count %0d last %0d data %h, expected count %0d last %0d data %h",
+                     p, l, s, exp_ptr[l][s], count, last, data, line[132:128], line[133], line[127:0]));
+    end
+    exp_ptr[l][s]++;
+    words_checked++;
+  endfunction
+
+  // Pick the next stream to request
+  function automatic int choose_stream(int p);
+    int l;
+    int s;
+    l = port_lane[p];
+    if (l >= LANES) return -1;
+    for (int k = 0; k < stream_total; k++) begin
+      if (coder_shuffle) begin
+        s = stream_order[l][k];
+        if (drn_avail[p][s]) begin
+          if (stream_inflight[p][s] < stream_inflight_limit) return s;
+          return -1;
+        end
+      end else begin
+        s = (coder_next[p] + k) % STREAMS;
+        if (drn_avail[p][s] && stream_inflight[p][s] < stream_inflight_limit) begin
+          coder_next[p] = (s + 1) % STREAMS;
+          return s;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void clear_inflight(int p);
+    inflight_head[p] = 0;
+    inflight_count[p] = 0;
+    for (int s = 0; s < stream_total; s++) stream_inflight[p][s] = 0;
+  endfunction
+
+  function automatic void drain_cycle(int p, int unsigned now);
+    bit taken;
+    int slot;
+    int l;
+    int s;
+
+    // Match the response to the request six edges back
+    if (inflight_count[p] > 0 && inflight_edge[p][inflight_head[p]] + LATENCY == int'(now)) begin
+      l = inflight_lane[p][inflight_head[p]];
+      s = inflight_stream[p][inflight_head[p]];
+      inflight_head[p] = (inflight_head[p] + 1) % INFLIGHT_DEPTH;
+      inflight_count[p]--;
+      stream_inflight[p][s]--;
+      if (drn_rsp_valid[p]) begin
+        if (latency_max < LATENCY) latency_max = LATENCY;
+        check_word(p, l, s, drn_rsp_data[p], drn_rsp_count[p], drn_rsp_last[p]);
+      end else begin
+        empty_responses++;
+      end
+    end else if (drn_rsp_valid[p] && !rsp_ignore) begin
+      if (inflight_count[p] > 0) begin
+        fail($sformatf("port %0d: response %0d edges after the oldest open request, expected %0d",
+                       p, int'(now) - inflight_edge[p][inflight_head[p]], LATENCY));
+        if (latency_max < int'(now) - inflight_edge[p][inflight_head[p]]) begin
+          latency_max = int'(now) - inflight_edge[p][inflight_head[p]];
+        end
+      end else begin
+        fail($sformatf("port %0d: response with no open request", p));
+      end
+    end
+
+    // Record a request taken at this edge
+    taken = drn_req_valid[p] && req_ready_seen[p];
+    if (taken) begin
+      l = port_lane[p];
+      s = int'(drn_req_stream[p]);
+      if (l >= LANES) fail($sformatf("port %0d took a request while it serves no lane", p));
+      if (inflight_count[p] >= INFLIGHT_DEPTH) abort($sformatf("port %0d: request queue overflow", p));
+      slot = (inflight_head[p] + inflight_count[p]) % INFLIGHT_DEPTH;
+      inflight_edge[p][slot] = int'(now);
+      inflight_lane[p][slot] = l;
+      inflight_stream[p][slot] = s;
+      inflight_count[p]++;
+      stream_inflight[p][s]++;
+      if (req_hold[p] == s) req_hold[p] = -1;
+      last_request_edge = now;
+    end
+    req_ready_seen[p] = drn_req_ready[p];
+    if (drn_req_valid[p] && !taken) return;
+
+    // Raise the next request
+    s = -1;
+    if (req_hold[p] >= 0) begin
+      s = req_hold[p];
+    end else if (coder_on[p] && drn_req_ready[p] && port_lane[p] < LANES && inflight_count[p] < INFLIGHT_DEPTH - 2) begin
+      s = choose_stream(p);
+    end
+    if (s >= 0) begin
+      drn_req_valid[p] = 1'b1;
+      drn_req_stream[p] = 3'(s);
+    end else begin
+      drn_req_valid[p] = 1'b0;
+    end
+  endfunction
+
+  // Start AXI4-Lite transfers
+  function automatic void raise_write();
+    write_start = 1'b0;
+    write_busy = 1'b1;
+    write_aw_done = 1'b0;
+    write_w_done = 1'b0;
+    write_result = -1;
+    axi_awvalid = 1'b1;
+    axi_awaddr = write_addr;
+    axi_wvalid = 1'b1;
+    axi_wdata = write_data;
+    axi_wstrb = write_strobe;
+  endfunction
+
+  function automatic void raise_read();
+    read_start = 1'b0;
+    read_busy = 1'b1;
+    read_result = -1;
+    axi_arvalid = 1'b1;
+    axi_araddr = read_addr;
+  endfunction
+
+  function automatic void write_begin(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    if (write_start || write_busy) abort("AXI write started while one is open");
+    write_addr = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_result = -1;
+    if (ctl_clk && ctl_rst_n) raise_write();
+    else write_start = 1'b1;
+  endfunction
+
+  function automatic void read_begin(logic [11:0] address);
+    if (read_start || read_busy) abort("AXI read started while one is open");
+    read_addr = address;
+    read_result = -1;
+    if (ctl_clk && ctl_rst_n) raise_read();
+    else read_start = 1'b1;
+  endfunction
+
+  // Drop AXI4-Lite transfers for a control reset
+  function automatic void axi_drop();
+    if (write_busy || write_start) write_result = RESP_DROPPED;
+    if (read_busy || read_start) read_result = RESP_DROPPED;
+    write_busy = 1'b0;
+    write_start = 1'b0;
+    read_busy = 1'b0;
+    read_start = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+  endfunction
+
+  function automatic void axi_cycle(int unsigned now);
+    bit aw_moved;
+    bit w_moved;
+    bit b_moved;
+    bit ar_moved;
+    bit r_moved;
+    aw_moved = axi_awvalid && awready_seen;
+    w_moved = axi_wvalid && wready_seen;
+    b_moved = bvalid_seen && axi_bready;
+    ar_moved = axi_arvalid && arready_seen;
+    r_moved = rvalid_seen && axi_rready;
+    if (!ctl_rst_n) begin
+      axi_drop();
+    end else begin
+
+      // Close write phases
+      if (b_moved) begin
+        if (!write_busy || !write_aw_done || !write_w_done) begin
+          fail("AXI write response without an open write");
+        end else begin
+          write_result = int'(bresp_seen);
+          write_b_edge = now;
+          write_busy = 1'b0;
+        end
+      end
+      if (aw_moved) begin
+        axi_awvalid = 1'b0;
+        write_aw_done = 1'b1;
+        write_aw_edge = now;
+      end
+      if (w_moved) begin
+        axi_wvalid = 1'b0;
+        write_w_done = 1'b1;
+      end
+
+      // Close read phases
+      if (r_moved) begin
+        if (!read_busy || axi_arvalid) begin
+          fail("AXI read data without an open read");
+        end else begin
+          read_result = int'(rresp_seen);
+          read_data = rdata_seen;
+          read_r_edge = now;
+          read_busy = 1'b0;
+        end
+      end
+      if (ar_moved) begin
+        axi_arvalid = 1'b0;
+        read_ar_edge = now;
+      end
+
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      if (write_start) raise_write();
+      if (read_start) raise_read();
+    end
+    awready_seen = axi_awready;
+    wready_seen = axi_wready;
+    arready_seen = axi_arready;
+    bvalid_seen = axi_bvalid;
+    bresp_seen = axi_bresp;
+    rvalid_seen = axi_rvalid;
+    rresp_seen = axi_rresp;
+    rdata_seen = axi_rdata;
+  endfunction
+
+  // Watch the resets
+  function automatic void core_reset_monitor(int unsigned now);
+    bit closed;
+    if (!core_rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_low_edge = now;
+        core_opening = 1'b0;
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_high_edge = now;
+      core_opening = (now >= core_low_edge + 4);
+      ing_opened = '0;
+      req_opened = '0;
+    end
+    closed = (core_in_reset && now >= core_low_edge + 3) || (!core_in_reset && core_opening && now == core_high_edge);
+    if (closed) begin
+      if (ing_ready != '0) fail($sformatf("ingest ready %b in core reset", ing_ready));
+      if (drn_req_ready != '0) fail($sformatf("drain request ready %b in core reset", drn_req_ready));
+    end
+    if (core_opening && !core_in_reset && now > core_high_edge) begin
+      ing_opened = ing_opened | ing_ready;
+      req_opened = req_opened | drn_req_ready;
+      if (now == core_high_edge + OPEN_BOUND) begin
+        core_opening = 1'b0;
+        for (int l = 0; l < lane_total; l++) begin
+          if (lane_enabled[l] && !ing_opened[l]) fail($sformatf("ing%0d_ready not up %0d cycles after core reset", l, OPEN_BOUND));
+        end
+        if (open_check_ports) begin
+          for (int p = 0; p < port_total; p++) begin
+            if (port_lane[p] < LANES && !req_opened[p]) begin
+              fail($sformatf("drn%0d_req_ready not up %0d cycles after core reset", p, OPEN_BOUND));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ctl_reset_monitor(int unsigned now);
+    bit closed;
+    if (!ctl_rst_n) begin
+      if (!ctl_in_reset) begin
+        ctl_in_reset = 1'b1;
+        ctl_low_edge = now;
+      end
+    end else if (ctl_in_reset) begin
+      ctl_in_reset = 1'b0;
+      ctl_high_edge = now;
+      ctl_was_reset = 1'b1;
+    end
+    closed = (ctl_in_reset && now >= ctl_low_edge + 4) || (!ctl_in_reset && ctl_was_reset && now <= ctl_high_edge + 2);
+    if (closed && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      fail($sformatf("AXI ready or valid output high in control reset (aw %b w %b ar %b b %b r %b)",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    end
+  endfunction
+
+  // Watch ports
+  function automatic void port_monitor(int unsigned now);
+    bit closed;
+    if (map_armed && write_aw_done) begin
+      if (drn_req_ready == '0) begin
+        for (int p = 0; p < port_total; p++) port_lane[p] = int'(map_next[4*p +: 4]);
+        map_armed = 1'b0;
+        $display("[%0d] drain ports closed, bench map now %h", now, map_next);
+      end
+    end
+    if (!map_armed && !map_settling && !core_in_reset) begin
+      for (int p = 0; p < port_total; p++) begin
+        if (port_lane[p] >= LANES && (drn_req_ready[p] || drn_avail[p] != 0)) begin
+          fail($sformatf("port %0d serves no lane but shows req_ready %b avail %b", p, drn_req_ready[p], drn_avail[p]));
+        end
+      end
+    end
+    if (lane_check) begin
+      for (int l = 0; l < lane_total; l++) begin
+        if (!lane_enabled[l] && ing_ready[l]) fail($sformatf("ing%0d_ready high while the lane is disabled", l));
+      end
+    end
+    if (mbist_watch) begin
+      closed = (ing_ready == '0) && (drn_req_ready == '0);
+      if (!mbist_closed_seen && closed) begin
+        mbist_closed_seen = 1'b1;
+        mbist_close_edge = now;
+      end else if (mbist_closed_seen && !mbist_open_seen && !closed) begin
+        mbist_open_seen = 1'b1;
+        mbist_open_edge = now;
+      end
+    end
+  endfunction
+
+  // Advance one core cycle
+  function automatic void bench_cycle();
+    int unsigned now;
+    now = edge_count;
+    if (now >= watchdog_edges) abort($sformatf("watchdog at %0d cycles: %s", now, progress_text()));
+    if (now % 10000 == 0) $display("[%0d] %s", now, progress_text());
+    core_reset_monitor(now);
+    if (ctl_clk) ctl_reset_monitor(now);
+    for (int l = 0; l < lane_total; l++) feed_cycle(l, now);
+    for (int p = 0; p < port_total; p++) drain_cycle(p, now);
+    if (ctl_clk) axi_cycle(now);
+    port_monitor(now);
+  endfunction
+
+  // Run the models once a cycle. The sequence waits on the event, so it always acts
+  // after the models within the same falling edge.
+  event cycle_done;
+
+  always @(negedge core_clk) begin
+    bench_cycle();
+    -> cycle_done;
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic sync_ctl();
+    tick();
+    while (!ctl_clk) tick();
+  endtask
+
+  // Wait for AXI4-Lite transfers
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output int result);
+    int waited;
+    write_begin(address, data, strobe);
+    waited = 0;
+    while ((write_start || write_busy) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) abort($sformatf("AXI write to %h got no response", address));
+    result = write_result;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output int result);
+    int waited;
+    read_begin(address);
+    waited = 0;
+    while ((read_start || read_busy) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) abort($sformatf("AXI read of %h got no response", address));
+    data = read_data;
+    result = read_result;
+  endtask
+
+  task automatic write_expect(logic [11:0] address, logic [31:0] data, int expected, string what);
+    int result;
+    axi_write(address, data, 4'hF, result);
+    if (result != expected) fail($sformatf("%s: write of %h to %h got response %0d, expected %0d", what, data, address, result, expected));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    int result;
+    axi_read(address, data, result);
+    if (result != RESP_OKAY) fail($sformatf("%s: read of %h got response %0d", what, address, result));
+    else if ((data & mask) != (expected & mask)) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected & mask));
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] data);
+    int result;
+    axi_read(address, data, result);
+    if (result != RESP_OKAY) fail($sformatf("read of %h got response %0d", address, result));
+  endtask
+
+  // Stop every source for a core reset
+  function automatic void stop_sources();
+    for (int l = 0; l < lane_total; l++) begin
+      ing_valid[l] = 1'b0;
+      feed_on[l] = 1'b0;
+    end
+    for (int p = 0; p < port_total; p++) begin
+      drn_req_valid[p] = 1'b0;
+      req_hold[p] = -1;
+      clear_inflight(p);
+    end
+  endfunction
+
+  function automatic void set_map(logic [31:0] value);
+    for (int p = 0; p < port_total; p++) port_lane[p] = int'(value[4*p +: 4]);
+  endfunction
+
+  function automatic logic [31:0] map_value();
+    logic [31:0] value;
+    for (int p = 0; p < port_total; p++) value[4*p +: 4] = 4'(port_lane[p]);
+    return value;
+  endfunction
+
+  function automatic void coders(bit on);
+    for (int p = 0; p < port_total; p++) coder_on[p] = on;
+  endfunction
+
+  // Draw a full one-to-one map
+  function automatic logic [31:0] random_map();
+    int order [LANES];
+    int j;
+    int swap;
+    logic [31:0] value;
+    for (int l = 0; l < lane_total; l++) order[l] = l;
+    for (int l = lane_total - 1; l > 0; l--) begin
+      j = random_below(l + 1);
+      swap = order[l];
+      order[l] = order[j];
+      order[j] = swap;
+    end
+    for (int p = 0; p < port_total; p++) value[4*p +: 4] = 4'(order[p]);
+    return value;
+  endfunction
+
+  // Wait for the ports after a reset
+  task automatic wait_open();
+    int waited;
+    waited = 0;
+    while (waited < 64) begin
+      bit open;
+      open = 1'b1;
+      for (int l = 0; l < lane_total; l++) if (lane_enabled[l] && !ing_ready[l]) open = 1'b0;
+      for (int p = 0; p < port_total; p++) if (port_lane[p] < LANES && !drn_req_ready[p]) open = 1'b0;
+      if (open) break;
+      tick();
+      waited++;
+    end
+    if (waited >= 64) abort("ports did not open after reset");
+  endtask
+
+  task automatic reset_both();
+    sync_ctl();
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    axi_drop();
+    stop_sources();
+    rsp_ignore = 1'b1;
+    ticks(8);
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    rsp_ignore = 1'b0;
+    reg_map = MAP_IDENTITY;
+    reg_lane_en = '1;
+    set_map(MAP_IDENTITY);
+    lane_enabled = '1;
+    $display("[%0d] both resets released", edge_count);
+    wait_open();
+  endtask
+
+  // Pulse the core reset and restart all lanes from their first batch
+  task automatic core_reset_restart(int length, int last_batch);
+    core_rst_n = 1'b0;
+    stop_sources();
+    rsp_ignore = 1'b1;
+    ticks(length);
+    core_rst_n = 1'b1;
+    rsp_ignore = 1'b0;
+    set_map(reg_map);
+    lane_enabled = reg_lane_en;
+    restart_lanes(last_batch, 1'b0);
+  endtask
+
+  function automatic void restart_lanes(int last_batch, bit probe);
+    for (int l = 0; l < lane_total; l++) begin
+      if (lane_enabled[l]) plan_lane(l, 0, last_batch);
+      else plan_lane(l, 1, 0);
+      if (feed_on[l] && feed_next[l] < feed_stop[l]) offer_beat(l);
+    end
+    if (probe) begin
+      for (int p = 0; p < port_total; p++) begin
+        if (port_lane[p] < LANES) begin
+          req_hold[p] = 0;
+          drn_req_valid[p] = 1'b1;
+          drn_req_stream[p] = 3'd0;
+        end
+      end
+    end
+  endfunction
+
+  task automatic run_until_drained(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(feeds_done() && streams_done()) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (waited >= limit) abort($sformatf("%s not done after %0d cycles: %s", what, limit, progress_text()));
+    $display("[%0d] %s done: %s", edge_count, what, progress_text());
+  endtask
+
+  // Check an idle design
+  task automatic check_quiet(logic [7:0] errors, string what);
+    ticks(12);
+    for (int p = 0; p < port_total; p++) begin
+      if (drn_avail[p] != 0) fail($sformatf("%s: port %0d avail %b with every stream read out", what, p, drn_avail[p]));
+    end
+    read_expect(REG_LANE_IDLE, 32'hFF, '1, {what, ", LANE_IDLE"});
+    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, {what, ", LANE_ERR"});
+  endtask
+
+  // Change the map with the coders paused
+  task automatic map_quiet(logic [31:0] value);
+    int waited;
+    logic [31:0] status;
+    coders(1'b0);
+    waited = 0;
+    while (waited < 64) begin
+      bit busy;
+      busy = 1'b0;
+      for (int p = 0; p < port_total; p++) if (inflight_count[p] != 0 || drn_req_valid[p]) busy = 1'b1;
+      if (!busy) break;
+      tick();
+      waited++;
+    end
+    write_expect(REG_DRAIN_MAP, value, RESP_OKAY, "map change");
+    reg_map = value;
+    waited = 0;
+    do begin
+      read_value(REG_STATUS, status);
+      waited++;
+    end while (status[1] && waited < 32);
+    if (status[1]) fail("STATUS bit 1 stays set after a map change");
+    set_map(value);
+    read_expect(REG_DRAIN_MAP, value, '1, "map read back");
+    coders(1'b1);
+  endtask
+
+  // Run MBIST and collect its result
+  task automatic mbist_start_and_wait(output logic [31:0] status, output int own_cycles, input bit offer);
+    logic [31:0] value;
+    int waited;
+    int unsigned start;
+    bit running_seen;
+    bit second_start;
+    int polls;
+    mbist_watch = 1'b1;
+    mbist_closed_seen = 1'b0;
+    mbist_open_seen = 1'b0;
+    running_seen = 1'b0;
+    own_cycles = -1;
+    write_expect(REG_MBIST_CTRL, 32'h1, RESP_OKAY, "MBIST start");
+    start = edge_count;
+    $display("[%0d] MBIST started", start);
+
+    // Offer traffic once the ports are closed
+    waited = 0;
+    while (!mbist_closed_seen && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (!mbist_closed_seen) abort("ports did not close after the MBIST start");
+    if (offer) begin
+      plan_all(0, 1);
+      req_hold[0] = 0;
+    end
+
+    // Poll the status
+    polls = 0;
+    second_start = 1'b0;
+    do begin
+      read_value(REG_MBIST_STATUS, status);
+      polls++;
+      if (status[0]) running_seen = 1'b1;
+      if (offer && running_seen && !second_start && edge_count > start + 1000) begin
+        second_start = 1'b1;
+        $display("[%0d] MBIST start written again while running", edge_count);
+        write_expect(REG_MBIST_CTRL, 32'h1, RESP_OKAY, "MBIST start while running");
+      end
+      if (polls % 256 == 8 && !status[1] && !status[3]) begin
+        read_expect(REG_STATUS, 32'h4, 32'h5, "STATUS while MBIST runs");
+      end
+    end while (!status[1] && !status[3] && edge_count < start + 40000);
+    if (!status[1] && !status[3]) abort("MBIST did not finish within 40000 cycles");
+    waited = 0;
+    while (!mbist_open_seen && waited < 200) begin
+      tick();
+      waited++;
+    end
+    mbist_watch = 1'b0;
+    if (!mbist_open_seen) abort("ports did not open after MBIST");
+    if (!status[3] && !running_seen) fail("MBIST_STATUS bit 0 never seen during the run");
+    own_cycles = int'(mbist_open_edge - mbist_close_edge);
+    $display("[%0d] MBIST status %h, ports closed for %0d cycles", edge_count, status, own_cycles);
+  endtask
+
+  // Print the BIST map result
+  task automatic mbist_report(logic [71:0] fails);
+    string line;
+    $display("lane  m0 m1 m2 m3 m4 m5 m6 m7 m8");
+    for (int l = 0; l < lane_total; l++) begin
+      line = $sformatf("%4d ", l);
+      for (int m = 0; m < 9; m++) line = {line, fails[9*l + m] ? "  F" : "  P"};
+      $display("%s", line);
+    end
+  endtask
+
+  task automatic mbist_check(logic [71:0] expected, bit traffic_after);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] fail2;
+    logic [71:0] fails;
+    int own_cycles;
+
+    read_expect(REG_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS before a run");
+    read_expect(REG_MBIST_CYCLES, 32'h0, '1, "MBIST_CYCLES before a run");
+    mbist_start_and_wait(status, own_cycles, traffic_after);
+    if (status[3]) fail("MBIST start refused on an idle design");
+    if (status[0] || !status[1]) fail($sformatf("MBIST_STATUS %h after the run, expected done", status));
+    if (status[2] != (expected != 0)) fail($sformatf("MBIST_STATUS bit 2 is %b, expected %b", status[2], expected != 0));
+
+    // Read the result
+    read_value(REG_MBIST_CYCLES, cycles);
+    read_value(REG_MBIST_FAIL0, fail0);
+    read_value(REG_MBIST_FAIL1, fail1);
+    read_value(REG_MBIST_FAIL2, fail2);
+    fails = {fail2[7:0], fail1, fail0};
+    if (fail2[31:8] != 0) fail($sformatf("MBIST_FAIL2 %h has bits above 71", fail2));
+    mbist_report(fails);
+    if (fails != expected) fail($sformatf("MBIST fail bits %h, expected %h", fails, expected));
+    $display("MBIST_CYCLES %0d, ports closed %0d cycles", cycles, own_cycles);
+    if (cycles > 30000) fail($sformatf("MBIST_CYCLES %0d over 30000", cycles));
+    if (int'(cycles) - own_cycles > 20 || own_cycles - int'(cycles) > 20) begin
+      fail($sformatf("MBIST_CYCLES %0d and the %0d cycles with closed ports differ by more than 20", cycles, own_cycles));
+    end
+    $display("FIGURE mbist_cycles %0d", cycles);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real per_record;
+    real total;
+    int measured;
+    int excess;
+    int excess_max;
+    int unsigned start;
+    load_case("workload");
+    reset_both();
+    coders(1'b1);
+    plan_all(0, MAX_BATCHES);
+    start = edge_count;
+    run_until_drained(60000, "workload");
+    total = 0.0;
+    excess_max = -1000000;
+    for (int l = 0; l < lane_total; l++) begin
+      measured = feed_last_edge[l] - feed_first_edge[l] + 1;
+      per_record = real'(measured) / real'(info[l][1]);
+      excess = measured - int'(info[l][3]);
+      if (excess > excess_max) excess_max = excess;
+      total += per_record;
+      $display("lane %0d: %0d beats, %0d records, %0d cycles, rule %0d, %0.2f cycles per record",
+               l, feed_count[l], info[l][1], measured, info[l][3], per_record);
+    end
+    $display("FIGURE cycles %0d", edge_count - start);
+    $display("FIGURE cycles_per_record %0.2f", total / LANES);
+    $display("FIGURE rule_excess_cycles %0d", excess_max);
+    $display("FIGURE drain_latency_cycles %0d", latency_max);
+    check_quiet(8'h00, "workload");
+  endtask
+
+  task automatic run_mbist();
+    load_case("short");
+    reset_both();
+    read_expect(REG_ID, 32'h5246_0108, '1, "ID");
+    coders(1'b1);
+    mbist_check(72'h0, 1'b1);
+    run_until_drained(20000, "traffic after MBIST");
+    check_quiet(8'h00, "after MBIST");
+  endtask
+
+  task automatic run_stuck();
+    string path;
+    int lane;
+    int macro;
+    int position;
+    if (!$value$plusargs("stuck_path=%s", path)) abort("run stuck needs +stuck_path");
+    lane = -1;
+    macro = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[") lane = int'(path.getc(i + 7)) - 48;
+      if (path.substr(i, i + 6) == "g_bank[") macro = 2 * (int'(path.getc(i + 7)) - 48);
+    end
+    position = -1;
+    for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 7) == "u_sram_h") position = i;
+    if (macro >= 0 && position >= 0) macro = macro + 1;
+    for (int i = 0; i + 8 < path.len(); i++) if (path.substr(i, i + 8) == "u_history") macro = 8;
+    if (lane < 0 || lane >= LANES || macro < 0) abort($sformatf("cannot place %s in the BIST map", path));
+    $display("[%0d] stuck bit in lane %0d macro %0d, fail bit %0d", edge_count, lane, macro, 9*lane + macro);
+    load_case("short");
+    reset_both();
+    mbist_check(72'h1 << (9*lane + macro), 1'b0);
+  endtask
+
+  task automatic run_edge();
+    int j;
+    int swap;
+    load_case("edge");
+    reset_both();
+
+    // Drain in a shuffled order
+    coder_shuffle = 1'b1;
+    for (int l = 0; l < lane_total; l++) begin
+      for (int s = 0; s < stream_total; s++) stream_order[l][s] = STREAMS - 1 - s;
+      if (l > 0) begin
+        for (int s = stream_total - 1; s > 0; s--) begin
+          j = random_below(s + 1);
+          swap = stream_order[l][s];
+          stream_order[l][s] = stream_order[l][j];
+          stream_order[l][j] = swap;
+        end
+      end
+      $display("lane %0d drain order %0d %0d %0d %0d %0d %0d %0d %0d", l, stream_order[l][0], stream_order[l][1],
+               stream_order[l][2], stream_order[l][3], stream_order[l][4], stream_order[l][5], stream_order[l][6], stream_order[l][7]);
+      feed_gap[l] = (l % 2 == 1) ? 15 : 0;
+    end
+    coders(1'b1);
+    plan_all(0, MAX_BATCHES);
+    run_until_drained(200000, "edge");
+    check_quiet(8'h00, "edge");
+  endtask
+
+  task automatic run_malformed();
+    int result;
+    load_case("malformed");
+    reset_both();
+    coders(1'b1);
+    plan_all(0, MAX_BATCHES);
+    run_until_drained(60000, "malformed");
+    $display("[%0d] %0d words discarded in malformed batches", edge_count, skipped_words);
+    check_quiet(8'h7F, "malformed");
+
+    // Clear the error bits
+    write_expect(REG_LANE_ERR, 32'h01, RESP_OKAY, "LANE_ERR clear lane 0");
+    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after clearing lane 0");
+    write_expect(REG_LANE_ERR, 32'h80, RESP_OKAY, "LANE_ERR clear lane 7");
+    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after clearing lane 7");
+    axi_write(REG_LANE_ERR, 32'hFF, 4'h0, result);
+    if (result != RESP_OKAY) fail($sformatf("LANE_ERR write without strobes got response %0d", result));
+    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after a write without strobes");
+    write_expect(REG_LANE_ERR, 32'hFFFF_FF7E, RESP_OKAY, "LANE_ERR clear the rest");
+    read_expect(REG_LANE_ERR, 32'h00, '1, "LANE_ERR after clearing");
+  endtask
+
+  // Write the map under traffic
+  task automatic map_write(logic [31:0] data, logic [3:0] strobe, logic [31:0] merged, bit legal, string what);
+    int result;
+    int waited;
+    logic [31:0] previous_map;
+    previous_map = map_value();
+    if (legal) begin
+      map_next = merged;
+      map_armed = 1'b1;
+      map_settling = 1'b1;
+    end
+    axi_write(REG_DRAIN_MAP, data, strobe, result);
+    if (legal) begin
+      if (result != RESP_OKAY) fail($sformatf("%s: map write %h got response %0d", what, data, result));
+      waited = 0;
+      while (map_armed && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (map_armed) begin
+        fail($sformatf("%s: drain ports never all closed for the map change", what));
+        map_armed = 1'b0;
+        set_map(merged);
+      end
+
+      // Read back once the new map is in effect
+      wait_status_settled(what);
+      map_settling = 1'b0;
+      read_expect(REG_DRAIN_MAP, merged, '1, what);
+    end else begin
+      map_armed = 1'b0;
+      if (result != RESP_SLVERR) fail($sformatf("%s: map write %h got response %0d, expected SLVERR", what, data, result));
+      read_expect(REG_DRAIN_MAP, previous_map, '1, what);
+    end
+    $display("[%0d] %s: map %h", edge_count, what, map_value());
+  endtask
+
+  task automatic run_drainmap();
+    load_case("short");
+    reset_both();
+    read_expect(REG_DRAIN_MAP, MAP_IDENTITY, '1, "DRAIN_MAP reset value");
+    coders(1'b1);
+    plan_all(0, 0);
+    ticks(20 + random_below(20));
+
+    // Reverse the map
+    map_write(32'h0123_4567, 4'hF, 32'h0123_4567, 1'b1, "reversed map");
+    run_until_drained(20000, "first batch, reversed map");
+
+    // Leave two ports without a lane
+    for (int l = 0; l < lane_total; l++) extend_lane(l, 1);
+    ticks(10);
+    map_write(32'h251F_70F3, 4'hF, 32'h251F_70F3, 1'b1, "ports 1 and 4 without a lane");
+    ticks(100);
+
+    // Refuse illegal maps
+    map_write(32'h251F_7083, 4'hF, 32'h251F_70F3, 1'b0, "lane 8 on port 1");
+    map_write(32'h251E_70F3, 4'hF, 32'h251F_70F3, 1'b0, "code 14 on port 4");
+    map_write(32'h2519_70F3, 4'hF, 32'h251F_70F3, 1'b0, "code 9 on port 4");
+    map_write(32'h251F_7033, 4'hF, 32'h251F_70F3, 1'b0, "lane 3 on ports 0 and 1");
+    map_write(32'h7654_3211, 4'hF, 32'h251F_70F3, 1'b0, "lane 1 on ports 0 and 1");
+    map_write(32'h0000_0022, 4'h1, 32'h251F_70F3, 1'b0, "lane 2 on ports 0 and 1 by strobe");
+    map_write(32'hAAAA_AA4F, 4'h1, 32'h251F_704F, 1'b1, "port 1 to lane 4 by strobe");
+    ticks(100);
+
+    // Serve every lane again
+    map_write(MAP_IDENTITY, 4'hF, MAP_IDENTITY, 1'b1, "identity map");
+    run_until_drained(20000, "second batch");
+    check_quiet(8'h00, "drain map");
+  endtask
+
+  // Start MBIST a given number of cycles after the first beat is offered
+  task automatic race_point(int offset, output int outcome);
+    logic [31:0] status;
+    int result;
+    int unsigned deadline;
+    int unsigned start;
+    core_reset_restart(4, -1);
+    wait_open();
+    sync_ctl();
+    if (offset % 2 == 1) tick();
+    plan_all(0, 0);
+    start = edge_count;
+    ticks(offset);
+    mbist_watch = 1'b1;
+    mbist_closed_seen = 1'b0;
+    mbist_open_seen = 1'b0;
+    write_begin(REG_MBIST_CTRL, 32'h1, 4'hF);
+    while (write_start || write_busy) tick();
+    if (write_result != RESP_OKAY) fail($sformatf("MBIST start at offset %0d got response %0d", offset, write_result));
+    deadline = edge_count + 40000;
+    do begin
+      read_value(REG_MBIST_STATUS, status);
+    end while (!status[1] && !status[3] && edge_count < deadline);
+    mbist_watch = 1'b0;
+    $display("[%0d] start at %0d: ports closed at %0d", edge_count, offset, int'(mbist_close_edge - start));
+    if (status[3] && !status[1] && !status[0]) begin
+      outcome = 0;
+      run_until_drained(20000, $sformatf("offset %0d refused, first batch", offset));
+      for (int l = 0; l < lane_total; l++) extend_lane(l, 1);
+      run_until_drained(20000, $sformatf("offset %0d refused, second batch", offset));
+    end else if (status[1] && !status[3] && !status[0]) begin
+      outcome = 1;
+      if (status[2]) fail($sformatf("offset %0d: MBIST found a failing macro", offset));
+      if (!feeds_done() || !streams_done()) begin
+        fail($sformatf("offset %0d: MBIST ran while a lane still held data: %s", offset, progress_text()));
+      end
+
+      // Probe every stream for words left behind
+      for (int s = 0; s < stream_total; s++) begin
+        for (int p = 0; p < port_total; p++) req_hold[p] = s;
+        while (req_hold[0] >= 0) tick();
+      end
+      ticks(LATENCY + 2);
+      for (int p = 0; p < port_total; p++) begin
+        if (drn_avail[p] != 0) fail($sformatf("offset %0d: port %0d avail %b after MBIST", offset, p, drn_avail[p]));
+      end
+
+      // Code the first batch again against a cleared history
+      plan_all(0, 0);
+      run_until_drained(20000, $sformatf("offset %0d after MBIST", offset));
+    end else begin
+      outcome = -1;
+      fail($sformatf("offset %0d: MBIST_STATUS %h", offset, status));
+    end
+  endtask
+
+  task automatic run_mbist_race();
+    int unsigned start;
+    int last_beat;
+    int drained;
+    int outcome;
+    int clean_runs;
+    int refused;
+    load_case("short");
+    reset_both();
+    coders(1'b1);
+
+    // Measure the first batch alone
+    sync_ctl();
+    start = edge_count;
+    plan_all(0, 0);
+    run_until_drained(20000, "calibration");
+    drained = int'(edge_count - start);
+    $display("[%0d] last request %0d cycles after the first offer", edge_count, int'(last_request_edge - start));
+    last_beat = 0;
+    for (int l = 0; l < lane_total; l++) if (feed_last_edge[l] - int'(start) > last_beat) last_beat = feed_last_edge[l] - int'(start);
+    $display("[%0d] last beat %0d cycles and last response %0d cycles after the first offer", edge_count, last_beat, drained);
+
+    // Sweep the start around the last beat
+    refused = 0;
+    clean_runs = 0;
+    for (int offset = last_beat - 12; offset <= last_beat + 6; offset++) begin
+      race_point(offset, outcome);
+      $display("[%0d] start at %0d: %s", edge_count, offset, outcome == 1 ? "ran" : outcome == 0 ? "refused" : "bad");
+      if (outcome == 0) refused++;
+      if (outcome == 1) clean_runs++;
+    end
+
+    // Sweep the start around the last drain requests
+    for (int offset = last_beat + 7; offset <= drained + 4 && clean_runs < 2; offset++) begin
+      race_point(offset, outcome);
+      $display("[%0d] start at %0d: %s", edge_count, offset, outcome == 1 ? "ran" : outcome == 0 ? "refused" : "bad");
+      if (outcome == 0) refused++;
+      if (outcome == 1) clean_runs++;
+    end
+    $display("[%0d] %0d starts refused, %0d ran", edge_count, refused, clean_runs);
+    if (clean_runs == 0) fail("no MBIST start in the sweep ran");
+    check_quiet(8'h00, "MBIST race");
+  endtask
+
+  // Start traffic again when the last pass is done
+  task automatic ensure_traffic();
+    if (feeds_done() && streams_done()) begin
+      core_reset_restart(4, 1);
+      wait_open();
+    end
+  endtask
+
+  task automatic wait_coders_idle();
+    int waited;
+    waited = 0;
+    while (waited < 64) begin
+      bit busy;
+      busy = 1'b0;
+      for (int p = 0; p < port_total; p++) if (inflight_count[p] != 0 || drn_req_valid[p]) busy = 1'b1;
+      if (!busy) break;
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic wait_axi_idle();
+    int waited;
+    waited = 0;
+    while ((write_start || write_busy || read_start || read_busy) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) abort("AXI transfer got no response");
+  endtask
+
+  function automatic logic [31:0] new_random_map();
+    logic [31:0] value;
+    do value = random_map(); while (value == map_value());
+    return value;
+  endfunction
+
+  // Check the registers that a core reset touches
+  task automatic check_after_core_reset(string what);
+    ticks(24);
+    read_expect(REG_STATUS, 32'h0, 32'h7, {what, ", STATUS"});
+    read_expect(REG_DRAIN_MAP, reg_map, '1, {what, ", DRAIN_MAP"});
+    read_expect(REG_LANE_EN, {24'd0, reg_lane_en}, '1, {what, ", LANE_EN"});
+    read_expect(REG_LANE_ERR, 32'h0, '1, {what, ", LANE_ERR"});
+    read_expect(REG_MBIST_STATUS, 32'h0, '1, {what, ", MBIST_STATUS"});
+    read_expect(REG_MBIST_CYCLES, 32'h0, '1, {what, ", MBIST_CYCLES"});
+  endtask
+
+  // Pulse the core reset alone, with an access in the first cycle after it
+  task automatic reset_core_alone(int phase);
+    string what;
+    what = $sformatf("core reset in ctl phase %0d", phase);
+    ensure_traffic();
+    ticks(10 + random_below(90));
+    sync_ctl();
+    if (phase == 1) tick();
+    $display("[%0d] %s, %s", edge_count, what, progress_text());
+    core_rst_n = 1'b0;
+    stop_sources();
+    rsp_ignore = 1'b1;
+    ticks(4);
+    core_rst_n = 1'b1;
+    rsp_ignore = 1'b0;
+    set_map(reg_map);
+    restart_lanes(1, 1'b1);
+    read_begin(REG_ID);
+    write_begin(REG_LANE_ERR, 32'hFF, 4'hF);
+    wait_axi_idle();
+    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+      fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
+    end
+    if (write_result != RESP_OKAY && write_result != RESP_SLVERR) fail($sformatf("%s: write right after it got response %0d", what, write_result));
+    run_until_drained(20000, what);
+    check_after_core_reset(what);
+  endtask
+
+  // Pulse the core reset in each cycle around a map write
+  task automatic reset_core_around_write(int offset);
+    string what;
+    logic [31:0] old_map;
+    logic [31:0] written;
+    logic [31:0] expected;
+    int i;
+    what = $sformatf("core reset %0d cycles after a map write", offset);
+    ensure_traffic();
+    ticks(10 + random_below(60));
+    coders(1'b0);
+    wait_coders_idle();
+    old_map = map_value();
+    written = new_random_map();
+    open_check_ports = 1'b0;
+    sync_ctl();
+    $display("[%0d] %s, map %h to %h", edge_count, what, old_map, written);
+    i = 0;
+    while (i <= offset + 4 || write_busy || write_start) begin
+      if (i == 0) write_begin(REG_DRAIN_MAP, written, 4'hF);
+      if (i == offset) begin
+        core_rst_n = 1'b0;
+        stop_sources();
+        rsp_ignore = 1'b1;
+      end
+      if (i == offset + 4) begin
+        core_rst_n = 1'b1;
+        rsp_ignore = 1'b0;
+        restart_lanes(1, 1'b0);
+      end
+      tick();
+      i++;
+      if (i > 2000) abort($sformatf("%s: no write response", what));
+    end
+    if (write_result == RESP_OKAY) expected = written;
+    else if (write_result == RESP_SLVERR) expected = old_map;
+    else begin
+      fail($sformatf("%s: write response %0d", what, write_result));
+      expected = old_map;
+    end
+    $display("[%0d] %s: write response %0d", edge_count, what, write_result);
+    reg_map = expected;
+    set_map(expected);
+    check_after_core_reset(what);
+    open_check_ports = 1'b1;
+    coders(1'b1);
+    run_until_drained(20000, what);
+  endtask
+
+  // Pulse the control reset alone under traffic
+  task automatic reset_ctl_alone();
+    string what;
+    what = "control reset";
+    ensure_traffic();
+    ticks(10 + random_below(90));
+    sync_ctl();
+    $display("[%0d] %s, %s", edge_count, what, progress_text());
+    ctl_rst_n = 1'b0;
+    axi_drop();
+    ticks(4);
+    ctl_rst_n = 1'b1;
+    read_begin(REG_ID);
+    write_begin(REG_LANE_ERR, 32'hFF, 4'hF);
+    wait_axi_idle();
+    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+      fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
+    end
+    if (write_result != RESP_OKAY) fail($sformatf("%s: LANE_ERR write right after it got response %0d", what, write_result));
+    reg_map = MAP_IDENTITY;
+    reg_lane_en = '1;
+    read_expect(REG_DRAIN_MAP, map_value(), '1, {what, ", DRAIN_MAP from the core copy"});
+    read_expect(REG_LANE_EN, {24'd0, lane_enabled}, '1, {what, ", LANE_EN from the core copy"});
+    run_until_drained(20000, what);
+  endtask
+
+  // Pulse the control reset in each control cycle around a map write
+  task automatic reset_ctl_around_write(int delay);
+    string what;
+    logic [31:0] old_map;
+    logic [31:0] written;
+    logic [31:0] readback;
+    int result;
+    what = $sformatf("control reset %0d control cycles after a map write", delay);
+    ensure_traffic();
+    ticks(10 + random_below(60));
+    coders(1'b0);
+    wait_coders_idle();
+    old_map = map_value();
+    written = new_random_map();
+    sync_ctl();
+    $display("[%0d] %s, map %h to %h", edge_count, what, old_map, written);
+    for (int i = 0; i <= 2 * delay + 4; i++) begin
+      if (i == 0) write_begin(REG_DRAIN_MAP, written, 4'hF);
+      if (i == 2 * delay) begin
+        ctl_rst_n = 1'b0;
+        axi_drop();
+      end
+      if (i == 2 * delay + 4) ctl_rst_n = 1'b1;
+      tick();
+    end
+    wait_axi_idle();
+    ticks(24);
+    axi_read(REG_DRAIN_MAP, readback, result);
+    if (result != RESP_OKAY) fail($sformatf("%s: DRAIN_MAP read got response %0d", what, result));
+    $display("[%0d] %s: write response %0d, map reads %h", edge_count, what, write_result, readback);
+    if (write_result == RESP_OKAY && readback != written) fail($sformatf("%s: write taken but map reads %h", what, readback));
+    if (write_result == RESP_SLVERR && readback != old_map) fail($sformatf("%s: write refused but map reads %h", what, readback));
+    if (readback != written && readback != old_map) fail($sformatf("%s: map reads %h", what, readback));
+    if (readback == written) set_map(written);
+    reg_map = MAP_IDENTITY;
+    reg_lane_en = '1;
+    read_expect(REG_STATUS, 32'h0, 32'h7, {what, ", STATUS"});
+    coders(1'b1);
+    run_until_drained(20000, what);
+  endtask
+
+  // Pulse both resets together
+  task automatic reset_both_aligned(int phase);
+    string what;
+    what = $sformatf("both resets, core reset %0d cycles after the control reset", phase);
+    ensure_traffic();
+    map_quiet(new_random_map());
+    reg_map = map_value();
+    ticks(10 + random_below(60));
+    sync_ctl();
+    $display("[%0d] %s, %s", edge_count, what, progress_text());
+    for (int i = 0; i <= 4 + phase; i++) begin
+      if (i == 0) begin
+        ctl_rst_n = 1'b0;
+        axi_drop();
+      end
+      if (i == phase) begin
+        core_rst_n = 1'b0;
+        stop_sources();
+        rsp_ignore = 1'b1;
+      end
+      if (i == 4) begin
+        ctl_rst_n = 1'b1;
+        read_begin(REG_ID);
+        write_begin(REG_LANE_ERR, 32'hFF, 4'hF);
+      end
+      if (i == 4 + phase) begin
+        core_rst_n = 1'b1;
+        rsp_ignore = 1'b0;
+        reg_map = MAP_IDENTITY;
+        reg_lane_en = '1;
+        lane_enabled = '1;
+        set_map(MAP_IDENTITY);
+        restart_lanes(1, 1'b1);
+      end
+      if (i < 4 + phase) tick();
+    end
+    wait_axi_idle();
+    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+      fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
+    end
+    if (write_result != RESP_OKAY && write_result != RESP_SLVERR) fail($sformatf("%s: write right after it got response %0d", what, write_result));
+    run_until_drained(20000, what);
+    check_after_core_reset(what);
+  endtask
+
+  // Write during a long core reset
+  task automatic reset_core_with_writes();
+    string what;
+    logic [31:0] status;
+    int waited;
+    what = "long core reset with writes";
+    ensure_traffic();
+    map_quiet(32'h0123_4567);
+    reg_map = 32'h0123_4567;
+
+    // Leave a refused MBIST result behind
+    coders(1'b0);
+    ticks(60);
+    write_expect(REG_MBIST_CTRL, 32'h1, RESP_OKAY, "MBIST start with data held");
+    waited = 0;
+    do begin
+      read_value(REG_MBIST_STATUS, status);
+      waited++;
+    end while (!status[1] && !status[3] && waited < 64);
+    if (status[3:0] != 4'b1000) fail($sformatf("MBIST_STATUS %h after a start with data held, expected refused", status));
+    coders(1'b1);
+    run_until_drained(20000, "after the refused MBIST");
+
+    // Disable lane 7
+    write_expect(REG_LANE_EN, 32'h7F, RESP_OKAY, "LANE_EN 7F");
+    waited = 0;
+    do begin
+      read_value(REG_STATUS, status);
+      waited++;
+    end while (status[1] && waited < 32);
+    reg_lane_en = 8'h7F;
+    lane_enabled = 8'h7F;
+    lane_check = 1'b1;
+
+    // Write while the core side is in reset
+    $display("[%0d] %s", edge_count, what);
+    core_rst_n = 1'b0;
+    stop_sources();
+    rsp_ignore = 1'b1;
+    ticks(8);
+    read_expect(REG_STATUS, 32'h1, 32'h1, {what, ", STATUS in reset"});
+    write_expect(REG_DRAIN_MAP, MAP_IDENTITY, RESP_SLVERR, {what, ", DRAIN_MAP"});
+    write_expect(REG_LANE_EN, 32'hFF, RESP_SLVERR, {what, ", LANE_EN"});
+    write_expect(REG_LANE_ERR, 32'hFF, RESP_SLVERR, {what, ", LANE_ERR"});
+    write_expect(REG_MBIST_CTRL, 32'h1, RESP_SLVERR, {what, ", MBIST_CTRL"});
+    read_expect(REG_STATUS, 32'h1, 32'h1, {what, ", STATUS late in reset"});
+    core_rst_n = 1'b1;
+    rsp_ignore = 1'b0;
+    set_map(reg_map);
+    restart_lanes(1, 1'b1);
+    check_after_core_reset(what);
+    run_until_drained(20000, {what, ", lane 7 disabled"});
+
+    // Enable lane 7 again
+    lane_check = 1'b0;
+    write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
+    waited = 0;
+    do begin
+      read_value(REG_STATUS, status);
+      waited++;
+    end while (status[1] && waited < 32);
+    lane_check = 1'b0;
+    reg_lane_en = 8'hFF;
+    lane_enabled = 8'hFF;
+    plan_lane(7, 0, 1);
+    run_until_drained(20000, {what, ", lane 7"});
+  endtask
+
+  task automatic run_reset();
+    load_case("short");
+    reset_both();
+    coders(1'b1);
+    plan_all(0, 1);
+
+    // Pulse the core reset alone
+    reset_core_alone(0);
+    reset_core_alone(1);
+    for (int offset = 0; offset < 10; offset++) reset_core_around_write(offset);
+
+    // Keep a swapped map over a core reset
+    map_quiet(32'h0123_4567);
+    reg_map = 32'h0123_4567;
+    run_until_drained(20000, "swapped map");
+    reset_core_alone(0);
+
+    // Reset the control side, then reload the reset map by a core reset
+    reset_ctl_alone();
+    reset_core_alone(1);
+    for (int delay = 0; delay < 5; delay++) reset_ctl_around_write(delay);
+
+    // Pulse both resets
+    reset_both_aligned(0);
+    reset_both_aligned(1);
+    reset_core_with_writes();
+    check_quiet(8'h00, "reset");
+  endtask
+
+  task automatic wait_status_settled(string what);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      read_value(REG_STATUS, status);
+      waited++;
+    end while (status[1] && waited < 32);
+    if (status[1]) fail($sformatf("%s: STATUS bit 1 stays set", what));
+  endtask
+
+  task automatic run_registers();
+    int result;
+    logic [31:0] data;
+    logic [11:0] other [6];
+    logic [11:0] read_only [8];
+    logic [31:0] read_only_value [8];
+    load_case("short");
+    reset_both();
+
+    // Read reset values
+    read_expect(REG_ID, 32'h5246_0108, '1, "ID");
+    read_expect(12'h001, 32'h5246_0108, '1, "ID at byte 1");
+    read_expect(12'h003, 32'h5246_0108, '1, "ID at byte 3");
+    read_expect(REG_STATUS, 32'h0, '1, "STATUS");
+    read_expect(REG_LANE_EN, 32'hFF, '1, "LANE_EN");
+    read_expect(REG_LANE_IDLE, 32'hFF, '1, "LANE_IDLE");
+    read_expect(REG_LANE_ERR, 32'h0, '1, "LANE_ERR");
+    read_expect(REG_DRAIN_MAP, MAP_IDENTITY, '1, "DRAIN_MAP");
+    read_expect(REG_MBIST_CTRL, 32'h0, '1, "MBIST_CTRL");
+    read_expect(REG_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS");
+    read_expect(REG_MBIST_CYCLES, 32'h0, '1, "MBIST_CYCLES");
+    read_expect(REG_MBIST_FAIL0, 32'h0, '1, "MBIST_FAIL0");
+    read_expect(REG_MBIST_FAIL1, 32'h0, '1, "MBIST_FAIL1");
+    read_expect(REG_MBIST_FAIL2, 32'h0, '1, "MBIST_FAIL2");
+
+    // Refuse other offsets
+    other = '{12'h030, 12'h034, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    foreach (other[i]) begin
+      axi_read(other[i], data, result);
+      if (result != RESP_SLVERR) fail($sformatf("read of offset %h got response %0d", other[i], result));
+      axi_write(other[i], 32'hFFFF_FFFF, 4'hF, result);
+      if (result != RESP_SLVERR) fail($sformatf("write of offset %h got response %0d", other[i], result));
+    end
+
+    // Refuse writes to read-only registers
+    read_only = '{REG_ID, REG_STATUS, REG_LANE_IDLE, REG_MBIST_STATUS, REG_MBIST_CYCLES, REG_MBIST_FAIL0, REG_MBIST_FAIL1, REG_MBIST_FAIL2};
+    read_only_value = '{32'h5246_0108, 32'h0, 32'hFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    foreach (read_only[i]) begin
+      write_expect(read_only[i], 32'hFFFF_FFFF, RESP_SLVERR, "read-only register");
+      read_expect(read_only[i], read_only_value[i], '1, "read-only register after a write");
+    end
+
+    // Write zero to MBIST_CTRL and unused LANE_EN bits
+    write_expect(REG_MBIST_CTRL, 32'h0, RESP_OKAY, "MBIST_CTRL 0");
+    ticks(40);
+    read_expect(REG_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after writing 0");
+    write_expect(REG_LANE_EN, 32'hFFFF_FFFF, RESP_OKAY, "LANE_EN all ones");
+    wait_status_settled("LANE_EN all ones");
+    read_expect(REG_LANE_EN, 32'hFF, '1, "LANE_EN unused bits");
+
+    // Disable two lanes under traffic
+    coders(1'b1);
+    plan_all(0, 1);
+    ticks(20);
+    write_expect(REG_LANE_EN, 32'hDB, RESP_OKAY, "LANE_EN DB");
+    wait_status_settled("LANE_EN DB");
+    lane_enabled = 8'hDB;
+    lane_check = 1'b1;
+    read_expect(REG_LANE_EN, 32'hDB, '1, "LANE_EN DB read back");
+    axi_write(REG_LANE_EN, 32'h0, 4'h0, result);
+    if (result != RESP_OKAY) fail($sformatf("LANE_EN write without strobes got response %0d", result));
+    wait_status_settled("LANE_EN without strobes");
+    read_expect(REG_LANE_EN, 32'hDB, '1, "LANE_EN after a write without strobes");
+    ticks(300);
+    if (feed_next[2] >= feed_stop[2] || feed_next[5] >= feed_stop[5]) fail("a disabled lane took all its beats");
+    lane_check = 1'b0;
+    write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
+    wait_status_settled("LANE_EN FF");
+    lane_enabled = 8'hFF;
+    run_until_drained(20000, "lane enable");
+
+    // Read and write one register in the same cycle
+    sync_ctl();
+    write_begin(REG_LANE_EN, 32'h0F, 4'hF);
+    read_begin(REG_LANE_EN);
+    wait_axi_idle();
+    if (read_ar_edge == write_aw_edge) begin
+      if (read_data != 32'hFF) fail($sformatf("read in the cycle of a write returned %h, expected the old FF", read_data));
+    end else begin
+      $display("[%0d] read taken at %0d and write at %0d, not in one cycle", edge_count, read_ar_edge, write_aw_edge);
+    end
+    if (write_result != RESP_OKAY) fail($sformatf("LANE_EN 0F got response %0d", write_result));
+    wait_status_settled("LANE_EN 0F");
+    read_expect(REG_LANE_EN, 32'h0F, '1, "LANE_EN 0F");
+    write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
+    wait_status_settled("LANE_EN FF");
+    check_quiet(8'h00, "registers");
+  endtask
+
+  task automatic run_backpressure();
+    int waited;
+    load_case("workload");
+    reset_both();
+
+    // Fill the streams with nothing drained
+    coders(1'b0);
+    plan_all(0, MAX_BATCHES);
+    ticks(1500);
+    for (int l = 0; l < lane_total; l++) begin
+      if (feed_count[l] >= ing_len[l]) fail($sformatf("lane %0d took every beat with nothing drained", l));
+      if (ing_ready[l]) fail($sformatf("ing%0d_ready high with a stream full", l));
+    end
+    for (int p = 0; p < port_total; p++) begin
+      if (drn_avail[p] == 0) fail($sformatf("port %0d shows no stream available with its lane stalled", p));
+    end
+    $display("[%0d] lanes stalled: %s", edge_count, progress_text());
+
+    // Drain with pauses
+    for (int l = 0; l < lane_total; l++) feed_gap[l] = 20;
+    waited = 0;
+    while (!(feeds_done() && streams_done()) && waited < 100000) begin
+      if (waited % 40 == 0) begin
+        for (int p = 0; p < port_total; p++) coder_on[p] = random_below(100) < 70;
+      end
+      tick();
+      waited++;
+    end
+    coders(1'b1);
+    run_until_drained(20000, "backpressure");
+    check_quiet(8'h00, "backpressure");
+  endtask
+
+  // Set up the bench
+  task automatic init_bench();
+    int seed;
+    lane_total = LANES;
+    port_total = PORTS;
+    stream_total = STREAMS;
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    ing_valid = '0;
+    ing_last = '0;
+    drn_req_valid = '0;
+    for (int l = 0; l < lane_total; l++) begin
+      ing_data[l] = '0;
+      ing_bytes[l] = '0;
+      feed_on[l] = 1'b0;
+      feed_next[l] = 0;
+      feed_stop[l] = 0;
+      feed_offered[l] = 0;
+      feed_gap[l] = 0;
+      feed_ready_seen[l] = 1'b0;
+      feed_first_edge[l] = -1;
+      feed_last_edge[l] = -1;
+      feed_count[l] = 0;
+      ing_len[l] = 0;
+      ing_batches[l] = 0;
+      for (int s = 0; s < stream_total; s++) begin
+        exp_ptr[l][s] = 0;
+        exp_stop[l][s] = 0;
+        exp_skipping[l][s] = 1'b0;
+        exp_len[l][s] = 0;
+        stream_order[l][s] = s;
+      end
+    end
+    for (int p = 0; p < port_total; p++) begin
+      drn_req_stream[p] = '0;
+      port_lane[p] = p;
+      coder_on[p] = 1'b0;
+      coder_next[p] = 0;
+      req_hold[p] = -1;
+      req_ready_seen[p] = 1'b0;
+      clear_inflight(p);
+    end
+    coder_shuffle = 1'b0;
+    rsp_ignore = 1'b1;
+    latency_max = 0;
+    last_request_edge = 0;
+    words_checked = 0;
+    empty_responses = 0;
+    skipped_words = 0;
+    lane_enabled = '1;
+    lane_check = 1'b0;
+    map_next = MAP_IDENTITY;
+    map_armed = 1'b0;
+    map_settling = 1'b0;
+    reg_map = MAP_IDENTITY;
+    reg_lane_en = '1;
+    core_in_reset = 1'b0;
+    core_low_edge = 0;
+    core_high_edge = 0;
+    core_opening = 1'b0;
+    open_check_ports = 1'b1;
+    ing_opened = '0;
+    req_opened = '0;
+    ctl_in_reset = 1'b0;
+    ctl_low_edge = 0;
+    ctl_high_edge = 0;
+    ctl_was_reset = 1'b0;
+    write_start = 1'b0;
+    write_busy = 1'b0;
+    write_aw_done = 1'b0;
+    write_w_done = 1'b0;
+    write_result = -1;
+    write_aw_edge = 0;
+    write_b_edge = 0;
+    read_start = 1'b0;
+    read_busy = 1'b0;
+    read_data = '0;
+    read_result = -1;
+    read_ar_edge = 0;
+    read_r_edge = 0;
+    awready_seen = 1'b0;
+    wready_seen = 1'b0;
+    arready_seen = 1'b0;
+    bvalid_seen = 1'b0;
+    rvalid_seen = 1'b0;
+    bresp_seen = '0;
+    rresp_seen = '0;
+    rdata_seen = '0;
+    mbist_watch = 1'b0;
+    mbist_closed_seen = 1'b0;
+    mbist_open_seen = 1'b0;
+    error_count = 0;
+    first_error = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("inflight=%d", stream_inflight_limit)) stream_inflight_limit = 4;
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+  endtask
+
+  // Select the run
+  initial begin
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload": watchdog_edges = 80000;
+      "mbist": watchdog_edges = 60000;
+      "stuck": watchdog_edges = 60000;
+      "mbist_race": watchdog_edges = 200000;
+      "edge": watchdog_edges = 250000;
+      default: watchdog_edges = 120000;
+    endcase
+    #1;
+    $display("[%0d] run %s, core clock %0.3f ns", edge_count, test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "mbist": run_mbist();
+      "stuck": run_stuck();
+      "edge": run_edge();
+      "malformed": run_malformed();
+      "drainmap": run_drainmap();
+      "mbist_race": run_mbist_race();
+      "reset": run_reset();
+      "registers": run_registers();
+      "backpressure": run_backpressure();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Drive the clocks
+  initial begin
+    core_clk = 1'b0;
+    ctl_clk = 1'b0;
+    edge_count = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      edge_count = edge_count + 1;
+      core_clk = 1'b1;
+      ctl_clk = ~ctl_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+endmodule
