@@ -1,0 +1,116 @@
+# Record lane constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+# The flow reads this file with no mode named and gets func.
+set mode func
+set named 0
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set named 1
+} elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+  set named 1
+}
+if {$mode ni {func mbist shift}} {
+  error "rfd_lane.sdc: unknown mode $mode"
+}
+
+# Core clock
+# MBIST runs on the functional clock, so mbist shares every figure with func.
+# Shift runs from the tester at 100 MHz.
+set period 1000
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name core_clk -period $period -waveform [list 0 [expr {$period / 2}]] [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold the test control
+# scan_en is the only test control: 0 for functional and MBIST capture, 1 for
+# shift. The flow leaves it free, so that its net is buffered and the shift
+# paths get hold repair.
+if {$named && $mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$named} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs harder
+# Both macro views are typical only, so they take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Port groups
+set ingest_in [get_ports {ing_valid ing_data* ing_bytes* ing_last}]
+set ingest_out [get_ports ing_ready]
+set east_in [get_ports {drn_req_* bist_active bist_macro* bist_ce bist_we bist_addr* bist_data bist_check bist_clear ing_hold core_rst_n}]
+set east_out [get_ports {drn_rsp_* drn_avail* bist_fail* sta_*}]
+set scan_in [get_ports {scan_in* scan_en}]
+set scan_out [get_ports scan_out*]
+
+# Drive and load the ports
+# Views of the lane are written without drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+if {![info exists ::env(RFD_VIEW_SDC)] || $::env(RFD_VIEW_SDC) ne "1"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 $ingest_out
+set_load 10 [concat $east_out $scan_out]
+
+# Budget the ports
+# Each budget is the top's figure carried to the lane's pin, counted from the
+# lane's mean register clock arrival:
+# - ingest, combinational across the top's 5 um west strip: the top's 450 ps
+#   (4000 ps in shift), plus 25 ps for the strip's port buffer and wire, plus
+#   30 ps for the lane's registers against the top's mean clock arrival
+# - east inputs, launched by a top register up to 300 um away in the east
+#   strip: 60 ps clock to output, 150 ps for 300 um of buffered wire, 30 ps
+#   of clock arrival
+# - east outputs, captured by a top register up to 300 um away: 150 ps of
+#   wire, 30 ps of setup, 30 ps of clock arrival
+# - scan, from the top's south edge up to 600 um away: the top's 4000 ps,
+#   300 ps of wire, 30 ps of clock arrival
+set core [at_mean_arrival core_clk]
+set ingest_ps 505
+if {$mode eq "shift"} {
+  set ingest_ps 4055
+}
+
+# Ingest link, west edge
+set_input_delay {*}$core -max $ingest_ps $ingest_in
+set_input_delay {*}$core -min 0 $ingest_in
+set_output_delay {*}$core -max $ingest_ps $ingest_out
+set_output_delay {*}$core -min 0 $ingest_out
+
+# Drain, MBIST, status and reset, east edge
+set_input_delay {*}$core -max 240 $east_in
+set_input_delay {*}$core -min 0 $east_in
+set_output_delay {*}$core -max 210 $east_out
+set_output_delay {*}$core -min 0 $east_out
+
+# Scan, east edge
+set_input_delay {*}$core -max 4330 $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max 4330 $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+
+# Drop setup on the scan ports outside shift
+# With scan_en held at 0, scan_in reaches only scan inputs that the flops
+# ignore and scan_out carries nothing that is captured, so the 4 ns tester
+# budget is timed in shift alone. In the flow scan_en itself is free, and its
+# setup too belongs to shift. Hold stays timed in every mode.
+if {$mode ne "shift"} {
+  set_false_path -setup -from $scan_in
+  set_false_path -setup -to $scan_out
+}

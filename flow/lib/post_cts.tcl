@@ -1,0 +1,32 @@
+# After the clock tree
+
+# Hang each SRAM clock pin on the leaf net of its nearest register
+set block [ord::get_db_block]
+foreach pin $::rfd_sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set distance 1e18
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set d [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $inst
+    }
+  }
+  $pin connect [[$best findITerm CLK] getNet]
+  puts "clock: [[$pin getInst] getName] on the clock of [$best getName]"
+}
+
+# Budget the ports against the built tree
+set ::clock_tree_built 1
+source $::env(RFD_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,116 @@
+# Physical flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(abspath $(BUILD))/flow
+FLOW_THREADS ?= 6
+FLOW_VARIANT ?= base
+
+# Synthesis must not map to DFFHQx4, which has no scan twin. The platform sets
+# DONT_USE_CELLS with '=', so only make's command line can add to it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LANE_RTL ?= $(filter-out $(CURDIR)/rtl/rfd_top.v,$(wildcard $(CURDIR)/rtl/*.v))
+TOP_RTL ?= $(filter-out $(CURDIR)/rtl/rfd_lane.v,$(wildcard $(CURDIR)/rtl/*.v))
+LANES ?= 8
+
+LANE_WORK := $(FLOW_BUILD)/rfd_lane
+LANE_RESULTS := $(LANE_WORK)/results/asap7/rfd_lane/$(FLOW_VARIANT)
+LANE_PLACED_ODB := $(LANE_RESULTS)/3_place.odb
+LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
+LANE_VIEWS := $(FLOW_BUILD)/views/rfd_lane/$(FLOW_VARIANT)
+TOP_WORK := $(FLOW_BUILD)/rfd_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rfd_top/$(FLOW_VARIANT)
+
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow
+ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
+	WORK_HOME=$(LANE_WORK) RFD_LANE_RTL='$(LANE_RTL)'
+ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
+	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
+	synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad cells-lane clean-lane clean-top
+
+# Lane stages
+synth-lane:
+	$(ORFS_LANE) synth
+
+floorplan-lane:
+	$(ORFS_LANE) floorplan
+
+place-lane:
+	$(ORFS_LANE) place
+
+# Repair setup after placement, kept apart from the placed database
+repair-lane: place-lane
+	$(ORFS_LANE) place_repair_timing
+
+# Count cells by threshold voltage
+cells-lane: synth-lane
+	CELLS_ODB=$(LANE_RESULTS)/1_synth.odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl
+
+# Write the lane's views, one corner a session
+# ABSTRACT_SOURCE names the lane's database that the views are taken from.
+ABSTRACT_SOURCE ?= 3_place
+abstract-lane:
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl VIEW_CORNER=slow \
+		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RFD_VIEWS=$(LANE_VIEWS) RUN_LOG_NAME_STEM=abstract_slow
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl VIEW_CORNER=fast \
+		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RFD_VIEWS=$(LANE_VIEWS) RUN_LOG_NAME_STEM=abstract_fast
+
+$(LANE_PLACED_ODB):
+	$(ORFS_LANE) place
+
+$(LANE_VIEWS)/rfd_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
+	$(MAKE) abstract-lane
+
+# Top stages, on the lane's views
+synth-top floorplan-top place-top repair-top timing-top: $(LANE_VIEWS)/rfd_lane.lef
+
+synth-top:
+	$(ORFS_TOP) synth
+
+floorplan-top:
+	$(ORFS_TOP) floorplan
+
+place-top:
+	$(ORFS_TOP) place
+
+repair-top: place-top
+	$(ORFS_TOP) place_repair_timing
+
+# Hold the placed lane and top and the flow's settings to the floorplan and scan targets
+CHECK = openroad -no_init -exit -threads 1 flow/check_floorplan.tcl
+check-floorplan:
+	@status=0; \
+	CHECK_LEVEL=lane CHECK_ODB=$(LANE_PLACED_ODB) CHECK_CONFIG=flow/rfd_lane/config.mk $(CHECK) || status=1; \
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/rfd_top/config.mk $(CHECK) || status=1; \
+	exit $$status
+
+# Run the check on settings with the lane routed up to M7, which must fail on that item
+check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)/check
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/rfd_lane/config.mk >$(FLOW_BUILD)/check/rfd_lane_bad.mk
+	@if CHECK_LEVEL=lane CHECK_ODB=$(LANE_PLACED_ODB) CHECK_CONFIG=$(FLOW_BUILD)/check/rfd_lane_bad.mk $(CHECK) \
+		>$(FLOW_BUILD)/check/bad.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a lane routed up to M7"; exit 1; \
+	elif grep "FAIL lane:layers:" $(FLOW_BUILD)/check/bad.log; then \
+		echo "check-floorplan-bad: the check failed on the routing layers, as it must"; \
+	else \
+		echo "check-floorplan-bad: the check failed, but not on the routing layers"; exit 1; \
+	fi
+
+clean-lane:
+	rm -rf $(LANE_WORK) $(LANE_VIEWS)
+
+clean-top:
+	rm -rf $(TOP_WORK)
+
+# Report placed timing at the slow corner, sorted by unit
+TIMING_STAGE ?= 3_place
+timing-lane:
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl TIMING_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
+
+timing-top:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl TIMING_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
