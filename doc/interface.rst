@@ -492,7 +492,8 @@ signals are below.
    * - ``ing_hold``
      - in
      - 1
-     - Holds ``ing_ready`` low from the next cycle on
+     - Holds ``ing_ready`` low from the second cycle on (registered at the
+       lane's east edge)
    * - ``drn_req_valid``, ``drn_req_stream``
      - in
      - 1, 3

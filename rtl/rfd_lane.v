@@ -125,6 +125,7 @@ module rfd_lane (
   wire         walker_error;
   wire         walker_idle;
   wire         batch_end;
+  reg          ing_hold_q;
 
   // Scatter to banks
   wire [7:0]    wq_valid;
@@ -137,6 +138,18 @@ module rfd_lane (
   // Register the reset
   always @(posedge core_clk) begin
     rst_n <= core_rst_n;
+  end
+
+  // Register the ingest hold at the east edge
+  // The hold comes from the top's control logic at the east edge and must
+  // cross the whole lane to the ready register at the west edge, which
+  // does not fit in the cycle that also carries the top's wire.
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      ing_hold_q <= 1'b1;
+    end else begin
+      ing_hold_q <= ing_hold;
+    end
   end
 
   // Register the MBIST operation
@@ -170,7 +183,7 @@ module rfd_lane (
     .ing_data(ing_data),
     .ing_bytes(ing_bytes),
     .ing_last(ing_last),
-    .ing_hold(ing_hold),
+    .ing_hold(ing_hold_q),
     .out_valid(ingest_valid),
     .out_ready(ingest_ready),
     .out_data(ingest_data),
