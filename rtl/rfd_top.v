@@ -1,6 +1,6 @@
 // CHOSHI-RFD top level
 module rfd_top #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input            core_clk,
   input            core_rst_n,

@@ -3,7 +3,7 @@
 
 module rfd_top_tb;
 
-  localparam int LANES = 8;
+  localparam int LINKS = 8;
   localparam int PORTS = 8;
   localparam int STREAMS = 8;
   localparam int LATENCY = 6;
@@ -30,7 +30,6 @@ module rfd_top_tb;
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_DROPPED = 16;
-  localparam logic [31:0] MAP_IDENTITY = 32'h7654_3210;
 
   // Clocks and resets
   real         period_ns;
@@ -46,11 +45,11 @@ module rfd_top_tb;
   wire  [71:0] scan_out;
 
   // Ingest links
-  logic [LANES-1:0] ing_valid;
-  wire  [LANES-1:0] ing_ready;
-  logic [127:0]     ing_data [LANES];
-  logic [4:0]       ing_bytes [LANES];
-  logic [LANES-1:0] ing_last;
+  logic [LINKS-1:0] ing_valid;
+  wire  [LINKS-1:0] ing_ready;
+  logic [127:0]     ing_data [LINKS];
+  logic [4:0]       ing_bytes [LINKS];
+  logic [LINKS-1:0] ing_last;
 
   // Drain ports
   logic [PORTS-1:0] drn_req_valid;
@@ -215,34 +214,34 @@ module rfd_top_tb;
   // Case data
   string        case_name;
   logic [143:0] load_buffer [ING_DEPTH];
-  logic [143:0] ing_mem [LANES][ING_DEPTH];
-  int           ing_len [LANES];
-  int           ing_batches [LANES];
-  int           ing_batch_start [LANES][MAX_BATCHES+1];
+  logic [143:0] ing_mem [LINKS][ING_DEPTH];
+  int           ing_len [LINKS];
+  int           ing_batches [LINKS];
+  int           ing_batch_start [LINKS][MAX_BATCHES+1];
   logic [31:0]  info_buffer [16];
-  logic [31:0]  info [LANES][13];
-  logic [143:0] exp_mem [LANES][STREAMS][EXP_DEPTH];
-  int           exp_len [LANES][STREAMS];
-  int           exp_batches [LANES][STREAMS];
-  int           exp_batch_start [LANES][STREAMS][MAX_BATCHES+1];
+  logic [31:0]  info [LINKS][13];
+  logic [143:0] exp_mem [LINKS][STREAMS][EXP_DEPTH];
+  int           exp_len [LINKS][STREAMS];
+  int           exp_batches [LINKS][STREAMS];
+  int           exp_batch_start [LINKS][STREAMS][MAX_BATCHES+1];
 
   // Ingest drivers
-  bit feed_on [LANES];
-  int feed_next [LANES];
-  int feed_stop [LANES];
-  int feed_offered [LANES];
-  int feed_gap [LANES];
-  bit feed_ready_seen [LANES];
-  int feed_first_edge [LANES];
-  int feed_last_edge [LANES];
-  int feed_count [LANES];
+  bit feed_on [LINKS];
+  int feed_next [LINKS];
+  int feed_stop [LINKS];
+  int feed_offered [LINKS];
+  int feed_gap [LINKS];
+  bit feed_ready_seen [LINKS];
+  int feed_first_edge [LINKS];
+  int feed_last_edge [LINKS];
+  int feed_count [LINKS];
 
   // Drain coders
   int port_lane [PORTS];
   bit coder_on [PORTS];
   bit coder_shuffle;
   int coder_next [PORTS];
-  int stream_order [LANES][STREAMS];
+  int stream_order [LINKS][STREAMS];
   int req_hold [PORTS];
   bit req_ready_seen [PORTS];
   int inflight_edge [PORTS][INFLIGHT_DEPTH];
@@ -256,12 +255,17 @@ module rfd_top_tb;
   int unsigned last_request_edge;
 
   // Expected streams
-  int exp_ptr [LANES][STREAMS];
-  int exp_stop [LANES][STREAMS];
-  bit exp_skipping [LANES][STREAMS];
+  int exp_ptr [LINKS][STREAMS];
+  int exp_stop [LINKS][STREAMS];
+  bit exp_skipping [LINKS][STREAMS];
   int words_checked;
   int empty_responses;
   int skipped_words;
+
+  // Lane count, read from ID
+  logic [31:0] id_expected;
+  logic [7:0]  lane_mask;
+  logic [31:0] map_reset;
 
   // Register expectations
   logic [7:0]  lane_enabled;
@@ -322,6 +326,7 @@ module rfd_top_tb;
   // Keep loop bounds in variables. Verilator unrolls loops with constant bounds and
   // inlines every task, which made the bench too large to compile.
   int          lane_total;
+  int          link_total;
   int          port_total;
   int          stream_total;
   int          stream_inflight_limit;
@@ -381,6 +386,7 @@ module rfd_top_tb;
 
   task automatic load_case(string name);
     string path;
+    string counts;
     int lines;
     int batch;
     $display("[%0d] loading case %s", edge_count, name);
@@ -459,8 +465,9 @@ module rfd_top_tb;
         exp_batches[l][s] = batch;
       end
     end
-    $display("[%0d] case %s: beats per lane %0d %0d %0d %0d %0d %0d %0d %0d", edge_count, name,
-             ing_len[0], ing_len[1], ing_len[2], ing_len[3], ing_len[4], ing_len[5], ing_len[6], ing_len[7]);
+    counts = "";
+    for (int l = 0; l < lane_total; l++) counts = {counts, $sformatf(" %0d", ing_len[l])};
+    $display("[%0d] case %s: beats per lane%s", edge_count, name, counts);
   endtask
 
   // Plan traffic of a range of batches
@@ -599,7 +606,7 @@ module rfd_top_tb;
     int l;
     int s;
     l = port_lane[p];
-    if (l >= LANES) return -1;
+    if (l >= lane_total) return -1;
     for (int k = 0; k < stream_total; k++) begin
       if (coder_shuffle) begin
         s = stream_order[l][k];
@@ -660,7 +667,7 @@ module rfd_top_tb;
     if (taken) begin
       l = port_lane[p];
       s = int'(drn_req_stream[p]);
-      if (l >= LANES) fail($sformatf("port %0d took a request while it serves no lane", p));
+      if (l >= lane_total) fail($sformatf("port %0d took a request while it serves no lane", p));
       if (inflight_count[p] >= INFLIGHT_DEPTH) abort($sformatf("port %0d: request queue overflow", p));
       slot = (inflight_head[p] + inflight_count[p]) % INFLIGHT_DEPTH;
       inflight_edge[p][slot] = int'(now);
@@ -678,7 +685,7 @@ module rfd_top_tb;
     s = -1;
     if (req_hold[p] >= 0) begin
       s = req_hold[p];
-    end else if (coder_on[p] && drn_req_ready[p] && port_lane[p] < LANES && inflight_count[p] < INFLIGHT_DEPTH - 2) begin
+    end else if (coder_on[p] && drn_req_ready[p] && port_lane[p] < lane_total && inflight_count[p] < INFLIGHT_DEPTH - 2) begin
       s = choose_stream(p);
     end
     if (s >= 0) begin
@@ -841,7 +848,7 @@ module rfd_top_tb;
         end
         if (open_check_ports) begin
           for (int p = 0; p < port_total; p++) begin
-            if (port_lane[p] < LANES && !req_opened[p]) begin
+            if (port_lane[p] < lane_total && !req_opened[p]) begin
               fail($sformatf("drn%0d_req_ready not up %0d cycles after core reset", p, OPEN_BOUND));
             end
           end
@@ -881,7 +888,7 @@ module rfd_top_tb;
     end
     if (!map_armed && !map_settling && !core_in_reset) begin
       for (int p = 0; p < port_total; p++) begin
-        if (port_lane[p] >= LANES && (drn_req_ready[p] || drn_avail[p] != 0)) begin
+        if (port_lane[p] >= lane_total && (drn_req_ready[p] || drn_avail[p] != 0)) begin
           fail($sformatf("port %0d serves no lane but shows req_ready %b avail %b", p, drn_req_ready[p], drn_avail[p]));
         end
       end
@@ -890,6 +897,9 @@ module rfd_top_tb;
       for (int l = 0; l < lane_total; l++) begin
         if (!lane_enabled[l] && ing_ready[l]) fail($sformatf("ing%0d_ready high while the lane is disabled", l));
       end
+    end
+    for (int l = lane_total; l < link_total; l++) begin
+      if (ing_ready[l]) fail($sformatf("ing%0d_ready high on a link without a lane", l));
     end
     if (mbist_watch) begin
       closed = (ing_ready == '0) && (drn_req_ready == '0);
@@ -1012,20 +1022,33 @@ module rfd_top_tb;
     for (int p = 0; p < port_total; p++) coder_on[p] = on;
   endfunction
 
-  // Draw a full one-to-one map
+  // Draw a one-to-one map that serves every lane
   function automatic logic [31:0] random_map();
-    int order [LANES];
+    int order [PORTS];
     int j;
     int swap;
     logic [31:0] value;
-    for (int l = 0; l < lane_total; l++) order[l] = l;
-    for (int l = lane_total - 1; l > 0; l--) begin
-      j = random_below(l + 1);
-      swap = order[l];
-      order[l] = order[j];
+    for (int p = 0; p < port_total; p++) order[p] = p < lane_total ? p : NO_LANE;
+    for (int p = port_total - 1; p > 0; p--) begin
+      j = random_below(p + 1);
+      swap = order[p];
+      order[p] = order[j];
       order[j] = swap;
     end
     for (int p = 0; p < port_total; p++) value[4*p +: 4] = 4'(order[p]);
+    return value;
+  endfunction
+
+  // Serve lane 7 - p on port p
+  function automatic logic [31:0] reversed_map();
+    logic [31:0] value;
+    for (int p = 0; p < port_total; p++) value[4*p +: 4] = (PORTS - 1 - p < lane_total) ? 4'(PORTS - 1 - p) : 4'(NO_LANE);
+    return value;
+  endfunction
+
+  // Drop the lanes that do not exist from a map
+  function automatic logic [31:0] existing_map(logic [31:0] value);
+    for (int p = 0; p < port_total; p++) if (int'(value[4*p +: 4]) >= lane_total) value[4*p +: 4] = 4'(NO_LANE);
     return value;
   endfunction
 
@@ -1037,7 +1060,7 @@ module rfd_top_tb;
       bit open;
       open = 1'b1;
       for (int l = 0; l < lane_total; l++) if (lane_enabled[l] && !ing_ready[l]) open = 1'b0;
-      for (int p = 0; p < port_total; p++) if (port_lane[p] < LANES && !drn_req_ready[p]) open = 1'b0;
+      for (int p = 0; p < port_total; p++) if (port_lane[p] < lane_total && !drn_req_ready[p]) open = 1'b0;
       if (open) break;
       tick();
       waited++;
@@ -1056,10 +1079,10 @@ module rfd_top_tb;
     core_rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     rsp_ignore = 1'b0;
-    reg_map = MAP_IDENTITY;
-    reg_lane_en = '1;
-    set_map(MAP_IDENTITY);
-    lane_enabled = '1;
+    reg_map = map_reset;
+    reg_lane_en = lane_mask;
+    set_map(map_reset);
+    lane_enabled = lane_mask;
     $display("[%0d] both resets released", edge_count);
     wait_open();
   endtask
@@ -1085,7 +1108,7 @@ module rfd_top_tb;
     end
     if (probe) begin
       for (int p = 0; p < port_total; p++) begin
-        if (port_lane[p] < LANES) begin
+        if (port_lane[p] < lane_total) begin
           req_hold[p] = 0;
           drn_req_valid[p] = 1'b1;
           drn_req_stream[p] = 3'd0;
@@ -1111,7 +1134,7 @@ module rfd_top_tb;
     for (int p = 0; p < port_total; p++) begin
       if (drn_avail[p] != 0) fail($sformatf("%s: port %0d avail %b with every stream read out", what, p, drn_avail[p]));
     end
-    read_expect(REG_LANE_IDLE, 32'hFF, '1, {what, ", LANE_IDLE"});
+    read_expect(REG_LANE_IDLE, {24'd0, lane_mask}, '1, {what, ", LANE_IDLE"});
     read_expect(REG_LANE_ERR, {24'd0, errors}, '1, {what, ", LANE_ERR"});
   endtask
 
@@ -1129,6 +1152,7 @@ module rfd_top_tb;
       tick();
       waited++;
     end
+    map_settling = 1'b1;
     write_expect(REG_DRAIN_MAP, value, RESP_OKAY, "map change");
     reg_map = value;
     waited = 0;
@@ -1138,6 +1162,7 @@ module rfd_top_tb;
     end while (status[1] && waited < 32);
     if (status[1]) fail("STATUS bit 1 stays set after a map change");
     set_map(value);
+    map_settling = 1'b0;
     read_expect(REG_DRAIN_MAP, value, '1, "map read back");
     coders(1'b1);
   endtask
@@ -1234,6 +1259,7 @@ module rfd_top_tb;
     read_value(REG_MBIST_FAIL2, fail2);
     fails = {fail2[7:0], fail1, fail0};
     if (fail2[31:8] != 0) fail($sformatf("MBIST_FAIL2 %h has bits above 71", fail2));
+    if ((fails >> (9 * lane_total)) != 0) fail($sformatf("MBIST fail bits %h set at or above bit %0d", fails, 9 * lane_total));
     mbist_report(fails);
     if (fails != expected) fail($sformatf("MBIST fail bits %h, expected %h", fails, expected));
     $display("MBIST_CYCLES %0d, ports closed %0d cycles", cycles, own_cycles);
@@ -1270,7 +1296,7 @@ module rfd_top_tb;
                l, feed_count[l], info[l][1], measured, info[l][3], per_record);
     end
     $display("FIGURE cycles %0d", edge_count - start);
-    $display("FIGURE cycles_per_record %0.2f", total / LANES);
+    $display("FIGURE cycles_per_record %0.2f", total / lane_total);
     $display("FIGURE rule_excess_cycles %0d", excess_max);
     $display("FIGURE drain_latency_cycles %0d", latency_max);
     check_quiet(8'h00, "workload");
@@ -1279,7 +1305,7 @@ module rfd_top_tb;
   task automatic run_mbist();
     load_case("short");
     reset_both();
-    read_expect(REG_ID, 32'h5246_0108, '1, "ID");
+    read_expect(REG_ID, id_expected, '1, "ID");
     coders(1'b1);
     mbist_check(72'h0, 1'b1);
     run_until_drained(20000, "traffic after MBIST");
@@ -1302,7 +1328,7 @@ module rfd_top_tb;
     for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 7) == "u_sram_h") position = i;
     if (macro >= 0 && position >= 0) macro = macro + 1;
     for (int i = 0; i + 8 < path.len(); i++) if (path.substr(i, i + 8) == "u_history") macro = 8;
-    if (lane < 0 || lane >= LANES || macro < 0) abort($sformatf("cannot place %s in the BIST map", path));
+    if (lane < 0 || lane >= lane_total || macro < 0) abort($sformatf("cannot place %s in the BIST map", path));
     $display("[%0d] stuck bit in lane %0d macro %0d, fail bit %0d", edge_count, lane, macro, 9*lane + macro);
     load_case("short");
     reset_both();
@@ -1339,22 +1365,29 @@ module rfd_top_tb;
 
   task automatic run_malformed();
     int result;
+    logic [7:0] errors;
     load_case("malformed");
     reset_both();
     coders(1'b1);
     plan_all(0, MAX_BATCHES);
     run_until_drained(60000, "malformed");
     $display("[%0d] %0d words discarded in malformed batches", edge_count, skipped_words);
-    check_quiet(8'h7F, "malformed");
+
+    // Expect an error bit for each lane with a malformed record
+    errors = '0;
+    for (int l = 0; l < lane_total; l++) errors[l] = info[l][4] != 0;
+    $display("[%0d] expecting LANE_ERR %h", edge_count, errors);
+    check_quiet(errors, "malformed");
 
     // Clear the error bits
     write_expect(REG_LANE_ERR, 32'h01, RESP_OKAY, "LANE_ERR clear lane 0");
-    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after clearing lane 0");
+    errors[0] = 1'b0;
+    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after clearing lane 0");
     write_expect(REG_LANE_ERR, 32'h80, RESP_OKAY, "LANE_ERR clear lane 7");
-    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after clearing lane 7");
+    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after clearing lane 7");
     axi_write(REG_LANE_ERR, 32'hFF, 4'h0, result);
     if (result != RESP_OKAY) fail($sformatf("LANE_ERR write without strobes got response %0d", result));
-    read_expect(REG_LANE_ERR, 32'h7E, '1, "LANE_ERR after a write without strobes");
+    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after a write without strobes");
     write_expect(REG_LANE_ERR, 32'hFFFF_FF7E, RESP_OKAY, "LANE_ERR clear the rest");
     read_expect(REG_LANE_ERR, 32'h00, '1, "LANE_ERR after clearing");
   endtask
@@ -1397,35 +1430,59 @@ module rfd_top_tb;
   endtask
 
   task automatic run_drainmap();
+    logic [31:0] partial;
+    logic [31:0] value;
+    int spare;
     load_case("short");
     reset_both();
-    read_expect(REG_DRAIN_MAP, MAP_IDENTITY, '1, "DRAIN_MAP reset value");
+    read_expect(REG_DRAIN_MAP, map_reset, '1, "DRAIN_MAP reset value");
     coders(1'b1);
     plan_all(0, 0);
     ticks(20 + random_below(20));
 
     // Reverse the map
-    map_write(32'h0123_4567, 4'hF, 32'h0123_4567, 1'b1, "reversed map");
+    map_write(reversed_map(), 4'hF, reversed_map(), 1'b1, "reversed map");
     run_until_drained(20000, "first batch, reversed map");
 
-    // Leave two ports without a lane
+    // Leave ports 1 and 4 without a lane
     for (int l = 0; l < lane_total; l++) extend_lane(l, 1);
     ticks(10);
-    map_write(32'h251F_70F3, 4'hF, 32'h251F_70F3, 1'b1, "ports 1 and 4 without a lane");
+    partial = existing_map(32'h251F_70F3);
+    map_write(partial, 4'hF, partial, 1'b1, "ports 1 and 4 without a lane");
     ticks(100);
 
     // Refuse illegal maps
-    map_write(32'h251F_7083, 4'hF, 32'h251F_70F3, 1'b0, "lane 8 on port 1");
-    map_write(32'h251E_70F3, 4'hF, 32'h251F_70F3, 1'b0, "code 14 on port 4");
-    map_write(32'h2519_70F3, 4'hF, 32'h251F_70F3, 1'b0, "code 9 on port 4");
-    map_write(32'h251F_7033, 4'hF, 32'h251F_70F3, 1'b0, "lane 3 on ports 0 and 1");
-    map_write(32'h7654_3211, 4'hF, 32'h251F_70F3, 1'b0, "lane 1 on ports 0 and 1");
-    map_write(32'h0000_0022, 4'h1, 32'h251F_70F3, 1'b0, "lane 2 on ports 0 and 1 by strobe");
-    map_write(32'hAAAA_AA4F, 4'h1, 32'h251F_704F, 1'b1, "port 1 to lane 4 by strobe");
+    value = partial;
+    value[7:4] = 4'(lane_total);
+    map_write(value, 4'hF, partial, 1'b0, $sformatf("lane %0d on port 1", lane_total));
+    for (int code = 14; code > lane_total; code--) begin
+      value = partial;
+      value[19:16] = 4'(code);
+      map_write(value, 4'hF, partial, 1'b0, $sformatf("code %0d on port 4", code));
+    end
+    value = partial;
+    value[7:4] = value[3:0];
+    map_write(value, 4'hF, partial, 1'b0, $sformatf("lane %0d on ports 0 and 1", value[3:0]));
+    value = map_reset;
+    value[3:0] = 4'd1;
+    map_write(value, 4'hF, partial, 1'b0, "lane 1 on ports 0 and 1");
+    map_write(32'h0000_0022, 4'h1, partial, 1'b0, "lane 2 on ports 0 and 1 by strobe");
+
+    // Give port 1 the lowest lane that no port serves
+    spare = -1;
+    for (int l = lane_total - 1; l >= 0; l--) begin
+      bit served;
+      served = 1'b0;
+      for (int p = 0; p < port_total; p++) if (int'(partial[4*p +: 4]) == l) served = 1'b1;
+      if (!served) spare = l;
+    end
+    if (spare < 0) abort($sformatf("map %h serves every lane, so no lane is left for port 1", partial));
+    value = {partial[31:8], 4'(spare), 4'hF};
+    map_write({24'hAA_AAAA, 4'(spare), 4'hF}, 4'h1, value, 1'b1, $sformatf("port 1 to lane %0d by strobe", spare));
     ticks(100);
 
     // Serve every lane again
-    map_write(MAP_IDENTITY, 4'hF, MAP_IDENTITY, 1'b1, "identity map");
+    map_write(map_reset, 4'hF, map_reset, 1'b1, "identity map");
     run_until_drained(20000, "second batch");
     check_quiet(8'h00, "drain map");
   endtask
@@ -1469,8 +1526,13 @@ module rfd_top_tb;
 
       // Probe every stream for words left behind
       for (int s = 0; s < stream_total; s++) begin
-        for (int p = 0; p < port_total; p++) req_hold[p] = s;
-        while (req_hold[0] >= 0) tick();
+        bit holding;
+        for (int p = 0; p < port_total; p++) if (port_lane[p] < lane_total) req_hold[p] = s;
+        do begin
+          tick();
+          holding = 1'b0;
+          for (int p = 0; p < port_total; p++) if (req_hold[p] >= 0) holding = 1'b1;
+        end while (holding);
       end
       ticks(LATENCY + 2);
       for (int p = 0; p < port_total; p++) begin
@@ -1598,7 +1660,7 @@ module rfd_top_tb;
     read_begin(REG_ID);
     write_begin(REG_LANE_ERR, 32'hFF, 4'hF);
     wait_axi_idle();
-    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+    if (read_result != RESP_OKAY || read_data != id_expected) begin
       fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
     end
     if (write_result != RESP_OKAY && write_result != RESP_SLVERR) fail($sformatf("%s: write right after it got response %0d", what, write_result));
@@ -1621,6 +1683,7 @@ module rfd_top_tb;
     old_map = map_value();
     written = new_random_map();
     open_check_ports = 1'b0;
+    map_settling = 1'b1;
     sync_ctl();
     $display("[%0d] %s, map %h to %h", edge_count, what, old_map, written);
     i = 0;
@@ -1650,6 +1713,7 @@ module rfd_top_tb;
     reg_map = expected;
     set_map(expected);
     check_after_core_reset(what);
+    map_settling = 1'b0;
     open_check_ports = 1'b1;
     coders(1'b1);
     run_until_drained(20000, what);
@@ -1670,12 +1734,12 @@ module rfd_top_tb;
     read_begin(REG_ID);
     write_begin(REG_LANE_ERR, 32'hFF, 4'hF);
     wait_axi_idle();
-    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+    if (read_result != RESP_OKAY || read_data != id_expected) begin
       fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
     end
     if (write_result != RESP_OKAY) fail($sformatf("%s: LANE_ERR write right after it got response %0d", what, write_result));
-    reg_map = MAP_IDENTITY;
-    reg_lane_en = '1;
+    reg_map = map_reset;
+    reg_lane_en = lane_mask;
     read_expect(REG_DRAIN_MAP, map_value(), '1, {what, ", DRAIN_MAP from the core copy"});
     read_expect(REG_LANE_EN, {24'd0, lane_enabled}, '1, {what, ", LANE_EN from the core copy"});
     run_until_drained(20000, what);
@@ -1695,6 +1759,7 @@ module rfd_top_tb;
     wait_coders_idle();
     old_map = map_value();
     written = new_random_map();
+    map_settling = 1'b1;
     sync_ctl();
     $display("[%0d] %s, map %h to %h", edge_count, what, old_map, written);
     for (int i = 0; i <= 2 * delay + 4; i++) begin
@@ -1715,9 +1780,10 @@ module rfd_top_tb;
     if (write_result == RESP_SLVERR && readback != old_map) fail($sformatf("%s: write refused but map reads %h", what, readback));
     if (readback != written && readback != old_map) fail($sformatf("%s: map reads %h", what, readback));
     if (readback == written) set_map(written);
-    reg_map = MAP_IDENTITY;
-    reg_lane_en = '1;
+    reg_map = map_reset;
+    reg_lane_en = lane_mask;
     read_expect(REG_STATUS, 32'h0, 32'h7, {what, ", STATUS"});
+    map_settling = 1'b0;
     coders(1'b1);
     run_until_drained(20000, what);
   endtask
@@ -1750,16 +1816,16 @@ module rfd_top_tb;
       if (i == 4 + phase) begin
         core_rst_n = 1'b1;
         rsp_ignore = 1'b0;
-        reg_map = MAP_IDENTITY;
-        reg_lane_en = '1;
-        lane_enabled = '1;
-        set_map(MAP_IDENTITY);
+        reg_map = map_reset;
+        reg_lane_en = lane_mask;
+        lane_enabled = lane_mask;
+        set_map(map_reset);
         restart_lanes(1, 1'b1);
       end
       if (i < 4 + phase) tick();
     end
     wait_axi_idle();
-    if (read_result != RESP_OKAY || read_data != 32'h5246_0108) begin
+    if (read_result != RESP_OKAY || read_data != id_expected) begin
       fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
     end
     if (write_result != RESP_OKAY && write_result != RESP_SLVERR) fail($sformatf("%s: write right after it got response %0d", what, write_result));
@@ -1772,10 +1838,14 @@ module rfd_top_tb;
     string what;
     logic [31:0] status;
     int waited;
+    int top;
+    logic [7:0] enables;
     what = "long core reset with writes";
+    top = lane_total - 1;
+    enables = lane_mask & ~(8'h1 << top);
     ensure_traffic();
-    map_quiet(32'h0123_4567);
-    reg_map = 32'h0123_4567;
+    map_quiet(reversed_map());
+    reg_map = reversed_map();
 
     // Leave a refused MBIST result behind
     coders(1'b0);
@@ -1790,15 +1860,15 @@ module rfd_top_tb;
     coders(1'b1);
     run_until_drained(20000, "after the refused MBIST");
 
-    // Disable lane 7
-    write_expect(REG_LANE_EN, 32'h7F, RESP_OKAY, "LANE_EN 7F");
+    // Disable the top lane
+    write_expect(REG_LANE_EN, {24'd0, enables}, RESP_OKAY, $sformatf("LANE_EN %h", enables));
     waited = 0;
     do begin
       read_value(REG_STATUS, status);
       waited++;
     end while (status[1] && waited < 32);
-    reg_lane_en = 8'h7F;
-    lane_enabled = 8'h7F;
+    reg_lane_en = enables;
+    lane_enabled = enables;
     lane_check = 1'b1;
 
     // Write while the core side is in reset
@@ -1808,7 +1878,7 @@ module rfd_top_tb;
     rsp_ignore = 1'b1;
     ticks(8);
     read_expect(REG_STATUS, 32'h1, 32'h1, {what, ", STATUS in reset"});
-    write_expect(REG_DRAIN_MAP, MAP_IDENTITY, RESP_SLVERR, {what, ", DRAIN_MAP"});
+    write_expect(REG_DRAIN_MAP, map_reset, RESP_SLVERR, {what, ", DRAIN_MAP"});
     write_expect(REG_LANE_EN, 32'hFF, RESP_SLVERR, {what, ", LANE_EN"});
     write_expect(REG_LANE_ERR, 32'hFF, RESP_SLVERR, {what, ", LANE_ERR"});
     write_expect(REG_MBIST_CTRL, 32'h1, RESP_SLVERR, {what, ", MBIST_CTRL"});
@@ -1818,9 +1888,9 @@ module rfd_top_tb;
     set_map(reg_map);
     restart_lanes(1, 1'b1);
     check_after_core_reset(what);
-    run_until_drained(20000, {what, ", lane 7 disabled"});
+    run_until_drained(20000, $sformatf("%s, lane %0d disabled", what, top));
 
-    // Enable lane 7 again
+    // Enable the top lane again
     lane_check = 1'b0;
     write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
     waited = 0;
@@ -1829,10 +1899,10 @@ module rfd_top_tb;
       waited++;
     end while (status[1] && waited < 32);
     lane_check = 1'b0;
-    reg_lane_en = 8'hFF;
-    lane_enabled = 8'hFF;
-    plan_lane(7, 0, 1);
-    run_until_drained(20000, {what, ", lane 7"});
+    reg_lane_en = lane_mask;
+    lane_enabled = lane_mask;
+    plan_lane(top, 0, 1);
+    run_until_drained(20000, $sformatf("%s, lane %0d", what, top));
   endtask
 
   task automatic run_reset();
@@ -1847,8 +1917,8 @@ module rfd_top_tb;
     for (int offset = 0; offset < 10; offset++) reset_core_around_write(offset);
 
     // Keep a swapped map over a core reset
-    map_quiet(32'h0123_4567);
-    reg_map = 32'h0123_4567;
+    map_quiet(reversed_map());
+    reg_map = reversed_map();
     run_until_drained(20000, "swapped map");
     reset_core_alone(0);
 
@@ -1881,18 +1951,19 @@ module rfd_top_tb;
     logic [11:0] other [6];
     logic [11:0] read_only [8];
     logic [31:0] read_only_value [8];
+    logic [7:0] enables;
     load_case("short");
     reset_both();
 
     // Read reset values
-    read_expect(REG_ID, 32'h5246_0108, '1, "ID");
-    read_expect(12'h001, 32'h5246_0108, '1, "ID at byte 1");
-    read_expect(12'h003, 32'h5246_0108, '1, "ID at byte 3");
+    read_expect(REG_ID, id_expected, '1, "ID");
+    read_expect(12'h001, id_expected, '1, "ID at byte 1");
+    read_expect(12'h003, id_expected, '1, "ID at byte 3");
     read_expect(REG_STATUS, 32'h0, '1, "STATUS");
-    read_expect(REG_LANE_EN, 32'hFF, '1, "LANE_EN");
-    read_expect(REG_LANE_IDLE, 32'hFF, '1, "LANE_IDLE");
+    read_expect(REG_LANE_EN, {24'd0, lane_mask}, '1, "LANE_EN");
+    read_expect(REG_LANE_IDLE, {24'd0, lane_mask}, '1, "LANE_IDLE");
     read_expect(REG_LANE_ERR, 32'h0, '1, "LANE_ERR");
-    read_expect(REG_DRAIN_MAP, MAP_IDENTITY, '1, "DRAIN_MAP");
+    read_expect(REG_DRAIN_MAP, map_reset, '1, "DRAIN_MAP");
     read_expect(REG_MBIST_CTRL, 32'h0, '1, "MBIST_CTRL");
     read_expect(REG_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS");
     read_expect(REG_MBIST_CYCLES, 32'h0, '1, "MBIST_CYCLES");
@@ -1911,7 +1982,7 @@ module rfd_top_tb;
 
     // Refuse writes to read-only registers
     read_only = '{REG_ID, REG_STATUS, REG_LANE_IDLE, REG_MBIST_STATUS, REG_MBIST_CYCLES, REG_MBIST_FAIL0, REG_MBIST_FAIL1, REG_MBIST_FAIL2};
-    read_only_value = '{32'h5246_0108, 32'h0, 32'hFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    read_only_value = '{id_expected, 32'h0, {24'd0, lane_mask}, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     foreach (read_only[i]) begin
       write_expect(read_only[i], 32'hFFFF_FFFF, RESP_SLVERR, "read-only register");
       read_expect(read_only[i], read_only_value[i], '1, "read-only register after a write");
@@ -1923,27 +1994,30 @@ module rfd_top_tb;
     read_expect(REG_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after writing 0");
     write_expect(REG_LANE_EN, 32'hFFFF_FFFF, RESP_OKAY, "LANE_EN all ones");
     wait_status_settled("LANE_EN all ones");
-    read_expect(REG_LANE_EN, 32'hFF, '1, "LANE_EN unused bits");
+    read_expect(REG_LANE_EN, {24'd0, lane_mask}, '1, "LANE_EN unused bits");
 
     // Disable two lanes under traffic
     coders(1'b1);
     plan_all(0, 1);
     ticks(20);
+    enables = 8'hDB & lane_mask;
     write_expect(REG_LANE_EN, 32'hDB, RESP_OKAY, "LANE_EN DB");
     wait_status_settled("LANE_EN DB");
-    lane_enabled = 8'hDB;
+    lane_enabled = enables;
     lane_check = 1'b1;
-    read_expect(REG_LANE_EN, 32'hDB, '1, "LANE_EN DB read back");
+    read_expect(REG_LANE_EN, {24'd0, enables}, '1, "LANE_EN DB read back");
     axi_write(REG_LANE_EN, 32'h0, 4'h0, result);
     if (result != RESP_OKAY) fail($sformatf("LANE_EN write without strobes got response %0d", result));
     wait_status_settled("LANE_EN without strobes");
-    read_expect(REG_LANE_EN, 32'hDB, '1, "LANE_EN after a write without strobes");
+    read_expect(REG_LANE_EN, {24'd0, enables}, '1, "LANE_EN after a write without strobes");
     ticks(300);
-    if (feed_next[2] >= feed_stop[2] || feed_next[5] >= feed_stop[5]) fail("a disabled lane took all its beats");
+    for (int l = 0; l < lane_total; l++) begin
+      if (!enables[l] && feed_next[l] >= feed_stop[l]) fail($sformatf("disabled lane %0d took all its beats", l));
+    end
     lane_check = 1'b0;
     write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
     wait_status_settled("LANE_EN FF");
-    lane_enabled = 8'hFF;
+    lane_enabled = lane_mask;
     run_until_drained(20000, "lane enable");
 
     // Read and write one register in the same cycle
@@ -1952,13 +2026,13 @@ module rfd_top_tb;
     read_begin(REG_LANE_EN);
     wait_axi_idle();
     if (read_ar_edge == write_aw_edge) begin
-      if (read_data != 32'hFF) fail($sformatf("read in the cycle of a write returned %h, expected the old FF", read_data));
+      if (read_data != {24'd0, lane_mask}) fail($sformatf("read in the cycle of a write returned %h, expected the old %h", read_data, lane_mask));
     end else begin
       $display("[%0d] read taken at %0d and write at %0d, not in one cycle", edge_count, read_ar_edge, write_aw_edge);
     end
     if (write_result != RESP_OKAY) fail($sformatf("LANE_EN 0F got response %0d", write_result));
     wait_status_settled("LANE_EN 0F");
-    read_expect(REG_LANE_EN, 32'h0F, '1, "LANE_EN 0F");
+    read_expect(REG_LANE_EN, {24'd0, 8'h0F & lane_mask}, '1, "LANE_EN 0F");
     write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
     wait_status_settled("LANE_EN FF");
     check_quiet(8'h00, "registers");
@@ -1978,7 +2052,7 @@ module rfd_top_tb;
       if (ing_ready[l]) fail($sformatf("ing%0d_ready high with a stream full", l));
     end
     for (int p = 0; p < port_total; p++) begin
-      if (drn_avail[p] == 0) fail($sformatf("port %0d shows no stream available with its lane stalled", p));
+      if (port_lane[p] < lane_total && drn_avail[p] == 0) fail($sformatf("port %0d shows no stream available with its lane stalled", p));
     end
     $display("[%0d] lanes stalled: %s", edge_count, progress_text());
 
@@ -1997,12 +2071,45 @@ module rfd_top_tb;
     check_quiet(8'h00, "backpressure");
   endtask
 
+  // Derive the reset values from the lane count
+  function automatic void set_lane_count(int count);
+    lane_total = count;
+    lane_mask = 8'((1 << count) - 1);
+    id_expected = 32'h5246_0100 + 32'(count);
+    for (int p = 0; p < port_total; p++) map_reset[4*p +: 4] = (p < count) ? 4'(p) : 4'(NO_LANE);
+  endfunction
+
+  // Read the lane count with the core side held in reset
+  task automatic read_lanes();
+    logic [31:0] id;
+    int result;
+    ticks(8);
+    ctl_rst_n = 1'b1;
+    axi_read(REG_ID, id, result);
+    if (result != RESP_OKAY) abort($sformatf("ID read got response %0d", result));
+    if (id[31:16] != 16'h5246 || id[15:8] != 8'h01 || id[7:4] != 4'h0 || id[3:0] == 4'h0 || int'(id[3:0]) > link_total) begin
+      abort($sformatf("ID reads %h", id));
+    end
+    set_lane_count(int'(id[3:0]));
+    $display("[%0d] ID %h: %0d lanes, DRAIN_MAP reset value %h", edge_count, id, lane_total, map_reset);
+
+    // Offer a beat that must never be taken on each link without a lane
+    for (int l = lane_total; l < link_total; l++) begin
+      ing_valid[l] = 1'b1;
+      ing_data[l] = {4{32'hA5C3_0000 | 32'(l)}};
+      ing_bytes[l] = 5'd16;
+      ing_last[l] = 1'b1;
+    end
+  endtask
+
   // Set up the bench
   task automatic init_bench();
     int seed;
-    lane_total = LANES;
+    lane_total = LINKS;
+    link_total = LINKS;
     port_total = PORTS;
     stream_total = STREAMS;
+    set_lane_count(LINKS);
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -2057,13 +2164,13 @@ module rfd_top_tb;
     words_checked = 0;
     empty_responses = 0;
     skipped_words = 0;
-    lane_enabled = '1;
+    lane_enabled = lane_mask;
     lane_check = 1'b0;
-    map_next = MAP_IDENTITY;
+    map_next = map_reset;
     map_armed = 1'b0;
     map_settling = 1'b0;
-    reg_map = MAP_IDENTITY;
-    reg_lane_en = '1;
+    reg_map = map_reset;
+    reg_lane_en = lane_mask;
     core_in_reset = 1'b0;
     core_low_edge = 0;
     core_high_edge = 0;
@@ -2120,6 +2227,7 @@ module rfd_top_tb;
     endcase
     #1;
     $display("[%0d] run %s, core clock %0.3f ns", edge_count, test_name, period_ns);
+    read_lanes();
     case (test_name)
       "workload": run_workload();
       "mbist": run_mbist();
