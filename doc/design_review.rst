@@ -33,9 +33,11 @@ pages.
        about 3,600 um2 and a 390 x 92 um lane came out near 29% utilization
        against 53%.
      - High
-     - The lane is sized at about 285 x 69 um and the top at 340 x 616 um
-       (1 : 1.81). Both are derived again from the first routed lane at RTL
-       freeze.
+     - The plan sized the lane at about 285 x 69 um and the top at 340 x 616
+       um (1 : 1.81). The trial synthesis found three times the planned logic,
+       so the lane is now about 334 x 108 um and the top, at six lanes, about
+       389 x 704 um (1 : 1.8). Both are derived again from the first routed
+       lane at RTL freeze.
      - ``flow/check_floorplan`` on the placed and routed lane
    * - R2
      - With ``LANES`` = 7, port 7's reset value of ``DRAIN_MAP`` named lane

@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-CHOSHI-RFD (``rfd_top``) is a hard block of 340 x 616 um in ASAP7 that takes
+CHOSHI-RFD (``rfd_top``) is a hard block of about 389 x 704 um in ASAP7 that takes
 alignment records from the host DMA engines on its west edge and hands field
 streams to the entropy coders on its east edge. It holds ``LANES`` copies of
-the hardened lane ``rfd_lane`` (8 in this release), a crossbar to eight drain
+the hardened lane ``rfd_lane`` (6 in this release), a crossbar to eight drain
 ports, the AXI4-Lite register file and the MBIST controller. Its ports and
 registers are defined in the Interface page, and its structure in the
 Specification.
@@ -183,7 +183,7 @@ An MBIST run is started and read over AXI4-Lite, and takes at most 30,000
 ``core_clk`` cycles. The fail bits, the BIST map of macro, lane and test step,
 and the instance path of each macro are given in Interface, MBIST.
 
-All 8 x ``LANES`` + 8 scan chains (72 at eight lanes) are on the south
+All 8 x ``LANES`` + 8 scan chains (56 at six lanes) are on the south
 edge, and none is longer than 1,000 flops. ``scan_en`` is the only test
 control.
 

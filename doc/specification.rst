@@ -400,9 +400,10 @@ Scan and clock gating
 Every flip-flop is a scan flop. Resets are synchronous, because no ASAP7
 scan flop has an asynchronous reset, and wide data registers that are always
 written before they are read carry no reset. Each lane has eight chains and
-the top has eight, and none holds more than 1,000 flops. A lane with 4,500
-flops gives chains of about 560. All 8 x ``LANES`` + 8 chains (72 at eight
-lanes) reach ``scan_in`` and ``scan_out`` on the south edge. Chains are
+the top has eight, and none may hold more than 1,000 flops. The plan's
+4,500 flops a lane give chains of about 560, but the trial synthesis has
+11,310, or about 1,414 a chain, which is open (see Lane count). All
+8 x ``LANES`` + 8 chains (56 at six lanes) reach ``scan_in`` and ``scan_out`` on the south edge. Chains are
 stitched in placement order. The ``ctl_clk`` flops are on chains of their
 own, so that no chain crosses between the two clock trees. ``scan_en`` is
 the only test control.
@@ -429,36 +430,41 @@ and the drain pins on the east.
 Lane size
 ~~~~~~~~~
 
-.. list-table:: Lane size (estimates)
+The plan sized the lane for 24,000 placed cells with about 4,500 scan flops
+(about 3,600 um2 of cells, 4,450 um2 after routing), which gave a core of
+285 x 69 um. The trial synthesis found about three times that logic (runs
+pages, lane trial synthesis), so the lane is sized from its own figures.
+
+.. list-table:: Lane size from the trial synthesis (estimates)
    :header-rows: 1
 
    * - Figure
      - Derivation
      - Value
-   * - Placed cells
-     - After the clock tree and hold repair
-     - 24,000, of which about 4,500 scan flops
-   * - Standard-cell area
-     - 4,500 x 0.365 um2 + 19,500 x 0.10 um2
-     - about 3,600 um2
-   * - Standard-cell area, routed
-     - After timing repair, sizing and routing
-     - about 4,450 um2
+   * - Cell area at synthesis
+     - 75,701 cells, 11,310 flops
+     - 9,573 um2
+   * - Cell area after the scan swap
+     - each flop to ``SDFHx1`` (0.365 um2)
+     - about 10,400 um2
+   * - Cell area, routed
+     - a quarter more for the tree, repair and routing
+     - about 13,000 um2
    * - Macro area
      - 8 x 702.2 + 351.1 um2 (16.72 x 42 and 8.36 x 42 um)
      - 5,969 um2
-   * - Core area
-     - (4,450 + 5,969) / 0.53
-     - about 19,700 um2
-   * - Core outline
-     - 285 x 69 um
-     - 19,665 um2
+   * - Core area at 53%
+     - (13,000 + 5,969) / 0.53
+     - about 35,600 um2
+   * - Lane outline
+     - chosen so that the top is 1 : 1.8 (below)
+     - about 334 x 108 um
 
 The scan flop is ``SDFHx1`` (1.35 x 0.27 um), and most logic cells are 0.06
 to 0.13 um2. Utilization is the area of the standard cells (fill, decap and
 taps aside) and the macros over the core area, measured on the routed lane.
-The specification's 53% applies to it. The 69 um height holds the 42 um
-macro row and a logic band of 27 um (100 cell rows) under it.
+The specification's 53% applies to it. The 108 um height holds the 42 um
+macro row and a logic band of about 60 um under it.
 
 The nine macros form one row along the north edge. Their pins are on one
 side, and the macros sit back to back in pairs so that each pin side faces a
@@ -477,11 +483,13 @@ M4 pitch of 48 nm, the 69 um edge has about 1,400 tracks.
 Top outline
 ~~~~~~~~~~~
 
-The outline is 340 x 616 um (0.21 mm2). The width is the 5 um west strip, the
-285 um lane and the 50 um east strip. The height is 8 x 69 um of lanes, seven
-4 um channels between them, the 30 um south strip and 6 um of edge margin.
-The aspect ratio is 1 : 1.81, with the west and east edges as the long
-ones. The plain channels between lanes are 4 um wide against the
+With six lanes of width w and height h, the top is w + 55 um wide (the 5 um
+west strip and the 50 um east strip) and 6h + 56 um tall (five 4 um
+channels, the 30 um south strip and 6 um of edge margin). A ratio of 1.8
+and a lane core of 35,600 um2 give w of about 334 um and h of about 108 um,
+so the top is about 389 x 704 um (0.27 mm2), with the west and east edges as
+the long ones. The plan's 340 x 616 um outline assumed eight lanes of
+285 x 69 um. The plain channels between lanes are 4 um wide against the
 specification's 12 um. The outline is derived again at RTL freeze from the
 first routed lane.
 
@@ -571,9 +579,15 @@ Lane count
 ----------
 
 ``LANES`` is set at the first synthesis to the value that brings the placed
-cell count of the whole design nearest 210,000. It is confirmed before RTL
+cell count of the whole design nearest 210,000, and confirmed before RTL
 freeze on the placed count of a lane taken through the clock tree and hold
 repair, because hold buffers on the SRAM inputs add several thousand cells
-to each lane. The planned value is 8, from 8 x 24,000 + 18,000 = 210,000.
-The decision and the cell counts that it rests on are recorded in the runs
-pages.
+to each lane. The plan's value was 8, from 8 x 24,000 + 18,000 = 210,000.
+
+The trial synthesis placed 73,002 cells a lane and 26,719 of the top's own,
+so six lanes give about 465,000 placed cells, seven about 538,000 and eight
+about 611,000. ``LANES`` is therefore 6, for 96 bytes a cycle, at the low
+end of what the requirements accept. The total is still more than twice
+the target, and the lane's 11,310 flops exceed what eight chains of 1,000
+flops can hold, so the lane's size is open until RTL freeze (runs pages,
+lane trial synthesis).

@@ -2,7 +2,10 @@
 
 SIGNOFF ?= signoff
 
-CI_STEPS ?= signoff-lock model-test vectors-check function-lane function-top
+CI_STEPS ?= signoff-lock model-test vectors-check \
+	unit-walker unit-front unit-lane unit-backend unit-top \
+	function-lane function-top mutants-top \
+	ci-lane-gpl check-floorplan check-floorplan-bad early-lane early-top
 
 .PHONY: ci signoff-lock function-lane function-top mutants-top early-lane early-top
 

@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run that decided something has a record on its own page. Figures are
+at the slow corner (SS, 0.63 V, 100 C) at 1.0 GHz with the locked
+uncertainty and 5% derate, rest on the typical-only SRAM views, and are
+estimates until a routed run with extracted parasitics replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - Lane, first synthesis (:doc:`01_lane_trial_synthesis`)
+     - before 0172824, not committed
+     - placement and repair
+     - -2.6
+     - -2.6
+     - not judged
+     - not routed
+     - not routed
+     - 8,501 um2 of cells, 388.044 x 86.4 um die
+   * - Lane, second synthesis (:doc:`01_lane_trial_synthesis`)
+     - before 0172824, not committed
+     - placement and repair
+     - -0.09
+     - -0.09
+     - 28 endpoints repaired
+     - not routed
+     - not routed
+     - 9,573 um2 of cells, 50.5% utilization
+   * - Top at eight lanes (:doc:`01_lane_trial_synthesis`)
+     - before 0172824, not committed
+     - placement and repair
+     - -139.3
+     - -139.3
+     - not judged
+     - not routed
+     - not routed
+     - 443 x 756 um die
+   * - Bench and mutants (:doc:`02_bench_and_mutants`)
+     - 0172824
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
