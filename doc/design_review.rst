@@ -11,12 +11,14 @@ before the RTL was started, and the fixes are part of the Specification and
 the Interface page.
 
 Each later change of the architecture gets the same review, and each
-finding gets a row here, from R11 on. None has been added yet.
+finding gets a row here, from R11 on. R11 to R13 came from the trial
+synthesis and placement and from the first mutant run.
 
 The last column names the test or run that covers each finding. The
-``+test=`` names are runs of the top-level testbench. At this revision none
-of these tests or runs has been made. Their results are kept in the runs
-pages.
+``+test=`` names are runs of the top-level testbench, which pass at this
+revision. The flow runs named for R1, R9 and R10 are not complete yet
+(placement only), and the four-state reset check named for R2 is not
+written yet. Results are kept in the runs pages.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -139,3 +141,34 @@ pages.
        repair. The cell budgets are placed counts.
      - The cell count record in the runs pages for the lane after hold
        repair, and the decision in Specification, Lane count
+   * - R11
+     - The trial synthesis placed 73,002 cells and 11,310 flops a lane
+       against 24,000 and 4,500. Eight lanes would place about 611,000
+       cells, and eight chains a lane hold 1,414 flops each against 1,000.
+     - High
+     - ``LANES`` is 6, the nearest to 210,000, and the lane and top
+       outlines are derived from the trial figures. The flop count stays
+       open for the RTL before freeze (scatter staging and bank write
+       queues hold 6,000 of the flops).
+     - The cell count record in the runs pages and
+       ``make check-floorplan`` (chains), listed in ``signoff/pending``
+   * - R12
+     - ``ing_hold`` left the top's control register at the east strip and
+       reached the lane's ingest ready register at the west edge in one
+       cycle, 139 ps short at the top after repair.
+     - Medium
+     - ``ing_hold`` is registered at the lane's east edge, and the
+       interface gives it two cycles. The MBIST start waits 16 cycles, so
+       nothing else changes.
+     - Top placement with the lane's placed views, and bench runs
+       ``+test=mbist_race`` and ``+test=registers``
+   * - R13
+     - Each malformed kind, and the stuck macro, went to one lane only, and
+       no single stream was ever filled alone, so a fault in one lane's
+       instance of the walker's tag check, a collar's select or a stream's
+       ready passed every run.
+     - Medium
+     - Every lane gets every malformed kind, a run sticks a bit in every
+       macro, and the backpressure run fills one stream at a time.
+     - Mutants at the top level, bench runs ``+test=malformed``,
+       ``+test=stuck_all`` and ``+test=backpressure``
