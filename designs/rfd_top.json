@@ -79,6 +79,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=stuck +stuck_path=g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro +stuck_bit=17 +stuck_value=1",
+      "+test=stuck_all +stuck_path=u_macro +stuck_bit=17 +stuck_value=1",
       "+test=edge",
       "+test=malformed",
       "+test=drainmap",

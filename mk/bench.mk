@@ -6,8 +6,9 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH_TB := tb/rfd_top_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_TESTS := workload mbist stuck edge malformed drainmap mbist_race reset registers backpressure
+BENCH_TESTS := workload mbist stuck stuck_all edge malformed drainmap mbist_race reset registers backpressure
 BENCH_STUCK := +stuck_path=g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro +stuck_bit=17 +stuck_value=1
+BENCH_STUCK_ALL := +stuck_path=u_macro +stuck_bit=17 +stuck_value=1
 
 .PHONY: bench bench-build bench-run
 
@@ -27,6 +28,7 @@ bench-run: $(BENCH_BIN)
 	@start=$$(date +%s.%N); \
 	args="+test=$(TEST)"; \
 	if [ "$(TEST)" = stuck ]; then args="$$args $(BENCH_STUCK)"; fi; \
+	if [ "$(TEST)" = stuck_all ]; then args="$$args $(BENCH_STUCK_ALL)"; fi; \
 	$(BENCH_BIN) $$args +period_ns=1 2>&1 | tee $(BENCH_DIR)/$(TEST).log; \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -n 1); \

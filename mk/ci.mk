@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 CI_STEPS ?= signoff-lock model-test vectors-check \
 	unit-walker unit-front unit-lane unit-backend unit-top \
 	function-lane function-top mutants-top \
-	ci-lane-gpl check-floorplan check-floorplan-bad early-lane early-top
+	ci-lane-gpl ci-check-floorplan ci-check-floorplan-bad early-lane early-top
 
-.PHONY: ci signoff-lock function-lane function-top mutants-top early-lane early-top
+.PHONY: ci ci-check-floorplan-bad signoff-lock function-lane function-top mutants-top early-lane early-top
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -24,3 +24,7 @@ function-top:
 
 mutants-top:
 	$(SIGNOFF) run signoff/rfd_top.toml --only mutants
+
+# Plant the bad setting on the lane that CI placed
+ci-check-floorplan-bad:
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_LANE_ODB=$(LANE_GLOBAL_ODB)

@@ -10,16 +10,18 @@ FLOW_VARIANT ?= base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LANE_RTL ?= $(filter-out $(CURDIR)/rtl/rfd_top.v,$(wildcard $(CURDIR)/rtl/*.v))
-TOP_RTL ?= $(filter-out $(CURDIR)/rtl/rfd_lane.v,$(wildcard $(CURDIR)/rtl/*.v))
-LANES ?= 8
+TOP_RTL ?= $(wildcard $(CURDIR)/rtl/*.v)
+LANES ?= 6
 
 LANE_WORK := $(FLOW_BUILD)/rfd_lane
 LANE_RESULTS := $(LANE_WORK)/results/asap7/rfd_lane/$(FLOW_VARIANT)
 LANE_PLACED_ODB := $(LANE_RESULTS)/3_place.odb
+LANE_GLOBAL_ODB := $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
 LANE_VIEWS := $(FLOW_BUILD)/views/rfd_lane/$(FLOW_VARIANT)
 TOP_WORK := $(FLOW_BUILD)/rfd_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rfd_top/$(FLOW_VARIANT)
+TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -30,7 +32,8 @@ ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
 	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS)
 
 .PHONY: synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
-	synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad cells-lane clean-lane clean-top
+	netlist-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
+	cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
 
 # Lane stages
 synth-lane:
@@ -47,8 +50,9 @@ repair-lane: place-lane
 	$(ORFS_LANE) place_repair_timing
 
 # Count cells by threshold voltage
-cells-lane: synth-lane
-	CELLS_ODB=$(LANE_RESULTS)/1_synth.odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl
+CELLS_STAGE ?= 1_synth
+cells-lane:
+	CELLS_ODB=$(LANE_RESULTS)/$(CELLS_STAGE).odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl
 
 # Write the lane's views, one corner a session
 # ABSTRACT_SOURCE names the lane's database that the views are taken from.
@@ -65,7 +69,12 @@ $(LANE_PLACED_ODB):
 $(LANE_VIEWS)/rfd_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	$(MAKE) abstract-lane
 
-# Top stages, on the lane's views
+# Top stages
+# Synthesis takes the lane as a black box from its RTL, so the top's netlist
+# needs no lane views. The stages from the netlist's database on read them.
+netlist-top:
+	$(ORFS_TOP) $(TOP_NETLIST)
+
 synth-top floorplan-top place-top repair-top timing-top: $(LANE_VIEWS)/rfd_lane.lef
 
 synth-top:
@@ -80,26 +89,55 @@ place-top:
 repair-top: place-top
 	$(ORFS_TOP) place_repair_timing
 
+cells-top:
+	CELLS_ODB=$(TOP_RESULTS)/$(CELLS_STAGE).odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl
+
 # Hold the placed lane and top and the flow's settings to the floorplan and scan targets
+# CHECK_LANE_ODB and CHECK_TOP_ODB name the databases, and "none" checks the settings alone.
 CHECK = openroad -no_init -exit -threads 1 flow/check_floorplan.tcl
+CHECK_LANE_ODB ?= $(LANE_PLACED_ODB)
+CHECK_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 check-floorplan:
 	@status=0; \
-	CHECK_LEVEL=lane CHECK_ODB=$(LANE_PLACED_ODB) CHECK_CONFIG=flow/rfd_lane/config.mk $(CHECK) || status=1; \
-	CHECK_LEVEL=top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/rfd_top/config.mk $(CHECK) || status=1; \
+	CHECK_LEVEL=lane CHECK_ODB=$(CHECK_LANE_ODB) CHECK_CONFIG=flow/rfd_lane/config.mk $(CHECK) || status=1; \
+	CHECK_LEVEL=top CHECK_ODB=$(CHECK_TOP_ODB) CHECK_CONFIG=flow/rfd_top/config.mk $(CHECK) || status=1; \
 	exit $$status
 
 # Run the check on settings with the lane routed up to M7, which must fail on that item
 check-floorplan-bad:
 	mkdir -p $(FLOW_BUILD)/check
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/rfd_lane/config.mk >$(FLOW_BUILD)/check/rfd_lane_bad.mk
-	@if CHECK_LEVEL=lane CHECK_ODB=$(LANE_PLACED_ODB) CHECK_CONFIG=$(FLOW_BUILD)/check/rfd_lane_bad.mk $(CHECK) \
+	@if CHECK_LEVEL=lane CHECK_ODB=$(CHECK_LANE_ODB) CHECK_CONFIG=$(FLOW_BUILD)/check/rfd_lane_bad.mk $(CHECK) \
 		>$(FLOW_BUILD)/check/bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a lane routed up to M7"; exit 1; \
-	elif grep "FAIL lane:layers:" $(FLOW_BUILD)/check/bad.log; then \
+	elif grep "FAIL check_floorplan_lane_layers:" $(FLOW_BUILD)/check/bad.log; then \
 		echo "check-floorplan-bad: the check failed on the routing layers, as it must"; \
 	else \
 		echo "check-floorplan-bad: the check failed, but not on the routing layers"; exit 1; \
 	fi
+
+# Build the lane through global placement for CI
+# The threads are pinned, so that CI times compare from run to run. The scan
+# chains are stitched at the end of global placement, so the floorplan check
+# judges that database. CI places no top, so the top's settings alone are checked.
+ci-lane-gpl:
+	$(MAKE) --no-print-directory global-lane FLOW_THREADS=6
+
+global-lane:
+	$(ORFS_LANE) $(LANE_GLOBAL_ODB)
+
+ci-check-floorplan:
+	$(MAKE) check-floorplan CHECK_LANE_ODB=$(LANE_GLOBAL_ODB) CHECK_TOP_ODB=none
+
+# Hold each level's constraints to its limits before routing
+# CI places only the lane, so the top is judged on its netlist, with the lane
+# as a black box.
+EARLY_LANE_ODB ?= $(LANE_GLOBAL_ODB)
+early-lane:
+	$(SIGNOFF) run signoff/rfd_lane.toml --early $(EARLY_LANE_ODB)
+
+early-top: netlist-top
+	$(SIGNOFF) run signoff/rfd_top.toml --early $(TOP_NETLIST)
 
 clean-lane:
 	rm -rf $(LANE_WORK) $(LANE_VIEWS)
@@ -114,3 +152,17 @@ timing-lane:
 
 timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl TIMING_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
+
+# Draw the placed lane and top
+PICTURE_STAGE ?= 3_place
+PICTURES := $(abspath $(BUILD))/pictures
+pictures:
+	mkdir -p $(PICTURES)
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_def.tcl PICTURE_STAGE=$(PICTURE_STAGE) \
+		PICTURE_DEF=$(PICTURES)/rfd_lane.def RUN_LOG_NAME_STEM=def_$(PICTURE_STAGE)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_def.tcl PICTURE_STAGE=$(PICTURE_STAGE) \
+		PICTURE_DEF=$(PICTURES)/rfd_top.def RUN_LOG_NAME_STEM=def_$(PICTURE_STAGE)
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(PICTURES)/rfd_lane.def -rd png=$(PICTURES)/rfd_lane.png \
+		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef"
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(PICTURES)/rfd_top.def -rd png=$(PICTURES)/rfd_top.png \
+		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LANE_VIEWS)/rfd_lane.lef"

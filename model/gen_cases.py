@@ -279,62 +279,82 @@ def small_record(rng, name, ref_id, pos, tags=None, bases=None):
                         tags, 50, 0, ref_id, pos + 200, 250)
 
 
-def malformed_record(rng, lane, ref_id, pos):
-    name = "bad.%d" % lane
-    if lane == 0:
-        return small_record(rng, name, ref_id, pos, bases=30)
-    if lane == 1:
+FAULTS = ("cut", "count", "block_size", "tag_type", "subtype", "sections", "string")
+MALFORMED_KINDS = FAULTS + ("after_good",)
+
+
+def malformed_record(rng, fault, lane, ref_id, pos, trailer=b""):
+    name = "bad.%d.%s" % (lane, fault)
+    if fault == "cut":
+        return small_record(rng, name, ref_id, pos, bases=30)[:-20]
+    if fault == "count":
         # Make the 32-bit product of count and size fit the record exactly, so that only a wider check finds the overrun.
         tags = [tag("NM", "i", 0), b"XBBI" + struct.pack("<I", 0x40000001) + bytes(4)]
         return small_record(rng, name, ref_id, pos, tags)
-    if lane == 2:
+    if fault == "block_size":
         return struct.pack("<IiiBBHHHi", 24, ref_id, pos, 0, 0, 4680, 0, 4, 0) + bytes(4)
-    if lane == 3:
-        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XXx" + b"abcd"])
-    if lane == 4:
+    if fault == "tag_type":
+        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XXx" + b"abcd", trailer])
+    if fault == "subtype":
+        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XBBq" + struct.pack("<I", 2) + bytes(2), trailer])
+    if fault == "sections":
         record = small_record(rng, name, ref_id, pos, bases=20)
         return patch(record, 20, "<i", 40)
-    if lane == 5:
-        return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XZZ" + b"no terminator"])
-    return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XBBq" + struct.pack("<I", 2) + bytes(2)])
+    return small_record(rng, name, ref_id, pos, [tag("NM", "i", 0), b"XZZ" + b"no terminator"])
+
+
+def malformed_batch(rng, kind, lane, references, pos):
+    batch = b""
+    records = 0
+    fault = kind
+
+    # Follow a bad tag type by 40 more bytes when it leads its batch, because a fault
+    # that close to the record end is also found as an overrun.
+    trailer = tag("XP", "Z", "P" * 36)
+
+    # lead with good records
+    if kind == "after_good":
+        trailer = b""
+        fault = FAULTS[lane % len(FAULTS)]
+        for index in range(3):
+            ref_id = references[index % 3]
+            batch += small_record(rng, "lead.%d" % index, ref_id, pos[ref_id] + index)
+        records += 3
+
+    # add the malformed record, then good records unless the batch end cuts it
+    ref_id = references[0]
+    batch += malformed_record(rng, fault, lane, ref_id, pos[ref_id] + 1000, trailer)
+    records += 1
+    if fault != "cut":
+        for index in range(2):
+            ref_id = references[1 + index]
+            batch += small_record(rng, "after.%d" % index, ref_id, pos[ref_id] + 5000 * (index + 1))
+        records += 2
+    return batch, records
 
 
 def malformed_lane(lane):
     rng = random.Random(0x4D410000 + lane)
     references = [lane, lane + 16, lane + 16 + 256]
     pos = {ref_id: rng.randint(1 << 20, 1 << 28) for ref_id in references}
-    first = b""
+    kinds = list(MALFORMED_KINDS)
+    rng.shuffle(kinds)
+    batches = []
     records = 0
+    for kind in kinds:
+        batch, count = malformed_batch(rng, kind, lane, references, pos)
+        batches.append(batch)
+        records += count
 
-    # lead lane 6 with good records
-    if lane == 6:
-        for index in range(3):
-            ref_id = references[index % 3]
-            first += small_record(rng, "lead.%d" % index, ref_id, pos[ref_id] + index)
-        records += 3
-
-    # add the malformed record and what trails it
-    ref_id = references[0]
-    if lane == 0:
-        first += malformed_record(rng, lane, ref_id, pos[ref_id] + 1000)[:-20]
-        records += 1
-    elif lane < 7:
-        first += malformed_record(rng, lane, ref_id, pos[ref_id] + 1000)
-        for index in range(2):
-            ref_id = references[1 + index]
-            first += small_record(rng, "after.%d" % index, ref_id, pos[ref_id] + 5000 * (index + 1))
-        records += 3
-    else:
-        for index in range(4):
-            ref_id = references[index % 3]
-            first += small_record(rng, "good.%d" % index, ref_id, pos[ref_id] + 70 * index)
+        # reuse every refID in a good batch
+        good = b""
+        for index, ref_id in enumerate(references + [references[0]]):
+            good += small_record(rng, "next.%d" % index, ref_id, pos[ref_id] + 9000 + index)
+        batches.append(good)
         records += 4
-
-    # reuse every refID next batch
-    second = b""
-    for index, ref_id in enumerate(references + [references[0]]):
-        second += small_record(rng, "next.%d" % index, ref_id, pos[ref_id] + 9000 + index)
-    return [first, second], records + 4
+        for ref_id in references:
+            pos[ref_id] += rng.randint(10000, 200000)
+    return batches, records
 
 
 # build the short case

@@ -286,14 +286,27 @@ class GeneratedCases(unittest.TestCase):
                                 for ref_id in ref_ids for other in ref_ids), lane)
 
     def test_malformed(self):
-        reasons = ("record cut by the batch end", "tag runs past the record end", "block_size under 32",
-                   "unknown tag type", "sections longer than the record",
-                   "string without NUL before the record end", "unknown B subtype", None)
+        reasons = {"cut": "record cut by the batch end", "count": "tag runs past the record end",
+                   "block_size": "block_size under 32", "tag_type": "unknown tag type",
+                   "subtype": "unknown B subtype", "sections": "sections longer than the record",
+                   "string": "string without NUL before the record end"}
+        orders = set()
         for lane, (batches, results, info) in enumerate(self.check_case("malformed")):
-            self.assertEqual([result.error for result in results], [reasons[lane], None], lane)
-            self.assertEqual(info[4], 0 if lane == 7 else 1)
-            if lane == 6:
-                self.assertGreater(results[0].error_offset, 0)
+            self.assertEqual(len(batches), 2 * len(gen_cases.MALFORMED_KINDS), lane)
+            self.assertEqual(info[4], len(gen_cases.MALFORMED_KINDS), lane)
+
+            # pair every malformed batch with a good one
+            self.assertTrue(all(result.error is None for result in results[1::2]), lane)
+            errors = [result.error for result in results[0::2]]
+            self.assertNotIn(None, errors, lane)
+
+            # find every fault, once at a batch start and once after good records
+            leading = sorted(result.error for result in results[0::2] if result.error_offset == 0)
+            following = [result.error for result in results[0::2] if result.error_offset > 0]
+            self.assertEqual(leading, sorted(reasons.values()), lane)
+            self.assertEqual(len(following), 1, lane)
+            orders.add(tuple(errors + following))
+        self.assertEqual(len(orders), rfd_model.LANES)
 
     def test_short(self):
         for batches, results, info in self.check_case("short"):

@@ -13,6 +13,8 @@ module rfd_top_tb;
   localparam int INFLIGHT_DEPTH = 16;
   localparam int NO_LANE = 15;
   localparam int OPEN_BOUND = 16;
+  localparam int POS_STREAM = 1;
+  localparam int SKIP_BIT = 137;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -240,6 +242,7 @@ module rfd_top_tb;
   int port_lane [PORTS];
   bit coder_on [PORTS];
   bit coder_shuffle;
+  int blocked_stream;
   int coder_next [PORTS];
   int stream_order [LINKS][STREAMS];
   int req_hold [PORTS];
@@ -470,6 +473,48 @@ module rfd_top_tb;
     $display("[%0d] case %s: beats per lane%s", edge_count, name, counts);
   endtask
 
+  // Repeat the loaded batches. POS is skipped in every repeat, because the history
+  // then holds the positions of the pass before.
+  function automatic void repeat_case(int copies);
+    int length;
+    int batches;
+    int line;
+    for (int l = 0; l < lane_total; l++) begin
+      length = ing_len[l];
+      batches = ing_batches[l];
+      if (copies * length > ING_DEPTH || copies * batches > MAX_BATCHES) abort($sformatf("lane %0d: %0d copies do not fit", l, copies));
+      for (int c = 1; c < copies; c++) begin
+        for (int i = 0; i < length; i++) ing_mem[l][c * length + i] = ing_mem[l][i];
+        for (int b = 1; b <= batches; b++) ing_batch_start[l][c * batches + b] = c * length + ing_batch_start[l][b];
+      end
+      ing_len[l] = copies * length;
+      ing_batches[l] = copies * batches;
+
+      // Copy the expected lines
+      for (int s = 0; s < stream_total; s++) begin
+        if (copies * exp_len[l][s] > EXP_DEPTH) abort($sformatf("lane %0d stream %0d: %0d copies do not fit", l, s, copies));
+        line = exp_len[l][s];
+        for (int c = 1; c < copies; c++) begin
+          for (int b = 0; b < batches; b++) begin
+            if (s == POS_STREAM) begin
+              exp_mem[l][s][line] = 144'd1 << SKIP_BIT;
+              line++;
+            end else begin
+              for (int i = exp_batch_start[l][s][b]; i < exp_batch_start[l][s][b+1]; i++) begin
+                exp_mem[l][s][line] = exp_mem[l][s][i];
+                line++;
+              end
+            end
+            exp_batch_start[l][s][c * batches + b + 1] = line;
+          end
+        end
+        exp_len[l][s] = line;
+        exp_batches[l][s] = copies * batches;
+      end
+    end
+    $display("[%0d] case %s repeated %0d times", edge_count, case_name, copies);
+  endfunction
+
   // Plan traffic of a range of batches
   function automatic void plan_lane(int l, int first, int last);
     if (last >= ing_batches[l]) last = ing_batches[l] - 1;
@@ -610,13 +655,13 @@ module rfd_top_tb;
     for (int k = 0; k < stream_total; k++) begin
       if (coder_shuffle) begin
         s = stream_order[l][k];
-        if (drn_avail[p][s]) begin
+        if (drn_avail[p][s] && s != blocked_stream) begin
           if (stream_inflight[p][s] < stream_inflight_limit) return s;
           return -1;
         end
       end else begin
         s = (coder_next[p] + k) % STREAMS;
-        if (drn_avail[p][s] && stream_inflight[p][s] < stream_inflight_limit) begin
+        if (drn_avail[p][s] && stream_inflight[p][s] < stream_inflight_limit && s != blocked_stream) begin
           coder_next[p] = (s + 1) % STREAMS;
           return s;
         end
@@ -1335,6 +1380,19 @@ module rfd_top_tb;
     mbist_check(72'h1 << (9*lane + macro), 1'b0);
   endtask
 
+  task automatic run_stuck_all();
+    string path;
+    logic [71:0] expected;
+    if (!$value$plusargs("stuck_path=%s", path)) abort("run stuck_all needs +stuck_path");
+    if (path != "u_macro") abort($sformatf("run stuck_all needs +stuck_path=u_macro, got %s", path));
+    expected = '0;
+    for (int i = 0; i < 9 * lane_total; i++) expected[i] = 1'b1;
+    $display("[%0d] stuck bit in every macro, fail bits 0 to %0d", edge_count, 9 * lane_total - 1);
+    load_case("short");
+    reset_both();
+    mbist_check(expected, 1'b0);
+  endtask
+
   task automatic run_edge();
     int j;
     int swap;
@@ -1365,31 +1423,58 @@ module rfd_top_tb;
 
   task automatic run_malformed();
     int result;
+    int pairs;
+    int first;
     logic [7:0] errors;
+    logic [7:0] left;
+    string what;
     load_case("malformed");
     reset_both();
     coders(1'b1);
-    plan_all(0, MAX_BATCHES);
-    run_until_drained(60000, "malformed");
-    $display("[%0d] %0d words discarded in malformed batches", edge_count, skipped_words);
+    pairs = 0;
+    for (int l = 0; l < lane_total; l++) if (ing_batches[l] / 2 > pairs) pairs = ing_batches[l] / 2;
 
-    // Expect an error bit for each lane with a malformed record
-    errors = '0;
-    for (int l = 0; l < lane_total; l++) errors[l] = info[l][4] != 0;
-    $display("[%0d] expecting LANE_ERR %h", edge_count, errors);
-    check_quiet(errors, "malformed");
+    // Run each malformed batch and the good batch after it
+    for (int pair = 0; pair < pairs; pair++) begin
+      first = 2 * pair;
+      errors = '0;
+      for (int l = 0; l < lane_total; l++) begin
+        plan_lane(l, first, first);
+        if (first < ing_batches[l]) errors[l] = exp_mem[l][0][exp_batch_start[l][0][first]][SKIP_BIT];
+      end
+      if (errors != lane_mask) fail($sformatf("batch %0d of the case is malformed only in lanes %b", first, errors));
+      what = $sformatf("malformed batch %0d", first);
+      run_until_drained(20000, what);
+      check_quiet(errors, what);
 
-    // Clear the error bits
-    write_expect(REG_LANE_ERR, 32'h01, RESP_OKAY, "LANE_ERR clear lane 0");
-    errors[0] = 1'b0;
-    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after clearing lane 0");
-    write_expect(REG_LANE_ERR, 32'h80, RESP_OKAY, "LANE_ERR clear lane 7");
-    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after clearing lane 7");
-    axi_write(REG_LANE_ERR, 32'hFF, 4'h0, result);
-    if (result != RESP_OKAY) fail($sformatf("LANE_ERR write without strobes got response %0d", result));
-    read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after a write without strobes");
-    write_expect(REG_LANE_ERR, 32'hFFFF_FF7E, RESP_OKAY, "LANE_ERR clear the rest");
-    read_expect(REG_LANE_ERR, 32'h00, '1, "LANE_ERR after clearing");
+      // Write with no strobes and with zeros once
+      if (pair == 0) begin
+        axi_write(REG_LANE_ERR, 32'hFF, 4'h0, result);
+        if (result != RESP_OKAY) fail($sformatf("LANE_ERR write without strobes got response %0d", result));
+        read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after a write without strobes");
+        write_expect(REG_LANE_ERR, 32'h0, RESP_OKAY, "LANE_ERR write of zeros");
+        read_expect(REG_LANE_ERR, {24'd0, errors}, '1, "LANE_ERR after a write of zeros");
+      end
+
+      // Clear one lane, then the rest
+      left = errors & ~(8'h1 << (pair % lane_total));
+      write_expect(REG_LANE_ERR, 32'h1 << (pair % lane_total), RESP_OKAY, $sformatf("LANE_ERR clear lane %0d", pair % lane_total));
+      read_expect(REG_LANE_ERR, {24'd0, left}, '1, $sformatf("LANE_ERR after clearing lane %0d", pair % lane_total));
+      write_expect(REG_LANE_ERR, 32'hFFFF_FFFF, RESP_OKAY, "LANE_ERR clear all");
+      read_expect(REG_LANE_ERR, 32'h0, '1, "LANE_ERR after clearing all");
+
+      // Expect no error from the good batch
+      for (int l = 0; l < lane_total; l++) begin
+        plan_lane(l, first + 1, first + 1);
+        if (first + 1 < ing_batches[l] && exp_mem[l][0][exp_batch_start[l][0][first + 1]][SKIP_BIT]) begin
+          fail($sformatf("batch %0d of lane %0d is malformed, expected a good batch", first + 1, l));
+        end
+      end
+      what = $sformatf("good batch %0d", first + 1);
+      run_until_drained(20000, what);
+      check_quiet(8'h00, what);
+    end
+    $display("[%0d] %0d batch pairs, %0d words discarded in malformed batches", edge_count, pairs, skipped_words);
   endtask
 
   // Write the map under traffic
@@ -2033,8 +2118,24 @@ module rfd_top_tb;
     if (write_result != RESP_OKAY) fail($sformatf("LANE_EN 0F got response %0d", write_result));
     wait_status_settled("LANE_EN 0F");
     read_expect(REG_LANE_EN, {24'd0, 8'h0F & lane_mask}, '1, "LANE_EN 0F");
+
+    // Enable one lane at a time
+    for (int l = 0; l < lane_total; l++) begin
+      enables = 8'h1 << l;
+      lane_check = 1'b0;
+      write_expect(REG_LANE_EN, {24'd0, enables}, RESP_OKAY, $sformatf("LANE_EN %h", enables));
+      wait_status_settled($sformatf("LANE_EN %h", enables));
+      read_expect(REG_LANE_EN, {24'd0, enables}, '1, $sformatf("LANE_EN %h read back", enables));
+      lane_enabled = enables;
+      lane_check = 1'b1;
+      ticks(8);
+      if (ing_ready[l] !== 1'b1) fail($sformatf("ing%0d_ready low with LANE_EN %h", l, enables));
+    end
+    lane_check = 1'b0;
     write_expect(REG_LANE_EN, 32'hFF, RESP_OKAY, "LANE_EN FF");
     wait_status_settled("LANE_EN FF");
+    lane_enabled = lane_mask;
+    read_expect(REG_LANE_EN, {24'd0, lane_mask}, '1, "LANE_EN FF read back");
     check_quiet(8'h00, "registers");
   endtask
 
@@ -2052,8 +2153,9 @@ module rfd_top_tb;
       if (ing_ready[l]) fail($sformatf("ing%0d_ready high with a stream full", l));
     end
     for (int p = 0; p < port_total; p++) begin
-      if (port_lane[p] < lane_total && drn_avail[p] == 0) fail($sformatf("port %0d shows no stream available with its lane stalled", p));
+      if (port_lane[p] < lane_total && drn_avail[p] != 8'hFF) fail($sformatf("port %0d avail %b with every stream holding words", p, drn_avail[p]));
     end
+    read_expect(REG_LANE_IDLE, 32'h0, '1, "LANE_IDLE with every lane stalled");
     $display("[%0d] lanes stalled: %s", edge_count, progress_text());
 
     // Drain with pauses
@@ -2069,6 +2171,67 @@ module rfd_top_tb;
     coders(1'b1);
     run_until_drained(20000, "backpressure");
     check_quiet(8'h00, "backpressure");
+
+    // Hold each stream in turn against the batch-end limit
+    load_case("edge");
+    repeat_case(2);
+    for (int s = 0; s < stream_total; s++) fill_one_stream(s, 7);
+
+    // Hold the streams that fill 128 words against the word limit
+    load_case("workload");
+    repeat_case(3);
+    fill_one_stream(0, 2);
+    fill_one_stream(3, 2);
+    for (int s = 5; s < stream_total; s++) fill_one_stream(s, 0);
+  endtask
+
+  // Drain every stream but one until the lanes stall, then drain that one
+  task automatic fill_one_stream(int held, int last_batch);
+    string what;
+    int quiet;
+    int waited;
+    int beats;
+    int previous;
+    what = $sformatf("%s batches 0 to %0d, stream %0d held", case_name, last_batch, held);
+    reset_both();
+    blocked_stream = held;
+    coders(1'b1);
+    plan_all(0, last_batch);
+
+    // Wait until no lane takes a beat for 100 cycles
+    quiet = 0;
+    waited = 0;
+    previous = -1;
+    while (quiet < 100 && waited < 20000) begin
+      tick();
+      waited++;
+      beats = 0;
+      for (int l = 0; l < lane_total; l++) beats += feed_count[l];
+      if (beats == previous) quiet++;
+      else quiet = 0;
+      previous = beats;
+    end
+    $display("[%0d] %s: stalled after %0d cycles, %s", edge_count, what, waited - quiet, progress_text());
+
+    // Check the stall and the other streams
+    for (int l = 0; l < lane_total; l++) begin
+      if (feed_next[l] >= feed_stop[l] && !ing_valid[l]) fail($sformatf("%s: lane %0d took every beat", what, l));
+      if (ing_ready[l]) fail($sformatf("%s: ing%0d_ready high", what, l));
+      for (int s = 0; s < stream_total; s++) begin
+        if (s != held && exp_ptr[l][s] == 0) fail($sformatf("%s: lane %0d stream %0d drained nothing", what, l, s));
+      end
+    end
+    for (int p = 0; p < port_total; p++) begin
+      if (port_lane[p] < lane_total && drn_avail[p] != 8'h1 << held) begin
+        fail($sformatf("%s: port %0d avail %b, expected only stream %0d", what, p, drn_avail[p], held));
+      end
+    end
+    read_expect(REG_LANE_IDLE, 32'h0, '1, {what, ", LANE_IDLE"});
+
+    // Drain the held stream
+    blocked_stream = -1;
+    run_until_drained(40000, what);
+    check_quiet(8'h00, what);
   endtask
 
   // Derive the reset values from the lane count
@@ -2158,6 +2321,7 @@ module rfd_top_tb;
       clear_inflight(p);
     end
     coder_shuffle = 1'b0;
+    blocked_stream = -1;
     rsp_ignore = 1'b1;
     latency_max = 0;
     last_request_edge = 0;
@@ -2221,6 +2385,7 @@ module rfd_top_tb;
       "workload": watchdog_edges = 80000;
       "mbist": watchdog_edges = 60000;
       "stuck": watchdog_edges = 60000;
+      "stuck_all": watchdog_edges = 60000;
       "mbist_race": watchdog_edges = 200000;
       "edge": watchdog_edges = 250000;
       default: watchdog_edges = 120000;
@@ -2232,6 +2397,7 @@ module rfd_top_tb;
       "workload": run_workload();
       "mbist": run_mbist();
       "stuck": run_stuck();
+      "stuck_all": run_stuck_all();
       "edge": run_edge();
       "malformed": run_malformed();
       "drainmap": run_drainmap();

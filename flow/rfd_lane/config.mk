@@ -32,13 +32,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# The first synthesis gave 8,501 um2 of cells and 10,222 flops, 9,246 um2 once
-# the flops are scan flops. With the architecture's growth of a quarter through
-# the tree, repair and routing (11,430 um2) and 5,969 um2 of macros, 53% needs
-# 32,800 um2 of core. 388.044 x 86.4 um is 7,186 sites by 320 rows, and the
-# core sits 1.08 um inside the die on each side (32,510 um2).
-export DIE_AREA = 0 0 388.044 86.4
-export CORE_AREA = 1.08 1.08 386.964 85.32
+# The first synthesis at six lanes gave 9,894 um2 of cells and 11,919 flops,
+# 10,769 um2 once the flops are scan flops. With the architecture's growth of
+# a quarter through the tree, repair and routing (13,461 um2) and 5,969 um2 of
+# macros, 53% needs 36,660 um2 of core. The lane's width w and height h are
+# chosen so that the top at six lanes, 5 + w + 50 wide and 6 h + 5 x 4 + 30 + 6
+# tall, is 1 : 1.80, which gives h = 0.3 w + 7.17. 342.468 x 109.89 um is
+# 6,342 sites by 407 rows, and the core sits 1.08 um inside the die on each
+# side (340.308 x 107.73 um, 36,661 um2). Under the 42 um macro row and its
+# 2 um keep-out the logic band is 63.7 um tall.
+export DIE_AREA = 0 0 342.468 109.89
+export CORE_AREA = 1.08 1.08 341.388 108.81
 export FOOTPRINT_TCL = $(RFD_FLOW)/rfd_lane/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

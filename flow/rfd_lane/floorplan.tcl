@@ -43,30 +43,34 @@ set east_gap 12.0
 set width [expr {[[$bank_macro(0,lo) getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$bank_macro(0,lo) getMaster] getHeight] / double($dbu)}]
 set y [expr {$core_north - $height}]
-set x [expr {$core_east - $east_gap}]
 
 # Lower the row onto the grid that place_macro snaps to
 # place_macro rounds the location to its own grid, which can put the top edge a
-# few nanometres past the core. Probe once with the history macro at the west
-# end of the core and step down.
+# few nanometres past the core. Probe with the history macro at the west end of
+# the core and step down until it fits. Each probe goes 10 um further east,
+# because place_macro counts a macro's old place as an overlap.
 set probe [lindex $history 0]
-place_macro -macro_name [$probe getName] -location [list $core_west $y] -orientation R0
-set over [expr {[[$probe getBBox] yMax] - [$core yMax]}]
-$probe setPlacementStatus UNPLACED
-if {$over > 0} {
-  set y [expr {$y - 2.0 * $over / $dbu}]
+set over 1
+for {set tries 0} {$over > 0 && $tries < 8} {incr tries} {
+  place_macro -macro_name [$probe getName] -location [list [expr {$core_west + 10.0 * $tries}] $y] -orientation R0
+  set over [expr {[[$probe getBBox] yMax] - [$core yMax]}]
+  $probe setPlacementStatus UNPLACED
+  if {$over > 0} {
+    set y [expr {$y - 2.0 * $over / $dbu}]
+  }
 }
 
 # Place the banks from the east, then the history macro
+set x [expr {$core_east - $east_gap}]
 for {set bank 3} {$bank >= 0} {incr bank -1} {
   set x [expr {$x - $width}]
   place_macro -macro_name [$bank_macro($bank,hi) getName] -location [list $x $y] -orientation R0
   set x [expr {$x - $channel - $width}]
   place_macro -macro_name [$bank_macro($bank,lo) getName] -location [list $x $y] -orientation MY
 }
-set history_width [expr {[[[lindex $history 0] getMaster] getWidth] / double($dbu)}]
+set history_width [expr {[[$probe getMaster] getWidth] / double($dbu)}]
 set x [expr {$x - $history_width}]
-place_macro -macro_name [[lindex $history 0] getName] -location [list $x $y] -orientation R0
+place_macro -macro_name [$probe getName] -location [list $x $y] -orientation R0
 puts "floorplan: macro row from x $x to [expr {$core_east - $east_gap}] um, y $y to $core_north um"
 
 # Fix the macros

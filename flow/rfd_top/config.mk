@@ -10,7 +10,7 @@ export SDC_FILE = $(RFD_ROOT)/constraints/rfd_top.sdc
 export RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(RFD_LANE_VIEWS)/rfd_lane.lef
-export ADDITIONAL_LIBS = $(RFD_LANE_VIEWS)/rfd_lane_slow.lib $(RAM_LIBS)
+export ADDITIONAL_LIBS = $(RAM_LIBS)
 
 # Corners
 # The lanes enter by their own view of each corner. The SRAM views are loaded
@@ -22,6 +22,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RFD_LANE_VIEWS)/rfd_lane_fast.lib
 export LAYER_PARASITICS_FILE = $(RFD_FLOW)/rfd_top/setup.tcl
 
 # Synthesis
+# The lane is a black box taken from its RTL ports, so the netlist is written
+# before the lane has views. Only the later stages read them, by corner.
+export SYNTH_BLACKBOXES = rfd_lane
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_SCRIPT = $(RFD_FLOW)/lib/synth.tcl
 export SYNTH_HIERARCHICAL = 1
@@ -32,11 +35,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# A 5 um west strip, 388 um lanes and a 50 um east strip across, and a 30 um
-# south strip, eight 86.4 um lanes 4 um apart and 6 um at the north edge up
-# the column: 443 x 756 um, 1 : 1.71.
-export DIE_AREA = 0 0 443.04 756
-export CORE_AREA = 1.08 1.08 441.936 754.65
+# A 5 um west strip, the 342.468 um lanes and a 50 um east strip across, and
+# the 30 um south strip, six 109.89 um lanes 4 um apart and 6 um at the north
+# edge up the column: 397.47 x 715.34 um, 1 : 1.80, 0.284 mm2. The core keeps
+# the lane's 1.08 um inset on the site and row grid.
+export DIE_AREA = 0 0 397.47 715.34
+export CORE_AREA = 1.08 1.08 396.36 714.15
 export FOOTPRINT_TCL = $(RFD_FLOW)/rfd_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

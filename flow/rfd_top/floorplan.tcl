@@ -42,15 +42,20 @@ for {set index 0} {$index < $lanes} {incr index} {
 }
 
 # Put each ingest link beside its lane on the west edge
+# The top keeps all eight links as ports. A link with no lane (LANES below 8)
+# drives nothing, so it goes beside the south strip, where it takes no room
+# from a lane's own link.
+set spare {}
 for {set index 0} {$index < 8} {incr index} {
+  set link [list ing${index}_valid ing${index}_ready ing${index}_last ing${index}_bytes* ing${index}_data*]
   if {$index < $lanes} {
-    set from [expr {$lane_south($index) + 1}]
-    set to [expr {$lane_north($index) - 1}]
+    pin_group left [expr {$lane_south($index) + 1}] [expr {$lane_north($index) - 1}] $link
   } else {
-    set from [expr {$lane_north([expr {$lanes - 1}]) + 2}]
-    set to [expr {$die_north - 2}]
+    lappend spare {*}$link
   }
-  pin_group left $from $to [list ing${index}_valid ing${index}_ready ing${index}_last ing${index}_bytes* ing${index}_data*]
+}
+if {[llength $spare]} {
+  pin_group left 1 [expr {$south_strip - 1}] $spare
 }
 
 # Group the drain ports around the middle of the east edge
