@@ -35,7 +35,8 @@
   "model": "model/rfd_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rfd_lane"
   ],
   "platform": "asap7",
   "goal": {

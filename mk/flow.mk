@@ -153,16 +153,14 @@ timing-lane:
 timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl TIMING_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
-# Draw the placed lane and top
+# Draw the placed lane and top, coloured by unit
 PICTURE_STAGE ?= 3_place
 PICTURES := $(abspath $(BUILD))/pictures
 pictures:
 	mkdir -p $(PICTURES)
-	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_def.tcl PICTURE_STAGE=$(PICTURE_STAGE) \
-		PICTURE_DEF=$(PICTURES)/rfd_lane.def RUN_LOG_NAME_STEM=def_$(PICTURE_STAGE)
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_def.tcl PICTURE_STAGE=$(PICTURE_STAGE) \
-		PICTURE_DEF=$(PICTURES)/rfd_top.def RUN_LOG_NAME_STEM=def_$(PICTURE_STAGE)
-	klayout -zz -r flow/lib/picture.py -rd def_file=$(PICTURES)/rfd_lane.def -rd png=$(PICTURES)/rfd_lane.png \
-		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef"
-	klayout -zz -r flow/lib/picture.py -rd def_file=$(PICTURES)/rfd_top.def -rd png=$(PICTURES)/rfd_top.png \
-		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LANE_VIEWS)/rfd_lane.lef"
+	PICTURE_ODB=$(LANE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_TSV=$(PICTURES)/rfd_lane.tsv \
+		openroad -no_init -exit flow/lib/dump_placement.tcl
+	klayout -zz -r flow/lib/picture.py -rd tsv=$(PICTURES)/rfd_lane.tsv -rd png=$(PICTURES)/rfd_lane.png
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_TSV=$(PICTURES)/rfd_top.tsv \
+		openroad -no_init -exit flow/lib/dump_placement.tcl
+	klayout -zz -r flow/lib/picture.py -rd tsv=$(PICTURES)/rfd_top.tsv -rd png=$(PICTURES)/rfd_top.png

@@ -42,6 +42,7 @@ common = {
 # Write the top
 top = {"top": "rfd_top", "files": rtl}
 top.update(common)
+top["macros"] = ["fakeram_256x64", "fakeram7_256x32", "rfd_lane"]
 top["clocks"] = [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "ctl_clk", "period_ns": 2.0, "target_ns": 2.0},
