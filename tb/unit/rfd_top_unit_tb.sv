@@ -1006,8 +1006,10 @@ module rfd_top_unit_tb;
         while (req_ready[0] !== 1'b0) begin
           @(negedge core_clk);
         end
+        // Allow one cycle more for the lane's registered ingest hold
+        wait_core(1);
         expect_closed = 1'b1;
-        wait_core(12);
+        wait_core(11);
         expect_closed = 1'b0;
       end
     join
