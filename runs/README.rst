@@ -54,3 +54,30 @@ estimates until a routed run with extracted parasitics replaces them.
      - \-
      - \-
      - \-
+   * - Lane, six-lane outline (:doc:`03_six_lane_placement`)
+     - 0f90625
+     - placement and repair
+     - +0.8 (-61.5 placed)
+     - 0 (-2,250 placed)
+     - +13.4 slow corner
+     - not routed
+     - not routed
+     - 10,704 um2 of cells, 45.5% placed, 342.468 x 109.89 um die
+   * - Top, six lanes (:doc:`03_six_lane_placement`)
+     - 0f90625
+     - placement and repair
+     - +24.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 2,700 um2 of own cells, 397.47 x 715.34 um die
+   * - Mutants, six lanes (:doc:`02_bench_and_mutants`)
+     - 9f1c410
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -9,7 +9,7 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
-![Placed lane](runs/lane_placed.png)
+![Placed lane, coloured by unit](runs/lane_placed.png)
 
 The design is not signed off. It has been taken through placement at both
 levels; clock trees, routing, GDS and the full sign-off come next. Every open
@@ -19,17 +19,19 @@ item stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, 9b47196 |
-| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, 9b47196 |
-| Drain latency | at most 8 cycles | 6 | bench `workload`, 9b47196 |
-| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, 9b47196 |
-| MBIST with one stuck bit | exactly that macro | lane 3, macro 5 only | bench `stuck`, 9b47196 |
-| Placed cells | about 210,000 | about 465,000 at six lanes | runs, lane trial synthesis |
-| Lane placed setup slack | within 5% of the period | -0.09 ps after repair | runs, lane trial synthesis |
-| Scan chains | at most 1,000 flops | 1,414 | runs, lane trial synthesis (open) |
-| Mutants caught | 26 of 30, 14 of 20 control | 24, 13 | runs, bench and mutants, 0172824 (open) |
-| Lane utilization | 53% | 50.5% placed | runs, lane trial synthesis |
-| SLVT share | at most 28% | 26.2% placed lane | runs, lane trial synthesis |
+| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, 9f1c410 |
+| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, 9f1c410 |
+| Drain latency | at most 8 cycles | 6 | bench `workload`, 9f1c410 |
+| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, 9f1c410 |
+| MBIST with one stuck bit | exactly that macro | lane 3, macro 5 only | bench `stuck`, 9f1c410 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26, 16 | CI dry run, 9f1c410 |
+| Lane placed setup slack | within 5% of the period | +0.8 ps after repair (-61.5 placed) | runs 03, 0f90625 |
+| Top placed setup slack, with the lane's placed views | within 5% of the period | +24.3 ps after repair | runs 03, 0f90625 |
+| Placed cells | about 210,000 | 472,903 at six lanes (open) | runs 03, 0f90625 |
+| Scan chains | at most 1,000 flops | 1,490 in the lane (open) | runs 03, 0f90625 |
+| Lane utilization | 53% | 45.5% placed, 52.8% projected | runs 03, 0f90625 |
+| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 0f90625 |
+| SLVT share | at most 28% | 33.3% lane (open), 14.2% top | runs 03, 0f90625 |
 
 Routed timing, IR drop, DRC and LVS have not been run.
 
