@@ -45,9 +45,10 @@ result. The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the locked limits, the reference model and its vectors, the unit
-benches, `signoff run --only lock,design,bench` at both levels, the lane
-flow through global placement, the floorplan and scan check, and
-`signoff run --early` at both levels. Other targets:
+benches, `signoff run --only lock,design,bench` at both levels, the mutants
+at the top, the lane flow through global placement, the floorplan and scan
+check (and that it fails on a planted bad setting), and `signoff run
+--early` at both levels. It takes about 30 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
