@@ -571,9 +571,54 @@ Budgets
    * - Static IR drop
      - 0.5% in the lane, 2.5% at the top
 
-The port budgets of a lane are derived from those of the top, the wire
-length from the edge of the top to the lane pins and the clock latency of
-the lane. They stand in the sign-off configuration of the lane.
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+You time the lane against its own mean register clock arrival. The top
+builds its clock tree against the insertion delay in the lane's timing
+view, so the lane's registers and the top's own see the clock within 30 ps
+of each other, and every budget allows for that. Each budget carries one of
+the top's figures to the lane's pin. The budgets stand in the lane's
+sign-off configuration and in its constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Made up of
+   * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last``, ``ing_ready``
+     - west
+     - 505 ps (4,055 ps in shift)
+     - 505 ps (4,055 ps in shift)
+     - the top's 450 ps (4,000 ps in shift), 25 ps for the port buffer and
+       5 um of wire in the west strip, 30 ps of clock arrival
+   * - ``drn_req_*``, ``bist_*`` inputs, ``ing_hold``, ``core_rst_n``
+     - east
+     - 240 ps
+     -
+     - 60 ps clock to output of the top's register, 150 ps for up to 300 um
+       of buffered wire across the east strip, 30 ps of clock arrival
+   * - ``drn_rsp_*``, ``drn_avail``, ``bist_fail``, ``sta_*``
+     - east
+     -
+     - 210 ps
+     - 150 ps of wire to the top's register, 30 ps of its setup, 30 ps of
+       clock arrival
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - east
+     - 4,330 ps
+     - 4,330 ps
+     - the tester's 4,000 ps at the south edge, 300 ps for up to 600 um of
+       wire, 30 ps of clock arrival; setup is timed in shift only
+
+Every input is driven by a BUFx2, ``ing_ready`` carries a 5 fF load and the
+east outputs 10 fF. With the 715 um column of six lanes, the farthest lane
+lies about 330 um from the middle of the east edge and the scan wires run
+up to 700 um, which adds about 20 ps to the drain figures and 30 ps to
+scan. These margins are checked by flat timing once both levels are routed.
 
 Lane count
 ----------
