@@ -615,10 +615,11 @@ sign-off configuration and in its constraints.
        wire, 30 ps of clock arrival; setup is timed in shift only
 
 Every input is driven by a BUFx2, ``ing_ready`` carries a 5 fF load and the
-east outputs 10 fF. With the 715 um column of six lanes, the farthest lane
-lies about 330 um from the middle of the east edge and the scan wires run
-up to 700 um, which adds about 20 ps to the drain figures and 30 ps to
-scan. These margins are checked by flat timing once both levels are routed.
+east outputs 10 fF. In the 715 um column of six lanes, the middle of the
+farthest lane lies about 300 um from the middle of the east edge, within
+the budgeted wire, but the scan wires run up to 700 um, which adds about
+30 ps to scan. These margins are checked by flat timing once both levels
+are routed.
 
 Lane count
 ----------
