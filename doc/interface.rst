@@ -389,7 +389,8 @@ write until then, every ``drn<p>_req_ready`` is low, and requests already
 taken are answered under the old map. A lane that is disabled in
 ``LANE_EN`` holds its ``ing<l>_ready`` low and still drains.
 
-While the core side is in reset, ``STATUS`` bit 0 is set and writes to
+While the core side is in reset, reads of ``LANE_EN`` and ``DRAIN_MAP``
+return the register file's values, ``STATUS`` bit 0 is set and writes to
 ``LANE_EN``, ``DRAIN_MAP``, ``LANE_ERR`` and ``MBIST_CTRL`` get ``SLVERR``
 and change nothing.
 
@@ -425,7 +426,9 @@ history reads as 0, ``LANE_ERR`` and the MBIST registers are cleared.
 
 ``ctl_rst_n`` alone returns the register file to its reset values and holds
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` low until two ``ctl_clk`` cycles after it is sampled high. A
+``axi_rvalid`` low, from just after the third ``ctl_clk`` edge that samples
+it low at the latest (counting the first as edge 1) until two ``ctl_clk``
+cycles after it is sampled high. A
 transfer in progress on AXI4-Lite is dropped. The core copy keeps its
 values, so traffic is not disturbed, and reads return them. A later
 ``core_rst_n`` reloads the core copy from the register file's reset values.
