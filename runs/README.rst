@@ -72,6 +72,15 @@ estimates until a routed run with extracted parasitics replaces them.
      - not routed
      - not routed
      - 2,700 um2 of own cells, 397.47 x 715.34 um die
+   * - Lane, tree and global route trial (:doc:`04_lane_clock_tree_trial`)
+     - 0f90625
+     - global route
+     - -1.1
+     - -1.1
+     - repaired, about 17,000 buffers
+     - 0
+     - not routed
+     - 12,354 um2 of cells, 50.0%
    * - Mutants, six lanes (:doc:`02_bench_and_mutants`)
      - 9f1c410
      - RTL simulation
