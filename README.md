@@ -12,7 +12,8 @@ one March C- MBIST controller for all macros. This release has six lanes
 ![Placed lane, coloured by unit](runs/lane_placed.png)
 
 The design is not signed off. It has been taken through placement at both
-levels; clock trees, routing, GDS and the full sign-off come next. Every open
+levels, and the lane through a trial clock tree and global route; designed
+clock trees, routing, GDS and the full sign-off come next. Every open
 item stands in `signoff/pending`.
 
 ## Targets and results
