@@ -31,7 +31,7 @@ ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk
 ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
 	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
+.PHONY: cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
 	netlist-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
 	cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
 
@@ -48,6 +48,16 @@ place-lane:
 # Repair setup after placement, kept apart from the placed database
 repair-lane: place-lane
 	$(ORFS_LANE) place_repair_timing
+
+# Build the lane's clock tree, route it and write its GDS
+cts-lane:
+	$(ORFS_LANE) cts
+
+route-lane:
+	$(ORFS_LANE) route
+
+final-lane:
+	$(ORFS_LANE) finish
 
 # Count cells by threshold voltage
 CELLS_STAGE ?= 1_synth
@@ -75,7 +85,7 @@ $(LANE_VIEWS)/rfd_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 netlist-top:
 	$(ORFS_TOP) $(TOP_NETLIST)
 
-synth-top floorplan-top place-top repair-top timing-top: $(LANE_VIEWS)/rfd_lane.lef
+synth-top floorplan-top place-top repair-top timing-top cts-top route-top final-top: $(LANE_VIEWS)/rfd_lane.lef
 
 synth-top:
 	$(ORFS_TOP) synth
@@ -88,6 +98,15 @@ place-top:
 
 repair-top: place-top
 	$(ORFS_TOP) place_repair_timing
+
+cts-top:
+	$(ORFS_TOP) cts
+
+route-top:
+	$(ORFS_TOP) route
+
+final-top:
+	$(ORFS_TOP) finish
 
 cells-top:
 	CELLS_ODB=$(TOP_RESULTS)/$(CELLS_STAGE).odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl

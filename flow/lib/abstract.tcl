@@ -9,13 +9,32 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
 # Read the constraints without port drivers
+# A database with a built tree gives propagated clocks and budgets against it.
 set ::env(RFD_VIEW_SDC) 1
+if {$::env(ABSTRACT_SOURCE) ni {3_place 3_5_place_dp}} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 
-# Write the views
+# Take the extracted parasitics where the block is routed
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "abstract: parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "abstract: parasitics estimated from placement"
+}
+
+# Write the views and the registers' mean clock arrival
+# The top delays its own tree against that arrival.
 file mkdir $::env(RFD_VIEWS)
+set latency [mean_clock_arrival core_clk]
+set file [open $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "abstract: mean register clock arrival %.1f ps" $latency]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RFD_VIEWS)/$::env(DESIGN_NAME).lef

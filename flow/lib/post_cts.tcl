@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 source $::env(RFD_SDC)
 estimate_parasitics -placement
 
+# Order the scan chains by clock arrival
+source $::env(RFD_FLOW)/lib/scan.tcl
+scan_reorder $::env(SCAN_CHAINS) [expr {[info exists ::env(SCAN_BLOCK)] && $::env(SCAN_BLOCK) ne "" ? 8 * [lindex $::env(SCAN_BLOCK) 1] : 0}]
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

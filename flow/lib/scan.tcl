@@ -283,3 +283,86 @@ proc scan_connect_blocks {master width} {
     puts "scan: [$inst getName] chains on scan_out [expr {$width * $index}] to [expr {$width * $index + $width - 1}]"
   }
 }
+
+# Follow a chain from a net to the next scan flop, through buffers
+proc scan_next_flop {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal] && ![string match scan_out_buffer* [$inst getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[$buffer getFirstOutput] getNet]
+  }
+  return ""
+}
+
+# Order each chain by clock arrival once the tree is built
+# A shift from a flop to one clocked later fails hold unless buffered. Each
+# chain keeps its flops but visits its leaf clock nets from the latest to the
+# earliest arrival, and walks each leaf's flops by position, so that a hop
+# never goes to a later clock by more than a leaf's own spread.
+proc scan_reorder {chains first} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set chain $first} {$chain < $first + $chains} {incr chain} {
+
+    # Trace the chain
+    set flops {}
+    set net [scan_port_net "scan_in\[$chain\]"]
+    while {[set inst [scan_next_flop $net]] ne ""} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    set output [$block findInst "scan_out_buffer_$chain"]
+    if {$output eq "NULL" || ![llength $flops]} {
+      error "scan: chain $chain can't be traced"
+    }
+
+    # Key each flop by its leaf's arrival and its position
+    set arrival {}
+    set keyed {}
+    foreach inst $flops {
+      set leaf [[$inst findITerm CLK] getNet]
+      set leaf_name [$leaf getName]
+      if {![dict exists $arrival $leaf_name]} {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        set late 0.0
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+          dict for {corner time} $corners {
+            set late [expr {max($late, $time)}]
+          }
+        }
+        dict set arrival $leaf_name [expr {round($late * 1e12)}]
+      }
+      set box [$inst getBBox]
+      lappend keyed [list [expr {-[dict get $arrival $leaf_name]}] $leaf_name [$box xMin] $inst]
+    }
+    set ordered [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+
+    # Thread the chain again
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    foreach item $ordered {
+      set inst [lindex $item 3]
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set drive [$output findITerm A]
+    $drive disconnect
+    $drive connect $previous
+    incr total [llength $ordered]
+    puts "scan: chain $chain ordered over [dict size $arrival] leaf clock nets, [llength $ordered] flops"
+  }
+  puts "scan: $total flops ordered by clock arrival"
+}

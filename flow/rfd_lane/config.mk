@@ -64,5 +64,12 @@ export PRE_CTS_TCL = $(RFD_FLOW)/rfd_lane/clock.tcl
 export POST_CTS_TCL = $(RFD_FLOW)/lib/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RFD_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The gated branches are balanced by level, so that each clock gate counts as
+# one level of the tree beside the free branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
+
+# Routing and finishing
+export USE_FILL = 1
+export SKIP_REPORT_METRICS = 1

@@ -55,3 +55,19 @@ export TNS_END_PERCENT = 100
 export SCAN_BLOCK = rfd_lane $(RFD_LANES)
 export PRE_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/stitch.tcl
+
+# Clock tree
+# The lanes get a branch of their own, delayed against the top's registers
+# after the tree is built, and timing repair follows in POST_CTS_TCL.
+export PRE_CTS_TCL = $(RFD_FLOW)/rfd_top/clock.tcl
+export POST_CTS_TCL = $(RFD_FLOW)/rfd_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RFD_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and finishing
+export USE_FILL = 1
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
