@@ -34,6 +34,24 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ctl_clk}]
 
+# Add the port skew to paths between the clocks
+# The two clocks reach the block from separate branches of the chip's clock
+# unit, at most 40 ps apart at the ports (Integration notes, Clocks). Both
+# waveforms are ideal here, so that skew goes on top of each path's own
+# uncertainty, in both directions and at both checks.
+set port_skew 40
+if {$mode eq "shift"} {
+  set core_setup 30
+  set control_setup 30
+} else {
+  set core_setup 30
+  set control_setup 60
+}
+set_clock_uncertainty -setup [expr {$control_setup + $port_skew}] -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup [expr {$core_setup + $port_skew}] -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+
 # Hold the test control
 # scan_en is the only test control: 0 for functional and MBIST capture, 1 for
 # shift. The flow leaves it free, so that its net is buffered and the shift

@@ -75,7 +75,10 @@
       "+test=mbist_race",
       "+test=reset",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=avail_only",
+      "+test=read_race",
+      "+test=reset_sequence"
     ]
   },
   "flow": {

@@ -12,7 +12,8 @@ the Interface page.
 
 Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. R11 to R13 came from the trial
-synthesis and placement and from the first mutant run.
+synthesis and placement and from the first mutant run, R14 to R18 from a
+second review of the plan, and R19 from the four-state reset check.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -172,3 +173,77 @@ written yet. Results are kept in the runs pages.
        macro, and the backpressure run fills one stream at a time.
      - Mutants at the top level, bench runs ``+test=malformed``,
        ``+test=stuck_all`` and ``+test=backpressure``
+   * - R14
+     - Batches whose records carry no tags leave only zero-byte batch ends
+       in the TAGS stream. If ``avail`` showed only streams that hold a
+       word, a coder that requests only on ``avail`` would never read them,
+       and after four batches the lane would hold the fifth ``ing_last``
+       for ever.
+     - High
+     - None needed. ``avail`` is high, and the stream is not empty, while a
+       word or any batch end is pending, a zero-byte one included
+       (Interface, Drain requests).
+     - ``+test=avail_only``: eight untagged batches into one lane, drained
+       by a coder that requests a stream only on its ``avail`` bit
+   * - R15
+     - ``core_clk`` and ``ctl_clk`` enter about 300 um apart from separate
+       branches of the chip's clock unit. With both waveforms ideal, a
+       crossing repaired to just meet 8 ps of hold misses by about 32 ps
+       when ``ctl_clk`` arrives 40 ps after ``core_clk``, and the opposite
+       skew breaks paths the other way.
+     - High
+     - The integration notes limit the skew between the two clock ports to
+       40 ps, and the constraints add it to the setup and hold uncertainty
+       of every path between the clocks, in both directions.
+     - Timing of the top in every mode at both corners, and the flat
+       timing check
+   * - R16
+     - A complete word can wait in a bank's write queue while a read of
+       another stream holds the bank. If the word counted as readable, a
+       request for it would read the bank ahead of its own write and
+       return old data with ``rsp_valid`` high. Counting finished writes
+       is not enough, because a later word can finish first in another
+       bank.
+     - High
+     - None needed. A word counts as readable only when it and every
+       earlier word of its stream have been written to the SRAM, for
+       ``avail`` and for the empty check alike.
+     - ``+test=read_race``: the workload and edge cases drained at full
+       rate with bursts of requests on low ``avail`` bits, every word
+       compared
+   * - R17
+     - A record whose tag runs past its end has already sent its POS delta
+       and written the history. Its batch ends normally, and the only sign
+       of the fault is the lane's sticky bit, while up to four batch ends
+       can be queued. A consumer that drops the faulty batch decodes the
+       next batch against a history that differs from the lane's.
+     - High
+     - Every batch end carries ``drn<p>_rsp_error``, high in all eight
+       streams for a batch that held a malformed record, and after such a
+       batch the lane's history reads as 0 for every ``refID``, as after
+       reset. A decoder that sees the flag clears its own history.
+     - ``+test=malformed`` against the model's vectors, which carry the
+       flag and clear the model's history after each flagged batch
+   * - R18
+     - The host swaps two ports in ``DRAIN_MAP``, and ``ctl_rst_n`` alone
+       is pulsed. The register file returned to the reset map while the
+       core copy kept the swap and reads returned the swap. A later
+       ``core_rst_n`` alone reloaded the reset map, so two coders received
+       each other's records with no error.
+     - High
+     - The register file follows every value that the core side has taken
+       and takes the core copy back in the first cycle after its own
+       reset, so a later core reset reloads the configuration that the host
+       set and read back.
+     - ``+test=reset_sequence``, and the control reset cases of
+       ``+test=reset``
+   * - R19
+     - At power-up, a core reset that ends before the control reset has
+       ever been asserted reloads the core copy from an unreset register
+       file, and the four-state reset check showed 38 control outputs
+       unknown until the end of the run.
+     - Medium
+     - The integration notes and the Interface require ``ctl_rst_n`` to be
+       asserted no later than ``core_rst_n`` is released at power-up. The
+       core side waits while the control reset is still low.
+     - ``make reset-check``, order ``core_then_ctl``

@@ -21,9 +21,13 @@ Clocks
 with its rising edges aligned with alternate rising edges of ``core_clk``.
 The block's constraints declare both clocks with aligned waveforms and time
 all paths between them as a synchronous path within one ``core_clk`` cycle.
-There are no synchronizers. Any skew that the chip leaves between the two
-clock ports counts directly against these paths, and you must give it to the
-block as clock latency in its constraints.
+There are no synchronizers. The two rising edges must arrive at the block's
+clock ports within 40 ps of each other, in either order, at every corner.
+The block's constraints add these 40 ps to the setup and hold uncertainty of
+every path between the clocks, in both directions, on top of the uncertainty
+of each clock (30 ps setup on ``core_clk``, 60 ps on ``ctl_clk``, 8 ps
+hold). A chip whose clock unit cannot hold the two ports within 40 ps must
+time the block again with its own skew.
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
@@ -35,6 +39,9 @@ Resets
 Both resets are active low. You must drive each from a register on its
 clock, because the ports are timed as synchronous inputs. Each can be
 asserted alone, and the effect of each is described in Interface, Resets.
+At power-up you must assert ``ctl_rst_n`` no later than ``core_rst_n`` is
+released, because the core side loads its copy of the configuration from
+the register file when its reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -128,6 +128,11 @@ valid bytes of the last beat are bytes 0 to ``ing<l>_bytes`` - 1.
      - out
      - 1
      - The word is the last of its batch in this stream
+   * - ``drn<p>_rsp_error``
+     - out
+     - 1
+     - With ``rsp_last``, the batch held a malformed record; low in every
+       other cycle
    * - ``drn<p>_avail``
      - out
      - 8
@@ -225,7 +230,8 @@ every byte but the last.
 
 The history is a table of 256 positions per lane, indexed by ``refID``
 modulo 256 (the low byte of ``refID``). An entry that has not been written
-since reset or since the last MBIST run reads as 0. A record writes its
+since reset, since the last MBIST run or since the last batch that ended
+with ``rsp_error`` reads as 0. A record writes its
 ``pos`` to the entry of its ``refID``, after its POS bytes are formed, when
 its bytes 0 to 23 lie in the batch, its ``block_size`` is at least 32, and
 no earlier record of the batch had a ``block_size`` under 32 or sections
@@ -245,8 +251,13 @@ records before it intact. What they hold of the malformed record and of the
 rest of its batch is unspecified, because the lane drops record bytes from
 the fault up to the end of the batch while the fixed fields of later records
 can already have been taken. The batch
-still ends in every stream as described below. The next batch starts at a
-record start.
+still ends in every stream as described below, and each of its eight batch
+ends carries ``rsp_error`` high. The next batch starts at a record start.
+
+After a batch that ends with ``rsp_error`` high, the history reads as 0 for
+every ``refID``, as after reset, until each entry is written again. Clear
+your decoder's own history when you see the flag, and you stay in step with
+the lane whatever the flagged batch held.
 
 Batch ends
 ~~~~~~~~~~
@@ -256,7 +267,8 @@ ends its batch. A stream with bytes not yet in a full word gets a last word
 with those bytes (``rsp_count`` 1 to 15, ``rsp_last`` 1). A stream with no
 such bytes, including one that received nothing in the batch, gets a
 zero-byte batch end (``rsp_count`` 0, ``rsp_last`` 1, ``rsp_data`` 0). A full
-word always has ``rsp_count`` 16 and ``rsp_last`` 0. Bytes of a word at and
+word always has ``rsp_count`` 16 and ``rsp_last`` 0. Every batch end carries
+``rsp_error``, high when the batch held a malformed record. Bytes of a word at and
 above its count read as zero.
 
 Each stream holds up to 128 words and up to four batch ends that have not
@@ -424,16 +436,24 @@ its copy of ``LANE_EN`` and ``DRAIN_MAP`` from the register file, and only
 then do the ready outputs rise, within 16 cycles. Streams start empty, the
 history reads as 0, ``LANE_ERR`` and the MBIST registers are cleared.
 
-``ctl_rst_n`` alone returns the register file to its reset values and holds
-``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` low, from just after the third ``ctl_clk`` edge that samples
-it low at the latest (counting the first as edge 1) until two ``ctl_clk``
-cycles after it is sampled high. A
-transfer in progress on AXI4-Lite is dropped. The core copy keeps its
-values, so traffic is not disturbed, and reads return them. A later
-``core_rst_n`` reloads the core copy from the register file's reset values.
+``ctl_rst_n`` alone holds ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` low, from just after the third ``ctl_clk``
+edge that samples it low at the latest (counting the first as edge 1) until
+two ``ctl_clk`` cycles after it is sampled high. A transfer in progress on
+AXI4-Lite is dropped. The core copy keeps its values, so traffic is not
+disturbed, and reads return them.
 
-Both resets together reset everything. A transfer offered in the first cycle
+While the core side is out of reset, the register file's ``LANE_EN`` and
+``DRAIN_MAP`` follow every value that the core side has taken. ``ctl_rst_n``
+alone returns them to their reset values only while it is asserted. In the
+first ``ctl_clk`` cycle after it ends, with the core side out of reset, they
+are loaded from the core copy, no later than the AXI4-Lite ready outputs
+rise. A later ``core_rst_n`` alone therefore reloads the core copy with the
+configuration that you last set and read back.
+
+At power-up ``ctl_rst_n`` must be asserted no later than ``core_rst_n`` is
+released, since the core side loads its copy from the register file when
+its reset ends. Both resets together reset everything. A transfer offered in the first cycle
 after a reset ends is held off by its ready output and taken once the port
 is open.
 
@@ -501,7 +521,7 @@ signals are below.
      - in
      - 1, 3
      - Read request, taken every cycle that it is valid
-   * - ``drn_rsp_valid``, ``drn_rsp_data``, ``drn_rsp_count``, ``drn_rsp_last``
+   * - ``drn_rsp_valid``, ``drn_rsp_data``, ``drn_rsp_count``, ``drn_rsp_last``, ``drn_rsp_error``
      - out
      - 1, 128, 5, 1
      - Response, four cycles after the request is at the inputs

@@ -159,7 +159,7 @@ each record from its streams. The testbench checks this round trip.
 The history SRAM has 256 entries of 32 bits per lane. It is single-ported,
 and a record's read and write take separate cycles. Its contents are
 undefined after reset and after MBIST, and a valid bit per entry, cleared by
-reset and by MBIST, makes the first record of a reference code against 0.
+reset, by MBIST and by a batch end that carries the error flag, makes the first record of a reference code against 0.
 When a record reads the entry that the previous record has not yet written,
 it takes the forwarded value instead. Which records write the history is
 given in Interface, Field streams.
@@ -174,6 +174,14 @@ overflows 32 bits is caught. A malformed record raises the error pulse of
 the lane, which sets its sticky bit in ``LANE_ERR``. The lane then drops
 bytes up to the end of the batch and does not hang. Each ``ing_last``
 returns the splitter, the header unit and the walker to a record start.
+
+The lane keeps an error flag for the batch, which includes a fault raised in
+the cycle of the batch end itself. The scatter carries it with the batch end
+of each stream into the batch-end queue, and the read port returns it as
+``rsp_error``. The same batch end clears every valid bit of the history. The
+clear holds until the next record's position lookup, and it wins over a
+write in the same cycle, so that no write of the flagged batch can land
+after it.
 
 Banks
 -----
@@ -352,12 +360,20 @@ the core copy afterwards. The status lasts as long as the reset, and since
 ``ctl_clk`` edges fall on alternate ``core_clk`` edges, any 2 core cycles
 contain one of them. The 4-cycle minimum covers this with one edge to spare.
 
-``ctl_rst_n`` has one stage, the port register at the south edge, which
-drives the AXI4-Lite slave and the register file directly, because both sit
-beside the port in the south strip. Counting as above, the slave's ready
-registers are cleared at edge 2, and ``ctl_rst_n`` must be held low for 2
-``ctl_clk`` cycles. It spans 4 ``core_clk`` cycles, and the core side does
-not take it as a reset.
+``ctl_rst_n`` has two stages, the port register at the south edge and one
+register beside the register file, which drives the AXI4-Lite slave and the
+register file. Counting as above, the slave's registers are cleared at edge
+3. A ready pulse raised at edge 2 can only belong to a transfer that was
+already offered while the reset was low, and that transfer is dropped. A
+transfer first offered after the reset ends finds its ready output low,
+because the ready registers follow the valid inputs by one edge. So
+``ctl_rst_n`` must be held low for 2 ``ctl_clk`` cycles. It spans 4
+``core_clk`` cycles, and the core side does not take it as a reset.
+
+The core side reloads its copy from the register file when its own reset
+ends, so the register file must have been reset first. At power-up,
+``ctl_rst_n`` must therefore be asserted no later than ``core_rst_n`` is
+released. If it is still low then, the core side waits for it to end.
 
 These lengths are the minimum lengths in Interface, Resets. They rest on the
 pipeline depths above, and a change of depth in the RTL changes the minimum

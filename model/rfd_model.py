@@ -16,6 +16,7 @@ VALUE_SIZES = {"A": 1, "c": 1, "C": 1, "s": 2, "S": 2, "i": 4, "I": 4, "f": 4}
 ARRAY_SIZES = {"c": 1, "C": 1, "s": 2, "S": 2, "i": 4, "I": 4, "f": 4}
 
 LAST_BIT = 133
+ERROR_BIT = 134
 END_BIT = 136
 SKIP_BIT = 137
 
@@ -210,9 +211,20 @@ def decompose_batch(batch, history):
 
 
 def decompose_lane(batches, history=None):
+    """Split the batches of one lane in order.
+
+    A batch that holds a malformed record ends with the error flag, and the
+    lane reads every history entry as 0 from then on until it is written again.
+    """
     if history is None:
         history = [0] * HISTORY_ENTRIES
-    return [decompose_batch(batch, history) for batch in batches]
+    results = []
+    for batch in batches:
+        result = decompose_batch(batch, history)
+        if result.error is not None:
+            history[:] = [0] * HISTORY_ENTRIES
+        results.append(result)
+    return results
 
 
 def beat_cycles(length, boundaries):
@@ -289,9 +301,9 @@ def batch_beats(batch):
     return beats
 
 
-def hex_line(data=b"", count=0, last=False, end=False, skip=False):
+def hex_line(data=b"", count=0, last=False, end=False, skip=False, error=False):
     value = int.from_bytes(bytes(data).ljust(WORD_BYTES, b"\0"), "little")
-    value |= count << 128 | int(last) << LAST_BIT | int(end) << END_BIT | int(skip) << SKIP_BIT
+    value |= count << 128 | int(last) << LAST_BIT | int(error) << ERROR_BIT | int(end) << END_BIT | int(skip) << SKIP_BIT
     return "%036x" % value
 
 
@@ -300,8 +312,10 @@ def parse_line(line):
     if len(text) != 36:
         raise StreamError("line of %d digits: %r" % (len(text), text))
     value = int(text, 16)
-    if value >> 138 or (value >> 134) & 0x3:
+    if value >> 138 or (value >> 135) & 0x1:
         raise StreamError("reserved bits set: %s" % text)
+    if value >> ERROR_BIT & 1 and not value >> LAST_BIT & 1:
+        raise StreamError("error flag on a line that does not end a batch: %s" % text)
     count = (value >> 128) & 0x1F
     if count > WORD_BYTES:
         raise StreamError("count %d over 16" % count)
@@ -312,6 +326,7 @@ def parse_line(line):
         "data": data[:count],
         "count": count,
         "last": bool(value >> LAST_BIT & 1),
+        "error": bool(value >> ERROR_BIT & 1),
         "end": bool(value >> END_BIT & 1),
         "skip": bool(value >> SKIP_BIT & 1),
         "value": value,
@@ -362,6 +377,8 @@ def read_stream(path):
         if line["last"]:
             if line["count"] == WORD_BYTES:
                 raise StreamError("%s has a full word marked last" % path)
+            if line["error"]:
+                raise StreamError("%s has the error flag on a batch that is not skipped" % path)
             batches.append(bytes(batch + line["data"]))
             batch = bytearray()
         elif line["count"] != WORD_BYTES:
@@ -385,9 +402,8 @@ def case_path(directory, case, lane, suffix):
 def check_lane(directory, case, lane):
     """Check one lane of a case against the model and rebuild its records.
 
-    Return the model's batch results. A skipped batch carries no stream
-    bytes, so the rebuild takes the history writes of that batch from the
-    ingest bytes.
+    Return the model's batch results. A skipped batch ends with the error
+    flag, so the rebuild clears its history after it, as a decoder does.
     """
     batches = read_ingest(case_path(directory, case, lane, "ing"))
     streams = [read_stream(case_path(directory, case, lane, "s%d" % k)) for k in range(len(STREAMS))]
@@ -404,7 +420,7 @@ def check_lane(directory, case, lane):
     history = [0] * HISTORY_ENTRIES
     for index, batch in enumerate(batches):
         if skipped[index]:
-            decompose_batch(batch, history)
+            history = [0] * HISTORY_ENTRIES
             continue
         rebuilt = rebuild_batch([streams[k][index] for k in range(len(STREAMS))], history)
         if rebuilt != batch:
@@ -438,7 +454,7 @@ def lane_lines(batches, results):
             if result.error is not None:
                 lines[k].append(hex_line(skip=True))
             else:
-                lines[k].extend(hex_line(*word) for word in stream_words(result.streams[k]))
+                lines[k].extend(hex_line(*word, error=False) for word in stream_words(result.streams[k]))
     return lines
 
 

@@ -99,6 +99,20 @@ class HandRecords(unittest.TestCase):
             self.assertEqual([last for _, _, last in words], [False] * (len(counts) - 1) + [True])
         self.assertEqual(rfd_model.hex_line(b"", 0, True), "002" + "0" * 33)
         self.assertEqual(rfd_model.hex_line(b"\x01\x02", 2, True), "0022" + "0" * 28 + "0201")
+        self.assertEqual(rfd_model.hex_line(b"", 0, True, error=True), "006" + "0" * 33)
+
+    def test_error_flag_lines(self):
+        # accept the flag on a batch end only
+        self.assertTrue(rfd_model.parse_line(rfd_model.hex_line(b"", 0, True, error=True))["error"])
+        with self.assertRaises(rfd_model.StreamError):
+            rfd_model.parse_line(rfd_model.hex_line(bytes(16), 16, False, error=True))
+
+        # refuse a flagged batch that is not a skip line
+        path = os.path.join(BUILD, "flagged.hex")
+        os.makedirs(BUILD, exist_ok=True)
+        rfd_model.write_lines(path, [rfd_model.hex_line(b"\x01", 1, True, error=True), rfd_model.hex_line(end=True)])
+        with self.assertRaises(rfd_model.StreamError):
+            rfd_model.read_stream(path)
 
     def test_rebuild(self):
         batch = sample(7, 50) + minimum(263, 40) + sample(-1, -1) + minimum(255, 0x7FFFFFFF) + sample(7, 0)
@@ -196,6 +210,19 @@ class HistoryRule(unittest.TestCase):
     def test_cut_record(self):
         self.assertEqual(self.run_batch(minimum(6, 222) + minimum(5, 111)[:24])[5], 111)
         self.assertEqual(self.run_batch(minimum(6, 222) + minimum(5, 111)[:23])[5], 0)
+
+    def test_flagged_batch_clears(self):
+        later = minimum(5, 150) + minimum(6, 230) + minimum(5, 160)
+        expected = b"".join(rfd_model.varint(rfd_model.zigzag(d)) for d in (150, 230, 10))
+        for fault in (record(5, 111, tags=b"XXx"), record(5, 111, b"ab\0", block_size=33), minimum(5, 111)[:24]):
+            results = rfd_model.decompose_lane([minimum(6, 99) + fault + minimum(6, 222), later])
+            self.assertIsNotNone(results[0].error)
+            self.assertEqual(bytes(results[1].streams[POS]), expected)
+
+        # keep the history after a good batch
+        results = rfd_model.decompose_lane([minimum(5, 111) + minimum(6, 222), later])
+        self.assertEqual(bytes(results[1].streams[POS]), rfd_model.varint(rfd_model.zigzag(39)) +
+                         rfd_model.varint(rfd_model.zigzag(8)) + rfd_model.varint(rfd_model.zigzag(10)))
 
     def test_alias_and_carry(self):
         history = [0] * 256
@@ -306,7 +333,29 @@ class GeneratedCases(unittest.TestCase):
             self.assertEqual(leading, sorted(reasons.values()), lane)
             self.assertEqual(len(following), 1, lane)
             orders.add(tuple(errors + following))
+
+            # A decoder that kept its history through a flagged batch must fail on some later batch.
+            stale = self.stale_failures(lane, batches, results)
+            print("  malformed lane %d: %d of %d good batches fail with the history kept" % (
+                lane, stale, len(results) // 2), flush=True)
+            self.assertGreater(stale, 0, lane)
         self.assertEqual(len(orders), rfd_model.LANES)
+
+    def stale_failures(self, lane, batches, results):
+        streams = [rfd_model.read_stream(rfd_model.case_path(CASES, "malformed", lane, "s%d" % k))
+                   for k in range(len(rfd_model.STREAMS))]
+        history = [0] * 256
+        failures = 0
+        for index, batch in enumerate(batches):
+            if results[index].error is not None:
+                rfd_model.decompose_batch(batch, history)
+                continue
+            try:
+                rebuilt = rfd_model.rebuild_batch([streams[k][index] for k in range(len(streams))], history)
+                failures += rebuilt != batch
+            except rfd_model.StreamError:
+                failures += 1
+        return failures
 
     def test_short(self):
         for batches, results, info in self.check_case("short"):

@@ -8,6 +8,7 @@ module rfd_banks (
   input  [1023:0] wq_data,
   input  [7:0]    wq_end,
   input  [39:0]   wq_count,
+  input  [7:0]    wq_error,
   output [7:0]    wq_ready,
 
   input           drn_req_valid,
@@ -16,6 +17,7 @@ module rfd_banks (
   output [127:0]  drn_rsp_data,
   output [4:0]    drn_rsp_count,
   output          drn_rsp_last,
+  output          drn_rsp_error,
   output [7:0]    drn_avail,
   output          bk_empty,
 
@@ -41,6 +43,7 @@ module rfd_banks (
   wire [7:0]   readable;
   wire [7:0]   end_at_head;
   wire [39:0]  end_count;
+  wire [7:0]   end_error;
   wire [7:0]   stream_empty;
   wire [7:0]   read_word;
   wire [7:0]   read_end;
@@ -63,6 +66,7 @@ module rfd_banks (
   wire         select_readable;
   wire         select_end;
   wire [4:0]   select_end_count;
+  wire         select_error;
   wire [6:0]   select_pointer;
   wire         zero_end;
   wire         take_word;
@@ -76,14 +80,17 @@ module rfd_banks (
   reg  [3:0]   stage1_select;
   reg  [4:0]   stage1_count;
   reg          stage1_last;
+  reg          stage1_error;
   reg          stage2_valid;
   reg  [3:0]   stage2_select;
   reg  [4:0]   stage2_count;
   reg          stage2_last;
+  reg          stage2_error;
   reg          response_valid;
   reg  [127:0] response_data;
   reg  [4:0]   response_count;
   reg          response_last;
+  reg          response_error;
   reg          empty_q;
   wire [127:0] bank_mux;
 
@@ -122,6 +129,7 @@ module rfd_banks (
         .accept_word(accept_word[s]),
         .accept_end(accept_end[s]),
         .accept_count(wq_count[5*s+4:5*s]),
+        .accept_error(wq_error[s]),
         .read_word(read_word[s]),
         .read_end(read_end[s]),
         .written_set(written_set[16*s+15:16*s]),
@@ -131,6 +139,7 @@ module rfd_banks (
         .readable(readable[s]),
         .end_at_head(end_at_head[s]),
         .end_count(end_count[5*s+4:5*s]),
+        .end_error(end_error[s]),
         .ready(wq_ready[s]),
         .avail(drn_avail[s]),
         .empty(stream_empty[s])
@@ -153,6 +162,7 @@ module rfd_banks (
   assign select_readable = readable[request_stream];
   assign select_end = end_at_head[request_stream];
   assign select_end_count = end_count[5*request_stream+:5];
+  assign select_error = end_error[request_stream];
   assign select_pointer = read_pointer[7*request_stream+:7];
 
   // Decide the read. A zero-byte end is answered without a macro read.
@@ -272,11 +282,13 @@ module rfd_banks (
       stage1_select <= 4'd0;
       stage1_count <= 5'd0;
       stage1_last <= 1'b0;
+      stage1_error <= 1'b0;
     end else begin
       stage1_valid <= take_word | take_zero;
       stage1_select <= read_claim;
       stage1_count <= zero_end ? 5'd0 : read_count;
       stage1_last <= select_end;
+      stage1_error <= select_end & select_error;
     end
   end
 
@@ -287,11 +299,13 @@ module rfd_banks (
       stage2_select <= 4'd0;
       stage2_count <= 5'd0;
       stage2_last <= 1'b0;
+      stage2_error <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
       stage2_select <= stage1_select;
       stage2_count <= stage1_count;
       stage2_last <= stage1_last;
+      stage2_error <= stage1_error;
     end
   end
 
@@ -307,10 +321,12 @@ module rfd_banks (
       response_valid <= 1'b0;
       response_count <= 5'd0;
       response_last <= 1'b0;
+      response_error <= 1'b0;
     end else begin
       response_valid <= stage2_valid;
       response_count <= stage2_valid ? stage2_count : 5'd0;
       response_last <= stage2_valid & stage2_last;
+      response_error <= stage2_valid & stage2_last & stage2_error;
     end
   end
 
@@ -332,6 +348,7 @@ module rfd_banks (
   assign drn_rsp_data = response_data;
   assign drn_rsp_count = response_count;
   assign drn_rsp_last = response_last;
+  assign drn_rsp_error = response_error;
   assign bk_empty = empty_q;
 
 endmodule

@@ -15,6 +15,7 @@ module rfd_delta (
   input  [31:0]  mate_tlen,
 
   input          drop,
+  input          history_clear,
   input          app_ready,
   output         pos_valid,
   output [127:0] pos_data,
@@ -45,6 +46,7 @@ module rfd_delta (
   reg  [7:0]   command_addr_q;
   reg  [31:0]  command_wdata_q;
   reg  [255:0] entry_valid_q;
+  reg          clear_hold_q;
   wire [31:0]  history_rdata;
 
   // POS stages
@@ -116,9 +118,23 @@ module rfd_delta (
     end
   end
 
+  // Hold the history cleared from a flagged batch end to the next record
+  // The batch ends only once the delta has no command in flight and the header
+  // takes no beat of the next batch before that, so the last write of the flagged
+  // batch lands before the clear starts and the next pos_event comes two or more
+  // cycles after it. The clear wins over writes until that pos_event, whose own
+  // lookup then already sees the cleared entries.
+  always @(posedge core_clk) begin
+    if (!rst_n | pos_event) begin
+      clear_hold_q <= 1'b0;
+    end else if (history_clear) begin
+      clear_hold_q <= 1'b1;
+    end
+  end
+
   // Mark written entries
   always @(posedge core_clk) begin
-    if (!rst_n | bist_active) begin
+    if (!rst_n | bist_active | clear_hold_q) begin
       entry_valid_q <= 256'd0;
     end else if (command_ce_q & command_we_q) begin
       entry_valid_q[command_addr_q] <= 1'b1;

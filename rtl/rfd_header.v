@@ -67,8 +67,8 @@ module rfd_header (
   reg          mate_pending_q;
 
   // Beats before the walker, three stages deep so that a descriptor is pushed
-  // before the walker holds the beat with the record's byte 23
-  reg  [127:0] window1_q;
+  // before the walker holds the beat with the record's byte 23. Stage 1 also
+  // holds the last beat taken, ahead of the window.
   reg  [55:0]  window2_q;
   reg          stage1_valid_q;
   reg  [127:0] stage1_data_q;
@@ -94,16 +94,10 @@ module rfd_header (
   reg          pos_write_q;
   reg          mate_event_q;
   reg  [95:0]  mate_fields_q;
-  reg  [31:0]  mate_pos_q;
 
   // Descriptor arithmetic
-  reg  [7:0]   sum_name_q;
-  reg  [15:0]  sum_cigar_q;
-  reg  [31:0]  sum_qual_q;
-  reg  [31:0]  sum_seq_q;
   reg  [32:0]  sum_bases_q;
   reg  [34:0]  sum_rest_q;
-  reg          sum_small_q;
   reg          sum_valid_q;
 
   // Credits and outputs
@@ -136,6 +130,7 @@ module rfd_header (
   wire         take;
   wire         size_event;
   wire         mate_event_now;
+  wire [31:0]  seq_length;
   wire [34:0]  tags_long;
   wire         bad;
   wire         desc_push;
@@ -152,7 +147,7 @@ module rfd_header (
   integer      k;
 
   // Join the last three beats
-  assign window = {in_data, window1_q, window2_q, 72'd0};
+  assign window = {in_data, stage1_data_q, window2_q, 72'd0};
 
   // Select bytes 0 to 23 and 24 to 35
   always @* begin
@@ -206,8 +201,7 @@ module rfd_header (
       stage1_data_q <= in_data;
       stage1_bytes_q <= in_bytes;
       stage1_last_q <= in_last;
-      window1_q <= in_data;
-      window2_q <= window1_q[127:72];
+      window2_q <= stage1_data_q[127:72];
     end
     if (stage2_load) begin
       stage2_data_q <= stage1_data_q;
@@ -280,28 +274,25 @@ module rfd_header (
     end
     if (mate_event_now) begin
       mate_fields_q <= mate_fields;
-      mate_pos_q <= size_event ? fields[95:64] : pos_q;
     end
   end
 
   // Sum the section lengths
   always @(posedge core_clk) begin
     if (pos_event_q) begin
-      sum_name_q <= name_q;
-      sum_cigar_q <= cigar_q;
-      sum_qual_q <= bases_q;
-      sum_seq_q <= {1'b0, bases_q[31:1]} + {31'd0, bases_q[0]};
       sum_bases_q <= {1'b0, bases_q} + {2'd0, bases_q[31:1]} + {32'd0, bases_q[0]};
       sum_rest_q <= {3'd0, size_q} - {27'd0, name_q} - {17'd0, cigar_q, 2'd0} - 35'd32;
-      sum_small_q <= (size_q[31:5] == 27'd0);
     end
   end
 
   // Take the tags length and push the descriptor
+  // The captured fields still hold this record, because byte 23 of the next
+  // record is at least two beats later.
+  assign seq_length = {1'b0, bases_q[31:1]} + {31'd0, bases_q[0]};
   assign tags_long = sum_rest_q - {2'd0, sum_bases_q};
-  assign bad = sum_small_q | tags_long[34];
+  assign bad = (size_q[31:5] == 27'd0) | tags_long[34];
   assign desc_push = sum_valid_q & !drop_q;
-  assign desc_entry = {bad, sum_name_q, sum_cigar_q, 2'd0, sum_seq_q, sum_qual_q, tags_long[33:0]};
+  assign desc_entry = {bad, name_q, cigar_q, 2'd0, seq_length, bases_q, tags_long[33:0]};
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -440,7 +431,8 @@ module rfd_header (
   assign mate_ref = mate_fields_q[31:0];
   assign mate_next = mate_fields_q[63:32];
   assign mate_tlen = mate_fields_q[95:64];
-  assign mate_pos = mate_pos_q;
+  // The next record's fields come at least a beat after byte 35 of this one
+  assign mate_pos = pos_q;
 
   assign drop = drop_q;
   assign done = done_q;

@@ -16,6 +16,7 @@ module rfd_lane (
   output [127:0] drn_rsp_data,
   output [4:0]   drn_rsp_count,
   output         drn_rsp_last,
+  output         drn_rsp_error,
   output [7:0]   drn_avail,
 
   input          bist_active,
@@ -125,6 +126,8 @@ module rfd_lane (
   wire         walker_error;
   wire         walker_idle;
   wire         batch_end;
+  wire         batch_error;
+  wire         history_clear;
   reg          ing_hold_q;
 
   // Scatter to banks
@@ -132,6 +135,7 @@ module rfd_lane (
   wire [1023:0] wq_data;
   wire [7:0]    wq_end;
   wire [39:0]   wq_count;
+  wire [7:0]    wq_error;
   wire [7:0]    wq_ready;
   wire          bk_empty;
 
@@ -270,6 +274,7 @@ module rfd_lane (
     .mate_pos(mate_pos),
     .mate_tlen(mate_tlen),
     .drop(header_drop),
+    .history_clear(history_clear),
     .app_ready(sc_ready),
     .pos_valid(pos_valid),
     .pos_data(pos_data),
@@ -322,6 +327,14 @@ module rfd_lane (
   // End the batch once the walker and the header side are both through
   assign batch_end = walker_end_valid & header_done & delta_done & sc_ready;
 
+  // Flag the batch end after a malformed record and clear the history
+  // The walker's pulse follows a step, and it takes none once its end is pending.
+  // The header's follows a beat or a descriptor that its done flag waits for, so
+  // every error of a batch is raised before its batch end. The pulses of the
+  // batch-end cycle are still counted.
+  assign batch_error = batch_error_q | header_error | walker_error;
+  assign history_clear = batch_end & batch_error;
+
   rfd_scatter u_scatter (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -331,12 +344,14 @@ module rfd_lane (
     .app_offset({walker_app_offset, 12'd0}),
     .app_count({walker_app_count, mate_count, pos_count, fixed_count}),
     .batch_end(batch_end),
+    .batch_error(batch_error),
     .sc_ready(sc_ready),
     .sc_empty(sc_empty),
     .wq_valid(wq_valid),
     .wq_data(wq_data),
     .wq_end(wq_end),
     .wq_count(wq_count),
+    .wq_error(wq_error),
     .wq_ready(wq_ready)
   );
 
@@ -348,6 +363,7 @@ module rfd_lane (
     .wq_data(wq_data),
     .wq_end(wq_end),
     .wq_count(wq_count),
+    .wq_error(wq_error),
     .wq_ready(wq_ready),
     .drn_req_valid(drn_req_valid),
     .drn_req_stream(drn_req_stream),
@@ -355,6 +371,7 @@ module rfd_lane (
     .drn_rsp_data(drn_rsp_data),
     .drn_rsp_count(drn_rsp_count),
     .drn_rsp_last(drn_rsp_last),
+    .drn_rsp_error(drn_rsp_error),
     .drn_avail(drn_avail),
     .bk_empty(bk_empty),
     .bist_active(bist_active_q),

@@ -9,12 +9,14 @@ module rfd_packer (
   input  [3:0]   append_offset,
   input  [4:0]   append_count,
   input          batch_end,
+  input          batch_error,
 
   input          head_pop,
   output         head_valid,
   output [127:0] head_data,
   output [4:0]   head_count,
   output         head_end,
+  output         head_error,
 
   output         next_head_valid,
   output         next_head_word,
@@ -33,6 +35,9 @@ module rfd_packer (
   reg          slot0_end;
   reg          slot1_end;
   reg          slot2_end;
+  reg          slot0_error;
+  reg          slot1_error;
+  reg          slot2_error;
   reg  [1:0]   closed;
   reg  [3:0]   fill;
 
@@ -68,6 +73,9 @@ module rfd_packer (
   reg          slot0_end_next;
   reg          slot1_end_next;
   reg          slot2_end_next;
+  reg          slot0_error_next;
+  reg          slot1_error_next;
+  reg          slot2_error_next;
 
   wire         staging_enable;
   wire         staging_clk;
@@ -133,20 +141,26 @@ module rfd_packer (
     slot0_end_next = head_pop ? slot1_end : slot0_end;
     slot1_end_next = head_pop ? slot2_end : slot1_end;
     slot2_end_next = slot2_end;
+    slot0_error_next = head_pop ? slot1_error : slot0_error;
+    slot1_error_next = head_pop ? slot2_error : slot1_error;
+    slot2_error_next = slot2_error;
 
     if (wraps || batch_end) begin
       case (open_slot)
         2'd0: begin
           slot0_count_next = wraps ? 5'd16 : total;
           slot0_end_next = ~wraps;
+          slot0_error_next = batch_error;
         end
         2'd1: begin
           slot1_count_next = wraps ? 5'd16 : total;
           slot1_end_next = ~wraps;
+          slot1_error_next = batch_error;
         end
         2'd2: begin
           slot2_count_next = wraps ? 5'd16 : total;
           slot2_end_next = ~wraps;
+          slot2_error_next = batch_error;
         end
         default: begin
         end
@@ -158,10 +172,12 @@ module rfd_packer (
         2'd1: begin
           slot1_count_next = {1'b0, remainder};
           slot1_end_next = 1'b1;
+          slot1_error_next = batch_error;
         end
         2'd2: begin
           slot2_count_next = {1'b0, remainder};
           slot2_end_next = 1'b1;
+          slot2_error_next = batch_error;
         end
         default: begin
         end
@@ -179,11 +195,14 @@ module rfd_packer (
     .gated_clk(staging_clk)
   );
 
-  // Staging data
+  // Staging data, and error flags that are read only behind an end
   always @(posedge staging_clk) begin
     slot0_data <= slot0_next;
     slot1_data <= slot1_next;
     slot2_data <= slot2_next;
+    slot0_error <= slot0_error_next;
+    slot1_error <= slot1_error_next;
+    slot2_error <= slot2_error_next;
   end
 
   // Slot state
@@ -214,6 +233,7 @@ module rfd_packer (
   assign head_data = slot0_data;
   assign head_count = slot0_count;
   assign head_end = slot0_end;
+  assign head_error = slot0_error;
 
   // Look one cycle ahead
   assign next_head_valid = (closed_next != 2'd0);

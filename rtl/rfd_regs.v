@@ -197,6 +197,11 @@ module rfd_regs #(
   end
 
   // Keep the configuration for the core side reload
+  // A write is kept as it is taken, since a core reset can come before the
+  // core side takes its event. Outside a write the file follows the core
+  // copy, and so takes it back in the first cycle after its own reset, so that
+  // a later core reset alone reloads what the host last set. The core clock is
+  // the control clock's source, so the copy is read as an ordinary timed path.
   always @(posedge ctl_clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -214,6 +219,9 @@ module rfd_regs #(
         if (write_index == INDEX_DRAIN_MAP) begin
           saved_drain_map_q <= merged_map;
         end
+      end else if (write_state != WRITE_EVENT && !core_in_reset) begin
+        saved_lane_en_q <= lane_en_next;
+        saved_drain_map_q <= drain_map_next;
       end
     end
   end

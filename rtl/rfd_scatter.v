@@ -9,12 +9,14 @@ module rfd_scatter (
   input  [31:0]   app_offset,
   input  [39:0]   app_count,
   input           batch_end,
+  input           batch_error,
   output          sc_ready,
   output          sc_empty,
 
   output [7:0]    wq_valid,
   output [1023:0] wq_data,
   output [7:0]    wq_end,
+  output [7:0]    wq_error,
   output [39:0]   wq_count,
   input  [7:0]    wq_ready
 );
@@ -60,11 +62,13 @@ module rfd_scatter (
         .append_offset(app_offset[4*s+3:4*s]),
         .append_count(app_count[5*s+4:5*s]),
         .batch_end(batch_end),
+        .batch_error(batch_error),
         .head_pop(head_pop[s]),
         .head_valid(head_valid[s]),
         .head_data(wq_data[128*s+127:128*s]),
         .head_count(wq_count[5*s+4:5*s]),
         .head_end(wq_end[s]),
+        .head_error(wq_error[s]),
         .next_head_valid(next_head_valid[s]),
         .next_head_word(next_head_word[s]),
         .next_space(next_space[s]),

@@ -9,6 +9,7 @@ module rfd_stream_pointers #(
   input        accept_word,
   input        accept_end,
   input  [4:0] accept_count,
+  input        accept_error,
 
   input        read_word,
   input        read_end,
@@ -21,6 +22,7 @@ module rfd_stream_pointers #(
   output       readable,
   output       end_at_head,
   output [4:0] end_count,
+  output       end_error,
   output       ready,
   output       avail,
   output       empty
@@ -32,6 +34,7 @@ module rfd_stream_pointers #(
   reg  [15:0] written_mask;
   reg  [7:0] end_word [0:3];
   reg  [4:0] end_bytes [0:3];
+  reg        end_flag [0:3];
   reg  [1:0] end_head;
   reg  [1:0] end_tail;
   reg  [2:0] end_used;
@@ -107,6 +110,7 @@ module rfd_stream_pointers #(
     if (accept_end) begin
       end_word[end_tail] <= write_index;
       end_bytes[end_tail] <= accept_count;
+      end_flag[end_tail] <= accept_error;
     end
   end
 
@@ -126,6 +130,7 @@ module rfd_stream_pointers #(
   assign readable = (written_index != read_index);
   assign end_at_head = (end_used != 3'd0) & (end_word[end_head] == read_index);
   assign end_count = end_bytes[end_head];
+  assign end_error = end_flag[end_head];
 
   // Word queue ready for the next cycle. The read of this cycle is left out of the
   // space checks to keep the path short.

@@ -66,6 +66,7 @@ module rfd_top #(
   output [127:0]   drn0_rsp_data,
   output [4:0]     drn0_rsp_count,
   output           drn0_rsp_last,
+  output           drn0_rsp_error,
   output [7:0]     drn0_avail,
 
   input            drn1_req_valid,
@@ -75,6 +76,7 @@ module rfd_top #(
   output [127:0]   drn1_rsp_data,
   output [4:0]     drn1_rsp_count,
   output           drn1_rsp_last,
+  output           drn1_rsp_error,
   output [7:0]     drn1_avail,
 
   input            drn2_req_valid,
@@ -84,6 +86,7 @@ module rfd_top #(
   output [127:0]   drn2_rsp_data,
   output [4:0]     drn2_rsp_count,
   output           drn2_rsp_last,
+  output           drn2_rsp_error,
   output [7:0]     drn2_avail,
 
   input            drn3_req_valid,
@@ -93,6 +96,7 @@ module rfd_top #(
   output [127:0]   drn3_rsp_data,
   output [4:0]     drn3_rsp_count,
   output           drn3_rsp_last,
+  output           drn3_rsp_error,
   output [7:0]     drn3_avail,
 
   input            drn4_req_valid,
@@ -102,6 +106,7 @@ module rfd_top #(
   output [127:0]   drn4_rsp_data,
   output [4:0]     drn4_rsp_count,
   output           drn4_rsp_last,
+  output           drn4_rsp_error,
   output [7:0]     drn4_avail,
 
   input            drn5_req_valid,
@@ -111,6 +116,7 @@ module rfd_top #(
   output [127:0]   drn5_rsp_data,
   output [4:0]     drn5_rsp_count,
   output           drn5_rsp_last,
+  output           drn5_rsp_error,
   output [7:0]     drn5_avail,
 
   input            drn6_req_valid,
@@ -120,6 +126,7 @@ module rfd_top #(
   output [127:0]   drn6_rsp_data,
   output [4:0]     drn6_rsp_count,
   output           drn6_rsp_last,
+  output           drn6_rsp_error,
   output [7:0]     drn6_avail,
 
   input            drn7_req_valid,
@@ -129,6 +136,7 @@ module rfd_top #(
   output [127:0]   drn7_rsp_data,
   output [4:0]     drn7_rsp_count,
   output           drn7_rsp_last,
+  output           drn7_rsp_error,
   output [7:0]     drn7_avail,
 
   input            axi_awvalid,
@@ -163,6 +171,7 @@ module rfd_top #(
   wire [1023:0]         drn_rsp_data;
   wire [39:0]           drn_rsp_count;
   wire [7:0]            drn_rsp_last;
+  wire [7:0]            drn_rsp_error;
   wire [63:0]           drn_avail;
 
   wire [LANES-1:0]      lane_ing_ready;
@@ -172,6 +181,7 @@ module rfd_top #(
   wire [128*LANES-1:0]  lane_rsp_data;
   wire [5*LANES-1:0]    lane_rsp_count;
   wire [LANES-1:0]      lane_rsp_last;
+  wire [LANES-1:0]      lane_rsp_error;
   wire [8*LANES-1:0]    lane_avail;
   wire [9*LANES-1:0]    lane_fail;
   wire [LANES-1:0]      lane_idle;
@@ -310,48 +320,56 @@ module rfd_top #(
   assign drn0_rsp_data = drn_rsp_data[127:0];
   assign drn0_rsp_count = drn_rsp_count[4:0];
   assign drn0_rsp_last = drn_rsp_last[0];
+  assign drn0_rsp_error = drn_rsp_error[0];
   assign drn0_avail = drn_avail[7:0];
   assign drn1_req_ready = drn_req_ready[1];
   assign drn1_rsp_valid = drn_rsp_valid[1];
   assign drn1_rsp_data = drn_rsp_data[255:128];
   assign drn1_rsp_count = drn_rsp_count[9:5];
   assign drn1_rsp_last = drn_rsp_last[1];
+  assign drn1_rsp_error = drn_rsp_error[1];
   assign drn1_avail = drn_avail[15:8];
   assign drn2_req_ready = drn_req_ready[2];
   assign drn2_rsp_valid = drn_rsp_valid[2];
   assign drn2_rsp_data = drn_rsp_data[383:256];
   assign drn2_rsp_count = drn_rsp_count[14:10];
   assign drn2_rsp_last = drn_rsp_last[2];
+  assign drn2_rsp_error = drn_rsp_error[2];
   assign drn2_avail = drn_avail[23:16];
   assign drn3_req_ready = drn_req_ready[3];
   assign drn3_rsp_valid = drn_rsp_valid[3];
   assign drn3_rsp_data = drn_rsp_data[511:384];
   assign drn3_rsp_count = drn_rsp_count[19:15];
   assign drn3_rsp_last = drn_rsp_last[3];
+  assign drn3_rsp_error = drn_rsp_error[3];
   assign drn3_avail = drn_avail[31:24];
   assign drn4_req_ready = drn_req_ready[4];
   assign drn4_rsp_valid = drn_rsp_valid[4];
   assign drn4_rsp_data = drn_rsp_data[639:512];
   assign drn4_rsp_count = drn_rsp_count[24:20];
   assign drn4_rsp_last = drn_rsp_last[4];
+  assign drn4_rsp_error = drn_rsp_error[4];
   assign drn4_avail = drn_avail[39:32];
   assign drn5_req_ready = drn_req_ready[5];
   assign drn5_rsp_valid = drn_rsp_valid[5];
   assign drn5_rsp_data = drn_rsp_data[767:640];
   assign drn5_rsp_count = drn_rsp_count[29:25];
   assign drn5_rsp_last = drn_rsp_last[5];
+  assign drn5_rsp_error = drn_rsp_error[5];
   assign drn5_avail = drn_avail[47:40];
   assign drn6_req_ready = drn_req_ready[6];
   assign drn6_rsp_valid = drn_rsp_valid[6];
   assign drn6_rsp_data = drn_rsp_data[895:768];
   assign drn6_rsp_count = drn_rsp_count[34:30];
   assign drn6_rsp_last = drn_rsp_last[6];
+  assign drn6_rsp_error = drn_rsp_error[6];
   assign drn6_avail = drn_avail[55:48];
   assign drn7_req_ready = drn_req_ready[7];
   assign drn7_rsp_valid = drn_rsp_valid[7];
   assign drn7_rsp_data = drn_rsp_data[1023:896];
   assign drn7_rsp_count = drn_rsp_count[39:35];
   assign drn7_rsp_last = drn_rsp_last[7];
+  assign drn7_rsp_error = drn_rsp_error[7];
   assign drn7_avail = drn_avail[63:56];
 
   // Close links without a lane
@@ -416,6 +434,7 @@ module rfd_top #(
         .drn_rsp_data(lane_rsp_data[128*l +: 128]),
         .drn_rsp_count(lane_rsp_count[5*l +: 5]),
         .drn_rsp_last(lane_rsp_last[l]),
+        .drn_rsp_error(lane_rsp_error[l]),
         .drn_avail(lane_avail[8*l +: 8]),
         .bist_active(bist_active_q),
         .bist_macro(bist_macro_q),
@@ -450,6 +469,7 @@ module rfd_top #(
     .port_rsp_data(drn_rsp_data),
     .port_rsp_count(drn_rsp_count),
     .port_rsp_last(drn_rsp_last),
+    .port_rsp_error(drn_rsp_error),
     .port_avail(drn_avail),
     .lane_req_valid(lane_req_valid),
     .lane_req_stream(lane_req_stream),
@@ -457,6 +477,7 @@ module rfd_top #(
     .lane_rsp_data(lane_rsp_data),
     .lane_rsp_count(lane_rsp_count),
     .lane_rsp_last(lane_rsp_last),
+    .lane_rsp_error(lane_rsp_error),
     .lane_avail(lane_avail),
     .drain_map(drain_map),
     .drain_open(drain_open),

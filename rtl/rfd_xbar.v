@@ -12,6 +12,7 @@ module rfd_xbar #(
   output [1023:0]         port_rsp_data,
   output [39:0]           port_rsp_count,
   output [7:0]            port_rsp_last,
+  output [7:0]            port_rsp_error,
   output [63:0]           port_avail,
 
   output [LANES-1:0]      lane_req_valid,
@@ -20,6 +21,7 @@ module rfd_xbar #(
   input  [128*LANES-1:0]  lane_rsp_data,
   input  [5*LANES-1:0]    lane_rsp_count,
   input  [LANES-1:0]      lane_rsp_last,
+  input  [LANES-1:0]      lane_rsp_error,
   input  [8*LANES-1:0]    lane_avail,
 
   input  [31:0]           drain_map,
@@ -55,6 +57,7 @@ module rfd_xbar #(
   wire [1023:0]         lane_data_q;
   wire [39:0]           lane_count_q;
   wire [7:0]            lane_last_q;
+  wire [7:0]            lane_error_q;
   wire [63:0]           lane_avail_q;
 
   // Decode the map and its inverse
@@ -137,6 +140,7 @@ module rfd_xbar #(
         reg [127:0] data_q;
         reg [4:0]   count_q;
         reg         last_q;
+        reg         error_q;
 
         always @(posedge core_clk) begin
           if (!rst_n) begin
@@ -144,9 +148,11 @@ module rfd_xbar #(
             avail_lane_q <= 8'd0;
             count_q <= 5'd0;
             last_q <= 1'b0;
+            error_q <= 1'b0;
           end else begin
             valid_q <= lane_rsp_valid[g];
             avail_lane_q <= lane_avail[8*g +: 8];
+            error_q <= lane_rsp_valid[g] & lane_rsp_error[g];
             if (lane_rsp_valid[g]) begin
               count_q <= lane_rsp_count[5*g +: 5];
               last_q <= lane_rsp_last[g];
@@ -166,12 +172,14 @@ module rfd_xbar #(
         assign lane_data_q[128*g +: 128] = data_q;
         assign lane_count_q[5*g +: 5] = count_q;
         assign lane_last_q[g] = last_q;
+        assign lane_error_q[g] = error_q;
       end else begin : g_absent
         assign lane_valid_q[g] = 1'b0;
         assign lane_avail_q[8*g +: 8] = 8'd0;
         assign lane_data_q[128*g +: 128] = 128'd0;
         assign lane_count_q[5*g +: 5] = 5'd0;
         assign lane_last_q[g] = 1'b0;
+        assign lane_error_q[g] = 1'b0;
       end
     end
   endgenerate
@@ -186,16 +194,21 @@ module rfd_xbar #(
       reg [127:0] data_q;
       reg [4:0]   count_q;
       reg         last_q;
+      reg         error_q;
 
+      // Register the port outputs
+      // Count and last hold between responses, but the error flag must fall with valid.
       always @(posedge core_clk) begin
         if (!rst_n) begin
           valid_q <= 1'b0;
           avail_port_q <= 8'd0;
           count_q <= 5'd0;
           last_q <= 1'b0;
+          error_q <= 1'b0;
         end else begin
           valid_q <= lane_hit;
           avail_port_q <= {8{port_mapped_q[g]}} & lane_avail_q[8*lane_sel +: 8];
+          error_q <= lane_hit & lane_error_q[lane_sel];
           if (lane_hit) begin
             count_q <= lane_count_q[5*lane_sel +: 5];
             last_q <= lane_last_q[lane_sel];
@@ -215,6 +228,7 @@ module rfd_xbar #(
       assign port_rsp_data[128*g +: 128] = data_q;
       assign port_rsp_count[5*g +: 5] = count_q;
       assign port_rsp_last[g] = last_q;
+      assign port_rsp_error[g] = error_q;
     end
   endgenerate
 

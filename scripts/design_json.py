@@ -26,6 +26,9 @@ runs = [
     "+test=reset",
     "+test=registers",
     "+test=backpressure",
+    "+test=avail_only",
+    "+test=read_race",
+    "+test=reset_sequence",
 ]
 
 common = {

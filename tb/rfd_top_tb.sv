@@ -15,6 +15,7 @@ module rfd_top_tb;
   localparam int OPEN_BOUND = 16;
   localparam int POS_STREAM = 1;
   localparam int SKIP_BIT = 137;
+  localparam int ERROR_BIT = 134;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -61,6 +62,7 @@ module rfd_top_tb;
   wire  [127:0]     drn_rsp_data [PORTS];
   wire  [4:0]       drn_rsp_count [PORTS];
   wire  [PORTS-1:0] drn_rsp_last;
+  wire  [PORTS-1:0] drn_rsp_error;
   wire  [7:0]       drn_avail [PORTS];
 
   // AXI4-Lite
@@ -137,6 +139,7 @@ module rfd_top_tb;
     .drn0_rsp_data(drn_rsp_data[0]),
     .drn0_rsp_count(drn_rsp_count[0]),
     .drn0_rsp_last(drn_rsp_last[0]),
+    .drn0_rsp_error(drn_rsp_error[0]),
     .drn0_avail(drn_avail[0]),
     .drn1_req_valid(drn_req_valid[1]),
     .drn1_req_stream(drn_req_stream[1]),
@@ -145,6 +148,7 @@ module rfd_top_tb;
     .drn1_rsp_data(drn_rsp_data[1]),
     .drn1_rsp_count(drn_rsp_count[1]),
     .drn1_rsp_last(drn_rsp_last[1]),
+    .drn1_rsp_error(drn_rsp_error[1]),
     .drn1_avail(drn_avail[1]),
     .drn2_req_valid(drn_req_valid[2]),
     .drn2_req_stream(drn_req_stream[2]),
@@ -153,6 +157,7 @@ module rfd_top_tb;
     .drn2_rsp_data(drn_rsp_data[2]),
     .drn2_rsp_count(drn_rsp_count[2]),
     .drn2_rsp_last(drn_rsp_last[2]),
+    .drn2_rsp_error(drn_rsp_error[2]),
     .drn2_avail(drn_avail[2]),
     .drn3_req_valid(drn_req_valid[3]),
     .drn3_req_stream(drn_req_stream[3]),
@@ -161,6 +166,7 @@ module rfd_top_tb;
     .drn3_rsp_data(drn_rsp_data[3]),
     .drn3_rsp_count(drn_rsp_count[3]),
     .drn3_rsp_last(drn_rsp_last[3]),
+    .drn3_rsp_error(drn_rsp_error[3]),
     .drn3_avail(drn_avail[3]),
     .drn4_req_valid(drn_req_valid[4]),
     .drn4_req_stream(drn_req_stream[4]),
@@ -169,6 +175,7 @@ module rfd_top_tb;
     .drn4_rsp_data(drn_rsp_data[4]),
     .drn4_rsp_count(drn_rsp_count[4]),
     .drn4_rsp_last(drn_rsp_last[4]),
+    .drn4_rsp_error(drn_rsp_error[4]),
     .drn4_avail(drn_avail[4]),
     .drn5_req_valid(drn_req_valid[5]),
     .drn5_req_stream(drn_req_stream[5]),
@@ -177,6 +184,7 @@ module rfd_top_tb;
     .drn5_rsp_data(drn_rsp_data[5]),
     .drn5_rsp_count(drn_rsp_count[5]),
     .drn5_rsp_last(drn_rsp_last[5]),
+    .drn5_rsp_error(drn_rsp_error[5]),
     .drn5_avail(drn_avail[5]),
     .drn6_req_valid(drn_req_valid[6]),
     .drn6_req_stream(drn_req_stream[6]),
@@ -185,6 +193,7 @@ module rfd_top_tb;
     .drn6_rsp_data(drn_rsp_data[6]),
     .drn6_rsp_count(drn_rsp_count[6]),
     .drn6_rsp_last(drn_rsp_last[6]),
+    .drn6_rsp_error(drn_rsp_error[6]),
     .drn6_avail(drn_avail[6]),
     .drn7_req_valid(drn_req_valid[7]),
     .drn7_req_stream(drn_req_stream[7]),
@@ -193,6 +202,7 @@ module rfd_top_tb;
     .drn7_rsp_data(drn_rsp_data[7]),
     .drn7_rsp_count(drn_rsp_count[7]),
     .drn7_rsp_last(drn_rsp_last[7]),
+    .drn7_rsp_error(drn_rsp_error[7]),
     .drn7_avail(drn_avail[7]),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -451,6 +461,9 @@ module rfd_top_tb;
             break;
           end
           exp_mem[l][s][i] = load_buffer[i];
+
+          // Expect the error flag at the end of a skipped batch
+          if (load_buffer[i][SKIP_BIT]) exp_mem[l][s][i][ERROR_BIT] = 1'b1;
           if (load_buffer[i][133] || load_buffer[i][137]) begin
             if (batch >= MAX_BATCHES) abort($sformatf("%s has over %0d batches", path, MAX_BATCHES));
             batch++;
@@ -498,6 +511,7 @@ module rfd_top_tb;
           for (int b = 0; b < batches; b++) begin
             if (s == POS_STREAM) begin
               exp_mem[l][s][line] = 144'd1 << SKIP_BIT;
+              exp_mem[l][s][line][ERROR_BIT] = exp_mem[l][s][exp_batch_start[l][s][b+1] - 1][ERROR_BIT];
               line++;
             end else begin
               for (int i = exp_batch_start[l][s][b]; i < exp_batch_start[l][s][b+1]; i++) begin
@@ -616,10 +630,20 @@ module rfd_top_tb;
   endfunction
 
   // Check one drain response
-  function automatic void check_word(int p, int l, int s, logic [127:0] data, logic [4:0] count, logic last);
+  function automatic void check_skipped_error(int p, int l, int s, logic last, logic error);
+    logic expected;
+    expected = last & exp_mem[l][s][exp_ptr[l][s]][ERROR_BIT];
+    if (error !== expected) begin
+      fail($sformatf("port %0d lane %0d stream %0d line %0d: error flag %0d in a skipped batch (last %0d), expected %0d",
+                     p, l, s, exp_ptr[l][s], error, last, expected));
+    end
+  endfunction
+
+  function automatic void check_word(int p, int l, int s, logic [127:0] data, logic [4:0] count, logic last, logic error);
     logic [143:0] line;
     if (exp_skipping[l][s]) begin
       skipped_words++;
+      check_skipped_error(p, l, s, last, error);
       if (last === 1'b1) begin
         exp_skipping[l][s] = 1'b0;
         exp_ptr[l][s]++;
@@ -634,13 +658,14 @@ module rfd_top_tb;
     line = exp_mem[l][s][exp_ptr[l][s]];
     if (line[137]) begin
       skipped_words++;
+      check_skipped_error(p, l, s, last, error);
       if (last === 1'b1) exp_ptr[l][s]++;
       else exp_skipping[l][s] = 1'b1;
       return;
     end
-    if (data !== line[127:0] || count !== line[132:128] || last !== line[133]) begin
-      fail($sformatf("port %0d lane %0d stream %0d line %0d: got count %0d last %0d data %h, expected count %0d last %0d data %h",
-                     p, l, s, exp_ptr[l][s], count, last, data, line[132:128], line[133], line[127:0]));
+    if (data !== line[127:0] || count !== line[132:128] || last !== line[133] || error !== line[ERROR_BIT]) begin
+      fail($sformatf("port %0d lane %0d stream %0d line %0d: got count %0d last %0d error %0d data %h, expected count %0d last %0d error %0d data %h",
+                     p, l, s, exp_ptr[l][s], count, last, error, data, line[132:128], line[133], line[ERROR_BIT], line[127:0]));
     end
     exp_ptr[l][s]++;
     words_checked++;
@@ -682,6 +707,11 @@ module rfd_top_tb;
     int l;
     int s;
 
+    // Expect the error flag only with a batch end
+    if (drn_rsp_error[p] === 1'b1 && !(drn_rsp_valid[p] === 1'b1 && drn_rsp_last[p] === 1'b1)) begin
+      fail($sformatf("port %0d: error flag without a batch end (valid %0d last %0d)", p, drn_rsp_valid[p], drn_rsp_last[p]));
+    end
+
     // Match the response to the request six edges back
     if (inflight_count[p] > 0 && inflight_edge[p][inflight_head[p]] + LATENCY == int'(now)) begin
       l = inflight_lane[p][inflight_head[p]];
@@ -691,7 +721,7 @@ module rfd_top_tb;
       stream_inflight[p][s]--;
       if (drn_rsp_valid[p]) begin
         if (latency_max < LATENCY) latency_max = LATENCY;
-        check_word(p, l, s, drn_rsp_data[p], drn_rsp_count[p], drn_rsp_last[p]);
+        check_word(p, l, s, drn_rsp_data[p], drn_rsp_count[p], drn_rsp_last[p], drn_rsp_error[p]);
       end else begin
         empty_responses++;
       end
@@ -1823,8 +1853,8 @@ module rfd_top_tb;
       fail($sformatf("%s: ID read right after it gave %h response %0d", what, read_data, read_result));
     end
     if (write_result != RESP_OKAY) fail($sformatf("%s: LANE_ERR write right after it got response %0d", what, write_result));
-    reg_map = map_reset;
-    reg_lane_en = lane_mask;
+    reg_map = map_value();
+    reg_lane_en = lane_enabled;
     read_expect(REG_DRAIN_MAP, map_value(), '1, {what, ", DRAIN_MAP from the core copy"});
     read_expect(REG_LANE_EN, {24'd0, lane_enabled}, '1, {what, ", LANE_EN from the core copy"});
     run_until_drained(20000, what);
@@ -1865,8 +1895,8 @@ module rfd_top_tb;
     if (write_result == RESP_SLVERR && readback != old_map) fail($sformatf("%s: write refused but map reads %h", what, readback));
     if (readback != written && readback != old_map) fail($sformatf("%s: map reads %h", what, readback));
     if (readback == written) set_map(written);
-    reg_map = map_reset;
-    reg_lane_en = lane_mask;
+    reg_map = map_value();
+    reg_lane_en = lane_enabled;
     read_expect(REG_STATUS, 32'h0, 32'h7, {what, ", STATUS"});
     map_settling = 1'b0;
     coders(1'b1);
@@ -2007,7 +2037,7 @@ module rfd_top_tb;
     run_until_drained(20000, "swapped map");
     reset_core_alone(0);
 
-    // Reset the control side, then reload the reset map by a core reset
+    // Reset the control side, then keep the host's map over a core reset
     reset_ctl_alone();
     reset_core_alone(1);
     for (int delay = 0; delay < 5; delay++) reset_ctl_around_write(delay);
@@ -2234,6 +2264,469 @@ module rfd_top_tb;
     check_quiet(8'h00, what);
   endtask
 
+  // Records built in the bench
+  logic [7:0]  record_buffer [8192];
+  int          record_length;
+  logic [7:0]  field_buffer [STREAMS][4096];
+  int          field_length [STREAMS];
+  logic [31:0] history_model [256];
+  int          last_taken [LINKS];
+
+  // Count last beats taken
+  always @(posedge core_clk) begin
+    for (int l = 0; l < link_total; l++) if (ing_valid[l] && ing_ready[l] && ing_last[l]) last_taken[l]++;
+  end
+
+  function automatic void record_put(logic [31:0] value, int size);
+    for (int i = 0; i < size; i++) begin
+      record_buffer[record_length] = value[8*i +: 8];
+      record_length++;
+    end
+  endfunction
+
+  function automatic void field_put(int s, logic [31:0] value, int size);
+    for (int i = 0; i < size; i++) begin
+      field_buffer[s][field_length[s]] = value[8*i +: 8];
+      field_length[s]++;
+    end
+  endfunction
+
+  function automatic void varint_put(int s, logic [31:0] difference);
+    logic [31:0] zigzag;
+    logic [7:0] value;
+    zigzag = (difference << 1) ^ {32{difference[31]}};
+    do begin
+      value = {1'b0, zigzag[6:0]};
+      zigzag = zigzag >> 7;
+      if (zigzag != 0) value[7] = 1'b1;
+      field_put(s, {24'd0, value}, 1);
+    end while (zigzag != 0);
+  endfunction
+
+  // Append one record without tags and its stream bytes
+  function automatic void add_untagged_record(logic [31:0] ref_id, logic [31:0] position, int name_length, int cigar_ops, int seq_length);
+    logic [31:0] block_size;
+    logic [31:0] mate_ref;
+    logic [31:0] mate_position;
+    logic [31:0] template_length;
+    logic [31:0] value;
+    int start;
+    block_size = 32'(32 + name_length + 4 * cigar_ops + (seq_length + 1) / 2 + seq_length);
+    mate_ref = ref_id + 32'(random_below(2));
+    mate_position = position + 32'(random_below(2000)) - 32'd1000;
+    template_length = 32'(random_below(1200)) - 32'd600;
+    start = record_length;
+
+    // Write the fixed fields
+    record_put(block_size, 4);
+    record_put(ref_id, 4);
+    record_put(position, 4);
+    record_put(32'(name_length), 1);
+    record_put(32'(random_below(61)), 1);
+    record_put(32'(random_below(65536)), 2);
+    record_put(32'(cigar_ops), 2);
+    record_put(32'(random_below(4096)), 2);
+    record_put(32'(seq_length), 4);
+    record_put(mate_ref, 4);
+    record_put(mate_position, 4);
+    record_put(template_length, 4);
+    for (int i = 0; i < 8; i++) field_put(0, {24'd0, record_buffer[start + i]}, 1);
+    for (int i = 12; i < 24; i++) field_put(0, {24'd0, record_buffer[start + i]}, 1);
+    varint_put(1, position - history_model[ref_id[7:0]]);
+    history_model[ref_id[7:0]] = position;
+    field_put(2, mate_ref, 4);
+    varint_put(2, mate_position - position);
+    field_put(2, template_length, 4);
+
+    // Write the sections
+    for (int i = 0; i < name_length; i++) begin
+      value = (i == name_length - 1) ? 32'd0 : 32'h41 + 32'(random_below(26));
+      record_put(value, 1);
+      field_put(3, value, 1);
+    end
+    for (int i = 0; i < cigar_ops; i++) begin
+      value = {28'(1 + random_below(150)), 4'(random_below(9))};
+      record_put(value, 4);
+      field_put(4, value, 4);
+    end
+    for (int i = 0; i < (seq_length + 1) / 2; i++) begin
+      value = 32'(random_below(256));
+      record_put(value, 1);
+      field_put(5, value, 1);
+    end
+    for (int i = 0; i < seq_length; i++) begin
+      value = 32'(random_below(94));
+      record_put(value, 1);
+      field_put(6, value, 1);
+    end
+  endfunction
+
+  // Cut the batch into beats and the streams into expected words
+  function automatic void close_untagged_batch(int l);
+    logic [143:0] line;
+    int beats;
+    int count;
+    int words;
+    beats = (record_length + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      line = '0;
+      count = record_length - 16 * b;
+      if (count > 16) count = 16;
+      for (int i = 0; i < count; i++) line[8*i +: 8] = record_buffer[16*b + i];
+      line[132:128] = 5'(count);
+      line[133] = (b == beats - 1);
+      ing_mem[l][ing_len[l]] = line;
+      ing_len[l]++;
+    end
+    ing_batches[l]++;
+    ing_batch_start[l][ing_batches[l]] = ing_len[l];
+    record_length = 0;
+    for (int s = 0; s < stream_total; s++) begin
+      words = field_length[s] / 16;
+      for (int w = 0; w <= words; w++) begin
+        line = '0;
+        count = (w < words) ? 16 : field_length[s] - 16 * words;
+        for (int i = 0; i < count; i++) line[8*i +: 8] = field_buffer[s][16*w + i];
+        line[132:128] = 5'(count);
+        line[133] = (w == words);
+        exp_mem[l][s][exp_len[l][s]] = line;
+        exp_len[l][s]++;
+      end
+      exp_batches[l][s]++;
+      exp_batch_start[l][s][exp_batches[l][s]] = exp_len[l][s];
+      field_length[s] = 0;
+    end
+  endfunction
+
+  function automatic void build_untagged_case(int l, int batches);
+    logic [31:0] refs [4];
+    int records;
+    refs = '{32'd0, 32'd1, 32'd257, 32'hFFFF_FFFF};
+    case_name = "untagged";
+    for (int i = 0; i < 256; i++) history_model[i] = '0;
+    record_length = 0;
+    ing_len[l] = 0;
+    ing_batches[l] = 0;
+    ing_batch_start[l][0] = 0;
+    for (int s = 0; s < stream_total; s++) begin
+      field_length[s] = 0;
+      exp_len[l][s] = 0;
+      exp_batches[l][s] = 0;
+      exp_batch_start[l][s][0] = 0;
+    end
+
+    // Vary the records, with four in batch 2 so that FIXED ends on a whole word
+    for (int b = 0; b < batches; b++) begin
+      records = (b == 2) ? 4 : 1 + random_below(3);
+      for (int r = 0; r < records; r++) begin
+        add_untagged_record(refs[random_below(4)], 32'(random_below(1000000)), 1 + random_below(24), random_below(5), random_below(48));
+      end
+      close_untagged_batch(l);
+    end
+    $display("[%0d] lane %0d: %0d untagged batches, %0d beats, TAGS lines %0d", edge_count, l, batches, ing_len[l], exp_len[l][7]);
+  endfunction
+
+  task automatic run_avail_only();
+    int lane;
+    int port;
+    int batches;
+    int quiet;
+    int waited;
+    int previous;
+    lane = 1;
+    port = 1;
+    batches = 8;
+    reset_both();
+    build_untagged_case(lane, batches);
+    for (int s = 0; s < stream_total; s++) begin
+      for (int i = 0; i < exp_len[lane][s]; i++) begin
+        if (s == 7 && exp_mem[lane][s][i][133:0] != {1'b1, 133'd0}) abort($sformatf("TAGS line %0d is not a zero-byte end", i));
+      end
+    end
+    for (int l = 0; l < link_total; l++) last_taken[l] = 0;
+
+    // Fill the batch-end queues with nothing drained
+    coders(1'b0);
+    plan_lane(lane, 0, batches - 1);
+    quiet = 0;
+    waited = 0;
+    previous = -1;
+    while (quiet < 300 && waited < 20000) begin
+      tick();
+      waited++;
+      if (feed_count[lane] == previous) quiet++;
+      else quiet = 0;
+      previous = feed_count[lane];
+    end
+    $display("[%0d] lane %0d stalled with %0d of %0d last beats taken, avail %b", edge_count, lane, last_taken[lane], batches, drn_avail[port]);
+    if (last_taken[lane] < 4) fail($sformatf("lane %0d stalled after %0d last beats, below the four batch ends a stream holds", lane, last_taken[lane]));
+    if (last_taken[lane] >= batches) fail($sformatf("lane %0d took all %0d last beats with nothing drained", lane, batches));
+    if (ing_ready[lane]) fail($sformatf("ing%0d_ready high with four batch ends held", lane));
+    if (drn_avail[port] != 8'hFF) fail($sformatf("port %0d avail %b with batch ends held in every stream", port, drn_avail[port]));
+
+    // Drain on avail alone
+    coders(1'b1);
+    run_until_drained(20000, "untagged batches");
+    $display("[%0d] %0d last beats taken, %0d TAGS ends read, %0d empty responses", edge_count, last_taken[lane], exp_ptr[lane][7], empty_responses);
+    if (last_taken[lane] != batches) fail($sformatf("lane %0d took %0d last beats, expected %0d", lane, last_taken[lane], batches));
+    check_quiet(8'h00, "avail_only");
+  endtask
+
+  // Drain as fast as the ports allow
+  bit          race_paused;
+  bit          race_stopped;
+  int          race_burst_percent;
+  int          race_next [PORTS];
+  int          race_burst [PORTS];
+  bit          race_driven [PORTS];
+  bit          race_low [PORTS];
+  bit          race_ready [PORTS];
+  int          race_edge [PORTS][INFLIGHT_DEPTH];
+  bit          race_flag [PORTS][INFLIGHT_DEPTH];
+  int          race_head [PORTS];
+  int          race_count [PORTS];
+  int          race_requests;
+  int          race_low_requests;
+  int          race_low_words;
+  int          race_high_empty;
+
+  // Watch the banks of lane 0
+  wire [3:0]   bank_read;
+  wire [3:0]   bank_write;
+  logic [3:0]  bank_read_before;
+  int          bank_reads;
+  int          bank_writes;
+  int          bank_write_after_read;
+
+  assign bank_read[0] = dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.we_in;
+  assign bank_read[1] = dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.we_in;
+  assign bank_read[2] = dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.we_in;
+  assign bank_read[3] = dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.we_in;
+  assign bank_write[0] = dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.we_in;
+  assign bank_write[1] = dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.we_in;
+  assign bank_write[2] = dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.we_in;
+  assign bank_write[3] = dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.we_in;
+
+  // Count bank writes that follow a read of the same bank. A write that lost its bank
+  // to a read can only land after it, so this counts the candidates.
+  always @(posedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_read[b]) bank_reads++;
+      if (bank_write[b]) bank_writes++;
+      if (bank_write[b] && bank_read_before[b]) bank_write_after_read++;
+    end
+    bank_read_before <= bank_read;
+  end
+
+  function automatic void race_clear();
+    race_paused = 1'b0;
+    race_stopped = 1'b0;
+    race_requests = 0;
+    race_low_requests = 0;
+    race_low_words = 0;
+    race_high_empty = 0;
+    bank_reads = 0;
+    bank_writes = 0;
+    bank_write_after_read = 0;
+    for (int p = 0; p < port_total; p++) begin
+      race_next[p] = 0;
+      race_burst[p] = 0;
+      race_driven[p] = 1'b0;
+      race_low[p] = 1'b0;
+      race_ready[p] = 1'b0;
+      race_head[p] = 0;
+      race_count[p] = 0;
+    end
+  endfunction
+
+  // Pick a stream with its avail bit low, or -1
+  function automatic int race_low_stream(int p);
+    int start;
+    int s;
+    start = random_below(STREAMS);
+    for (int k = 0; k < stream_total; k++) begin
+      s = (start + k) % STREAMS;
+      if (!drn_avail[p][s]) return s;
+    end
+    return -1;
+  endfunction
+
+  // Drive one request a port each cycle, after the coders have run
+  function automatic void race_cycle(int unsigned now);
+    int s;
+    int slot;
+    for (int p = 0; p < port_total; p++) begin
+
+      // Sort the response of this edge
+      if (race_count[p] > 0 && race_edge[p][race_head[p]] + LATENCY == int'(now)) begin
+        if (race_flag[p][race_head[p]] && drn_rsp_valid[p]) race_low_words++;
+        if (!race_flag[p][race_head[p]] && !drn_rsp_valid[p]) race_high_empty++;
+        race_head[p] = (race_head[p] + 1) % INFLIGHT_DEPTH;
+        race_count[p]--;
+      end
+
+      // Note a request taken at this edge
+      if (race_driven[p] && race_ready[p]) begin
+        slot = (race_head[p] + race_count[p]) % INFLIGHT_DEPTH;
+        race_edge[p][slot] = int'(now);
+        race_flag[p][slot] = race_low[p];
+        race_count[p]++;
+        race_requests++;
+        if (race_low[p]) race_low_requests++;
+      end
+      race_ready[p] = drn_req_ready[p];
+
+      // Choose the next request
+      s = -1;
+      if (!race_paused && !race_stopped && drn_req_ready[p] && port_lane[p] < lane_total) begin
+        if (race_burst[p] == 0 && random_below(100) < race_burst_percent) race_burst[p] = 2 + random_below(6);
+        if (race_burst[p] > 0) begin
+          race_burst[p]--;
+          s = race_low_stream(p);
+        end
+        for (int k = 0; k < stream_total && s < 0; k++) begin
+          if (drn_avail[p][(race_next[p] + k) % STREAMS]) begin
+            s = (race_next[p] + k) % STREAMS;
+            race_next[p] = (s + 1) % STREAMS;
+          end
+        end
+      end
+      race_driven[p] = (s >= 0);
+      race_low[p] = (s >= 0) && !drn_avail[p][s];
+      drn_req_valid[p] = (s >= 0);
+      if (s >= 0) drn_req_stream[p] = 3'(s);
+    end
+  endfunction
+
+  function automatic bit words_left();
+    for (int l = 0; l < lane_total; l++) if (!lane_drained(l)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Run one case with the aggressive coder, pausing it for part of every period
+  task automatic race_case(string name, int limit);
+    int waited;
+    load_case(name);
+    reset_both();
+    coders(1'b0);
+    race_clear();
+    plan_all(0, MAX_BATCHES);
+    waited = 0;
+    while ((!feeds_done() || words_left()) && waited < limit) begin
+      tick();
+      waited++;
+      race_paused = (waited % 600) >= 450;
+      race_cycle(edge_count);
+    end
+    if (waited >= limit) abort($sformatf("%s not drained after %0d cycles: %s", name, limit, progress_text()));
+
+    // Let the last requests return
+    race_stopped = 1'b1;
+    for (int i = 0; i < LATENCY + 2; i++) begin
+      tick();
+      race_cycle(edge_count);
+    end
+    if (!streams_done()) fail($sformatf("%s: requests still open after the coder stopped", name));
+    $display("[%0d] %s: %0d requests, %0d on a low avail bit, %0d of those got a word, %0d empty on a high bit",
+             edge_count, name, race_requests, race_low_requests, race_low_words, race_high_empty);
+    $display("[%0d] %s: lane 0 banks did %0d reads and %0d writes, %0d writes right after a read of their bank",
+             edge_count, name, bank_reads, bank_writes, bank_write_after_read);
+    $display("[%0d] %s done: %s", edge_count, name, progress_text());
+    if (race_low_requests == 0) fail($sformatf("%s: no request on a low avail bit", name));
+    check_quiet(8'h00, name);
+  endtask
+
+  task automatic run_read_race();
+    if (!$value$plusargs("burst_percent=%d", race_burst_percent)) race_burst_percent = 10;
+    race_case("workload", 100000);
+    race_case("edge", 200000);
+  endtask
+
+  // Configure, reset the control side, then the core side
+  task automatic run_reset_sequence();
+    logic [31:0] swapped;
+    logic [7:0] enables;
+    int disabled;
+    int waited;
+    bit port0_avail_seen;
+    bit port1_avail_seen;
+    load_case("short");
+    reset_both();
+    disabled = 2;
+    swapped = map_reset;
+    swapped[3:0] = 4'd1;
+    swapped[7:4] = 4'd0;
+    enables = lane_mask & ~(8'h1 << disabled);
+
+    // Swap ports 0 and 1 and disable one lane
+    write_expect(REG_DRAIN_MAP, swapped, RESP_OKAY, "DRAIN_MAP with ports 0 and 1 swapped");
+    write_expect(REG_LANE_EN, {24'd0, enables}, RESP_OKAY, $sformatf("LANE_EN %h", enables));
+    wait_status_settled("host configuration");
+    set_map(swapped);
+    reg_map = swapped;
+    reg_lane_en = enables;
+    lane_enabled = enables;
+    lane_check = 1'b1;
+    read_expect(REG_DRAIN_MAP, swapped, '1, "DRAIN_MAP as set");
+    read_expect(REG_LANE_EN, {24'd0, enables}, '1, "LANE_EN as set");
+
+    // Pulse the control reset alone, two control cycles
+    sync_ctl();
+    $display("[%0d] control reset alone", edge_count);
+    ctl_rst_n = 1'b0;
+    axi_drop();
+    ticks(4);
+    ctl_rst_n = 1'b1;
+    read_expect(REG_DRAIN_MAP, swapped, '1, "DRAIN_MAP after the control reset");
+    read_expect(REG_LANE_EN, {24'd0, enables}, '1, "LANE_EN after the control reset");
+    read_expect(REG_STATUS, 32'h0, 32'h7, "STATUS after the control reset");
+    ticks(40);
+
+    // Pulse the core reset alone, four core cycles
+    $display("[%0d] core reset alone", edge_count);
+    core_rst_n = 1'b0;
+    stop_sources();
+    rsp_ignore = 1'b1;
+    ticks(4);
+    core_rst_n = 1'b1;
+    rsp_ignore = 1'b0;
+    wait_open();
+    $display("[%0d] ports open after the core reset", edge_count);
+    read_expect(REG_DRAIN_MAP, swapped, '1, "DRAIN_MAP after the core reset");
+    read_expect(REG_LANE_EN, {24'd0, enables}, '1, "LANE_EN after the core reset");
+    read_expect(REG_STATUS, 32'h0, 32'h7, "STATUS after the core reset");
+
+    // Send a batch into lane 1 and offer one to the disabled lane
+    coders(1'b1);
+    plan_lane(1, 0, 0);
+    plan_lane(disabled, 0, 0);
+    port0_avail_seen = 1'b0;
+    port1_avail_seen = 1'b0;
+    waited = 0;
+    while (!(feed_next[1] >= feed_stop[1] && !ing_valid[1] && lane_drained(1) && inflight_count[0] == 0) && waited < 20000) begin
+      tick();
+      waited++;
+      if (drn_avail[0] != 0) port0_avail_seen = 1'b1;
+      if (drn_avail[1] != 0 && !port1_avail_seen) begin
+        port1_avail_seen = 1'b1;
+        fail($sformatf("port 1 avail %b while its lane 0 has no data", drn_avail[1]));
+      end
+    end
+    if (waited >= 20000) abort($sformatf("lane 1 batch not drained from port 0: %s", progress_text()));
+    if (!port0_avail_seen) fail("port 0 never showed avail for lane 1");
+    if (feed_count[disabled] != 0) fail($sformatf("disabled lane %0d took %0d beats", disabled, feed_count[disabled]));
+    $display("[%0d] lane 1 drained from port 0, lane %0d took %0d beats: %s", edge_count, disabled, feed_count[disabled], progress_text());
+
+    // Enable the lane again and drain its batch
+    lane_check = 1'b0;
+    write_expect(REG_LANE_EN, {24'd0, lane_mask}, RESP_OKAY, "LANE_EN all lanes");
+    wait_status_settled("LANE_EN all lanes");
+    lane_enabled = lane_mask;
+    reg_lane_en = lane_mask;
+    run_until_drained(20000, $sformatf("lane %0d after enable", disabled));
+    check_quiet(8'h00, "reset_sequence");
+  endtask
+
   // Derive the reset values from the lane count
   function automatic void set_lane_count(int count);
     lane_total = count;
@@ -2388,6 +2881,7 @@ module rfd_top_tb;
       "stuck_all": watchdog_edges = 60000;
       "mbist_race": watchdog_edges = 200000;
       "edge": watchdog_edges = 250000;
+      "read_race": watchdog_edges = 300000;
       default: watchdog_edges = 120000;
     endcase
     #1;
@@ -2405,6 +2899,9 @@ module rfd_top_tb;
       "reset": run_reset();
       "registers": run_registers();
       "backpressure": run_backpressure();
+      "avail_only": run_avail_only();
+      "read_race": run_read_race();
+      "reset_sequence": run_reset_sequence();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

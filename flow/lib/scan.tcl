@@ -314,6 +314,7 @@ proc scan_next_flop {net} {
 proc scan_reorder {chains first} {
   set block [ord::get_db_block]
   set total 0
+  sta::find_timing_cmd 1
   for {set chain $first} {$chain < $first + $chains} {incr chain} {
 
     # Trace the chain

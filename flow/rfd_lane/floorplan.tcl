@@ -89,7 +89,7 @@ pin_group left 2 [expr {$die_north - 2}] {ing_valid ing_ready ing_last ing_bytes
 
 # Drain port on the east edge beside the banks, clock at the middle
 set middle [expr {$die_north / 2}]
-pin_group right [expr {$middle + 1.5}] [expr {$die_north - 1}] {drn_req_valid drn_req_stream* drn_rsp_valid drn_rsp_last drn_rsp_count* drn_rsp_data* drn_avail*}
+pin_group right [expr {$middle + 1.5}] [expr {$die_north - 1}] {drn_req_valid drn_req_stream* drn_rsp_valid drn_rsp_last drn_rsp_error drn_rsp_count* drn_rsp_data* drn_avail*}
 pin_group right [expr {$middle - 1}] [expr {$middle + 1}] {core_clk}
 
 # Control, MBIST, status and scan below the clock

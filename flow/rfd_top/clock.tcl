@@ -1,27 +1,29 @@
 # Top clock tree setup
 
-# Put the lanes' clock pins on a branch of their own
-# The lanes enter as macros, so the tree builder would clock them like its
-# registers. Each lane's registers sit a whole lane tree below its pin, and the
-# branch is delayed against the top's registers once both trees are built.
-set lane_clocks {}
-foreach cell [get_cells -hierarchical *] {
-  if {[get_property $cell ref_name] ne "rfd_lane"} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "core_clk"} {
-      lappend lane_clocks $pin
+# Take the placer's buffers off both clock nets
+# Repair before the tree buffers the clock nets as if they carried data, and
+# the tree builder would then start below those buffers.
+set block [ord::get_db_block]
+set clock_buffers {}
+foreach port {core_clk ctl_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend clock_buffers [$inst getName]
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
     }
   }
 }
-if {![llength $lane_clocks]} {
-  error "clock: no lane clock pins found"
+if {[llength $clock_buffers]} {
+  remove_buffers {*}$clock_buffers
 }
-set port_net [get_nets [[[[ord::get_db_block] findBTerm core_clk] getNet] getName]]
-insert_buffer -net $port_net -load_pins $lane_clocks -buffer_cell BUFx12_ASAP7_75t_L \
-  -buffer_name lane_clock_root -net_name lane_clock
-puts "clock: [llength $lane_clocks] lane clock pins on lane_clock"
+puts "clock: [llength $clock_buffers] buffers taken off the clock nets"
 
 # Route the tree on M5 estimates with strong buffers
+# The lanes' views give the tree builder each lane's own insertion delay.
 set_wire_rc -clock -layer M5

@@ -69,7 +69,7 @@ for {set port 0} {$port < 8} {incr port} {
   } else {
     set from [expr {$middle + 2 + ($port - 4) * $span}]
   }
-  pin_group right $from [expr {$from + $span - 0.5}] [list drn${port}_req_valid drn${port}_req_stream* drn${port}_req_ready drn${port}_rsp_valid drn${port}_rsp_last drn${port}_rsp_count* drn${port}_rsp_data* drn${port}_avail*]
+  pin_group right $from [expr {$from + $span - 0.5}] [list drn${port}_req_valid drn${port}_req_stream* drn${port}_req_ready drn${port}_rsp_valid drn${port}_rsp_last drn${port}_rsp_error drn${port}_rsp_count* drn${port}_rsp_data* drn${port}_avail*]
 }
 
 # Put control, test, the control clock and resets on the south edge

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 
 # Mean slow-corner arrival at a list of clock pins, in ps
 proc ::rfd_mean_arrival {pins clock} {
+  sta::find_timing_cmd 1
   set sum 0.0
   set count 0
   foreach pin $pins {
@@ -32,9 +33,19 @@ proc ::rfd_mean_arrival {pins clock} {
   return [expr {$sum / $count}]
 }
 
+set ::rfd_lane_clocks {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] eq "rfd_lane"} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "core_clk"} {
+        lappend ::rfd_lane_clocks $pin
+      }
+    }
+  }
+}
+
 proc ::rfd_lane_arrival {} {
-  set pins [get_pins -of_objects [get_nets lane_clock] -filter "direction == input"]
-  return [::rfd_mean_arrival $pins core_clk]
+  return [::rfd_mean_arrival $::rfd_lane_clocks core_clk]
 }
 
 # Delay one branch by a chain of buffers at its root
@@ -43,7 +54,7 @@ proc ::rfd_lane_arrival {} {
 proc ::rfd_delay_branch {name net loads measure target} {
   set step 0
   set now [{*}$measure]
-  while {$now < $target - 10.0 && $step < 60} {
+  while {$now < $target - 10.0 && $step < 40} {
     incr step
     set buffer ${name}_delay_$step
     insert_buffer -net $net -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
@@ -58,29 +69,21 @@ proc ::rfd_delay_branch {name net loads measure target} {
 # Measure both sides
 set core_registers [all_registers -clock core_clk -clock_pins]
 set control_registers [all_registers -clock ctl_clk -clock_pins]
-set lane_pin [::rfd_lane_arrival]
-set lane_registers [expr {$lane_pin + $lane_latency}]
 set top_registers [::rfd_mean_arrival $core_registers core_clk]
-puts [format "clock: lane pins %.1f ps, lane registers %.1f ps, top core registers %.1f ps" \
-  $lane_pin $lane_registers $top_registers]
+puts [format "clock: top core registers %.1f ps" $top_registers]
 
-# Delay the earlier side
-# The lane branch and the top's tree part at the net that drives the lane
-# branch's root buffer.
-set lane_root_input [get_pins lane_clock_root/A]
-set split_net [get_nets -of_objects $lane_root_input]
-if {$lane_registers < $top_registers} {
-  ::rfd_delay_branch lane_clock $split_net [list $lane_root_input] \
-    [list apply {{latency} {expr {[::rfd_lane_arrival] + $latency}}} $lane_latency] $top_registers
-} else {
-  set loads {}
-  foreach pin [get_pins -of_objects $split_net -filter "direction == input"] {
-    if {[get_full_name $pin] ne "lane_clock_root/A"} {
-      lappend loads $pin
-    }
+# Delay each early lane to the top's registers
+# A lane whose registers are clocked more than 15 ps ahead of the top's gets
+# a chain of buffers at its clock pin.
+foreach pin $::rfd_lane_clocks {
+  set lane [get_full_name [get_cells -of_objects $pin]]
+  set measure [list apply {{pin latency} {expr {[::rfd_mean_arrival [list $pin] core_clk] + $latency}}} $pin $lane_latency]
+  set now [{*}$measure]
+  puts [format "clock: %s registers at %.1f ps" $lane $now]
+  if {$now < $top_registers - 15.0} {
+    set name [regsub -all {[^A-Za-z0-9]} $lane _]
+    ::rfd_delay_branch $name [get_nets -of_objects $pin] [list $pin] $measure $top_registers
   }
-  ::rfd_delay_branch top_clock $split_net $loads \
-    [list ::rfd_mean_arrival $core_registers core_clk] $lane_registers
 }
 
 # Bring the control clock to the core registers' arrival

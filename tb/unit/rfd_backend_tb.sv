@@ -19,6 +19,7 @@ module rfd_backend_tb;
   logic [31:0]   app_offset = '0;
   logic [39:0]   app_count = '0;
   logic          batch_end = 1'b0;
+  logic          batch_error = 1'b0;
   wire           sc_ready;
   wire           sc_empty;
 
@@ -27,6 +28,7 @@ module rfd_backend_tb;
   wire [1023:0]  wq_data;
   wire [7:0]     wq_end;
   wire [39:0]    wq_count;
+  wire [7:0]     wq_error;
   wire [7:0]     wq_ready;
 
   // Drain port
@@ -36,6 +38,7 @@ module rfd_backend_tb;
   wire [127:0]   drn_rsp_data;
   wire [4:0]     drn_rsp_count;
   wire           drn_rsp_last;
+  wire           drn_rsp_error;
   wire [7:0]     drn_avail;
   wire           bk_empty;
 
@@ -59,12 +62,14 @@ module rfd_backend_tb;
     .app_offset(app_offset),
     .app_count(app_count),
     .batch_end(batch_end),
+    .batch_error(batch_error),
     .sc_ready(sc_ready),
     .sc_empty(sc_empty),
     .wq_valid(wq_valid),
     .wq_data(wq_data),
     .wq_end(wq_end),
     .wq_count(wq_count),
+    .wq_error(wq_error),
     .wq_ready(wq_ready)
   );
 
@@ -76,6 +81,7 @@ module rfd_backend_tb;
     .wq_data(wq_data),
     .wq_end(wq_end),
     .wq_count(wq_count),
+    .wq_error(wq_error),
     .wq_ready(wq_ready),
     .drn_req_valid(drn_req_valid),
     .drn_req_stream(drn_req_stream),
@@ -83,6 +89,7 @@ module rfd_backend_tb;
     .drn_rsp_data(drn_rsp_data),
     .drn_rsp_count(drn_rsp_count),
     .drn_rsp_last(drn_rsp_last),
+    .drn_rsp_error(drn_rsp_error),
     .drn_avail(drn_avail),
     .bk_empty(bk_empty),
     .bist_active(bist_active),

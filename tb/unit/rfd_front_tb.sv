@@ -118,7 +118,7 @@ module rfd_front_tb;
     .pos_event(pos_event), .pos_write(pos_write), .pos_ref(pos_ref), .pos_value(pos_value),
     .mate_event(mate_event), .mate_ref(mate_ref), .mate_next(mate_next), .mate_pos(mate_pos),
     .mate_tlen(mate_tlen),
-    .drop(header_drop), .app_ready(app_ready),
+    .drop(header_drop), .history_clear(1'b0), .app_ready(app_ready),
     .pos_valid(pos_valid), .pos_data(pos_data), .pos_count(pos_count), .pos_release(pos_release),
     .mate_valid(mate_valid), .mate_data(mate_data), .mate_count(mate_count), .mate_release(mate_release),
     .done(delta_done), .idle(delta_idle),

@@ -22,6 +22,7 @@ module rfd_lane_tb;
   wire [127:0]  drn_rsp_data;
   wire [4:0]    drn_rsp_count;
   wire          drn_rsp_last;
+  wire          drn_rsp_error;
   wire [7:0]    drn_avail;
   wire [8:0]    bist_fail;
   wire          sta_idle;
@@ -43,6 +44,7 @@ module rfd_lane_tb;
     .drn_rsp_data(drn_rsp_data),
     .drn_rsp_count(drn_rsp_count),
     .drn_rsp_last(drn_rsp_last),
+    .drn_rsp_error(drn_rsp_error),
     .drn_avail(drn_avail),
     .bist_active(1'b0),
     .bist_macro(4'd0),

@@ -61,6 +61,7 @@ module rfd_top_unit_tb;
   wire  [127:0] rsp_data [8];
   wire  [4:0]   rsp_count [8];
   wire          rsp_last [8];
+  wire          rsp_error [8];
   wire  [7:0]   avail [8];
 
   logic         axi_awvalid = 1'b0;
@@ -138,6 +139,7 @@ module rfd_top_unit_tb;
     .drn0_rsp_data(rsp_data[0]),
     .drn0_rsp_count(rsp_count[0]),
     .drn0_rsp_last(rsp_last[0]),
+    .drn0_rsp_error(rsp_error[0]),
     .drn0_avail(avail[0]),
     .drn1_req_valid(req_valid[1]),
     .drn1_req_stream(req_stream[1]),
@@ -146,6 +148,7 @@ module rfd_top_unit_tb;
     .drn1_rsp_data(rsp_data[1]),
     .drn1_rsp_count(rsp_count[1]),
     .drn1_rsp_last(rsp_last[1]),
+    .drn1_rsp_error(rsp_error[1]),
     .drn1_avail(avail[1]),
     .drn2_req_valid(req_valid[2]),
     .drn2_req_stream(req_stream[2]),
@@ -154,6 +157,7 @@ module rfd_top_unit_tb;
     .drn2_rsp_data(rsp_data[2]),
     .drn2_rsp_count(rsp_count[2]),
     .drn2_rsp_last(rsp_last[2]),
+    .drn2_rsp_error(rsp_error[2]),
     .drn2_avail(avail[2]),
     .drn3_req_valid(req_valid[3]),
     .drn3_req_stream(req_stream[3]),
@@ -162,6 +166,7 @@ module rfd_top_unit_tb;
     .drn3_rsp_data(rsp_data[3]),
     .drn3_rsp_count(rsp_count[3]),
     .drn3_rsp_last(rsp_last[3]),
+    .drn3_rsp_error(rsp_error[3]),
     .drn3_avail(avail[3]),
     .drn4_req_valid(req_valid[4]),
     .drn4_req_stream(req_stream[4]),
@@ -170,6 +175,7 @@ module rfd_top_unit_tb;
     .drn4_rsp_data(rsp_data[4]),
     .drn4_rsp_count(rsp_count[4]),
     .drn4_rsp_last(rsp_last[4]),
+    .drn4_rsp_error(rsp_error[4]),
     .drn4_avail(avail[4]),
     .drn5_req_valid(req_valid[5]),
     .drn5_req_stream(req_stream[5]),
@@ -178,6 +184,7 @@ module rfd_top_unit_tb;
     .drn5_rsp_data(rsp_data[5]),
     .drn5_rsp_count(rsp_count[5]),
     .drn5_rsp_last(rsp_last[5]),
+    .drn5_rsp_error(rsp_error[5]),
     .drn5_avail(avail[5]),
     .drn6_req_valid(req_valid[6]),
     .drn6_req_stream(req_stream[6]),
@@ -186,6 +193,7 @@ module rfd_top_unit_tb;
     .drn6_rsp_data(rsp_data[6]),
     .drn6_rsp_count(rsp_count[6]),
     .drn6_rsp_last(rsp_last[6]),
+    .drn6_rsp_error(rsp_error[6]),
     .drn6_avail(avail[6]),
     .drn7_req_valid(req_valid[7]),
     .drn7_req_stream(req_stream[7]),
@@ -194,6 +202,7 @@ module rfd_top_unit_tb;
     .drn7_rsp_data(rsp_data[7]),
     .drn7_rsp_count(rsp_count[7]),
     .drn7_rsp_last(rsp_last[7]),
+    .drn7_rsp_error(rsp_error[7]),
     .drn7_avail(avail[7]),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -1155,10 +1164,10 @@ module rfd_top_unit_tb;
     expect_read(ADDR_STATUS, 32'h0, OKAY);
     wait_core(100);
 
-    // A later core reset loads the register file's reset values
+    // A later core reset keeps the map that the host set before the control reset
     $display("[15] core reset after a control reset");
-    core_reset_mid_traffic(4, reset_map());
-    expect_read(ADDR_DRAIN_MAP, reset_map(), OKAY);
+    core_reset_mid_traffic(4, swap_map);
+    expect_read(ADDR_DRAIN_MAP, swap_map, OKAY);
     fill_lanes(4);
     wait_core(200);
     quiet();

@@ -1,0 +1,98 @@
+# Trade SLVT cells for LVT on the routed block
+
+# Set the share and the slack kept
+# Each level may hold at most 28% SLVT cells. A cell is traded only where
+# every path through it keeps 60 ps of setup slack at the slow corner, and the
+# trade is taken back in steps if the worst slack ends below zero. An SLVT
+# and an LVT cell of one name have the same footprint and pins, so the
+# routing stands.
+set share_target 0.27
+set slack_floor 60.0
+
+source $::env(LAYER_PARASITICS_FILE)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Count the cells
+proc ::rfd_vt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+lassign [::rfd_vt_count] cells slvt
+set allowed [expr {int($share_target * $cells)}]
+puts [format "vt_swap: %d SLVT of %d cells (%.1f%%), %d allowed" $slvt $cells [expr {100.0 * $slvt / $cells}] $allowed]
+
+# Rank the SLVT cells by the setup slack through them
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $name]} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_SL$} $name _L]]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst >= $slack_floor} {
+    lappend candidates [list $worst $inst $twin]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+puts "vt_swap: [llength $candidates] SLVT cells keep $slack_floor ps or more"
+
+# Trade in steps of 1,000, most slack first
+set traded 0
+set needed [expr {$slvt - $allowed}]
+set position 0
+while {$traded < $needed && $position < [llength $candidates]} {
+  set step [lrange $candidates $position [expr {$position + 999}]]
+  incr position 1000
+  set undo {}
+  foreach item $step {
+    lassign $item slack inst twin
+    lappend undo [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  set worst [sta::worst_slack_cmd max]
+  if {$worst < 0} {
+    foreach item $undo {
+      lassign $item inst master
+      $inst swapMaster $master
+    }
+    puts [format "vt_swap: step of %d taken back, worst slack %.1f ps" [llength $step] [sta::time_sta_ui $worst]]
+    break
+  }
+  incr traded [llength $step]
+  puts [format "vt_swap: %d traded, worst slack %.1f ps" $traded [sta::time_sta_ui $worst]]
+}
+
+lassign [::rfd_vt_count] cells slvt
+puts [format "vt_swap: %d SLVT of %d cells (%.1f%%) after %d trades" $slvt $cells [expr {100.0 * $slvt / $cells}] $traded]
