@@ -1,6 +1,11 @@
 include = "signoff/rfd_lane.limits.toml"
 design = "designs/rfd_lane.json"
 
+[files]
+synth = "build/flow/rfd_lane/results/asap7/rfd_lane/base/1_2_yosys.v"
+odb = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.odb"
+gds = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

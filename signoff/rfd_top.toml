@@ -1,5 +1,10 @@
-include = "signoff/rfd_top.limits.toml"
+include = ["signoff/rfd_top.limits.toml", "signoff/rfd_top_bumps.toml"]
 design = "designs/rfd_top.json"
+
+[files]
+synth = "build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v"
+odb = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb"
+gds = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,65 @@
+# Full sign-off of both levels
+
+# The lane's views for the top are written from its routed database, one
+# corner a session, with the extracted parasitics of that database.
+LANE_FINAL_ODB := $(LANE_RESULTS)/6_final.odb
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+LANE_FINAL_VIEWS := $(LANE_VIEWS)/rfd_lane_slow.lib
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff
+
+.PHONY: signoff signoff-lane signoff-top views-lane own-checks check-routed-lane check-routed-top \
+	check-routed-bad check-sram-lane check-sram-bad
+
+signoff: signoff-lane signoff-top own-checks
+
+views-lane: $(LANE_FINAL_ODB)
+	$(MAKE) abstract-lane ABSTRACT_SOURCE=6_final
+
+signoff-lane: $(LANE_FINAL_ODB)
+	$(SIGNOFF) run signoff/rfd_lane.toml
+
+signoff-top: views-lane
+	$(MAKE) final-top
+	$(SIGNOFF) run signoff/rfd_top.toml
+
+$(LANE_FINAL_ODB):
+	$(MAKE) final-lane
+
+# Own checks of the routed levels
+CHECK_ROUTED = openroad -no_init -exit -threads 1 flow/check_routed.tcl
+check-routed-lane:
+	CHECK_LEVEL=lane CHECK_ODB=$(LANE_FINAL_ODB) $(CHECK_ROUTED)
+
+check-routed-top:
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_FINAL_ODB) $(CHECK_ROUTED)
+
+# Run the routed check with a 1% SLVT limit, which must fail on that item
+check-routed-bad:
+	@mkdir -p $(FLOW_BUILD)/check
+	@if CHECK_LEVEL=lane CHECK_ODB=$(LANE_FINAL_ODB) CHECK_SLVT_MAX=0.01 CHECK_PENDING=/dev/null $(CHECK_ROUTED) \
+		>$(FLOW_BUILD)/check/routed_bad.log 2>&1; then \
+		echo "check-routed-bad: the check passed a 1% SLVT limit"; exit 1; \
+	elif grep "FAIL check_routed_lane_slvt:" $(FLOW_BUILD)/check/routed_bad.log; then \
+		echo "check-routed-bad: the check failed on the SLVT share, as it must"; \
+	else \
+		cat $(FLOW_BUILD)/check/routed_bad.log; echo "check-routed-bad: the check failed, but not on the SLVT share"; exit 1; \
+	fi
+
+# Hold the SRAM paths of the routed lane to 60 ps in func at the slow corner
+CHECK_SRAM = CHECK_ODB=$(LANE_FINAL_ODB) CHECK_SPEF=$(LANE_RESULTS)/6_final.spef \
+	CHECK_SDC=constraints/rfd_lane.sdc $(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/check_sram_paths.tcl
+check-sram-lane:
+	$(CHECK_SRAM) RUN_LOG_NAME_STEM=check_sram
+
+# Ask for 400 ps, which no SRAM path has, and expect the check to fail
+check-sram-bad:
+	@if $(CHECK_SRAM) RUN_LOG_NAME_STEM=check_sram_bad CHECK_SRAM_SLACK=400 >$(FLOW_BUILD)/check_sram_bad.log 2>&1; then \
+		echo "check-sram-bad: the check passed a 400 ps limit"; exit 1; \
+	elif grep "^check: FAIL" $(FLOW_BUILD)/check_sram_bad.log | head -3; then \
+		echo "check-sram-bad: the check failed, as it must"; \
+	else \
+		tail -20 $(FLOW_BUILD)/check_sram_bad.log; echo "check-sram-bad: no failed SRAM side named"; exit 1; \
+	fi
+
+own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad \
+	check-sram-lane check-sram-bad
