@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 CI_STEPS ?= signoff-lock model-test vectors-check \
 	unit-walker unit-front unit-lane unit-backend unit-top \
-	function-lane function-top mutants-top \
+	function-lane function-top mutants-top reset-check reset-check-bad coverage \
 	ci-lane-gpl ci-check-floorplan ci-check-floorplan-bad early-lane early-top
 
 .PHONY: ci ci-check-floorplan-bad signoff-lock function-lane function-top mutants-top early-lane early-top

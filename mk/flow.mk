@@ -9,7 +9,7 @@ FLOW_VARIANT ?= base
 # DONT_USE_CELLS with '=', so only make's command line can add to it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-LANE_RTL ?= $(filter-out $(CURDIR)/rtl/rfd_top.v,$(wildcard $(CURDIR)/rtl/*.v))
+LANE_RTL ?= $(filter-out $(addprefix $(CURDIR)/rtl/,rfd_top.v rfd_xbar.v rfd_regs.v rfd_control.v rfd_mbist.v),$(wildcard $(CURDIR)/rtl/*.v))
 TOP_RTL ?= $(wildcard $(CURDIR)/rtl/*.v)
 LANES ?= 6
 

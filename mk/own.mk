@@ -30,14 +30,14 @@ reset-check: $(RESET_BIN)
 	done; \
 	if [ -n "$$failed" ]; then echo "reset-check: failed in:$$failed"; exit 1; fi
 
-# Hold both resets one cycle under the minimum, and expect a named output
+# Never reset the control side, and expect a named output
 reset-check-bad: $(RESET_BIN)
 	@echo "reset-check-bad: both, as reference"
 	@vvp -n $(RESET_BIN) +order=both > $(RESET_DIR)/reference.log 2>&1 || \
 	  { grep "^unknown" $(RESET_DIR)/reference.log; echo "reset-check-bad: the reference run fails already"; exit 1; }
-	@echo "reset-check-bad: both +short_reset"
-	@if vvp -n $(RESET_BIN) +order=both +short_reset > $(RESET_DIR)/bad.log 2>&1; then \
-	  cat $(RESET_DIR)/bad.log; echo "reset-check-bad: the short reset was not caught"; exit 1; \
+	@echo "reset-check-bad: core_only, the control side never reset"
+	@if vvp -n $(RESET_BIN) +order=core_only > $(RESET_DIR)/bad.log 2>&1; then \
+	  cat $(RESET_DIR)/bad.log; echo "reset-check-bad: the missing control reset was not caught"; exit 1; \
 	fi
 	@grep "^unknown" $(RESET_DIR)/bad.log || { cat $(RESET_DIR)/bad.log; echo "reset-check-bad: no output named"; exit 1; }
 	@echo "reset-check-bad: the check failed as expected"

@@ -61,5 +61,32 @@ check-sram-bad:
 		tail -20 $(FLOW_BUILD)/check_sram_bad.log; echo "check-sram-bad: no failed SRAM side named"; exit 1; \
 	fi
 
-own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad \
+own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad flat-timing flat-timing-bad \
 	check-sram-lane check-sram-bad
+
+# Time both levels flat, in every mode at both corners
+FLAT_LANE_OUT ?= $(SIGNOFF_OUT)/rfd_lane
+FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/rfd_top
+FLAT = FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) sta -no_splash -exit flow/flat_timing.tcl
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p $(FLOW_BUILD)/flat; failed=""; \
+	for mode in func mbist shift; do for corner in slow fast; do \
+	  echo "flat-timing: $$mode $$corner"; \
+	  if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rfd_top.sdc $(FLAT) \
+	    >$(FLOW_BUILD)/flat/$$mode.$$corner.log 2>&1; then :; else failed="$$failed $$mode/$$corner"; fi; \
+	  grep "^flat: " $(FLOW_BUILD)/flat/$$mode.$$corner.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: failed in$$failed"; exit 1; fi
+
+# Time func with the core clock at 600 ps, which must fail setup
+flat-timing-bad:
+	@mkdir -p $(FLOW_BUILD)/flat
+	@sed 's/-period 1000 -waveform {0 500}/-period 600 -waveform {0 300}/' constraints/rfd_top.sdc >$(FLOW_BUILD)/flat/fast_clock.sdc
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(FLOW_BUILD)/flat/fast_clock.sdc $(FLAT) >$(FLOW_BUILD)/flat/bad.log 2>&1; then \
+	  echo "flat-timing-bad: the check passed a 600 ps core clock"; exit 1; \
+	elif grep "^flat: FAIL func slow setup" $(FLOW_BUILD)/flat/bad.log; then \
+	  echo "flat-timing-bad: the check failed on setup, as it must"; \
+	else \
+	  tail -5 $(FLOW_BUILD)/flat/bad.log; echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
+	fi

@@ -49,6 +49,20 @@ module rfd_control #(
 
   localparam [7:0] LANE_MASK = ~(8'hff << LANES);
 
+  // Map port p to lane p below LANES, and leave the other ports unmapped
+  function [31:0] default_map;
+    input integer lanes;
+    integer p;
+    begin
+      default_map = 32'hffff_ffff;
+      for (p = 0; p < lanes; p = p + 1) begin
+        default_map[4*p +: 4] = p[3:0];
+      end
+    end
+  endfunction
+
+  localparam [31:0] RESET_MAP = default_map(LANES);
+
   reg                ack_q;
   reg                loaded_q;
   reg  [7:0]         lane_en_q;
@@ -88,15 +102,24 @@ module rfd_control #(
   end
 
   // Reload the core copy after reset
-  // While in reset the copy follows the register file, so reads during reset show its values.
+  // The copy keeps its reset values until the register file is out of its
+  // own reset, so that the crossbar never follows an unreset file.
   always @(posedge core_clk) begin
-    if (!rst_n || !loaded_q) begin
-      loaded_q <= rst_n & regs_ready;
-      lane_en_q <= saved_lane_en & LANE_MASK;
-      drain_map_q <= saved_drain_map;
-      lane_en_next_q <= saved_lane_en & LANE_MASK;
-      drain_map_next_q <= saved_drain_map;
+    if (!rst_n) begin
+      loaded_q <= 1'b0;
+      lane_en_q <= LANE_MASK;
+      drain_map_q <= RESET_MAP;
+      lane_en_next_q <= LANE_MASK;
+      drain_map_next_q <= RESET_MAP;
       pending_q <= 1'b0;
+    end else if (!loaded_q) begin
+      loaded_q <= regs_ready;
+      if (regs_ready) begin
+        lane_en_q <= saved_lane_en & LANE_MASK;
+        drain_map_q <= saved_drain_map;
+        lane_en_next_q <= saved_lane_en & LANE_MASK;
+        drain_map_next_q <= saved_drain_map;
+      end
     end else if (take_lane_en) begin
       lane_en_next_q <= event_data[7:0] & LANE_MASK;
       pending_q <= 1'b1;

@@ -232,10 +232,10 @@ module rfd_regs #(
     case (read_index)
       INDEX_ID: read_value = ID_VALUE;
       INDEX_STATUS: read_value = {29'd0, mbist_running, config_pending | (request_q & ~kind_q[1]), core_in_reset};
-      INDEX_LANE_EN: read_value = {24'd0, lane_en};
+      INDEX_LANE_EN: read_value = {24'd0, core_in_reset ? saved_lane_en_q : lane_en};
       INDEX_LANE_IDLE: read_value = {24'd0, lane_idle};
       INDEX_LANE_ERR: read_value = {24'd0, lane_err};
-      INDEX_DRAIN_MAP: read_value = drain_map;
+      INDEX_DRAIN_MAP: read_value = core_in_reset ? saved_drain_map_q : drain_map;
       INDEX_MBIST_CTRL: read_value = 32'd0;
       INDEX_MBIST_STATUS: read_value = {28'd0, mbist_refused, mbist_failed, mbist_done, mbist_running};
       INDEX_MBIST_CYCLES: read_value = {16'd0, mbist_cycles};

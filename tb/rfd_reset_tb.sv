@@ -282,6 +282,10 @@ module rfd_reset_tb;
           ctl_reset();
         end
       join
+    end else if (order == "core_only") begin
+      // Bad input: the control side is never reset
+      align();
+      core_reset();
     end else if (order == "ctl_then_core") begin
       align();
       ctl_reset();
