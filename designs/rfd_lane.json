@@ -75,10 +75,7 @@
       "+test=mbist_race",
       "+test=reset",
       "+test=registers",
-      "+test=backpressure",
-      "+test=avail_only",
-      "+test=read_race",
-      "+test=reset_sequence"
+      "+test=backpressure"
     ]
   },
   "flow": {

@@ -183,8 +183,9 @@ written yet. Results are kept in the runs pages.
      - None needed. ``avail`` is high, and the stream is not empty, while a
        word or any batch end is pending, a zero-byte one included
        (Interface, Drain requests).
-     - ``+test=avail_only``: eight untagged batches into one lane, drained
-       by a coder that requests a stream only on its ``avail`` bit
+     - The second part of ``+test=backpressure``: eight untagged batches
+       into one lane, drained by a coder that requests a stream only on its
+       ``avail`` bit
    * - R15
      - ``core_clk`` and ``ctl_clk`` enter about 300 um apart from separate
        branches of the chip's clock unit. With both waveforms ideal, a
@@ -208,9 +209,9 @@ written yet. Results are kept in the runs pages.
      - None needed. A word counts as readable only when it and every
        earlier word of its stream have been written to the SRAM, for
        ``avail`` and for the empty check alike.
-     - ``+test=read_race``: the workload and edge cases drained at full
-       rate with bursts of requests on low ``avail`` bits, every word
-       compared
+     - The second part of ``+test=edge``: the workload and edge cases
+       drained at full rate with bursts of requests on low ``avail`` bits,
+       every word compared
    * - R17
      - A record whose tag runs past its end has already sent its POS delta
        and written the history. Its batch ends normally, and the only sign
@@ -235,8 +236,8 @@ written yet. Results are kept in the runs pages.
        and takes the core copy back in the first cycle after its own
        reset, so a later core reset reloads the configuration that the host
        set and read back.
-     - ``+test=reset_sequence``, and the control reset cases of
-       ``+test=reset``
+     - The last part of ``+test=reset`` (the reset sequence), and its
+       control reset cases
    * - R19
      - At power-up, a core reset that ends before the control reset has
        ever been asserted reloads the core copy from an unreset register

@@ -26,9 +26,6 @@ runs = [
     "+test=reset",
     "+test=registers",
     "+test=backpressure",
-    "+test=avail_only",
-    "+test=read_race",
-    "+test=reset_sequence",
 ]
 
 common = {

@@ -2490,34 +2490,6 @@ module rfd_top_tb;
   int          race_low_words;
   int          race_high_empty;
 
-  // Watch the banks of lane 0
-  wire [3:0]   bank_read;
-  wire [3:0]   bank_write;
-  logic [3:0]  bank_read_before;
-  int          bank_reads;
-  int          bank_writes;
-  int          bank_write_after_read;
-
-  assign bank_read[0] = dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.we_in;
-  assign bank_read[1] = dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.we_in;
-  assign bank_read[2] = dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.we_in;
-  assign bank_read[3] = dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.ce_in && !dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.we_in;
-  assign bank_write[0] = dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[0].u_sram_lo.u_macro.we_in;
-  assign bank_write[1] = dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[1].u_sram_lo.u_macro.we_in;
-  assign bank_write[2] = dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[2].u_sram_lo.u_macro.we_in;
-  assign bank_write[3] = dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.ce_in && dut.g_lane[0].u_lane.u_banks.g_bank[3].u_sram_lo.u_macro.we_in;
-
-  // Count bank writes that follow a read of the same bank. A write that lost its bank
-  // to a read can only land after it, so this counts the candidates.
-  always @(posedge core_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (bank_read[b]) bank_reads++;
-      if (bank_write[b]) bank_writes++;
-      if (bank_write[b] && bank_read_before[b]) bank_write_after_read++;
-    end
-    bank_read_before <= bank_read;
-  end
-
   function automatic void race_clear();
     race_paused = 1'b0;
     race_stopped = 1'b0;
@@ -2525,9 +2497,6 @@ module rfd_top_tb;
     race_low_requests = 0;
     race_low_words = 0;
     race_high_empty = 0;
-    bank_reads = 0;
-    bank_writes = 0;
-    bank_write_after_read = 0;
     for (int p = 0; p < port_total; p++) begin
       race_next[p] = 0;
       race_burst[p] = 0;
@@ -2629,8 +2598,6 @@ module rfd_top_tb;
     if (!streams_done()) fail($sformatf("%s: requests still open after the coder stopped", name));
     $display("[%0d] %s: %0d requests, %0d on a low avail bit, %0d of those got a word, %0d empty on a high bit",
              edge_count, name, race_requests, race_low_requests, race_low_words, race_high_empty);
-    $display("[%0d] %s: lane 0 banks did %0d reads and %0d writes, %0d writes right after a read of their bank",
-             edge_count, name, bank_reads, bank_writes, bank_write_after_read);
     $display("[%0d] %s done: %s", edge_count, name, progress_text());
     if (race_low_requests == 0) fail($sformatf("%s: no request on a low avail bit", name));
     check_quiet(8'h00, name);
@@ -2650,9 +2617,11 @@ module rfd_top_tb;
     int waited;
     bit port0_avail_seen;
     bit port1_avail_seen;
+    int taken_before;
     load_case("short");
     reset_both();
     disabled = 2;
+    taken_before = feed_count[disabled];
     swapped = map_reset;
     swapped[3:0] = 4'd1;
     swapped[7:4] = 4'd0;
@@ -2714,8 +2683,10 @@ module rfd_top_tb;
     end
     if (waited >= 20000) abort($sformatf("lane 1 batch not drained from port 0: %s", progress_text()));
     if (!port0_avail_seen) fail("port 0 never showed avail for lane 1");
-    if (feed_count[disabled] != 0) fail($sformatf("disabled lane %0d took %0d beats", disabled, feed_count[disabled]));
-    $display("[%0d] lane 1 drained from port 0, lane %0d took %0d beats: %s", edge_count, disabled, feed_count[disabled], progress_text());
+    if (feed_count[disabled] != taken_before)
+      fail($sformatf("disabled lane %0d took %0d beats", disabled, feed_count[disabled] - taken_before));
+    $display("[%0d] lane 1 drained from port 0, lane %0d took %0d beats: %s", edge_count, disabled,
+             feed_count[disabled] - taken_before, progress_text());
 
     // Enable the lane again and drain its batch
     lane_check = 1'b0;
@@ -2880,7 +2851,7 @@ module rfd_top_tb;
       "stuck": watchdog_edges = 60000;
       "stuck_all": watchdog_edges = 60000;
       "mbist_race": watchdog_edges = 200000;
-      "edge": watchdog_edges = 250000;
+      "edge": watchdog_edges = 550000;
       "read_race": watchdog_edges = 300000;
       default: watchdog_edges = 120000;
     endcase
@@ -2892,13 +2863,22 @@ module rfd_top_tb;
       "mbist": run_mbist();
       "stuck": run_stuck();
       "stuck_all": run_stuck_all();
-      "edge": run_edge();
+      "edge": begin
+        run_edge();
+        run_read_race();
+      end
       "malformed": run_malformed();
       "drainmap": run_drainmap();
       "mbist_race": run_mbist_race();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_sequence();
+      end
       "registers": run_registers();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_avail_only();
+      end
       "avail_only": run_avail_only();
       "read_race": run_read_race();
       "reset_sequence": run_reset_sequence();
