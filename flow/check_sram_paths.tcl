@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
       continue
     }
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {

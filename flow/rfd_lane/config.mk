@@ -71,6 +71,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and finishing
-export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl

@@ -68,7 +68,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and finishing
-export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
