@@ -29,7 +29,8 @@ ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_
 ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
 	WORK_HOME=$(LANE_WORK) RFD_LANE_RTL='$(LANE_RTL)'
 ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
-	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS)
+	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS) \
+	RFD_LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
 .PHONY: cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
 	netlist-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
@@ -72,6 +73,8 @@ abstract-lane:
 		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RFD_VIEWS=$(LANE_VIEWS) RUN_LOG_NAME_STEM=abstract_slow
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl VIEW_CORNER=fast \
 		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RFD_VIEWS=$(LANE_VIEWS) RUN_LOG_NAME_STEM=abstract_fast
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl VIEW_CORNER=typical \
+		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RFD_VIEWS=$(LANE_VIEWS) RUN_LOG_NAME_STEM=abstract_typical
 
 $(LANE_PLACED_ODB):
 	$(ORFS_LANE) place
@@ -107,6 +110,10 @@ route-top:
 
 final-top:
 	$(ORFS_TOP) finish
+
+# Stream the top's GDS again from its routed database, with the lane's GDS
+gds-top:
+	$(ORFS_TOP) do-gds
 
 cells-top:
 	CELLS_ODB=$(TOP_RESULTS)/$(CELLS_STAGE).odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl

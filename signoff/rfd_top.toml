@@ -69,4 +69,15 @@ reason = "scan chains are stitched by placement in the flow; the RTL only declar
 name = "rfd_lane"
 lef = "build/flow/views/rfd_lane/base/rfd_lane.lef"
 gds = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
-lib = { slow = "build/flow/views/rfd_lane/base/rfd_lane_slow.lib", fast = "build/flow/views/rfd_lane/base/rfd_lane_fast.lib" }
+lib = { slow = "build/flow/views/rfd_lane/base/rfd_lane_slow.lib", typical = "build/flow/views/rfd_lane/base/rfd_lane_typical.lib", fast = "build/flow/views/rfd_lane/base/rfd_lane_fast.lib" }
+
+# Ports that the interface fixes for six lanes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "ing6_ready", "ing7_ready"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 is always 0; links 6 and 7 have no lane at LANES = 6 and hold ready low (Interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ing6_*", "ing7_*"]
+reason = "registers are 32-bit aligned, so address bits 1:0 are ignored; links 6 and 7 have no lane at LANES = 6 (Interface, Ports)"

@@ -707,8 +707,8 @@ module rfd_top_tb;
     int l;
     int s;
 
-    // Expect the error flag only with a batch end
-    if (drn_rsp_error[p] === 1'b1 && !(drn_rsp_valid[p] === 1'b1 && drn_rsp_last[p] === 1'b1)) begin
+    // Expect the error flag only with a batch end, once the ports are out of reset
+    if (!rsp_ignore && drn_rsp_error[p] === 1'b1 && !(drn_rsp_valid[p] === 1'b1 && drn_rsp_last[p] === 1'b1)) begin
       fail($sformatf("port %0d: error flag without a batch end (valid %0d last %0d)", p, drn_rsp_valid[p], drn_rsp_last[p]));
     end
 
@@ -2732,6 +2732,7 @@ module rfd_top_tb;
   // Set up the bench
   task automatic init_bench();
     int seed;
+    rsp_ignore = 1'b1;
     lane_total = LINKS;
     link_total = LINKS;
     port_total = PORTS;

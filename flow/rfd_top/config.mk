@@ -10,6 +10,7 @@ export SDC_FILE = $(RFD_ROOT)/constraints/rfd_top.sdc
 export RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(RFD_LANE_VIEWS)/rfd_lane.lef
+export ADDITIONAL_GDS = $(RFD_LANE_GDS)
 export ADDITIONAL_LIBS = $(RAM_LIBS)
 
 # Corners
