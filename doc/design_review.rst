@@ -17,9 +17,9 @@ second review of the plan, and R19 from the four-state reset check.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
-revision. The flow runs named for R1, R9 and R10 are not complete yet
-(placement only), and the four-state reset check named for R2 is not
-written yet. Results are kept in the runs pages.
+revision. The flow runs named for R1, R9 and R10 have reached GDS once at
+both levels, and their figures are in the runs pages: the routed lane
+(R1, R10) and the top's sign-off with its bump feeds (R9).
 
 .. list-table:: Findings
    :header-rows: 1

@@ -90,3 +90,30 @@ estimates until a routed run with extracted parasitics replaces them.
      - \-
      - \-
      - \-
+   * - Lane, tree with scan order (:doc:`05_clock_tree_and_scan_order`)
+     - 2995827 (RTL of 8ba3138)
+     - tree, global route; detailed route stopped
+     - +0.16 after repair
+     - 0
+     - 6,087 buffers
+     - 0
+     - not finished
+     - 84,391 cells, 11,783 um2
+   * - Lane, routed (:doc:`06_routed_lane`)
+     - 7e54189, finished at 76053d7
+     - GDS and full sign-off
+     - -29.2 (sign-off, SS)
+     - 72 endpoints
+     - -5.3 ps, 6 endpoints (FF)
+     - 0
+     - about 36,000 router markers at sign-off
+     - 11,790 um2 of cells, 48.4%
+   * - Top, routed with the lane's tree-stage views (:doc:`07_routed_top`)
+     - 7e54189, GDS at e3f802e
+     - GDS, sign-off without DRC and LVS
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - 0 (router)
+     - 3,122 um2 of own cells, 397.47 x 715.34 um die

@@ -1,6 +1,10 @@
 include = ["signoff/rfd_top.limits.toml", "signoff/rfd_top_bumps.toml"]
 design = "designs/rfd_top.json"
 
+# ctl_clk is core_clk divided by two outside the block, rising on alternate
+# core edges, and every path between them is timed (Integration notes, Clocks)
+related_clocks = [["core_clk", "ctl_clk"]]
+
 [files]
 synth = "build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v"
 odb = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb"
@@ -81,3 +85,10 @@ reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 is always 0; lin
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ing6_*", "ing7_*"]
 reason = "registers are 32-bit aligned, so address bits 1:0 are ignored; links 6 and 7 have no lane at LANES = 6 (Interface, Ports)"
+
+# Scan ports outside shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the scan inputs of flops, which scan_en held at 0 ignores in func and mbist; shift times it"

@@ -9,32 +9,38 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
-![Placed lane, coloured by unit](runs/lane_placed.png)
+![Routed lane](runs/lane_routed.png)
 
-The design is not signed off. It has been taken through placement at both
-levels, and the lane through a trial clock tree and global route; designed
-clock trees, routing, GDS and the full sign-off come next. Every open
-item stands in `signoff/pending`.
+The design is not signed off. Both levels have been taken to GDS once, and
+`signoff run` has judged the routed lane in full and the top in every group
+but DRC and LVS. What failed is listed in `signoff/pending` with its figure
+and cause, and the runs pages record each run. The RTL is not frozen: the
+lane still holds 11,858 flops against the 8,000 that eight chains of 1,000
+allow.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, 9f1c410 |
-| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, 9f1c410 |
-| Drain latency | at most 8 cycles | 6 | bench `workload`, 9f1c410 |
-| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, 9f1c410 |
-| MBIST with one stuck bit | exactly that macro | lane 3, macro 5 only | bench `stuck`, 9f1c410 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26, 16 | CI dry run, 9f1c410 |
-| Lane placed setup slack | within 5% of the period | +0.8 ps after repair (-61.5 placed) | runs 03, 0f90625 |
-| Top placed setup slack, with the lane's placed views | within 5% of the period | +24.3 ps after repair | runs 03, 0f90625 |
-| Placed cells | about 210,000 | 472,903 at six lanes (open) | runs 03, 0f90625 |
-| Scan chains | at most 1,000 flops | 1,490 in the lane (open) | runs 03, 0f90625 |
-| Lane utilization | 53% | 45.5% placed, 52.8% projected | runs 03, 0f90625 |
-| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 0f90625 |
-| SLVT share | at most 28% | 33.3% lane (open), 14.2% top | runs 03, 0f90625 |
+| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, e3f802e |
+| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, e3f802e |
+| Drain latency | at most 8 cycles | 6 | bench `workload`, e3f802e |
+| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, e3f802e |
+| Line and branch coverage | at least 90% | 97.4%, 98.7% | `make coverage`, 7e54189 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 80%; lane 83.3% (open), control passed | CI dry run 457b2d7; lane sign-off 76053d7 |
+| Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open) | lane sign-off, 76053d7 |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
+| Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
+| Lane routing and DRC | no marker beyond a stock block's | about 36,000 router markers, DRC markers in six rules (open) | lane sign-off, 76053d7 |
+| SLVT share | at most 28% | 26.4% lane | `make check-routed-lane`, 76053d7 |
+| Lane utilization | 53% | 48.4% routed (open) | `make check-routed-lane`, 76053d7 |
+| Scan chains | at most 1,000 flops | 1,483 in the lane (open); all 8 shift correctly | `make scan-shift-lane`, 76053d7 |
+| Cells | about 210,000 placed | 84,267 a routed lane, about 530,000 in all (open) | runs 06, 7e54189 |
+| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03 |
 
-Routed timing, IR drop, DRC and LVS have not been run.
+Figures that rest on the SRAMs' typical-only views are estimates. The
+lane's outline at 53% comes out at 327.078 x 105.3 um and the top's at
+382.078 x 687.8 um (runs 06); it has not been laid out.
 
 ## Using the repository
 
@@ -47,16 +53,29 @@ result. The test command, which CI runs through `.ci/run`, is
 
 It checks the locked limits, the reference model and its vectors, the unit
 benches, `signoff run --only lock,design,bench` at both levels, the mutants
-at the top, the lane flow through global placement, the floorplan and scan
+at the top, the four-state reset check (and that it fails on a bad input),
+coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
---early` at both levels. It takes about 30 minutes on 15 cores. Other targets:
+--early` at both levels. It takes about 40 minutes on 15 cores. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | builds and runs every run of the top-level testbench |
 | `make vectors` | rewrites `tests/cases` with the reference model |
-| `make place-lane`, `make place-top` | the flow through placement |
+| `make final-lane`, `make final-top` | the flow to GDS (`place-*`, `cts-*`, `route-*` stop earlier) |
+| `make signoff` | builds both levels to GDS, writes the lane's views and runs `signoff` at both levels and the own checks |
+| `make reset-check` | four-state Icarus simulation: no control output unknown after each reset order |
+| `make coverage` | line and branch coverage of the RTL over the bench runs |
+| `make scan-shift-lane`, `make scan-shift-top` | shifts a pattern through every scan chain of the routed netlist |
+| `make check-routed-lane`, `make check-routed-top` | utilization, SLVT share and plain channels of the routed levels |
+| `make check-sram-lane` | setup slack of every SRAM's write and read side in func |
+| `make flat-timing` | both levels timed flat with extracted parasitics, every mode at both corners |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+Each own check has a `-bad` twin that must see it fail on a bad input.
+`signoff` is the project's sign-off; the own checks cover only what it does
+not measure.
 
 `build/` holds every result and can be a link to a folder elsewhere.
 
