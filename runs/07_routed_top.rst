@@ -61,5 +61,24 @@ straps and their vias to M6 over the lane. The grid needs the lanes fed
 from M8 and M9 at the bumps' pitch over each lane, and the lane's own M6
 pins more widely, before the outline is frozen.
 
+Own checks on the routed top
+----------------------------
+
+``make check-routed-top`` passes: the widest plain channel between lanes
+is 4.01 um against 12 um, and 14.4% of the top's own cells are SLVT.
+``make scan-shift-top`` shifts a pattern through all 56 chains of the
+routed netlists (the top's and the routed lane's, cut to the scan cone):
+every chain shifts correctly and matches the database's count, and the 48
+chains through the lanes hold 1,482 or 1,483 flops against 1,000.
+
+``make flat-timing`` reads both routed netlists with the parasitics that
+sign-off extracted. In func at the slow corner it misses setup by 96.1 ps
+and hold by 1.5 ps. The worst setup paths run from the top's MBIST
+broadcast registers of lane 5 (``g_lane[5].bist_macro_q[2]``) to their
+copies at the lane's edge: the lane's views, taken from its tree stage,
+hid the real arrival of those inputs from the top's repair. The other modes
+and the fast corner ran after this record was written; their lines are in
+``build/flow/flat``.
+
 Not run here: DRC and LVS of the top, a top rebuilt on the routed lane's
 views, and any ECO.

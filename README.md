@@ -32,11 +32,15 @@ allow.
 | Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
 | Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
 | Lane routing and DRC | no marker beyond a stock block's | about 36,000 router markers, DRC markers in six rules (open) | lane sign-off, 76053d7 |
-| SLVT share | at most 28% | 26.4% lane | `make check-routed-lane`, 76053d7 |
+| Top setup and hold slack, routed, with the lane's views | not negative | -31.6 ps setup (SS), -10.0 ps hold (FF) (open) | top sign-off, e3f802e |
+| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 14.1% VDD, 14.5% VSS (open) | top sign-off, e3f802e |
+| Flat timing, both levels, func at SS | not negative | -96.1 ps setup, -1.5 ps hold (open) | `make flat-timing`, c8eeb6c |
+| Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
+| SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
 | Lane utilization | 53% | 48.4% routed (open) | `make check-routed-lane`, 76053d7 |
-| Scan chains | at most 1,000 flops | 1,483 in the lane (open); all 8 shift correctly | `make scan-shift-lane`, 76053d7 |
+| Scan chains | at most 1,000 flops | 1,483 in the lane (open); all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
 | Cells | about 210,000 placed | 84,267 a routed lane, about 530,000 in all (open) | runs 06, 7e54189 |
-| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03 |
+| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 07 |
 
 Figures that rest on the SRAMs' typical-only views are estimates. The
 lane's outline at 53% comes out at 327.078 x 105.3 um and the top's at
