@@ -62,7 +62,7 @@ check-sram-bad:
 	fi
 
 own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad flat-timing flat-timing-bad \
-	check-sram-lane check-sram-bad
+	check-sram-lane check-sram-bad scan-shift-lane scan-shift-top
 
 # Time both levels flat, in every mode at both corners
 FLAT_LANE_OUT ?= $(SIGNOFF_OUT)/rfd_lane

@@ -77,7 +77,9 @@ targets:
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at both corners |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
-Each own check has a `-bad` twin that must see it fail on a bad input.
+Each own check was seen to fail once on a bad input. The reset, routed,
+SRAM and flat timing checks keep a `-bad` target that must fail, the scan
+shift takes `SCAN_BREAK` to cut a chain, and coverage takes `COVERAGE_MIN`.
 `signoff` is the project's sign-off; the own checks cover only what it does
 not measure.
 
