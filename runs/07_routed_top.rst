@@ -76,9 +76,34 @@ sign-off extracted. In func at the slow corner it misses setup by 96.1 ps
 and hold by 1.5 ps. The worst setup paths run from the top's MBIST
 broadcast registers of lane 5 (``g_lane[5].bist_macro_q[2]``) to their
 copies at the lane's edge: the lane's views, taken from its tree stage,
-hid the real arrival of those inputs from the top's repair. The other modes
-and the fast corner ran after this record was written; their lines are in
-``build/flow/flat``.
+hid the real arrival of those inputs from the top's repair. At the fast
+corner setup passes with 230.6 ps and hold misses by 41.8 ps, the worst
+from the ingest inputs (``ing3_data[29]``) straight into lane 3's ingest
+register, whose clock arrives a whole lane tree after the port's reference.
+
+.. list-table:: Flat timing, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func
+     - -96.1
+     - -1.5
+     - +230.6
+     - -41.8
+   * - mbist
+     - -96.1
+     - -1.5
+     - +230.6
+     - -41.8
+   * - shift
+     - +4,443.8
+     - +2.1
+     - +4,708.5
+     - -19.6
 
 Not run here: DRC and LVS of the top, a top rebuilt on the routed lane's
 views, and any ECO.

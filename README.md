@@ -34,7 +34,7 @@ allow.
 | Lane routing and DRC | no marker beyond a stock block's | about 36,000 router markers, DRC markers in six rules (open) | lane sign-off, 76053d7 |
 | Top setup and hold slack, routed, with the lane's views | not negative | -31.6 ps setup (SS), -10.0 ps hold (FF) (open) | top sign-off, e3f802e |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 14.1% VDD, 14.5% VSS (open) | top sign-off, e3f802e |
-| Flat timing, both levels, func at SS | not negative | -96.1 ps setup, -1.5 ps hold (open) | `make flat-timing`, c8eeb6c |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup -96.1 ps (func, mbist at SS); hold -41.8 ps (func, mbist at FF), -19.6 ps (shift at FF) (open) | `make flat-timing`, c8eeb6c |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
 | SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
 | Lane utilization | 53% | 48.4% routed (open) | `make check-routed-lane`, 76053d7 |
