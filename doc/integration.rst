@@ -134,7 +134,7 @@ Pins, layers and power
 
 The block routes signals on M1 to M7, and the lanes inside it on M1 to M6.
 M8 and M9 carry power only. The supply pins (VDD and VSS) are the M9 straps
-of the block's mesh.
+of the block's mesh, 2 um wide, with a strap of each rail every 6.25 um.
 
 The block expects bumps above it at a 50 um pitch for each rail, with VDD
 and VSS offset by 25 um. Its IR analysis feeds each rail over each bump's

@@ -521,9 +521,41 @@ The lane grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
 are on M6. The top adds M7 straps over the lanes, which join the lanes' M6
 to an M8 and M9 mesh. The chip feeds the block through bumps above it, taken
 here at a 50 um pitch for each rail, with VDD and VSS offset by 25 um. Over
-the outline this is about 80 bumps a rail. The IR analysis of the top feeds
+the outline this is about 110 bumps a rail. The IR analysis of the top feeds
 each rail over the 16 um pad footprint of each bump on the M9 straps, and
 not at a single point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Straps of each rail
+   * - M1, M2
+     - lane and top
+     - rails on every row
+   * - M5
+     - lane
+     - 0.12 um every 2.7 um (every 2.7 um over the macros too)
+   * - M6
+     - lane
+     - 0.288 um every 5.4 um, the lane's supply pins
+   * - M7
+     - top
+     - 0.544 um every 5.4 um, over the lanes and strips
+   * - M8
+     - top
+     - 2.0 um every 12.5 um
+   * - M9
+     - top
+     - 2.0 um every 6.25 um, three of them under each bump pad
+
+M9 has 0.4 ohm a square and takes straps of at most 2 um, so most of the
+top's drop is lateral spread from the bumps, and the mesh is dense for that
+reason. The lane's M6 pins are cut into 16 pieces along each strap, because
+the top's analysis takes a block's current in at the middle of each pin
+shape. With one shape a strap, each strap's 6 mA entered at one point and the
+vias beside it read most of the drop.
 
 The specification's 3% of static IR drop is shared between the levels
 because their drops add. A lane takes 0.5% (3.2 mV at 0.63 V) and the top

@@ -25,7 +25,7 @@ TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow
+	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow RFD_DONT_USE='$(FLOW_DONT_USE)'
 ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
 	WORK_HOME=$(LANE_WORK) RFD_LANE_RTL='$(LANE_RTL)'
 ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
@@ -33,7 +33,7 @@ ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
 	RFD_LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
 .PHONY: cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
-	netlist-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
+	netlist-top bumps-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
 	cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
 
 # Lane stages
@@ -54,10 +54,17 @@ repair-lane: place-lane
 cts-lane:
 	$(ORFS_LANE) cts
 
+# The timing ECO runs ahead of the filler cells, on parasitics extracted from
+# the routed database in a session of its own.
 route-lane:
+	$(ORFS_LANE) $(LANE_RESULTS)/5_2_route.odb
+	$(MAKE) $(LANE_RESULTS)/5_2_route.spef
 	$(ORFS_LANE) route
 
-final-lane:
+$(LANE_RESULTS)/5_2_route.spef: $(LANE_RESULTS)/5_2_route.odb
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
+
+final-lane: route-lane
 	$(ORFS_LANE) finish
 
 # Count cells by threshold voltage
@@ -106,10 +113,21 @@ cts-top:
 	$(ORFS_TOP) cts
 
 route-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_2_route.spef
 	$(ORFS_TOP) route
 
-final-top:
+$(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
+
+final-top: route-top
 	$(ORFS_TOP) finish
+
+# Write the bump feed points of sign-off's drop analysis from the top's grid
+bumps-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/2_floorplan.odb
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(CURDIR)/signoff/rfd_top_bumps.toml \
+		openroad -no_init -exit -threads 1 flow/lib/bumps.tcl
 
 # Stream the top's GDS again from its routed database, with the lane's GDS
 gds-top:

@@ -229,17 +229,17 @@ module rfd_top #(
   reg                   core_rst_port_n;
   reg                   core_rst_xbar_n;
   reg                   core_rst_control_n;
-  reg  [LANES-1:0]      core_rst_lane_n;
   reg                   ctl_rst_port_n;
   reg                   ctl_rst_regs_n;
 
   // Register the core reset at the port and fan it out
   // The lanes register it once more, so lane logic sees it three edges after the port.
+  // The copies are kept apart, or synthesis merges them into one register for every load.
+  (* keep *)
   always @(posedge core_clk) begin
     core_rst_port_n <= core_rst_n;
     core_rst_xbar_n <= core_rst_port_n;
     core_rst_control_n <= core_rst_port_n;
-    core_rst_lane_n <= {LANES{core_rst_port_n}};
   end
 
   // Register the control reset
@@ -387,6 +387,7 @@ module rfd_top #(
   // Place the lanes
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_lane
+      reg        core_rst_lane_n;
       reg        bist_active_q;
       reg  [3:0] bist_macro_q;
       reg        bist_ce_q;
@@ -396,9 +397,17 @@ module rfd_top #(
       reg        bist_check_q;
       reg        bist_clear_q;
 
-      // Carry the MBIST operation to the lane
+      // Register the lane's core reset
+      (* keep *)
       always @(posedge core_clk) begin
-        if (!core_rst_lane_n[l]) begin
+        core_rst_lane_n <= core_rst_port_n;
+      end
+
+      // Carry the MBIST operation to the lane
+      // Each lane keeps its own copy beside its pins, so synthesis must not merge the lanes' copies.
+      (* keep *)
+      always @(posedge core_clk) begin
+        if (!core_rst_lane_n) begin
           bist_active_q <= 1'b0;
           bist_macro_q <= 4'd0;
           bist_ce_q <= 1'b0;
@@ -421,7 +430,7 @@ module rfd_top #(
 
       rfd_lane u_lane (
         .core_clk(core_clk),
-        .core_rst_n(core_rst_lane_n[l]),
+        .core_rst_n(core_rst_lane_n),
         .ing_valid(ing_valid[l]),
         .ing_ready(lane_ing_ready[l]),
         .ing_data(ing_data[128*l +: 128]),

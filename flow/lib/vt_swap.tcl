@@ -1,16 +1,15 @@
-# Trade SLVT cells for LVT on the routed block
+# Trade SLVT cells for LVT after global routing
 
 # Set the share and the slack kept
 # Each level may hold at most 28% SLVT cells. A cell is traded only where
 # every path through it keeps 60 ps of setup slack at the slow corner, and the
 # trade is taken back in steps if the worst slack ends below zero. An SLVT
 # and an LVT cell of one name have the same footprint and pins, so the
-# routing stands.
+# global routes stand. The slack is read from the global routes with the
+# propagated tree. Extraction is left to later stages, because a session that
+# extracts and then writes the routed database loses the router's patches.
 set share_target 0.27
 set slack_floor 60.0
-
-source $::env(LAYER_PARASITICS_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -48,6 +48,7 @@ export FOOTPRINT_TCL = $(RFD_FLOW)/rfd_lane/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(RFD_FLOW)/rfd_lane/pdn.tcl
+export POST_PDN_TCL = $(RFD_FLOW)/lib/split_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -73,4 +74,5 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing and finishing
 export SKIP_REPORT_METRICS = 1
-export POST_DETAIL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
+export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

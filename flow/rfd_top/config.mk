@@ -71,4 +71,5 @@ export HOLD_SLACK_MARGIN = 10
 # Routing and finishing
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
-export POST_DETAIL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
+export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

@@ -1,0 +1,90 @@
+# Timing ECO on the routed database
+
+# Margins kept at sign-off
+# Flat timing reads hold inside a lane a few picoseconds worse than the lane
+# alone, so hold keeps 10 ps. Slew is repaired 10% under the limit, because
+# the new wires of a repaired net are estimated, not extracted.
+set setup_margin 5
+set hold_margin 10
+set slew_margin 10
+
+set block [ord::get_db_block]
+set_dont_use $::env(RFD_DONT_USE)
+
+# Read the routed parasitics
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+if {![file exists $spef]} {
+  error "eco: $spef is missing; run the extraction first"
+}
+read_spef $spef
+
+proc ::rfd_eco_report {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps" $label $setup $hold]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::rfd_eco_report "before"
+
+# Record every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance and fanout, then setup and hold
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Legalize the new and resized cells alone
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Take the wires off every net whose pins changed
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_connect
+global_route -end_incremental
+
+# Route the changed nets
+set arguments {}
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 {*}$arguments
+::rfd_eco_report "after, with estimated wires on the repaired nets"
