@@ -135,10 +135,69 @@ set_input_delay {*}$control -max $control_reset_ps [get_ports ctl_rst_n]
 set_input_delay {*}$control -min 0 [get_ports ctl_rst_n]
 
 # Scan, south edge
-set_input_delay {*}$core -max 4000 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 4000 $scan_out
-set_output_delay {*}$core -min 0 $scan_out
+# The chains of control-clock flops take their scan ports on the control
+# clock. A port belongs to them when the flop behind it, through buffers and
+# inverters, is clocked by ctl_clk.
+set control_flops {}
+foreach pin [all_registers -clock ctl_clk -clock_pins] {
+  dict set control_flops [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+proc scan_port_on_control {port direction control_flops} {
+  set nets [get_nets -quiet [get_full_name $port]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $control_flops [get_full_name $cell]]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        set across [expr {$direction eq "input" ? "output" : "input"}]
+        foreach other [get_pins -of_objects $cell -filter "direction == $across"] {
+          lappend nets [get_nets -quiet -of_objects $other]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set core_scan_in [get_ports scan_en]
+set control_scan_in {}
+foreach port [get_ports scan_in*] {
+  if {[scan_port_on_control $port input $control_flops]} {
+    lappend control_scan_in $port
+  } else {
+    lappend core_scan_in $port
+  }
+}
+set core_scan_out {}
+set control_scan_out {}
+foreach port $scan_out {
+  if {[scan_port_on_control $port output $control_flops]} {
+    lappend control_scan_out $port
+  } else {
+    lappend core_scan_out $port
+  }
+}
+if {[llength $core_scan_in]} {
+  set_input_delay {*}$core -max 4000 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+}
+if {[llength $control_scan_in]} {
+  set_input_delay {*}$control -max 4000 $control_scan_in
+  set_input_delay {*}$control -min 0 $control_scan_in
+}
+if {[llength $core_scan_out]} {
+  set_output_delay {*}$core -max 4000 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+}
+if {[llength $control_scan_out]} {
+  set_output_delay {*}$control -max 4000 $control_scan_out
+  set_output_delay {*}$control -min 0 $control_scan_out
+}
 
 # Drop setup on the scan ports outside shift
 # With scan_en held at 0, scan_in reaches only scan inputs that the flops

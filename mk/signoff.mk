@@ -20,6 +20,7 @@ signoff-lane: $(LANE_FINAL_ODB)
 
 signoff-top: views-lane
 	$(MAKE) final-top
+	$(MAKE) bumps-top
 	$(SIGNOFF) run signoff/rfd_top.toml
 
 $(LANE_FINAL_ODB):

@@ -55,7 +55,7 @@ export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
 export SCAN_BLOCK = rfd_lane $(RFD_LANES)
 export PRE_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFD_FLOW)/rfd_top/post_place.tcl
 
 # Clock tree
 # The lanes get a branch of their own, delayed against the top's registers

@@ -82,32 +82,3 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Swap in the scan flops
 scan_swap
-
-# Keep each lane's MBIST broadcast and reset registers beside its pins
-# The last MBIST stage into lane 5 missed setup by 96 ps in flat timing, far
-# from the lane. Each lane's registers are held in a 14 um box of the east
-# strip beside the lower half of that lane's east edge, where its MBIST and
-# reset pins are. The scan flops are swapped in first, because a swap makes
-# new instances, which would leave the groups.
-for {set index 0} {$index < $lanes} {incr index} {
-  set box [$lane($index) getBBox]
-  set x0 [expr {[$box xMax] + 1 * $dbu}]
-  set x1 [expr {[$box xMax] + 15 * $dbu}]
-  set y0 [expr {[$box yMin] + 1 * $dbu}]
-  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
-  set region [odb::dbRegion_create $block bist_lane$index]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region bist_lane$index]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^g_lane\\\\?\\\[$index\\\\?\\\]\\.(bist_|core_rst_lane_n)" [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    error "floorplan: no MBIST or reset registers found for lane $index"
-  }
-  puts "floorplan: $members MBIST and reset registers of lane $index held beside its pins"
-}
