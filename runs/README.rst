@@ -117,3 +117,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 (router)
      - 3,122 um2 of own cells, 397.47 x 715.34 um die
+   * - Top grid trial, lanes' drop (:doc:`08_top_grid_trial`)
+     - 6ac6421
+     - floorplan and grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - VDD drop 0.30% against 14.1%
