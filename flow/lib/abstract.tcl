@@ -37,5 +37,24 @@ close $file
 puts [format "abstract: mean register clock arrival %.1f ps" $latency]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+# Claim every lane layer before routing
+# The routed lane occupies M1 to its top routing layer and the cuts between,
+# so a view from an earlier stage must block the same layers, or the top could
+# route where the lane's own wires will be.
+if {$::env(ABSTRACT_SOURCE) ni {5_route 6_final}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set top_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0 && [$layer getType] ne "CUT"} {
+      continue
+    }
+    if {[$layer getNumber] > [$top_layer getNumber]} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+  }
+  puts "abstract: every layer up to $::env(MAX_ROUTING_LAYER) claimed ahead of routing"
+}
 write_abstract_lef -bloat_occupied_layers $::env(RFD_VIEWS)/$::env(DESIGN_NAME).lef
 puts "abstract: $::env(DESIGN_NAME) $corner view from $::env(ABSTRACT_SOURCE) in $::env(RFD_VIEWS)"

@@ -11,6 +11,14 @@ set slew_margin 10
 set block [ord::get_db_block]
 set_dont_use $::env(RFD_DONT_USE)
 
+# Route globally again, keeping the routed wires
+# The routed database holds no global routes, and the resizer stops
+# (RSZ-0074) where it cannot follow a net's route. The nets that the repair
+# changes lose their wires and are estimated from these routes.
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
+
 # Read the routed parasitics
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_2_route.spef
@@ -34,9 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, then setup and hold
-global_route -start_incremental
+# Pin swaps and buffer removal change a routed cell without a new master, so
+# they are left out.
 repair_design -slew_margin $slew_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Legalize the new and resized cells alone
@@ -77,7 +86,7 @@ dict for {name net} $nets {
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [dict size $nets] nets on new or resized cells, $rerouted of them still had wires"
 global_connect
 global_route -end_incremental
 
