@@ -32,7 +32,7 @@ ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
 	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS) \
 	RFD_LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
-.PHONY: cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
+.PHONY: grt-lane grt-top cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
 	netlist-top bumps-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
 	cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
 
@@ -53,6 +53,10 @@ repair-lane: place-lane
 # Build the lane's clock tree, route it and write its GDS
 cts-lane:
 	$(ORFS_LANE) cts
+
+# Stop at global route, where runs are judged before detailed routing
+grt-lane:
+	$(ORFS_LANE) $(LANE_RESULTS)/5_1_grt.odb
 
 # The timing ECO runs ahead of the filler cells, on parasitics extracted from
 # the routed database in a session of its own.
@@ -86,7 +90,8 @@ abstract-lane:
 $(LANE_PLACED_ODB):
 	$(ORFS_LANE) place
 
-$(LANE_VIEWS)/rfd_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
+# The typical view is written last, and the LEF keeps its date when unchanged
+$(LANE_VIEWS)/rfd_lane_typical.lib: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	$(MAKE) abstract-lane
 
 # Top stages
@@ -95,7 +100,7 @@ $(LANE_VIEWS)/rfd_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 netlist-top:
 	$(ORFS_TOP) $(TOP_NETLIST)
 
-synth-top floorplan-top place-top repair-top timing-top cts-top route-top final-top: $(LANE_VIEWS)/rfd_lane.lef
+synth-top floorplan-top place-top repair-top timing-top cts-top grt-top route-top final-top: $(LANE_VIEWS)/rfd_lane_typical.lib
 
 synth-top:
 	$(ORFS_TOP) synth
@@ -111,6 +116,9 @@ repair-top: place-top
 
 cts-top:
 	$(ORFS_TOP) cts
+
+grt-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/5_1_grt.odb
 
 route-top:
 	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb

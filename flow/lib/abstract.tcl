@@ -56,5 +56,25 @@ if {$::env(ABSTRACT_SOURCE) ni {5_route 6_final}} {
   }
   puts "abstract: every layer up to $::env(MAX_ROUTING_LAYER) claimed ahead of routing"
 }
-write_abstract_lef -bloat_occupied_layers $::env(RFD_VIEWS)/$::env(DESIGN_NAME).lef
+
+# Keep the old LEF where nothing changed
+# The top's stages from synthesis on depend on the LEF's date, and a view
+# taken from a later stage of the lane has the same pins and obstructions.
+set lef $::env(RFD_VIEWS)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef.new
+set same 0
+if {[file exists $lef]} {
+  set old [open $lef]
+  set new [open $lef.new]
+  set same [expr {[read $old] eq [read $new]}]
+  close $old
+  close $new
+}
+if {$same} {
+  file delete $lef.new
+  puts "abstract: $lef unchanged"
+} else {
+  file rename -force $lef.new $lef
+  puts "abstract: wrote $lef"
+}
 puts "abstract: $::env(DESIGN_NAME) $corner view from $::env(ABSTRACT_SOURCE) in $::env(RFD_VIEWS)"
