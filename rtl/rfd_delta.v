@@ -51,21 +51,16 @@ module rfd_delta (
 
   // POS stages
   reg          read_valid_q;
-  reg          read_write_q;
-  reg  [31:0]  read_pos_q;
   reg          look_valid_q;
   reg          look_hit_q;
-  reg  [31:0]  look_pos_q;
+  reg  [31:0]  history_q;
+  reg          subtract_valid_q;
   reg          pos_zigzag_valid_q;
   reg  [31:0]  pos_zigzag_q;
-  reg          pos_release_q;
 
-  // MATE stages
+  // MATE stage
   reg          mate_zigzag_valid_q;
   reg  [31:0]  mate_zigzag_q;
-  reg  [31:0]  mate_ref_q;
-  reg  [31:0]  mate_tlen_q;
-  reg          mate_release_q;
 
   reg          done_q;
 
@@ -80,19 +75,25 @@ module rfd_delta (
   reg  [103:0] mate_entry;
   wire         pos_push;
   wire         mate_push;
+  wire         pos_hold;
+  wire         mate_hold;
   wire         pos_head_valid;
   wire [42:0]  pos_head;
   wire         pos_empty;
+  wire         pos_full;
   wire         mate_head_valid;
   wire [107:0] mate_head;
   wire         mate_empty;
+  wire         mate_full;
   wire         pos_take;
   wire         mate_take;
 
   // Issue the read, then the write a cycle later
   // Records arrive at least two cycles apart, since a record holds at least
   // 36 bytes, so the write never meets the next read and that read already
-  // sees the written entry. No forwarding path is needed.
+  // sees the written entry. The write does not wait for the read data, so no
+  // forwarding path is needed. The header holds pos and pos_write for two
+  // cycles from pos_event, which covers the write.
   always @(posedge core_clk) begin
     if (!rst_n) begin
       command_ce_q <= 1'b0;
@@ -100,7 +101,7 @@ module rfd_delta (
     end else if (pos_event) begin
       command_ce_q <= 1'b1;
       command_we_q <= 1'b0;
-    end else if (read_valid_q & read_write_q & !drop) begin
+    end else if (read_valid_q & pos_write & !drop) begin
       command_ce_q <= 1'b1;
       command_we_q <= 1'b1;
     end else begin
@@ -114,7 +115,7 @@ module rfd_delta (
       command_addr_q <= pos_ref;
     end
     if (read_valid_q) begin
-      command_wdata_q <= read_pos_q;
+      command_wdata_q <= pos_value;
     end
   end
 
@@ -162,35 +163,43 @@ module rfd_delta (
   );
 
   // Follow the read
+  // The stages cannot stall, except the last one, because the SRAM data is
+  // there for one cycle only. The header's credits keep at most four records
+  // between its capture and the POS take, so the last stage holds only while
+  // the three entries of the queue and this stage carry all four.
   always @(posedge core_clk) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       look_valid_q <= 1'b0;
+      subtract_valid_q <= 1'b0;
       pos_zigzag_valid_q <= 1'b0;
     end else begin
       read_valid_q <= pos_event;
       look_valid_q <= read_valid_q;
-      pos_zigzag_valid_q <= look_valid_q;
+      subtract_valid_q <= look_valid_q;
+      pos_zigzag_valid_q <= subtract_valid_q | (pos_hold & !drop);
     end
   end
 
   always @(posedge core_clk) begin
-    if (pos_event) begin
-      read_write_q <= pos_write;
-      read_pos_q <= pos_value;
-    end
     if (read_valid_q) begin
       look_hit_q <= entry_valid_q[command_addr_q];
-      look_pos_q <= read_pos_q;
     end
+  end
+
+  // Register the read data straight from the macro
+  always @(posedge core_clk) begin
+    history_q <= history_rdata;
   end
 
   // Subtract the history entry
-  assign last_pos = look_hit_q ? history_rdata : 32'd0;
-  assign pos_difference = look_pos_q - last_pos;
+  // The write data register still holds this record's pos, because the next
+  // record loads it two cycles later at the earliest.
+  assign last_pos = look_hit_q ? history_q : 32'd0;
+  assign pos_difference = command_wdata_q - last_pos;
 
   always @(posedge core_clk) begin
-    if (look_valid_q) begin
+    if (subtract_valid_q) begin
       pos_zigzag_q <= {pos_difference[30:0], 1'b0} ^ {32{pos_difference[31]}};
     end
   end
@@ -202,15 +211,13 @@ module rfd_delta (
     if (!rst_n) begin
       mate_zigzag_valid_q <= 1'b0;
     end else begin
-      mate_zigzag_valid_q <= mate_event;
+      mate_zigzag_valid_q <= mate_event | (mate_hold & !drop);
     end
   end
 
   always @(posedge core_clk) begin
     if (mate_event) begin
       mate_zigzag_q <= {mate_difference[30:0], 1'b0} ^ {32{mate_difference[31]}};
-      mate_ref_q <= mate_ref;
-      mate_tlen_q <= mate_tlen;
     end
   end
 
@@ -228,25 +235,30 @@ module rfd_delta (
   );
 
   // Place tlen after the varint
+  // next_refID and tlen come from the header, which keeps them until the
+  // next record's byte 35. That record cannot come while this stage holds,
+  // because both MATE credits are taken then.
   always @* begin
     case (mate_length)
-      3'd1: mate_entry = {32'd0, mate_tlen_q, mate_code[7:0], mate_ref_q};
-      3'd2: mate_entry = {24'd0, mate_tlen_q, mate_code[15:0], mate_ref_q};
-      3'd3: mate_entry = {16'd0, mate_tlen_q, mate_code[23:0], mate_ref_q};
-      3'd4: mate_entry = {8'd0, mate_tlen_q, mate_code[31:0], mate_ref_q};
-      default: mate_entry = {mate_tlen_q, mate_code, mate_ref_q};
+      3'd1: mate_entry = {32'd0, mate_tlen, mate_code[7:0], mate_ref};
+      3'd2: mate_entry = {24'd0, mate_tlen, mate_code[15:0], mate_ref};
+      3'd3: mate_entry = {16'd0, mate_tlen, mate_code[23:0], mate_ref};
+      3'd4: mate_entry = {8'd0, mate_tlen, mate_code[31:0], mate_ref};
+      default: mate_entry = {mate_tlen, mate_code, mate_ref};
     endcase
   end
 
   // Queue the appends
-  assign pos_push = pos_zigzag_valid_q & !drop;
-  assign mate_push = mate_zigzag_valid_q & !drop;
   assign pos_take = pos_head_valid & app_ready;
   assign mate_take = mate_head_valid & app_ready;
+  assign pos_hold = pos_zigzag_valid_q & pos_full & !pos_take;
+  assign mate_hold = mate_zigzag_valid_q & mate_full & !mate_take;
+  assign pos_push = pos_zigzag_valid_q & !pos_hold & !drop;
+  assign mate_push = mate_zigzag_valid_q & !mate_hold & !drop;
 
   rfd_header_queue #(
     .WIDTH(43),
-    .DEPTH(4)
+    .DEPTH(3)
   ) u_pos_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -256,12 +268,13 @@ module rfd_delta (
     .pop(pos_take),
     .head_valid(pos_head_valid),
     .head_data(pos_head),
-    .empty(pos_empty)
+    .empty(pos_empty),
+    .full(pos_full)
   );
 
   rfd_header_queue #(
     .WIDTH(108),
-    .DEPTH(3)
+    .DEPTH(1)
   ) u_mate_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -271,18 +284,15 @@ module rfd_delta (
     .pop(mate_take),
     .head_valid(mate_head_valid),
     .head_data(mate_head),
-    .empty(mate_empty)
+    .empty(mate_empty),
+    .full(mate_full)
   );
 
-  // Return credits and report the batch end
+  // Report the batch end
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      pos_release_q <= 1'b0;
-      mate_release_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
-      pos_release_q <= pos_take;
-      mate_release_q <= mate_take;
       done_q <= idle;
     end
   end
@@ -290,12 +300,12 @@ module rfd_delta (
   assign pos_valid = pos_take;
   assign pos_data = {88'd0, pos_head[39:0]};
   assign pos_count = {2'd0, pos_head[42:40]};
-  assign pos_release = pos_release_q;
+  assign pos_release = pos_take;
   assign mate_valid = mate_take;
   assign mate_data = {24'd0, mate_head[103:0]};
   assign mate_count = {1'b0, mate_head[107:104]};
-  assign mate_release = mate_release_q;
+  assign mate_release = mate_take;
   assign done = done_q;
-  assign idle = !pos_event & !read_valid_q & !look_valid_q & !pos_zigzag_valid_q & !command_ce_q & !mate_event & !mate_zigzag_valid_q & pos_empty & mate_empty;
+  assign idle = !pos_event & !read_valid_q & !look_valid_q & !subtract_valid_q & !pos_zigzag_valid_q & !command_ce_q & !mate_event & !mate_zigzag_valid_q & pos_empty & mate_empty;
 
 endmodule

@@ -55,7 +55,7 @@ module rfd_header (
   localparam FIXED_CREDITS = 3'd2;
   localparam POS_CREDITS = 3'd4;
   localparam DESC_CREDITS = 3'd4;
-  localparam MATE_CREDITS = 3'd3;
+  localparam MATE_CREDITS = 3'd2;
 
   // Record position
   reg          in_batch_q;

@@ -13,7 +13,8 @@ module rfd_header_queue #(
 
   output             head_valid,
   output [WIDTH-1:0] head_data,
-  output             empty
+  output             empty,
+  output             full
 );
 
   reg  [DEPTH-1:0] valid_q;
@@ -68,5 +69,6 @@ module rfd_header_queue #(
   assign head_valid = valid_q[0];
   assign head_data = data_q[0];
   assign empty = !valid_q[0];
+  assign full = valid_q[DEPTH-1];
 
 endmodule
