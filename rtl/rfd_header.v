@@ -52,7 +52,6 @@ module rfd_header (
   output         err_pulse
 );
 
-  localparam FIXED_CREDITS = 3'd2;
   localparam POS_CREDITS = 3'd4;
   localparam DESC_CREDITS = 3'd4;
   localparam MATE_CREDITS = 3'd2;
@@ -83,13 +82,9 @@ module rfd_header (
   reg  [4:0]   stage3_bytes_q;
   reg          stage3_last_q;
 
-  // Captured fields
-  reg  [31:0]  size_q;
-  reg  [7:0]   ref_q;
+  // Captured fields, record bytes 0 to 7 and 12 to 23, and pos
+  reg  [159:0] fixed_q;
   reg  [31:0]  pos_q;
-  reg  [7:0]   name_q;
-  reg  [15:0]  cigar_q;
-  reg  [31:0]  bases_q;
   reg          pos_event_q;
   reg          pos_write_q;
   reg          mate_event_q;
@@ -101,14 +96,12 @@ module rfd_header (
   reg          sum_valid_q;
 
   // Credits and outputs
-  reg  [2:0]   fixed_credit_q;
   reg  [2:0]   pos_credit_q;
   reg  [2:0]   desc_credit_q;
   reg  [2:0]   mate_credit_q;
-  reg          fixed_valid_q;
-  reg  [127:0] fixed_data_q;
-  reg  [4:0]   fixed_count_q;
+  reg          fixed_first_q;
   reg          fixed_second_q;
+  reg  [31:0]  fixed_second_data_q;
   reg          done_q;
   reg          err_q;
 
@@ -130,6 +123,10 @@ module rfd_header (
   wire         take;
   wire         size_event;
   wire         mate_event_now;
+  wire [31:0]  size;
+  wire [7:0]   name;
+  wire [15:0]  cigar;
+  wire [31:0]  bases;
   wire [31:0]  seq_length;
   wire [34:0]  tags_long;
   wire         bad;
@@ -138,12 +135,7 @@ module rfd_header (
   wire [124:0] desc_entry;
   wire [124:0] desc_head;
   wire         desc_empty;
-  wire         fixed_head_valid;
-  wire [159:0] fixed_head;
-  wire         fixed_empty;
   wire         fixed_take;
-  wire         fixed_load;
-  wire         fixed_pop;
   integer      k;
 
   // Join the last three beats
@@ -171,7 +163,9 @@ module rfd_header (
 
   // Hold a beat that has no room for its results
   // Credits stop counting after a bad descriptor, so they are ignored then.
-  assign size_block = size_here & !drop_q & ((fixed_credit_q == FIXED_CREDITS) | (pos_credit_q == POS_CREDITS) | (desc_credit_q == DESC_CREDITS));
+  // FIXED needs no credit. The captured fields are its first 16 bytes, and
+  // the next capture waits until they have been taken.
+  assign size_block = size_here & !drop_q & (fixed_first_q | (pos_credit_q == POS_CREDITS) | (desc_credit_q == DESC_CREDITS));
   assign mate_block = mate_here & !drop_q & (mate_credit_q == MATE_CREDITS);
 
   // Advance the beat pipeline
@@ -264,12 +258,8 @@ module rfd_header (
 
   always @(posedge core_clk) begin
     if (size_event) begin
-      size_q <= fields[31:0];
-      ref_q <= fields[39:32];
+      fixed_q <= {fields[191:96], fields[63:0]};
       pos_q <= fields[95:64];
-      name_q <= fields[103:96];
-      cigar_q <= fields[143:128];
-      bases_q <= fields[191:160];
       pos_write_q <= (fields[31:5] != 27'd0);
     end
     if (mate_event_now) begin
@@ -277,22 +267,28 @@ module rfd_header (
     end
   end
 
+  // Name the captured fields
+  assign size = fixed_q[31:0];
+  assign name = fixed_q[71:64];
+  assign cigar = fixed_q[111:96];
+  assign bases = fixed_q[159:128];
+
   // Sum the section lengths
   always @(posedge core_clk) begin
     if (pos_event_q) begin
-      sum_bases_q <= {1'b0, bases_q} + {2'd0, bases_q[31:1]} + {32'd0, bases_q[0]};
-      sum_rest_q <= {3'd0, size_q} - {27'd0, name_q} - {17'd0, cigar_q, 2'd0} - 35'd32;
+      sum_bases_q <= {1'b0, bases} + {2'd0, bases[31:1]} + {32'd0, bases[0]};
+      sum_rest_q <= {3'd0, size} - {27'd0, name} - {17'd0, cigar, 2'd0} - 35'd32;
     end
   end
 
   // Take the tags length and push the descriptor
   // The captured fields still hold this record, because byte 23 of the next
   // record is at least two beats later.
-  assign seq_length = {1'b0, bases_q[31:1]} + {31'd0, bases_q[0]};
+  assign seq_length = {1'b0, bases[31:1]} + {31'd0, bases[0]};
   assign tags_long = sum_rest_q - {2'd0, sum_bases_q};
-  assign bad = (size_q[31:5] == 27'd0) | tags_long[34];
+  assign bad = (size[31:5] == 27'd0) | tags_long[34];
   assign desc_push = sum_valid_q & !drop_q;
-  assign desc_entry = {bad, name_q, cigar_q, 2'd0, seq_length, bases_q, tags_long[33:0]};
+  assign desc_entry = {bad, name, cigar, 2'd0, seq_length, bases, tags_long[33:0]};
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -314,7 +310,8 @@ module rfd_header (
     .pop(desc_pop),
     .head_valid(desc_valid),
     .head_data(desc_head),
-    .empty(desc_empty)
+    .empty(desc_empty),
+    .full()
   );
 
   // Flag a record cut before its descriptor
@@ -337,60 +334,43 @@ module rfd_header (
     end
   end
 
-  // Queue the FIXED entries
-  rfd_header_queue #(
-    .WIDTH(160),
-    .DEPTH(2)
-  ) u_fixed_queue (
-    .core_clk(core_clk),
-    .rst_n(rst_n),
-    .clear(drop_q),
-    .push(size_event),
-    .push_data({fields[191:96], fields[63:0]}),
-    .pop(fixed_pop),
-    .head_valid(fixed_head_valid),
-    .head_data(fixed_head),
-    .empty(fixed_empty)
-  );
-
   // Send FIXED as 16 bytes, then 4
-  assign fixed_take = fixed_valid_q & app_ready;
-  assign fixed_load = !fixed_valid_q | app_ready;
-  assign fixed_pop = fixed_load & fixed_head_valid & fixed_second_q & !drop_q;
+  // The 16 bytes go straight from the captured fields. The last 4 move aside
+  // when the first part is taken, which frees the fields for the next record,
+  // and they go ahead of that record's first part.
+  assign fixed_take = (fixed_first_q | fixed_second_q) & app_ready;
 
   always @(posedge core_clk) begin
     if (!rst_n | drop_q) begin
-      fixed_valid_q <= 1'b0;
+      fixed_first_q <= 1'b0;
       fixed_second_q <= 1'b0;
-    end else if (fixed_load) begin
-      fixed_valid_q <= fixed_head_valid;
-      if (fixed_head_valid) begin
-        fixed_second_q <= !fixed_second_q;
+    end else begin
+      if (size_event) begin
+        fixed_first_q <= 1'b1;
+      end else if (fixed_take & !fixed_second_q) begin
+        fixed_first_q <= 1'b0;
+      end
+      if (fixed_take & !fixed_second_q) begin
+        fixed_second_q <= 1'b1;
+      end else if (fixed_take) begin
+        fixed_second_q <= 1'b0;
       end
     end
   end
 
   always @(posedge core_clk) begin
-    if (fixed_load & fixed_head_valid) begin
-      if (fixed_second_q) begin
-        fixed_data_q <= {96'd0, fixed_head[159:128]};
-        fixed_count_q <= 5'd4;
-      end else begin
-        fixed_data_q <= fixed_head[127:0];
-        fixed_count_q <= 5'd16;
-      end
+    if (fixed_take & !fixed_second_q) begin
+      fixed_second_data_q <= bases;
     end
   end
 
   // Count room in every result queue
   always @(posedge core_clk) begin
     if (!rst_n | release_batch) begin
-      fixed_credit_q <= 3'd0;
       pos_credit_q <= 3'd0;
       desc_credit_q <= 3'd0;
       mate_credit_q <= 3'd0;
     end else begin
-      fixed_credit_q <= fixed_credit_q + {2'd0, size_event} - {2'd0, fixed_take & (fixed_count_q == 5'd4)};
       pos_credit_q <= pos_credit_q + {2'd0, size_event} - {2'd0, pos_release};
       desc_credit_q <= desc_credit_q + {2'd0, size_event} - {2'd0, desc_pop & (desc_credit_q != 3'd0)};
       mate_credit_q <= mate_credit_q + {2'd0, mate_event_now} - {2'd0, mate_release};
@@ -402,7 +382,7 @@ module rfd_header (
     if (!rst_n | release_batch) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= ended_q & !pos_event_q & !sum_valid_q & !mate_event_q & fixed_empty & !fixed_valid_q;
+      done_q <= ended_q & !pos_event_q & !sum_valid_q & !mate_event_q & !fixed_first_q & !fixed_second_q;
     end
   end
 
@@ -418,13 +398,13 @@ module rfd_header (
   assign desc_qual = desc_head[65:34];
   assign desc_tags = desc_head[33:0];
 
-  assign fixed_valid = fixed_valid_q & app_ready;
-  assign fixed_data = fixed_data_q;
-  assign fixed_count = fixed_count_q;
+  assign fixed_valid = fixed_take;
+  assign fixed_data = fixed_second_q ? {96'd0, fixed_second_data_q} : fixed_q[127:0];
+  assign fixed_count = fixed_second_q ? 5'd4 : 5'd16;
 
   assign pos_event = pos_event_q;
   assign pos_write = pos_write_q;
-  assign pos_ref = ref_q;
+  assign pos_ref = fixed_q[39:32];
   assign pos_value = pos_q;
 
   assign mate_event = mate_event_q;
@@ -436,7 +416,7 @@ module rfd_header (
 
   assign drop = drop_q;
   assign done = done_q;
-  assign idle = !in_batch_q & !ended_q & !stage1_valid_q & !stage2_valid_q & !stage3_valid_q & !pos_event_q & !sum_valid_q & !mate_event_q & fixed_empty & !fixed_valid_q & desc_empty;
+  assign idle = !in_batch_q & !ended_q & !stage1_valid_q & !stage2_valid_q & !stage3_valid_q & !pos_event_q & !sum_valid_q & !mate_event_q & !fixed_first_q & !fixed_second_q & desc_empty;
   assign err_pulse = err_q;
 
 endmodule
