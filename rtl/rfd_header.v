@@ -127,14 +127,15 @@ module rfd_header (
   wire [7:0]   name;
   wire [15:0]  cigar;
   wire [31:0]  bases;
-  wire [31:0]  seq_length;
   wire [34:0]  tags_long;
   wire         bad;
   wire         desc_push;
+  wire         desc_hold;
   wire         cut_early;
-  wire [124:0] desc_entry;
-  wire [124:0] desc_head;
+  wire [90:0]  desc_entry;
+  wire [90:0]  desc_head;
   wire         desc_empty;
+  wire         desc_full;
   wire         fixed_take;
   integer      k;
 
@@ -283,24 +284,27 @@ module rfd_header (
 
   // Take the tags length and push the descriptor
   // The captured fields still hold this record, because byte 23 of the next
-  // record is at least two beats later.
-  assign seq_length = {1'b0, bases[31:1]} + {31'd0, bases[0]};
+  // record is at least two beats later. A descriptor that finds the queue
+  // full stays in the sum stage. All four descriptor credits are taken then,
+  // so no capture can change the fields under it.
   assign tags_long = sum_rest_q - {2'd0, sum_bases_q};
   assign bad = (size[31:5] == 27'd0) | tags_long[34];
-  assign desc_push = sum_valid_q & !drop_q;
-  assign desc_entry = {bad, name, cigar, 2'd0, seq_length, bases, tags_long[33:0]};
+  assign desc_hold = sum_valid_q & desc_full & !desc_pop;
+  assign desc_push = sum_valid_q & !desc_hold & !drop_q;
+  assign desc_entry = {bad, name, cigar, bases, tags_long[33:0]};
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
     end else begin
-      sum_valid_q <= pos_event_q;
+      sum_valid_q <= pos_event_q | (desc_hold & !drop_q);
     end
   end
 
+  // Queue the descriptors without the SEQ length, which follows from l_seq
   rfd_header_queue #(
-    .WIDTH(125),
-    .DEPTH(4)
+    .WIDTH(91),
+    .DEPTH(3)
   ) u_desc_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -311,7 +315,7 @@ module rfd_header (
     .head_valid(desc_valid),
     .head_data(desc_head),
     .empty(desc_empty),
-    .full()
+    .full(desc_full)
   );
 
   // Flag a record cut before its descriptor
@@ -391,10 +395,10 @@ module rfd_header (
   assign out_bytes = stage3_bytes_q;
   assign out_last = stage3_last_q;
 
-  assign desc_bad = desc_head[124];
-  assign desc_name = desc_head[123:116];
-  assign desc_cigar = desc_head[115:98];
-  assign desc_seq = desc_head[97:66];
+  assign desc_bad = desc_head[90];
+  assign desc_name = desc_head[89:82];
+  assign desc_cigar = {desc_head[81:66], 2'd0};
+  assign desc_seq = {1'b0, desc_head[65:35]} + {31'd0, desc_head[34]};
   assign desc_qual = desc_head[65:34];
   assign desc_tags = desc_head[33:0];
 
