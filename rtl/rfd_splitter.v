@@ -21,14 +21,6 @@ module rfd_splitter (
   output         idle
 );
 
-  reg          out_valid_q;
-  reg  [127:0] out_data_q;
-  reg  [4:0]   out_bytes_q;
-  reg          out_last_q;
-  reg          out_start_q;
-  reg  [3:0]   out_offset_q;
-  reg          out_trunc_q;
-
   // Distance from the next beat to the next record start
   reg  [32:0]  gap_q;
   reg          near_q;
@@ -49,8 +41,11 @@ module rfd_splitter (
   reg          trunc;
   integer      i;
 
-  assign in_ready = !out_valid_q | out_ready;
-  assign take = in_valid & in_ready;
+  // Pass the beat straight on
+  // The start, offset and cut marks take a few gates from the chain state and
+  // the byte count, so the beat needs no register stage before the header.
+  assign in_ready = out_ready;
+  assign take = in_valid & out_ready;
 
   // Normalize the byte count
   assign bytes = in_last ? in_bytes : 5'd16;
@@ -106,26 +101,6 @@ module rfd_splitter (
     end
   end
 
-  // Register the output beat
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (in_ready) begin
-      out_valid_q <= in_valid;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (take) begin
-      out_data_q <= in_data;
-      out_bytes_q <= bytes;
-      out_last_q <= in_last;
-      out_start_q <= start;
-      out_offset_q <= offset;
-      out_trunc_q <= in_last & trunc;
-    end
-  end
-
   // Follow the record chain
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -164,13 +139,13 @@ module rfd_splitter (
     end
   end
 
-  assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
-  assign out_bytes = out_bytes_q;
-  assign out_last = out_last_q;
-  assign out_start = out_start_q;
-  assign out_offset = out_offset_q;
-  assign out_trunc = out_trunc_q;
-  assign idle = !out_valid_q & near_q & (gap_q == 33'd0) & !pending_q & !drop_q;
+  assign out_valid = in_valid;
+  assign out_data = in_data;
+  assign out_bytes = bytes;
+  assign out_last = in_last;
+  assign out_start = start;
+  assign out_offset = offset;
+  assign out_trunc = in_last & trunc;
+  assign idle = near_q & (gap_q == 33'd0) & !pending_q & !drop_q;
 
 endmodule
