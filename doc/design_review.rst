@@ -13,7 +13,8 @@ the Interface page.
 Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. R11 to R13 came from the trial
 synthesis and placement and from the first mutant run, R14 to R18 from a
-second review of the plan, and R19 from the four-state reset check.
+second review of the plan, R19 from the four-state reset check, and R20
+from the flop count of the front end.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -248,3 +249,23 @@ both levels, and their figures are in the runs pages: the routed lane
        asserted no later than ``core_rst_n`` is released at power-up. The
        core side waits while the control reset is still low.
      - ``make reset-check``, order ``core_then_ctl``
+   * - R20
+     - The lane held 11,857 flops by hierarchical synthesis against the
+       8,000 of eight chains of 1,000, and the front end held 4,599 of them.
+       A FIXED queue of two 160-bit entries, four 125-bit descriptor
+       entries, four POS and three MATE entries and the splitter's output
+       register held results and beats that the credits and the stages
+       already carried. The history read data also fed the hit select and
+       the 32-bit subtract in the cycle that it left the macro.
+     - High
+     - FIXED leaves from the capture register and a 4-byte register. The
+       descriptor queue holds three 91-bit entries, the POS queue three and
+       the MATE queue one, and the stage ahead of each holds while it is
+       full. The splitter passes its beat on in the same cycle, and the
+       history read data is registered at the macro. By the same synthesis
+       the front end holds 3,543 flops and the lane 10,801, so the lane's
+       count stays open.
+     - ``make unit-front`` (minimum records at full rate, every start
+       offset, random stalls of the appends), ``make unit-lane``,
+       ``+test=workload`` and ``+test=backpressure``. No run has filled the
+       descriptor or POS queue yet, so those two holds are not covered.

@@ -66,8 +66,9 @@ the ingest link enters, to its east edge, where the drain port leaves.
    * - ``u_splitter``
      - ``rfd_splitter``
      - Reads the 4-byte ``block_size`` of each record, which can straddle two
-       beats, and marks the next record boundary. It holds one beat of
-       lookahead.
+       beats, and marks the next record boundary on the beat as it passes to
+       the header. It keeps the first bytes of a straddling ``block_size``
+       and no beat.
    * - ``u_header``
      - ``rfd_header``
      - Collects the 32 bytes of fixed fields after ``block_size``, computes
@@ -77,7 +78,8 @@ the ingest link enters, to its east edge, where the drain port leaves.
    * - ``u_delta``
      - ``rfd_delta``
      - Reads the history SRAM (``u_history``) at ``refID`` modulo 256,
-       forms the POS and MATE varints and writes ``pos`` back
+       registers the read data at the macro, forms the POS and MATE varints
+       and writes ``pos`` back
    * - ``u_walker``
      - ``rfd_walker``
      - Steps through the read name, CIGAR, packed bases, qualities and
@@ -130,6 +132,47 @@ up to 15 bytes, and 15 + 20 bytes would overflow its 32. FIXED is appended
 instead in two cycles of 16 and 4 bytes. A record has at least 36 bytes,
 more than two beats, which leaves room for both appends.
 
+Header results
+~~~~~~~~~~~~~~
+
+The header captures record bytes 0 to 23 in the cycle that takes the beat
+holding byte 23, and bytes 24 to 35 in the cycle that takes the beat holding
+byte 35. The captured bytes 0 to 7 and 12 to 23 are the FIXED bytes, and the
+first 16 of them are appended straight from the capture register. When that
+append is taken, the last 4 move to a register of their own and go out in a
+later cycle, ahead of the next record's FIXED bytes. The other results wait
+in short queues.
+
+.. list-table:: Header results
+   :header-rows: 1
+
+   * - Result
+     - Held in
+     - Credits
+   * - FIXED
+     - The capture register, then a 4-byte register
+     - None
+   * - Descriptor
+     - 3 queue entries of 91 bits and the sum stage
+     - 4, returned when the walker pops the descriptor
+   * - POS
+     - 3 queue entries of 43 bits and the last stage of the delta coder
+     - 4, returned when the scatter takes the POS bytes
+   * - MATE
+     - 1 queue entry of 108 bits and the last stage of the delta coder
+     - 2, returned when the scatter takes the MATE bytes
+
+A credit is taken when a record's fields are captured, and a beat that would
+capture fields waits while a credit it needs is used up, or while the first
+16 FIXED bytes of the last record have not been taken. The stage just
+ahead of each queue holds its result while the queue is full. Every credit
+is taken then, so no later record is behind that stage and the header keeps
+the fields that it reads. The earlier stages of the delta coder cannot
+hold, because the history read data is there for one cycle only. A
+descriptor keeps ``l_seq`` in place of the SEQ length, which is formed as
+(``l_seq`` + 1) / 2 at the queue head. Captures are at least two cycles apart, and in a lane
+that neither the walker nor the scatter stalls, no capture waits on a credit.
+
 Boundary step
 ~~~~~~~~~~~~~
 
@@ -160,9 +203,11 @@ The history SRAM has 256 entries of 32 bits per lane. It is single-ported,
 and a record's read and write take separate cycles. Its contents are
 undefined after reset and after MBIST, and a valid bit per entry, cleared by
 reset, by MBIST and by a batch end that carries the error flag, makes the first record of a reference code against 0.
-When a record reads the entry that the previous record has not yet written,
-it takes the forwarded value instead. Which records write the history is
-given in Interface, Field streams.
+A record's write follows its read by one cycle and does not wait for the
+read data, which is registered at the macro before the subtract. Records are
+captured at least two cycles apart, so the next record's read comes after
+the write and sees the new entry, and no value is forwarded. Which records
+write the history is given in Interface, Field streams.
 
 Malformed records
 ~~~~~~~~~~~~~~~~~
