@@ -13,7 +13,8 @@ the Interface page.
 Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. R11 to R13 came from the trial
 synthesis and placement and from the first mutant run, R14 to R18 from a
-second review of the plan, and R19 from the four-state reset check.
+second review of the plan, R19 from the four-state reset check, and R20 on
+from the flop count of the back end.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -248,3 +249,16 @@ both levels, and their figures are in the runs pages: the routed lane
        asserted no later than ``core_rst_n`` is released at power-up. The
        core side waits while the control reset is still low.
      - ``make reset-check``, order ``core_then_ctl``
+   * - R20
+     - A word pushed into an empty write queue waited one cycle in its entry
+       before it could issue, and one more as the head during its write, so
+       each bank needed 5 entries of 136 bits. The four queues held 2,720
+       of the lane's 11,737 flops in a flat Yosys synthesis.
+     - Medium
+     - A word pushed while no entry waits is issued in the same cycle and
+       lands at the head, so the queue is 4 entries deep (544 flops fewer).
+       The push joins the issue decision at its last gate, behind the read
+       claim, so the longest path through it is unchanged.
+     - ``+test=workload`` (cycles per record), ``+test=edge``, and the
+       sustained and minimum phases of the back-end unit testbench, which
+       fail on any stall beyond the rule

@@ -206,10 +206,36 @@ Write queue and read priority
 
 Reads win a bank, because the drain latency is fixed. A write that loses
 waits in the write queue and goes to its bank in a later cycle. Ingest
-stalls only when a stream is full or the write queue is full. The queue is
-sized so that the workload run sees no stall beyond the throughput rule. A
-word becomes readable, and its ``avail`` bit rises, only once it has been
+stalls only when a stream is full or the write queue is full. A word
+becomes readable, and its ``avail`` bit rises, only once it has been
 written to its bank.
+
+Each bank has its own write queue, with one push port for the header
+streams (0 to 2) and one for the walker streams (3 to 7). The scatter offers
+a bank at most one word of each group in a cycle.
+
+.. list-table:: Write queue of a bank
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Depth
+     - 4 entries of a 128-bit word and its 8-bit address
+   * - Ready for a header stream
+     - 2 entries free in the next cycle
+   * - Ready for a walker stream
+     - 1 entry free in the next cycle
+
+The head entry drives the macro data pins in its write cycle and leaves the
+queue at the end of it. When no entry waits behind the head, a word pushed
+in a cycle is issued to the bank command register in that same cycle. It
+lands at the head and is written in the next cycle, so it holds its entry
+for one cycle only. A word that finds an entry waiting goes behind it, and
+words are issued in the order they were pushed.
+
+The depth is the least that keeps the workload free of stalls beyond the
+throughput rule. With three entries, the sustained workload of the back-end
+unit testbench stalls for one or two cycles in about 4,700.
 
 Batch ends
 ~~~~~~~~~~

@@ -36,23 +36,30 @@ module rfd_bank_queue #(
   reg  [2:0]   used;
   reg          writing;
   reg          enable_q;
-  reg          write_q;
   reg  [7:0]   address_q;
 
+  wire         waiting_valid;
+  wire [7:0]   waiting_address;
   wire         candidate_valid;
   wire [7:0]   candidate_address;
   wire [2:0]   used_after_pop;
   wire [2:0]   walker_position;
   wire [2:0]   used_next;
-  wire         writing_next;
   wire [3:0]   free_next;
 
   integer j;
 
-  // The head entry drives the macro data pins during its write cycle, so the candidate
+  // The head entry drives the macro data pins during its write cycle, so the entry
   // behind it is the next one to issue.
-  assign candidate_valid = writing ? (used >= 3'd2) : (used >= 3'd1);
-  assign candidate_address = writing ? entry_address[1] : entry_address[0];
+  assign waiting_valid = writing ? (used >= 3'd2) : (used >= 3'd1);
+  assign waiting_address = writing ? entry_address[1] : entry_address[0];
+
+  // Issue a word pushed this cycle when no entry waits. It lands at the head, where it
+  // drives the data pins in the next cycle, so it holds an entry for one cycle only.
+  assign candidate_valid = waiting_valid | header_push | walker_push;
+  assign candidate_address = waiting_valid ? waiting_address :
+                             header_push ? header_address :
+                             walker_address;
 
   // Reads win the bank
   assign write_issue = ~clear & ~read_claim & candidate_valid;
@@ -62,14 +69,14 @@ module rfd_bank_queue #(
   assign write_slot = {candidate_address[1:0], BANK - candidate_address[6:5]};
 
   // Occupancy. Both ports can push in one cycle, so a header stream is ready only while two
-  // entries are free, and a walker stream while one is.
+  // entries are free, and a walker stream while one is. An issue frees its entry for the
+  // next cycle, and it enters last because it waits for the read claim.
   assign used_after_pop = used - {2'd0, writing};
   assign walker_position = used_after_pop + {2'd0, header_push};
   assign used_next = walker_position + {2'd0, walker_push};
-  assign writing_next = write_issue;
-  assign free_next = DEPTH - {1'b0, used_next} + {3'd0, writing_next};
-  assign header_space = ~clear & (free_next >= 4'd2);
-  assign walker_space = ~clear & (free_next >= 4'd1);
+  assign free_next = DEPTH - {1'b0, used_next};
+  assign header_space = ~clear & ((free_next >= 4'd2) | (write_issue & (free_next >= 4'd1)));
+  assign walker_space = ~clear & ((free_next >= 4'd1) | write_issue);
 
   // Shift on the pop, then append the header word and the walker word
   always @(posedge core_clk) begin
@@ -94,25 +101,23 @@ module rfd_bank_queue #(
       writing <= 1'b0;
     end else begin
       used <= used_next;
-      writing <= writing_next;
+      writing <= write_issue;
     end
   end
 
-  // Bank command register
+  // Bank command register, with the write flag in the queue state
   always @(posedge core_clk) begin
     if (!rst_n || clear) begin
       enable_q <= 1'b0;
-      write_q <= 1'b0;
       address_q <= 8'd0;
     end else begin
       enable_q <= read_claim | write_issue;
-      write_q <= write_issue;
       address_q <= read_claim ? read_address : candidate_address;
     end
   end
 
   assign command_enable = enable_q;
-  assign command_write = write_q;
+  assign command_write = writing;
   assign command_address = address_q;
   assign write_data = entry_data[0];
   assign empty = (used == 3'd0);

@@ -32,7 +32,7 @@ module rfd_banks (
   output [7:0]    bist_fail
 );
 
-  localparam WRITE_DEPTH = 5;
+  localparam WRITE_DEPTH = 4;
 
   // Stream side
   wire [7:0]   accept;
