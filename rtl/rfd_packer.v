@@ -29,9 +29,9 @@ module rfd_packer (
   reg  [127:0] slot0_data;
   reg  [127:0] slot1_data;
   reg  [127:0] slot2_data;
-  reg  [4:0]   slot0_count;
-  reg  [4:0]   slot1_count;
-  reg  [4:0]   slot2_count;
+  reg  [3:0]   slot0_count;
+  reg  [3:0]   slot1_count;
+  reg  [3:0]   slot2_count;
   reg          slot0_end;
   reg          slot1_end;
   reg          slot2_end;
@@ -67,9 +67,9 @@ module rfd_packer (
   wire [127:0] slot1_next;
   wire [127:0] slot2_next;
 
-  reg  [4:0]   slot0_count_next;
-  reg  [4:0]   slot1_count_next;
-  reg  [4:0]   slot2_count_next;
+  reg  [3:0]   slot0_count_next;
+  reg  [3:0]   slot1_count_next;
+  reg  [3:0]   slot2_count_next;
   reg          slot0_end_next;
   reg          slot1_end_next;
   reg          slot2_end_next;
@@ -134,6 +134,8 @@ module rfd_packer (
   endgenerate
 
   // Close the open slot, then the spill slot
+  // A slot keeps its byte count only for an end, which holds 0 to 15 bytes. Any other
+  // closed slot is a full word.
   always @* begin
     slot0_count_next = head_pop ? slot1_count : slot0_count;
     slot1_count_next = head_pop ? slot2_count : slot1_count;
@@ -148,17 +150,17 @@ module rfd_packer (
     if (wraps || batch_end) begin
       case (open_slot)
         2'd0: begin
-          slot0_count_next = wraps ? 5'd16 : total;
+          slot0_count_next = remainder;
           slot0_end_next = ~wraps;
           slot0_error_next = batch_error;
         end
         2'd1: begin
-          slot1_count_next = wraps ? 5'd16 : total;
+          slot1_count_next = remainder;
           slot1_end_next = ~wraps;
           slot1_error_next = batch_error;
         end
         2'd2: begin
-          slot2_count_next = wraps ? 5'd16 : total;
+          slot2_count_next = remainder;
           slot2_end_next = ~wraps;
           slot2_error_next = batch_error;
         end
@@ -170,12 +172,12 @@ module rfd_packer (
     if (wraps && batch_end) begin
       case (spill_slot)
         2'd1: begin
-          slot1_count_next = {1'b0, remainder};
+          slot1_count_next = remainder;
           slot1_end_next = 1'b1;
           slot1_error_next = batch_error;
         end
         2'd2: begin
-          slot2_count_next = {1'b0, remainder};
+          slot2_count_next = remainder;
           slot2_end_next = 1'b1;
           slot2_error_next = batch_error;
         end
@@ -210,9 +212,9 @@ module rfd_packer (
     if (!rst_n) begin
       closed <= 2'd0;
       fill <= 4'd0;
-      slot0_count <= 5'd0;
-      slot1_count <= 5'd0;
-      slot2_count <= 5'd0;
+      slot0_count <= 4'd0;
+      slot1_count <= 4'd0;
+      slot2_count <= 4'd0;
       slot0_end <= 1'b0;
       slot1_end <= 1'b0;
       slot2_end <= 1'b0;
@@ -231,13 +233,13 @@ module rfd_packer (
   // Head slot
   assign head_valid = (closed != 2'd0);
   assign head_data = slot0_data;
-  assign head_count = slot0_count;
+  assign head_count = slot0_end ? {1'b0, slot0_count} : 5'd16;
   assign head_end = slot0_end;
   assign head_error = slot0_error;
 
   // Look one cycle ahead
   assign next_head_valid = (closed_next != 2'd0);
-  assign next_head_word = next_head_valid & ~(slot0_end_next & (slot0_count_next == 5'd0));
+  assign next_head_word = next_head_valid & ~(slot0_end_next & (slot0_count_next == 4'd0));
   assign next_space = (closed_next <= 2'd1);
   assign next_urgent = (closed_next >= 2'd2);
   assign next_empty = (closed_next == 2'd0) & (fill_next == 4'd0);
