@@ -262,3 +262,15 @@ both levels, and their figures are in the runs pages: the routed lane
      - ``+test=workload`` (cycles per record), ``+test=edge``, and the
        sustained and minimum phases of the back-end unit testbench, which
        fail on any stall beyond the rule
+   * - R21
+     - Each packer slot and each batch-end entry kept a 5-bit count for 16
+       bytes that an end never holds, and each end entry kept an 8-bit word
+       index and a 3-bit count of held ends beside its head and tail
+       pointers.
+     - Low
+     - A slot keeps 4 bits, read only behind an end, and a full word reports
+       16. An end entry keeps a 7-bit index, because an end lies at most 127
+       words ahead of the read pointer, and a 4-bit count. The queue keeps a
+       full flag in place of its count (104 flops fewer in all).
+     - ``+test=edge`` (streams ending on a word boundary), and the
+       boundary and ends phases of the back-end unit testbench

@@ -244,7 +244,9 @@ At the end of a batch (``ing_last``) the partial word of each stream is
 written, and ingest is held during that flush. A bank word holds 128 data
 bits with no spare bits, which leaves no room for the byte count and the
 batch-end flag. Each stream instead keeps a batch-end queue of four entries,
-each holding a word index and a byte count from 0 to 16. Each ``ing_last``
+each holding a word index and a byte count from 0 to 15. A stream whose
+bytes end exactly on a word boundary writes that word as a full word and
+takes a zero-byte end, so an end never holds 16 bytes. Each ``ing_last``
 adds an entry to all eight queues, with a count of 0 for a stream that has
 no pending bytes. The coder thus sees the end of each batch in each column.
 The read port takes the count and the batch-end flag from the head of the

@@ -128,7 +128,7 @@ module rfd_banks (
         .clear(bist_active),
         .accept_word(accept_word[s]),
         .accept_end(accept_end[s]),
-        .accept_count(wq_count[5*s+4:5*s]),
+        .accept_count(wq_count[5*s+3:5*s]),
         .accept_error(wq_error[s]),
         .read_word(read_word[s]),
         .read_end(read_end[s]),

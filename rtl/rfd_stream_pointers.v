@@ -8,7 +8,7 @@ module rfd_stream_pointers #(
 
   input        accept_word,
   input        accept_end,
-  input  [4:0] accept_count,
+  input  [3:0] accept_count,
   input        accept_error,
 
   input        read_word,
@@ -32,15 +32,17 @@ module rfd_stream_pointers #(
   reg  [7:0] read_index;
   reg  [7:0] written_index;
   reg  [15:0] written_mask;
-  reg  [7:0] end_word [0:3];
-  reg  [4:0] end_bytes [0:3];
+  reg  [6:0] end_word [0:3];
+  reg  [3:0] end_bytes [0:3];
   reg        end_flag [0:3];
   reg  [1:0] end_head;
   reg  [1:0] end_tail;
-  reg  [2:0] end_used;
+  reg        end_full;
   reg        ready_q;
   reg        avail_q;
 
+  wire [2:0] end_used;
+  wire [2:0] end_used_next;
   wire [7:0] write_index_next;
   wire [7:0] occupancy_next;
   wire [7:0] in_flight_next;
@@ -106,30 +108,37 @@ module rfd_stream_pointers #(
   assign write_index_next = write_index + {7'd0, accept_word};
 
   // Batch-end queue
+  // An end lies at most 127 words ahead of the read pointer, because a stream takes a
+  // word only while it holds fewer than 128, so 7 bits of its index are enough. An end
+  // holds at most 15 bytes.
   always @(posedge core_clk) begin
     if (accept_end) begin
-      end_word[end_tail] <= write_index;
+      end_word[end_tail] <= write_index[6:0];
       end_bytes[end_tail] <= accept_count;
       end_flag[end_tail] <= accept_error;
     end
   end
 
+  // Count the held ends from the head and tail, with a flag for all four
+  assign end_used = {end_full, end_tail - end_head};
+  assign end_used_next = end_used + {2'd0, accept_end} - {2'd0, read_end};
+
   always @(posedge core_clk) begin
     if (!rst_n || clear) begin
       end_head <= 2'd0;
       end_tail <= 2'd0;
-      end_used <= 3'd0;
+      end_full <= 1'b0;
     end else begin
       end_head <= end_head + {1'b0, read_end};
       end_tail <= end_tail + {1'b0, accept_end};
-      end_used <= end_used + {2'd0, accept_end} - {2'd0, read_end};
+      end_full <= (end_used_next == 3'd4);
     end
   end
 
   // Head of the stream
   assign readable = (written_index != read_index);
-  assign end_at_head = (end_used != 3'd0) & (end_word[end_head] == read_index);
-  assign end_count = end_bytes[end_head];
+  assign end_at_head = (end_used != 3'd0) & (end_word[end_head] == read_index[6:0]);
+  assign end_count = {1'b0, end_bytes[end_head]};
   assign end_error = end_flag[end_head];
 
   // Word queue ready for the next cycle. The read of this cycle is left out of the
