@@ -77,7 +77,7 @@ module rfd_banks (
   wire [4:0]   read_count;
 
   reg          stage1_valid;
-  reg  [3:0]   stage1_select;
+  wire [3:0]   stage1_select;
   reg  [4:0]   stage1_count;
   reg          stage1_last;
   reg          stage1_error;
@@ -208,6 +208,9 @@ module rfd_banks (
 
       assign read_claim[b] = take_word & (read_bank == b);
 
+      // Take the bank of a read from its command register
+      assign stage1_select[b] = command_enable & ~command_write;
+
       rfd_bank_queue #(
         .DEPTH(WRITE_DEPTH),
         .BANK(b)
@@ -279,13 +282,11 @@ module rfd_banks (
   always @(posedge core_clk) begin
     if (!rst_n || bist_active) begin
       stage1_valid <= 1'b0;
-      stage1_select <= 4'd0;
       stage1_count <= 5'd0;
       stage1_last <= 1'b0;
       stage1_error <= 1'b0;
     end else begin
       stage1_valid <= take_word | take_zero;
-      stage1_select <= read_claim;
       stage1_count <= zero_end ? 5'd0 : read_count;
       stage1_last <= select_end;
       stage1_error <= select_end & select_error;
