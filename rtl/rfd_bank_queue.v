@@ -25,7 +25,7 @@ module rfd_bank_queue #(
 
   output         write_issue,
   output [2:0]   write_stream,
-  output [3:0]   write_slot,
+  output [2:0]   write_slot,
   output         header_space,
   output         walker_space,
   output         empty
@@ -64,9 +64,9 @@ module rfd_bank_queue #(
   // Reads win the bank
   assign write_issue = ~clear & ~read_claim & candidate_valid;
 
-  // Stream and word index modulo 16 of the issued write
+  // Stream and word index modulo 8 of the issued write
   assign write_stream = candidate_address[7:5];
-  assign write_slot = {candidate_address[1:0], BANK - candidate_address[6:5]};
+  assign write_slot = {candidate_address[0], BANK - candidate_address[6:5]};
 
   // Occupancy. Both ports can push in one cycle, so a header stream is ready only while two
   // entries are free, and a walker stream while one is. An issue frees its entry for the

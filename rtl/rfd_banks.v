@@ -47,7 +47,7 @@ module rfd_banks (
   wire [7:0]   stream_empty;
   wire [7:0]   read_word;
   wire [7:0]   read_end;
-  wire [127:0] written_set;
+  wire [63:0]  written_set;
   wire [15:0]  target_bank;
 
   // Bank side
@@ -57,7 +57,7 @@ module rfd_banks (
   wire [3:0]   read_claim;
   wire [3:0]   write_issue;
   wire [11:0]  write_stream;
-  wire [15:0]  write_slot;
+  wire [11:0]  write_slot;
   wire [511:0] read_data;
 
   // Read port
@@ -104,17 +104,17 @@ module rfd_banks (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_stream
       localparam [31:0] STREAM_NUMBER = s;
-      wire [15:0] set_from_bank [0:3];
+      wire [7:0] set_from_bank [0:3];
 
       assign accept_word[s] = accept[s] & ~(wq_end[s] & (wq_count[5*s+4:5*s] == 5'd0));
       assign target_bank[2*s+1:2*s] = write_pointer[7*s+1:7*s] + STREAM_NUMBER[1:0];
 
-      // Mark written words by index modulo 16
+      // Mark written words by index modulo 8
       for (b = 0; b < 4; b = b + 1) begin : g_mark
-        assign set_from_bank[b] = (write_issue[b] && write_stream[3*b+2:3*b] == s) ? (16'd1 << write_slot[4*b+3:4*b]) : 16'd0;
+        assign set_from_bank[b] = (write_issue[b] && write_stream[3*b+2:3*b] == s) ? (8'd1 << write_slot[3*b+2:3*b]) : 8'd0;
       end
 
-      assign written_set[16*s+15:16*s] = set_from_bank[0] | set_from_bank[1] | set_from_bank[2] | set_from_bank[3];
+      assign written_set[8*s+7:8*s] = set_from_bank[0] | set_from_bank[1] | set_from_bank[2] | set_from_bank[3];
 
       // Reads of this stream
       assign read_word[s] = take_word & (request_stream == s);
@@ -132,7 +132,7 @@ module rfd_banks (
         .accept_error(wq_error[s]),
         .read_word(read_word[s]),
         .read_end(read_end[s]),
-        .written_set(written_set[16*s+15:16*s]),
+        .written_set(written_set[8*s+7:8*s]),
         .bank_space((s < 3) ? header_space : walker_space),
         .write_pointer(write_pointer[7*s+6:7*s]),
         .read_pointer(read_pointer[7*s+6:7*s]),
@@ -232,7 +232,7 @@ module rfd_banks (
         .write_data(write_data),
         .write_issue(write_issue[b]),
         .write_stream(write_stream[3*b+2:3*b]),
-        .write_slot(write_slot[4*b+3:4*b]),
+        .write_slot(write_slot[3*b+2:3*b]),
         .header_space(header_space[b]),
         .walker_space(walker_space[b]),
         .empty(bank_empty[b])

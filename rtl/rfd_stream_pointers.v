@@ -14,7 +14,7 @@ module rfd_stream_pointers #(
   input        read_word,
   input        read_end,
 
-  input  [15:0] written_set,
+  input  [7:0] written_set,
   input  [3:0] bank_space,
 
   output [6:0] write_pointer,
@@ -31,7 +31,7 @@ module rfd_stream_pointers #(
   reg  [7:0] write_index;
   reg  [7:0] read_index;
   reg  [7:0] written_index;
-  reg  [15:0] written_mask;
+  reg  [7:0] written_mask;
   reg  [6:0] end_word [0:3];
   reg  [3:0] end_bytes [0:3];
   reg        end_flag [0:3];
@@ -47,26 +47,26 @@ module rfd_stream_pointers #(
   wire [7:0] occupancy_next;
   wire [7:0] in_flight_next;
   wire [1:0] bank_next;
-  wire [4:0] run;
-  wire [15:0] absorbed;
+  wire [3:0] run;
+  wire [7:0] absorbed;
   wire       ready_next;
 
   genvar i;
 
   // Count the written words that follow the written pointer without a gap
-  function [4:0] run_length;
-    input [15:0] bits;
-    input [3:0]  start;
+  function [3:0] run_length;
+    input [7:0] bits;
+    input [2:0] start;
     integer k;
     reg     stop;
-    reg [3:0] position;
+    reg [2:0] position;
     begin
-      run_length = 5'd0;
+      run_length = 4'd0;
       stop = 1'b0;
-      for (k = 0; k < 16; k = k + 1) begin
-        position = start + k[3:0];
+      for (k = 0; k < 8; k = k + 1) begin
+        position = start + k[2:0];
         if (!stop && bits[position]) begin
-          run_length = run_length + 5'd1;
+          run_length = run_length + 4'd1;
         end else begin
           stop = 1'b1;
         end
@@ -74,13 +74,13 @@ module rfd_stream_pointers #(
     end
   endfunction
 
-  assign run = run_length(written_mask, written_index[3:0]);
+  assign run = run_length(written_mask, written_index[2:0]);
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_absorb
-      wire [3:0] distance;
+    for (i = 0; i < 8; i = i + 1) begin : g_absorb
+      wire [2:0] distance;
 
-      assign distance = i - written_index[3:0];
+      assign distance = i - written_index[2:0];
       assign absorbed[i] = ({1'b0, distance} < run);
     end
   endgenerate
@@ -92,15 +92,15 @@ module rfd_stream_pointers #(
       write_index <= 8'd0;
       read_index <= 8'd0;
       written_index <= 8'd0;
-      written_mask <= 16'd0;
+      written_mask <= 8'd0;
     end else if (clear) begin
       read_index <= write_index;
       written_index <= write_index;
-      written_mask <= 16'd0;
+      written_mask <= 8'd0;
     end else begin
       write_index <= write_index_next;
       read_index <= read_index + {7'd0, read_word};
-      written_index <= written_index + {3'd0, run};
+      written_index <= written_index + {4'd0, run};
       written_mask <= (written_mask & ~absorbed) | written_set;
     end
   end
@@ -142,11 +142,12 @@ module rfd_stream_pointers #(
   assign end_error = end_flag[end_head];
 
   // Word queue ready for the next cycle. The read of this cycle is left out of the
-  // space checks to keep the path short.
+  // space checks to keep the path short. The written mask spans eight words, so at most
+  // eight words of a stream may be taken and not yet counted as written.
   assign occupancy_next = write_index_next - read_index;
   assign in_flight_next = write_index_next - written_index;
   assign bank_next = write_index_next[1:0] + STREAM[1:0];
-  assign ready_next = (occupancy_next < 8'd128) & (in_flight_next < 8'd16) & ((end_used + {2'd0, accept_end}) < 3'd4) & bank_space[bank_next];
+  assign ready_next = (occupancy_next < 8'd128) & (in_flight_next < 8'd8) & ((end_used + {2'd0, accept_end}) < 3'd4) & bank_space[bank_next];
 
   // Registered ready and avail
   always @(posedge core_clk) begin
