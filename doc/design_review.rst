@@ -274,3 +274,14 @@ both levels, and their figures are in the runs pages: the routed lane
        full flag in place of its count (104 flops fewer in all).
      - ``+test=edge`` (streams ending on a word boundary), and the
        boundary and ends phases of the back-end unit testbench
+   * - R22
+     - Each stream marked its written words in a 16-word mask, sized for
+       every entry of the four write queues holding one stream. A stream
+       sends at most one word a cycle, and a word waits only while reads
+       hold its bank, so the mask was twice what the workload uses.
+     - Low
+     - The mask spans eight words, and a stream is ready only while fewer
+       than eight of its words are not yet counted as written (64 flops
+       fewer). The run-length search over the mask is half as deep.
+     - ``+test=workload``, ``+test=backpressure``, and the random, full,
+       sustained and minimum phases of the back-end unit testbench

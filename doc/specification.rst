@@ -237,6 +237,14 @@ The depth is the least that keeps the workload free of stalls beyond the
 throughput rule. With three entries, the sustained workload of the back-end
 unit testbench stalls for one or two cycles in about 4,700.
 
+Writes of one stream can finish out of order, because its words go to
+different banks. Each stream marks its written words in a mask of eight
+words from its oldest unwritten word, and a word counts as readable once it
+and every earlier word are marked. A stream is therefore ready only while
+fewer than eight of its words wait to be counted as written. A word is
+written within a few cycles of its push unless reads hold its bank, so the
+window does not stall the workload.
+
 Batch ends
 ~~~~~~~~~~
 
