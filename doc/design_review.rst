@@ -13,8 +13,8 @@ the Interface page.
 Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. R11 to R13 came from the trial
 synthesis and placement and from the first mutant run, R14 to R18 from a
-second review of the plan, R19 from the four-state reset check, and R20
-from the flop count of the front end.
+second review of the plan, R19 from the four-state reset check, R20 from
+the flop count of the front end and R21 to R23 from that of the back end.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -269,3 +269,39 @@ both levels, and their figures are in the runs pages: the routed lane
        offset, random stalls of the appends), ``make unit-lane``,
        ``+test=workload`` and ``+test=backpressure``. No run has filled the
        descriptor or POS queue yet, so those two holds are not covered.
+   * - R21
+     - A word pushed into an empty write queue waited one cycle in its entry
+       before it could issue, and one more as the head during its write, so
+       each bank needed 5 entries of 136 bits. The four queues held 2,720
+       of the lane's 11,737 flops in a flat Yosys synthesis.
+     - Medium
+     - A word pushed while no entry waits is issued in the same cycle and
+       lands at the head, so the queue is 4 entries deep (544 flops fewer).
+       The push joins the issue decision at its last gate, behind the read
+       claim, so the longest path through it is unchanged.
+     - ``+test=workload`` (cycles per record), ``+test=edge``, and the
+       sustained and minimum phases of the back-end unit testbench, which
+       fail on any stall beyond the rule
+   * - R22
+     - Each packer slot and each batch-end entry kept a 5-bit count for 16
+       bytes that an end never holds, and each end entry kept an 8-bit word
+       index and a 3-bit count of held ends beside its head and tail
+       pointers.
+     - Low
+     - A slot keeps 4 bits, read only behind an end, and a full word reports
+       16. An end entry keeps a 7-bit index, because an end lies at most 127
+       words ahead of the read pointer, and a 4-bit count. The queue keeps a
+       full flag in place of its count (104 flops fewer in all).
+     - ``+test=edge`` (streams ending on a word boundary), and the
+       boundary and ends phases of the back-end unit testbench
+   * - R23
+     - Each stream marked its written words in a 16-word mask, sized for
+       every entry of the four write queues holding one stream. A stream
+       sends at most one word a cycle, and a word waits only while reads
+       hold its bank, so the mask was twice what the workload uses.
+     - Low
+     - The mask spans eight words, and a stream is ready only while fewer
+       than eight of its words are not yet counted as written (64 flops
+       fewer). The run-length search over the mask is half as deep.
+     - ``+test=workload``, ``+test=backpressure``, and the random, full,
+       sustained and minimum phases of the back-end unit testbench

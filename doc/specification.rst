@@ -251,10 +251,44 @@ Write queue and read priority
 
 Reads win a bank, because the drain latency is fixed. A write that loses
 waits in the write queue and goes to its bank in a later cycle. Ingest
-stalls only when a stream is full or the write queue is full. The queue is
-sized so that the workload run sees no stall beyond the throughput rule. A
-word becomes readable, and its ``avail`` bit rises, only once it has been
+stalls only when a stream is full or the write queue is full. A word
+becomes readable, and its ``avail`` bit rises, only once it has been
 written to its bank.
+
+Each bank has its own write queue, with one push port for the header
+streams (0 to 2) and one for the walker streams (3 to 7). The scatter offers
+a bank at most one word of each group in a cycle.
+
+.. list-table:: Write queue of a bank
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Depth
+     - 4 entries of a 128-bit word and its 8-bit address
+   * - Ready for a header stream
+     - 2 entries free in the next cycle
+   * - Ready for a walker stream
+     - 1 entry free in the next cycle
+
+The head entry drives the macro data pins in its write cycle and leaves the
+queue at the end of it. When no entry waits behind the head, a word pushed
+in a cycle is issued to the bank command register in that same cycle. It
+lands at the head and is written in the next cycle, so it holds its entry
+for one cycle only. A word that finds an entry waiting goes behind it, and
+words are issued in the order they were pushed.
+
+The depth is the least that keeps the workload free of stalls beyond the
+throughput rule. With three entries, the sustained workload of the back-end
+unit testbench stalls for one or two cycles in about 4,700.
+
+Writes of one stream can finish out of order, because its words go to
+different banks. Each stream marks its written words in a mask of eight
+words from its oldest unwritten word, and a word counts as readable once it
+and every earlier word are marked. A stream is therefore ready only while
+fewer than eight of its words wait to be counted as written. A word is
+written within a few cycles of its push unless reads hold its bank, so the
+window does not stall the workload.
 
 Batch ends
 ~~~~~~~~~~
@@ -263,7 +297,9 @@ At the end of a batch (``ing_last``) the partial word of each stream is
 written, and ingest is held during that flush. A bank word holds 128 data
 bits with no spare bits, which leaves no room for the byte count and the
 batch-end flag. Each stream instead keeps a batch-end queue of four entries,
-each holding a word index and a byte count from 0 to 16. Each ``ing_last``
+each holding a word index and a byte count from 0 to 15. A stream whose
+bytes end exactly on a word boundary writes that word as a full word and
+takes a zero-byte end, so an end never holds 16 bytes. Each ``ing_last``
 adds an entry to all eight queues, with a count of 0 for a stream that has
 no pending bytes. The coder thus sees the end of each batch in each column.
 The read port takes the count and the batch-end flag from the head of the

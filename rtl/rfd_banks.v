@@ -32,7 +32,7 @@ module rfd_banks (
   output [7:0]    bist_fail
 );
 
-  localparam WRITE_DEPTH = 5;
+  localparam WRITE_DEPTH = 4;
 
   // Stream side
   wire [7:0]   accept;
@@ -47,7 +47,7 @@ module rfd_banks (
   wire [7:0]   stream_empty;
   wire [7:0]   read_word;
   wire [7:0]   read_end;
-  wire [127:0] written_set;
+  wire [63:0]  written_set;
   wire [15:0]  target_bank;
 
   // Bank side
@@ -57,7 +57,7 @@ module rfd_banks (
   wire [3:0]   read_claim;
   wire [3:0]   write_issue;
   wire [11:0]  write_stream;
-  wire [15:0]  write_slot;
+  wire [11:0]  write_slot;
   wire [511:0] read_data;
 
   // Read port
@@ -77,7 +77,7 @@ module rfd_banks (
   wire [4:0]   read_count;
 
   reg          stage1_valid;
-  reg  [3:0]   stage1_select;
+  wire [3:0]   stage1_select;
   reg  [4:0]   stage1_count;
   reg          stage1_last;
   reg          stage1_error;
@@ -104,17 +104,17 @@ module rfd_banks (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_stream
       localparam [31:0] STREAM_NUMBER = s;
-      wire [15:0] set_from_bank [0:3];
+      wire [7:0] set_from_bank [0:3];
 
       assign accept_word[s] = accept[s] & ~(wq_end[s] & (wq_count[5*s+4:5*s] == 5'd0));
       assign target_bank[2*s+1:2*s] = write_pointer[7*s+1:7*s] + STREAM_NUMBER[1:0];
 
-      // Mark written words by index modulo 16
+      // Mark written words by index modulo 8
       for (b = 0; b < 4; b = b + 1) begin : g_mark
-        assign set_from_bank[b] = (write_issue[b] && write_stream[3*b+2:3*b] == s) ? (16'd1 << write_slot[4*b+3:4*b]) : 16'd0;
+        assign set_from_bank[b] = (write_issue[b] && write_stream[3*b+2:3*b] == s) ? (8'd1 << write_slot[3*b+2:3*b]) : 8'd0;
       end
 
-      assign written_set[16*s+15:16*s] = set_from_bank[0] | set_from_bank[1] | set_from_bank[2] | set_from_bank[3];
+      assign written_set[8*s+7:8*s] = set_from_bank[0] | set_from_bank[1] | set_from_bank[2] | set_from_bank[3];
 
       // Reads of this stream
       assign read_word[s] = take_word & (request_stream == s);
@@ -128,11 +128,11 @@ module rfd_banks (
         .clear(bist_active),
         .accept_word(accept_word[s]),
         .accept_end(accept_end[s]),
-        .accept_count(wq_count[5*s+4:5*s]),
+        .accept_count(wq_count[5*s+3:5*s]),
         .accept_error(wq_error[s]),
         .read_word(read_word[s]),
         .read_end(read_end[s]),
-        .written_set(written_set[16*s+15:16*s]),
+        .written_set(written_set[8*s+7:8*s]),
         .bank_space((s < 3) ? header_space : walker_space),
         .write_pointer(write_pointer[7*s+6:7*s]),
         .read_pointer(read_pointer[7*s+6:7*s]),
@@ -208,6 +208,9 @@ module rfd_banks (
 
       assign read_claim[b] = take_word & (read_bank == b);
 
+      // Take the bank of a read from its command register
+      assign stage1_select[b] = command_enable & ~command_write;
+
       rfd_bank_queue #(
         .DEPTH(WRITE_DEPTH),
         .BANK(b)
@@ -229,7 +232,7 @@ module rfd_banks (
         .write_data(write_data),
         .write_issue(write_issue[b]),
         .write_stream(write_stream[3*b+2:3*b]),
-        .write_slot(write_slot[4*b+3:4*b]),
+        .write_slot(write_slot[3*b+2:3*b]),
         .header_space(header_space[b]),
         .walker_space(walker_space[b]),
         .empty(bank_empty[b])
@@ -279,13 +282,11 @@ module rfd_banks (
   always @(posedge core_clk) begin
     if (!rst_n || bist_active) begin
       stage1_valid <= 1'b0;
-      stage1_select <= 4'd0;
       stage1_count <= 5'd0;
       stage1_last <= 1'b0;
       stage1_error <= 1'b0;
     end else begin
       stage1_valid <= take_word | take_zero;
-      stage1_select <= read_claim;
       stage1_count <= zero_end ? 5'd0 : read_count;
       stage1_last <= select_end;
       stage1_error <= select_end & select_error;
