@@ -126,3 +126,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - \-
      - \-
      - VDD drop 0.30% against 14.1%
+   * - Smaller lane to global route (:doc:`10_smaller_lane_global_route`)
+     - c0bc032, flow of 7e5120f
+     - tree, global route
+     - +0.03 after repair (-85.9 before)
+     - 0
+     - 7,197 and 309 buffers
+     - 0
+     - not routed
+     - 77,115 cells, 10,673 um2 after the tree
