@@ -14,20 +14,21 @@ one March C- MBIST controller for all macros. This release has six lanes
 The design is not signed off. Both levels have been taken to GDS once, and
 `signoff run` has judged the routed lane in full and the top in every group
 but DRC and LVS. What failed is listed in `signoff/pending` with its figure
-and cause, and the runs pages record each run. The RTL is not frozen: the
-lane still holds 11,858 flops against the 8,000 that eight chains of 1,000
-allow.
+and cause, and the runs pages record each run. The routed figures below come
+from the RTL of commit 7e54189. The current RTL (commit c0bc032) holds 10,086
+flops a lane against the 8,000 that eight chains of 1,000 allow, and has been
+taken through global route only (runs 10). The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, e3f802e |
-| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, e3f802e |
-| Drain latency | at most 8 cycles | 6 | bench `workload`, e3f802e |
-| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, e3f802e |
-| Line and branch coverage | at least 90% | 97.4%, 98.7% | `make coverage`, 7e54189 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 80%; lane 83.3% (open), control passed | CI dry run 457b2d7; lane sign-off 76053d7 |
+| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
+| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
+| Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
+| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
+| Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 75%; lane 83.3% (open), control passed | `make mutants-top`, c0bc032; lane sign-off 76053d7 |
 | Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open) | lane sign-off, 76053d7 |
 | Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
 | Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
@@ -38,8 +39,9 @@ allow.
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
 | SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
 | Lane utilization | 53% | 48.4% routed (open) | `make check-routed-lane`, 76053d7 |
-| Scan chains | at most 1,000 flops | 1,483 in the lane (open); all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
-| Cells | about 210,000 placed | 84,267 a routed lane, about 530,000 in all (open) | runs 06, 7e54189 |
+| Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
+| Scan shift | every chain shifts | all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
+| Cells | about 210,000 placed | 77,115 a lane after the tree, about 488,000 in all (open) | runs 10, c0bc032 |
 | Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 07 |
 
 Figures that rest on the SRAMs' typical-only views are estimates. The
