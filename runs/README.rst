@@ -126,6 +126,15 @@ estimates until a routed run with extracted parasitics replaces them.
      - \-
      - \-
      - VDD drop 0.30% against 14.1%
+   * - Lane with denser straps (:doc:`09_lane_denser_straps`)
+     - cac08e3, ECO of 78de342
+     - detailed route, stopped in the third pass
+     - +0.6 after repair at global route
+     - 0
+     - 6,553 and 355 buffers
+     - 0
+     - 8,046 router violations after the second pass
+     - 84,309 cells, 11,795 um2 after the tree
    * - Smaller lane to global route (:doc:`10_smaller_lane_global_route`)
      - c0bc032, flow of 7e5120f
      - tree, global route
