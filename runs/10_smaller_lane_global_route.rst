@@ -52,6 +52,27 @@ pool of packer slots with credits (about 8,600 flops, but about 38 gate
 levels on one path, too deep for 1.0 GHz). The chain length stays open with
 this figure.
 
+Mutants
+-------
+
+``make mutants-top`` on this RTL caught 26 of 30 mutants (86.7%) and 15 of
+20 in control logic (75%), which meets both bars. The survivors have no test
+yet that catches them:
+
+- the packers' third slot: ``spill_touch`` stuck at 0 and ``spill_slot ==
+  2'd2`` inverted (``rfd_packer.v`` line 131), ``slot2_end`` inverted (line
+  211) and the ``2'd2`` case of ``slot2_count_next`` (line 162), which no
+  top bench run reaches
+- ``~head_pop[s]`` stuck at 0 in the scatter's ``waiting`` (``rfd_scatter.v``
+  line 89)
+- bit 29 of a descriptor queue entry inverted on its write
+- ``tag_bad`` stuck at 0 in the walker's ``tag_error`` (``rfd_walker.v``
+  line 426)
+- bit 0 of the constant in the collar select ``bist_macro == 2 * b + 1``
+  (``rfd_banks.v`` line 269)
+- ``take`` stuck at 1 for the header's ``stage1_bytes_q`` (``rfd_header.v``
+  line 195), a stage that only delays the beat
+
 Not run here
 ------------
 
