@@ -38,7 +38,7 @@ taken through global route only (runs 10). The RTL is not frozen.
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -96.1 ps (func, mbist at SS); hold -41.8 ps (func, mbist at FF), -19.6 ps (shift at FF) (open) | `make flat-timing`, c8eeb6c |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
 | SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
-| Lane utilization | 53% | 48.4% routed (open) | `make check-routed-lane`, 76053d7 |
+| Lane utilization | 53% | 48.4% routed at 7e54189; 47.9% projected from placement at c0bc032 (open) | `make check-routed-lane`, 76053d7; `make check-floorplan`, c0bc032 |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
 | Cells | about 210,000 placed | 77,115 a lane after the tree, about 488,000 in all (open) | runs 10, c0bc032 |
