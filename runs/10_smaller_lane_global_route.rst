@@ -52,6 +52,16 @@ pool of packer slots with credits (about 8,600 flops, but about 38 gate
 levels on one path, too deep for 1.0 GHz). The chain length stays open with
 this figure.
 
+``make scan-shift-lane`` on the tree-stage database shifted a pattern
+through all eight chains, and every chain shifted correctly::
+
+   scan: 8 of 8 chains shift correctly, 10086 scan flops on this level
+   scan: FAIL 8 chains over the 1000 limit, longest 1261 (chains 0 1 2 3 4 5 6 7)
+
+The placed lane also projects 47.9% utilization after routing in the outline
+sized for the larger lane, against 53%, which ``make check-floorplan`` lists
+as pending until the outline is derived again.
+
 Mutants
 -------
 
