@@ -25,7 +25,16 @@ set spef $::env(RESULTS_DIR)/5_2_route.spef
 if {![file exists $spef]} {
   error "eco: $spef is missing; run the extraction first"
 }
-read_spef $spef
+# Read the parasitics into each corner
+# Read once, the SPEF reaches only the first corner, which left fast-corner
+# hold a few picoseconds off sign-off's.
+if {[info exists ::env(CORNERS)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $spef
+}
 
 proc ::rfd_eco_report {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -95,5 +104,30 @@ set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 {*}$arguments
+# Route again on a pin without access point (DRT-1231)
+# The router can stop on a net that the ECO did not touch, next to a moved
+# cell. Those nets lose their wires too, and the route runs again.
+set attempt 1
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 {*}$arguments} message]} {
+  if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set blocked 0
+  foreach token [regexp -all -inline {[^\s,:'"()]+/[^\s,:'"()]+} $message] {
+    set iterm [$block findITerm $token]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr blocked
+    }
+  }
+  if {$blocked == 0} {
+    error "eco: detailed routing failed and no net was found to free: $message"
+  }
+  puts "eco: attempt $attempt stopped on a pin without access, $blocked more nets lose their wires"
+  incr attempt
+}
 ::rfd_eco_report "after, with estimated wires on the repaired nets"
