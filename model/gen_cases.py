@@ -8,7 +8,7 @@ import sys
 
 import rfd_model
 
-CASES = ("workload", "edge", "malformed", "short")
+CASES = ("workload", "edge", "malformed", "short", "stall")
 CIGAR_OPS = "MIDNSHP=X"
 BASE_CODES = "=ACMGRSVTWYHKDBN"
 INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
@@ -279,12 +279,33 @@ def small_record(rng, name, ref_id, pos, tags=None, bases=None):
                         tags, 50, 0, ref_id, pos + 200, 250)
 
 
-FAULTS = ("cut", "count", "block_size", "tag_type", "subtype", "sections", "string")
+FAULTS = ("cut", "count", "block_size", "tag_type", "subtype", "sections", "string", "tag_type_late")
 MALFORMED_KINDS = FAULTS + ("after_good",)
 
 
-def malformed_record(rng, fault, lane, ref_id, pos, trailer=b""):
+def late_bad_tag_record(rng, name, ref_id, pos, start):
+    # Put the unknown type 32 bytes or more before the record end and follow it with
+    # filler up to the next beat, where a well-formed string tag ends the record. A walker
+    # that skipped the bad type to the next beat would find no other fault.
+    bases = rng.randint(12, 30)
+    sequence = random_bases(rng, bases)
+    qualities = random_qualities(rng, bases)
+    fields = (name, ref_id, pos, [(bases, "M")], sequence, qualities)
+    first = tag("NM", "i", 0)
+    untagged = build_record(*fields, [], 50, 0, ref_id, pos + 200, 250)
+    bad_at = start + len(untagged) + len(first)
+    beat_end = (bad_at // 16 + 1) * 16
+    if beat_end - bad_at < 3:
+        beat_end += 16
+    bad = b"XXx" + b"a" * (beat_end - bad_at - 3)
+    closing = tag("XZ", "Z", "C" * rng.randint(13, 30))
+    return build_record(*fields, [first, bad, closing], 50, 0, ref_id, pos + 200, 250)
+
+
+def malformed_record(rng, fault, lane, ref_id, pos, trailer=b"", start=0):
     name = "bad.%d.%s" % (lane, fault)
+    if fault == "tag_type_late":
+        return late_bad_tag_record(rng, name, ref_id, pos, start)
     if fault == "cut":
         return small_record(rng, name, ref_id, pos, bases=30)[:-20]
     if fault == "count":
@@ -323,7 +344,7 @@ def malformed_batch(rng, kind, lane, references, pos):
 
     # add the malformed record, then good records unless the batch end cuts it
     ref_id = references[0]
-    batch += malformed_record(rng, fault, lane, ref_id, pos[ref_id] + 1000, trailer)
+    batch += malformed_record(rng, fault, lane, ref_id, pos[ref_id] + 1000, trailer, len(batch))
     records += 1
     if fault != "cut":
         for index in range(2):
@@ -379,7 +400,78 @@ def short_lane(lane):
     return batches, records
 
 
-MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane}
+# build the stall case
+
+def tiny_record(rng, ref_id):
+    # Draw far positions, so that POS and MATE take varints of up to 5 bytes.
+    pos = rng.randint(0, 0x7FFFFFFF)
+    next_pos = rng.randint(0, 0x7FFFFFFF)
+    return build_record(None, ref_id, pos, [], "", [], [], rng.randint(0, 60), 4, ref_id, next_pos,
+                        rng.randint(-1000, 1000))
+
+
+def long_record(rng, ref_id):
+    name = random_name(rng, rng.randint(200, 255))
+    cigar = [(rng.randint(1, 20), rng.choice("MIDS")) for _ in range(rng.randint(30, 50))]
+    bases = rng.randint(300, 400)
+    text = "".join(rng.choice("ACGT") for _ in range(rng.randint(100, 150)))
+    tags = [tag("NM", "i", rng.randint(0, 20)), tag("XL", "Z", text),
+            array_tag("XB", "I", [rng.randint(0, (1 << 32) - 1) for _ in range(rng.randint(30, 40))]),
+            tag("AS", "C", rng.randint(0, 255))]
+    pos = rng.randint(0, 0x7FFFFFFF)
+    return build_record(name, ref_id, pos, cigar, random_bases(rng, bases), random_qualities(rng, bases), tags,
+                        rng.randint(0, 60), 0, ref_id, rng.randint(0, 0x7FFFFFFF), rng.randint(-1000, 1000))
+
+
+def stall_lane(lane):
+    rng = random.Random(0x53540000 + lane)
+    references = [lane, lane + 1, lane + 257]
+    batches = []
+    records = 0
+
+    # Send four small batches, which fill a held stream's batch ends
+    for index in range(4):
+        bases = rng.randint(5, 25)
+        ref_id = rng.choice(references)
+        batches.append(build_record("st%d.%d" % (lane, index), ref_id, rng.randint(0, 1 << 30), [(bases, "M")],
+                                    random_bases(rng, bases), random_qualities(rng, bases),
+                                    [tag("NM", "C", index)], 60, 0, ref_id, rng.randint(0, 1 << 30), 100))
+        records += 1
+
+    # Follow with more than two words of every stream
+    batch = b""
+    for index in range(12):
+        batch += tiny_record(rng, rng.choice(references))
+    batch += long_record(rng, rng.choice(references))
+    for index in range(12):
+        batch += tiny_record(rng, rng.choice(references))
+    batches.append(batch)
+    records += 25
+
+    # End with batches of 8 to 10 beats and a short last beat
+    for index in range(8):
+        batch = b""
+        count = 0
+        while not (113 <= len(batch) <= 160 and len(batch) % 16):
+            if len(batch) > 160:
+                batch = b""
+                count = 0
+            if rng.random() < 0.5:
+                batch += tiny_record(rng, rng.choice(references))
+            else:
+                bases = rng.randint(4, 30)
+                ref_id = rng.choice(references)
+                batch += build_record("sb%d.%d.%d" % (lane, index, count), ref_id, rng.randint(0, 1 << 30),
+                                      [(bases, "M")], random_bases(rng, bases), random_qualities(rng, bases),
+                                      [tag("AS", "C", bases)], 60, 0, ref_id, rng.randint(0, 1 << 30), 50)
+            count += 1
+        batches.append(batch)
+        records += count
+    return batches, records
+
+
+MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane,
+          "stall": stall_lane}
 
 
 def generate(directory, cases=CASES, report=True):

@@ -316,7 +316,7 @@ class GeneratedCases(unittest.TestCase):
         reasons = {"cut": "record cut by the batch end", "count": "tag runs past the record end",
                    "block_size": "block_size under 32", "tag_type": "unknown tag type",
                    "subtype": "unknown B subtype", "sections": "sections longer than the record",
-                   "string": "string without NUL before the record end"}
+                   "string": "string without NUL before the record end", "tag_type_late": "unknown tag type"}
         orders = set()
         for lane, (batches, results, info) in enumerate(self.check_case("malformed")):
             self.assertEqual(len(batches), 2 * len(gen_cases.MALFORMED_KINDS), lane)
@@ -330,7 +330,7 @@ class GeneratedCases(unittest.TestCase):
             # find every fault, once at a batch start and once after good records
             leading = sorted(result.error for result in results[0::2] if result.error_offset == 0)
             following = [result.error for result in results[0::2] if result.error_offset > 0]
-            self.assertEqual(leading, sorted(reasons.values()), lane)
+            self.assertEqual(leading, sorted(reasons[fault] for fault in gen_cases.FAULTS), lane)
             self.assertEqual(len(following), 1, lane)
             orders.add(tuple(errors + following))
 
@@ -362,6 +362,31 @@ class GeneratedCases(unittest.TestCase):
             self.assertEqual(len(batches), 2)
             for batch in batches:
                 self.assertTrue(3 <= len(records_of(batch)) <= 6)
+
+
+    def test_stall(self):
+        for lane, (batches, results, info) in enumerate(self.check_case("stall")):
+            self.assertEqual(len(batches), 13, lane)
+            self.assertTrue(all(result.error is None for result in results), lane)
+
+            # Give every stream more than two words after four batch ends
+            long_batch = results[4]
+            for k, stream in enumerate(long_batch.streams):
+                self.assertGreater(len(stream), 32, (lane, k))
+            self.assertTrue(any(len(rfd_model.varint(rfd_model.zigzag(delta))) == 5
+                                for delta in self.pos_deltas(batches)), lane)
+
+            # End with batches of 8 to 10 beats and a short last beat
+            for batch in batches[5:]:
+                self.assertTrue(113 <= len(batch) <= 160 and len(batch) % 16, (lane, len(batch)))
+
+    def pos_deltas(self, batches):
+        history = [0] * 256
+        for batch in batches:
+            for _, fields, _ in records_of(batch):
+                ref_id, pos = fields[1], fields[2]
+                yield pos - history[ref_id & 0xFF]
+                history[ref_id & 0xFF] = pos
 
 
 class Determinism(unittest.TestCase):
