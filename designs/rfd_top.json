@@ -87,7 +87,8 @@
       "+test=mbist_race",
       "+test=reset",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=stall"
     ]
   },
   "flow": {

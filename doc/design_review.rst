@@ -267,8 +267,15 @@ both levels, and their figures are in the runs pages: the routed lane
        count stays open.
      - ``make unit-front`` (minimum records at full rate, every start
        offset, random stalls of the appends), ``make unit-lane``,
-       ``+test=workload`` and ``+test=backpressure``. No run has filled the
-       descriptor or POS queue yet, so those two holds are not covered.
+       ``+test=workload``, ``+test=backpressure`` and ``+test=stall``. The
+       stall run fills the POS queue and holds two descriptors in the
+       descriptor queue, and it reaches the MATE hold. No run has reached
+       the POS or descriptor hold. The descriptor hold needs six records
+       between the walker's current record and the header's capture, about
+       200 bytes, where the header and the walker hold 8 beats. The POS
+       hold needs three records captured two cycles apart with every FIXED
+       part taken at once, and the appends stopped from the cycle after the
+       third record's first FIXED part until a fourth POS entry is formed.
    * - R21
      - A word pushed into an empty write queue waited one cycle in its entry
        before it could issue, and one more as the head during its write, so

@@ -26,6 +26,7 @@ runs = [
     "+test=reset",
     "+test=registers",
     "+test=backpressure",
+    "+test=stall",
 ]
 
 common = {

@@ -253,6 +253,10 @@ module rfd_top_tb;
   bit coder_on [PORTS];
   bit coder_shuffle;
   int blocked_stream;
+  int slow_stream;
+  int slow_gap;
+  int slow_next [PORTS];
+  int slow_left [PORTS];
   int coder_next [PORTS];
   int stream_order [LINKS][STREAMS];
   int req_hold [PORTS];
@@ -671,6 +675,12 @@ module rfd_top_tb;
     words_checked++;
   endfunction
 
+  // Space the requests of the slow stream
+  function automatic bit stream_open(int p, int s);
+    if (s == blocked_stream) return 1'b0;
+    return s != slow_stream || int'(edge_count) >= slow_next[p];
+  endfunction
+
   // Pick the next stream to request
   function automatic int choose_stream(int p);
     int l;
@@ -680,13 +690,13 @@ module rfd_top_tb;
     for (int k = 0; k < stream_total; k++) begin
       if (coder_shuffle) begin
         s = stream_order[l][k];
-        if (drn_avail[p][s] && s != blocked_stream) begin
+        if (drn_avail[p][s] && stream_open(p, s)) begin
           if (stream_inflight[p][s] < stream_inflight_limit) return s;
           return -1;
         end
       end else begin
         s = (coder_next[p] + k) % STREAMS;
-        if (drn_avail[p][s] && stream_inflight[p][s] < stream_inflight_limit && s != blocked_stream) begin
+        if (drn_avail[p][s] && stream_inflight[p][s] < stream_inflight_limit && stream_open(p, s)) begin
           coder_next[p] = (s + 1) % STREAMS;
           return s;
         end
@@ -766,6 +776,13 @@ module rfd_top_tb;
     if (s >= 0) begin
       drn_req_valid[p] = 1'b1;
       drn_req_stream[p] = 3'(s);
+      if (s == slow_stream) begin
+        slow_left[p]--;
+        if (slow_left[p] <= 0) begin
+          slow_next[p] = int'(now) + slow_gap / 2 + random_below(slow_gap);
+          slow_left[p] = 1 + random_below(4);
+        end
+      end
     end else begin
       drn_req_valid[p] = 1'b0;
     end
@@ -2205,18 +2222,20 @@ module rfd_top_tb;
     // Hold each stream in turn against the batch-end limit
     load_case("edge");
     repeat_case(2);
-    for (int s = 0; s < stream_total; s++) fill_one_stream(s, 7);
+    for (int s = 0; s < stream_total; s++) fill_one_stream(s, 7, 0);
 
     // Hold the streams that fill 128 words against the word limit
     load_case("workload");
     repeat_case(3);
-    fill_one_stream(0, 2);
-    fill_one_stream(3, 2);
-    for (int s = 5; s < stream_total; s++) fill_one_stream(s, 0);
+    fill_one_stream(0, 2, 0);
+    fill_one_stream(3, 2, 0);
+    for (int s = 5; s < stream_total; s++) fill_one_stream(s, 0, 0);
   endtask
 
-  // Drain every stream but one until the lanes stall, then drain that one
-  task automatic fill_one_stream(int held, int last_batch);
+  // Drain every stream but one until the lanes stall, then drain that one in bursts of one
+  // to four requests about release_gap cycles apart, so that the lanes stall and resume many
+  // times
+  task automatic fill_one_stream(int held, int last_batch, int release_gap);
     string what;
     int quiet;
     int waited;
@@ -2260,8 +2279,20 @@ module rfd_top_tb;
 
     // Drain the held stream
     blocked_stream = -1;
+    slow_stream = (release_gap > 0) ? held : -1;
+    slow_gap = release_gap;
     run_until_drained(40000, what);
+    slow_stream = -1;
     check_quiet(8'h00, what);
+  endtask
+
+  // Hold each stream until the long batch after four held batch ends stops the lanes,
+  // which leaves a word waiting at the held stream's head while two more fill behind it
+  task automatic run_stall();
+    int gap;
+    if (!$value$plusargs("release_gap=%d", gap)) gap = 16;
+    load_case("stall");
+    for (int s = 0; s < stream_total; s++) fill_one_stream(s, MAX_BATCHES, gap);
   endtask
 
   // Records built in the bench
@@ -2787,6 +2818,12 @@ module rfd_top_tb;
     end
     coder_shuffle = 1'b0;
     blocked_stream = -1;
+    slow_stream = -1;
+    slow_gap = 0;
+    for (int p = 0; p < port_total; p++) begin
+      slow_next[p] = 0;
+      slow_left[p] = 1;
+    end
     rsp_ignore = 1'b1;
     latency_max = 0;
     last_request_edge = 0;
@@ -2880,6 +2917,7 @@ module rfd_top_tb;
         run_backpressure();
         run_avail_only();
       end
+      "stall": run_stall();
       "avail_only": run_avail_only();
       "read_race": run_read_race();
       "reset_sequence": run_reset_sequence();
