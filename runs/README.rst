@@ -144,3 +144,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 77,115 cells, 10,673 um2 after the tree
+   * - Stall run and mutants (:doc:`11_stall_run_and_mutants`)
+     - dfaaf56
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

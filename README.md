@@ -28,7 +28,7 @@ taken through global route only (runs 10). The RTL is not frozen.
 | Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
 | MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 75%; lane 83.3% (open), control passed | `make mutants-top`, c0bc032; lane sign-off 76053d7 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open) | lane sign-off, 76053d7 |
 | Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
 | Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
