@@ -14,7 +14,8 @@ Each later change of the architecture gets the same review, and each
 finding gets a row here, from R11 on. R11 to R13 came from the trial
 synthesis and placement and from the first mutant run, R14 to R18 from a
 second review of the plan, R19 from the four-state reset check, R20 from
-the flop count of the front end and R21 to R23 from that of the back end.
+the flop count of the front end, R21 to R23 from that of the back end and
+R24 to R26 from the stall run and its mutants.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -312,3 +313,34 @@ both levels, and their figures are in the runs pages: the routed lane
        fewer). The run-length search over the mask is half as deep.
      - ``+test=workload``, ``+test=backpressure``, and the random, full,
        sustained and minimum phases of the back-end unit testbench
+   * - R24
+     - The scatter's ready is registered from the packers' next state, so
+       appends and batch ends come only while at most one slot of a packer
+       is closed, and no append shares a cycle with a batch end. The third
+       slot then never closes a word or an end, and its count, end and error
+       registers in each of the 48 packers are never used. The mutant run
+       of the stall case leaves them as survivors.
+     - Low
+     - Open. Removing that logic changes the lane's netlist, so it waits
+       for the next RTL change ahead of the freeze.
+     - ``+test=stall`` (spills into every stream's third slot); line
+       coverage shows the close and end arms unreached
+   * - R25
+     - No run holds more than two entries in the descriptor queue, and the
+       descriptor hold needs about 200 bytes between the walker and the
+       header's capture, where the two stages hold 8 beats. The third entry
+       (91 flops a lane) may never be filled from the ports.
+     - Low
+     - Open, as for R24. The third entry stays until a proof or a run shows
+       whether it can fill.
+     - ``+test=stall`` (two entries with pops)
+   * - R26
+     - Each collar keeps its own sticky fail bit, and the fail registers are
+       loaded only at the end of the MBIST run. A collar that decodes the
+       wrong macro step therefore fails the same macro and passes the same
+       run, so the MBIST result cannot show a collar's select fault.
+     - Low
+     - Open. A diagnosis of the failing step is not a requirement of the
+       Specification, so the result register is left as it is.
+     - ``+test=mbist``, ``+test=stuck``; the mutant run leaves the select
+       constant of lane 2's bank 0 high half as a survivor
