@@ -153,3 +153,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - \-
      - \-
      - \-
+   * - Smaller lane routed, timing ECO (:doc:`12_smaller_lane_routed`)
+     - c0bc032, flow of b88ad7a
+     - detailed route, ECO routing stopped in its first pass
+     - -30.1 extracted before the ECO, +5.3 estimated after
+     - 0 after the ECO's estimate
+     - -3.4 extracted, +10.0 estimated after 79 buffers
+     - 0
+     - 0 router violations before the ECO
+     - 77,494 cells, 10,705 um2

@@ -16,8 +16,10 @@ The design is not signed off. Both levels have been taken to GDS once, and
 but DRC and LVS. What failed is listed in `signoff/pending` with its figure
 and cause, and the runs pages record each run. The routed figures below come
 from the RTL of commit 7e54189. The current RTL (commit c0bc032) holds 10,086
-flops a lane against the 8,000 that eight chains of 1,000 allow, and has been
-taken through global route only (runs 10). The RTL is not frozen.
+flops a lane against the 8,000 that eight chains of 1,000 allow. Its lane has
+been routed in detail with no router violation, and its timing ECO had not
+finished routing when the run stopped (runs 12), so it has no GDS or sign-off
+run yet. The RTL is not frozen.
 
 ## Targets and results
 
@@ -29,7 +31,7 @@ taken through global route only (runs 10). The RTL is not frozen.
 | MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open) | lane sign-off, 76053d7 |
+| Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open); -30.1 ps setup, -3.4 ps hold on the smaller lane ahead of its ECO | lane sign-off, 76053d7; ECO stage, c0bc032 (runs 12) |
 | Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
 | Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
 | Lane routing and DRC | no marker beyond a stock block's | about 36,000 router markers, DRC markers in six rules (open) | lane sign-off, 76053d7 |
@@ -38,15 +40,15 @@ taken through global route only (runs 10). The RTL is not frozen.
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -96.1 ps (func, mbist at SS); hold -41.8 ps (func, mbist at FF), -19.6 ps (shift at FF) (open) | `make flat-timing`, c8eeb6c |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
 | SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
-| Lane utilization | 53% | 48.4% routed at 7e54189; 47.9% projected from placement at c0bc032 (open) | `make check-routed-lane`, 76053d7; `make check-floorplan`, c0bc032 |
+| Lane utilization | 53% | 48.4% routed at 7e54189; 45.5% for the smaller lane routed in the same outline (open) | `make check-routed-lane`, 76053d7; `make cells-lane` on the routed database, c0bc032 (runs 12) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
-| Cells | about 210,000 placed | 77,115 a lane after the tree, about 488,000 in all (open) | runs 10, c0bc032 |
+| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open) | runs 12, c0bc032 |
 | Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 07 |
 
 Figures that rest on the SRAMs' typical-only views are estimates. The
-lane's outline at 53% comes out at 327.078 x 105.3 um and the top's at
-382.078 x 687.8 um (runs 06); it has not been laid out.
+smaller lane's outline at 53% comes out at 316.71 x 102.33 um and the top's
+at 371.71 x 669.98 um (runs 12); it has not been laid out.
 
 ## Using the repository
 
