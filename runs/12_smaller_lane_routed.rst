@@ -82,6 +82,18 @@ Detailed routing of the ECO reran its first pass over the whole lane
 as long as the first pass of the full route. An ECO on this lane therefore
 costs about an hour of routing, which the next run has to plan for.
 
+Views from the routed database
+------------------------------
+
+``make abstract-lane ABSTRACT_SOURCE=5_2_route`` wrote the lane's views from
+the routed database before the ECO, one corner a session, with its
+extracted parasitics. The registers' mean clock arrival is 456.6 ps at the
+slow corner, 278.2 ps at the fast one and 342.6 ps at the typical one,
+within 4 ps of the tree-stage views of the larger lane (453.1, 277.7 and
+340.9 ps). The LEF blocks M1 to M6 and was written once, then left
+unchanged by the other two corners. The top was started on these views
+(``make grt-top``) and had not reached its tree when the run stopped.
+
 Outline at 53%
 --------------
 
@@ -96,7 +108,7 @@ stay as they are. This outline has not been laid out.
 Not run
 -------
 
-The ECO's routing to the end, filler cells, GDS, the lane's views, its
-sign-off run, ``make check-routed-lane``, ``make check-sram-lane`` and the
+The ECO's routing to the end, filler cells, GDS, the lane's views from the
+final database, its sign-off run, ``make check-routed-lane``, ``make check-sram-lane`` and the
 top on this lane. The slack after the ECO above is the resizer's estimate,
 not an extracted figure.
