@@ -77,10 +77,11 @@ this, with slack read on estimated wires for the changed nets:
    * - legalization
      - 166 new or resized cells
 
-Detailed routing of the ECO reran its first pass over the whole lane
-(``Completing 50% with 1863 violations`` after 22 minutes, 31 GB), about
-as long as the first pass of the full route. An ECO on this lane therefore
-costs about an hour of routing, which the next run has to plan for.
+Detailed routing of the ECO reran its first pass over the whole lane, in
+44 minutes and up to 33 GB, about as long as the first pass of the full
+route, and left 5,172 violations for the later passes. An ECO on this lane
+therefore costs well over an hour of routing, which the next run has to
+plan for.
 
 Views from the routed database
 ------------------------------
