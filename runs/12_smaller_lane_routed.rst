@@ -93,7 +93,8 @@ slow corner, 278.2 ps at the fast one and 342.6 ps at the typical one,
 within 4 ps of the tree-stage views of the larger lane (453.1, 277.7 and
 340.9 ps). The LEF blocks M1 to M6 and was written once, then left
 unchanged by the other two corners. The top was started on these views
-(``make grt-top``) and was placed, but had not reached global route when the run stopped.
+(``make grt-top``) and was placed, but had not reached global route when
+the run stopped.
 
 Outline at 53%
 --------------
