@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(abspath $(BUILD))/flow
 FLOW_THREADS ?= 6
 FLOW_VARIANT ?= base
+# ECO=0 leaves out the timing ECO on the routed database (flow/lib/eco.tcl)
+ECO ?= 1
 
 # Synthesis must not map to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS with '=', so only make's command line can add to it.
@@ -25,7 +27,7 @@ TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow RFD_DONT_USE='$(FLOW_DONT_USE)'
+	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow RFD_DONT_USE='$(FLOW_DONT_USE)' RFD_ECO=$(ECO)
 ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
 	WORK_HOME=$(LANE_WORK) RFD_LANE_RTL='$(LANE_RTL)'
 ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \

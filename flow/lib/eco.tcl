@@ -8,6 +8,14 @@ set setup_margin 5
 set hold_margin 10
 set slew_margin 10
 
+# The ECO can be left out (ECO=0 on make's command line)
+# The routed database then goes on to the filler cells unchanged, with the
+# timing that its extracted parasitics give.
+if {[info exists ::env(RFD_ECO)] && $::env(RFD_ECO) eq "0"} {
+  puts "eco: left out (ECO=0), the routed database goes on unchanged"
+  return
+}
+
 set block [ord::get_db_block]
 set_dont_use $::env(RFD_DONT_USE)
 
@@ -112,8 +120,19 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -v
   if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
     error "eco: detailed routing failed: $message"
   }
+  # The caught message holds only the code: the pin is named in the log
+  set text $message
+  foreach log [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] {
+    set stream [open $log]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "*DRT-1231*" $line]} {
+        append text " " $line
+      }
+    }
+    close $stream
+  }
   set blocked 0
-  foreach token [regexp -all -inline {[^\s,:'"()]+/[^\s,:'"()]+} $message] {
+  foreach token [regexp -all -inline {[^\s,:'"()]+/[^\s,:'"()]+} $text] {
     set iterm [$block findITerm $token]
     if {$iterm eq "NULL"} {
       continue
