@@ -8,12 +8,22 @@ set setup_margin 5
 set hold_margin 10
 set slew_margin 10
 
-# The ECO can be left out (ECO=0 on make's command line)
-# The routed database then goes on to the filler cells unchanged, with the
-# timing that its extracted parasitics give.
-if {[info exists ::env(RFD_ECO)] && $::env(RFD_ECO) eq "0"} {
+# Choose the kind of ECO (ECO on make's command line)
+# ECO=1 repairs slew, setup and hold with new and resized cells, and routes
+# the changed nets again. ECO=vt only swaps cells between threshold voltages:
+# an LVT, RVT and SLVT cell of one name have the same footprint and pins, so
+# every wire stands and nothing is routed again. Slew is not repaired then.
+# ECO=0 takes the routed database to the filler cells unchanged.
+set eco_mode 1
+if {[info exists ::env(RFD_ECO)]} {
+  set eco_mode $::env(RFD_ECO)
+}
+if {$eco_mode eq "0"} {
   puts "eco: left out (ECO=0), the routed database goes on unchanged"
   return
+}
+if {$eco_mode ni {1 vt}} {
+  error "eco: ECO=$eco_mode is not 0, 1 or vt"
 }
 
 set block [ord::get_db_block]
@@ -23,9 +33,13 @@ set_dont_use $::env(RFD_DONT_USE)
 # The routed database holds no global routes, and the resizer stops
 # (RSZ-0074) where it cannot follow a net's route. The nets that the repair
 # changes lose their wires and are estimated from these routes.
+# The swaps of ECO=vt go through the same incremental session, since the
+# resizer reports each swap to the global router.
 global_route
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$eco_mode eq "1"} {
+  estimate_parasitics -global_routing
+}
 
 # Read the routed parasitics
 set_propagated_clock [all_clocks]
@@ -51,6 +65,11 @@ proc ::rfd_eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 ::rfd_eco_report "before"
+
+if {$eco_mode eq "vt"} {
+  source $::env(RFD_FLOW)/lib/eco_vt.tcl
+  return
+}
 
 # Record every cell's master and place
 set before [dict create]

@@ -17,17 +17,51 @@ module fakeram_256x64 (
   string     stuck_path;
   string     own_path;
 
+  // Match the end of this instance's path against the named one
+  // A gate-level netlist names a flattened instance with one escaped
+  // identifier, such as \u_u_banks.g_bank[2].u_sram_hi.u_macro , so the
+  // named path is matched segment by segment: each segment in order, each
+  // followed by a dot, and the last one at the end of the path.
+  function automatic bit path_matches(string own, string want);
+    string clean;
+    string segment;
+    int from;
+    int found;
+    int start;
+    clean = "";
+    for (int i = 0; i < own.len(); i++) begin
+      if (own[i] != "\\" && own[i] != " ") clean = {clean, own.substr(i, i)};
+    end
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= want.len(); i++) begin
+      if (i == want.len() || want[i] == ".") begin
+        segment = want.substr(start, i - 1);
+        start = i + 1;
+        found = -1;
+        for (int j = from; j + segment.len() <= clean.len(); j++) begin
+          if (clean.substr(j, j + segment.len() - 1) == segment) begin
+            if (i == want.len() ? (j + segment.len() == clean.len())
+                                : (j + segment.len() < clean.len() && clean[j + segment.len()] == ".")) begin
+              found = j;
+              break;
+            end
+          end
+        end
+        if (found < 0) return 1'b0;
+        from = found + segment.len();
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     stuck_on = 1'b0;
     stuck_bit = 0;
     stuck_value = 0;
     own_path = $sformatf("%m");
     if ($value$plusargs("stuck_path=%s", stuck_path)) begin
-      if (stuck_path.len() <= own_path.len()) begin
-        if (own_path.substr(own_path.len() - stuck_path.len(), own_path.len() - 1) == stuck_path) begin
-          stuck_on = 1'b1;
-        end
-      end
+      stuck_on = path_matches(own_path, stuck_path);
     end
     if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
     if (!$value$plusargs("stuck_value=%d", stuck_value)) stuck_value = 0;
