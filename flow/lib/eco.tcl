@@ -33,11 +33,12 @@ set_dont_use $::env(RFD_DONT_USE)
 # The routed database holds no global routes, and the resizer stops
 # (RSZ-0074) where it cannot follow a net's route. The nets that the repair
 # changes lose their wires and are estimated from these routes.
-# The swaps of ECO=vt go through the same incremental session, since the
-# resizer reports each swap to the global router.
-global_route
-global_route -start_incremental
+# ECO=vt skips this: a swap made by the resizer in an incremental session
+# takes the wires off the cell's nets (459 nets lost theirs on the lane of
+# c0bc032), while a plain master swap keeps them.
 if {$eco_mode eq "1"} {
+  global_route
+  global_route -start_incremental
   estimate_parasitics -global_routing
 }
 
