@@ -4,8 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(abspath $(BUILD))/flow
 FLOW_THREADS ?= 6
 FLOW_VARIANT ?= base
-# ECO=0 leaves out the timing ECO on the routed database (flow/lib/eco.tcl)
-ECO ?= 1
+# The timing ECO on the routed database (flow/lib/eco.tcl): vt swaps threshold
+# voltages only and keeps every wire, 1 adds and resizes cells and routes
+# them, 0 leaves the ECO out. The lane's GDS of runs 13 was built with vt;
+# the routed ECO stopped in its third routing pass there.
+ECO ?= vt
 
 # Synthesis must not map to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS with '=', so only make's command line can add to it.

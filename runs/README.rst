@@ -162,3 +162,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations before the ECO
      - 77,494 cells, 10,705 um2
+   * - Smaller lane to GDS and sign-off (:doc:`13_lane_gds_and_signoff`)
+     - c0bc032, flow of 5b88894
+     - GDS and full sign-off (lane); detailed route stopped (top)
+     - +5.8 (sign-off, SS) after the threshold ECO; -30.1 before
+     - 0
+     - +4.9 ps (FF) after the ECO; -3.4 before
+     - 0
+     - 0 violations, LVS clean
+     - 77,494 cells, 10,705 um2, 45.5%

@@ -68,7 +68,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement in the flow; the RTL only declares the ports"
 
-# the hardened lane, by the views that the flow writes from its placed database
+# the hardened lane, by the views that the flow writes from its final database, one corner a session
 [[macro]]
 name = "rfd_lane"
 lef = "build/flow/views/rfd_lane/base/rfd_lane.lef"

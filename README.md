@@ -9,17 +9,19 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
-![Routed lane](runs/lane_routed.png)
+![Lane, final database](runs/lane_final.png)
 
-The design is not signed off. Both levels have been taken to GDS once, and
-`signoff run` has judged the routed lane in full and the top in every group
-but DRC and LVS. What failed is listed in `signoff/pending` with its figure
-and cause, and the runs pages record each run. The routed figures below come
-from the RTL of commit 7e54189. The current RTL (commit c0bc032) holds 10,086
-flops a lane against the 8,000 that eight chains of 1,000 allow. Its lane has
-been routed in detail with no router violation, and its timing ECO had not
-finished routing when the run stopped (runs 12), so it has no GDS or sign-off
-run yet. The RTL is not frozen.
+The design is not signed off. The lane of the current RTL (commit c0bc032)
+has been taken to GDS and judged in full by `signoff run` (runs 13): after a
+threshold-voltage ECO that keeps every wire, its setup and hold slack, DRC,
+LVS, routing, IR drop and gate-level simulation pass, and it misses on
+signal slew, two port registers' clock skew and clock slew at 15 pins. The
+top has been taken to GDS only with the RTL of commit 7e54189 (runs 07); on
+the current RTL it has reached global route with no overflow, and its
+detailed route has not finished (runs 13). What failed is listed in
+`signoff/pending` with its figure and cause, and the runs pages record each
+run. The current RTL holds 10,086 flops a lane against the 8,000 that eight
+chains of 1,000 allow. The RTL is not frozen.
 
 ## Targets and results
 
@@ -31,19 +33,19 @@ run yet. The RTL is not frozen.
 | MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | -29.2 ps setup (SS), -5.3 ps hold (FF) (open); -30.1 ps setup, -3.4 ps hold on the smaller lane ahead of its ECO | lane sign-off, 76053d7; ECO stage, c0bc032 (runs 12) |
-| Lane SRAM paths, func, slow corner | at least 60 ps | 188.0 ps (history read side) | `make check-sram-lane`, 76053d7 |
-| Lane IR drop | 0.5% (its share of 3%) | 0.54% VDD, 0.51% VSS (open) | lane sign-off, 76053d7 |
-| Lane routing and DRC | no marker beyond a stock block's | about 36,000 router markers, DRC markers in six rules (open) | lane sign-off, 76053d7 |
+| Lane setup and hold slack, routed, extracted | not negative | +5.8 ps setup (SS), +4.9 ps hold (FF); -30.1 ps and -3.4 ps before the ECO | lane sign-off after `ECO=vt`, 5b88894 (runs 13) |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 288.9 ps (bank 0 low read side) | `make check-sram-lane`, 5b88894 (runs 13) |
+| Lane IR drop | 0.5% (its share of 3%) | 0.32% (2.23 mV) | lane sign-off, 5b88894 (runs 13) |
+| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 5b88894 (runs 13) |
 | Top setup and hold slack, routed, with the lane's views | not negative | -31.6 ps setup (SS), -10.0 ps hold (FF) (open) | top sign-off, e3f802e |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 14.1% VDD, 14.5% VSS (open) | top sign-off, e3f802e |
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -96.1 ps (func, mbist at SS); hold -41.8 ps (func, mbist at FF), -19.6 ps (shift at FF) (open) | `make flat-timing`, c8eeb6c |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
-| SLVT share | at most 28% | 26.4% lane, 14.4% top | `make check-routed-lane`, `make check-routed-top`, 76053d7 |
-| Lane utilization | 53% | 48.4% routed at 7e54189; 45.5% for the smaller lane routed in the same outline (open) | `make check-routed-lane`, 76053d7; `make cells-lane` on the routed database, c0bc032 (runs 12) |
+| SLVT share | at most 28% | 25.7% lane, 14.4% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 76053d7 |
+| Lane utilization | 53% | 45.5% for the current lane, routed in the outline of the larger lane of 7e54189 (48.4%) (open) | `make check-routed-lane`, 5b88894 (runs 13) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane and 56 top chains shift correctly | `make scan-shift-lane`, `make scan-shift-top`, c8eeb6c |
-| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open) | runs 12, c0bc032 |
+| Scan shift | every chain shifts | all 8 lane chains of the current lane (runs 13); all 8 lane and 56 top chains of 7e54189 | `make scan-shift-lane`, 5b88894; `make scan-shift-top`, c8eeb6c |
+| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open) | lane sign-off, 5b88894 (runs 13) |
 | Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 07 |
 
 Figures that rest on the SRAMs' typical-only views are estimates. The
@@ -80,6 +82,11 @@ targets:
 | `make check-sram-lane` | setup slack of every SRAM's write and read side in func |
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at both corners |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+The timing ECO on the routed database runs ahead of the filler cells.
+`ECO=vt` (the default) swaps cells between threshold voltages, which keeps
+every wire; `ECO=1` adds and resizes cells and routes them again, and
+`ECO=0` leaves the ECO out.
 
 Each own check was seen to fail once on a bad input. The reset, routed,
 SRAM and flat timing checks keep a `-bad` target that must fail, the scan
