@@ -149,8 +149,11 @@ power comes from the testbench's workload run.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views. No synthesis or routed run has been
-made yet, and none of these views exists at this revision.
+The Makefile builds the hand-off views; they are build results and are not
+kept in the repository. The lane's views were last written from its final
+database of runs 13 (RTL of commit c0bc032, flow of commit 5b88894). The top
+of the current RTL has no routed database yet, so its LEF, Liberty, SPEF and
+GDS exist only for the RTL of commit 7e54189 (runs 07).
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +194,9 @@ An MBIST run is started and read over AXI4-Lite, and takes at most 30,000
 and the instance path of each macro are given in Interface, MBIST.
 
 All 8 x ``LANES`` + 8 scan chains (56 at six lanes) are on the south
-edge, and none is longer than 1,000 flops. ``scan_en`` is the only test
-control.
+edge. The specification allows 1,000 flops a chain; each of the lane's
+eight chains holds 1,261 at this revision (open, ``signoff/pending``).
+``scan_en`` is the only test control.
 
 Sign-off status
 ---------------
