@@ -19,9 +19,11 @@ R24 to R26 from the stall run and its mutants.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
-revision. The flow runs named for R1, R9 and R10 have reached GDS once at
-both levels, and their figures are in the runs pages: the routed lane
-(R1, R10) and the top's sign-off with its bump feeds (R9).
+revision. The flow runs named for R1, R9 and R10 have reached GDS at both
+levels on the frozen RTL of commit c0bc032, and their figures are in the
+runs pages: the routed lane and its outline at 53% (R1, R10) and the top's
+sign-off with its bump feeds and the lanes at their real positions, 0.52%
+against 2.5% (R9, runs pages, top to GDS and sign-off).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -42,7 +44,8 @@ both levels, and their figures are in the runs pages: the routed lane
        um (1 : 1.81). The trial synthesis found three times the planned logic,
        so the lane is now about 334 x 108 um and the top, at six lanes, about
        389 x 704 um (1 : 1.8). Both are derived again from the first routed
-       lane at RTL freeze.
+       lane at RTL freeze: 316.71 x 102.33 um and 371.71 x 669.98 um
+       (Specification, RTL freeze), not yet laid out.
      - ``flow/check_floorplan`` on the placed and routed lane
    * - R2
      - With ``LANES`` = 7, port 7's reset value of ``DRAIN_MAP`` named lane

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-CHOSHI-RFD (``rfd_top``) is a hard block of about 389 x 704 um in ASAP7 that takes
+CHOSHI-RFD (``rfd_top``) is a hard block in ASAP7 that takes
 alignment records from the host DMA engines on its west edge and hands field
 streams to the entropy coders on its east edge. It holds ``LANES`` copies of
 the hardened lane ``rfd_lane`` (6 in this release), a crossbar to eight drain
@@ -9,8 +9,13 @@ ports, the AXI4-Lite register file and the MBIST controller. Its ports and
 registers are defined in the Interface page, and its structure in the
 Specification.
 
-The outline is an estimate until it is derived again from the first routed
-lane at RTL freeze. The pin sides below are fixed.
+The outline derived at RTL freeze (commit c0bc032) from the routed lane at
+53% utilization is 371.71 x 669.98 um (249,038 um2), with lanes of
+316.71 x 102.33 um; it has not been laid out. The GDS of this release is
+397.47 x 715.34 um, with lanes of 342.47 x 109.89 um. The pin sides below
+are fixed: the ingest links on the west edge beside their lanes, the drain
+ports and ``core_clk`` on the east edge, and AXI4-Lite, ``ctl_clk``, the
+resets and the scan ports on the south edge.
 
 Clocks
 ------

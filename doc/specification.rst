@@ -11,13 +11,14 @@ The design has two levels. The lane ``rfd_lane`` is a hardened partition
 that is built once and placed ``LANES`` times. The top ``rfd_top`` holds the
 lanes, an 8 x 8 crossbar from the lanes' banks to eight 128-bit drain ports,
 the AXI4-Lite register file and the shared MBIST controller. ``LANES`` is the
-sizing parameter of ``rfd_top`` and is planned at 8 (see `Lane count`_).
+sizing parameter of ``rfd_top``; the plan set it at 8, and this release
+has 6 (see `Lane count`_).
 
 The ports, registers and visible behaviour are defined in the Interface
 page. This page gives the structure behind it, the timing of its paths and
-the derivation of the main sizes. Nothing has been synthesized or placed
-yet, so the figures below are planned values or estimates, and measured
-results are kept in the runs pages.
+the derivation of the main sizes. The sizing figures below are the plan's
+values or estimates from the first synthesis; measured results are kept in
+the runs pages. The RTL is frozen (see `RTL freeze`_).
 
 Clocks and modes
 ----------------
@@ -766,3 +767,62 @@ end of what the requirements accept. The total is still more than twice
 the target, and the lane's 11,310 flops exceed what eight chains of 1,000
 flops can hold, so the lane's size is open until RTL freeze (runs pages,
 lane trial synthesis).
+
+The routed lane of the frozen RTL holds 77,494 cells (runs pages, smaller
+lane routed), so six lanes and the top's own 25,245 routed cells come to
+about 490,000, and ``LANES`` stays at 6, the least that the requirements
+accept.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c0bc032. Both levels of it have been taken to
+GDS and judged in full by the sign-off command (runs pages, lane to GDS and
+sign-off, top to GDS and sign-off). The misses of those runs in timing,
+slew and the clock trees lie in the layout, its ECOs and the port budgets,
+and none of them calls for a change in the RTL.
+
+Two misses follow from the size of the RTL and stay open with the freeze:
+
+- Scan chains: a lane holds 10,086 scan flops, so its eight chains are up to
+  1,261 flops long against the 1,000 allowed. Three attempts to cut the
+  flops missed (runs pages, smaller lane global route).
+- Cell count: about 490,000 placed cells against about 210,000.
+
+The design review's R24, R25 and R26 stay open: the first two are logic
+that no run has used (the packers' third slot, the descriptor queue's third
+entry), and the third concerns diagnosis, which the requirements do not ask
+for.
+
+Outline at 53% utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the routed lane of this RTL (design review R1): 10,705 um2 of
+cells and 5,969 um2 of macros need 31,460 um2 of core for 53%. The top
+keeps its 1 : 1.80, its strips and its 4 um channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lane outline
+     - 316.71 x 102.33 um (core 314.55 x 100.17 um, 5,825 sites by 371
+       rows, 52.9%)
+   * - Top die
+     - 371.71 x 669.98 um, 249,038 um2
+   * - West edge
+     - each lane's ingest link, beside its lane
+   * - East edge
+     - the eight drain ports, grouped around the middle, and ``core_clk`` at
+       the middle
+   * - South edge
+     - AXI4-Lite, ``ctl_clk``, both resets, ``scan_en``, every ``scan_in``
+       and ``scan_out``
+   * - North edge
+     - no pins
+
+The GDS of both levels are still in the outline of the larger lane of
+commit 7e54189 (lane 342.47 x 109.89 um, top 397.47 x 715.34 um), where the
+lane is at 45.5%. The outline above has not been laid out.
+

@@ -171,3 +171,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 violations, LVS clean
      - 77,494 cells, 10,705 um2, 45.5%
+   * - Top to GDS and sign-off, flat timing (:doc:`14_top_gds_and_signoff`)
+     - c0bc032, flow of 17a5d19
+     - GDS and full sign-off (top); flat timing of both levels
+     - +6.0 (sign-off, SS) after the threshold ECO; -35.1 flat
+     - 0
+     - -5.5 ps (FF), 62 endpoints, 145 ps in all; -6.0 flat
+     - 0
+     - 0 violations, LVS clean
+     - 25,245 top cells, 3,162 um2; die 397.47 x 715.34 um

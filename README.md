@@ -9,19 +9,26 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
-![Lane, final database](runs/lane_final.png)
+The design is not signed off. Both levels of the current RTL (commit
+c0bc032) have been taken to GDS and judged in full by `signoff run`. The
+lane (runs 13) passes setup and hold after a threshold-voltage ECO that
+keeps every wire, and DRC, LVS, routing, IR drop and gate-level simulation;
+it misses on signal slew, two port registers' clock skew and clock slew at
+15 pins. The top (runs 14) passes setup (+6.0 ps), IR drop (0.52%), DRC,
+LVS, routing and gate-level simulation, and misses hold by 5.5 ps at FF on
+62 ingest inputs, signal slew on 261 pins and port register skew (63.0 ps
+against 50) at SS. Flat timing of both levels misses setup by 35.1 ps and
+hold by 6.0 ps. What failed is listed in `signoff/pending` with its figure
+and cause, and the runs pages record each run.
 
-The design is not signed off. The lane of the current RTL (commit c0bc032)
-has been taken to GDS and judged in full by `signoff run` (runs 13): after a
-threshold-voltage ECO that keeps every wire, its setup and hold slack, DRC,
-LVS, routing, IR drop and gate-level simulation pass, and it misses on
-signal slew, two port registers' clock skew and clock slew at 15 pins. The
-top has been taken to GDS only with the RTL of commit 7e54189 (runs 07); on
-the current RTL it has reached global route with no overflow, and its
-detailed route has not finished (runs 13). What failed is listed in
-`signoff/pending` with its figure and cause, and the runs pages record each
-run. The current RTL holds 10,086 flops a lane against the 8,000 that eight
-chains of 1,000 allow. The RTL is not frozen.
+The RTL is frozen at commit c0bc032 (Specification, RTL freeze). It holds
+10,086 flops a lane against the 8,000 that eight chains of 1,000 allow, and
+about 490,000 cells against about 210,000; both stay open. The outline that
+53% lane utilization gives is 371.71 x 669.98 um for the top and
+316.71 x 102.33 um for the lane, with the pin sides unchanged; it has not
+been laid out.
+
+![Top, final database](runs/top_final.png)
 
 ## Targets and results
 
@@ -37,20 +44,23 @@ chains of 1,000 allow. The RTL is not frozen.
 | Lane SRAM paths, func, slow corner | at least 60 ps | 288.9 ps (bank 0 low read side) | `make check-sram-lane`, 5b88894 (runs 13) |
 | Lane IR drop | 0.5% (its share of 3%) | 0.32% (2.23 mV) | lane sign-off, 5b88894 (runs 13) |
 | Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 5b88894 (runs 13) |
-| Top setup and hold slack, routed, with the lane's views | not negative | -31.6 ps setup (SS), -10.0 ps hold (FF) (open) | top sign-off, e3f802e |
-| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 14.1% VDD, 14.5% VSS (open) | top sign-off, e3f802e |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup -96.1 ps (func, mbist at SS); hold -41.8 ps (func, mbist at FF), -19.6 ps (shift at FF) (open) | `make flat-timing`, c8eeb6c |
-| Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, e3f802e |
-| SLVT share | at most 28% | 25.7% lane, 14.4% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 76053d7 |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | top sign-off, 17a5d19 (runs 14) |
+| Top setup and hold slack, routed, with the lane's views | not negative | +6.0 ps setup (SS); -5.5 ps hold (FF), 62 ingest inputs (open) | top sign-off after `ECO=vt`, 17a5d19 (runs 14) |
+| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.52% VDD (3.67 mV), 0.53% VSS | top sign-off, 17a5d19 (runs 14) |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`, 17a5d19 (runs 14) |
+| Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
+| SLVT share | at most 28% | 25.7% lane, 15.9% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 17a5d19 (runs 14) |
 | Lane utilization | 53% | 45.5% for the current lane, routed in the outline of the larger lane of 7e54189 (48.4%) (open) | `make check-routed-lane`, 5b88894 (runs 13) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains of the current lane (runs 13); all 8 lane and 56 top chains of 7e54189 | `make scan-shift-lane`, 5b88894; `make scan-shift-top`, c8eeb6c |
+| Scan shift | every chain shifts | all 8 lane chains and all 56 top chains of the current RTL | `make scan-shift-lane`, 5b88894 (runs 13); `make scan-shift-top`, 17a5d19 (runs 14) |
 | Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open) | lane sign-off, 5b88894 (runs 13) |
-| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 | runs 03, 07 |
+| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 (laid out); 371.71 x 669.98 um at 53% (not laid out) | runs 03, 07, 12 |
 
 Figures that rest on the SRAMs' typical-only views are estimates. The
 smaller lane's outline at 53% comes out at 316.71 x 102.33 um and the top's
 at 371.71 x 669.98 um (runs 12); it has not been laid out.
+
+![Lane, final database](runs/lane_final.png)
 
 ## Using the repository
 
@@ -66,7 +76,12 @@ benches, `signoff run --only lock,design,bench` at both levels, the mutants
 at the top, the four-state reset check (and that it fails on a bad input),
 coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
---early` at both levels. It takes about 40 minutes on 15 cores. Other
+--early` at both levels. It takes about 40 minutes on 15 cores. CI writes
+no lane views, so its early run of the top takes the lane as a black box.
+Where the lane's views exist (after `make final-lane` and its views),
+`make early-top` fails on its exceptions check: on the synthesis netlist
+the chains are not yet stitched, so `set_false_path -setup -to $scan_out`
+matches no path (runs 14). This is open. Other
 targets:
 
 | Target | What it does |
