@@ -173,9 +173,26 @@ Weaknesses found
   in a session of its own (+1.9 ps) and from sign-off's (-5.5 ps). The
   cause was not found; sign-off's figure stands.
 
+The top's routed ECO, stopped
+-----------------------------
+
+After the sign-off run, the routed ECO (``make final-top ECO=1
+FLOW_THREADS=8``, in a flow variant of its own on a copy of the routed
+database, the lane's views and GDS of the base variant) repaired the top
+on the routed parasitics: 207 buffers in 155 nets and 8 resized cells for
+slew, 2 resized cells for setup, and 99 hold buffers for the 608 hold
+endpoints that its two-corner session saw (RSZ-0064: not all within the
+margin); 1,152 cells were new or resized and 2,183 nets lost their wires.
+The incremental global route that follows, single-threaded, was still in
+its maze routing (``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::endIncremental``) after 74 minutes and was stopped, so
+that the records could land. No detailed route was started. The base
+variant's GDS and sign-off above are unchanged by it.
+
 Not run
 -------
 
-The top's routed ECO (``ECO=1``) was started in a separate flow variant
-after the sign-off run; see below for how far it got. The lane's routed
-ECO for slew and its clock tree repair were not run.
+The top's routed ECO to the end (above), the lane's routed ECO for slew,
+and a repair of either level's clock tree after routing. ``make signoff``
+from a clean checkout was not run as one command: its stages were run one
+by one on this machine (runs 12 to 14).
