@@ -82,7 +82,8 @@ nothing failed any more.
        its own run
    * - levels
      - open: the lane's own report said FAIL, since that run was made
-       before its pending rows were brought up to date
+       before its pending rows were brought up to date; after the lane's
+       run below, ``--only levels`` reads its OPEN
    * - others
      - lock, size (16,884 cells, buffers and ties aside), placement,
        structure, design, equiv, parasitics, corners, crossings, grid,
@@ -93,6 +94,17 @@ nothing failed any more.
 The pending rows of the top's setup, IR, crossings, routing rules and the
 lane's LEF no longer hold anything and are removed; the hold, slew and
 clock rows carry the figures above.
+
+The lane's sign-off again
+-------------------------
+
+``signoff run signoff/rfd_lane.toml`` on the same lane GDS as runs 13, with
+the pending rows as they now stand, took 34 min 32 s and 11.6 GB and ended
+SIGNOFF OPEN: 25 groups passed, and only slew (181 pins, worst
+``u_banks/place7800/A`` at 0.398 ns), the clock tree (port register skew
+52.9 ps at SS, 2 of 450; clock slew 77.2 ps at TT, 15 pins) and the record
+are open. ``signoff run
+signoff/rfd_top.toml --only levels`` then reads the lane's verdict as OPEN.
 
 Own checks
 ----------
