@@ -12,7 +12,8 @@ Detailed route, ECO and GDS
 ---------------------------
 
 ``make final-top FLOW_THREADS=12`` (flow of commit 17a5d19, ``ECO=vt``)
-ran alone on the machine and resumed at detailed routing. The router's
+ran with only single-threaded checks beside it and resumed at detailed
+routing. The router's
 passes left 9,614, 1,941, 1,389, 42, 5, 1, 1 and 0 violations; the stage
 took 1 h 8 min 39 s with a peak of 18.4 GB (8.6 cores used on average).
 The whole make, extraction, ECO, fill and GDS merge with the lane's GDS
@@ -115,8 +116,10 @@ Own checks
   correctly (2,711 scan flops of the top's own); it fails on the lanes'
   1,261-flop chains against 1,000 (pending). On the top's tree-stage
   database it gave the same.
-- ``make flat-timing`` (both final netlists, each lane with its own
-  extracted parasitics, 14 to 15 min and up to 7.7 GB a run):
+- Flat timing (both final netlists, each lane with its own extracted
+  parasitics from the two sign-off runs): each mode and corner was run with
+  the command line of ``make flat-timing``, two at a time, 11 to 15 min and
+  up to 7.8 GB a run:
 
   .. list-table::
      :header-rows: 1

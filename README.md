@@ -47,7 +47,7 @@ been laid out.
 | Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | top sign-off, 17a5d19 (runs 14) |
 | Top setup and hold slack, routed, with the lane's views | not negative | +6.0 ps setup (SS); -5.5 ps hold (FF), 62 ingest inputs (open) | top sign-off after `ECO=vt`, 17a5d19 (runs 14) |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.52% VDD (3.67 mV), 0.53% VSS | top sign-off, 17a5d19 (runs 14) |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`, 17a5d19 (runs 14) |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
 | SLVT share | at most 28% | 25.7% lane, 15.9% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 17a5d19 (runs 14) |
 | Lane utilization | 53% | 45.5% for the current lane, routed in the outline of the larger lane of 7e54189 (48.4%) (open) | `make check-routed-lane`, 5b88894 (runs 13) |
