@@ -25,3 +25,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: 316.71 x 102.33 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32390
+max = 32430

@@ -96,3 +96,9 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 30000
+
+# outline frozen with the RTL: 371.71 x 669.98 um, from 53% lane utilization
+[[goal]]
+figure = "die_area_um2"
+min = 248900
+max = 249180
