@@ -59,6 +59,18 @@ if {[info exists ::env(CORNERS)]} {
   read_spef $spef
 }
 
+# Budget the ports against the routed tree
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean (at_mean_arrival). The constraints written by the earlier stages
+# keep the register chosen after the tree was built, on placement estimates;
+# on the routed top of c0bc032 its arrival lay 14 ps under the one that
+# sign-off chooses on the extracted layout, and the ECO read -16.6 ps of hold
+# where sign-off read -5.5 ps (runs 15). The constraints are read again here,
+# on the routed parasitics, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(RFD_SDC)
+set_propagated_clock [all_clocks]
+
 proc ::rfd_eco_report {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
