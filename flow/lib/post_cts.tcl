@@ -26,6 +26,13 @@ set ::clock_tree_built 1
 source $::env(RFD_SDC)
 estimate_parasitics -placement
 
+# Balance the port registers as a group, then budget the ports again
+source $::env(RFD_FLOW)/lib/port_skew.tcl
+if {[::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L] > 0} {
+  source $::env(RFD_SDC)
+  estimate_parasitics -placement
+}
+
 # Order the scan chains by clock arrival
 source $::env(RFD_FLOW)/lib/scan.tcl
 scan_reorder $::env(SCAN_CHAINS) [expr {[info exists ::env(SCAN_BLOCK)] && $::env(SCAN_BLOCK) ne "" ? 8 * [lindex $::env(SCAN_BLOCK) 1] : 0}]

@@ -96,6 +96,12 @@ puts [format "clock: lane registers %.1f ps, top core %.1f ps, top control %.1f 
   [expr {[::rfd_lane_arrival] + $lane_latency}] \
   [::rfd_mean_arrival $core_registers core_clk] [::rfd_mean_arrival $control_registers ctl_clk]]
 
+# Balance the top's own port registers as a group
+source $::env(RFD_SDC)
+estimate_parasitics -placement
+source $::env(RFD_FLOW)/lib/port_skew.tcl
+::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
+
 # Budget the ports against the balanced tree
 source $::env(RFD_SDC)
 estimate_parasitics -placement
