@@ -54,7 +54,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # Port groups
 set ingest_in [get_ports {ing_valid ing_data* ing_bytes* ing_last}]
 set ingest_out [get_ports ing_ready]
-set east_in [get_ports {drn_req_* bist_active bist_macro* bist_ce bist_we bist_addr* bist_data bist_check bist_clear ing_hold core_rst_n}]
 set east_out [get_ports {drn_rsp_* drn_avail* bist_fail* sta_*}]
 set scan_in [get_ports {scan_in* scan_en}]
 set scan_out [get_ports scan_out*]
@@ -82,20 +81,53 @@ set_load 10 [concat $east_out $scan_out]
 # - scan, from the top's south edge up to 600 um away: the top's 4000 ps,
 #   300 ps of wire, 30 ps of clock arrival
 set core [at_mean_arrival core_clk]
-set ingest_ps 505
+
+# Port budgets from the top's arrivals
+# Each budget counts from the mean clock arrival at the lane's registers. The
+# inputs' figures are the arrivals that the routed top of c0bc032 (runs 14)
+# gave at the lanes' pins, earliest at FF and latest at SS over all six lanes,
+# widened by 10 ps and rounded out to 5 ps (make lane-budgets, runs 15):
+#
+#   pins              earliest   latest   budget min   budget max
+#   ing_* inputs       -37.9     549.5       -50          560
+#   drn_req_*           42.8     709.9        30          720
+#   ing_hold            47.0     412.0        35          425
+#   core_rst_n          17.5     455.1         5          470
+#   bist_* inputs        6.0     297.5        -5          310
+#
+# The ingest data reaches a lane ahead of the lane's mean at FF, since the
+# top aligns the lanes' registers with its own at SS. The earliest arrival
+# holds in every mode. In shift the ingest inputs arrive by 4,099.5 ps, so
+# their -max is 4,110 there. Of the outputs, ing_ready has to arrive by
+# 517.0 ps for the top (5,953.2 in shift), so its -max is 495 (4,060); the
+# east outputs keep 210, under what the top needs (635 and more).
+set ingest_ps 560
 if {$mode eq "shift"} {
-  set ingest_ps 4055
+  set ingest_ps 4110
 }
+set request_in [get_ports {drn_req_*}]
+set hold_in [get_ports ing_hold]
+set reset_in [get_ports core_rst_n]
+set bist_in [get_ports {bist_active bist_macro* bist_ce bist_we bist_addr* bist_data bist_check bist_clear}]
 
 # Ingest link, west edge
 set_input_delay {*}$core -max $ingest_ps $ingest_in
-set_input_delay {*}$core -min 0 $ingest_in
-set_output_delay {*}$core -max $ingest_ps $ingest_out
+set_input_delay {*}$core -min -50 $ingest_in
+set_output_delay {*}$core -max 495 $ingest_out
 set_output_delay {*}$core -min 0 $ingest_out
+if {$mode eq "shift"} {
+  set_output_delay {*}$core -max 4060 $ingest_out
+}
 
 # Drain, MBIST, status and reset, east edge
-set_input_delay {*}$core -max 240 $east_in
-set_input_delay {*}$core -min 0 $east_in
+set_input_delay {*}$core -max 720 $request_in
+set_input_delay {*}$core -min 30 $request_in
+set_input_delay {*}$core -max 425 $hold_in
+set_input_delay {*}$core -min 35 $hold_in
+set_input_delay {*}$core -max 470 $reset_in
+set_input_delay {*}$core -min 5 $reset_in
+set_input_delay {*}$core -max 310 $bist_in
+set_input_delay {*}$core -min -5 $bist_in
 set_output_delay {*}$core -max 210 $east_out
 set_output_delay {*}$core -min 0 $east_out
 

@@ -221,3 +221,16 @@ pictures:
 	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_TSV=$(PICTURES)/rfd_top.tsv \
 		openroad -no_init -exit flow/lib/dump_placement.tcl
 	klayout -zz -r flow/lib/picture.py -rd tsv=$(PICTURES)/rfd_top.tsv -rd png=$(PICTURES)/rfd_top.png
+
+# The lane's port budgets from the routed top's arrivals at the lanes' pins,
+# one session a mode (flow/lib/lane_arrivals.tcl, scripts/lane_budgets.py)
+LANE_BUDGETS := $(FLOW_BUILD)/budgets
+.PHONY: lane-budgets
+lane-budgets:
+	@mkdir -p $(LANE_BUDGETS)
+	for mode in func mbist shift; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/lane_arrivals.tcl RUN_LOG_NAME_STEM=lane_arrivals_$$mode \
+	    ARRIVALS_MODE=$$mode ARRIVALS_FILE=$(LANE_BUDGETS)/arrivals_$$mode.txt || exit 1; \
+	done
+	$(PYTHON) scripts/lane_budgets.py func=$(LANE_BUDGETS)/arrivals_func.txt \
+	  mbist=$(LANE_BUDGETS)/arrivals_mbist.txt shift=$(LANE_BUDGETS)/arrivals_shift.txt | tee $(LANE_BUDGETS)/budgets.md

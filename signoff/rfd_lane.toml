@@ -40,116 +40,116 @@ reason = "scan chains are stitched by placement in the flow; the RTL only declar
 [[timing.port]]
 name = "ing_valid"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.505]
+input_ns = [-0.05, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_data*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.505]
+input_ns = [-0.05, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_bytes*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.505]
+input_ns = [-0.05, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_last"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.505]
+input_ns = [-0.05, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_ready"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.505]
+output_ns = [0.0, 0.495]
 load_ff = 5
 
 [[timing.port]]
 name = "ing_valid"
 modes = ["shift"]
-input_ns = [0.0, 4.055]
+input_ns = [-0.05, 4.11]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_data*"
 modes = ["shift"]
-input_ns = [0.0, 4.055]
+input_ns = [-0.05, 4.11]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_bytes*"
 modes = ["shift"]
-input_ns = [0.0, 4.055]
+input_ns = [-0.05, 4.11]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_last"
 modes = ["shift"]
-input_ns = [0.0, 4.055]
+input_ns = [-0.05, 4.11]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ing_ready"
 modes = ["shift"]
-output_ns = [0.0, 4.055]
+output_ns = [0.0, 4.06]
 load_ff = 5
 
 [[timing.port]]
 name = "ing_hold"
-input_ns = [0.0, 0.24]
+input_ns = [0.035, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.24]
+input_ns = [0.005, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drn_req_*"
-input_ns = [0.0, 0.24]
+input_ns = [0.03, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_active"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_macro*"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_ce"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_we"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_addr*"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_data"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_check"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_clear"
-input_ns = [0.0, 0.24]
+input_ns = [-0.005, 0.31]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
