@@ -22,6 +22,9 @@ set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if {[file exists $spef]} {
   read_spef $spef
   puts "abstract: parasitics from $spef"
+} elseif {[string match 5_1_grt* $::env(ABSTRACT_SOURCE)] && [grt::have_routes]} {
+  estimate_parasitics -global_routing
+  puts "abstract: parasitics estimated from the global routes"
 } else {
   estimate_parasitics -placement
   puts "abstract: parasitics estimated from placement"

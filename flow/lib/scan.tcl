@@ -278,7 +278,14 @@ proc scan_connect_blocks {master width} {
         set net [odb::dbNet_create $block "[$inst getName]_scan_out_$bit"]
         $pin connect $net
       }
-      scan_drive_port "scan_out\[[expr {$width * $index + $bit}]\]" $net [$inst getOrigin]
+      # The buffer starts beside the block's own pin. At the block's origin
+      # (the west strip) it left 349 um of unbuffered wire across each
+      # channel between the lanes, up to 1.207 ns of slew (runs 14).
+      lassign [$pin getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "scan: [$inst getName] scan_out\[$bit\] has no pin shape"
+      }
+      scan_drive_port "scan_out\[[expr {$width * $index + $bit}]\]" $net [list [expr {$pin_x + [$block micronsToDbu 1.0]}] $pin_y]
     }
     puts "scan: [$inst getName] chains on scan_out [expr {$width * $index}] to [expr {$width * $index + $width - 1}]"
   }

@@ -33,17 +33,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# The first synthesis at six lanes gave 9,894 um2 of cells and 11,919 flops,
-# 10,769 um2 once the flops are scan flops. With the architecture's growth of
-# a quarter through the tree, repair and routing (13,461 um2) and 5,969 um2 of
-# macros, 53% needs 36,660 um2 of core. The lane's width w and height h are
-# chosen so that the top at six lanes, 5 + w + 50 wide and 6 h + 5 x 4 + 30 + 6
-# tall, is 1 : 1.80, which gives h = 0.3 w + 7.17. 342.468 x 109.89 um is
-# 6,342 sites by 407 rows, and the core sits 1.08 um inside the die on each
-# side (340.308 x 107.73 um, 36,661 um2). Under the 42 um macro row and its
-# 2 um keep-out the logic band is 63.7 um tall.
-export DIE_AREA = 0 0 342.468 109.89
-export CORE_AREA = 1.08 1.08 341.388 108.81
+# The outline is the one frozen with the RTL (Specification, RTL freeze): the
+# routed lane of the frozen RTL held 10,705 um2 of cells and 5,969 um2 of
+# macros, so 53% needs 31,460 um2 of core. Kept at the top's 1 : 1.80 with the
+# same strips and channels, the lane is 316.71 x 102.33 um, and its core sits
+# 1.08 um inside the die on each side: 5,825 sites by 371 rows,
+# 314.55 x 100.17 um. Under the 42 um macro row and its 2 um keep-out the
+# logic band is 56.2 um tall.
+export DIE_AREA = 0 0 316.71 102.33
+export CORE_AREA = 1.08 1.08 315.63 101.25
 export FOOTPRINT_TCL = $(RFD_FLOW)/rfd_lane/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -68,11 +66,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RFD_SDC = $(SDC_FILE)
 # The gated branches are balanced by level, so that each clock gate counts as
 # one level of the tree beside the free branches.
+# A leaf of ten registers spread over 40 um in a bank queue reached 77.2 ps of
+# clock slew at TT against 60 (runs 13), so the leaf clusters are held to 12
+# registers within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and finishing
+# Sign-off read up to 0.398 ns of slew against 0.32 on wires that the repair
+# had judged on global-route estimates (runs 13), so repair leaves a quarter of
+# the limit free and a fifth of the capacitance limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
+# The stock iteration limit, with a violation report after every pass
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

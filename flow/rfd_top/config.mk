@@ -36,12 +36,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# A 5 um west strip, the 342.468 um lanes and a 50 um east strip across, and
-# the 30 um south strip, six 109.89 um lanes 4 um apart and 6 um at the north
-# edge up the column: 397.47 x 715.34 um, 1 : 1.80, 0.284 mm2. The core keeps
-# the lane's 1.08 um inset on the site and row grid.
-export DIE_AREA = 0 0 397.47 715.34
-export CORE_AREA = 1.08 1.08 396.36 714.15
+# The outline frozen with the RTL (Specification, RTL freeze): a 5 um west
+# strip, the 316.71 um lanes and a 50 um east strip across, and the 30 um
+# south strip, six 102.33 um lanes 4 um apart and 6 um at the north edge up
+# the column: 371.71 x 669.98 um, 1 : 1.80. The core keeps the lane's 1.08 um
+# inset, rounded down to the site and row grid (6,843 sites by 2,473 rows).
+export DIE_AREA = 0 0 371.71 669.98
+export CORE_AREA = 1.08 1.08 370.602 668.79
 export FOOTPRINT_TCL = $(RFD_FLOW)/rfd_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -64,12 +65,22 @@ export PRE_CTS_TCL = $(RFD_FLOW)/rfd_top/clock.tcl
 export POST_CTS_TCL = $(RFD_FLOW)/rfd_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RFD_SDC = $(SDC_FILE)
+# Leaf clusters as in the lane: at most 12 registers within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and finishing
+# Sign-off read up to 1.207 ns of slew against 0.32 on the long repaired wires
+# of the east strip (runs 14): repair leaves a quarter of the slew limit and
+# a fifth of the capacitance limit free, and global routing takes M2 and M3
+# less, as in the lane.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl
