@@ -67,13 +67,20 @@ foreach inst [$block getInsts] {
 set candidates [lsort -real -decreasing -index 0 $candidates]
 puts "vt_swap: [llength $candidates] SLVT cells keep $slack_floor ps or more"
 
-# Trade in steps of 1,000, most slack first
+# Trade in steps, most slack first
+# A step is kept where the worst slack ends no lower than before, or not
+# below zero; otherwise it is taken back and tried again at half its size,
+# down to 50 cells; after 20 steps of 50 taken back it stops. The lane of the frozen outline began at -8.6 ps, where the
+# first version, which took back every step that ended below zero, traded
+# nothing and left 30.4% SLVT (runs 15).
 set traded 0
 set needed [expr {$slvt - $allowed}]
+set floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
 set position 0
-while {$traded < $needed && $position < [llength $candidates]} {
-  set step [lrange $candidates $position [expr {$position + 999}]]
-  incr position 1000
+set size 1000
+set failures 0
+while {$traded < $needed && $position < [llength $candidates] && $failures < 20} {
+  set step [lrange $candidates $position [expr {$position + $size - 1}]]
   set undo {}
   foreach item $step {
     lassign $item slack inst twin
@@ -81,14 +88,22 @@ while {$traded < $needed && $position < [llength $candidates]} {
     $inst swapMaster $twin
   }
   set worst [sta::worst_slack_cmd max]
-  if {$worst < 0} {
+  if {$worst < $floor} {
     foreach item $undo {
       lassign $item inst master
       $inst swapMaster $master
     }
     puts [format "vt_swap: step of %d taken back, worst slack %.1f ps" [llength $step] [sta::time_sta_ui $worst]]
-    break
+    if {$size > 50} {
+      set size [expr {$size / 2}]
+    } else {
+      # Skip a step that cannot go at the smallest size; stop after 20
+      incr position $size
+      incr failures
+    }
+    continue
   }
+  incr position [llength $step]
   incr traded [llength $step]
   puts [format "vt_swap: %d traded, worst slack %.1f ps" $traded [sta::time_sta_ui $worst]]
 }
