@@ -86,7 +86,11 @@ set scan_in [get_ports {scan_in* scan_en}]
 set scan_out [get_ports scan_out*]
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without input drivers, which the timing model
+# would otherwise count into every arc.
+if {![info exists ::env(RFD_VIEW_SDC)] || $::env(RFD_VIEW_SDC) ne "1"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 if {$mode eq "shift"} {
   set_load 10 [all_outputs]
 } else {

@@ -324,18 +324,28 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        registers in each of the 48 packers are never used. The mutant run
        of the stall case leaves them as survivors.
      - Low
-     - Open. Removing that logic changes the lane's netlist, so it waits
-       for the next RTL change ahead of the freeze.
-     - ``+test=stall`` (spills into every stream's third slot); line
-       coverage shows the close and end arms unreached
+     - Fixed: the third slot keeps its data for the spill of a full word and
+       has no count, end or error register (6 flops a packer, 48 a lane),
+       the only RTL change after the freeze. The bench passes 12 of 12 runs,
+       coverage reads 98.1% of lines and 99.2% of branches, and the mutant
+       runs read 93.3% and 75% at the lane and (see the runs pages, frozen
+       outline) at the top. One new survivor lies in the changed code:
+       ``head_pop`` held at 0 where slot 1's count is cleared on a pop.
+       That count is written again whenever slot 1 closes and read only
+       behind an end, so the stale value is never seen; this is reasoning,
+       and the tool did not prove the mutant equivalent.
+     - ``+test=stall`` (spills into every stream's third slot), the full
+       bench, ``make coverage``, ``signoff run --only mutants`` at both
+       levels
    * - R25
      - No run holds more than two entries in the descriptor queue, and the
        descriptor hold needs about 200 bytes between the walker and the
        header's capture, where the two stages hold 8 beats. The third entry
        (91 flops a lane) may never be filled from the ports.
      - Low
-     - Open, as for R24. The third entry stays until a proof or a run shows
-       whether it can fill.
+     - Open. Neither a proof nor a run has shown whether the third entry
+       can fill, and removing it without one could lose a descriptor, so
+       it stays in the frozen RTL.
      - ``+test=stall`` (two entries with pops)
    * - R26
      - Each collar keeps its own sticky fail bit, and the fail registers are

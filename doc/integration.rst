@@ -118,6 +118,74 @@ All ready outputs (``ing<l>_ready``, ``drn<p>_req_ready``) and all drain
 response bits are driven from registers. The drain latency is given in
 Interface, Drain requests.
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+A lane's port budgets count from the mean clock arrival at the lane's own
+registers. They are derived from the routed top's arrivals at the lanes'
+pins (``make lane-budgets``, which reads the top's final database, its
+extracted parasitics and the lane's views, one mode a session): the earliest
+arrival over all six lanes at FF and the latest at SS, widened by 10 ps and
+rounded out to 5 ps. The figures below come from the top of commit c0bc032
+(runs pages, frozen outline), in ``func`` and ``mbist`` alike; in ``shift``
+only the ingest inputs' latest arrival changes (4,099.5 ps, budget 4,110).
+The lane's constraints hold these figures, and its sign-off entries the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Earliest (ps)
+     - Latest (ps)
+     - -min (ps)
+     - -max (ps)
+   * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last`` (in)
+     - -37.9
+     - 549.5
+     - -50
+     - 560
+   * - ``drn_req_*`` (in)
+     - 42.8
+     - 709.9
+     - 30
+     - 720
+   * - ``ing_hold`` (in)
+     - 47.0
+     - 412.0
+     - 35
+     - 425
+   * - ``core_rst_n`` (in)
+     - 17.5
+     - 455.1
+     - 5
+     - 470
+   * - ``bist_*`` (in)
+     - 6.0
+     - 297.5
+     - -5
+     - 310
+   * - ``ing_ready`` (out)
+     - -28.4
+     - 517.0
+     - 0 (derived 15)
+     - 495
+   * - ``drn_rsp_*``, ``drn_avail*``, ``bist_fail*``, ``sta_*`` (out)
+     - -43.3 to 48.3
+     - 242.6 to 379.8
+     - 0
+     - 210 (derived 635 to 770)
+
+For an output the earliest and latest are the times at the lane's pin that
+the top's hold and setup allow. The east outputs keep the lane's own
+tighter -max of 210 ps. Their hold side is repaired in the top's own paths,
+since the lane's -min of 0 is looser than the 60 ps that the drain response
+needs at FF. The ingest inputs arrive ahead of the lane's mean at FF
+because the top aligns the lanes' registers with its own at SS, so the lane
+pads their hold itself. The lane's views carry only hold arcs on
+``scan_in`` (they are written in ``func``), so the shift timing into the
+lanes' chains is checked by flat timing of both levels, not by the views.
+
 Pins, layers and power
 ----------------------
 
@@ -191,6 +259,15 @@ clock-to-output delays of its corner. For flat timing, link the final
 netlists of both levels and read the SPEF of each level, that of the lane
 once for each instance.
 
+``make handoff`` collects the views of both final databases in
+``build/handoff``. It first writes the top's LEF and Liberty views, one corner
+a session, and it stops with the name of any input that is missing or older
+than its database. The Liberty views and SPEF are named by corner (slow,
+typical, fast) and the SDCs by mode. The folder's manifest gives each file's
+level, corner or mode, size and SHA-256, and the commit that it was built
+from. Every Liberty view rests on the SRAMs' typical-only views, and the
+manifest marks them.
+
 MBIST and scan
 --------------
 
@@ -201,7 +278,9 @@ and the instance path of each macro are given in Interface, MBIST.
 All 8 x ``LANES`` + 8 scan chains (56 at six lanes) are on the south
 edge. The specification allows 1,000 flops a chain; each of the lane's
 eight chains holds 1,261 at this revision (open, ``signoff/pending``).
-``scan_en`` is the only test control.
+``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
+map, which gives each chain's ports, level, clock and length, from the chain
+traces of the scan shift checks.
 
 Sign-off status
 ---------------
