@@ -485,6 +485,10 @@ cycles. It leaves every stream empty and the history reading as 0.
      - ``fakeram7_256x32``, position history
      - ``u_delta.u_history.u_macro``
 
+The MBIST map lists every macro of this release with its instance path in
+the netlist, its step and the register bit that reports it, and
+``make bist-map-check`` checks the map against the synthesized netlists.
+
 The behavioural models of both macros (``tb/models``) take three plusargs
 that stick one bit of one instance for a test: ``+stuck_path=`` the end of
 the instance path (for example ``g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro``),
