@@ -14,6 +14,10 @@ set chains_per_block 8
 set longest_chain 1000
 set failures 0
 
+# Outlines frozen with the RTL, in um
+set frozen_lane {316.71 102.33}
+set frozen_top {371.71 669.98}
+
 # Read the open items
 # A row is a key, two spaces and the reason. Only this check's keys for the
 # level being checked are taken, and every one must still cover a failure.
@@ -157,6 +161,14 @@ proc check_lane {odb settings} {
   set die [$block getDieArea]
 
   check_layers lane $settings M6
+
+  # Check the frozen outline
+  global frozen_lane
+  lassign $frozen_lane frozen_width frozen_height
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  result [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] check_floorplan_lane_frozen_outline \
+    [format "%.3f x %.3f um, frozen at %.2f x %.2f um" $width $height $frozen_width $frozen_height]
 
   # Sum the areas
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -324,6 +336,10 @@ proc check_top {odb settings} {
   set ratio [expr {$height / $width}]
   result [expr {$ratio >= 1.75 && $ratio <= 1.85}] check_floorplan_top_outline \
     [format "%.3f x %.3f um, 1 : %.3f, about 1 : 1.8 with west and east long" $width $height $ratio]
+  global frozen_top
+  lassign $frozen_top frozen_width frozen_height
+  result [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] check_floorplan_top_frozen_outline \
+    [format "%.3f x %.3f um, frozen at %.2f x %.2f um" $width $height $frozen_width $frozen_height]
 
   # Check the channels between lanes
   set spans {}
