@@ -784,15 +784,17 @@ and none of them calls for a change in the RTL.
 
 Two misses follow from the size of the RTL and stay open with the freeze:
 
-- Scan chains: a lane holds 10,086 scan flops, so its eight chains are up to
-  1,261 flops long against the 1,000 allowed. Three attempts to cut the
+- Scan chains: a lane holds 10,038 scan flops, so its eight chains are up to
+  1,255 flops long against the 1,000 allowed. Three attempts to cut the
   flops missed (runs pages, smaller lane global route).
 - Cell count: about 490,000 placed cells against about 210,000.
 
-The design review's R24, R25 and R26 stay open: the first two are logic
-that no run has used (the packers' third slot, the descriptor queue's third
-entry), and the third concerns diagnosis, which the requirements do not ask
-for.
+One change was made after the freeze, at commit 59ffd0e: the packers' third
+slot lost its count, end and error registers, which no run could reach
+(design review R24). The descriptor queue's third entry (R25) stays, since
+neither a proof nor a run shows whether it can fill, and R26 concerns
+diagnosis, which the requirements do not ask for. The outline below did not
+change.
 
 Outline at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

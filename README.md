@@ -76,13 +76,11 @@ benches, `signoff run --only lock,design,bench` at both levels, the mutants
 at the top, the four-state reset check (and that it fails on a bad input),
 coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
---early` at both levels. It takes about 40 minutes on 15 cores. CI writes
-no lane views, so its early run of the top takes the lane as a black box.
-Where the lane's views exist (after `make final-lane` and its views),
-`make early-top` fails on its exceptions check: on the synthesis netlist
-the chains are not yet stitched, so `set_false_path -setup -to $scan_out`
-matches no path (runs 14). This is open. Other
-targets:
+--early` at both levels. The steps run in five groups side by side, and a
+step that reads another's results follows it in its group
+(`scripts/ci_steps.sh`). CI writes no lane views, so its early run of the
+top takes the lane as a black box; `make early-top` also passes with the
+lane's views in place. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -96,7 +94,12 @@ targets:
 | `make check-routed-lane`, `make check-routed-top` | utilization, SLVT share and plain channels of the routed levels |
 | `make check-sram-lane` | setup slack of every SRAM's write and read side in func |
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at both corners |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the frozen outline, pin sides, floorplan and scan targets |
+| `make lane-budgets` | the lane's port budgets from the routed top's arrivals at the lanes' pins, each mode |
+| `make cells-lane`, `make cells-top` | cells of a stage by kind and threshold voltage (`CELLS_STAGE`, default `1_synth`) |
+| `make handoff` | the hand-off views of both final databases, with a manifest, in `build/handoff` |
+| `make bist-map`, `make bist-map-check` | writes the MBIST map from the RTL; checks it against the netlists |
+| `make scan-map` | writes the scan chain map from the chain traces of the scan shift checks |
 
 The timing ECO on the routed database runs ahead of the filler cells.
 `ECO=vt` (the default) swaps cells between threshold voltages, which keeps
@@ -104,8 +107,10 @@ every wire; `ECO=1` adds and resizes cells and routes them again, and
 `ECO=0` leaves the ECO out.
 
 Each own check was seen to fail once on a bad input. The reset, routed,
-SRAM and flat timing checks keep a `-bad` target that must fail, the scan
-shift takes `SCAN_BREAK` to cut a chain, and coverage takes `COVERAGE_MIN`.
+SRAM, flat timing and MBIST map checks keep a `-bad` target that must fail,
+the scan shift takes `SCAN_BREAK` to cut a chain, coverage takes
+`COVERAGE_MIN`, and the floorplan check failed on the old outlines of
+runs 13 and 14.
 `signoff` is the project's sign-off; the own checks cover only what it does
 not measure.
 
