@@ -324,19 +324,16 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        registers in each of the 48 packers are never used. The mutant run
        of the stall case leaves them as survivors.
      - Low
-     - Fixed: the third slot keeps its data for the spill of a full word and
-       has no count, end or error register (6 flops a packer, 48 a lane),
-       the only RTL change after the freeze. The bench passes 12 of 12 runs,
-       coverage reads 98.1% of lines and 99.2% of branches, and the mutant
-       runs read 93.3% and 75% at the lane and (see the runs pages, frozen
-       outline) at the top. One new survivor lies in the changed code:
-       ``head_pop`` held at 0 where slot 1's count is cleared on a pop.
-       That count is written again whenever slot 1 closes and read only
-       behind an end, so the stale value is never seen; this is reasoning,
-       and the tool did not prove the mutant equivalent.
-     - ``+test=stall`` (spills into every stream's third slot), the full
-       bench, ``make coverage``, ``signoff run --only mutants`` at both
-       levels
+     - Not a fault: the registers are needed. With them removed (commit
+       59ffd0e), the top-level bench still passed 12 of 12 runs, but the
+       back-end unit testbench failed its random phase with 7 errors, each
+       a batch end that reached the third slot and came out as a full word
+       (for example stream 7 at cycle 1,766, count 16 where 6 and an end
+       were due). The premise above holds only for the traffic of the
+       top-level bench. The registers are back (commit of the revert), and
+       the RTL is that of the freeze again.
+     - The random phase of the back-end unit testbench (``make
+       unit-backend``), which fails without the registers; ``+test=stall``
    * - R25
      - No run holds more than two entries in the descriptor queue, and the
        descriptor hold needs about 200 bytes between the walker and the

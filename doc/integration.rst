@@ -276,9 +276,9 @@ An MBIST run is started and read over AXI4-Lite, and takes at most 30,000
 and the instance path of each macro are given in Interface, MBIST.
 
 All 8 x ``LANES`` + 8 scan chains (56 at six lanes) are on the south
-edge. The specification allows 1,000 flops a chain; the lane's eight
-chains hold 1,254 or 1,255 flops each at this revision (10,038 scan flops,
-open, ``signoff/pending``).
+edge. The specification allows 1,000 flops a chain; each of the lane's
+eight chains holds up to 1,261 at this revision (10,086 scan flops, open,
+``signoff/pending``).
 ``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
 map, which gives each chain's ports, level, clock and length, from the chain
 traces of the scan shift checks.

@@ -784,17 +784,17 @@ and none of them calls for a change in the RTL.
 
 Two misses follow from the size of the RTL and stay open with the freeze:
 
-- Scan chains: a lane holds 10,038 scan flops, so its eight chains are up to
-  1,255 flops long against the 1,000 allowed. Three attempts to cut the
+- Scan chains: a lane holds 10,086 scan flops, so its eight chains are up to
+  1,261 flops long against the 1,000 allowed. Three attempts to cut the
   flops missed (runs pages, smaller lane global route).
 - Cell count: about 490,000 placed cells against about 210,000.
 
-One change was made after the freeze, at commit 59ffd0e: the packers' third
-slot lost its count, end and error registers, which no run could reach
-(design review R24). The descriptor queue's third entry (R25) stays, since
+The design review's R24 is closed without a change: removing the packers'
+third-slot count, end and error registers (commit 59ffd0e) broke the random
+phase of the back-end unit testbench, so they stay and the RTL is that of
+the freeze. The descriptor queue's third entry (R25) stays too, since
 neither a proof nor a run shows whether it can fill, and R26 concerns
-diagnosis, which the requirements do not ask for. The outline below did not
-change.
+diagnosis, which the requirements do not ask for.
 
 Outline at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

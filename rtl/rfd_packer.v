@@ -25,19 +25,19 @@ module rfd_packer (
   output         next_empty
 );
 
-  // Slot 0 is the word offered to the banks, slots 1 and 2 are the staging buffer.
-  // The scatter offers an append or a batch end only while at most one slot is
-  // closed, and never both in one cycle, so slot 2 only ever takes the spill of a
-  // full word: it never closes an end and keeps no count, end or error flag.
+  // Slot 0 is the word offered to the banks, slots 1 and 2 are the staging buffer
   reg  [127:0] slot0_data;
   reg  [127:0] slot1_data;
   reg  [127:0] slot2_data;
   reg  [3:0]   slot0_count;
   reg  [3:0]   slot1_count;
+  reg  [3:0]   slot2_count;
   reg          slot0_end;
   reg          slot1_end;
+  reg          slot2_end;
   reg          slot0_error;
   reg          slot1_error;
+  reg          slot2_error;
   reg  [1:0]   closed;
   reg  [3:0]   fill;
 
@@ -69,10 +69,13 @@ module rfd_packer (
 
   reg  [3:0]   slot0_count_next;
   reg  [3:0]   slot1_count_next;
+  reg  [3:0]   slot2_count_next;
   reg          slot0_end_next;
   reg          slot1_end_next;
+  reg          slot2_end_next;
   reg          slot0_error_next;
   reg          slot1_error_next;
+  reg          slot2_error_next;
 
   wire         staging_enable;
   wire         staging_clk;
@@ -135,11 +138,14 @@ module rfd_packer (
   // closed slot is a full word.
   always @* begin
     slot0_count_next = head_pop ? slot1_count : slot0_count;
-    slot1_count_next = head_pop ? 4'd0 : slot1_count;
+    slot1_count_next = head_pop ? slot2_count : slot1_count;
+    slot2_count_next = slot2_count;
     slot0_end_next = head_pop ? slot1_end : slot0_end;
-    slot1_end_next = head_pop ? 1'b0 : slot1_end;
+    slot1_end_next = head_pop ? slot2_end : slot1_end;
+    slot2_end_next = slot2_end;
     slot0_error_next = head_pop ? slot1_error : slot0_error;
-    slot1_error_next = head_pop ? 1'b0 : slot1_error;
+    slot1_error_next = head_pop ? slot2_error : slot1_error;
+    slot2_error_next = slot2_error;
 
     if (wraps || batch_end) begin
       case (open_slot)
@@ -153,6 +159,11 @@ module rfd_packer (
           slot1_end_next = ~wraps;
           slot1_error_next = batch_error;
         end
+        2'd2: begin
+          slot2_count_next = remainder;
+          slot2_end_next = ~wraps;
+          slot2_error_next = batch_error;
+        end
         default: begin
         end
       endcase
@@ -164,6 +175,11 @@ module rfd_packer (
           slot1_count_next = remainder;
           slot1_end_next = 1'b1;
           slot1_error_next = batch_error;
+        end
+        2'd2: begin
+          slot2_count_next = remainder;
+          slot2_end_next = 1'b1;
+          slot2_error_next = batch_error;
         end
         default: begin
         end
@@ -188,6 +204,7 @@ module rfd_packer (
     slot2_data <= slot2_next;
     slot0_error <= slot0_error_next;
     slot1_error <= slot1_error_next;
+    slot2_error <= slot2_error_next;
   end
 
   // Slot state
@@ -197,15 +214,19 @@ module rfd_packer (
       fill <= 4'd0;
       slot0_count <= 4'd0;
       slot1_count <= 4'd0;
+      slot2_count <= 4'd0;
       slot0_end <= 1'b0;
       slot1_end <= 1'b0;
+      slot2_end <= 1'b0;
     end else begin
       closed <= closed_next;
       fill <= fill_next;
       slot0_count <= slot0_count_next;
       slot1_count <= slot1_count_next;
+      slot2_count <= slot2_count_next;
       slot0_end <= slot0_end_next;
       slot1_end <= slot1_end_next;
+      slot2_end <= slot2_end_next;
     end
   end
 
