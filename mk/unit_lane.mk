@@ -10,6 +10,7 @@ FRONT_RTL := rtl/rfd_ingest.v rtl/rfd_splitter.v rtl/rfd_header_queue.v rtl/rfd_
 .PHONY: unit-front unit-lane
 
 unit-front:
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_front_tb --Mdir $(UNIT_BUILD)/front -o front_sim \
 		$(FRONT_RTL) $(UNIT_MODELS) tb/unit/rfd_front_tb.sv
 	$(UNIT_BUILD)/front/front_sim | tee $(UNIT_BUILD)/front/front.log
@@ -17,6 +18,7 @@ unit-front:
 
 # The lane's units are found by module name in rtl/, and the bench reads tests/cases
 unit-lane:
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim \
 		-y rtl rtl/rfd_lane.v $(UNIT_MODELS) tb/unit/rfd_lane_tb.sv
 	$(UNIT_BUILD)/lane/lane_sim | tee $(UNIT_BUILD)/lane/lane.log

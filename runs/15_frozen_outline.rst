@@ -183,9 +183,12 @@ full word. The same bench on a copy of the tree with the packer of c0bc032
 passed. The registers are needed, so commit c3b68b0 puts them back, and
 the RTL is that of the freeze again. The mutant figures above belong to
 59ffd0e and are not the release's; those of runs 11 stand. R25 (the
-descriptor queue's third entry) stays open. ``make unit-lane`` once stopped
-with ``Can't write file: build/unit/lane/Vrfd_lane_tb__Syms__Slow.cpp``
-and passed when run again; the cause was not found.
+descriptor queue's third entry) stays open. ``make unit-lane``, run first
+in a fresh build folder, stopped with ``Can't write file:
+build/unit/lane/Vrfd_lane_tb__Syms__Slow.cpp``: Verilator does not create
+the missing ``build/unit`` above its output folder, which the other unit
+targets had made in every earlier order. The front and lane unit targets now
+make it themselves.
 
 The lane laid out above (global route, and the detailed route below) is
 that of 59ffd0e, 48 flops a lane fewer than the frozen RTL. It stands as a
