@@ -52,11 +52,11 @@ its inputs.
    * - ``scan_in``
      - in
      - 8 x ``LANES`` + 8
-     - Scan chain inputs
+     - Scan chain inputs, left open in the RTL and stitched in the flow
    * - ``scan_out``
      - out
      - 8 x ``LANES`` + 8
-     - Scan chain outputs
+     - Scan chain outputs, tied to 0 in the RTL and stitched in the flow
 
 .. list-table:: Ingest link ``ing<l>``, west edge, on ``core_clk``
    :header-rows: 1
@@ -167,12 +167,18 @@ valid bytes of the last beat are bytes 0 to ``ing<l>_bytes`` - 1.
      - 1, 1, 32, 2
      - Read data (``OKAY`` 0 or ``SLVERR`` 2)
 
-The slave handles one write and one read at a time. It raises
-``axi_awready`` and ``axi_wready`` together, in a cycle where both
-``axi_awvalid`` and ``axi_wvalid`` are high and no write response is
-waiting. Byte lanes whose ``axi_wstrb`` bit is low keep their old value.
-Addresses are byte addresses of 32-bit registers, and the two low bits are
-ignored.
+The slave handles one write and one read at a time, and the write and read
+channels work independently. It raises ``axi_awready`` and ``axi_wready``
+together for one cycle, in the cycle after one in which ``axi_awvalid`` and
+``axi_wvalid`` are both high and the previous write response has been
+accepted. The address and the data are therefore always taken in the same
+cycle, whether you raise the two valid inputs together or one after the
+other. It raises ``axi_arready`` for one cycle, in the cycle after one in
+which ``axi_arvalid`` is high and no read data is waiting. Byte lanes whose
+``axi_wstrb`` bit is low are not written. In ``LANE_EN`` and ``DRAIN_MAP``
+they keep the value of the last write, even one that has not yet taken
+effect. Addresses are byte addresses of 32-bit registers, and the two low
+bits are ignored.
 
 Field streams
 -------------
@@ -282,12 +288,19 @@ Port p serves the lane that its field of ``DRAIN_MAP`` names, or no lane. A
 port with no lane holds ``drn<p>_req_ready`` and ``drn<p>_avail`` low. A
 request is taken at a rising edge where ``drn<p>_req_valid`` and
 ``drn<p>_req_ready`` are both high. The port takes one request a cycle, and
-every request taken gets exactly one response. The response is driven just
-after the sixth rising edge that follows the edge that took the request, and
-is held for one cycle. A request for a stream that holds nothing to read at
-that point gets ``drn<p>_rsp_valid`` low, and the stream is unchanged.
-Responses leave in request order, and each stream is read in order, word by
-word, with each batch end in its place.
+every request taken has exactly one response cycle. It begins just after
+the sixth rising edge that follows the edge that took the request, and
+``drn<p>_rsp_valid`` is high in it for one cycle. A request for a stream that
+holds nothing to read at that point leaves ``drn<p>_rsp_valid`` low in its
+response cycle, and the stream is unchanged. Responses leave in request
+order, and each stream is read in order, word by word, with each batch end
+in its place. Sample ``rsp_data``, ``rsp_count`` and ``rsp_last`` only while
+``rsp_valid`` is high, because they keep the last response's values between
+responses.
+
+Because ``DRAIN_MAP`` never names one lane for two ports, requests of two
+ports never meet in a lane, and the crossbar has no arbitration. Each
+mapped port has a fixed path to its lane and back.
 
 ``drn<p>_avail`` follows the stream with a delay of a few cycles, so a
 request made on a high bit can still find the stream empty when earlier
@@ -317,13 +330,13 @@ writes.
      - ``ID``
      - RO
      - 0x5246_0100 + ``LANES``
-     - [31:16] 0x5246, [15:8] version 1, [3:0] ``LANES``
+     - [31:16] 0x5246, [15:8] version 1, [7:0] ``LANES``
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
-     - [0] core side in reset, [1] a ``DRAIN_MAP`` or ``LANE_EN`` write is
-       waiting to take effect, [2] MBIST running
+     - 0x1, then 0 once the core side has loaded its copy
+     - [0] core side in reset or not yet loaded, [1] a ``DRAIN_MAP`` or
+       ``LANE_EN`` write is waiting to take effect, [2] MBIST running
    * - 0x008
      - ``LANE_EN``
      - RW
@@ -332,14 +345,15 @@ writes.
    * - 0x00C
      - ``LANE_IDLE``
      - RO
-     - \-
-     - [l] lane l is idle: nothing buffered, at a batch boundary, every
-       stream read out
+     - 0, then one bit per lane set once the lanes are out of reset
+     - [l] lane l is idle (nothing buffered, at a batch boundary, every
+       stream read out)
    * - 0x010
      - ``LANE_ERR``
      - RW1C
      - 0
-     - [l] lane l has met a malformed record; write 1 to clear
+     - [l] lane l has met a malformed record since the bit was last
+       cleared. Write 1 to clear it.
    * - 0x014
      - ``DRAIN_MAP``
      - RW
@@ -349,65 +363,105 @@ writes.
      - ``MBIST_CTRL``
      - WO
      - 0
-     - [0] write 1 to start a run; reads as 0
+     - [0] write 1 to start a run. Reads as 0.
    * - 0x01C
      - ``MBIST_STATUS``
      - RO
      - 0
-     - [0] running, [1] done, [2] a macro failed, [3] start refused
+     - [0] running, [1] the last run is done, [2] a macro failed in the last
+       completed run, [3] the last start was refused
    * - 0x020
      - ``MBIST_CYCLES``
      - RO
      - 0
-     - Core cycles of the last run, from start to done
+     - [15:0] core cycles of the last completed run, from start to done
    * - 0x024
      - ``MBIST_FAIL0``
      - RO
      - 0
-     - Fail bits 0 to 31
+     - Fail bits 0 to 31 of the last completed run
    * - 0x028
      - ``MBIST_FAIL1``
      - RO
      - 0
-     - Fail bits 32 to 63
+     - Fail bits 32 to 63 of the last completed run
    * - 0x02C
      - ``MBIST_FAIL2``
      - RO
      - 0
-     - Fail bits 64 to 71
+     - [7:0] fail bits 64 to 71 of the last completed run
 
 Fail bit 9l + m belongs to macro m of lane l (see the BIST map below). Bits
 at and above 9 x ``LANES`` read as 0.
 
 A read or write of any other offset gets ``SLVERR``, and a write to a
-read-only register gets ``SLVERR`` and changes nothing.
+read-only register gets ``SLVERR`` and changes nothing. Reads have no side
+effects, and no register is cleared by a read.
 
 Core copy
 ~~~~~~~~~
 
 The register file runs on ``ctl_clk``. The core side keeps its own copy of
 ``LANE_EN`` and ``DRAIN_MAP``, and it alone holds ``LANE_IDLE``,
-``LANE_ERR``, the MBIST registers and ``STATUS`` bits 1 and 2. Reads of all
-of these return the core side's values. A write to ``LANE_EN``,
-``DRAIN_MAP``, ``LANE_ERR`` or ``MBIST_CTRL`` is passed to the core side as
-one event, and its write response is given once the core side has taken the
-event. Until a write to ``LANE_EN`` or ``DRAIN_MAP`` takes effect, reads
-return the old value and ``STATUS`` bit 1 is set.
+``LANE_ERR``, the MBIST registers and ``STATUS`` bits 0 and 2. ``STATUS``
+bit 1 is set while either side holds a ``LANE_EN`` or ``DRAIN_MAP`` write
+that is not yet in force. Reads of all of these return the core side's
+values. A write to ``LANE_EN``, ``DRAIN_MAP``, ``LANE_ERR`` or
+``MBIST_CTRL`` is passed to the core side as one event, and its write
+response is given once the core side has taken the event. Until a write to
+``LANE_EN`` or ``DRAIN_MAP`` takes effect, reads return the old value and
+``STATUS`` bit 1 is set.
 
 A ``DRAIN_MAP`` write that names a lane at or above ``LANES``, a code from 8
-to 14, or one lane for two ports gets ``SLVERR`` and changes nothing. A new
-map or lane enable takes effect only once every drain port is idle. From the
-write until then, every ``drn<p>_req_ready`` is low, and requests already
-taken are answered under the old map. A lane that is disabled in
-``LANE_EN`` holds its ``ing<l>_ready`` low and still drains.
+to 14, or one lane for two ports gets ``SLVERR`` and changes nothing. The
+check applies to the map after the byte lanes of the write are merged in. A
+new map or lane enable takes effect only once every drain port is idle. From
+the write until then, every ``drn<p>_req_ready`` is low, and requests
+already taken are answered under the old map. A lane that is disabled in
+``LANE_EN`` holds its ``ing<l>_ready`` low and still drains. A second
+``LANE_EN`` or ``DRAIN_MAP`` write that arrives before the first has taken
+effect is merged with it, and both take effect together.
 
 While the core side is in reset, reads of ``LANE_EN`` and ``DRAIN_MAP``
 return the register file's values, ``STATUS`` bit 0 is set and writes to
 ``LANE_EN``, ``DRAIN_MAP``, ``LANE_ERR`` and ``MBIST_CTRL`` get ``SLVERR``
 and change nothing.
 
-When a read and a write of the same register reach the slave in the same
-``ctl_clk`` cycle, the read returns the value from before the write.
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+When a register access meets another access or work in progress, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read and write of the same register taken in the same ``ctl_clk``
+       cycle
+     - The read returns the value from before the write.
+   * - Read of ``LANE_ERR``, ``MBIST_STATUS`` or ``STATUS`` bit 2 after a
+       write to ``LANE_ERR`` or ``MBIST_CTRL``
+     - The new value is returned by every read whose address is taken in or
+       after the cycle in which ``axi_bvalid`` rises.
+   * - A lane reports a malformed record in the same ``core_clk`` cycle in
+       which a ``LANE_ERR`` write clears its bit
+     - The bit stays set.
+   * - ``LANE_EN`` or ``DRAIN_MAP`` write while a batch is in flight
+     - The lane's streams keep their contents and the batch continues. A
+       lane whose enable bit is cleared stops taking beats, also in the
+       middle of a batch, and resumes the batch when you set the bit again.
+   * - ``LANE_EN`` or ``DRAIN_MAP`` write during an MBIST run
+     - The write takes effect during the run, since the drain ports are
+       closed and idle, and the ports open under the new values when the run
+       ends.
+   * - ``LANE_ERR`` write during an MBIST run
+     - The bits are cleared as at any other time.
+   * - ``MBIST_CTRL`` start while a run is in progress
+     - The write gets ``OKAY`` and has no effect.
+   * - ``MBIST_CTRL`` start while a lane holds a batch or unread words
+     - The start is refused (see MBIST).
 
 Resets
 ------
@@ -440,8 +494,8 @@ history reads as 0, ``LANE_ERR`` and the MBIST registers are cleared.
 ``axi_bvalid`` and ``axi_rvalid`` low, from just after the third ``ctl_clk``
 edge that samples it low at the latest (counting the first as edge 1) until
 two ``ctl_clk`` cycles after it is sampled high. A transfer in progress on
-AXI4-Lite is dropped. The core copy keeps its values, so traffic is not
-disturbed, and reads return them.
+AXI4-Lite is dropped. The core copy keeps its values, so traffic and an
+MBIST run in progress are not disturbed, and reads return them.
 
 While the core side is out of reset, the register file's ``LANE_EN`` and
 ``DRAIN_MAP`` follow every value that the core side has taken. ``ctl_rst_n``
@@ -449,7 +503,12 @@ alone returns them to their reset values only while it is asserted. In the
 first ``ctl_clk`` cycle after it ends, with the core side out of reset, they
 are loaded from the core copy, no later than the AXI4-Lite ready outputs
 rise. A later ``core_rst_n`` alone therefore reloads the core copy with the
-configuration that you last set and read back.
+configuration that you last set and read back. A ``LANE_EN`` or
+``DRAIN_MAP`` write that got ``OKAY`` is in force after a ``core_rst_n``
+alone, even when the reset came before the write took effect. A write to
+the core side that is in flight when ``core_rst_n`` arrives still gets
+``OKAY``. A ``LANE_ERR`` or ``MBIST_CTRL`` write in that case is lost with
+the state that the reset clears.
 
 At power-up ``ctl_rst_n`` must be asserted no later than ``core_rst_n`` is
 released, since the core side loads its copy from the register file when
@@ -460,17 +519,22 @@ is open.
 MBIST
 -----
 
-A write of 1 to ``MBIST_CTRL`` bit 0 starts a run, unless a run is already
-in progress, in which case the write has no effect. The start first holds
-every ``ing<l>_ready`` and ``drn<p>_req_ready`` low for 16 cycles, so that
-nothing is in flight. It then checks that every lane is idle. If one is not,
-the run is refused: ``MBIST_STATUS`` bit 3 is set and the ports open again.
-Otherwise the run clears the fail bits and tests the 9 x ``LANES`` macros with March
-C- and a solid background (10 operations per word), one macro of every lane
-at a time, in the order of the BIST map. Ingest and drain ports take nothing
-during a run. A run ends with ``MBIST_STATUS`` bit 1 set, bit 2 set when any
-fail bit is set, and ``MBIST_CYCLES`` holding its length, at most 30,000
-cycles. It leaves every stream empty and the history reading as 0.
+A write of 1 to ``MBIST_CTRL`` bit 0 starts a run and clears
+``MBIST_STATUS`` bits 1 and 3, unless a run is already in progress (see
+Concurrent requests). The start first holds every ``ing<l>_ready`` and
+``drn<p>_req_ready`` low for 16 cycles, so that nothing is in flight. It
+then checks that every lane is idle. If one is not, the run is refused.
+``MBIST_STATUS`` bit 3 is then set, bit 0 falls and the ports open again,
+while bit 2, ``MBIST_CYCLES`` and the fail bits keep the values of the last
+completed run. Otherwise the run clears the fail bits and tests the 9 x
+``LANES`` macros with March C- and a solid background (10 operations per
+word), one macro of every lane at a time, in the order of the BIST map.
+Ingest and drain ports take nothing during a run, so a drain request or an
+ingest beat never meets the test on a bank. A run ends with ``MBIST_STATUS``
+bit 1 set, bit 2 set when any fail bit is set, and ``MBIST_CYCLES`` holding
+its length. A run takes 23,079 cycles, against the specification's limit of
+30,000. It leaves every stream empty and the history reading as 0. Register
+reads and writes are served during a run.
 
 .. list-table:: BIST map (macro m of lane l; step m tests macro m of every lane)
    :header-rows: 1
@@ -519,16 +583,18 @@ signals are below.
    * - ``ing_hold``
      - in
      - 1
-     - Holds ``ing_ready`` low from the second cycle on (registered at the
-       lane's east edge)
+     - Holds ``ing_ready`` low from the second rising edge after
+       ``ing_hold`` rises (registered at the lane's east edge)
    * - ``drn_req_valid``, ``drn_req_stream``
      - in
      - 1, 3
-     - Read request, taken every cycle that it is valid
+     - Read request, taken every cycle that it is valid outside an MBIST run
    * - ``drn_rsp_valid``, ``drn_rsp_data``, ``drn_rsp_count``, ``drn_rsp_last``, ``drn_rsp_error``
      - out
-     - 1, 128, 5, 1
-     - Response, four cycles after the request is at the inputs
+     - 1, 128, 5, 1, 1
+     - Response, four cycles after the request is at the inputs, with
+       ``drn_rsp_count``, ``drn_rsp_last`` and ``drn_rsp_error`` at 0 while
+       ``drn_rsp_valid`` is low
    * - ``drn_avail``
      - out
      - 8
@@ -548,7 +614,7 @@ signals are below.
    * - ``sta_error``
      - out
      - 1
-     - One-cycle pulse for each malformed record
+     - One-cycle pulse for the first malformed record of each batch
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
