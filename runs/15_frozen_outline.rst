@@ -239,3 +239,21 @@ tree, or budgets that count the derate, are the two ways out. The
 constraints that the flow carries chose a reference register that a port
 skew buffer had delayed to 1,000.7 ps (-57.6 ps); read again, they give
 -33.9 ps.
+
+Weaknesses found while the Interface page was checked against the RTL
+-----------------------------------------------------------------------
+
+The page now follows the frozen RTL in every port and register, and a
+table gives the outcome where requests meet (some cases by small
+simulations of the register file and control alone, the rest by reading
+the code). Three points of the RTL were found and documented, not changed:
+
+- A refused MBIST start clears the done bit but keeps the failed bit, the
+  fail bits and the cycle count of the last completed run, so software can
+  read failed without done.
+- ``ack_q`` in the control block has no reset and reads unknown in
+  four-state simulation until the register file's reset reaches it; the
+  required reset order covers it.
+- The lane's ``drn_rsp_data`` has no reset, and reads unknown at the top
+  until the first response; the page says to sample it only while
+  ``rsp_valid`` is high.

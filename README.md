@@ -24,9 +24,12 @@ and cause, and the runs pages record each run.
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). It holds
 10,086 flops a lane against the 8,000 that eight chains of 1,000 allow, and
 about 490,000 cells against about 210,000; both stay open. The outline that
-53% lane utilization gives is 371.71 x 669.98 um for the top and
-316.71 x 102.33 um for the lane, with the pin sides unchanged; it has not
-been laid out.
+53% lane utilization gives, 371.71 x 669.98 um for the top and
+316.71 x 102.33 um for the lane with the pin sides unchanged, now stands in
+the locked limits, and both levels are being laid out in it (runs 15). The
+figures below for routing, timing and sign-off come from the older, larger
+outlines of runs 13 and 14, which the floorplan check and the sign-off
+goals now fail.
 
 ![Top, final database](runs/top_final.png)
 
