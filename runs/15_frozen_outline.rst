@@ -257,3 +257,54 @@ the code). Three points of the RTL were found and documented, not changed:
 - The lane's ``drn_rsp_data`` has no reset, and reads unknown at the top
   until the first response; the page says to sample it only while
   ``rsp_valid`` is high.
+
+The frozen RTL to global route
+------------------------------
+
+``make grt-lane FLOW_VARIANT=frozen FLOW_THREADS=4`` (commit c3b68b0, the
+RTL of c0bc032), beside the detailed route below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement
+     - 9,477 um2 of cells, 49.0% placed, 56.5% projected by the floorplan
+       check; every other floorplan item passes, the frozen outline too
+   * - Clock tree
+     - port registers within 10.9 ps of their mean, no delay buffer
+       needed; setup +1.6 ps; hold -15.9 ps left on ``u_ingest`` after 316
+       buffers (RSZ-0064)
+   * - Global route
+     - no overflow, M2 48.6%, M3 38.6%, M4 39.9%, M5 14.3%, M6 27.5%;
+       setup -44.3 ps on the ingest registers before repair, +0.1 after it,
+       -6.8 ps after hold repair; hold -19.7 ps left on
+       ``u_ingest/tail_data_q[48]``; SLVT 25.9%; 37 min 30 s, 3.3 GB
+
+.. list-table:: Cells of the frozen RTL at global route (make cells-lane)
+   :header-rows: 1
+
+   * - Flops
+     - Clock gates
+     - Logic
+     - Buffers and inverters
+     - Hold buffers
+     - Clock tree
+     - All
+     - Taps
+   * - 10,086
+     - 470
+     - 45,735
+     - 11,217
+     - 6,804
+     - 2,850
+     - 77,162
+     - 3,966
+
+The ingest registers cannot meet both sides: their inputs may change 50 ps
+ahead of the lane's mean at FF and arrive 560 ps after it at SS, and the
+hold buffers that the early side needs at FF cost about two and a half
+times their delay at SS. That window is the top's (see above): the lanes
+are aligned with the top's registers at SS, not at FF. The frozen
+variant's detailed route has not been started.
