@@ -53,15 +53,24 @@ goals now fail.
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
 | SLVT share | at most 28% | 25.7% lane, 15.9% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 17a5d19 (runs 14) |
-| Lane utilization | 53% | 45.5% for the current lane, routed in the outline of the larger lane of 7e54189 (48.4%) (open) | `make check-routed-lane`, 5b88894 (runs 13) |
+| Lane utilization | 53% | 45.5% routed in the outline of the larger lane (open); in the frozen outline 49.0% placed, 56.5% projected, not yet routed | `make check-routed-lane`, 5b88894 (runs 13); `make check-floorplan`, c3b68b0 (runs 15) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane chains and all 56 top chains of the current RTL | `make scan-shift-lane`, 5b88894 (runs 13); `make scan-shift-top`, 17a5d19 (runs 14) |
-| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open) | lane sign-off, 5b88894 (runs 13) |
-| Top outline | about 1 : 1.8 | 397.47 x 715.34 um, 1 : 1.80 (laid out); 371.71 x 669.98 um at 53% (not laid out) | runs 03, 07, 12 |
+| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open); by kind below | lane sign-off, 5b88894 (runs 13); `make cells-lane`, c3b68b0 (runs 15) |
+| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, to global route on the lane's tree-stage views; routed and signed off only in the old 397.47 x 715.34 um | `make check-floorplan`, runs 15; runs 14 |
 
-Figures that rest on the SRAMs' typical-only views are estimates. The
-smaller lane's outline at 53% comes out at 316.71 x 102.33 um and the top's
-at 371.71 x 669.98 um (runs 12); it has not been laid out.
+Cells of one lane of the frozen RTL at global route in the frozen outline
+(`make cells-lane CELLS_STAGE=5_1_grt FLOW_VARIANT=frozen`, c3b68b0,
+runs 15), against the estimate of about 210,000 placed cells in all:
+
+| Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
+|---|---|---|---|---|---|---|---|
+| 10,086 | 470 | 45,735 | 11,217 | 6,804 | 2,850 | 77,162 | 3,966 |
+
+Six lanes hold about 463,000 cells before the top's own (25,313 at its
+global route in runs 15, with 11,647 taps).
+
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 ![Lane, final database](runs/lane_final.png)
 
