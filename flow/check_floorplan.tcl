@@ -2,11 +2,12 @@
 
 # Limits
 # Utilization is judged at global or detailed placement, before the tree,
-# repair and routing add their cells. The cell area is grown by the same
-# quarter that sized the outline, and the projection must lie within 3
-# points of 53%.
+# repair and routing add their cells. The cell area is grown by the 16% that
+# the lane of the frozen RTL gained from placement to routing (9,263 to
+# 10,705 um2), which sized the frozen outline, and the projection must lie
+# within 3 points of 53%.
 set utilization_target 0.53
-set utilization_growth 1.25
+set utilization_growth 1.16
 set utilization_low 0.50
 set utilization_high 0.56
 set minimum_halo 1.0

@@ -270,8 +270,9 @@ RTL of c0bc032), beside the detailed route below:
    * - Stage
      - Result
    * - Placement
-     - 9,477 um2 of cells, 49.0% placed, 56.5% projected by the floorplan
-       check; every other floorplan item passes, the frozen outline too
+     - 9,477 um2 of cells, 49.0% placed, 53.8% projected by the floorplan
+       check (56.5% with its old growth of a quarter); every floorplan item
+       passes, the frozen outline too, and the chains stay pending
    * - Clock tree
      - port registers within 10.9 ps of their mean, no delay buffer
        needed; setup +1.6 ps; hold -15.9 ps left on ``u_ingest`` after 316
@@ -308,3 +309,17 @@ hold buffers that the early side needs at FF cost about two and a half
 times their delay at SS. That window is the top's (see above): the lanes
 are aligned with the top's registers at SS, not at FF. The frozen
 variant's detailed route has not been started.
+
+The floorplan check's growth factor
+-----------------------------------
+
+The floorplan check projects the routed utilization from the placed cells.
+It grew them by a quarter, the growth that sized the first outline, and so
+read 56.5% on the frozen RTL's placement, outside the band of 50 to 56%,
+while the CI dry run's global placement read inside it; the pending row
+then covered nothing there and ``ci-check-floorplan`` failed. The frozen
+outline was sized from the routed lane of c0bc032, whose cells grew 16%
+from placement to routing (9,263 to 10,705 um2). With that growth the check
+reads 53.8% on the placement and 53.1% at global placement, and the pending
+row is gone. The routed figure of ``make check-routed-lane`` still judges
+the outline.
