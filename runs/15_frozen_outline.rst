@@ -323,3 +323,54 @@ from placement to routing (9,263 to 10,705 um2). With that growth the check
 reads 53.8% on the placement and 53.1% at global placement, and the pending
 row is gone. The routed figure of ``make check-routed-lane`` still judges
 the outline.
+
+The trial lane's detailed route and ECO
+---------------------------------------
+
+The lane of 59ffd0e was routed in detail from its global route above
+(``make route-lane FLOW_THREADS=12``), with the CI dry run and the frozen
+variant's flow beside it for part of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Runs 13 (old outline, stock adjustments)
+     - This run (frozen outline)
+   * - 0
+     - 37,751 violations, 41 min 57 s
+     - 31,630 violations, 40 min 14 s
+   * - 1
+     - 7,993, 71 min 34 s
+     - 6,604, 67 min 24 s
+   * - 2
+     - 6,574, 60 min 24 s
+     - 5,515, 50 min 22 s
+   * - 3
+     - 357, 36 min 23 s
+     - 241, 37 min 19 s
+   * - 4 and on
+     - 20, 5, 5, 0
+     - 12, 0
+   * - Whole stage
+     - 3 h 52 min, 32.0 GB
+     - 3 h 26 min 30 s, 30.6 GB
+
+In the first pass M2 held 17,869 violations against 24,070 in runs 13.
+The global-route adjustments cut the violations of each pass by 16 to 33%,
+but not the time of a pass, which stays near 40 minutes for the first over
+77,000 cells; what loads each worker besides the violations was not found.
+
+The ECO (``ECO=vt``) read the routed parasitics and the constraints again::
+
+   eco: before setup -59.5 ps, hold -13.7 ps
+   eco: 146 cells swapped by threshold voltage (41 for setup, 120 for hold), 74464 nets keep their wires
+   vt_swap: 23461 SLVT of 77159 cells (30.4%), 20832 allowed
+   vt_swap: 1000 traded, worst slack 4.3 ps
+   vt_swap: 2000 traded, worst slack 4.6 ps
+   vt_swap: 3000 traded, worst slack 4.7 ps
+   vt_swap: 20461 SLVT of 77159 cells (26.5%) after 3000 trades
+   eco: after, with the routed parasitics setup 4.7 ps, hold -11.2 ps
+
+The SLVT share came back under 28%. The hold paths left lie on the ingest
+inputs, where the lane cannot meet both sides of its budget (above).
