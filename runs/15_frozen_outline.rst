@@ -372,5 +372,7 @@ The ECO (``ECO=vt``) read the routed parasitics and the constraints again::
    vt_swap: 20461 SLVT of 77159 cells (26.5%) after 3000 trades
    eco: after, with the routed parasitics setup 4.7 ps, hold -11.2 ps
 
-The SLVT share came back under 28%. The hold paths left lie on the ingest
-inputs, where the lane cannot meet both sides of its budget (above).
+The SLVT share came back under 28%. The ECO's log names no endpoint, so
+where the 107 hold paths under 10 ps lie was not read in this run; the
+ingest registers, whose budget the lane cannot meet on both sides (above),
+are the likely place.
