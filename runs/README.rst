@@ -180,3 +180,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 violations, LVS clean
      - 25,245 top cells, 3,162 um2; die 397.47 x 715.34 um
+   * - Frozen outline: causes, budgets, trial lane routed, frozen RTL to global route (:doc:`15_frozen_outline`)
+     - 59ffd0e (trial) and c3b68b0 (frozen RTL), flow of 1b42c23
+     - detailed route and ECO (trial lane); global route (frozen lane, top on tree-stage views)
+     - +4.7 after the threshold ECO, -59.5 before (trial lane, flow's figure); -6.8 (frozen lane, global route); -57.6 (top, global route)
+     - 0 (trial lane after the ECO)
+     - -11.2 ps (trial lane after the ECO); -19.7 ps (frozen lane, ingest)
+     - 0 (both lanes and the top)
+     - 0 router violations (trial lane)
+     - 77,162 cells (frozen lane); lane 316.71 x 102.33 um, top 371.71 x 669.98 um
