@@ -376,3 +376,16 @@ The SLVT share came back under 28%. The ECO's log names no endpoint, so
 where the 107 hold paths under 10 ps lie was not read in this run; the
 ingest registers, whose budget the lane cannot meet on both sides (above),
 are the likely place.
+
+CI in parallel groups
+---------------------
+
+A clean clone of commit d79f3be ran ``.ci/run`` with ``CI=true`` and an
+empty home while the trial lane was routed on 12 threads: 18 of 19 steps
+passed in 1,622 s (27 min), against 3,078 s for the steps one after another
+on an idle machine (runs 14). The longest groups were the lane through
+global placement (1,450 s, 726 s alone before), the mutants (1,214 s) and
+coverage (1,101 s). ``ci-check-floorplan`` failed, because the utilization
+row of ``signoff/pending`` covered nothing at global placement (see the
+floorplan check's growth factor); with that fixed, the step and its bad
+case passed in the same clone. CI was not run again whole.
