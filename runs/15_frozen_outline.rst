@@ -389,3 +389,22 @@ coverage (1,101 s). ``ci-check-floorplan`` failed, because the utilization
 row of ``signoff/pending`` covered nothing at global placement (see the
 floorplan check's growth factor); with that fixed, the step and its bad
 case passed in the same clone. CI was not run again whole.
+
+The trial lane's GDS
+--------------------
+
+``make final-lane`` took the trial lane from its ECO to the filler cells,
+the final report and the GDS (``6_final.gds`` at 13:43). ``make
+check-routed-lane`` on its final database::
+
+   check: lane: 77159 cells, 10620 um2 of cells, 5969 um2 of macros, 31508 um2 of core
+   check: PASS check_routed_lane_utilization: utilization 52.7%, target 53.0% within 1.5 points
+   check: PASS check_routed_lane_slvt: SLVT 20461 of 77159 cells, 26.5%, limit 28.0%
+
+The frozen outline gives the lane its 53%, and the pending row for the
+routed utilization is gone. The flow's own drop analysis in the final
+report read 0.57% (3.61 mV) on its default feed, against the lane's 0.5%;
+sign-off's analysis, fed at the lane's pins, read 0.32% in the old outline
+and has not been run on this one. The trial lane has had no sign-off run,
+no views, and no scan, SRAM or flat timing check; its picture is
+``runs/lane_frozen_trial.png``.

@@ -53,7 +53,7 @@ goals now fail.
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
 | SLVT share | at most 28% | 25.7% lane, 15.9% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 17a5d19 (runs 14) |
-| Lane utilization | 53% | 45.5% routed in the outline of the larger lane (open); in the frozen outline 49.0% placed, 53.8% projected, not yet routed | `make check-routed-lane`, 5b88894 (runs 13); `make check-floorplan`, c3b68b0 (runs 15) |
+| Lane utilization | 53% | 52.7% on the routed trial lane in the frozen outline (59ffd0e, 48 flops under the frozen RTL); the frozen RTL 49.0% placed, 53.8% projected, not yet routed | `make check-routed-lane` and `make check-floorplan`, runs 15 |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane chains and all 56 top chains of the current RTL | `make scan-shift-lane`, 5b88894 (runs 13); `make scan-shift-top`, 17a5d19 (runs 14) |
 | Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open); by kind below | lane sign-off, 5b88894 (runs 13); `make cells-lane`, c3b68b0 (runs 15) |
@@ -72,7 +72,7 @@ global route in runs 15, with 11,647 taps).
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-![Lane, final database](runs/lane_final.png)
+![Lane in the frozen outline, routed trial of runs 15 (commit 59ffd0e)](runs/lane_frozen_trial.png)
 
 ## Using the repository
 
