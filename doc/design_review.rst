@@ -330,7 +330,7 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        a batch end that reached the third slot and came out as a full word
        (for example stream 7 at cycle 1,766, count 16 where 6 and an end
        were due). The premise above holds only for the traffic of the
-       top-level bench. The registers are back (commit of the revert), and
+       top-level bench. The registers are back (commit c3b68b0), and
        the RTL is that of the freeze again.
      - The random phase of the back-end unit testbench (``make
        unit-backend``), which fails without the registers; ``+test=stall``

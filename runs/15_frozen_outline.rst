@@ -53,7 +53,7 @@ edge; repair then strung buffers between the west and east strips, and each
 wire crossed a channel between lanes, where no row holds a cell, unbuffered
 for 349 um (``wire13180`` at x = 349.6 um to ``wire13179`` at x = 1.7 um on
 lane 3's ``scan_out[3]``). The buffer now starts beside the lane's pin
-(commit of this record, ``flow/lib/scan.tcl``). The crossbar's pins missed
+(commit 0b275a9, ``flow/lib/scan.tcl``). The crossbar's pins missed
 by up to 21%; repair now keeps 25% of the slew limit free, and global
 routing takes M2 and M3 less (below).
 
@@ -122,7 +122,7 @@ Lane in the frozen outline, to global route
 -------------------------------------------
 
 ``make grt-lane FLOW_THREADS=8`` (commits 59ffd0e to 8cf3a86, with the
-outline and flow fixes of the commit after them): 5,825 sites by 371 rows,
+outline and flow fixes of 0b275a9): 5,825 sites by 371 rows,
 the macro row from x = 113.5 to 303.6 um. The changes against runs 12:
 
 - leaf clusters of at most 12 registers within 20 um
@@ -160,7 +160,7 @@ ended at +0.1 ps before hold repair. The SLVT trade after global routing
 then traded nothing: its first version took back every step that ended
 below zero, and the stage began at -8.6 ps. The lane stood at 30.4% SLVT
 against 28%. The trade now keeps a step that leaves the worst slack no
-lower than before and halves a step that does not (commit after 8cf3a86);
+lower than before and halves a step that does not (commit ef7f0fc);
 it runs again in the routed ECO, on the extracted parasitics.
 
 Design review R24: removed, then put back
