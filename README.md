@@ -27,9 +27,13 @@ about 490,000 cells against about 210,000; both stay open. The outline that
 53% lane utilization gives, 371.71 x 669.98 um for the top and
 316.71 x 102.33 um for the lane with the pin sides unchanged, now stands in
 the locked limits, and both levels are being laid out in it (runs 15). The
-figures below for routing, timing and sign-off come from the older, larger
-outlines of runs 13 and 14, which the floorplan check and the sign-off
-goals now fail.
+frozen RTL has reached global route there, and a trial lane one RTL change
+away (59ffd0e, taken back) was routed to GDS at 52.7% utilization. In the
+new outline the lane's ingest registers cannot meet their budget at both
+corners, and the top loses about 65 ps on every path between a port and a
+lane register to the derate of its long clock paths (runs 15); both are
+open. The sign-off figures below come from the older, larger outlines of
+runs 13 and 14, which the floorplan check and the sign-off goals now fail.
 
 ![Top, final database](runs/top_final.png)
 
