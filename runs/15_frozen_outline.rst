@@ -388,7 +388,11 @@ global placement (1,450 s, 726 s alone before), the mutants (1,214 s) and
 coverage (1,101 s). ``ci-check-floorplan`` failed, because the utilization
 row of ``signoff/pending`` covered nothing at global placement (see the
 floorplan check's growth factor); with that fixed, the step and its bad
-case passed in the same clone. CI was not run again whole.
+case passed in the same clone. A second clean clone, of bc9c91b, then
+passed all 19 steps in 1,043 s (17 min), with the trial lane's final report
+and GDS beside it for its first minutes; the longest groups were the lane
+through global placement with its checks and early run, the mutants
+(771 s) and coverage (685 s).
 
 The trial lane's GDS
 --------------------
