@@ -63,6 +63,10 @@ cts-lane:
 grt-lane:
 	$(ORFS_LANE) $(LANE_RESULTS)/5_1_grt.odb
 
+# Apply the global-route stage's hold patch to a database written before it
+hold-patch-lane:
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/hold_patch_run.tcl RUN_LOG_NAME_STEM=5_1_hold_patch
+
 # The timing ECO runs ahead of the filler cells, on parasitics extracted from
 # the routed database in a session of its own.
 route-lane:

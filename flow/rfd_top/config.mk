@@ -82,5 +82,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/vt_swap.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/post_grt.tcl
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

@@ -1,0 +1,22 @@
+# Run the hold patch on a written global-route database
+
+# The patch is part of the global-route stage (POST_GLOBAL_ROUTE_TCL). This
+# script applies it to a 5_1_grt.odb written before the patch existed. The
+# database keeps its global routes, so they are read back rather than routed
+# again: a fresh global route of the same database read 85 ps worse setup
+# (runs 16).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(RFD_FLOW)/lib/grt_layers.tcl
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+source $::env(RFD_FLOW)/lib/hold_patch.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
