@@ -80,6 +80,24 @@ $(LANE_RESULTS)/5_2_route.spef: $(LANE_RESULTS)/5_2_route.odb
 final-lane: route-lane
 	$(ORFS_LANE) finish
 
+# Report the clock tree's insertion delay and spread, one corner a session
+CLOCK_STAGE ?= 5_1_grt
+CLOCK_REPORT = $(CURDIR)/flow/lib/clock_report.tcl
+clock-report-lane:
+	@for c in slow fast typical; do \
+		$(ORFS_LANE) run RUN_SCRIPT=$(CLOCK_REPORT) CLOCK_CORNER=$$c CLOCK_ODB=$(LANE_RESULTS)/$(CLOCK_STAGE).odb \
+			CLOCK_SDC=$(CURDIR)/constraints/rfd_lane.sdc CLOCK_SETUP=$(CURDIR)/flow/rfd_lane/setup.tcl \
+			CLOCK_SPEF=$(CLOCK_SPEF) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$c || exit 1; \
+	done
+
+clock-report-top:
+	@for c in slow fast typical; do \
+		$(ORFS_TOP) run RUN_SCRIPT=$(CLOCK_REPORT) CLOCK_CORNER=$$c CLOCK_ODB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb \
+			CLOCK_SDC=$(CURDIR)/constraints/rfd_top.sdc CLOCK_SETUP=$(CURDIR)/flow/rfd_top/setup.tcl \
+			CLOCK_VIEWS=$(LANE_VIEWS)/rfd_lane_$$c.lib CLOCK_SPEF=$(CLOCK_SPEF) \
+			RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$c || exit 1; \
+	done
+
 # Count cells by threshold voltage
 CELLS_STAGE ?= 1_synth
 cells-lane:
