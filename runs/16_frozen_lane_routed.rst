@@ -170,3 +170,57 @@ those and overshoots the bank queues' gated branches by nine delay buffers.
 The depth thus comes from the nested clock gates of the frozen RTL and the
 tree builder's levels; the two options that might have trimmed the padding
 changed nothing.
+
+Ingest registers clocked earlier: a trial for the next build
+------------------------------------------------------------
+
+The ingest registers hang under two clock gates, ``u_ingest/_1339_`` and
+``u_ingest/_1340_``, 134 registers each and all of them ingest registers,
+which sit below ``u_ingest/delaybuf_80``, ``clkbuf_leaf_3`` and six delay
+buffers of the tree builder; at SS they are clocked 607 to 617 ps, 36 to
+46 ps after the mean of all registers (global routes). In scratch sessions
+(not committed), the two gates' clock pins were moved up the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, move
+     - ``tail_data_q[40]`` hold at FF
+     - setup at SS
+     - Ingest registers against the mean
+   * - global route, as built
+     - +24.8 ps
+     - -28.7 ps
+     - +36 to +46 ps at SS
+   * - global route, gates on ``delaybuf_99``'s output
+     - +90.6 ps
+     - -111.4 ps
+     - about -60 ps at SS
+   * - global route, gates on ``delaybuf_103``'s output
+     - +111.8 ps
+     - -145.7 ps
+     - about -80 ps at SS
+   * - tree stage, as built
+     - -6.2 ps
+     - +59.4 ps
+     - +34.1 ps at SS, +24.8 ps at FF
+   * - tree stage, ``flow/lib/ingest_skew.tcl``
+     - +35.7 ps
+     - +1.8 ps
+     - -28.1 ps at SS, -16.0 ps at FF
+
+Moving the capture clock trades hold at FF for setup at SS at about 1 : 1.5
+(66 ps for 99 ps on ``delaybuf_99``), where a hold buffer trades at about
+1 : 2.5, so the hold buffers that the earlier clock frees give back more
+setup than the clock took: on ``tail_data_q[40]`` about 27 ps of hold to
+spare at FF is two hold buffers, about 65 ps at SS. ``ingest_skew.tcl``
+moves each such gate up one level at a time while its registers' mean stays
+within 35 ps of the mean of all registers at every corner (sign-off allows
+port registers 50 ps), and puts delay buffers under the gate where one
+level goes past it: here three levels up and two delay buffers back, for
+both gates. Left for the repair after it, on placement estimates: setup
+-186.1 ps on ingest inputs still carrying the tree stage's hold buffers,
+-24.0 and -34.2 ps on the two gates' enables, and -25.8 ps of hold on scan
+inputs that the ingest registers now reach earlier. The step is in the
+lane's tree stage, off (``RFD_INGEST_SKEW = 0``) for the lane routed here,
+and is to be judged in the next build of the lane from its tree.

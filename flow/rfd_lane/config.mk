@@ -73,6 +73,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
+# The ingest registers' clock gates move up the tree after the tree is built
+# (flow/lib/ingest_skew.tcl), which opens the ingest window by about 40 ps
+# (runs 16). Off for the lane routed in runs 16; 1 for its next build.
+export RFD_INGEST_SKEW ?= 0
 
 # Routing and finishing
 # Sign-off read up to 0.398 ns of slew against 0.32 on wires that the repair
