@@ -224,3 +224,91 @@ both gates. Left for the repair after it, on placement estimates: setup
 inputs that the ingest registers now reach earlier. The step is in the
 lane's tree stage, off (``RFD_INGEST_SKEW = 0``) for the lane routed here,
 and is to be judged in the next build of the lane from its tree.
+
+The frozen lane routed to GDS
+-----------------------------
+
+From the patched global-route database, with the flow of commit 206fe7f
+(``make route-lane final-lane FLOW_VARIANT=frozen FLOW_THREADS=14 ECO=vt``;
+the database then took the place of the trial lane as ``base``):
+
+- Detailed routing: 25,738 violations after the first pass, then 6,609,
+  5,339, 263, 11, 1, 1 and 0, in 3 h 7 min at 14 threads, peak 33.0 GB
+  (against 31,630, 6,604, 5,515, 241, 12 and 0 in 3 h 26 min at 12 threads
+  for the trial lane of runs 15); no antenna violation.
+- Timing ECO on the extracted parasitics (``ECO=vt``): setup -28.7 to
+  -4.7 ps, hold -18.3 to -15.7 ps; 306 cells swapped (149 faster for setup,
+  171 slower for hold), every wire kept; SLVT 25.8%.
+- ``make cells-lane CELLS_STAGE=6_final``: 77,268 cells, 10,086 flops, 470
+  clock gates, 45,735 logic, 11,328 buffers and inverters, 6,799 hold
+  buffers, 2,850 clock tree cells, 3,966 taps.
+- ``make check-routed-lane``: utilization 52.6% (target 53% within 1.5
+  points), SLVT 25.8% (at most 28%).
+- ``make check-sram-lane``: every SRAM path of the nine macros holds at
+  least 284.4 ps in func at SS (bank 0 low read side), against 60.
+- ``make scan-shift-lane``: all 8 chains shift correctly through 10,086
+  scan flops; the chains are 1,261 long against 1,000 (listed).
+- ``make clock-report-lane CLOCK_STAGE=6_final`` with the final SPEF:
+  registers 449.5 to 624.4 ps at SS (mean 529.5, spread 174.9 ps), port
+  registers 539.0 to 577.3 ps; at FF 263.2 to 385.1 ps, port registers
+  326.6 to 358.0 ps; at TT 330.2 to 471.1 ps.
+
+``signoff run signoff/rfd_lane.toml`` on that database (31 min, verdict
+SIGNOFF FAIL, 25 groups passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - Figure
+   * - slack
+     - FAIL
+     - setup -5.7 ps at SS (3 endpoints, ``ing_data[49]`` into
+       ``head_data_q[49]``); hold -16.4 ps at FF (26 endpoints,
+       ``ing_data[98]`` into ``tail_data_q[98]``), in every mode
+   * - electrical
+     - OPEN
+     - slew: 22 pins over 0.32 ns at SS, 31 at TT, 48 at FF, worst
+       0.3394 ns, all on ``u_banks/g_bank[3].u_queue/net6096``
+   * - clocks
+     - OPEN
+     - clock slew 64.96 ps at TT on 8 pins of ``u_banks/g_bank[0].u_queue``
+       (at most 60); port registers within the window
+   * - record
+     - OPEN
+     - no row in runs/signoff.csv
+   * - ir
+     - PASS
+     - 0.32% static drop
+   * - drc, lvs, routing
+     - PASS
+     - 0 DRC violations, 0 router violations
+   * - goals
+     - PASS
+     - die 32,409 um2 (316.71 x 102.33 um)
+   * - bench, gatesim, equiv, coverage, mutants, crossings, macros
+     - PASS
+     - mutants 90%, control 75%; one survivor noted in the packers'
+       third-slot logic (``rtl/rfd_packer.v`` line 151)
+
+The flow's ECO read -4.7 ps of setup and -15.7 ps of hold, and sign-off
+-5.7 and -16.4 ps, so the two agree within a picosecond. The slack rows were
+not in the pending list during the run, hence FAIL rather than OPEN; they
+are listed now.
+
+Causes, and what the next build takes on
+----------------------------------------
+
+- Hold and setup on the ingest inputs: the window above. The hold patch met
+  hold within 1 ps on global routes; extraction read 17 ps worse at FF,
+  since those figures hang on the routes. The next build of the lane from
+  its tree turns on ``RFD_INGEST_SKEW``; a lane so built has been taken to
+  global route as ``FLOW_VARIANT=skew`` for the next run (figures below
+  where they are in).
+- Slew: one net of 100 loads, driven by a BUFx24 that the placer put in,
+  spans 24.5 x 11.9 um. Neither Liberty nor the constraints limit fanout,
+  so repair split nothing, and its global-route estimate stayed under the
+  margin. A fanout limit in the flow's repair is the fix.
+- Clock slew: 8 pins of one bank queue's leaf at 64.96 ps (77.2 ps on 15
+  pins in runs 13); the leaf clusters are to be held smaller there.

@@ -189,3 +189,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0 (both lanes and the top)
      - 0 router violations (trial lane)
      - 77,162 cells (frozen lane); lane 316.71 x 102.33 um, top 371.71 x 669.98 um
+   * - Frozen lane routed and signed off; hold patch; clock depth; ingest skew trial (:doc:`16_frozen_lane_routed`)
+     - c3b68b0 (frozen RTL), flow of 206fe7f
+     - GDS and full sign-off (lane, SIGNOFF FAIL)
+     - -5.7 (sign-off, SS) after the threshold ECO; -28.7 before it (extracted)
+     - -5.9 (3 endpoints)
+     - -16.4 ps (sign-off, FF), 26 ingest endpoints
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean
+     - 77,268 cells, 10,612 um2, 52.6% utilization, SLVT 25.8%
