@@ -9,31 +9,35 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
-The design is not signed off. Both levels of the current RTL (commit
-c0bc032) have been taken to GDS and judged in full by `signoff run`. The
-lane (runs 13) passes setup and hold after a threshold-voltage ECO that
-keeps every wire, and DRC, LVS, routing, IR drop and gate-level simulation;
-it misses on signal slew, two port registers' clock skew and clock slew at
-15 pins. The top (runs 14) passes setup (+6.0 ps), IR drop (0.52%), DRC,
-LVS, routing and gate-level simulation, and misses hold by 5.5 ps at FF on
-62 ingest inputs, signal slew on 261 pins and port register skew (63.0 ps
-against 50) at SS. Flat timing of both levels misses setup by 35.1 ps and
-hold by 6.0 ps. What failed is listed in `signoff/pending` with its figure
-and cause, and the runs pages record each run.
+The design is not signed off. The lane of the frozen RTL (commit c0bc032,
+whose content c3b68b0 restores) now has a GDS in the frozen outline,
+316.71 x 102.33 um, and a full `signoff run` on it (runs 16): it passes
+DRC, LVS, routing, IR drop (0.32%), the goals, gate-level simulation,
+equivalence and the port register window, and fails on setup (-5.7 ps, 3
+endpoints) and hold (-16.4 ps at FF, 26 endpoints) at its ingest inputs,
+with slew over the limit on one 100-load net (22 pins at SS, worst
+0.339 ns) and clock slew of 65.0 ps against 60 at TT on 8 pins. The ingest
+misses come from the tree, which clocks the ingest registers after the
+budget's reference register, so that the hold buffers needed at FF eat the
+setup margin at SS; a tree-stage step that clocks those registers' two
+clock gates earlier (`RFD_INGEST_SKEW`) took the next lane to global route
+with hold +9.2 ps and setup -1.4 ps against -29.5 and -6.8 ps (runs 16),
+not yet routed. The top's only GDS is still in the old outline (runs 14);
+in the frozen outline it stands at global route, and it loses about 65 ps
+on every path between a port and a lane register to the derate of its
+980 ps clock paths (runs 15 and 16). Flat timing, MBIST on the final
+netlists and release 1.0 wait on the routed top. What fails is listed in
+`signoff/pending` with its figure and cause, and the runs pages record each
+run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). It holds
 10,086 flops a lane against the 8,000 that eight chains of 1,000 allow, and
 about 490,000 cells against about 210,000; both stay open. The outline that
 53% lane utilization gives, 371.71 x 669.98 um for the top and
-316.71 x 102.33 um for the lane with the pin sides unchanged, now stands in
-the locked limits, and both levels are being laid out in it (runs 15). The
-frozen RTL has reached global route there, and a trial lane one RTL change
-away (59ffd0e, taken back) was routed to GDS at 52.7% utilization. In the
-new outline the lane's ingest registers cannot meet their budget at both
-corners, and the top loses about 65 ps on every path between a port and a
-lane register to the derate of its long clock paths (runs 15); both are
-open. The sign-off figures below come from the older, larger outlines of
-runs 13 and 14, which the floorplan check and the sign-off goals now fail.
+316.71 x 102.33 um for the lane with the pin sides unchanged, stands in the
+locked limits; the routed lane holds 52.6% (runs 16). The top's sign-off
+figures below come from the older, larger outline of runs 14, which the
+floorplan check and the sign-off goals now fail.
 
 ![Top, final database](runs/top_final.png)
 
@@ -47,36 +51,38 @@ runs 13 and 14, which the floorplan check and the sign-off goals now fail.
 | MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | +5.8 ps setup (SS), +4.9 ps hold (FF); -30.1 ps and -3.4 ps before the ECO | lane sign-off after `ECO=vt`, 5b88894 (runs 13) |
-| Lane SRAM paths, func, slow corner | at least 60 ps | 288.9 ps (bank 0 low read side) | `make check-sram-lane`, 5b88894 (runs 13) |
-| Lane IR drop | 0.5% (its share of 3%) | 0.32% (2.23 mV) | lane sign-off, 5b88894 (runs 13) |
-| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 5b88894 (runs 13) |
+| Lane setup and hold slack, routed, extracted | not negative | -5.7 ps setup (SS), -16.4 ps hold (FF), all on ingest inputs (open); -28.7 ps and -18.3 ps before the ECO | lane sign-off after `ECO=vt`, frozen lane, flow of 206fe7f (runs 16) |
+| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 64.96 ps on 8 pins of one bank queue (open); port registers within the window | lane sign-off, frozen lane, 206fe7f (runs 16) |
+| Lane signal slew | at most 0.32 ns | 22 pins over at SS, worst 0.339 ns, all on one 100-load net (open) | lane sign-off, frozen lane, 206fe7f (runs 16) |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 284.4 ps (bank 0 low read side) | `make check-sram-lane`, frozen lane, 206fe7f (runs 16) |
+| Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, frozen lane, 206fe7f (runs 16) |
+| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, frozen lane, 206fe7f (runs 16) |
 | Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | top sign-off, 17a5d19 (runs 14) |
 | Top setup and hold slack, routed, with the lane's views | not negative | +6.0 ps setup (SS); -5.5 ps hold (FF), 62 ingest inputs (open) | top sign-off after `ECO=vt`, 17a5d19 (runs 14) |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.52% VDD (3.67 mV), 0.53% VSS | top sign-off, 17a5d19 (runs 14) |
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
-| SLVT share | at most 28% | 25.7% lane, 15.9% top | `make check-routed-lane`, 5b88894 (runs 13); `make check-routed-top`, 17a5d19 (runs 14) |
-| Lane utilization | 53% | 52.7% on the routed trial lane in the frozen outline (59ffd0e, 48 flops under the frozen RTL); the frozen RTL 49.0% placed, 53.8% projected, not yet routed | `make check-routed-lane` and `make check-floorplan`, runs 15 |
+| SLVT share | at most 28% | 25.8% lane, 15.9% top | `make check-routed-lane`, 206fe7f (runs 16); `make check-routed-top`, 17a5d19 (runs 14) |
+| Lane utilization | 53% | 52.6% routed in the frozen outline (sign-off reads 53.0%) | `make check-routed-lane`, frozen lane, 206fe7f (runs 16) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains and all 56 top chains of the current RTL | `make scan-shift-lane`, 5b88894 (runs 13); `make scan-shift-top`, 17a5d19 (runs 14) |
-| Cells | about 210,000 placed | 77,494 a lane routed, about 490,000 in all (open); by kind below | lane sign-off, 5b88894 (runs 13); `make cells-lane`, c3b68b0 (runs 15) |
+| Scan shift | every chain shifts | all 8 lane chains of the frozen lane, all 56 top chains of runs 14 | `make scan-shift-lane`, 206fe7f (runs 16); `make scan-shift-top`, 17a5d19 (runs 14) |
+| Cells | about 210,000 placed | 77,268 a lane routed, about 490,000 in all (open); by kind below | `make cells-lane CELLS_STAGE=6_final`, frozen lane, 206fe7f (runs 16) |
 | Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, to global route on the lane's tree-stage views; routed and signed off only in the old 397.47 x 715.34 um | `make check-floorplan`, runs 15; runs 14 |
 
-Cells of one lane of the frozen RTL at global route in the frozen outline
-(`make cells-lane CELLS_STAGE=5_1_grt FLOW_VARIANT=frozen`, c3b68b0,
-runs 15), against the estimate of about 210,000 placed cells in all:
+Cells of the frozen lane routed in the frozen outline (`make cells-lane
+CELLS_STAGE=6_final`, flow of 206fe7f, runs 16), against the estimate of
+about 210,000 placed cells in all:
 
 | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
 |---|---|---|---|---|---|---|---|
-| 10,086 | 470 | 45,735 | 11,217 | 6,804 | 2,850 | 77,162 | 3,966 |
+| 10,086 | 470 | 45,735 | 11,328 | 6,799 | 2,850 | 77,268 | 3,966 |
 
-Six lanes hold about 463,000 cells before the top's own (25,313 at its
+Six lanes hold about 464,000 cells before the top's own (25,313 at its
 global route in runs 15, with 11,647 taps).
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-![Lane in the frozen outline, routed trial of runs 15 (commit 59ffd0e)](runs/lane_frozen_trial.png)
+![Frozen lane, routed in the frozen outline (runs 16)](runs/lane_frozen_routed.png)
 
 ## Using the repository
 
@@ -114,6 +120,8 @@ lane's views in place. Other targets:
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at both corners |
 | `make check-floorplan` | holds the placed design to the frozen outline, pin sides, floorplan and scan targets |
 | `make lane-budgets` | the lane's port budgets from the routed top's arrivals at the lanes' pins, each mode |
+| `make clock-report-lane`, `make clock-report-top` | clock insertion delay and spread of a stage, one corner a session (`CLOCK_STAGE`, `CLOCK_SPEF`) |
+| `make hold-patch-lane` | applies the global-route stage's hold patch to a database written before it |
 | `make cells-lane`, `make cells-top` | cells of a stage by kind and threshold voltage (`CELLS_STAGE`, default `1_synth`) |
 | `make handoff` | the hand-off views of both final databases, with a manifest, in `build/handoff` |
 | `make bist-map`, `make bist-map-check` | writes the MBIST map from the RTL; checks it against the netlists |
