@@ -312,3 +312,50 @@ Causes, and what the next build takes on
   margin. A fanout limit in the flow's repair is the fix.
 - Clock slew: 8 pins of one bank queue's leaf at 64.96 ps (77.2 ps on 15
   pins in runs 13); the leaf clusters are to be held smaller there.
+
+The next lane at global route, with the ingest skew step
+--------------------------------------------------------
+
+The frozen lane's placed database was taken again through the tree and
+global route with ``RFD_INGEST_SKEW = 1`` (``make grt-lane
+FLOW_VARIANT=skew FLOW_THREADS=1``, flow of f90b47f; one thread, beside the
+detailed route above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Frozen lane (as routed above)
+     - With the ingest skew step
+   * - Hold at FF, before the hold patch
+     - -19.7 ps (38 endpoints under 0)
+     - +10.0 ps
+   * - Setup at SS, before the hold patch
+     - -6.8 ps
+     - +0.003 ps
+   * - After the hold patch
+     - hold -1.0 ps, setup -28.7 ps (111 cells in, 5 out)
+     - hold +9.2 ps, setup -1.4 ps (1 cell in, 2 out)
+   * - Hold buffers of the tree stage's repair
+     - 316
+     - 1,131
+   * - Cells, hold buffers (``make cells-lane``)
+     - 77,162 and 6,804 (runs 15)
+     - 76,899 and 6,527
+   * - SLVT
+     - 25.9%
+     - 26.0%
+   * - Overflow
+     - 0
+     - 0
+   * - Port registers against the mean of all registers
+     - SS +14.0 to +46.3 ps; FF +8.7 to +36.2 ps
+     - SS -32.7 to +30.5 ps; FF -19.7 to +24.8 ps
+
+The step moved both ingest clock gates three levels up and put two delay
+buffers under each (``ingest_skew:`` lines of ``4_1_cts.log``). The tree
+stage's repair put in more hold buffers (1,131 against 316), most on the
+paths that the ingest registers now launch earlier, and the global-route
+repair then needed fewer, so the lane ends with 263 cells fewer. This
+database is the start of the lane's next detailed route; it has not been
+routed.
