@@ -328,8 +328,9 @@ detailed route above):
      - Frozen lane (as routed above)
      - With the ingest skew step
    * - Hold at FF, before the hold patch
-     - -19.7 ps (38 endpoints under 0)
-     - +10.0 ps
+     - -19.7 ps at the end of the stage's repair; -29.5 ps read again on
+       the written database (38 endpoints under 0)
+     - +10.0 ps at the end of the stage's repair; +9.2 ps read again
    * - Setup at SS, before the hold patch
      - -6.8 ps
      - +0.003 ps
