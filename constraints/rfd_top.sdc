@@ -208,11 +208,12 @@ if {[llength $control_scan_out]} {
 # ignore and scan_out carries nothing that is captured, so the 4 ns tester
 # budget is timed in shift alone. In the flow scan_en itself is free, and its
 # setup too belongs to shift. Hold stays timed in every mode.
-# The exception names only the scan outputs that one of the top's own
-# registers drives. Before the flow stitches the chains, the top ties each
-# scan_out low, and a lane's view has no setup arc to its scan_out (the lane
-# drops that setup in the same way), so on the synthesis netlist no setup
-# path reaches any scan_out.
+# The exception names only the scan outputs that a register drives, one of
+# the top's own or a lane's through its view. Before the flow stitches the
+# chains, the top ties each scan_out low, and a lane's view taken before
+# routing has no arc to its scan_out, so on the synthesis netlist no setup
+# path reaches any scan_out. The routed lane's views carry a clock-to-output
+# arc on scan_out (runs 16), which the same reason covers.
 set driven_scan_out {}
 foreach port $scan_out {
   foreach start [get_fanin -to $port -startpoints_only -flat] {
@@ -220,10 +221,8 @@ foreach port $scan_out {
     if {[string first / [get_full_name $start]] < 0} {
       continue
     }
-    if {[get_property [get_cells -of_objects $start] ref_name] ne "rfd_lane"} {
-      lappend driven_scan_out $port
-      break
-    }
+    lappend driven_scan_out $port
+    break
   }
 }
 if {$mode ne "shift"} {
