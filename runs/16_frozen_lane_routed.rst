@@ -360,3 +360,36 @@ paths that the ingest registers now launch earlier, and the global-route
 repair then needed fewer, so the lane ends with 263 cells fewer. This
 database is the start of the lane's next detailed route; it has not been
 routed.
+
+The top on the routed lane's views, to global route
+---------------------------------------------------
+
+The lane's views were written from its final database, one corner a
+session (``make views-lane``), and the top was taken again from its tree to
+global route on them (``make cts-top grt-top``, 6 threads; its earlier
+stages from runs 15 were kept). The tree builder put the top's registers at
+861.4 ps (SS, placement estimates) and each lane's clock pin 5 to 7 buffers
+later.
+
+The flow's global-route repair reported -4,235 ps of setup at
+``scan_out[25]``: the routed lane's views carry a clock-to-output arc on
+``scan_out``, which the views taken at the tree stage did not, and the
+top's setup false path outside shift named only the scan outputs that the
+top's own registers drive. The reason of that exception (outside shift,
+``scan_out`` carries nothing that is captured) holds for a lane's scan
+output as well, so it now names every scan output that a register drives
+(commit 26d5452); ``signoff run --early`` on the top's netlist with the
+routed lane's views passes its exceptions, constraints and SDC groups with
+it. Read again with those constraints, both corners and the global routes
+(a scratch session, not committed), the top stands at:
+
+- setup +8.3 ps at SS (``u_control/drain_map_next_q[29]``), hold -0.1 ps at
+  FF (``u_xbar/req_stream_q[11]``), against -57.6 ps of setup on ingest
+  inputs on the tree-stage views of runs 15;
+- ``make clock-report-top``: top registers 855.2 to 987.3 ps at SS (mean
+  944.8, port registers 924.0 to 977.2 ps), lanes' clock pins 412.2 to
+  435.3 ps; at FF 511.2 to 613.3 ps and 231.6 to 258.8 ps.
+
+The top's database was built before the constraint fix, and its repairs
+saw the false scan_out misses, so its next run starts again from the tree.
+It has not been routed in the frozen outline.
