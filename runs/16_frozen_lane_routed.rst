@@ -367,9 +367,10 @@ The top on the routed lane's views, to global route
 The lane's views were written from its final database, one corner a
 session (``make views-lane``), and the top was taken again from its tree to
 global route on them (``make cts-top grt-top``, 6 threads; its earlier
-stages from runs 15 were kept). The tree builder put the top's registers at
-861.4 ps (SS, placement estimates) and each lane's clock pin 5 to 7 buffers
-later.
+stages from runs 15 were kept). After the tree the top's registers stood at
+861.4 ps (SS, placement estimates), and the top's own step delayed each
+lane's clock by 5 to 7 buffers to meet them (the lanes' registers at 853.7
+to 868.5 ps).
 
 The flow's global-route repair reported -4,235 ps of setup at
 ``scan_out[25]``: the routed lane's views carry a clock-to-output arc on

@@ -23,9 +23,10 @@ setup margin at SS; a tree-stage step that clocks those registers' two
 clock gates earlier (`RFD_INGEST_SKEW`) took the next lane to global route
 with hold +9.2 ps and setup -1.4 ps against -29.5 and -6.8 ps (runs 16),
 not yet routed. The top's only GDS is still in the old outline (runs 14);
-in the frozen outline it stands at global route, and it loses about 65 ps
-on every path between a port and a lane register to the derate of its
-980 ps clock paths (runs 15 and 16). Flat timing, MBIST on the final
+in the frozen outline, on the routed lane's views, it stands at global
+route with +8.3 ps of setup and -0.1 ps of hold (runs 16), not yet routed;
+its registers are clocked about 945 ps deep at SS to meet the lanes', which
+the derate of its port budgets pays for (runs 15 and 16). Flat timing, MBIST on the final
 netlists and release 1.0 wait on the routed top. What fails is listed in
 `signoff/pending` with its figure and cause, and the runs pages record each
 run.
