@@ -1,5 +1,5 @@
 The frozen lane routed: ingest hold, clock depth and the routed lane
-===================================================================
+====================================================================
 
 The lane of the frozen RTL (commit c3b68b0 content, which is that of
 c0bc032) in the frozen outline was taken from its global-route database of
