@@ -394,3 +394,12 @@ it. Read again with those constraints, both corners and the global routes
 The top's database was built before the constraint fix, and its repairs
 saw the false scan_out misses, so its next run starts again from the tree.
 It has not been routed in the frozen outline.
+
+CI
+--
+
+A clean clone of b694d89 run with ``CI=true`` and an empty HOME
+(``.ci/run``, nothing else running) passed 19 of 19 steps in 994 s, EXIT 0;
+the longest steps were ``ci-lane-gpl`` (884 s), ``mutants-top`` (854 s)
+and ``coverage`` (746 s). Later commits change only this record and the
+README.
