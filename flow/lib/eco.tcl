@@ -10,9 +10,10 @@ set slew_margin 10
 
 # Choose the kind of ECO (ECO on make's command line)
 # ECO=1 repairs slew, setup and hold with new and resized cells, and routes
-# the changed nets again. ECO=vt only swaps cells between threshold voltages:
-# an LVT, RVT and SLVT cell of one name have the same footprint and pins, so
-# every wire stands and nothing is routed again. Slew is not repaired then.
+# the changed nets again. ECO=vt swaps cells between threshold voltages: an
+# LVT, RVT and SLVT cell of one name have the same footprint and pins, so
+# every wire stands. Only a net whose wire breaks the slew limit with the
+# fastest driver gets new cells and is routed again.
 # ECO=0 takes the routed database to the filler cells unchanged.
 set eco_mode 1
 if {[info exists ::env(RFD_ECO)]} {
@@ -77,6 +78,76 @@ proc ::rfd_eco_report {label} {
   puts [format "eco: %s setup %.1f ps, hold %.1f ps" $label $setup $hold]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Route the nets of new or changed cells again
+proc ::rfd_eco_route {changed} {
+  set block [ord::get_db_block]
+  # Take the wires off every net whose pins changed
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: [dict size $nets] nets on new or resized cells, $rerouted of them still had wires"
+  global_connect
+  global_route -end_incremental
+
+  # Route the changed nets
+  set arguments {}
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  # Route again on a pin without access point (DRT-1231)
+  # The router can stop on a net that the ECO did not touch, next to a moved
+  # cell. Those nets lose their wires too, and the route runs again.
+  set attempt 1
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 {*}$arguments} message]} {
+    if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+      error "eco: detailed routing failed: $message"
+    }
+    # The caught message holds only the code: the pin is named in the log
+    set text $message
+    foreach log [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] {
+      set stream [open $log]
+      foreach line [split [read $stream] "\n"] {
+        if {[string match "*DRT-1231*" $line]} {
+          append text " " $line
+        }
+      }
+      close $stream
+    }
+    set blocked 0
+    foreach token [regexp -all -inline {[^\s,:'"()]+/[^\s,:'"()]+} $text] {
+      set iterm [$block findITerm $token]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr blocked
+      }
+    }
+    if {$blocked == 0} {
+      error "eco: detailed routing failed and no net was found to free: $message"
+    }
+    puts "eco: attempt $attempt stopped on a pin without access, $blocked more nets lose their wires"
+    incr attempt
+  }
+}
+
 ::rfd_eco_report "before"
 
 if {$eco_mode eq "vt"} {
@@ -117,68 +188,5 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Take the wires off every net whose pins changed
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set rerouted 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: [dict size $nets] nets on new or resized cells, $rerouted of them still had wires"
-global_connect
-global_route -end_incremental
-
-# Route the changed nets
-set arguments {}
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# Route again on a pin without access point (DRT-1231)
-# The router can stop on a net that the ECO did not touch, next to a moved
-# cell. Those nets lose their wires too, and the route runs again.
-set attempt 1
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 {*}$arguments} message]} {
-  if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
-    error "eco: detailed routing failed: $message"
-  }
-  # The caught message holds only the code: the pin is named in the log
-  set text $message
-  foreach log [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] {
-    set stream [open $log]
-    foreach line [split [read $stream] "\n"] {
-      if {[string match "*DRT-1231*" $line]} {
-        append text " " $line
-      }
-    }
-    close $stream
-  }
-  set blocked 0
-  foreach token [regexp -all -inline {[^\s,:'"()]+/[^\s,:'"()]+} $text] {
-    set iterm [$block findITerm $token]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr blocked
-    }
-  }
-  if {$blocked == 0} {
-    error "eco: detailed routing failed and no net was found to free: $message"
-  }
-  puts "eco: attempt $attempt stopped on a pin without access, $blocked more nets lose their wires"
-  incr attempt
-}
+::rfd_eco_route $changed
 ::rfd_eco_report "after, with estimated wires on the repaired nets"

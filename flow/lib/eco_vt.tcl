@@ -1,13 +1,15 @@
-# Timing ECO by threshold voltage alone (ECO=vt), sourced by eco.tcl
+# Timing ECO by threshold voltage (ECO=vt), sourced by eco.tcl
 #
-# The routed parasitics are loaded into each corner. Cells on failing setup
-# paths are swapped to faster ones, and cells on failing hold paths to slower
-# ones, each a step at a time (RVT, LVT, SLVT from slow to fast). An LVT, RVT
-# and SLVT cell of one name have the same footprint and pins, so every wire
-# stands. The swaps are plain master swaps: the resizer's own swaps, made in
-# an incremental global route, took the wires off the cells' nets. The stage
-# stops if a cell changed its footprint, a cell was added or removed, or a
-# net lost its wires.
+# The routed parasitics are loaded into each corner. Drivers of nets near the
+# slew limit are swapped to faster cells first, and a net that stays over it
+# with the fastest driver is split by eco_split.tcl and routed again. Cells
+# on failing setup paths are then swapped to faster ones, and cells on
+# failing hold paths to slower ones, each a step at a time (RVT, LVT, SLVT
+# from slow to fast). An LVT, RVT and SLVT cell of one name have the same
+# footprint and pins, so every wire stands. The swaps are plain master swaps:
+# the resizer's own swaps, made in an incremental global route, took the
+# wires off the cells' nets. The stage stops if a swap changed a footprint,
+# added or removed a cell, or took a net's wires.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -17,17 +19,6 @@ set block [ord::get_db_block]
 set hold_floor 15.0
 set setup_floor 60.0
 
-# Record every cell's master and every net's wires
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    lappend wired $net
-  }
-}
 
 proc ::rfd_twin {master direction} {
   set name [$master getName]
@@ -114,6 +105,10 @@ proc ::rfd_vt_rounds {kind margin floor} {
         if {$twin eq "NULL"} {
           continue
         }
+        # A driver sped up for slew is not slowed again
+        if {$direction eq "slower" && [dict exists $::rfd_vt_keep [$inst getName]]} {
+          continue
+        }
         set guard [::rfd_cell_slack $inst $guard_kind]
         if {$guard < $floor} {
           continue
@@ -140,6 +135,117 @@ proc ::rfd_vt_rounds {kind margin floor} {
     }
   }
   return $total
+}
+
+# Speed up the drivers of nets whose slew is near the limit
+# On the frozen lane of runs 16 one net of 100 loads, driven by a BUFx24 that
+# placement had put in, read 0.132 ns of slew on placement estimates and
+# 0.339 ns routed, against 0.32: its routed load is what the cell drives,
+# since the slew at its nearest and farthest loads differs by 6%. A faster
+# twin of the driver has the same footprint, so no wire changes. The limit
+# is the one the timing reports use (the Liberty default), read from the
+# report; a driver is swapped where every path through it keeps hold_floor.
+proc ::rfd_slew_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> limit slew slack]} {
+      return $limit
+    }
+  }
+  error "eco: no slew limit found in the report: $text"
+}
+
+proc ::rfd_slew_rounds {margin floor} {
+  set limit [::rfd_slew_limit]
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  puts [format "eco: slew limit %.1f, drivers of loads over %.1f are sped up" $limit $bound]
+  set total 0
+  set ::rfd_slew_stuck {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set chosen [dict create]
+    set over 0
+    set stuck {}
+    set stuck_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $bound} {
+        continue
+      }
+      incr over
+      set inst [$driver getInst]
+      set twin [::rfd_twin [$inst getMaster] faster]
+      if {$twin eq "NULL" || [::rfd_cell_slack $inst min] < $floor} {
+        lappend stuck [format "%s (%s, %.1f)" [$net getName] [[$inst getMaster] getName] $worst]
+        lappend stuck_nets [$net getName]
+        continue
+      }
+      dict set chosen [$inst getName] [list $inst $twin]
+    }
+    dict for {name item} $chosen {
+      lassign $item inst twin
+      $inst swapMaster $twin
+      dict set ::rfd_vt_keep $name 1
+    }
+    set swapped [dict size $chosen]
+    incr total $swapped
+    puts [format "eco: slew round %d, %d nets over %.1f, %d drivers swapped faster" $round $over $bound $swapped]
+    set ::rfd_slew_stuck $stuck_nets
+    if {$swapped == 0} {
+      foreach item [lrange $stuck 0 19] {
+        puts "eco: slew left on $item"
+      }
+      break
+    }
+  }
+  return $total
+}
+
+# Speed up drivers, then split the nets that stay over
+# The split, and the move of far clock drivers, route their nets again. The checks below hold
+# the swaps that follow it to the footprint and the wires.
+set ::rfd_vt_keep [dict create]
+set slew_swaps [::rfd_slew_rounds 5.0 $hold_floor]
+set ::rfd_split_nets $::rfd_slew_stuck
+source $::env(RFD_FLOW)/lib/eco_split.tcl
+if {[llength $::rfd_split_nets] > 0} {
+  ::rfd_slew_rounds 5.0 $hold_floor
+  if {[llength $::rfd_slew_stuck] > 0} {
+    puts "eco: [llength $::rfd_slew_stuck] nets still over the slew bound after the split"
+  }
+}
+
+# Record every cell's master and every net's wires
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
 }
 
 set setup_swaps [::rfd_vt_rounds setup $setup_margin $hold_floor]
@@ -173,7 +279,7 @@ foreach net $wired {
 if {$lost > 0} {
   error "eco: ECO=vt took the wires off $lost nets"
 }
-puts "eco: $swaps cells swapped by threshold voltage ($setup_swaps for setup, $hold_swaps for hold), [llength $wired] nets keep their wires"
+puts "eco: $swaps cells swapped by threshold voltage ($slew_swaps for slew, $setup_swaps for setup, $hold_swaps for hold), [llength $wired] nets keep their wires"
 
 # Keep the SLVT share
 source $::env(RFD_FLOW)/lib/vt_swap.tcl

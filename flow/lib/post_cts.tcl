@@ -34,8 +34,7 @@ if {[::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L] > 0} {
 }
 
 # Clock the ingest registers earlier (flow/lib/ingest_skew.tcl)
-# Off unless RFD_INGEST_SKEW is 1: the routed lane of runs 16 was built
-# without it, and the next build of the lane from its tree takes it on.
+# Only with RFD_INGEST_SKEW at 1, the lane's setting since runs 17
 if {[info exists ::env(RFD_INGEST_SKEW)] && $::env(RFD_INGEST_SKEW) eq "1"} {
   source $::env(RFD_FLOW)/lib/ingest_skew.tcl
   if {[::rfd_advance_ingest core_clk {ing_valid ing_data* ing_bytes* ing_last} 35.0 BUFx2_ASAP7_75t_L] > 0} {

@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
   if {![string match *_ASAP7_75t_SL $name]} {
     continue
   }
+  # Drivers sped up for slew by the routed ECO stay fast
+  if {[info exists ::rfd_vt_keep] && [dict exists $::rfd_vt_keep [$inst getName]]} {
+    continue
+  }
   set twin [$db findMaster [regsub {_SL$} $name _L]]
   if {$twin eq "NULL"} {
     continue

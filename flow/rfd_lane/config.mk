@@ -75,8 +75,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export HOLD_SLACK_MARGIN = 10
 # The ingest registers' clock gates move up the tree after the tree is built
 # (flow/lib/ingest_skew.tcl), which opens the ingest window by about 40 ps
-# (runs 16). Off for the lane routed in runs 16; 1 for its next build.
-export RFD_INGEST_SKEW ?= 0
+# (runs 16). The lane routed in runs 16 was built with 0.
+export RFD_INGEST_SKEW ?= 1
 
 # Routing and finishing
 # Sign-off read up to 0.398 ns of slew against 0.32 on wires that the repair
