@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--blackbox", default="^$", help="cells whose outputs are tied low")
     parser.add_argument("--empty", default="^(TAPCELL|FILLER|DECAP)", help="physical cells without pins")
+    parser.add_argument("--external", default="^$", help="cells modelled elsewhere, left out of the output")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -194,6 +195,10 @@ def main():
                     used.add(match.group(1))
     used -= defined
     print(f"scan_models: {len(used)} masters in {len(args.netlist)} netlists")
+    external = sorted(cell for cell in used if re.search(args.external, cell))
+    if external:
+        used -= set(external)
+        print(f"scan_models: {' '.join(external)} left to their own models")
 
     # Find each master in the libraries
     modules = {}

@@ -87,7 +87,8 @@ proc ::rfd_eco_route {changed} {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      # Clock nets are taken too, since a moved clock driver leaves its wires
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
     }

@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 puts "netlist: [llength [$block getInsts]] instances in $::env(NETLIST_ODB)"
 write_verilog $::env(NETLIST_FILE)
 puts "netlist: written to $::env(NETLIST_FILE)"
+# Stop here without a cone file
+# A return at the top of a main script is an error in OpenROAD.
 if {![info exists ::env(NETLIST_CONE_FILE)] || $::env(NETLIST_CONE_FILE) eq ""} {
-  return
+  exit 0
 }
 
 # Keep only what drives the scan shift
