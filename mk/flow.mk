@@ -5,9 +5,10 @@ FLOW_BUILD := $(abspath $(BUILD))/flow
 FLOW_THREADS ?= 6
 FLOW_VARIANT ?= base
 # The timing ECO on the routed database (flow/lib/eco.tcl): vt swaps threshold
-# voltages only and keeps every wire, 1 adds and resizes cells and routes
-# them, 0 leaves the ECO out. The lane's GDS of runs 13 was built with vt;
-# the routed ECO stopped in its third routing pass there.
+# voltages only and keeps every wire, wire also splits wire-bound nets and
+# moves far clock drivers and routes those nets again, 1 adds and resizes
+# cells and routes them, 0 leaves the ECO out. The lane's GDS of runs 13 was
+# built with vt; the routed ECO stopped in its third routing pass there.
 ECO ?= vt
 
 # Synthesis must not map to DFFHQx4, which has no scan twin. The platform sets

@@ -10,10 +10,12 @@ set slew_margin 10
 
 # Choose the kind of ECO (ECO on make's command line)
 # ECO=1 repairs slew, setup and hold with new and resized cells, and routes
-# the changed nets again. ECO=vt swaps cells between threshold voltages: an
-# LVT, RVT and SLVT cell of one name have the same footprint and pins, so
-# every wire stands. Only a net whose wire breaks the slew limit with the
-# fastest driver gets new cells and is routed again.
+# the changed nets again. ECO=vt only swaps cells between threshold voltages:
+# an LVT, RVT and SLVT cell of one name have the same footprint and pins, so
+# every wire stands. ECO=wire does the same, but first splits each net whose
+# wire breaks the slew limit with the fastest driver, moves each clock
+# driver that the tree left far from its registers, and routes those nets
+# again (runs 17: the router then reran its first pass over the whole lane).
 # ECO=0 takes the routed database to the filler cells unchanged.
 set eco_mode 1
 if {[info exists ::env(RFD_ECO)]} {
@@ -23,8 +25,8 @@ if {$eco_mode eq "0"} {
   puts "eco: left out (ECO=0), the routed database goes on unchanged"
   return
 }
-if {$eco_mode ni {1 vt}} {
-  error "eco: ECO=$eco_mode is not 0, 1 or vt"
+if {$eco_mode ni {1 vt wire}} {
+  error "eco: ECO=$eco_mode is not 0, 1, vt or wire"
 }
 
 set block [ord::get_db_block]
@@ -151,7 +153,8 @@ proc ::rfd_eco_route {changed} {
 
 ::rfd_eco_report "before"
 
-if {$eco_mode eq "vt"} {
+if {$eco_mode in {vt wire}} {
+  set ::rfd_eco_wire [expr {$eco_mode eq "wire"}]
   source $::env(RFD_FLOW)/lib/eco_vt.tcl
   return
 }

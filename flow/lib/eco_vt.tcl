@@ -1,8 +1,9 @@
-# Timing ECO by threshold voltage (ECO=vt), sourced by eco.tcl
+# Timing ECO by threshold voltage (ECO=vt and ECO=wire), sourced by eco.tcl
 #
 # The routed parasitics are loaded into each corner. Drivers of nets near the
-# slew limit are swapped to faster cells first, and a net that stays over it
-# with the fastest driver is split by eco_split.tcl and routed again. Cells
+# slew limit are swapped to faster cells first. With ECO=wire a net that
+# stays over it with the fastest driver is split by eco_split.tcl, far clock
+# drivers are moved, and their nets are routed again. Cells
 # on failing setup paths are then swapped to faster ones, and cells on
 # failing hold paths to slower ones, each a step at a time (RVT, LVT, SLVT
 # from slow to fast). An LVT, RVT and SLVT cell of one name have the same
@@ -222,13 +223,18 @@ proc ::rfd_slew_rounds {margin floor} {
   return $total
 }
 
-# Speed up drivers, then split the nets that stay over
+# Speed up drivers, then split the nets that stay over (ECO=wire)
 # The split, and the move of far clock drivers, route their nets again. The checks below hold
 # the swaps that follow it to the footprint and the wires.
 set ::rfd_vt_keep [dict create]
 set slew_swaps [::rfd_slew_rounds 5.0 $hold_floor]
 set ::rfd_split_nets $::rfd_slew_stuck
-source $::env(RFD_FLOW)/lib/eco_split.tcl
+if {$::rfd_eco_wire} {
+  source $::env(RFD_FLOW)/lib/eco_split.tcl
+} elseif {[llength $::rfd_split_nets] > 0} {
+  puts "eco: [llength $::rfd_split_nets] nets over the slew bound left as they are (ECO=vt keeps every wire)"
+  set ::rfd_split_nets {}
+}
 if {[llength $::rfd_split_nets] > 0} {
   ::rfd_slew_rounds 5.0 $hold_floor
   if {[llength $::rfd_slew_stuck] > 0} {

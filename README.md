@@ -127,14 +127,18 @@ lane's views in place. Other targets:
 | `make handoff` | the hand-off views of both final databases, with a manifest, in `build/handoff` |
 | `make bist-map`, `make bist-map-check` | writes the MBIST map from the RTL; checks it against the netlists |
 | `make scan-map` | writes the scan chain map from the chain traces of the scan shift checks |
+| `make mbist-netlist` | the bench's MBIST run and stuck-macro run on the routed netlists of the top and lane (Verilator, about 30 minutes) |
 
 The timing ECO on the routed database runs ahead of the filler cells.
 `ECO=vt` (the default) swaps cells between threshold voltages, which keeps
-every wire; `ECO=1` adds and resizes cells and routes them again, and
-`ECO=0` leaves the ECO out.
+every wire. `ECO=wire` also splits each net whose wire alone breaks the
+slew limit and moves each clock driver that lies far from its registers,
+and routes those nets again. `ECO=1` adds and resizes cells and routes
+them again, and `ECO=0` leaves the ECO out.
 
 Each own check was seen to fail once on a bad input. The reset, routed,
-SRAM, flat timing and MBIST map checks keep a `-bad` target that must fail,
+SRAM, flat timing, MBIST map and netlist MBIST checks keep a `-bad` target
+that must fail,
 the scan shift takes `SCAN_BREAK` to cut a chain, coverage takes
 `COVERAGE_MIN`, and the floorplan check failed on the old outlines of
 runs 13 and 14.
