@@ -198,3 +198,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations, 0 DRC violations, LVS clean
      - 77,268 cells, 10,612 um2, 52.6% utilization, SLVT 25.8%
+   * - Lane with ingest skew routed and signed off; slew on the wire; MBIST on netlists (:doc:`17_skewed_lane_and_wire_slew`)
+     - c3b68b0 (frozen RTL), flow of 3631a6e
+     - GDS and full sign-off (lane, open on slew and clock slew)
+     - +5.7 (sign-off, SS) after the threshold ECO; -22.6 before it (extracted)
+     - 0
+     - +0.9 ps (sign-off, FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean
+     - 76,899 cells, 10,587 um2, 52.5% utilization, SLVT 25.9%

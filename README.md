@@ -10,33 +10,31 @@ one March C- MBIST controller for all macros. This release has six lanes
 (`LANES` = 6) with nine macros each.
 
 The design is not signed off. The lane of the frozen RTL (commit c0bc032,
-whose content c3b68b0 restores) now has a GDS in the frozen outline,
-316.71 x 102.33 um, and a full `signoff run` on it (runs 16): it passes
-DRC, LVS, routing, IR drop (0.32%), the goals, gate-level simulation,
-equivalence and the port register window, and fails on setup (-5.7 ps, 3
-endpoints) and hold (-16.4 ps at FF, 26 endpoints) at its ingest inputs,
-with slew over the limit on one 100-load net (22 pins at SS, worst
-0.339 ns) and clock slew of 65.0 ps against 60 at TT on 8 pins. The ingest
-misses come from the tree, which clocks the ingest registers after the
-budget's reference register, so that the hold buffers needed at FF eat the
-setup margin at SS; a tree-stage step that clocks those registers' two
-clock gates earlier (`RFD_INGEST_SKEW`) took the next lane to global route
-with hold +9.2 ps and setup -1.4 ps against -29.5 and -6.8 ps (runs 16),
-not yet routed. The top's only GDS is still in the old outline (runs 14);
-in the frozen outline, on the routed lane's views, it stands at global
-route with +8.3 ps of setup and -0.1 ps of hold (runs 16), not yet routed;
-its registers are clocked about 945 ps deep at SS to meet the lanes', which
-the derate of its port budgets pays for (runs 15 and 16). Flat timing, MBIST on the final
-netlists and release 1.0 wait on the routed top. What fails is listed in
-`signoff/pending` with its figure and cause, and the runs pages record each
-run.
+whose content c3b68b0 restores) has a GDS in the frozen outline,
+316.71 x 102.33 um, built with its ingest registers clocked earlier
+(`RFD_INGEST_SKEW`), and a full `signoff run` on it (runs 17): setup
+(+5.7 ps at SS) and hold (+0.9 ps at FF) pass in every mode, as do DRC, LVS,
+routing, IR drop (0.32%), the goals, gate-level simulation, equivalence,
+mutants and the port register window. It stays open on slew over the limit
+on one 100-load net (13 pins at TT, 21 at FF, worst 0.348 ns) and on clock
+slew of 78.1 ps against 60 at TT on 8 pins of one leaf. Both grow on the
+wire, not at the driver, so the threshold-voltage ECO cannot mend them;
+`ECO=wire` splits the net and moves the leaf's driver, but its route went
+over the whole lane again and was stopped (runs 17). The top's only GDS is
+still in the old outline (runs 14); in the frozen outline it stands at
+global route with -1.4 ps of setup and +9.8 ps of hold (runs 17), and its
+detailed route has not finished. Flat timing, MBIST on the final top and
+release 1.0 wait on the routed top; `make mbist-netlist` already passes on
+the top's global-route netlist with the routed lane's netlist in every lane
+(23,079 cycles, runs 17). What fails is listed in `signoff/pending` with its
+figure and cause, and the runs pages record each run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). It holds
 10,086 flops a lane against the 8,000 that eight chains of 1,000 allow, and
 about 490,000 cells against about 210,000; both stay open. The outline that
 53% lane utilization gives, 371.71 x 669.98 um for the top and
 316.71 x 102.33 um for the lane with the pin sides unchanged, stands in the
-locked limits; the routed lane holds 52.6% (runs 16). The top's sign-off
+locked limits; the routed lane holds 52.5% (runs 17). The top's sign-off
 figures below come from the older, larger outline of runs 14, which the
 floorplan check and the sign-off goals now fail.
 
@@ -49,41 +47,41 @@ floorplan check and the sign-off goals now fail.
 | Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
 | Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
-| MBIST run | at most 30,000 cycles | 23,079 | bench `mbist`, c0bc032 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the routed lane's netlists with the top's global-route netlist | bench `mbist`, c0bc032; `make mbist-netlist`, d2dc5ec (runs 17) |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | -5.7 ps setup (SS), -16.4 ps hold (FF), all on ingest inputs (open); -28.7 ps and -18.3 ps before the ECO | lane sign-off after `ECO=vt`, frozen lane, flow of 206fe7f (runs 16) |
-| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 64.96 ps on 8 pins of one bank queue (open); port registers within the window | lane sign-off, frozen lane, 206fe7f (runs 16) |
-| Lane signal slew | at most 0.32 ns | 22 pins over at SS, worst 0.339 ns, all on one 100-load net (open) | lane sign-off, frozen lane, 206fe7f (runs 16) |
-| Lane SRAM paths, func, slow corner | at least 60 ps | 284.4 ps (bank 0 low read side) | `make check-sram-lane`, frozen lane, 206fe7f (runs 16) |
-| Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, frozen lane, 206fe7f (runs 16) |
-| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, frozen lane, 206fe7f (runs 16) |
+| Lane setup and hold slack, routed, extracted | not negative | +5.7 ps setup (SS), +0.9 ps hold (FF); -22.6 ps and -1.4 ps before the ECO | lane sign-off after `ECO=vt`, flow of 3631a6e (runs 17) |
+| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 78.15 ps on 8 pins of one bank-queue leaf (open); port registers within the window | lane sign-off, 3631a6e (runs 17) |
+| Lane signal slew | at most 0.32 ns | none at SS; 13 pins at TT, 21 at FF, worst 0.348 ns, all on one 100-load net (open) | lane sign-off, 3631a6e (runs 17) |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 258.0 ps (bank 0 low read side) | `make check-sram-lane`, 3631a6e (runs 17) |
+| Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, 3631a6e (runs 17) |
+| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 3631a6e (runs 17) |
 | Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | top sign-off, 17a5d19 (runs 14) |
 | Top setup and hold slack, routed, with the lane's views | not negative | +6.0 ps setup (SS); -5.5 ps hold (FF), 62 ingest inputs (open) | top sign-off after `ECO=vt`, 17a5d19 (runs 14) |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.52% VDD (3.67 mV), 0.53% VSS | top sign-off, 17a5d19 (runs 14) |
 | Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
 | Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
-| SLVT share | at most 28% | 25.8% lane, 15.9% top | `make check-routed-lane`, 206fe7f (runs 16); `make check-routed-top`, 17a5d19 (runs 14) |
-| Lane utilization | 53% | 52.6% routed in the frozen outline (sign-off reads 53.0%) | `make check-routed-lane`, frozen lane, 206fe7f (runs 16) |
+| SLVT share | at most 28% | 25.9% lane, 15.9% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, 17a5d19 (runs 14) |
+| Lane utilization | 53% | 52.5% routed in the frozen outline (sign-off reads 52.9%) | `make check-routed-lane`, 3631a6e (runs 17) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains of the frozen lane, all 56 top chains of runs 14 | `make scan-shift-lane`, 206fe7f (runs 16); `make scan-shift-top`, 17a5d19 (runs 14) |
-| Cells | about 210,000 placed | 77,268 a lane routed, about 490,000 in all (open); by kind below | `make cells-lane CELLS_STAGE=6_final`, frozen lane, 206fe7f (runs 16) |
+| Scan shift | every chain shifts | all 8 lane chains, all 56 top chains of runs 14 | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, 17a5d19 (runs 14) |
+| Cells | about 210,000 placed | 76,899 a lane routed, about 487,000 in all (open); by kind below | `make cells-lane CELLS_STAGE=6_final`, 3631a6e (runs 17) |
 | Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, to global route on the lane's tree-stage views; routed and signed off only in the old 397.47 x 715.34 um | `make check-floorplan`, runs 15; runs 14 |
 
-Cells of the frozen lane routed in the frozen outline (`make cells-lane
-CELLS_STAGE=6_final`, flow of 206fe7f, runs 16), against the estimate of
+Cells of the lane routed in the frozen outline (`make cells-lane
+CELLS_STAGE=6_final`, flow of 3631a6e, runs 17), against the estimate of
 about 210,000 placed cells in all:
 
 | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
 |---|---|---|---|---|---|---|---|
-| 10,086 | 470 | 45,735 | 11,328 | 6,799 | 2,850 | 77,268 | 3,966 |
+| 10,086 | 470 | 45,735 | 11,231 | 6,527 | 2,850 | 76,899 | 3,966 |
 
-Six lanes hold about 464,000 cells before the top's own (25,313 at its
-global route in runs 15, with 11,647 taps).
+Six lanes hold about 461,000 cells before the top's own (25,573 at its
+global route in runs 17).
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-![Frozen lane, routed in the frozen outline (runs 16)](runs/lane_frozen_routed.png)
+![Lane, routed in the frozen outline (runs 17)](runs/lane_skew_routed.png)
 
 ## Using the repository
 
