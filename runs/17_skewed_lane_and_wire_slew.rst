@@ -172,8 +172,10 @@ The top was taken again from synthesis on the routed lane's views of runs
 16 (its constraints had changed after its tree stage) at 2 threads: at
 global route setup -1.4 ps, hold +9.8 ps, no overflow, 25,573 cells, 677
 slew buffers from the global-route repair. Its detailed route was started
-when the lane's ECO ended and had not finished when these records were
-written.
+when the lane's ECO ended, beside the lane's finishing steps, sign-off and
+the netlist MBIST build, and the memory guard stopped it 18 minutes in,
+with 2.3 GB left on the machine. It has not been routed in the frozen
+outline.
 
 Not run
 -------

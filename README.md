@@ -22,8 +22,8 @@ wire, not at the driver, so the threshold-voltage ECO cannot mend them;
 `ECO=wire` splits the net and moves the leaf's driver, but its route went
 over the whole lane again and was stopped (runs 17). The top's only GDS is
 still in the old outline (runs 14); in the frozen outline it stands at
-global route with -1.4 ps of setup and +9.8 ps of hold (runs 17), and its
-detailed route has not finished. Flat timing, MBIST on the final top and
+global route with -1.4 ps of setup and +9.8 ps of hold (runs 17), not yet
+routed. Flat timing, MBIST on the final top and
 release 1.0 wait on the routed top; `make mbist-netlist` already passes on
 the top's global-route netlist with the routed lane's netlist in every lane
 (23,079 cycles, runs 17). What fails is listed in `signoff/pending` with its
