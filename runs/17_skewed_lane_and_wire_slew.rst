@@ -151,8 +151,8 @@ from their databases, models the cells from the Liberty files, builds the
 top testbench on them with Verilator and runs ``mbist`` and ``stuck`` at
 the 1 ns core clock. The stuck macro is named by its netlist path, and a
 probe lists which SRAM models took the stuck bit. On the top's global-route
-netlist of this run with the lane's routed netlist of runs 16 in every
-lane::
+netlist of this run with the final netlist of this run's lane in every
+lane (the same figures came from the lane of runs 16)::
 
   mbist-netlist: mbist: MBIST_CYCLES 23079, ports closed 23078 cycles, limit 30000
   mbist-netlist: mbist: PASS, MBIST_CYCLES 23079
