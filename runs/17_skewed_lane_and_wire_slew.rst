@@ -103,8 +103,10 @@ kept outside the repository), its views were written one corner a session
           fail slew/func/TT: 13 pins over; worst u_banks/g_bank[3].u_queue/_4426_/C 0.3257 ns (at most 0.32)
 
 The slack group failed only on the two pending rows of runs 16, which are
-removed: setup and hold now pass in every mode and corner. The flow and
-sign-off agree within 0.1 ps.
+removed: setup and hold now pass in every mode and corner, and ``signoff
+run --only slack`` with the rows removed passes the group
+(``setup_slack_ns=0.005748 hold_slack_ns=0.000929``). The flow and sign-off
+agree within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
