@@ -34,6 +34,14 @@ of each clock (30 ps setup on ``core_clk``, 60 ps on ``ctl_clk``, 8 ps
 hold). A chip whose clock unit cannot hold the two ports within 40 ps must
 time the block again with its own skew.
 
+Each lane's tree clocks its registers at a mean of 495 ps after the lane's
+``core_clk`` pin at SS, 371 ps at TT and 300 ps at FF, with 164 ps between
+its earliest and latest register at SS (sign-off of the lane in runs 17).
+Its two ingest clock gates sit three levels up the tree, so the ingest
+registers are clocked about 60 ps ahead of the others. The top balances its
+own registers to the lanes' mean; its insertion delay is given here once
+the top is routed in the frozen outline.
+
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
 mode.
