@@ -38,7 +38,8 @@ Each lane's tree clocks its registers at a mean of 495 ps after the lane's
 ``core_clk`` pin at SS, 371 ps at TT and 300 ps at FF, with 164 ps between
 its earliest and latest register at SS (sign-off of the lane in runs 17).
 Its two ingest clock gates sit three levels up the tree, so the ingest
-registers are clocked about 60 ps ahead of the others. The top balances its
+registers are clocked about 30 ps before the lane's mean (at SS, on the
+tree stage's placement estimates). The top balances its
 own registers to the lanes' mean; its insertion delay is given here once
 the top is routed in the frozen outline.
 
