@@ -184,3 +184,11 @@ Not run
 
 ``ECO=wire`` to its end, the top's route, views, GDS and sign-off, flat
 timing, ``make handoff`` and ``make mbist-netlist`` on the final top.
+
+CI
+--
+
+A clean clone of bc9aac6 run with ``CI=true`` and an empty HOME
+(``.ci/run``, with the netlist MBIST run and a sign-off run beside it)
+passed 19 of 19 steps in 926 s, EXIT 0. Later commits change only this
+record and the integration notes.
