@@ -99,7 +99,7 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of b694d89, with CI set and an empty HOME,
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of bc9aac6, with CI set and an empty HOME,
 passed 19 of 19 steps in 926 s (runs 17), against 51 minutes for the steps
 one after another. CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
