@@ -66,10 +66,38 @@ if {[llength $::rfd_split_nets] == 0 && [llength $moves] == 0} {
   return
 }
 
-# Rebuild the global routes for the nets to be routed again
-global_route
+# Track the nets to be routed again, keeping every routed wire
+# No fresh global route: one rebuilt every net's guides, and the detailed
+# router then took the whole lane again (runs 17: two passes of 26 minutes,
+# 5,150 violations after the first). The incremental session routes only
+# the nets whose wires are destroyed below.
 global_route -start_incremental
+
+# Set up the legalizer with every cell locked, so that no routed cell moves
+# (insert_buffer needs it set up). Unlocked, the legalizer is free to move
+# routed cells away from their wires.
+set split_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend split_locked $inst
+  }
+}
+set split_places [dict create]
+foreach inst $split_locked {
+  dict set split_places [$inst getName] [$inst getLocation]
+}
 detailed_placement
+set shifted 0
+foreach inst $split_locked {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne [dict get $split_places [$inst getName]]} {
+    incr shifted
+  }
+}
+if {$shifted > 0} {
+  error "eco: the legalizer moved $shifted routed cells before the split"
+}
 
 # Record every cell before the split
 set split_before [dict create]

@@ -20,6 +20,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RFD_LANE_VIEWS)/rfd_lane_slow.lib $(RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RFD_LANE_VIEWS)/rfd_lane_fast.lib $(RAM_LIBS)
+# Read by the clock report and the top's views at the typical corner only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RFD_LANE_VIEWS)/rfd_lane_typical.lib $(RAM_LIBS)
 export LAYER_PARASITICS_FILE = $(RFD_FLOW)/rfd_top/setup.tcl
 
 # Synthesis
