@@ -40,6 +40,22 @@ close $file
 puts [format "abstract: mean register clock arrival %.1f ps" $latency]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+
+# Give the view the cells' slew limit
+# The view's arcs do not depend on the input slew, so without a limit the
+# top could drive a pin with any edge unseen (runs 18: up to 2.6 ns at a
+# lane's scan input). The cells' own default is 320 ps at every corner.
+set view $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+set stream [open $view]
+set text [read $stream]
+close $stream
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition         : 320;" text]} {
+  error "abstract: no time unit of 1ps in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+
 # Claim every lane layer before routing
 # The routed lane occupies M1 to its top routing layer and the cuts between,
 # so a view from an earlier stage must block the same layers, or the top could

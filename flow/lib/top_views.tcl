@@ -29,6 +29,19 @@ file mkdir $::env(RFD_VIEWS)
 set_clock_latency -source 0 [all_clocks]
 set liberty $::env(RFD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# Give the view the cells' slew limit
+# The view's arcs do not depend on the input slew. The cells' own default is
+# 320 ps at every corner.
+set stream [open $liberty]
+set text [read $stream]
+close $stream
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition         : 320;" text]} {
+  error "top_views: no time unit of 1ps in $liberty"
+}
+set stream [open $liberty w]
+puts -nonewline $stream $text
+close $stream
 puts "top_views: wrote $liberty"
 
 # Write the abstract

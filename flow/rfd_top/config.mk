@@ -71,7 +71,10 @@ export RFD_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN = 10
+# Routing took up to 24 ps of hold from the global route's figure on the
+# drain request inputs into the crossbar (runs 18), so hold is repaired to
+# 20 ps there.
+export HOLD_SLACK_MARGIN = 20
 
 # Routing and finishing
 # Sign-off read up to 1.207 ns of slew against 0.32 on the long repaired wires
