@@ -7,9 +7,12 @@ FLOW_VARIANT ?= base
 # The timing ECO on the routed database (flow/lib/eco.tcl): vt swaps threshold
 # voltages only and keeps every wire, wire also splits wire-bound nets and
 # moves far clock drivers and routes those nets again, 1 adds and resizes
-# cells and routes them, 0 leaves the ECO out. The lane's GDS of runs 13 was
-# built with vt; the routed ECO stopped in its third routing pass there.
+# cells and routes them, 0 leaves the ECO out. Both levels are built with vt:
+# for any new wire the router takes the whole block again and leaves
+# spacing violations at untouched pins (runs 18).
 ECO ?= vt
+LANE_ECO := $(ECO)
+TOP_ECO := $(ECO)
 
 # Synthesis must not map to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS with '=', so only make's command line can add to it.
@@ -31,10 +34,10 @@ TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow RFD_DONT_USE='$(FLOW_DONT_USE)' RFD_ECO=$(ECO)
-ORFS_LANE = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
+	RFD_ROOT=$(CURDIR) RFD_FLOW=$(CURDIR)/flow RFD_DONT_USE='$(FLOW_DONT_USE)'
+ORFS_LANE = $(MAKE) $(ORFS_ARGS) RFD_ECO=$(LANE_ECO) DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
 	WORK_HOME=$(LANE_WORK) RFD_LANE_RTL='$(LANE_RTL)'
-ORFS_TOP = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
+ORFS_TOP = $(MAKE) $(ORFS_ARGS) RFD_ECO=$(TOP_ECO) DESIGN_CONFIG=$(CURDIR)/flow/rfd_top/config.mk \
 	WORK_HOME=$(TOP_WORK) RFD_TOP_RTL='$(TOP_RTL)' RFD_LANES=$(LANES) RFD_LANE_VIEWS=$(LANE_VIEWS) \
 	RFD_LANE_GDS=$(LANE_RESULTS)/6_final.gds
 

@@ -15,7 +15,9 @@ set slew_margin 10
 # every wire stands. ECO=wire does the same, but first splits each net whose
 # wire breaks the slew limit with the fastest driver, moves each clock
 # driver that the tree left far from its registers, and routes those nets
-# again (runs 17: the router then reran its first pass over the whole lane).
+# again. The router still visits the whole block in its first pass, and on
+# the top it left 396 violations after it, most of them M1 and M2 spacing at
+# pins of untouched cells (runs 18).
 # ECO=0 takes the routed database to the filler cells unchanged.
 set eco_mode 1
 if {[info exists ::env(RFD_ECO)]} {
