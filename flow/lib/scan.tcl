@@ -292,25 +292,48 @@ proc scan_connect_blocks {master width} {
 }
 
 # Follow a chain from a net to the next scan flop, through buffers
+# Every buffer on the net is followed, not just one: where repair had put a
+# functional buffer beside the chain's own, following the wrong one ended the
+# trace early, and the chain forked when it was threaded again (runs 18).
 proc scan_next_flop {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set buffer ""
+  set loads [scan_chain_loads $net]
+  if {[llength $loads] > 1} {
+    error "scan: [llength $loads] chain loads behind net [$net getName]"
+  }
+  set load [lindex $loads 0]
+  if {$load eq "" || [string match scan_out_buffer* [$load getName]]} {
+    return ""
+  }
+  return $load
+}
+
+# Find the scan flops and scan output buffers behind a net, through buffers
+proc scan_chain_loads {net} {
+  set loads {}
+  set visited {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal] && ![string match scan_out_buffer* [$inst getName]]} {
-        set buffer $inst
+        lappend loads $inst
+      } elseif {[string match scan_out_buffer* [$inst getName]]} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst getFirstOutput] getNet]
       }
     }
-    if {$buffer eq ""} {
-      return ""
-    }
-    set net [[$buffer getFirstOutput] getNet]
   }
-  return ""
+  return $loads
 }
 
 # Order each chain by clock arrival once the tree is built
@@ -334,6 +357,9 @@ proc scan_reorder {chains first} {
     set output [$block findInst "scan_out_buffer_$chain"]
     if {$output eq "NULL" || ![llength $flops]} {
       error "scan: chain $chain can't be traced"
+    }
+    if {[scan_chain_loads $net] ne [list $output]} {
+      error "scan: chain $chain ends after [llength $flops] flops, not at its output buffer"
     }
 
     # Key each flop by its leaf's arrival and its position
