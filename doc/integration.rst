@@ -9,11 +9,11 @@ ports, the AXI4-Lite register file and the MBIST controller. Its ports and
 registers are defined in the Interface page, and its structure in the
 Specification.
 
-The outline derived at RTL freeze (commit c0bc032) from the routed lane at
-53% utilization is 371.71 x 669.98 um (249,038 um2), with lanes of
-316.71 x 102.33 um; it has not been laid out. The GDS of this release is
-397.47 x 715.34 um, with lanes of 342.47 x 109.89 um. The pin sides below
-are fixed: the ingest links on the west edge beside their lanes, the drain
+The block's outline is 371.71 x 669.98 um (249,038 um2), with lanes of
+316.71 x 102.33 um, as derived at RTL freeze (commit c0bc032) from the
+routed lane at 53% utilization. The GDS of this release is laid out in that
+outline (the lane in runs 17, the top in runs 18). The pin sides below are
+fixed: the ingest links on the west edge beside their lanes, the drain
 ports and ``core_clk`` on the east edge, and AXI4-Lite, ``ctl_clk``, the
 resets and the scan ports on the south edge.
 
@@ -40,8 +40,32 @@ its earliest and latest register at SS (sign-off of the lane in runs 17).
 Its two ingest clock gates sit three levels up the tree, so the ingest
 registers are clocked about 30 ps before the lane's mean (at SS, on the
 tree stage's placement estimates). The top balances its
-own registers to the lanes' mean; its insertion delay is given here once
-the top is routed in the frozen outline.
+own registers to the lanes' mean. On the routed top of runs 18 (``make
+clock-report-top`` on the final database and its extraction), the
+registers are clocked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Top registers on ``core_clk``, earliest to latest (mean)
+     - 838.4 to 944.5 (910.5)
+     - 628.6 to 710.9 (672.9)
+     - 510.3 to 582.1 (539.4)
+   * - Top registers on ``ctl_clk`` (mean)
+     - 892.0 to 902.4 (895.2)
+     - 643.1 to 651.9 (645.6)
+     - 495.2 to 503.7 (497.6)
+   * - Lanes' ``core_clk`` pins (mean)
+     - 383.8 to 423.8 (408.5)
+     - 277.2 to 319.7 (300.5)
+     - 217.4 to 259.3 (238.8)
+
+A lane's registers therefore stand at its pin's arrival plus the lane's own
+insertion, 904 ps at SS on average, beside the top's 910.5 ps.
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
@@ -135,11 +159,11 @@ registers. They are derived from the routed top's arrivals at the lanes'
 pins (``make lane-budgets``, which reads the top's final database, its
 extracted parasitics and the lane's views, one mode a session): the earliest
 arrival over all six lanes at FF and the latest at SS, widened by 10 ps and
-rounded out to 5 ps. The figures below come from the top of commit c0bc032
-(runs pages, frozen outline), in ``func`` and ``mbist`` alike; in ``shift``
-only the ingest inputs' latest arrival changes (4,099.5 ps, budget 4,110).
-The lane's constraints hold these figures, and its sign-off entries the
-same.
+rounded out to 5 ps. The table gives them from the top of runs 18 in
+``func`` and ``mbist`` alike, beside the figures that the lane's
+constraints hold, which were derived from the top of runs 14 in the old
+outline. In ``shift`` only the ingest inputs (latest 4,106.5 ps, budget
+4,120) and the scan ports change.
 
 .. list-table::
    :header-rows: 1
@@ -147,43 +171,59 @@ same.
    * - Lane pins
      - Earliest (ps)
      - Latest (ps)
-     - -min (ps)
-     - -max (ps)
+     - Derived -min, -max (ps)
+     - Held -min, -max (ps)
    * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last`` (in)
-     - -37.9
-     - 549.5
-     - -50
-     - 560
+     - -49.7
+     - 560.9
+     - -60, 575
+     - -50, 560
    * - ``drn_req_*`` (in)
-     - 42.8
-     - 709.9
-     - 30
-     - 720
+     - 18.8
+     - 726.7
+     - 5, 740
+     - 30, 720
    * - ``ing_hold`` (in)
-     - 47.0
-     - 412.0
-     - 35
-     - 425
+     - 13.3
+     - 657.5
+     - 0, 670
+     - 35, 425
    * - ``core_rst_n`` (in)
-     - 17.5
-     - 455.1
-     - 5
-     - 470
+     - 15.5
+     - 221.5
+     - 5, 235
+     - 5, 470
    * - ``bist_*`` (in)
-     - 6.0
-     - 297.5
-     - -5
-     - 310
+     - 2.7
+     - 226.1
+     - -10, 240
+     - -5, 310
    * - ``ing_ready`` (out)
-     - -28.4
-     - 517.0
-     - 0 (derived 15)
-     - 495
-   * - ``drn_rsp_*``, ``drn_avail*``, ``bist_fail*``, ``sta_*`` (out)
-     - -43.3 to 48.3
-     - 242.6 to 379.8
-     - 0
-     - 210 (derived 635 to 770)
+     - -30.3
+     - 519.5
+     - 20, 495
+     - 0, 495
+   * - ``drn_rsp_*``, ``drn_avail*`` (out)
+     - 31.9
+     - 489.3
+     - -45, 525
+     - 0, 210
+   * - ``bist_fail*`` (out)
+     - -10.8
+     - 257.1
+     - 0, 755
+     - 0, 210
+   * - ``sta_*`` (out)
+     - -12.3
+     - 302.3
+     - 0, 710
+     - 0, 210
+
+Where a held input budget is narrower than the derived one (the ingest
+inputs, the drain requests, ``ing_hold`` and the MBIST inputs' -min), the
+lane's own sign-off does not cover the top's real arrivals, and flat timing
+of both levels is the check that does. The lane's constraints have not been
+taken to the derived figures, since that needs the lane signed off again.
 
 For an output the earliest and latest are the times at the lane's pin that
 the top's hold and setup allow. The east outputs keep the lane's own
@@ -232,10 +272,8 @@ Hand-off views
 --------------
 
 The Makefile builds the hand-off views; they are build results and are not
-kept in the repository. The lane's views were last written from its final
-database of runs 13 (RTL of commit c0bc032, flow of commit 5b88894). The top
-of the current RTL has no routed database yet, so its LEF, Liberty, SPEF and
-GDS exist only for the RTL of commit 7e54189 (runs 07).
+kept in the repository. The views of this release come from the lane's
+final database of runs 17 and the top's of runs 18.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +302,9 @@ GDS exist only for the RTL of commit 7e54189 (runs 07).
 
 Each Liberty view is written in a session with one corner loaded, from an
 SDC without the driving cell of the clock port, so that each view holds the
-clock-to-output delays of its corner. For flat timing, link the final
+clock-to-output delays of its corner. Its arcs do not depend on the slew at
+an input pin, so each view sets the cells' slew limit of 320 ps as its
+default, and you must keep every edge at its pins within it. For flat timing, link the final
 netlists of both levels and read the SPEF of each level, that of the lane
 once for each instance.
 
@@ -290,7 +330,10 @@ eight chains holds up to 1,261 at this revision (10,086 scan flops, open,
 ``signoff/pending``).
 ``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
 map, which gives each chain's ports, level, clock and length, from the chain
-traces of the scan shift checks.
+traces of the scan shift checks. On the top of this release the top's chain
+48 forks after 107 flops and 123 of its flops are on no scan path, so the
+map is not written and you cannot use that chain's flops for test until the
+top is built again with the flow's fix (runs 18).
 
 Sign-off status
 ---------------
