@@ -207,3 +207,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations, 0 DRC violations, LVS clean
      - 76,899 cells, 10,587 um2, 52.5% utilization, SLVT 25.9%
+   * - Top routed in the frozen outline; views with a slew limit; routed ECO with new wires (:doc:`18_top_routed_frozen`)
+     - c3b68b0 (frozen RTL), flow of 3c35107 (top), lane of runs 17
+     - GDS and full sign-off (top, open on setup, slew and clock slew)
+     - -5.6 (sign-off, SS) after the threshold ECO; -51.1 before it (extracted)
+     - -5.6 (1 endpoint)
+     - +9.9 ps (sign-off, FF)
+     - 0
+     - 0 router violations, DRC passes (510 windows), LVS clean
+     - 26,493 top cells, 3,185 um2, SLVT 15.2%; die 371.71 x 669.98 um

@@ -6,39 +6,49 @@ its lanes takes alignment records in the BAM binary layout over a 128-bit
 valid/ready link and splits every record into eight field streams held in
 SRAM banks. An 8 x 8 crossbar hands the streams to eight 128-bit drain ports
 for the chip's entropy coders. The top also holds the AXI4-Lite registers and
-one March C- MBIST controller for all macros. This release has six lanes
+one March C- MBIST controller for all macros. The design has six lanes
 (`LANES` = 6) with nine macros each.
 
-The design is not signed off. The lane of the frozen RTL (commit c0bc032,
-whose content c3b68b0 restores) has a GDS in the frozen outline,
-316.71 x 102.33 um, built with its ingest registers clocked earlier
-(`RFD_INGEST_SKEW`), and a full `signoff run` on it (runs 17): setup
-(+5.7 ps at SS) and hold (+0.9 ps at FF) pass in every mode, as do DRC, LVS,
-routing, IR drop (0.32%), the goals, gate-level simulation, equivalence,
-mutants and the port register window. It stays open on slew over the limit
-on one 100-load net (13 pins at TT, 21 at FF, worst 0.348 ns) and on clock
-slew of 78.1 ps against 60 at TT on 8 pins of one leaf. Both grow on the
-wire, not at the driver, so the threshold-voltage ECO cannot mend them;
-`ECO=wire` splits the net and moves the leaf's driver, but its route went
-over the whole lane again and was stopped (runs 17). The top's only GDS is
-still in the old outline (runs 14); in the frozen outline it stands at
-global route with -1.4 ps of setup and +9.8 ps of hold (runs 17), not yet
-routed. Flat timing, MBIST on the final top and
-release 1.0 wait on the routed top; `make mbist-netlist` already passes on
-the top's global-route netlist with the routed lane's netlist in every lane
-(23,079 cycles, runs 17). What fails is listed in `signoff/pending` with its
+The design is not signed off. Both levels of the frozen RTL (commit
+c0bc032) are laid out in the frozen outline, the top at 371.71 x 669.98 um
+with six lanes of 316.71 x 102.33 um, and each has a GDS and a full
+`signoff run`: the lane of runs 17 and the top of runs 18. What stays open:
+
+- Lane: slew over 0.32 ns on one 100-load net (13 pins at TT, 21 at FF,
+  worst 0.348 ns) and clock slew of 78.1 ps against 60 at TT on one leaf.
+  Both grow on the wire, and a routed ECO that adds wires takes the lane's
+  router through the whole lane again (runs 17, 18).
+- Top: setup -5.6 ps at SS on one endpoint (lane 5's `sta_idle` into the
+  control unit), slew on 14 pins at SS (worst 0.428 ns on long repair wires
+  into the lanes' pins), and clock slew of 102.5 ps at TT on 16 pins of
+  leaves whose drivers the tree left far from their registers.
+- Top scan: chain 48 of the top of runs 18 forks after 107 flops, and 123
+  flops are on no path from `scan_in` to `scan_out`. The tree stage's scan
+  reorder caused it and is fixed (commit 7768a90); the top has not been
+  built again with it.
+- Flat timing of both levels: setup -4.7 ps at SS in func and mbist, from
+  `ing1_data[11]` into lane 1's ingest registers, which the lane clocks
+  191 ps before the top's mean; hold passes in every mode (+0.9 ps at FF).
+- Lane port budgets: the routed top derives wider input budgets than the
+  lane's constraints hold (Integration notes, Lane port budgets), and the
+  lane has not been signed off on them.
+- The listed misses: 1,261 flops in the lane's longest chain against 1,000,
+  and about 488,000 cells against the estimate of about 210,000.
+
+Hold passes at both levels (+0.9 ps lane, +9.9 ps top at FF), as do port
+register skew, DRC, LVS, routing, IR drop and the goals of the outline at
+both levels. The MBIST run on the final netlists of the top
+and the lanes passes every macro in 23,079 cycles, and with one macro stuck
+exactly that macro fails (`make mbist-netlist`, runs 18). `make handoff`
+writes every view with its manifest. Release 1.0 is not recorded while
+these items are open. Each open item stands in `signoff/pending` with its
 figure and cause, and the runs pages record each run.
 
-The RTL is frozen at commit c0bc032 (Specification, RTL freeze). It holds
-10,086 flops a lane against the 8,000 that eight chains of 1,000 allow, and
-about 490,000 cells against about 210,000; both stay open. The outline that
-53% lane utilization gives, 371.71 x 669.98 um for the top and
-316.71 x 102.33 um for the lane with the pin sides unchanged, stands in the
-locked limits; the routed lane holds 52.5% (runs 17). The top's sign-off
-figures below come from the older, larger outline of runs 14, which the
-floorplan check and the sign-off goals now fail.
+The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
+outline that 53% lane utilization gives stands in the locked limits; the
+routed lane holds 52.5% (runs 17).
 
-![Top, final database](runs/top_final.png)
+![Top, routed in the frozen outline (runs 18)](runs/top_frozen_routed.png)
 
 ## Targets and results
 
@@ -47,7 +57,7 @@ floorplan check and the sign-off goals now fail.
 | Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
 | Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the routed lane's netlists with the top's global-route netlist | bench `mbist`, c0bc032; `make mbist-netlist`, d2dc5ec (runs 17) |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and the lanes, every macro passing, and only the stuck macro failing in the stuck run | bench `mbist`, c0bc032; `make mbist-netlist` on the top of runs 18 and the lane of runs 17 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.7 ps setup (SS), +0.9 ps hold (FF); -22.6 ps and -1.4 ps before the ECO | lane sign-off after `ECO=vt`, flow of 3631a6e (runs 17) |
@@ -56,28 +66,29 @@ floorplan check and the sign-off goals now fail.
 | Lane SRAM paths, func, slow corner | at least 60 ps | 258.0 ps (bank 0 low read side) | `make check-sram-lane`, 3631a6e (runs 17) |
 | Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, 3631a6e (runs 17) |
 | Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 3631a6e (runs 17) |
-| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | top sign-off, 17a5d19 (runs 14) |
-| Top setup and hold slack, routed, with the lane's views | not negative | +6.0 ps setup (SS); -5.5 ps hold (FF), 62 ingest inputs (open) | top sign-off after `ECO=vt`, 17a5d19 (runs 14) |
-| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.52% VDD (3.67 mV), 0.53% VSS | top sign-off, 17a5d19 (runs 14) |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup -35.1 ps (func, mbist at SS); hold -6.0 ps (func, mbist at FF), -3.9 ps (shift at FF) (open) | `make flat-timing`'s command, mode by mode, 17a5d19 (runs 14) |
-| Plain channels between lanes | at most 12 um | 4.01 um | `make check-routed-top`, 17a5d19 (runs 14) |
-| SLVT share | at most 28% | 25.9% lane, 15.9% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, 17a5d19 (runs 14) |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, DRC passes on 510 sampled windows, LVS clean | top sign-off, flow of 3c35107 (runs 18) |
+| Top setup and hold slack, routed, with the lane's views | not negative | -5.6 ps setup (SS), 1 endpoint (open); +9.9 ps hold (FF); -51.1 ps and -0.6 ps before the ECO | top sign-off after `ECO=vt`, flow of 3c35107 (runs 18) |
+| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 102.45 ps on 16 pins (open); port registers within the window | top sign-off, flow of 3c35107 (runs 18) |
+| Top signal slew | at most 0.32 ns | 14 pins at SS, 6 at TT, 5 at FF, worst 0.428 ns (open) | top sign-off, flow of 3c35107 (runs 18) |
+| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.41% VDD (2.85 mV), 0.45% VSS (3.18 mV) | top sign-off, flow of 3c35107 (runs 18) |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup -4.7 ps (func, mbist at SS; open), every other mode and corner met; hold +0.9 ps (func, mbist at FF), +2.5 ps (shift at FF) | `make flat-timing`, lane of runs 17 and top of runs 18 |
+| Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, flow of 3c35107 (runs 18) |
+| SLVT share | at most 28% | 25.9% lane, 15.2% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, flow of 3c35107 (runs 18) |
 | Lane utilization | 53% | 52.5% routed in the frozen outline (sign-off reads 52.9%) | `make check-routed-lane`, 3631a6e (runs 17) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains, all 56 top chains of runs 14 | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, 17a5d19 (runs 14) |
-| Cells | about 210,000 placed | 76,899 a lane routed, about 487,000 in all (open); by kind below | `make cells-lane CELLS_STAGE=6_final`, 3631a6e (runs 17) |
-| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, to global route on the lane's tree-stage views; routed and signed off only in the old 397.47 x 715.34 um | `make check-floorplan`, runs 15; runs 14 |
+| Scan shift | every chain shifts | all 8 lane chains; 55 of 56 top chains, chain 48 forked with 123 flops off it (open, fixed in the flow since 7768a90) | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, flow of 3c35107 (runs 18) |
+| Cells | about 210,000 placed | 76,899 a lane and 26,493 in the top, routed, about 488,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 17, 18) |
+| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of 3c35107 (runs 18) |
 
-Cells of the lane routed in the frozen outline (`make cells-lane
-CELLS_STAGE=6_final`, flow of 3631a6e, runs 17), against the estimate of
-about 210,000 placed cells in all:
+Cells of both levels routed in the frozen outline (`make cells-lane` and
+`make cells-top` with `CELLS_STAGE=6_final`, runs 17 and 18), against the
+estimate of about 210,000 placed cells in all:
 
-| Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
-|---|---|---|---|---|---|---|---|
-| 10,086 | 470 | 45,735 | 11,231 | 6,527 | 2,850 | 76,899 | 3,966 |
-
-Six lanes hold about 461,000 cells before the top's own (25,573 at its
-global route in runs 17).
+| Level | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
+|---|---|---|---|---|---|---|---|---|
+| Lane | 10,086 | 470 | 45,735 | 11,231 | 6,527 | 2,850 | 76,899 | 3,966 |
+| Top, own cells | 2,711 | 14 | 11,920 | 8,261 | 2,813 | 774 | 26,493 | 11,647 |
+| Six lanes and the top | 63,227 | 2,834 | 286,330 | 75,647 | 41,975 | 17,874 | 487,887 | 35,443 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -99,8 +110,8 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of bc9aac6, with CI set and an empty HOME,
-passed 19 of 19 steps in 926 s (runs 17), against 51 minutes for the steps
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of cd02b1f, with CI set and an empty HOME,
+passed 19 of 19 steps in 1,431 s beside the top's sign-off (runs 18), against 51 minutes for the steps
 one after another. CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
