@@ -1,5 +1,5 @@
 The top routed in the frozen outline
-===================================
+====================================
 
 The top was routed for the first time in the frozen outline
 (371.71 x 669.98 um), on the views of the lane of runs 17, and signed off.
