@@ -276,10 +276,15 @@ Not run
 -------
 
 The lane was not routed again, so its slew and clock slew stay as in runs
-17. The top was not built again with the scan fix, the lane's constraints
-were not taken to the budgets derived here, and ``signoff run --release``
-was started on the lane and stopped after its first groups to give the
-machine to the top's DRC. ``make signoff`` was not run from a clean
+17. ``signoff run --release`` on the lane (12 cores, 27 minutes), after the
+top's sign-off, says::
+
+  SIGNOFF FAIL rfd_lane (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same slew and clock slew as its run of runs 17, failed rather than
+open under the release bars. It was not run on the top. The top was not
+built again with the scan fix, the lane's constraints were not taken to the
+budgets derived here, and ``make signoff`` was not run from a clean
 checkout.
 
 CI
