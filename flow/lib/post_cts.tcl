@@ -21,6 +21,11 @@ foreach pin $::rfd_sram_clocks {
   puts "clock: [[$pin getInst] getName] on the clock of [$best getName]"
 }
 
+# Bring clock buffers to the pins that they drive (flow/lib/clock_leaves.tcl)
+# The detailed placement at the end of this hook legalises them.
+source $::env(RFD_FLOW)/lib/clock_leaves.tcl
+::rfd_centre_clock_buffers 10.0 2.0 40.0 BUFx12_ASAP7_75t_L
+
 # Budget the ports against the built tree
 set ::clock_tree_built 1
 source $::env(RFD_SDC)

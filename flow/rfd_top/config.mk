@@ -75,6 +75,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # drain request inputs into the crossbar (runs 18), so hold is repaired to
 # 20 ps there.
 export HOLD_SLACK_MARGIN = 20
+# Setup fell 59 ps from the global route's figure to the routed database
+# (runs 18: +7.9 to -51.1 ps before the ECO), mostly on long wires to and
+# from the lanes; repair keeps 10 ps of setup slack.
+export SETUP_SLACK_MARGIN = 10
 
 # Routing and finishing
 # Sign-off read up to 1.207 ns of slew against 0.32 on the long repaired wires
@@ -87,5 +91,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export PRE_FINAL_REPORT_TCL = $(RFD_FLOW)/rfd_top/setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/post_grt.tcl
+# After global routing, long wires get repeaters and a wider slew margin
+# (flow/rfd_top/post_grt.tcl), then the levels' shared steps follow.
+export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/rfd_top/post_grt.tcl
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

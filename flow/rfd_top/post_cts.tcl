@@ -11,6 +11,12 @@ set file [open $latency_file]
 set lane_latency [string trim [read $file]]
 close $file
 
+# Bring clock buffers to the pins that they drive (flow/lib/clock_leaves.tcl),
+# ahead of every measurement below. The detailed placement at the end of
+# this hook legalises them.
+source $::env(RFD_FLOW)/lib/clock_leaves.tcl
+::rfd_centre_clock_buffers 10.0 2.0 40.0 BUFx12_ASAP7_75t_L
+
 set ::clock_tree_built 1
 source $::env(RFD_SDC)
 estimate_parasitics -placement

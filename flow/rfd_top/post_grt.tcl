@@ -1,0 +1,29 @@
+# After the top's global route: repeat long wires, then the shared steps
+
+# Why
+# On the top routed in runs 18, sign-off read up to 0.428 ns of slew against
+# 0.32 at SS on 14 pins, the worst at the inputs of repair buffers at the far
+# end of single-load wires of about 210 um in the east strip (net4129 from
+# wire4131 to wire12608, 4.31 kOhm and 50.8 fF once extracted). The stage's
+# repair had judged the same pins at 0.199 to 0.225 ns on global-route
+# parasitics, so the routed slew came out 1.5 to 1.9 times the estimate; the
+# routed wires carry more coupling to the crossbar's parallel buses than the
+# estimate.
+#
+# What
+# Every net longer than 140 um gets repeaters, and every pin is repaired to
+# 55% of the slew limit (a margin of 45%, where the estimate's worst ratio of
+# 1.72 on logic pins then ends at 0.30 ns). The changed nets are routed again
+# before the threshold-voltage trade and the hold patch read the timing.
+detailed_placement
+estimate_parasitics -global_routing
+repair_design -max_wire_length 140 -slew_margin 45 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_long_wires.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+source $::env(RFD_FLOW)/lib/post_grt.tcl
