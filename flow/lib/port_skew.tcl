@@ -61,7 +61,7 @@ proc ::rfd_clock_pin_arrival {pin clock corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
-proc ::rfd_balance_port_registers {clock corner window buffer_cell} {
+proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell BUFx4_ASAP7_75t_L}} {
   set pins [::rfd_port_register_clock_pins]
   if {![llength $pins]} {
     error "port_skew: no register on a port path"
@@ -111,10 +111,14 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell} {
     if {$spread <= $window || ![dict size $early]} {
       break
     }
+    # A delay buffer that drives more than four registers is the strong
+    # cell: on the top of runs 18 a BUFx2 drove ten crossbar registers over
+    # 50 um, 62.5 ps of clock slew at TT on global-route estimates.
     dict for {net loads} $early {
       incr inserted
       set buffer port_skew_${inserted}
-      insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $buffer_cell \
+      set cell [expr {[llength $loads] > 4 ? $strong_cell : $buffer_cell}]
+      insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $cell \
         -buffer_name $buffer -net_name ${buffer}_net
     }
     estimate_parasitics -placement

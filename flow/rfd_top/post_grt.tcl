@@ -13,8 +13,9 @@
 # What
 # Every net longer than 140 um gets repeaters, and every pin is repaired to
 # 55% of the slew limit (a margin of 45%, where the estimate's worst ratio of
-# 1.72 on logic pins then ends at 0.30 ns). The changed nets are routed again
-# before the threshold-voltage trade and the hold patch read the timing.
+# 1.72 on logic pins then ends at 0.30 ns). The changed nets are routed again,
+# and timing is repaired on them, before the threshold-voltage trade and the
+# hold patch read it.
 detailed_placement
 estimate_parasitics -global_routing
 repair_design -max_wire_length 140 -slew_margin 45 -cap_margin 20 -verbose
@@ -25,5 +26,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Repair timing again on the repeated wires
+# The stage's own timing repair ran before them: the repeaters left one
+# endpoint 16.2 ps short (lane 4's sta_idle into u_control) in runs 19.
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_long_wires_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 source $::env(RFD_FLOW)/lib/post_grt.tcl
