@@ -66,6 +66,12 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell 
   if {![llength $pins]} {
     error "port_skew: no register on a port path"
   }
+  return [::rfd_balance_register_group $pins $clock $corner $window $buffer_cell $strong_cell port_skew]
+}
+
+# Balance any group of register clock pins the same way, naming the delay
+# buffers after the group
+proc ::rfd_balance_register_group {pins clock corner window buffer_cell strong_cell label} {
   set inserted 0
   for {set round 1} {$round <= 4} {incr round} {
     sta::find_timing_cmd 1
@@ -80,7 +86,7 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell 
     }
     set count [dict size $arrivals]
     if {$count == 0} {
-      error "port_skew: no arrival of $clock at the [llength $pins] port registers"
+      error "$label: no arrival of $clock at the [llength $pins] registers"
     }
     set mean [expr {$sum / $count}]
     set earliest 1e9
@@ -106,7 +112,7 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell 
         incr late
       }
     }
-    puts [format "port_skew: round %d, %d port registers, mean %.1f ps, from %.1f to %.1f ps, widest %.1f ps, %d leaves to delay, %d registers late" \
+    puts [format "$label: round %d, %d registers, mean %.1f ps, from %.1f to %.1f ps, widest %.1f ps, %d leaves to delay, %d registers late" \
       $round $count $mean $earliest $latest $spread [dict size $early] $late]
     if {$spread <= $window || ![dict size $early]} {
       break
@@ -116,13 +122,13 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell 
     # 50 um, 62.5 ps of clock slew at TT on global-route estimates.
     dict for {net loads} $early {
       incr inserted
-      set buffer port_skew_${inserted}
+      set buffer ${label}_${inserted}
       set cell [expr {[llength $loads] > 4 ? $strong_cell : $buffer_cell}]
       insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $cell \
         -buffer_name $buffer -net_name ${buffer}_net
     }
     estimate_parasitics -placement
   }
-  puts "port_skew: $inserted delay buffers on the port registers' clock"
+  puts "$label: $inserted delay buffers on the group's clock"
   return $inserted
 }
