@@ -102,10 +102,62 @@ puts [format "clock: lane registers %.1f ps, top core %.1f ps, top control %.1f 
   [expr {[::rfd_lane_arrival] + $lane_latency}] \
   [::rfd_mean_arrival $core_registers core_clk] [::rfd_mean_arrival $control_registers ctl_clk]]
 
-# Balance the top's own port registers as a group
+# Balance the top's registers that exchange data with the lanes
+# On the routed top of runs 19, u_control/idle_q[5] captured lane 5's
+# sta_idle at 747 ps, 120 ps ahead of the top's mean register clock (867 ps)
+# and of the lanes' registers (864 ps), and the path missed setup by 43.1 ps
+# after the ECO (+14.7 ps at global route). The registers that a lane's
+# outputs reach, and those that reach a lane's inputs, are balanced as a
+# group like the port registers, ahead of them, so that the port registers
+# have the last word.
 source $::env(RFD_SDC)
 estimate_parasitics -placement
 source $::env(RFD_FLOW)/lib/port_skew.tcl
+proc ::rfd_lane_register_clock_pins {} {
+  set outputs {}
+  set inputs {}
+  foreach pin $::rfd_lane_pins {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(core_clk|scan_in.*|scan_out.*|scan_en)$} $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set names [dict create]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $names [get_full_name $cell]] && [get_property $cell ref_name] ne "rfd_lane"} {
+      lappend clock_pins $pin
+    }
+  }
+  return $clock_pins
+}
+set ::rfd_lane_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] eq "rfd_lane"} {
+    lappend ::rfd_lane_pins {*}[get_pins -of_objects $cell]
+  }
+}
+set lane_registers [::rfd_lane_register_clock_pins]
+puts "clock: [llength $lane_registers] top registers exchange data with the lanes"
+if {[::rfd_balance_register_group $lane_registers core_clk slow 25.0 \
+       BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L lane_skew] > 0} {
+  source $::env(RFD_SDC)
+  estimate_parasitics -placement
+}
+
+# Balance the top's own port registers as a group
 ::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
 
 # Budget the ports against the balanced tree
