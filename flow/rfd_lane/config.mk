@@ -54,7 +54,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export PRE_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/place.tcl
-export PRE_RESIZE_TCL = $(RFD_FLOW)/rfd_lane/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(RFD_FLOW)/lib/stitch.tcl
 export TNS_END_PERCENT = 100
 
