@@ -1,6 +1,6 @@
 # After the clock tree
 
-# Hang each SRAM clock pin on the leaf net of its nearest register
+# Clock each SRAM from the leaf of its nearest register
 set block [ord::get_db_block]
 foreach pin $::rfd_sram_clocks {
   lassign [$pin getAvgXY] found x y
@@ -17,9 +17,52 @@ foreach pin $::rfd_sram_clocks {
       set best $inst
     }
   }
-  $pin connect [[$best findITerm CLK] getNet]
-  puts "clock: [[$pin getInst] getName] on the clock of [$best getName]"
+  # The SRAM gets a twin of the leaf's driver of its own, fed from the
+  # driver's input, so that it adds no load to the registers' leaf: a leaf
+  # of twelve registers and two SRAM clock pins reached 64.4 ps of clock
+  # slew at TT on the lane of runs 19 at global route. A leaf driven by a
+  # clock gate or any other cell keeps the SRAM on its net.
+  set leaf [[$best findITerm CLK] getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set twin ""
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set source ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [$iterm getNet]
+      }
+    }
+    if {$source ne ""} {
+      set master [[$driver getInst] getMaster]
+      set name "sram_clock_[llength [$block getInsts]]"
+      set twin [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      foreach iterm [$twin getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $source
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      $pin connect $net
+      # Beside the driver; the move below takes it to the SRAM's pin
+      $twin setLocation {*}[[$driver getInst] getLocation]
+      $twin setPlacementStatus PLACED
+      puts "clock: [[$pin getInst] getName] on $name, a [$master getName] beside [[$driver getInst] getName]"
+    }
+  }
+  if {$twin eq ""} {
+    $pin connect $leaf
+    puts "clock: [[$pin getInst] getName] on the clock of [$best getName]"
+  }
 }
+global_connect
 
 # Bring clock buffers to the pins that they drive (flow/lib/clock_leaves.tcl)
 # The detailed placement at the end of this hook legalises them.

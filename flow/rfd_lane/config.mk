@@ -81,8 +81,11 @@ export RFD_INGEST_SKEW ?= 1
 # Routing and finishing
 # Sign-off read up to 0.398 ns of slew against 0.32 on wires that the repair
 # had judged on global-route estimates (runs 13), so repair leaves a quarter of
-# the limit free and a fifth of the capacitance limit.
-export SLEW_MARGIN = 25
+# the limit free and a fifth of the capacitance limit. On the lane of runs 17
+# a 100-load net, estimated at 243.7 ps at global route, read 0.314 ns at SS
+# and 0.348 ns at FF once routed (1.29 times the estimate at SS), so repair
+# now leaves 35% of the slew limit free.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
