@@ -12,7 +12,7 @@ Specification.
 The block's outline is 371.71 x 669.98 um (249,038 um2), with lanes of
 316.71 x 102.33 um, as derived at RTL freeze (commit c0bc032) from the
 routed lane at 53% utilization. The GDS of this release is laid out in that
-outline (the lane in runs 17, the top in runs 18). The pin sides below are
+outline (the lane in runs 17, the top in runs 19). The pin sides below are
 fixed: the ingest links on the west edge beside their lanes, the drain
 ports and ``core_clk`` on the east edge, and AXI4-Lite, ``ctl_clk``, the
 resets and the scan ports on the south edge.
@@ -40,9 +40,11 @@ its earliest and latest register at SS (sign-off of the lane in runs 17).
 Its two ingest clock gates sit three levels up the tree, so the ingest
 registers are clocked about 30 ps before the lane's mean (at SS, on the
 tree stage's placement estimates). The top balances its
-own registers to the lanes' mean. On the routed top of runs 18 (``make
-clock-report-top`` on the final database and its extraction), the
-registers are clocked as follows.
+own registers to the lanes' mean, and balances the top registers that a
+lane's outputs reach or that reach a lane's inputs as a group, like those
+on its own ports. On the routed top of runs 19 (``make clock-report-top`` on
+the final database and its extraction), the registers are clocked as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +54,24 @@ registers are clocked as follows.
      - TT (ps)
      - FF (ps)
    * - Top registers on ``core_clk``, earliest to latest (mean)
-     - 838.4 to 944.5 (910.5)
-     - 628.6 to 710.9 (672.9)
-     - 510.3 to 582.1 (539.4)
+     - 778.7 to 978.0 (939.7)
+     - 577.0 to 724.9 (698.5)
+     - 462.8 to 584.1 (561.9)
+   * - Top port registers on ``core_clk`` (mean)
+     - 914.9 to 978.0 (949.1)
+     - 678.2 to 724.9 (703.1)
+     - 544.7 to 581.9 (564.1)
    * - Top registers on ``ctl_clk`` (mean)
-     - 892.0 to 902.4 (895.2)
-     - 643.1 to 651.9 (645.6)
-     - 495.2 to 503.7 (497.6)
+     - 893.8 to 901.6 (897.9)
+     - 643.9 to 649.5 (647.1)
+     - 495.6 to 500.6 (498.5)
    * - Lanes' ``core_clk`` pins (mean)
-     - 383.8 to 423.8 (408.5)
-     - 277.2 to 319.7 (300.5)
-     - 217.4 to 259.3 (238.8)
+     - 417.7 to 427.4 (421.3)
+     - 308.8 to 320.7 (312.5)
+     - 244.0 to 258.1 (249.3)
 
 A lane's registers therefore stand at its pin's arrival plus the lane's own
-insertion, 904 ps at SS on average, beside the top's 910.5 ps.
+insertion, 916 ps at SS on average, beside the top's 939.7 ps.
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
@@ -159,11 +165,11 @@ registers. They are derived from the routed top's arrivals at the lanes'
 pins (``make lane-budgets``, which reads the top's final database, its
 extracted parasitics and the lane's views, one mode a session): the earliest
 arrival over all six lanes at FF and the latest at SS, widened by 10 ps and
-rounded out to 5 ps. The table gives them from the top of runs 18 in
+rounded out to 5 ps. The table gives them from the top of runs 19 in
 ``func`` and ``mbist`` alike, beside the figures that the lane's
 constraints hold, which were derived from the top of runs 14 in the old
-outline. In ``shift`` only the ingest inputs (latest 4,106.5 ps, budget
-4,120) and the scan ports change.
+outline. In ``shift`` only the ingest inputs (latest 4,088.4 ps, budget
+4,100) and the scan ports change.
 
 .. list-table::
    :header-rows: 1
@@ -174,60 +180,65 @@ outline. In ``shift`` only the ingest inputs (latest 4,106.5 ps, budget
      - Derived -min, -max (ps)
      - Held -min, -max (ps)
    * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last`` (in)
-     - -49.7
-     - 560.9
-     - -60, 575
+     - -25.1
+     - 552.7
+     - -40, 565
      - -50, 560
    * - ``drn_req_*`` (in)
-     - 18.8
-     - 726.7
-     - 5, 740
+     - 39.6
+     - 669.1
+     - 25, 680
      - 30, 720
    * - ``ing_hold`` (in)
-     - 13.3
-     - 657.5
-     - 0, 670
+     - 24.2
+     - 624.8
+     - 10, 635
      - 35, 425
    * - ``core_rst_n`` (in)
-     - 15.5
-     - 221.5
-     - 5, 235
+     - 31.5
+     - 259.1
+     - 20, 270
      - 5, 470
    * - ``bist_*`` (in)
-     - 2.7
-     - 226.1
-     - -10, 240
+     - -12.3
+     - 255.2
+     - -25, 270
      - -5, 310
    * - ``ing_ready`` (out)
-     - -30.3
-     - 519.5
-     - 20, 495
+     - -32.6
+     - 540.2
+     - 20, 470
      - 0, 495
    * - ``drn_rsp_*``, ``drn_avail*`` (out)
-     - 31.9
-     - 489.3
-     - -45, 525
+     - 53.2
+     - 557.2
+     - -65, 455
      - 0, 210
    * - ``bist_fail*`` (out)
-     - -10.8
-     - 257.1
-     - 0, 755
+     - 9.5
+     - 332.1
+     - -20, 680
      - 0, 210
    * - ``sta_*`` (out)
-     - -12.3
-     - 302.3
-     - 0, 710
+     - -32.3
+     - 392.5
+     - 20, 620
      - 0, 210
 
-Where a held input budget is narrower than the derived one (the ingest
-inputs, the drain requests, ``ing_hold`` and the MBIST inputs' -min), the
-lane's own sign-off does not cover the top's real arrivals, and flat timing
-of both levels is the check that does. The lane's constraints have not been
-taken to the derived figures, since that needs the lane signed off again.
+Where a held budget is narrower than the derived one (the ingest inputs'
+-max by 5 ps, the drain requests' -min by 5 ps, ``ing_hold``'s -min by
+25 ps and -max by 210 ps, the MBIST inputs' -min by 20 ps, the -max of the
+east outputs, and the -min of the drain responses and MBIST fail outputs),
+the lane's
+own sign-off does not cover the top's real arrivals, and flat timing of
+both levels is the check that does: it meets every mode at SS and FF on the
+top of runs 19. The lane's constraints have not been taken to the derived
+figures, since that needs the lane signed off again.
 
 For an output the earliest and latest are the times at the lane's pin that
-the top's hold and setup allow. The east outputs keep the lane's own
-tighter -max of 210 ps. Their hold side is repaired in the top's own paths,
+the top's hold and setup allow. The east outputs keep the lane's -max of
+210 ps, which asks less of the lane than the top needs; flat timing shows
+that the lane's outputs reach the top in time. Their hold side is repaired in the top's own paths,
 since the lane's -min of 0 is looser than the 60 ps that the drain response
 needs at FF. The ingest inputs arrive ahead of the lane's mean at FF
 because the top aligns the lanes' registers with its own at SS, so the lane
@@ -329,11 +340,11 @@ edge. The specification allows 1,000 flops a chain; each of the lane's
 eight chains holds up to 1,261 at this revision (10,086 scan flops, open,
 ``signoff/pending``).
 ``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
-map, which gives each chain's ports, level, clock and length, from the chain
-traces of the scan shift checks. On the top of this release the top's chain
-48 forks after 107 flops and 123 of its flops are on no scan path, so the
-map is not written and you cannot use that chain's flops for test until the
-top is built again with the flow's fix (runs 18).
+map (``doc/scan_map.rst``), which gives each chain's ports, level, clock and
+length, from the chain traces of the scan shift checks. It was written from
+the final top of runs 19 and the final lane of runs 17, on which ``make
+scan-shift-top`` shifts all 56 chains; the top's own 2,711 flops are in 8
+chains of 175 to 363 flops.
 
 Sign-off status
 ---------------
