@@ -216,3 +216,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations, DRC passes (510 windows), LVS clean
      - 26,493 top cells, 3,185 um2, SLVT 15.2%; die 371.71 x 669.98 um
+   * - Top's tree and long wires fixed; two tops routed, the second through sign-off; lane fixes judged at global route (:doc:`19_top_tree_and_long_wires`)
+     - c3b68b0 (frozen RTL), flow of a4776d2 (top), lane of runs 17
+     - GDS and full sign-off (top, SIGNOFF FAIL only on three pending rows now removed; open on levels and record)
+     - +6.5 (sign-off, SS) after the threshold ECO; -12.0 before it (extracted)
+     - 0
+     - +9.6 ps (sign-off, FF)
+     - 0
+     - 0 router violations, DRC passes (510 windows), LVS clean
+     - 28,445 top cells, 3,494 um2, SLVT 14.3%; die 371.71 x 669.98 um

@@ -12,43 +12,41 @@ one March C- MBIST controller for all macros. The design has six lanes
 The design is not signed off. Both levels of the frozen RTL (commit
 c0bc032) are laid out in the frozen outline, the top at 371.71 x 669.98 um
 with six lanes of 316.71 x 102.33 um, and each has a GDS and a full
-`signoff run`: the lane of runs 17 and the top of runs 18. What stays open:
+`signoff run`: the lane of runs 17 and the top of runs 19. The top of
+runs 19 passes every check of its own (setup +6.5 ps, hold +9.6 ps, slew,
+clock slew, port register skew, DRC, LVS, routing, IR drop, the goals and
+the rest). Its run reads SIGNOFF FAIL only on three pending rows under
+which nothing fails any more, now removed, and stays open on levels,
+because the lane's own run is open, and on its record row. What stays open:
 
 - Lane: slew over 0.32 ns on one 100-load net (13 pins at TT, 21 at FF,
-  worst 0.348 ns) and clock slew of 78.1 ps against 60 at TT on one leaf.
-  Both grow on the wire, and a routed ECO that adds wires takes the lane's
-  router through the whole lane again (runs 17, 18).
-- Top: setup -5.6 ps at SS on one endpoint (lane 5's `sta_idle` into the
-  control unit), slew on 14 pins at SS (worst 0.428 ns on long repair wires
-  into the lanes' pins), and clock slew of 102.5 ps at TT on 16 pins of
-  leaves whose drivers the tree left far from their registers.
-- Top scan: chain 48 of the top of runs 18 forks after 107 flops, and 123
-  flops are on no path from `scan_in` to `scan_out`. The tree stage's scan
-  reorder caused it and is fixed (commit 7768a90); the top has not been
-  built again with it.
-- Flat timing of both levels: setup -4.7 ps at SS in func and mbist, from
-  `ing1_data[11]` into lane 1's ingest registers, which the lane clocks
-  191 ps before the top's mean; hold passes in every mode (+0.9 ps at FF).
-- Lane port budgets: the routed top derives wider input budgets than the
-  lane's constraints hold (Integration notes, Lane port budgets), and the
-  lane has not been signed off on them.
+  worst 0.348 ns) and clock slew of 78.1 ps against 60 at TT on one leaf
+  (runs 17). The flow now moves clock buffers to their pins, gives each
+  SRAM a clock buffer of its own and repairs slew with a wider margin
+  (runs 19); the lane has not been routed with them.
+- Lane port budgets: the routed top derives other budgets than the lane's
+  constraints hold (Integration notes, Lane port budgets), and the lane has
+  not been signed off on them.
 - The listed misses: 1,261 flops in the lane's longest chain against 1,000,
-  and about 488,000 cells against the estimate of about 210,000.
+  and about 490,000 cells against the estimate of about 210,000.
 
-Hold passes at both levels (+0.9 ps lane, +9.9 ps top at FF), as do port
-register skew, DRC, LVS, routing, IR drop and the goals of the outline at
-both levels. The MBIST run on the final netlists of the top
-and the lanes passes every macro in 23,079 cycles, and with one macro stuck
-exactly that macro fails (`make mbist-netlist`, runs 18). `make handoff`
-writes every view with its manifest. Release 1.0 is not recorded while
-these items are open. Each open item stands in `signoff/pending` with its
-figure and cause, and the runs pages record each run.
+Flat timing of both levels, with sign-off's netlists and parasitics, meets
+every mode at SS and FF (setup +6.3 ps at SS in func and mbist, hold +0.9 ps
+at FF; runs 19). `make scan-shift-top` shifts all 56 chains of the final
+top, and `make scan-map` writes the Scan chain map from them. The MBIST run
+on the final netlists of the top of runs 18 and the lanes passes every
+macro in 23,079 cycles, and with one macro stuck exactly that macro fails
+(`make mbist-netlist`, runs 18); it has not been run on the top of runs 19.
+`make handoff` writes every view with its manifest (run on the top of runs
+18). Release 1.0 is not recorded while these items are open. Each open item
+stands in `signoff/pending` with its figure and cause, and the runs pages
+record each run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
 outline that 53% lane utilization gives stands in the locked limits; the
 routed lane holds 52.5% (runs 17).
 
-![Top, routed in the frozen outline (runs 18)](runs/top_frozen_routed.png)
+![Top, routed in the frozen outline (runs 19)](runs/top_frozen_routed.png)
 
 ## Targets and results
 
@@ -57,7 +55,7 @@ routed lane holds 52.5% (runs 17).
 | Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
 | Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and the lanes, every macro passing, and only the stuck macro failing in the stuck run | bench `mbist`, c0bc032; `make mbist-netlist` on the top of runs 18 and the lane of runs 17 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the routed netlists of the top of runs 18 and the lanes, every macro passing, and only the stuck macro failing in the stuck run (not yet run on the top of runs 19) | bench `mbist`, c0bc032; `make mbist-netlist` on the top of runs 18 and the lane of runs 17 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.7 ps setup (SS), +0.9 ps hold (FF); -22.6 ps and -1.4 ps before the ECO | lane sign-off after `ECO=vt`, flow of 3631a6e (runs 17) |
@@ -66,29 +64,29 @@ routed lane holds 52.5% (runs 17).
 | Lane SRAM paths, func, slow corner | at least 60 ps | 258.0 ps (bank 0 low read side) | `make check-sram-lane`, 3631a6e (runs 17) |
 | Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, 3631a6e (runs 17) |
 | Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 3631a6e (runs 17) |
-| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, DRC passes on 510 sampled windows, LVS clean | top sign-off, flow of 3c35107 (runs 18) |
-| Top setup and hold slack, routed, with the lane's views | not negative | -5.6 ps setup (SS), 1 endpoint (open); +9.9 ps hold (FF); -51.1 ps and -0.6 ps before the ECO | top sign-off after `ECO=vt`, flow of 3c35107 (runs 18) |
-| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 102.45 ps on 16 pins (open); port registers within the window | top sign-off, flow of 3c35107 (runs 18) |
-| Top signal slew | at most 0.32 ns | 14 pins at SS, 6 at TT, 5 at FF, worst 0.428 ns (open) | top sign-off, flow of 3c35107 (runs 18) |
-| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.41% VDD (2.85 mV), 0.45% VSS (3.18 mV) | top sign-off, flow of 3c35107 (runs 18) |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup -4.7 ps (func, mbist at SS; open), every other mode and corner met; hold +0.9 ps (func, mbist at FF), +2.5 ps (shift at FF) | `make flat-timing`, lane of runs 17 and top of runs 18 |
-| Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, flow of 3c35107 (runs 18) |
-| SLVT share | at most 28% | 25.9% lane, 15.2% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, flow of 3c35107 (runs 18) |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, DRC passes on 510 sampled windows, LVS clean | top sign-off, flow of a4776d2 (runs 19) |
+| Top setup and hold slack, routed, with the lane's views | not negative | +6.5 ps setup (SS), +9.6 ps hold (FF); -12.0 ps and +4.2 ps before the ECO | top sign-off after `ECO=vt`, flow of a4776d2 (runs 19) |
+| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 41.3 ps; port registers within 37.8 ps of the mean at SS | top sign-off, flow of a4776d2 (runs 19) |
+| Top signal slew | at most 0.32 ns | none over; worst 0.265 ns at SS | top sign-off, flow of a4776d2 (runs 19) |
+| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.47% VDD (3.32 mV), 0.57% VSS (3.98 mV) | top sign-off, flow of a4776d2 (runs 19) |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup +6.3 ps (func, mbist at SS), every mode and corner met; hold +0.9 ps (func, mbist at FF), +10.1 ps (shift at FF) | `make flat-timing`'s commands, lane of runs 17 and top of runs 19 |
+| Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, flow of a4776d2 (runs 19) |
+| SLVT share | at most 28% | 25.9% lane, 14.3% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, flow of a4776d2 (runs 19) |
 | Lane utilization | 53% | 52.5% routed in the frozen outline (sign-off reads 52.9%) | `make check-routed-lane`, 3631a6e (runs 17) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains; 55 of 56 top chains, chain 48 forked with 123 flops off it (open, fixed in the flow since 7768a90) | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, flow of 3c35107 (runs 18) |
-| Cells | about 210,000 placed | 76,899 a lane and 26,493 in the top, routed, about 488,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 17, 18) |
-| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of 3c35107 (runs 18) |
+| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, flow of a4776d2 (runs 19) |
+| Cells | about 210,000 placed | 76,899 a lane and 28,445 in the top, routed, about 490,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 17, 19) |
+| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of a4776d2 (runs 19) |
 
 Cells of both levels routed in the frozen outline (`make cells-lane` and
-`make cells-top` with `CELLS_STAGE=6_final`, runs 17 and 18), against the
+`make cells-top` with `CELLS_STAGE=6_final`, runs 17 and 19), against the
 estimate of about 210,000 placed cells in all:
 
 | Level | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
 |---|---|---|---|---|---|---|---|---|
 | Lane | 10,086 | 470 | 45,735 | 11,231 | 6,527 | 2,850 | 76,899 | 3,966 |
-| Top, own cells | 2,711 | 14 | 11,920 | 8,261 | 2,813 | 774 | 26,493 | 11,647 |
-| Six lanes and the top | 63,227 | 2,834 | 286,330 | 75,647 | 41,975 | 17,874 | 487,887 | 35,443 |
+| Top, own cells | 2,711 | 14 | 11,920 | 9,671 | 3,318 | 811 | 28,445 | 11,647 |
+| Six lanes and the top | 63,227 | 2,834 | 286,330 | 77,057 | 42,480 | 17,911 | 489,839 | 35,443 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -110,9 +108,10 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of cd02b1f, with CI set and an empty HOME,
-passed 19 of 19 steps in 1,431 s beside the top's sign-off (runs 18), against 51 minutes for the steps
-one after another. CI writes no lane views, so its early run of the
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 634fa40, with CI set and an empty HOME,
+passed 19 of 19 steps in 2,614 s at the lowest priority beside the top's sign-off (runs 19); a clone
+of cd02b1f took 1,431 s beside the top's sign-off of runs 18, against 51 minutes for the steps one
+after another. CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
 
@@ -161,5 +160,6 @@ not measure.
 - `doc/specification.rst`: the design, its units, sizes, budgets and plan
 - `doc/interface.rst`: ports, registers, resets and MBIST as seen from outside
 - `doc/integration.rst`: notes for the chip team
+- `doc/scan_map.rst`: every scan chain's ports, level, clock and length (written by `make scan-map`)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
