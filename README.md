@@ -34,7 +34,7 @@ Flat timing of both levels, with sign-off's netlists and parasitics, meets
 every mode at SS and FF (setup +6.3 ps at SS in func and mbist, hold +0.9 ps
 at FF; runs 19). `make scan-shift-top` shifts all 56 chains of the final
 top, and `make scan-map` writes the Scan chain map from them. The MBIST run
-on the final netlists of the top of runs 18 and the lanes passes every
+on the routed netlists of the top of runs 18 and the lanes passes every
 macro in 23,079 cycles, and with one macro stuck exactly that macro fails
 (`make mbist-netlist`, runs 18); it has not been run on the top of runs 19.
 `make handoff` writes every view with its manifest (run on the top of runs
