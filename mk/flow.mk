@@ -43,7 +43,7 @@ ORFS_TOP = $(MAKE) $(ORFS_ARGS) RFD_ECO=$(TOP_ECO) DESIGN_CONFIG=$(CURDIR)/flow/
 
 .PHONY: grt-lane grt-top cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
 	netlist-top bumps-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
-	cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
+	grt-hook-lane cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
 
 # Lane stages
 synth-lane:
@@ -70,6 +70,10 @@ grt-lane:
 # Apply the global-route stage's hold patch to a database written before it
 hold-patch-lane:
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/hold_patch_run.tcl RUN_LOG_NAME_STEM=5_1_hold_patch
+
+# Apply the global-route hook to a database written before the hook changed
+grt-hook-lane:
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_hook_run.tcl RUN_LOG_NAME_STEM=5_1_grt_hook
 
 # The timing ECO runs ahead of the filler cells, on parasitics extracted from
 # the routed database in a session of its own.

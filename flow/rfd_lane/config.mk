@@ -91,5 +91,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
 # The stock iteration limit, with a violation report after every pass
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
-export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/rfd_lane/post_grt.tcl
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl
