@@ -340,10 +340,28 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        header's capture, where the two stages hold 8 beats. The third entry
        (91 flops a lane) may never be filled from the ports.
      - Low
-     - Open. Neither a proof nor a run has shown whether the third entry
-       can fill, and removing it without one could lose a descriptor, so
-       it stays in the frozen RTL.
-     - ``+test=stall`` (two entries with pops)
+     - Confirmed: the third entry never fills, and it stays in the frozen
+       RTL. Three entries at cycle t need the newest record captured by
+       t - 3 while the walker's store still holds the descriptor of the
+       record two before the queue's head. The store takes a descriptor only
+       while it holds fewer than two, pops one a cycle after it has room,
+       and the walker frees one only when the record's tags or the next
+       record open.
+       Three whole records of at least 36 bytes and bytes 0 to 23 of the
+       newest, 132 bytes, would then lie between the walker's current beat
+       and the header's input. In a cycle that takes a beat, the three
+       header stages, the walker's input queue of two and its three stages
+       hold at most seven beats, because the last header stage moves only
+       while that queue has room, so byte 23 lands at most 127 bytes past
+       the start of the walker's beat. The figure of about 200 bytes above
+       was too high, and the margin is 4 bytes. The argument is by hand and
+       has not been run through a formal tool. The queue case reaches two
+       entries and the 127-byte limit on all eight lanes, four of them with
+       drain pauses that stall the scatter, and never a third.
+     - ``make unit-lane-queue``, the queue case of ``make unit-lane``, which
+       fails on a third entry, on a capture more than 3 records or 7 beats
+       ahead of the walker and on a run short of two entries or 127 bytes;
+       ``+test=stall`` (two entries with pops)
    * - R26
      - Each collar keeps its own sticky fail bit, and the fail registers are
        loaded only at the end of the MBIST run. A collar that decodes the

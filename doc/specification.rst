@@ -792,9 +792,11 @@ Two misses follow from the size of the RTL and stay open with the freeze:
 The design review's R24 is closed without a change: removing the packers'
 third-slot count, end and error registers (commit 59ffd0e) broke the random
 phase of the back-end unit testbench, so they stay and the RTL is that of
-the freeze. The descriptor queue's third entry (R25) stays too, since
-neither a proof nor a run shows whether it can fill, and R26 concerns
-diagnosis, which the requirements do not ask for.
+the freeze. The descriptor queue's third entry (R25) stays too. It never
+fills from the lane's ports, by the cycle argument of the review and by the
+queue case of the lane unit testbench, but dropping its 91 flops a lane
+would change the frozen RTL. R26 concerns diagnosis, which the
+requirements do not ask for.
 
 Outline at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ UNIT_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/
 FRONT_RTL := rtl/rfd_ingest.v rtl/rfd_splitter.v rtl/rfd_header_queue.v rtl/rfd_header.v \
 	rtl/rfd_delta_varint.v rtl/rfd_delta.v rtl/rfd_sram_256x32.v rtl/rfd_collar.v
 
-.PHONY: unit-front unit-lane
+.PHONY: unit-front unit-lane unit-lane-queue
 
 unit-front:
 	@mkdir -p $(UNIT_BUILD)
@@ -17,9 +17,17 @@ unit-front:
 	@grep -q "front: PASS" $(UNIT_BUILD)/front/front.log
 
 # The lane's units are found by module name in rtl/, and the bench reads tests/cases
+LANE_SOURCES := -y rtl rtl/rfd_lane.v $(UNIT_MODELS) tb/unit/rfd_lane_tb.sv
+
 unit-lane:
 	@mkdir -p $(UNIT_BUILD)
-	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim \
-		-y rtl rtl/rfd_lane.v $(UNIT_MODELS) tb/unit/rfd_lane_tb.sv
+	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim $(LANE_SOURCES)
 	$(UNIT_BUILD)/lane/lane_sim | tee $(UNIT_BUILD)/lane/lane.log
 	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/lane.log
+
+# Run the queue case alone, which checks the descriptor queue's bound
+unit-lane-queue:
+	@mkdir -p $(UNIT_BUILD)
+	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim $(LANE_SOURCES)
+	$(UNIT_BUILD)/lane/lane_sim +case=queue | tee $(UNIT_BUILD)/lane/queue.log
+	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/queue.log

@@ -8,7 +8,7 @@ import sys
 
 import rfd_model
 
-CASES = ("workload", "edge", "malformed", "short", "stall")
+CASES = ("workload", "edge", "malformed", "short", "stall", "queue")
 CIGAR_OPS = "MIDNSHP=X"
 BASE_CODES = "=ACMGRSVTWYHKDBN"
 INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
@@ -470,8 +470,43 @@ def stall_lane(lane):
     return batches, records
 
 
+# build the queue case
+
+def bare_record(rng, ref_id, name_length=0, operations=0, bases=0):
+    # Take no tags, so that the walker frees the descriptor only at the record end.
+    name = random_name(rng, name_length) if name_length else None
+    cigar = [(bases or 1, "M")] * operations
+    return build_record(name, ref_id, rng.randint(0, 0x7FFFFFFF), cigar, random_bases(rng, bases),
+                        random_qualities(rng, bases), [], rng.randint(0, 60), 0 if cigar else 4, ref_id,
+                        rng.randint(0, 0x7FFFFFFF), rng.randint(-1000, 1000))
+
+
+def queue_lane(lane):
+    rng = random.Random(0x51550000 + lane)
+    references = [lane, lane + 1, lane + 257]
+    batches = []
+    records = 0
+
+    # Follow a record whose sections bunch at its end with three of 36 bytes
+    for _ in range(2):
+        batch = b""
+        for group in range(48):
+            operations = rng.randint(0, 1)
+            bases = rng.randint(1, 2)
+
+            # Size the name so that the next record starts at each offset of a beat in turn
+            sections = 4 * operations + (bases + 1) // 2 + bases
+            name_length = (group - len(batch) - 36 - sections) % 16
+            batch += bare_record(rng, rng.choice(references), name_length, operations, bases)
+            for _ in range(3):
+                batch += bare_record(rng, rng.choice(references))
+            records += 4
+        batches.append(batch)
+    return batches, records
+
+
 MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane,
-          "stall": stall_lane}
+          "stall": stall_lane, "queue": queue_lane}
 
 
 def generate(directory, cases=CASES, report=True):

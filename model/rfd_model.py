@@ -497,7 +497,7 @@ def main(arguments):
     if arguments[:1] == ["--cases"]:
         directory = arguments[1]
         arguments = arguments[2:]
-    cases = arguments or ["workload", "edge", "malformed", "short", "stall"]
+    cases = arguments or ["workload", "edge", "malformed", "short", "stall", "queue"]
 
     # check each lane of each case
     failures = 0

@@ -380,6 +380,25 @@ class GeneratedCases(unittest.TestCase):
             for batch in batches[5:]:
                 self.assertTrue(113 <= len(batch) <= 160 and len(batch) % 16, (lane, len(batch)))
 
+    def test_queue(self):
+        for lane, (batches, results, info) in enumerate(self.check_case("queue")):
+            self.assertEqual(len(batches), 2, lane)
+            self.assertTrue(all(result.error is None for result in results), lane)
+
+            # Lead every three 36-byte records with one that has sections, and start them at every offset
+            for batch in batches:
+                records = records_of(batch)
+                self.assertEqual(len(records), 192, lane)
+                starts = set()
+                for index, (start, fields, tags) in enumerate(records):
+                    self.assertEqual(tags, [], (lane, index))
+                    if index % 4:
+                        self.assertEqual(fields[0], 32, (lane, index))
+                    else:
+                        self.assertGreater(fields[8], 0, (lane, index))
+                        starts.add(records[index + 1][0] % 16)
+                self.assertEqual(starts, set(range(16)), lane)
+
     def pos_deltas(self, batches):
         history = [0] * 256
         for batch in batches:

@@ -169,6 +169,61 @@ module rfd_lane_tb;
   end
   always @(posedge clk) if (core_rst_n && u_lane.batch_end) batch_ends++;
 
+  // Watch the descriptor queue
+  // A third entry needs a capture while the walker still holds the descriptor
+  // four records back, so three whole records and 24 bytes, at least 132 bytes,
+  // would lie between the walker and the header's input. At a take, the stages
+  // from the walker's current beat to the header's first hold at most seven
+  // beats, which puts a capture at most 127 bytes past the walker's beat.
+  bit  queue_check = $test$plusargs("queue_check");
+  int  queue_most;
+  int  queue_two_first;
+  int  queue_two_cycles;
+  int  queue_three_first;
+  int  capture_lead_most;
+  int  capture_reach_most;
+  int  take_held_most;
+  int  captures;
+  int  frees;
+  always @(posedge clk) begin
+    int entries;
+    int held;
+    int lead;
+    int reach;
+    if (core_rst_n) begin
+      entries = $countones(u_lane.u_header.u_desc_queue.valid_q);
+      held = u_lane.u_header.stage1_valid_q + u_lane.u_header.stage2_valid_q + u_lane.u_header.stage3_valid_q +
+             u_lane.u_walker.queue_count_q + u_lane.u_walker.far_valid_q + u_lane.u_walker.near_valid_q +
+             u_lane.u_walker.current_valid_q;
+      lead = captures - frees - u_lane.u_walker.store_free;
+      reach = 16 * held + u_lane.u_header.size_byte;
+
+      // count the entries
+      if (entries > queue_most) queue_most = entries;
+      if (entries == 2) begin
+        if (queue_two_first < 0) queue_two_first = cycle;
+        queue_two_cycles++;
+      end
+      if (entries == 3 && queue_three_first < 0) queue_three_first = cycle;
+
+      // measure the capture against the walker
+      if (u_lane.u_header.take && held > take_held_most) take_held_most = held;
+      if (u_lane.u_header.size_event) begin
+        if (lead > capture_lead_most) capture_lead_most = lead;
+        if (reach > capture_reach_most) capture_reach_most = reach;
+      end
+
+      // count the records of the batch
+      if (u_lane.batch_end) begin
+        captures = 0;
+        frees = 0;
+      end else begin
+        captures += u_lane.u_header.size_event;
+        frees += u_lane.u_walker.store_free;
+      end
+    end
+  end
+
   function automatic void check_response(input int stream);
     logic [143:0] expected;
     if (next_line[stream] >= line_total[stream]) begin
@@ -199,6 +254,32 @@ module rfd_lane_tb;
     return 1;
   endfunction
 
+  // Check the descriptor queue against its bound
+  task automatic check_queue(input string name, input int lane);
+    string two;
+    string three;
+    two = (queue_two_first < 0) ? "never" : $sformatf("from cycle %0d for %0d cycles", queue_two_first, queue_two_cycles);
+    three = (queue_three_first < 0) ? "never" : $sformatf("at cycle %0d", queue_three_first);
+    $display("lane: %s lane %0d: descriptor queue peak %0d of 3 entries, two held %s, three held %s", name, lane,
+             queue_most, two, three);
+    $display("lane: %s lane %0d: a capture came at most %0d records and %0d bytes ahead of the walker, %0d beats held at a take",
+             name, lane, capture_lead_most, capture_reach_most, take_held_most);
+    if (queue_three_first >= 0) begin
+      $display("ERROR lane: the descriptor queue held three entries at cycle %0d", queue_three_first);
+      run_errors++;
+    end
+    if (capture_lead_most > 3 || take_held_most > 7) begin
+      $display("ERROR lane: a capture ran %0d records ahead with %0d beats held, over the bound of 3 and 7",
+               capture_lead_most, take_held_most);
+      run_errors++;
+    end
+    if (queue_most < 2 || capture_reach_most < 127) begin
+      $display("ERROR lane: the run fell short of the bound, a peak of %0d of 2 entries and %0d of 127 bytes",
+               queue_most, capture_reach_most);
+      run_errors++;
+    end
+  endtask
+
   // Run one lane of one case
   task automatic run_lane(input string name, input int lane);
     bit ok;
@@ -207,6 +288,11 @@ module rfd_lane_tb;
     int end_cycle;
     int span;
     int to_end;
+    bit queue_run;
+    bit pause_drain;
+    logic [15:0] pause_seed;
+    int pause_left;
+    int drain_left;
     load_lane(name, lane, ok);
     if (!ok) begin
       errors++;
@@ -231,6 +317,20 @@ module rfd_lane_tb;
     scatter_held = 0;
     header_held = 0;
     open_batch = 0;
+    queue_run = queue_check || name == "queue";
+    pause_drain = name == "queue" && lane % 2 == 1;
+    pause_seed = 16'hACE1 + lane;
+    pause_left = 0;
+    drain_left = 0;
+    queue_most = 0;
+    queue_two_first = -1;
+    queue_two_cycles = 0;
+    queue_three_first = -1;
+    capture_lead_most = 0;
+    capture_reach_most = 0;
+    take_held_most = 0;
+    captures = 0;
+    frees = 0;
     for (int k = 0; k < 8; k++) begin
       next_line[k] = 0;
       inflight[k] = 0;
@@ -277,12 +377,25 @@ module rfd_lane_tb;
         end
       end
 
+      // hold the drain in pauses of 1 to 64 cycles, so that the scatter stalls
+      if (pause_drain) begin
+        pause_seed = {pause_seed[14:0], pause_seed[15] ^ pause_seed[13] ^ pause_seed[12] ^ pause_seed[10]};
+        if (pause_left > 0) begin
+          pause_left--;
+        end else if (drain_left > 0) begin
+          drain_left--;
+        end else begin
+          pause_left = 1 + pause_seed[5:0];
+          drain_left = 1 + pause_seed[13:8];
+        end
+      end
+
       // next request, round robin over the streams that show data
       drn_req_valid = 0;
       for (int j = 0; j < 8; j++) begin
         int k;
         k = (round + j) % 8;
-        if (drn_avail[k] && inflight[k] < 2 && next_line[k] < line_total[k]) begin
+        if (pause_left == 0 && drn_avail[k] && inflight[k] < 2 && next_line[k] < line_total[k]) begin
           drn_req_valid = 1;
           drn_req_stream = k[2:0];
           inflight[k]++;
@@ -325,6 +438,7 @@ module rfd_lane_tb;
     end
     $display("lane: %s lane %0d: walker input took %0d cycles, was empty %0d cycles, scatter not ready %0d, header held for room %0d",
              name, lane, walker_last - walker_first + 1, starved, scatter_held, header_held);
+    if (queue_run) check_queue(name, lane);
     if (run_errors == 0) begin
       $display("lane: %s lane %0d pass", name, lane);
     end else begin
@@ -336,7 +450,7 @@ module rfd_lane_tb;
   endtask
 
   initial begin : main
-    string cases [4] = '{"workload", "edge", "malformed", "short"};
+    string cases [5] = '{"workload", "edge", "malformed", "short", "queue"};
     string only;
     bit have_only;
     have_only = $value$plusargs("case=%s", only);
