@@ -43,7 +43,16 @@ ORFS_TOP = $(MAKE) $(ORFS_ARGS) RFD_ECO=$(TOP_ECO) DESIGN_CONFIG=$(CURDIR)/flow/
 
 .PHONY: grt-lane grt-top cts-lane route-lane final-lane cts-top route-top final-top synth-lane floorplan-lane place-lane repair-lane abstract-lane timing-lane timing-top \
 	netlist-top bumps-top synth-top floorplan-top place-top repair-top check-floorplan check-floorplan-bad \
-	grt-hook-lane cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
+	grt-hook-lane gds-lane cells-lane cells-top clean-lane clean-top global-lane ci-lane-gpl ci-check-floorplan early-lane early-top pictures
+
+# Drop a layer map that names another variant's technology LEF
+# KLayout reads the LEF paths of klayout.lyt relative to the DEF, and a map
+# copied from another variant's objects folder names that folder. Where it
+# is gone, the GDS is streamed without its signal vias and wires, with
+# warnings only (runs 20), so the map is written again for this variant.
+fresh_lyt = lyt=$(1)/objects/asap7/$(2)/$(FLOW_VARIANT)/klayout.lyt; \
+	if [ -f $$lyt ] && ! grep -q "objects/asap7/$(2)/$(FLOW_VARIANT)/klayout_tech.lef" $$lyt; then \
+		echo "flow: $$lyt names another variant's LEF, written again"; rm -f $$lyt; fi
 
 # Lane stages
 synth-lane:
@@ -86,6 +95,7 @@ $(LANE_RESULTS)/5_2_route.spef: $(LANE_RESULTS)/5_2_route.odb
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 final-lane: route-lane
+	@$(call fresh_lyt,$(LANE_WORK),rfd_lane)
 	$(ORFS_LANE) finish
 
 # Report the clock tree's insertion delay and spread, one corner a session
@@ -164,6 +174,7 @@ $(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 final-top: route-top
+	@$(call fresh_lyt,$(TOP_WORK),rfd_top)
 	$(ORFS_TOP) finish
 
 # Write the bump feed points of sign-off's drop analysis from the top's grid
@@ -175,6 +186,10 @@ bumps-top:
 # Stream the top's GDS again from its routed database, with the lane's GDS
 gds-top:
 	$(ORFS_TOP) do-gds
+
+# Stream the lane's GDS again from its routed database
+gds-lane:
+	$(ORFS_LANE) do-gds
 
 cells-top:
 	CELLS_ODB=$(TOP_RESULTS)/$(CELLS_STAGE).odb openroad -no_init -exit -threads 1 flow/lib/cells.tcl
