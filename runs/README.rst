@@ -225,3 +225,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations, DRC passes (510 windows), LVS clean
      - 28,445 top cells, 3,494 um2, SLVT 14.3%; die 371.71 x 669.98 um
+   * - Lane with a repair round after global route, routed and signed off; top timed on its views (:doc:`20_lane_repair_round_routed`)
+     - c3b68b0 (frozen RTL), flow of 1f9aafb (lane)
+     - GDS and full sign-off (lane, SIGNOFF OPEN on hold and slew)
+     - +5.1 (sign-off, SS) after the threshold ECO; -56.2 before it (extracted)
+     - 0
+     - -0.05 ps (sign-off, FF), 1 ingest endpoint
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean
+     - 78,200 cells, 10,706 um2, 52.9% utilization, SLVT 25.5%

@@ -12,27 +12,32 @@ one March C- MBIST controller for all macros. The design has six lanes
 The design is not signed off. Both levels of the frozen RTL (commit
 c0bc032) are laid out in the frozen outline, the top at 371.71 x 669.98 um
 with six lanes of 316.71 x 102.33 um, and each has a GDS and a full
-`signoff run`: the lane of runs 17 and the top of runs 19. The top of
-runs 19 passes every check of its own (setup +6.5 ps, hold +9.6 ps, slew,
-clock slew, port register skew, DRC, LVS, routing, IR drop, the goals and
-the rest). Its run reads SIGNOFF FAIL only on three pending rows under
-which nothing fails any more, now removed, and stays open on levels,
-because the lane's own run is open, and on its record row. What stays open:
+`signoff run`: the lane of runs 20 and the top of runs 19. The lane of
+runs 20 reads SIGNOFF OPEN with 26 groups passed, clock slew and port
+register skew among them, and two classes open: hold misses by 0.05 ps at
+FF on one ingest input, and 24 pins of one 80-load net exceed the slew
+limit (worst 0.3325 ns at FF). The top of runs 19 passed every check of its
+own on the lane of runs 17 (setup +6.5 ps, hold +9.6 ps, slew, clock slew,
+port register skew, DRC, LVS, routing, IR drop, the goals and the rest).
+Timed on the views of the lane of runs 20, it misses setup by 22.1 ps on
+lane 5's `sta_idle`, so it is being built again from its tree stage on
+them. What stays open:
 
-- Lane: slew over 0.32 ns on one 100-load net (13 pins at TT, 21 at FF,
-  worst 0.348 ns) and clock slew of 78.1 ps against 60 at TT on one leaf
-  (runs 17). The flow now moves clock buffers to their pins, gives each
-  SRAM a clock buffer of its own and repairs slew with a wider margin
-  (runs 19); the lane has not been routed with them.
+- Lane: the hold miss and the slew net above (runs 20). The
+  threshold-voltage ECO has nothing left to swap on either, and a routed
+  fix costs another detailed route of the whole lane.
+- Top: sign-off on the lane of runs 20, its levels check and its record
+  row.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets), and the lane has
   not been signed off on them.
 - The listed misses: 1,261 flops in the lane's longest chain against 1,000,
-  and about 490,000 cells against the estimate of about 210,000.
+  and about 498,000 cells against the estimate of about 210,000.
 
 Flat timing of both levels, with sign-off's netlists and parasitics, meets
-every mode at SS and FF (setup +6.3 ps at SS in func and mbist, hold +0.9 ps
-at FF; runs 19). `make scan-shift-top` shifts all 56 chains of the final
+every mode at SS and FF on the lane of runs 17 and the top of runs 19
+(setup +6.3 ps at SS in func and mbist, hold +0.9 ps at FF); it has not
+been run on the lane of runs 20. `make scan-shift-top` shifts all 56 chains of the final
 top, and `make scan-map` writes the Scan chain map from them. The MBIST run
 on the routed netlists of the top of runs 18 and the lanes passes every
 macro in 23,079 cycles, and with one macro stuck exactly that macro fails
@@ -44,7 +49,7 @@ record each run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
 outline that 53% lane utilization gives stands in the locked limits; the
-routed lane holds 52.5% (runs 17).
+routed lane holds 52.9% (runs 20).
 
 ![Top, routed in the frozen outline (runs 19)](runs/top_frozen_routed.png)
 
@@ -58,12 +63,12 @@ routed lane holds 52.5% (runs 17).
 | MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the routed netlists of the top of runs 18 and the lanes, every macro passing, and only the stuck macro failing in the stuck run (not yet run on the top of runs 19) | bench `mbist`, c0bc032; `make mbist-netlist` on the top of runs 18 and the lane of runs 17 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | +5.7 ps setup (SS), +0.9 ps hold (FF); -22.6 ps and -1.4 ps before the ECO | lane sign-off after `ECO=vt`, flow of 3631a6e (runs 17) |
-| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 78.15 ps on 8 pins of one bank-queue leaf (open); port registers within the window | lane sign-off, 3631a6e (runs 17) |
-| Lane signal slew | at most 0.32 ns | none at SS; 13 pins at TT, 21 at FF, worst 0.348 ns, all on one 100-load net (open) | lane sign-off, 3631a6e (runs 17) |
-| Lane SRAM paths, func, slow corner | at least 60 ps | 258.0 ps (bank 0 low read side) | `make check-sram-lane`, 3631a6e (runs 17) |
-| Lane IR drop | 0.5% (its share of 3%) | 0.32% | lane sign-off, 3631a6e (runs 17) |
-| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 3631a6e (runs 17) |
+| Lane setup and hold slack, routed, extracted | not negative | +5.1 ps setup (SS); -0.05 ps hold (FF) on one ingest input (open); -56.2 ps and 0.0 ps before the ECO | lane sign-off after `ECO=vt`, flow of 1f9aafb (runs 20) |
+| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.4 ps; port registers within the window | lane sign-off, 1f9aafb (runs 20) |
+| Lane signal slew | at most 0.32 ns | 4 pins at SS, 24 at FF, worst 0.3325 ns, all on one 80-load net (open) | lane sign-off, 1f9aafb (runs 20) |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 295.8 ps (bank 0 low read side) | `make check-sram-lane`, 1f9aafb (runs 20) |
+| Lane IR drop | 0.5% (its share of 3%) | 0.40% | lane sign-off, 1f9aafb (runs 20) |
+| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 1f9aafb (runs 20) |
 | Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, DRC passes on 510 sampled windows, LVS clean | top sign-off, flow of a4776d2 (runs 19) |
 | Top setup and hold slack, routed, with the lane's views | not negative | +6.5 ps setup (SS), +9.6 ps hold (FF); -12.0 ps and +4.2 ps before the ECO | top sign-off after `ECO=vt`, flow of a4776d2 (runs 19) |
 | Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 41.3 ps; port registers within 37.8 ps of the mean at SS | top sign-off, flow of a4776d2 (runs 19) |
@@ -71,26 +76,26 @@ routed lane holds 52.5% (runs 17).
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.47% VDD (3.32 mV), 0.57% VSS (3.98 mV) | top sign-off, flow of a4776d2 (runs 19) |
 | Flat timing, both levels, every mode at SS and FF | not negative | setup +6.3 ps (func, mbist at SS), every mode and corner met; hold +0.9 ps (func, mbist at FF), +10.1 ps (shift at FF) | `make flat-timing`'s commands, lane of runs 17 and top of runs 19 |
 | Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, flow of a4776d2 (runs 19) |
-| SLVT share | at most 28% | 25.9% lane, 14.3% top | `make check-routed-lane`, 3631a6e (runs 17); `make check-routed-top`, flow of a4776d2 (runs 19) |
-| Lane utilization | 53% | 52.5% routed in the frozen outline (sign-off reads 52.9%) | `make check-routed-lane`, 3631a6e (runs 17) |
+| SLVT share | at most 28% | 25.5% lane, 14.3% top | `make check-routed-lane`, 1f9aafb (runs 20); `make check-routed-top`, flow of a4776d2 (runs 19) |
+| Lane utilization | 53% | 52.9% routed in the frozen outline (sign-off reads 53.3%) | `make check-routed-lane`, 1f9aafb (runs 20) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, 3631a6e (runs 17); `make scan-shift-top`, flow of a4776d2 (runs 19) |
-| Cells | about 210,000 placed | 76,899 a lane and 28,445 in the top, routed, about 490,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 17, 19) |
+| Cells | about 210,000 placed | 78,200 a lane and 28,445 in the top, routed, about 498,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 20, 19) |
 | Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of a4776d2 (runs 19) |
 
 Cells of both levels routed in the frozen outline (`make cells-lane` and
-`make cells-top` with `CELLS_STAGE=6_final`, runs 17 and 19), against the
+`make cells-top` with `CELLS_STAGE=6_final`, runs 20 and 19), against the
 estimate of about 210,000 placed cells in all:
 
 | Level | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
 |---|---|---|---|---|---|---|---|---|
-| Lane | 10,086 | 470 | 45,735 | 11,231 | 6,527 | 2,850 | 76,899 | 3,966 |
+| Lane | 10,086 | 470 | 45,735 | 11,535 | 7,524 | 2,850 | 78,200 | 3,966 |
 | Top, own cells | 2,711 | 14 | 11,920 | 9,671 | 3,318 | 811 | 28,445 | 11,647 |
-| Six lanes and the top | 63,227 | 2,834 | 286,330 | 77,057 | 42,480 | 17,911 | 489,839 | 35,443 |
+| Six lanes and the top | 63,227 | 2,834 | 286,330 | 78,881 | 48,462 | 17,911 | 497,645 | 35,443 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-![Lane, routed in the frozen outline (runs 17)](runs/lane_skew_routed.png)
+![Lane, routed in the frozen outline (runs 20)](runs/lane_repair_round_routed.png)
 
 ## Using the repository
 
