@@ -147,7 +147,29 @@ and 25.5% SLVT; ``make check-sram-lane`` passes all 9 macros, the least
 slack 295.8 ps (bank 0 low half, read side); ``make cells-lane
 CELLS_STAGE=6_final`` 10,086 flops, 470 clock gates, 45,735 logic, 11,535
 buffers and inverters, 7,524 hold buffers, 2,850 clock tree cells and 3,966
-taps.
+taps. ``make scan-shift-lane`` shifts all 8 chains of the final lane and
+fails only on their length (1,261 flops, the listed miss). ``make
+clock-report-lane CLOCK_STAGE=6_final`` on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane sinks on ``core_clk``
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - All registers, earliest to latest (mean)
+     - 440.7 to 643.5 (523.0)
+     - 318.6 to 479.2 (386.5)
+     - 248.2 to 389.2 (309.8)
+   * - Port registers (mean)
+     - 491.8 to 558.8 (516.8)
+     - 364.4 to 416.8 (384.5)
+     - 292.6 to 336.7 (310.1)
+   * - SRAM clock pins (mean)
+     - 545.6 to 566.2 (557.8)
+     - 405.2 to 424.1 (416.0)
+     - 326.5 to 344.3 (336.4)
 
 The top on the new views
 ------------------------
@@ -179,3 +201,13 @@ the later status output.
 
 .. image:: lane_repair_round_routed.png
    :alt: The lane of this run, routed (make pictures PICTURE_STAGE=6_final)
+
+The top built again on the new views
+------------------------------------
+
+The top of runs 19 was taken from its placement through the tree stage
+again (variant t20, flow of a4776d2, ``LANE_VIEWS`` of this lane). The
+tree stage took 14 min 10 s and global route 25 min 38 s. At global route,
+setup is +12.8 ps (``u_regs/request_q`` into ``u_control``) and hold
++17.9 ps, with no register clock pin over 45 ps of clock slew at TT
+(global-route parasitics).
