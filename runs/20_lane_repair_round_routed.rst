@@ -211,3 +211,42 @@ tree stage took 14 min 10 s and global route 25 min 38 s. At global route,
 setup is +12.8 ps (``u_regs/request_q`` into ``u_control``) and hold
 +17.9 ps, with no register clock pin over 45 ps of clock slew at TT
 (global-route parasitics).
+
+The detailed route took 40 min 2 s at 12 threads and up to 24.6 GB, with
+8,467, 1,200, 761, 9, 1, 1 and 0 violations after its seven passes.
+Extracted, setup was -15.1 ps and hold -2.7 ps, and the threshold-voltage
+ECO swapped 34 cells to +7.9 ps and +7.3 ps, with no net over 95% of the
+slew limit. The variant was then taken as the top's base (the top of
+runs 19 is kept outside the repository).
+
+A partial sign-off (``signoff run signoff/rfd_top.toml -j 12 --only
+parasitics,slack,electrical,clocks``, its own ``--out``) on this top and the
+lane's views passed all four groups:
+
+.. code-block:: text
+
+  PASS  parasitics   3 of 3 items passed, 102 s
+  PASS  electrical   19 of 19 items passed, 103 s
+  PASS  slack        45 of 45 items passed, 103 s
+  PASS  clocks       24 of 24 items passed, 473 s
+  SIGNOFF PARTIAL rfd_top (not signed off): 4 passed
+
+Setup is +7.9 ps at SS (from lane 5), hold +7.3 ps at FF
+(``u_regs/data_q[15]``), clock slew 38.4 ps at TT. The full run (DRC, LVS,
+IR drop, levels and the rest) has not been made on this top. Own checks:
+``make check-routed-top`` 14.1% SLVT and a widest plain channel of
+4.04 um; ``make cells-top CELLS_STAGE=6_final`` 28,859 cells (2,711 flops,
+14 clock gates, 11,922 logic, 9,768 buffers and inverters, 3,594 hold
+buffers, 850 clock tree cells) beside 11,647 taps.
+
+.. image:: top_lane20_routed.png
+   :alt: The top built on the lane of this run, routed (make pictures PICTURE_STAGE=6_final)
+
+Not run on this pair
+--------------------
+
+The full sign-off of the top, flat timing, ``make scan-shift-top``,
+``make mbist-netlist``, ``make handoff``, ``make lane-budgets`` and the
+clock report of the top have not been run on the top of this run and the
+lane of this run. The figures of the README for those items still name
+runs 19 or earlier.
