@@ -242,11 +242,23 @@ buffers, 850 clock tree cells) beside 11,647 taps.
 .. image:: top_lane20_routed.png
    :alt: The top built on the lane of this run, routed (make pictures PICTURE_STAGE=6_final)
 
+Scan and budgets on this pair
+-----------------------------
+
+``make scan-shift-top`` on the top of this run shifts all 56 chains (2,711
+flops of the top's own) and fails only on the 48 lane chains over the
+1,000 limit, the listed miss. ``make lane-budgets`` on it derives, in func,
+ingest inputs at -30 and 585 ps (the lane's constraints hold -50 and 560),
+``drn_req_*`` at 35 and 705 ps (30 and 720), ``ing_hold`` at 15 and 670 ps
+(35 and 425) and ``sta_*`` outputs at 15 and 630 ps (0 and 210). The derived
+minimum on the ingest inputs would leave the lane's hold miss about 20 ps to
+spare, while the derived maximum takes 25 ps from the ingest setup paths,
+so the lane's constraints are not changed in this run.
+
 Not run on this pair
 --------------------
 
-The full sign-off of the top, flat timing, ``make scan-shift-top``,
-``make mbist-netlist``, ``make handoff``, ``make lane-budgets`` and the
-clock report of the top have not been run on the top of this run and the
-lane of this run. The figures of the README for those items still name
-runs 19 or earlier.
+The full sign-off of the top, flat timing, ``make mbist-netlist``, ``make
+handoff`` and the clock report of the top have not been run on the top of
+this run and the lane of this run. The figures of the README for those
+items still name runs 19 or earlier.

@@ -29,8 +29,8 @@ made. What stays open:
   threshold-voltage ECO has nothing left to swap on either, and a routed
   fix costs another detailed route of the whole lane.
 - Top: the full sign-off of the top of runs 20, its levels check and its
-  record row, and the runs of flat timing, scan shift, MBIST on the
-  netlists and the hand-off views on that top.
+  record row, and the runs of flat timing, MBIST on the netlists and the
+  hand-off views on that top.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets), and the lane has
   not been signed off on them.
@@ -82,7 +82,7 @@ routed lane holds 52.9% (runs 20).
 | SLVT share | at most 28% | 25.5% lane, 14.3% top | `make check-routed-lane`, 1f9aafb (runs 20); `make check-routed-top`, flow of a4776d2 (runs 19) |
 | Lane utilization | 53% | 52.9% routed in the frozen outline (sign-off reads 53.3%) | `make check-routed-lane`, 1f9aafb (runs 20) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, 1f9aafb (runs 20); `make scan-shift-top`, flow of a4776d2 (runs 19) |
+| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, 1f9aafb (runs 20); `make scan-shift-top`, top of runs 20 |
 | Cells | about 210,000 placed | 78,200 a lane and 28,445 in the top, routed, about 498,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 20, 19) |
 | Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of a4776d2 (runs 19) |
 
