@@ -57,11 +57,18 @@ proc ::rfd_cell_slack {inst kind} {
 }
 
 # Read the cells that drive each path, with their delays
-# The endpoint's own cell is left out. All paths are read before any slack
-# query or swap, which make the found paths stale.
+# The endpoint's own cell is left out of the list and given apart. All paths
+# are read before any slack query or swap, which make the found paths stale.
 proc ::rfd_read_paths {paths} {
   set result {}
+  set ::rfd_path_ends {}
   foreach path $paths {
+    set end_inst NULL
+    set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $end_cell] > 0} {
+      set end_inst [sta::sta_to_db_inst $end_cell]
+    }
+    lappend ::rfd_path_ends $end_inst
     set cells {}
     set previous ""
     foreach point [lrange [get_property $path points] 0 end-1] {
@@ -95,7 +102,9 @@ proc ::rfd_vt_rounds {kind margin floor} {
     }
     set count [llength $paths]
     set chosen [dict create]
-    foreach cells [::rfd_read_paths $paths] {
+    set path_cells [::rfd_read_paths $paths]
+    set path_ends $::rfd_path_ends
+    foreach cells $path_cells end_inst $path_ends {
       # Setup takes the slowest cell that can go faster; hold takes the cell
       # with the most setup slack that can go slower.
       set best ""
@@ -118,6 +127,18 @@ proc ::rfd_vt_rounds {kind margin floor} {
         if {$score > $best_score} {
           set best [list $inst $twin]
           set best_score $score
+        }
+      }
+      # Hold with no cell of the path left to slow: the capturing register
+      # goes to its slower twin, whose hold time is shorter. On the lane of
+      # runs 20, ing_data[122] into u_ingest/tail_data_q[122] held six RVT
+      # hold buffers and missed by 0.05 ps at FF; the register's SDFHx1 in
+      # RVT instead of LVT gained 2.4 ps of hold there, and its own paths
+      # kept over 800 ps of setup.
+      if {$best eq "" && $kind eq "hold" && $end_inst ne "NULL" && ![[$end_inst getMaster] isBlock]} {
+        set twin [::rfd_twin [$end_inst getMaster] slower]
+        if {$twin ne "NULL" && [::rfd_cell_slack $end_inst max] >= $floor} {
+          set best [list $end_inst $twin]
         }
       }
       if {$best ne ""} {

@@ -18,6 +18,10 @@
 # route, until setup and slew are met on the routed estimate. The shared
 # steps then run again on the result, since the round moves SLVT share and
 # hold.
+#
+# Before the round, nets of many loads whose estimated slew passes 47% of
+# the limit are split by place (flow/lib/grt_split.tcl): routed, such a net
+# of the lane of runs 20 read 2.01 times its estimate.
 source $::env(RFD_FLOW)/lib/post_grt.tcl
 
 proc ::rfd_lane_grt_state {} {
@@ -44,6 +48,11 @@ proc ::rfd_lane_grt_round {round} {
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing_$round.rpt
 }
+
+# Split the wire-bound nets of many loads first (flow/lib/grt_split.tcl),
+# so that the repair round meets setup and slew with their buffers in.
+source $::env(RFD_FLOW)/lib/grt_split.tcl
+::rfd_grt_split
 
 lassign [::rfd_lane_grt_state] setup slew cap
 for {set round 1} {$round <= 2} {incr round} {
