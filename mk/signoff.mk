@@ -12,16 +12,21 @@ SIGNOFF_OUT := $(abspath $(BUILD))/signoff
 
 signoff: signoff-lane signoff-top own-checks
 
+# Each level's run writes its figures to runs/signoff.csv (--record), on
+# SIGNOFF_JOBS cores
+SIGNOFF_JOBS ?= 12
+SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_JOBS) --record
+
 views-lane: $(LANE_FINAL_ODB)
 	$(MAKE) abstract-lane ABSTRACT_SOURCE=6_final
 
 signoff-lane: $(LANE_FINAL_ODB)
-	$(SIGNOFF) run signoff/rfd_lane.toml
+	$(SIGNOFF) run signoff/rfd_lane.toml $(SIGNOFF_RUN_ARGS)
 
 signoff-top: views-lane
 	$(MAKE) final-top
 	$(MAKE) bumps-top
-	$(SIGNOFF) run signoff/rfd_top.toml
+	$(SIGNOFF) run signoff/rfd_top.toml $(SIGNOFF_RUN_ARGS)
 
 $(LANE_FINAL_ODB):
 	$(MAKE) final-lane
@@ -69,14 +74,22 @@ own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-
 FLAT_LANE_OUT ?= $(SIGNOFF_OUT)/rfd_lane
 FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/rfd_top
 FLAT = FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) sta -no_splash -exit flow/flat_timing.tcl
+# The six runs go FLAT_JOBS at a time (each takes about 10 minutes on the
+# top of runs 19); each run's exit status is kept apart and read after all.
+FLAT_JOBS ?= 3
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
-	@mkdir -p $(FLOW_BUILD)/flat; failed=""; \
+	@mkdir -p $(FLOW_BUILD)/flat; rm -f $(FLOW_BUILD)/flat/*.status; running=0; \
 	for mode in func mbist shift; do for corner in slow fast; do \
-	  echo "flat-timing: $$mode $$corner"; \
-	  if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rfd_top.sdc $(FLAT) \
-	    >$(FLOW_BUILD)/flat/$$mode.$$corner.log 2>&1; then :; else failed="$$failed $$mode/$$corner"; fi; \
+	  echo "flat-timing: $$mode $$corner started"; \
+	  ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rfd_top.sdc $(FLAT) \
+	    >$(FLOW_BUILD)/flat/$$mode.$$corner.log 2>&1; echo $$? >$(FLOW_BUILD)/flat/$$mode.$$corner.status ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(FLAT_JOBS) ]; then wait; running=0; fi; \
+	done; done; wait; failed=""; \
+	for mode in func mbist shift; do for corner in slow fast; do \
 	  grep "^flat: " $(FLOW_BUILD)/flat/$$mode.$$corner.log; \
+	  if [ "$$(cat $(FLOW_BUILD)/flat/$$mode.$$corner.status 2>/dev/null)" != 0 ]; then failed="$$failed $$mode/$$corner"; fi; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: failed in$$failed"; exit 1; fi
 
