@@ -279,3 +279,25 @@ lane-budgets:
 	done
 	$(PYTHON) scripts/lane_budgets.py func=$(LANE_BUDGETS)/arrivals_func.txt \
 	  mbist=$(LANE_BUDGETS)/arrivals_mbist.txt shift=$(LANE_BUDGETS)/arrivals_shift.txt | tee $(LANE_BUDGETS)/budgets.md
+
+# Bind the routed top to the lane's current view (flow/lib/rebind_lane_view.tcl)
+# The top's shapes are first checked against the view (flow/lib/lane_clearance.py).
+CLEARANCE = CLEARANCE_ODB=$(TOP_RESULTS)/6_final.odb openroad -python -no_splash flow/lib/lane_clearance.py
+.PHONY: lane-clearance lane-clearance-bad rebind-top
+lane-clearance:
+	CLEARANCE_LEF=$(LANE_VIEWS)/rfd_lane.lef $(CLEARANCE)
+
+# Take the pins out of a copy of the view: the wire ends on them must then fail
+lane-clearance-bad:
+	@mkdir -p $(FLOW_BUILD)/check
+	@awk '/^  PIN /{pin=1} pin && /RECT/{next} /^    END$$/{} /^  END /{pin=0} {print}' $(LANE_VIEWS)/rfd_lane.lef >$(FLOW_BUILD)/check/rfd_lane_nopins.lef
+	@if CLEARANCE_LEF=$(FLOW_BUILD)/check/rfd_lane_nopins.lef $(CLEARANCE) >$(FLOW_BUILD)/check/clearance_bad.log 2>&1; then \
+		echo "lane-clearance-bad: the check passed a view without pins"; exit 1; \
+	elif grep "^clearance: FAIL .* lie inside a lane's view" $(FLOW_BUILD)/check/clearance_bad.log; then \
+		echo "lane-clearance-bad: the check failed on the wire ends, as it must"; \
+	else \
+		tail -5 $(FLOW_BUILD)/check/clearance_bad.log; echo "lane-clearance-bad: the check failed, but not on the wire ends"; exit 1; \
+	fi
+
+rebind-top: lane-clearance
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/rebind_lane_view.tcl RUN_LOG_NAME_STEM=6_rebind
