@@ -82,47 +82,6 @@ if {$::env(ABSTRACT_SOURCE) ni {5_route 6_final}} {
 set lef $::env(RFD_VIEWS)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef.new
 
-# Block the whole die on each layer that the lane occupies
-# The occupied box follows the lane's wires: the lane routed in runs 20 and
-# 21 has M2 wires in the margin between its core and its die edge, and its
-# view's obstructions reached 0.085 to 101.921 um against 0.133 to 101.849
-# in runs 17, though no pin moved. The top placed and routed on the view of
-# runs 17 then no longer matched the lane's view (sign-off's macros check,
-# runs 21). Blocked over the whole die, the view stays the same while the
-# pins stay, and the top, which routes over a lane only above M6, loses
-# nothing: on the top of runs 21, of 571,851 wire and via shapes, none on
-# M1 to M6 lies inside a lane's outline but the 1,998 M4 ends that reach
-# into the lanes' pins, within 84 nm of their edges.
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" \
-  [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set stream [open $lef.new]
-set text [read $stream]
-close $stream
-set start [string first "\n  OBS" $text]
-if {$start < 0} {
-  error "abstract: no OBS section in $lef.new"
-}
-set head [string range $text 0 $start]
-set tail [string range $text [expr {$start + 1}] end]
-set lines {}
-set previous ""
-foreach line [split $tail "\n"] {
-  if {[regexp {^\s*RECT\s} $line]} {
-    set line "     $die_rect"
-    if {$previous eq $line} {
-      continue
-    }
-  }
-  lappend lines $line
-  set previous $line
-}
-set stream [open $lef.new w]
-puts -nonewline $stream "$head[join $lines "\n"]"
-close $stream
-
 set same 0
 if {[file exists $lef]} {
   set old [open $lef]

@@ -3,8 +3,9 @@
 # Run by openroad -python. Reads the top's database (CLEARANCE_ODB) and the
 # lane's view (CLEARANCE_LEF), and fails where a wire, via or special wire
 # of the top lies inside the view's obstruction on the same layer, placed at
-# a lane, unless that part of it lies on one of the view's pins of the same
-# layer (a wire that ends on the pin). The top's database can then be bound
+# a lane, or nearer to it than the layer's minimum spacing, unless it
+# touches one of the view's pins of the same layer (a wire that ends on the
+# pin). The top's database can then be bound
 # to this view (flow/lib/rebind_lane_view.tcl) though it was routed on an
 # earlier one.
 import os
@@ -78,19 +79,31 @@ def inside(box, other):
     return box[0] >= other[0] and box[1] >= other[1] and box[2] <= other[2] and box[3] <= other[3]
 
 
+def overlaps(box, other):
+    return not (box[2] <= other[0] or box[0] >= other[2] or box[3] <= other[1] or box[1] >= other[3])
+
+
+# Each layer's minimum spacing, kept between a top shape and an obstruction
+spacing = {}
+for layer in tech.getLayers():
+    spacing[layer.getName()] = layer.getSpacing() if layer.getType() == "ROUTING" else 0
+
+
 def check(layer_name, box, net, counts):
+    gap = spacing.get(layer_name, 0)
     for inst, name, region, pin_boxes in regions:
         if name != layer_name:
             continue
-        if box[2] <= region[0] or box[0] >= region[2] or box[3] <= region[1] or box[1] >= region[3]:
+        grown = (region[0] - gap, region[1] - gap, region[2] + gap, region[3] + gap)
+        if not overlaps(box, grown):
             continue
-        cut = (max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3]))
-        if any(inside(cut, pin_box) for pin_box in pin_boxes):
+        # A shape on a pin of the same layer connects to it
+        if any(overlaps(box, pin_box) for pin_box in pin_boxes):
             counts["on pins"] += 1
             continue
         counts["inside"] += 1
         if counts["inside"] <= 10:
-            print(f"clearance: {net} on {layer_name} at {box} lies inside the view of {inst.getName()}")
+            print(f"clearance: {net} on {layer_name} at {box} lies within {gap} of the view of {inst.getName()}")
 
 
 counts = {"shapes": 0, "special": 0, "on pins": 0, "inside": 0}
@@ -121,9 +134,9 @@ for net in block.getNets():
 
 print(f"clearance: {len(lanes)} lanes, {len(regions)} obstruction boxes of {lef_path}")
 print(f"clearance: {counts['shapes']} wire and via shapes, {counts['special']} special boxes read; "
-      f"{counts['on pins']} end on a lane's pin, {counts['inside']} lie inside a lane's view")
+      f"{counts['on pins']} end on a lane's pin, {counts['inside']} lie inside a lane's view or within spacing of it")
 if counts["shapes"] == 0:
     fail("no wire was read")
 if counts["inside"] > 0:
-    fail(f"{counts['inside']} shapes of the top lie inside a lane's view")
+    fail(f"{counts['inside']} shapes of the top lie inside a lane's view or within spacing of it")
 print("clearance: PASS")

@@ -6,9 +6,9 @@
 # obstructions alone (runs 21: 0.085 to 101.921 um against 0.133 to 101.849
 # in the view of runs 17 that the top of runs 19 to 21 was made with), and
 # sign-off then finds the top made with another view than the one handed
-# over. The top's shapes were checked against the current view first
-# (flow/lib/lane_clearance.py): none lies inside it but the wire ends on the
-# lane's pins.
+# over. The top's shapes are checked against the current view first
+# (flow/lib/lane_clearance.py): none may lie inside it, or nearer to it
+# than its layer's spacing, but the wire ends on the lane's pins.
 #
 # What
 # The top's final DEF is read into a database built from the kit's LEFs and
