@@ -12,7 +12,7 @@ Specification.
 The block's outline is 371.71 x 669.98 um (249,038 um2), with lanes of
 316.71 x 102.33 um, as derived at RTL freeze (commit c0bc032) from the
 routed lane at 53% utilization. The GDS of this release is laid out in that
-outline (the lane in runs 17, the top in runs 19). The pin sides below are
+outline (the lane and the top of runs 21). The pin sides below are
 fixed: the ingest links on the west edge beside their lanes, the drain
 ports and ``core_clk`` on the east edge, and AXI4-Lite, ``ctl_clk``, the
 resets and the scan ports on the south edge.
@@ -34,17 +34,20 @@ of each clock (30 ps setup on ``core_clk``, 60 ps on ``ctl_clk``, 8 ps
 hold). A chip whose clock unit cannot hold the two ports within 40 ps must
 time the block again with its own skew.
 
-Each lane's tree clocks its registers at a mean of 495 ps after the lane's
-``core_clk`` pin at SS, 371 ps at TT and 300 ps at FF, with 164 ps between
-its earliest and latest register at SS (sign-off of the lane in runs 17).
-Its two ingest clock gates sit three levels up the tree, so the ingest
-registers are clocked about 30 ps before the lane's mean (at SS, on the
-tree stage's placement estimates). The top balances its
-own registers to the lanes' mean, and balances the top registers that a
-lane's outputs reach or that reach a lane's inputs as a group, like those
-on its own ports. On the routed top of runs 19 (``make clock-report-top`` on
-the final database and its extraction), the registers are clocked as
-follows.
+Each lane's tree clocks its registers at a mean of 522.5 ps after the
+lane's ``core_clk`` pin at SS, 386.1 ps at TT and 309.4 ps at FF, with
+200.7 ps between its earliest and latest register at SS, and its port
+registers at a mean of 517.3 ps at SS (``make clock-report-lane
+CLOCK_STAGE=6_final`` on the final lane of runs 21 and its extraction,
+with the lane's constraints' ``BUFx2`` driving the pin). Its two ingest
+clock gates sit three levels up the tree, so the ingest registers are
+clocked about 30 ps before the lane's mean (at SS, on the tree stage's
+placement estimates). The top balances its own registers to the lanes'
+mean as its tree stage reads it from the lane's timing view, and balances
+the top registers that a lane's outputs reach or that reach a lane's
+inputs as a group, like those on its own ports. On the routed top of runs
+21 (``make clock-report-top CLOCK_STAGE=6_final`` on the final database and
+its extraction), the registers are clocked as follows.
 
 .. list-table::
    :header-rows: 1
@@ -54,24 +57,29 @@ follows.
      - TT (ps)
      - FF (ps)
    * - Top registers on ``core_clk``, earliest to latest (mean)
-     - 778.7 to 978.0 (939.7)
-     - 577.0 to 724.9 (698.5)
-     - 462.8 to 584.1 (561.9)
+     - 807.3 to 1,014.6 (970.2)
+     - 598.0 to 751.8 (721.0)
+     - 479.5 to 612.3 (580.2)
    * - Top port registers on ``core_clk`` (mean)
-     - 914.9 to 978.0 (949.1)
-     - 678.2 to 724.9 (703.1)
-     - 544.7 to 581.9 (564.1)
+     - 960.0 to 1,014.6 (986.3)
+     - 710.9 to 751.0 (730.8)
+     - 570.1 to 602.0 (586.7)
    * - Top registers on ``ctl_clk`` (mean)
-     - 893.8 to 901.6 (897.9)
-     - 643.9 to 649.5 (647.1)
-     - 495.6 to 500.6 (498.5)
+     - 891.2 to 898.7 (894.8)
+     - 642.1 to 648.0 (645.3)
+     - 494.3 to 499.5 (497.1)
    * - Lanes' ``core_clk`` pins (mean)
-     - 417.7 to 427.4 (421.3)
-     - 308.8 to 320.7 (312.5)
-     - 244.0 to 258.1 (249.3)
+     - 448.0 to 479.4 (463.0)
+     - 332.5 to 355.3 (341.7)
+     - 263.9 to 282.5 (271.4)
 
-A lane's registers therefore stand at its pin's arrival plus the lane's own
-insertion, 916 ps at SS on average, beside the top's 939.7 ps.
+A lane's registers therefore stand at about its pin's arrival plus the
+lane's own insertion. Flat timing of both levels (runs 21) finds the
+register nearest the mean of all registers, nearly all of them in the
+lanes, clocked at 1,002.8 ps at SS, 31.5 ps after the one nearest the
+mean of the top's own registers (971.3 ps), from which the top's own
+sign-off counts its port budgets. Port paths into top registers have that
+much less in flat timing (README, and Sign-off status below).
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
