@@ -349,10 +349,10 @@ eight chains holds up to 1,261 at this revision (10,086 scan flops, open,
 ``signoff/pending``).
 ``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
 map (``doc/scan_map.rst``), which gives each chain's ports, level, clock and
-length, from the chain traces of the scan shift checks. It was written from
-the final top of runs 19 and the final lane of runs 17, on which ``make
-scan-shift-top`` shifts all 56 chains; the top's own 2,711 flops are in 8
-chains of 175 to 363 flops.
+length, from the chain traces of the scan shift checks. Written again from
+the final top and lane of runs 21, on which ``make scan-shift-top`` shifts
+all 56 chains, it is the same as from those of runs 19 and 17; the top's
+own 2,711 flops are in 8 chains of 175 to 363 flops.
 
 Sign-off status
 ---------------

@@ -289,6 +289,33 @@ after the check above. By its dates, make now takes the top's stages as
 older than the lane's view and would build the top again from its
 floorplan: a clean ``make signoff`` builds the top on the current view.
 
+Top sign-off
+------------
+
+The third full run of the top (``signoff run signoff/rfd_top.toml -j 14
+--record``, on the database bound to the lane's view of this run) passed
+all 26 groups that finished::
+
+  PASS  macros       7 of 7 items passed, 325 s
+  PASS  slack        45 of 45 items passed, 172 s
+  PASS  clocks       24 of 24 items passed, 1101 s
+  PASS  routing      6 of 6 items passed, 1337 s
+  PASS  mutants      2 of 2 items passed, 1756 s
+  PASS  ir           2 of 2 items passed, 1786 s
+  PASS  lvs          7 of 7 items passed, 1950 s
+
+with lock, size, placement, design, structure, parasitics, electrical,
+equiv, corners, crossings, grid, bench, coverage, gatesim, rtl, power,
+exceptions, constrained and sdc beside them (frozen, antenna and rebuilt
+not applicable). Setup is +8.6 ps at SS and hold +8.9 ps at FF, the worst
+signal slew 0.275 ns at SS (``u_xbar/_18019_/B``), and IR drop 0.41% on
+VDD (2.89 mV) and 0.60% on VSS (4.22 mV). Its DRC group reads 510 windows
+of the merged GDS at about four a minute; 85 were read when the run was
+stopped at the end of the session, so DRC, levels, goals and record were
+not judged, and the run wrote no figures. The top keeps no pending row for
+levels or record, since the lane passes; a full run to its end is the
+next step.
+
 MBIST on the final netlists
 ---------------------------
 
@@ -352,3 +379,12 @@ sign-off. The second path runs through six RVT hold buffers of the lane
 derived -30 ps, see ``lane_port_budgets``) put there. Flat timing stays
 open; its two causes are the reference of the top's port budgets when the
 lanes' registers are counted, and the lane's held budgets.
+
+Scan on the final pair
+----------------------
+
+``make scan-shift-lane`` shifts all 8 chains of the final lane and ``make
+scan-shift-top`` all 56 chains of the final top with it (2,711 flops of the
+top's own in 8 chains); both fail only on the chain length (1,261 flops,
+the listed miss). ``make scan-map`` on their traces writes the Scan chain
+map unchanged.

@@ -234,3 +234,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations, 0 DRC violations, LVS clean
      - 78,200 cells, 10,706 um2, 52.9% utilization, SLVT 25.5%
+   * - Lane with wire-bound nets split at global route, routed and signed off; top through its ECO on the new views and bound to the lane's view (:doc:`21_lane_split_nets`)
+     - c3b68b0 (frozen RTL), flow of 16f7bf5 (lane) and 8ef4d01 (top)
+     - GDS of both levels; full sign-off (lane SIGNOFF PASS; top: 26 groups passed, run stopped in DRC); flat timing open
+     - +5.9 lane, +8.6 top (sign-off, SS) after the threshold ECO; -25.5 and -14.5 before it (extracted)
+     - 0
+     - +1.0 ps lane, +8.9 ps top (sign-off, FF)
+     - 0
+     - lane: 0 router violations, DRC and LVS clean; top: routing and LVS pass, DRC not judged (run stopped)
+     - 78,793 lane cells, 10,792 um2, 53.2% utilization, SLVT 25.3%; 28,859 top cells, SLVT 14.1%

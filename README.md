@@ -11,50 +11,52 @@ one March C- MBIST controller for all macros. The design has six lanes
 
 The design is not signed off. Both levels of the frozen RTL (commit
 c0bc032) are laid out in the frozen outline, the top at 371.71 x 669.98 um
-with six lanes of 316.71 x 102.33 um, and each has a GDS and a full
-`signoff run`: the lane of runs 20 and the top of runs 19. The lane of
-runs 20 reads SIGNOFF OPEN with 26 groups passed, clock slew and port
-register skew among them, and two classes open: hold misses by 0.05 ps at
-FF on one ingest input, and 24 pins of one 80-load net exceed the slew
-limit (worst 0.3325 ns at FF). The top of runs 19 passed every check of its
-own on the lane of runs 17 (setup +6.5 ps, hold +9.6 ps, slew, clock slew,
-port register skew, DRC, LVS, routing, IR drop, the goals and the rest).
-Timed on the views of the lane of runs 20 it missed setup by 22.1 ps on
-lane 5's `sta_idle`, so the top was built again from its tree stage on
-them (runs 20). That top passes slack (setup +7.9 ps, hold +7.3 ps),
-electrical and clocks in a partial sign-off run; its full run has not been
-made. What stays open:
+with six lanes of 316.71 x 102.33 um (runs 21). The lane reads SIGNOFF
+PASS with 28 groups passed, and its run wrote its figures to
+`runs/signoff.csv`: it was routed again with its nets of many loads split
+before detailed routing (commit 16f7bf5), which closed its last slew and
+hold misses. The top of runs 20 was taken through its ECO again on the new
+lane's views and bound to the lane's current LEF view after a clearance
+check of its wires (`make rebind-top`, commit 8ef4d01). Its full sign-off
+run passed all 26 groups that finished, slack (setup +8.6 ps, hold +8.9 ps),
+electrical, clocks, macros, routing, LVS, IR drop and mutants among them,
+and was stopped at the end of the session inside its DRC group (85 of 510
+windows read, at about four a minute), so the top's DRC, levels and record
+are not judged on this top.
 
-- Lane: the hold miss and the slew net above (runs 20). The
-  threshold-voltage ECO has nothing left to swap on either, and a routed
-  fix costs another detailed route of the whole lane.
-- Top: the full sign-off of the top of runs 20, its levels check and its
-  record row, and the runs of flat timing, MBIST on the netlists and the
-  hand-off views on that top.
+What stays open:
+
+- The top's full sign-off run to its end (DRC, levels, record).
+- Flat timing: both levels linked from their final netlists with their
+  sign-off parasitics meet hold in every mode and corner and setup in
+  shift and at FF, but miss setup at SS in func and mbist by 16.5 ps
+  (`core_rst_n` into `core_rst_port_n`) and 7.2 ps (an ingest input of
+  lane 4). Flat timing counts the port budgets from the mean of all
+  registers, which lies 31.5 ps after the mean of the top's own registers
+  that the top's sign-off counts from, and the second path runs through
+  the lane's ingest hold buffers (runs 21).
 - Lane port budgets: the routed top derives other budgets than the lane's
-  constraints hold (Integration notes, Lane port budgets), and the lane has
-  not been signed off on them.
-- The listed misses: 1,261 flops in the lane's longest chain against 1,000,
-  and about 498,000 cells against the estimate of about 210,000.
+  constraints hold (Integration notes, Lane port budgets); changing them
+  builds the lane again from synthesis.
+- The top's stages up to its final one were made with the lane's view of
+  runs 17; by their dates make builds the top again from its floorplan,
+  and `make signoff` from a clean checkout has not been run.
+- `make handoff` and `signoff run --release` have not been run on this
+  pair, and release 1.0 is not recorded.
+- The listed misses: 1,261 flops in the lane's longest chain against
+  1,000, and about 502,000 cells against the estimate of about 210,000.
 
-Flat timing of both levels, with sign-off's netlists and parasitics, meets
-every mode at SS and FF on the lane of runs 17 and the top of runs 19
-(setup +6.3 ps at SS in func and mbist, hold +0.9 ps at FF); it has not
-been run on the lane of runs 20. `make scan-shift-top` shifts all 56 chains of the final
-top, and `make scan-map` writes the Scan chain map from them. The MBIST run
-on the routed netlists of the top of runs 18 and the lanes passes every
-macro in 23,079 cycles, and with one macro stuck exactly that macro fails
-(`make mbist-netlist`, runs 18); it has not been run on the top of runs 19.
-`make handoff` writes every view with its manifest (run on the top of runs
-18). Release 1.0 is not recorded while these items are open. Each open item
-stands in `signoff/pending` with its figure and cause, and the runs pages
-record each run.
+The MBIST run on the final netlists of this pair passes every macro in
+23,079 cycles, and with one macro stuck exactly that macro fails (`make
+mbist-netlist`, runs 21). `make scan-shift-lane` shifts all 8 lane chains;
+`make scan-shift-top` shifts all 56 chains of the final top, and `make scan-map` writes the same Scan chain map from them (runs 21). Each open item stands in `signoff/pending` with its
+figure and cause, and the runs pages record each run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
 outline that 53% lane utilization gives stands in the locked limits; the
-routed lane holds 52.9% (runs 20).
+routed lane holds 53.2% (runs 21).
 
-![Top, routed in the frozen outline (runs 19)](runs/top_frozen_routed.png)
+![Top, routed in the frozen outline (runs 20 and 21)](runs/top_lane20_routed.png)
 
 ## Targets and results
 
@@ -63,42 +65,42 @@ routed lane holds 52.9% (runs 20).
 | Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
 | Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the routed netlists of the top of runs 18 and the lanes, every macro passing, and only the stuck macro failing in the stuck run (not yet run on the top of runs 19) | bench `mbist`, c0bc032; `make mbist-netlist` on the top of runs 18 and the lane of runs 17 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21, every macro passing, and only the stuck macro failing in the stuck run | bench `mbist`, c0bc032; `make mbist-netlist` on the top and lane of runs 21 |
 | Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
-| Lane setup and hold slack, routed, extracted | not negative | +5.1 ps setup (SS); -0.05 ps hold (FF) on one ingest input (open); -56.2 ps and 0.0 ps before the ECO | lane sign-off after `ECO=vt`, flow of 1f9aafb (runs 20) |
-| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.4 ps; port registers within the window | lane sign-off, 1f9aafb (runs 20) |
-| Lane signal slew | at most 0.32 ns | 4 pins at SS, 24 at FF, worst 0.3325 ns, all on one 80-load net (open) | lane sign-off, 1f9aafb (runs 20) |
-| Lane SRAM paths, func, slow corner | at least 60 ps | 295.8 ps (bank 0 low read side) | `make check-sram-lane`, 1f9aafb (runs 20) |
-| Lane IR drop | 0.5% (its share of 3%) | 0.40% | lane sign-off, 1f9aafb (runs 20) |
-| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 1f9aafb (runs 20) |
-| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, DRC passes on 510 sampled windows, LVS clean | top sign-off, flow of a4776d2 (runs 19) |
-| Top setup and hold slack, routed, with the lane's views | not negative | +6.5 ps setup (SS), +9.6 ps hold (FF); -12.0 ps and +4.2 ps before the ECO | top sign-off after `ECO=vt`, flow of a4776d2 (runs 19) |
-| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 41.3 ps; port registers within 37.8 ps of the mean at SS | top sign-off, flow of a4776d2 (runs 19) |
-| Top signal slew | at most 0.32 ns | none over; worst 0.265 ns at SS | top sign-off, flow of a4776d2 (runs 19) |
-| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.47% VDD (3.32 mV), 0.57% VSS (3.98 mV) | top sign-off, flow of a4776d2 (runs 19) |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup +6.3 ps (func, mbist at SS), every mode and corner met; hold +0.9 ps (func, mbist at FF), +10.1 ps (shift at FF) | `make flat-timing`'s commands, lane of runs 17 and top of runs 19 |
-| Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, flow of a4776d2 (runs 19) |
-| SLVT share | at most 28% | 25.5% lane, 14.3% top | `make check-routed-lane`, 1f9aafb (runs 20); `make check-routed-top`, flow of a4776d2 (runs 19) |
-| Lane utilization | 53% | 52.9% routed in the frozen outline (sign-off reads 53.3%) | `make check-routed-lane`, 1f9aafb (runs 20) |
+| Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
+| Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.6 ps; port registers within 36.4 ps of the mean (SS) | lane sign-off, 16f7bf5 (runs 21) |
+| Lane signal slew | at most 0.32 ns | none over; worst 0.2643 ns at SS | lane sign-off, 16f7bf5 (runs 21) |
+| Lane SRAM paths, func, slow corner | at least 60 ps | 302.8 ps (bank 0 low read side) | `make check-sram-lane`, 16f7bf5 (runs 21) |
+| Lane IR drop | 0.5% (its share of 3%) | 0.29% VDD, 0.40% VSS | lane sign-off, 16f7bf5 (runs 21) |
+| Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 16f7bf5 (runs 21) |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, routing and LVS pass; DRC not judged on this top (run stopped in DRC, 85 of 510 windows read) | top sign-off, flow of 8ef4d01 (runs 21) |
+| Top setup and hold slack, routed, with the lane's views | not negative | +8.6 ps setup (SS), +8.9 ps hold (FF); -14.5 ps and -2.7 ps before the ECO | top sign-off after `ECO=vt` on the lane of runs 21, flow of 8ef4d01 (runs 21) |
+| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | clocks pass (24 of 24 items) | top sign-off, flow of 8ef4d01 (runs 21) |
+| Top signal slew | at most 0.32 ns | none over; worst 0.275 ns at SS | top sign-off, flow of 8ef4d01 (runs 21) |
+| Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.41% VDD (2.89 mV), 0.60% VSS (4.22 mV) | top sign-off, flow of 8ef4d01 (runs 21) |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup -16.5 ps at SS in func and mbist (open), met in shift and at FF; hold met, worst +5.3 ps (func, mbist at FF), +8.9 ps (shift at FF) | `make flat-timing`, lane and top of runs 21 |
+| Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, top of runs 21 |
+| SLVT share | at most 28% | 25.3% lane, 14.1% top | `make check-routed-lane`, `make check-routed-top`, runs 21 |
+| Lane utilization | 53% | 53.2% routed in the frozen outline | `make check-routed-lane`, 16f7bf5 (runs 21) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, 1f9aafb (runs 20); `make scan-shift-top`, top of runs 20 |
-| Cells | about 210,000 placed | 78,200 a lane and 28,445 in the top, routed, about 498,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 20, 19) |
-| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed and signed off | top sign-off goals, flow of a4776d2 (runs 19) |
+| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, `make scan-shift-top`, lane and top of runs 21 |
+| Cells | about 210,000 placed | 78,793 a lane and 28,859 in the top, routed, about 502,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 21) |
+| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed; goals not judged on this top (run stopped in DRC) | top of runs 21; goals passed on the top of runs 19 |
 
 Cells of both levels routed in the frozen outline (`make cells-lane` and
-`make cells-top` with `CELLS_STAGE=6_final`, runs 20 and 19), against the
+`make cells-top` with `CELLS_STAGE=6_final`, runs 21), against the
 estimate of about 210,000 placed cells in all:
 
 | Level | Flops | Clock gates | Logic | Buffers and inverters | Hold buffers | Clock tree | All | Taps |
 |---|---|---|---|---|---|---|---|---|
-| Lane | 10,086 | 470 | 45,735 | 11,535 | 7,524 | 2,850 | 78,200 | 3,966 |
-| Top, own cells | 2,711 | 14 | 11,920 | 9,671 | 3,318 | 811 | 28,445 | 11,647 |
-| Six lanes and the top | 63,227 | 2,834 | 286,330 | 78,881 | 48,462 | 17,911 | 497,645 | 35,443 |
+| Lane | 10,086 | 470 | 45,735 | 12,121 | 7,531 | 2,850 | 78,793 | 3,966 |
+| Top, own cells | 2,711 | 14 | 11,922 | 9,768 | 3,594 | 850 | 28,859 | 11,647 |
+| Six lanes and the top | 63,227 | 2,834 | 286,332 | 82,494 | 48,780 | 17,950 | 501,617 | 35,443 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-![Lane, routed in the frozen outline (runs 20)](runs/lane_repair_round_routed.png)
+![Lane, routed in the frozen outline (runs 21)](runs/lane_split_routed.png)
 
 ## Using the repository
 
@@ -139,6 +141,8 @@ lane's views in place. Other targets:
 | `make lane-budgets` | the lane's port budgets from the routed top's arrivals at the lanes' pins, each mode |
 | `make clock-report-lane`, `make clock-report-top` | clock insertion delay and spread of a stage, one corner a session (`CLOCK_STAGE`, `CLOCK_SPEF`) |
 | `make hold-patch-lane` | applies the global-route stage's hold patch to a database written before it |
+| `make grt-hook-lane` | applies the lane's global-route hook (net split, repair round, shared steps) to a global-route database written before it |
+| `make lane-clearance`, `make rebind-top` | check the routed top's wires against the lane's current view; bind the top's final database to that view through its DEF |
 | `make cells-lane`, `make cells-top` | cells of a stage by kind and threshold voltage (`CELLS_STAGE`, default `1_synth`) |
 | `make handoff` | the hand-off views of both final databases, with a manifest, in `build/handoff` |
 | `make bist-map`, `make bist-map-check` | writes the MBIST map from the RTL; checks it against the netlists |
@@ -153,7 +157,7 @@ and routes those nets again. `ECO=1` adds and resizes cells and routes
 them again, and `ECO=0` leaves the ECO out.
 
 Each own check was seen to fail once on a bad input. The reset, routed,
-SRAM, flat timing, MBIST map and netlist MBIST checks keep a `-bad` target
+SRAM, flat timing, lane clearance, MBIST map and netlist MBIST checks keep a `-bad` target
 that must fail,
 the scan shift takes `SCAN_BREAK` to cut a chain, coverage takes
 `COVERAGE_MIN`, and the floorplan check failed on the old outlines of
