@@ -232,7 +232,7 @@ CLOCK_STAGE=6_final`` on the flow's extraction:
 The lane's view and the top
 ---------------------------
 
-A first full sign-off run of the top (``-j 14 --record``, stopped after 7
+A first full sign-off run of the top (``-j 14 --record``, stopped after 12
 minutes) passed slack, electrical, clocks and the rest that had run, and
 failed the macros group::
 
@@ -310,8 +310,8 @@ exceptions, constrained and sdc beside them (frozen, antenna and rebuilt
 not applicable). Setup is +8.6 ps at SS and hold +8.9 ps at FF, the worst
 signal slew 0.275 ns at SS (``u_xbar/_18019_/B``), and IR drop 0.41% on
 VDD (2.89 mV) and 0.60% on VSS (4.22 mV). Its DRC group reads 510 windows
-of the merged GDS at about four a minute; 85 were read when the run was
-stopped at the end of the session, so DRC, levels, goals and record were
+of the merged GDS at about four a minute; about 100 were read when the run
+was stopped near the end of the session, to give its cores to the CI run, so DRC, levels, goals and record were
 not judged, and the run wrote no figures. The top keeps no pending row for
 levels or record, since the lane passes; a full run to its end is the
 next step.

@@ -20,7 +20,7 @@ lane's views and bound to the lane's current LEF view after a clearance
 check of its wires (`make rebind-top`, commit 8ef4d01). Its full sign-off
 run passed all 26 groups that finished, slack (setup +8.6 ps, hold +8.9 ps),
 electrical, clocks, macros, routing, LVS, IR drop and mutants among them,
-and was stopped at the end of the session inside its DRC group (85 of 510
+and was stopped at the end of the session inside its DRC group (about 100 of 510
 windows read, at about four a minute), so the top's DRC, levels and record
 are not judged on this top.
 
@@ -74,7 +74,7 @@ routed lane holds 53.2% (runs 21).
 | Lane SRAM paths, func, slow corner | at least 60 ps | 302.8 ps (bank 0 low read side) | `make check-sram-lane`, 16f7bf5 (runs 21) |
 | Lane IR drop | 0.5% (its share of 3%) | 0.29% VDD, 0.40% VSS | lane sign-off, 16f7bf5 (runs 21) |
 | Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 16f7bf5 (runs 21) |
-| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, routing and LVS pass; DRC not judged on this top (run stopped in DRC, 85 of 510 windows read) | top sign-off, flow of 8ef4d01 (runs 21) |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, routing and LVS pass; DRC not judged on this top (run stopped in DRC, about 100 of 510 windows read) | top sign-off, flow of 8ef4d01 (runs 21) |
 | Top setup and hold slack, routed, with the lane's views | not negative | +8.6 ps setup (SS), +8.9 ps hold (FF); -14.5 ps and -2.7 ps before the ECO | top sign-off after `ECO=vt` on the lane of runs 21, flow of 8ef4d01 (runs 21) |
 | Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | clocks pass (24 of 24 items) | top sign-off, flow of 8ef4d01 (runs 21) |
 | Top signal slew | at most 0.32 ns | none over; worst 0.275 ns at SS | top sign-off, flow of 8ef4d01 (runs 21) |
