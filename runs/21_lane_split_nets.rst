@@ -388,3 +388,22 @@ scan-shift-top`` all 56 chains of the final top with it (2,711 flops of the
 top's own in 8 chains); both fail only on the chain length (1,261 flops,
 the listed miss). ``make scan-map`` on their traces writes the Scan chain
 map unchanged.
+
+CI
+--
+
+A clean clone of 5b7427a run with ``CI=true`` and an empty HOME
+(``.ci/run``, at the lowest priority beside the top's sign-off run) passed
+19 of 19 steps in 2,340 s, EXIT 0. Later commits change only this record,
+the README, the runs table and the pending rows; ``signoff lock`` and
+``make ci-check-floorplan`` pass on the last commit.
+
+Next
+----
+
+The top's full sign-off run to its end; the top built again from its
+floorplan on the lane's current view, with its tree balanced to the
+lanes' registers as the flat timing reads them, and the lane's port
+budgets derived from that top; ``make signoff`` from a clean checkout,
+``make handoff``, ``signoff run --release`` at both levels and release
+1.0.
