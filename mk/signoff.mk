@@ -73,7 +73,7 @@ own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-
 # Time both levels flat, in every mode at both corners
 FLAT_LANE_OUT ?= $(SIGNOFF_OUT)/rfd_lane
 FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/rfd_top
-FLAT = FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) sta -no_splash -exit flow/flat_timing.tcl
+FLAT = FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_WORK=$(FLOW_BUILD)/flat sta -no_splash -exit flow/flat_timing.tcl
 # The six runs go FLAT_JOBS at a time (each takes about 10 minutes on the
 # top of runs 19); each run's exit status is kept apart and read after all.
 FLAT_JOBS ?= 3
