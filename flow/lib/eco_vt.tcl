@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 # A cell is sped up only where every path through it keeps this much hold
 # slack, and slowed down only where every path keeps this much setup slack.
 set hold_floor 15.0
+set ::rfd_hold_floor $hold_floor
 set setup_floor 60.0
 
 
@@ -62,6 +63,7 @@ proc ::rfd_cell_slack {inst kind} {
 proc ::rfd_read_paths {paths} {
   set result {}
   set ::rfd_path_ends {}
+  set ::rfd_path_starts {}
   foreach path $paths {
     set end_inst NULL
     set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
@@ -69,6 +71,12 @@ proc ::rfd_read_paths {paths} {
       set end_inst [sta::sta_to_db_inst $end_cell]
     }
     lappend ::rfd_path_ends $end_inst
+    set start_inst NULL
+    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $start_cell] > 0} {
+      set start_inst [sta::sta_to_db_inst $start_cell]
+    }
+    lappend ::rfd_path_starts $start_inst
     set cells {}
     set previous ""
     foreach point [lrange [get_property $path points] 0 end-1] {
@@ -89,6 +97,90 @@ proc ::rfd_read_paths {paths} {
   return $result
 }
 
+# The cell that drives a register's clock pin
+proc ::rfd_clock_driver {inst} {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return NULL
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return NULL
+      }
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+# Whether every register on a clock driver keeps its floors when the clock
+# comes earlier (setup into it, hold out of it) or later (the other way)
+proc ::rfd_clock_loads_keep {driver side setup_floor hold_floor} {
+  set net NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {![$iterm isClocked] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return 0
+    }
+    foreach pin_iterm [$load getITerms] {
+      if {[$pin_iterm getNet] eq "NULL" || [[$pin_iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$load getName]/[[$pin_iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set output [expr {[[$pin_iterm getMTerm] getIoType] eq "OUTPUT"}]
+      if {$output == ($side eq "earlier")} {
+        set kind min
+        set floor $hold_floor
+      } else {
+        set kind max
+        set floor $setup_floor
+      }
+      set slack [get_property $pin slack_$kind]
+      if {$slack ne "" && $slack ne "INF" && $slack < $floor} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc ::rfd_clock_step {end_inst start_inst setup_floor} {
+  set driver [::rfd_clock_driver $end_inst]
+  if {$driver ne "NULL"} {
+    set twin [::rfd_twin [$driver getMaster] faster]
+    if {$twin ne "NULL" && [::rfd_clock_loads_keep $driver earlier $setup_floor $::rfd_hold_floor]} {
+      return [list $driver $twin]
+    }
+  }
+  set driver [::rfd_clock_driver $start_inst]
+  if {$driver ne "NULL"} {
+    set twin [::rfd_twin [$driver getMaster] slower]
+    if {$twin ne "NULL" && [::rfd_clock_loads_keep $driver later $setup_floor $::rfd_hold_floor]} {
+      return [list $driver $twin]
+    }
+  }
+  return ""
+}
+
 # Swap one cell a path, in rounds, until no path is under its margin
 proc ::rfd_vt_rounds {kind margin floor} {
   set total 0
@@ -104,7 +196,8 @@ proc ::rfd_vt_rounds {kind margin floor} {
     set chosen [dict create]
     set path_cells [::rfd_read_paths $paths]
     set path_ends $::rfd_path_ends
-    foreach cells $path_cells end_inst $path_ends {
+    set path_starts $::rfd_path_starts
+    foreach cells $path_cells end_inst $path_ends start_inst $path_starts {
       # Setup takes the slowest cell that can go faster; hold takes the cell
       # with the most setup slack that can go slower.
       set best ""
@@ -140,6 +233,17 @@ proc ::rfd_vt_rounds {kind margin floor} {
         if {$twin ne "NULL" && [::rfd_cell_slack $end_inst max] >= $floor} {
           set best [list $end_inst $twin]
         }
+      }
+      # Hold with neither a cell of the path nor the capturing register left
+      # to slow: the clock moves by one step. The capturing register's clock
+      # driver goes to its faster twin, or else the launching register's to
+      # its slower twin, where every register on that driver keeps the setup
+      # floor and the hold floor on the side that the move takes from. On the
+      # top of runs 22, a scan path between two crossbar registers, clocked
+      # 100 ps apart at FF, held four RVT hold buffers between RVT registers
+      # and missed by 0.2 ps.
+      if {$best eq "" && $kind eq "hold"} {
+        set best [::rfd_clock_step $end_inst $start_inst $floor]
       }
       if {$best ne ""} {
         dict set chosen [[lindex $best 0] getName] $best
