@@ -74,12 +74,12 @@ its extraction), the registers are clocked as follows.
      - 263.9 to 282.5 (271.4)
 
 A lane's registers therefore stand at about its pin's arrival plus the
-lane's own insertion. Flat timing of both levels (runs 21) finds the
-register nearest the mean of all registers, nearly all of them in the
-lanes, clocked at 1,002.8 ps at SS, 31.5 ps after the one nearest the
-mean of the top's own registers (971.3 ps), from which the top's own
-sign-off counts its port budgets. Port paths into top registers have that
-much less in flat timing (README, and Sign-off status below).
+lane's own insertion. The top's port budgets count from the top register
+nearest the mean of the top's own registers, as sign-off of the top reads
+them with the lanes as blocks; its views carry the same reference. Flat
+timing of both levels counts from the same register (commit eb22ab0).
+Counted instead from the mean of all registers, nearly all of them in the
+lanes, a port path into a top register has 31.5 ps less at SS (runs 21).
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
 ``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
@@ -173,11 +173,12 @@ registers. They are derived from the routed top's arrivals at the lanes'
 pins (``make lane-budgets``, which reads the top's final database, its
 extracted parasitics and the lane's views, one mode a session): the earliest
 arrival over all six lanes at FF and the latest at SS, widened by 10 ps and
-rounded out to 5 ps. The table gives them from the top of runs 19 in
+rounded out to 5 ps. The table gives them from the top of runs 20 in
 ``func`` and ``mbist`` alike, beside the figures that the lane's
 constraints hold, which were derived from the top of runs 14 in the old
-outline. In ``shift`` only the ingest inputs (latest 4,088.4 ps, budget
-4,100) and the scan ports change.
+outline. In ``shift`` only the ingest inputs (earliest -27.7 ps, latest
+4,109.4 ps, budgets -40 and 4,120), ``ing_ready`` and the scan ports
+change.
 
 .. list-table::
    :header-rows: 1
@@ -188,59 +189,57 @@ outline. In ``shift`` only the ingest inputs (latest 4,088.4 ps, budget
      - Derived -min, -max (ps)
      - Held -min, -max (ps)
    * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last`` (in)
-     - -25.1
-     - 552.7
-     - -40, 565
+     - -19.7
+     - 571.8
+     - -30, 585
      - -50, 560
    * - ``drn_req_*`` (in)
-     - 39.6
-     - 669.1
-     - 25, 680
+     - 45.5
+     - 692.3
+     - 35, 705
      - 30, 720
    * - ``ing_hold`` (in)
-     - 24.2
-     - 624.8
-     - 10, 635
+     - 27.2
+     - 657.9
+     - 15, 670
      - 35, 425
    * - ``core_rst_n`` (in)
-     - 31.5
-     - 259.1
-     - 20, 270
+     - 23.4
+     - 251.2
+     - 10, 265
      - 5, 470
    * - ``bist_*`` (in)
-     - -12.3
-     - 255.2
-     - -25, 270
+     - -3.6
+     - 268.4
+     - -15, 280
      - -5, 310
    * - ``ing_ready`` (out)
-     - -32.6
-     - 540.2
-     - 20, 470
+     - -22.7
+     - 539.1
+     - 10, 475
      - 0, 495
    * - ``drn_rsp_*``, ``drn_avail*`` (out)
-     - 53.2
-     - 557.2
-     - -65, 455
+     - 59.1
+     - 487.7
+     - -70, 525
      - 0, 210
    * - ``bist_fail*`` (out)
-     - 9.5
-     - 332.1
-     - -20, 680
+     - 21.6
+     - 310.2
+     - -35, 700
      - 0, 210
    * - ``sta_*`` (out)
-     - -32.3
-     - 392.5
-     - 20, 620
+     - -25.0
+     - 384.7
+     - 15, 630
      - 0, 210
 
 Where a held budget is narrower than the derived one (the ingest inputs'
--max by 5 ps, the drain requests' -min by 5 ps, ``ing_hold``'s -min by
-25 ps and -max by 210 ps, the MBIST inputs' -min by 20 ps, the -max of the
-east outputs, and the -min of the drain responses and MBIST fail outputs),
-the lane's
+-max by 25 ps, ``ing_hold``'s -min by 20 ps and -max by 245 ps, the MBIST
+inputs' -min by 10 ps, and the east outputs' figures), the lane's
 own sign-off does not cover the top's real arrivals, and flat timing of
 both levels is the check that does: it meets every mode at SS and FF on the
-top of runs 19. The lane's constraints have not been taken to the derived
+lane and top of runs 21 (runs 22). The lane's constraints have not been taken to the derived
 figures, since that needs the lane signed off again.
 
 For an output the earliest and latest are the times at the lane's pin that

@@ -243,3 +243,21 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - lane: 0 router violations, DRC and LVS clean; top: routing and LVS pass, DRC not judged (run stopped)
      - 78,793 lane cells, 10,792 um2, 53.2% utilization, SLVT 25.3%; 28,859 top cells, SLVT 14.1%
+   * - Top built again from its floorplan on the lane's current view (variant t22, not kept as the top) (:doc:`22_top_rebuilt_flat_reference`)
+     - c3b68b0 (frozen RTL), flow of eb22ab0
+     - GDS; sign-off stopped after 23 groups: slack and clocks failed
+     - +13.4 (sign-off, SS) after the threshold ECO; +3.4 before it (extracted)
+     - 0
+     - -0.2 ps (sign-off, FF, 1 endpoint); +1.9 ps in the flow with the ECO's clock step of 9849866 (variant t22e, not signed off)
+     - 0
+     - 0 router violations after 7 passes; DRC, LVS not run
+     - port registers 68.8 ps from their mean at SS, clock slew 87.57 ps at TT (both over)
+   * - Flat timing's reference; lane release run; full sign-off of the top of runs 21 (:doc:`22_top_rebuilt_flat_reference`)
+     - c3b68b0 (frozen RTL), lane of 16f7bf5, top of 8ef4d01, flat timing of eb22ab0
+     - lane SIGNOFF PASS (--release); top: SIGNOFF PASS, 29 groups, recorded; flat timing met in every mode
+     - +5.9 lane, +8.6 top (sign-off, SS); flat +5.9
+     - 0
+     - +1.0 ps lane, +8.9 ps top (sign-off, FF); flat +5.3
+     - 0
+     - top: 0 router violations, DRC (510 windows) and LVS pass
+     - as runs 21

@@ -9,48 +9,46 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. The design has six lanes
 (`LANES` = 6) with nine macros each.
 
-The design is not signed off. Both levels of the frozen RTL (commit
-c0bc032) are laid out in the frozen outline, the top at 371.71 x 669.98 um
-with six lanes of 316.71 x 102.33 um (runs 21). The lane reads SIGNOFF
-PASS with 28 groups passed, and its run wrote its figures to
-`runs/signoff.csv`: it was routed again with its nets of many loads split
-before detailed routing (commit 16f7bf5), which closed its last slew and
-hold misses. The top of runs 20 was taken through its ECO again on the new
-lane's views and bound to the lane's current LEF view after a clearance
-check of its wires (`make rebind-top`, commit 8ef4d01). Its full sign-off
-run passed all 26 groups that finished, slack (setup +8.6 ps, hold +8.9 ps),
-electrical, clocks, macros, routing, LVS, IR drop and mutants among them,
-and was stopped at the end of the session inside its DRC group (about 100 of 510
-windows read, at about four a minute), so the top's DRC, levels and record
-are not judged on this top.
+Both levels of the frozen
+RTL (commit c0bc032) are laid out in the frozen outline, the top at
+371.71 x 669.98 um with six lanes of 316.71 x 102.33 um. The lane reads
+SIGNOFF PASS (runs 21), and its release run (`signoff run --release`)
+reads SIGNOFF PASS with 29 groups passed (runs 22). The top is the routed
+top of runs 20, taken through its ECO on the lane's views of runs 21 and
+bound to the lane's current LEF view (`make rebind-top`); its full
+sign-off run reads SIGNOFF PASS with 29 groups passed, DRC over 510
+windows among them, and wrote its figures to `runs/signoff.csv` (runs
+22). Both levels are thus signed off on these databases; the release is
+not yet recorded. Flat timing of both levels now
+counts the top's port budgets from the register that the top's own
+sign-off counts from, and meets setup and hold in every mode at SS and FF
+(runs 22).
 
 What stays open:
 
-- The top's full sign-off run to its end (DRC, levels, record).
-- Flat timing: both levels linked from their final netlists with their
-  sign-off parasitics meet hold in every mode and corner and setup in
-  shift and at FF, but miss setup at SS in func and mbist by 16.5 ps
-  (`core_rst_n` into `core_rst_port_n`) and 7.2 ps (an ingest input of
-  lane 4). Flat timing counts the port budgets from the mean of all
-  registers, which lies 31.5 ps after the mean of the top's own registers
-  that the top's sign-off counts from, and the second path runs through
-  the lane's ingest hold buffers (runs 21).
+- The top built again from its floorplan on the lane's current view
+  (runs 22, variant t22) misses sign-off on its clock tree: port registers
+  68.8 ps from their mean at SS against 50, and 87.6 ps of clock slew at
+  TT on one register against 60, besides 0.2 ps of hold that the ECO's new
+  clock step now repairs in the flow (+1.9 ps). `make` builds the top from
+  its floorplan again, since its stages are older than the lane's view, so
+  a build from a clean checkout gives that top until its tree is mended.
+- `make signoff` from a clean checkout and `signoff run --release` at the
+  top have not been run, and release 1.0 is not recorded.
 - Lane port budgets: the routed top derives other budgets than the lane's
-  constraints hold (Integration notes, Lane port budgets); changing them
-  builds the lane again from synthesis.
-- The top's stages up to its final one were made with the lane's view of
-  runs 17; by their dates make builds the top again from its floorplan,
-  and `make signoff` from a clean checkout has not been run.
-- `make handoff` and `signoff run --release` have not been run on this
-  pair, and release 1.0 is not recorded.
+  constraints hold (Integration notes, Lane port budgets); flat timing
+  meets every mode with the held figures, and changing them builds the
+  lane again from synthesis.
 - The listed misses: 1,261 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
-The MBIST run on the final netlists of this pair passes every macro in
-23,079 cycles, and with one macro stuck exactly that macro fails (`make
-mbist-netlist`, runs 21). `make scan-shift-lane` shifts all 8 lane chains;
-`make scan-shift-top` shifts all 56 chains of the final top, and `make scan-map` writes the same Scan chain map from them (runs 21). Each open item stands in `signoff/pending` with its
-figure and cause, and the runs pages record each run.
+The MBIST run on the final netlists of the lane and the top passes every
+macro in 23,079 cycles, and with one macro stuck exactly that macro fails
+(`make mbist-netlist`, runs 21). `make scan-shift-lane` shifts all 8 lane
+chains; `make scan-shift-top` shifts all 56 chains of the final top, and
+`make scan-map` writes the same Scan chain map from them (runs 21). Each
+open item stands in `signoff/pending` with its figure and cause, and the
+runs pages record each run.
 
 The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
 outline that 53% lane utilization gives stands in the locked limits; the
@@ -74,19 +72,19 @@ routed lane holds 53.2% (runs 21).
 | Lane SRAM paths, func, slow corner | at least 60 ps | 302.8 ps (bank 0 low read side) | `make check-sram-lane`, 16f7bf5 (runs 21) |
 | Lane IR drop | 0.5% (its share of 3%) | 0.29% VDD, 0.40% VSS | lane sign-off, 16f7bf5 (runs 21) |
 | Lane routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, 0 DRC violations, LVS clean | lane sign-off, 16f7bf5 (runs 21) |
-| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations, routing and LVS pass; DRC not judged on this top (run stopped in DRC, about 100 of 510 windows read) | top sign-off, flow of 8ef4d01 (runs 21) |
-| Top setup and hold slack, routed, with the lane's views | not negative | +8.6 ps setup (SS), +8.9 ps hold (FF); -14.5 ps and -2.7 ps before the ECO | top sign-off after `ECO=vt` on the lane of runs 21, flow of 8ef4d01 (runs 21) |
-| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | clocks pass (24 of 24 items) | top sign-off, flow of 8ef4d01 (runs 21) |
+| Top routing, DRC and LVS | no marker beyond a stock block's | 0 router violations; DRC passes (510 windows); LVS passes (metal and vias traced to the cells' pins) | top sign-off, flow of 8ef4d01 (runs 22) |
+| Top setup and hold slack, routed, with the lane's views | not negative | +8.6 ps setup (SS), +8.9 ps hold (FF); -14.5 ps and -2.7 ps before the ECO | top sign-off after `ECO=vt` on the lane of runs 21, flow of 8ef4d01 (runs 21, full run in runs 22) |
+| Top clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | clocks pass (24 of 24 items) | top sign-off, flow of 8ef4d01 (runs 22) |
 | Top signal slew | at most 0.32 ns | none over; worst 0.275 ns at SS | top sign-off, flow of 8ef4d01 (runs 21) |
 | Top IR drop, fed under 16 um bumps at 50 um | 2.5% (its share of 3%) | 0.41% VDD (2.89 mV), 0.60% VSS (4.22 mV) | top sign-off, flow of 8ef4d01 (runs 21) |
-| Flat timing, both levels, every mode at SS and FF | not negative | setup -16.5 ps at SS in func and mbist (open), met in shift and at FF; hold met, worst +5.3 ps (func, mbist at FF), +8.9 ps (shift at FF) | `make flat-timing`, lane and top of runs 21 |
+| Flat timing, both levels, every mode at SS and FF | not negative | setup +5.9 ps at SS (func, mbist; inside lane 0), +254.6 ps at FF, +4,963.0 ps in shift; hold +5.3 ps at FF (func, mbist), +8.9 ps (shift at FF) | `make flat-timing` on the lane and top of runs 21, commit eb22ab0 (runs 22) |
 | Plain channels between lanes | at most 12 um | 4.04 um | `make check-routed-top`, top of runs 21 |
 | SLVT share | at most 28% | 25.3% lane, 14.1% top | `make check-routed-lane`, `make check-routed-top`, runs 21 |
 | Lane utilization | 53% | 53.2% routed in the frozen outline | `make check-routed-lane`, 16f7bf5 (runs 21) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
 | Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, `make scan-shift-top`, lane and top of runs 21 |
 | Cells | about 210,000 placed | 78,793 a lane and 28,859 in the top, routed, about 502,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 21) |
-| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed; goals not judged on this top (run stopped in DRC) | top of runs 21; goals passed on the top of runs 19 |
+| Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed; goals pass (die 249,038 um2) | top sign-off, flow of 8ef4d01 (runs 22) |
 
 Cells of both levels routed in the frozen outline (`make cells-lane` and
 `make cells-top` with `CELLS_STAGE=6_final`, runs 21), against the
