@@ -334,6 +334,10 @@ typical, fast) and the SDCs by mode. The folder's manifest gives each file's
 level, corner or mode, size and SHA-256, and the commit that it was built
 from. Every Liberty view rests on the SRAMs' typical-only views, and the
 manifest marks them.
+Sign-off's extraction of each level is written once for each corner from
+one set of rules, so the three SPEF files of a level are the same file
+(one SHA-256 in the manifest of runs 22); the corners differ in the cells'
+views only.
 
 MBIST and scan
 --------------

@@ -188,3 +188,18 @@ Still open after this run: the rebuilt top's tree (above, in
 ``signoff/pending``), since make builds the top from its floorplan; ``make
 signoff`` from a clean checkout; ``signoff run --release`` at the top; and
 release 1.0.
+
+Hand-off views and CI
+---------------------
+
+``make handoff`` on these databases and their sign-off runs wrote 23 files
+with a manifest to ``build/handoff`` (commit 00387f4 in the manifest; 6
+files rest on the SRAMs' typical-only views). The three SPEF files of each
+level have one SHA-256: sign-off's parasitics group writes one extraction
+for every corner.
+
+A clean clone of 9849866 run with ``CI=true`` and an empty HOME
+(``.ci/run``, at the lowest priority beside the top's sign-off run and its
+DRC) passed 19 of 19 steps in 5,446 s, EXIT 0. Later commits change only
+this record, the README, the integration notes, the runs table, the
+pending rows and ``runs/signoff.csv``.

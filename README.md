@@ -116,8 +116,9 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of 5b7427a, with CI set and an empty HOME,
-passed 19 of 19 steps in 2,340 s at the lowest priority beside the top's sign-off (runs 21); a clone of
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 9849866, with CI set and an empty HOME,
+passed 19 of 19 steps in 5,446 s at the lowest priority beside the top's full sign-off and its DRC (runs 22); a clone of 5b7427a
+passed in 2,340 s beside the top's sign-off of runs 21; a clone of
 634fa40 took 2,614 s beside the top's sign-off of runs 19, and a clone
 of cd02b1f took 1,431 s beside the top's sign-off of runs 18, against 51 minutes for the steps one
 after another. CI writes no lane views, so its early run of the
