@@ -28,13 +28,13 @@ create_clock -name core_clk -period $period -waveform [list 0 [expr {$period / 2
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Hold the test control
-# scan_en is the only test control: 0 for functional and MBIST capture, 1 for
-# shift. The flow leaves it free, so that its net is buffered and the shift
-# paths get hold repair.
-if {$named && $mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$named} {
+# Hold the test control in capture
+# scan_en is the only test control, 0 for functional and MBIST capture. In
+# shift it is left free and timed as a data input with the scan budget, to the
+# scan enables of the flops and the test enables of the clock gates, for setup
+# and hold, so the switch between shift and capture is timed too. The flow
+# also leaves it free, so that its net is buffered and gets hold repair.
+if {$named && $mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -67,19 +67,6 @@ if {![info exists ::env(RFD_VIEW_SDC)] || $::env(RFD_VIEW_SDC) ne "1"} {
 set_load 5 $ingest_out
 set_load 10 [concat $east_out $scan_out]
 
-# Budget the ports
-# Each budget is the top's figure carried to the lane's pin, counted from the
-# lane's mean register clock arrival:
-# - ingest, combinational across the top's 5 um west strip: the top's 450 ps
-#   (4000 ps in shift), plus 25 ps for the strip's port buffer and wire, plus
-#   30 ps for the lane's registers against the top's mean clock arrival
-# - east inputs, launched by a top register up to 300 um away in the east
-#   strip: 60 ps clock to output, 150 ps for 300 um of buffered wire, 30 ps
-#   of clock arrival
-# - east outputs, captured by a top register up to 300 um away: 150 ps of
-#   wire, 30 ps of setup, 30 ps of clock arrival
-# - scan, from the top's south edge up to 600 um away: the top's 4000 ps,
-#   300 ps of wire, 30 ps of clock arrival
 set core [at_mean_arrival core_clk]
 
 # Port budgets from the top's arrivals
@@ -140,8 +127,8 @@ set_output_delay {*}$core -min 0 $scan_out
 # Drop setup on the scan ports outside shift
 # With scan_en held at 0, scan_in reaches only scan inputs that the flops
 # ignore and scan_out carries nothing that is captured, so the 4 ns tester
-# budget is timed in shift alone. In the flow scan_en itself is free, and its
-# setup too belongs to shift. Hold stays timed in every mode.
+# budget is timed in shift. In the flow scan_en itself is free, and its setup
+# too belongs to shift, where it is timed with the others.
 if {$mode ne "shift"} {
   set_false_path -setup -from $scan_in
   set_false_path -setup -to $scan_out

@@ -52,13 +52,13 @@ set_clock_uncertainty -setup [expr {$core_setup + $port_skew}] -from [get_clocks
 set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks ctl_clk]
 set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks ctl_clk] -to [get_clocks core_clk]
 
-# Hold the test control
-# scan_en is the only test control: 0 for functional and MBIST capture, 1 for
-# shift. The flow leaves it free, so that its net is buffered and the shift
-# paths get hold repair.
-if {$named && $mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$named} {
+# Hold the test control in capture
+# scan_en is the only test control, 0 for functional and MBIST capture. In
+# shift it is left free and timed as a data input with the scan budget, to the
+# scan enables of the flops and the test enables of the clock gates, for setup
+# and hold, so the switch between shift and capture is timed too. The flow
+# also leaves it free, so that its net is buffered and gets hold repair.
+if {$named && $mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -206,8 +206,8 @@ if {[llength $control_scan_out]} {
 # Drop setup on the scan ports outside shift
 # With scan_en held at 0, scan_in reaches only scan inputs that the flops
 # ignore and scan_out carries nothing that is captured, so the 4 ns tester
-# budget is timed in shift alone. In the flow scan_en itself is free, and its
-# setup too belongs to shift. Hold stays timed in every mode.
+# budget is timed in shift. In the flow scan_en itself is free, and its setup
+# too belongs to shift, where it is timed with the others.
 # The exception names only the scan outputs that a register drives, one of
 # the top's own or a lane's through its view. Before the flow stitches the
 # chains, the top ties each scan_out low, and a lane's view taken before

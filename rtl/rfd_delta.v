@@ -120,11 +120,11 @@ module rfd_delta (
   end
 
   // Hold the history cleared from a flagged batch end to the next record
-  // The batch ends only once the delta has no command in flight and the header
-  // takes no beat of the next batch before that, so the last write of the flagged
-  // batch lands before the clear starts and the next pos_event comes two or more
-  // cycles after it. The clear wins over writes until that pos_event, whose own
-  // lookup then already sees the cleared entries.
+  // The batch ends only once the delta has no command in flight, and the header
+  // gives the next batch's first pos_event a cycle after the batch end at the
+  // earliest, so the last write of the flagged batch lands before the clear
+  // starts. The clear wins over writes until that pos_event, whose own lookup
+  // then already sees the cleared entries.
   always @(posedge core_clk) begin
     if (!rst_n | pos_event) begin
       clear_hold_q <= 1'b0;
@@ -177,7 +177,7 @@ module rfd_delta (
       read_valid_q <= pos_event;
       look_valid_q <= read_valid_q;
       subtract_valid_q <= look_valid_q;
-      pos_zigzag_valid_q <= subtract_valid_q | (pos_hold & !drop);
+      pos_zigzag_valid_q <= subtract_valid_q | pos_hold;
     end
   end
 
@@ -211,7 +211,7 @@ module rfd_delta (
     if (!rst_n) begin
       mate_zigzag_valid_q <= 1'b0;
     end else begin
-      mate_zigzag_valid_q <= mate_event | (mate_hold & !drop);
+      mate_zigzag_valid_q <= mate_event | mate_hold;
     end
   end
 
@@ -253,8 +253,8 @@ module rfd_delta (
   assign mate_take = mate_head_valid & app_ready;
   assign pos_hold = pos_zigzag_valid_q & pos_full & !pos_take;
   assign mate_hold = mate_zigzag_valid_q & mate_full & !mate_take;
-  assign pos_push = pos_zigzag_valid_q & !pos_hold & !drop;
-  assign mate_push = mate_zigzag_valid_q & !mate_hold & !drop;
+  assign pos_push = pos_zigzag_valid_q & !pos_hold;
+  assign mate_push = mate_zigzag_valid_q & !mate_hold;
 
   rfd_header_queue #(
     .WIDTH(43),
@@ -262,7 +262,7 @@ module rfd_delta (
   ) u_pos_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .clear(drop),
+    .clear(1'b0),
     .push(pos_push),
     .push_data({pos_length, pos_code}),
     .pop(pos_take),
@@ -278,7 +278,7 @@ module rfd_delta (
   ) u_mate_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .clear(drop),
+    .clear(1'b0),
     .push(mate_push),
     .push_data({mate_length + 4'd8, mate_entry}),
     .pop(mate_take),

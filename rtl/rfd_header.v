@@ -20,6 +20,7 @@ module rfd_header (
 
   output         desc_valid,
   input          desc_pop,
+  output         desc_end,
   output         desc_bad,
   output [7:0]   desc_name,
   output [17:0]  desc_cigar,
@@ -60,6 +61,7 @@ module rfd_header (
   reg          in_batch_q;
   reg          ended_q;
   reg          drop_q;
+  reg          drop_next_q;
   reg  [3:0]   offset_q;
   reg  [1:0]   count_q;
   reg          size_pending_q;
@@ -85,15 +87,24 @@ module rfd_header (
   // Captured fields, record bytes 0 to 7 and 12 to 23, and pos
   reg  [159:0] fixed_q;
   reg  [31:0]  pos_q;
-  reg          pos_event_q;
+  reg          capture_q;
+  reg          capture_next_q;
   reg          pos_write_q;
-  reg          mate_event_q;
+  reg          mate_capture_q;
+  reg          mate_next_q;
   reg  [95:0]  mate_fields_q;
+
+  // Results of the next batch's first record, held until the batch end
+  reg          pos_held_q;
+  reg          mate_held_q;
+  reg          release_q;
+  reg          marker_pending_q;
 
   // Descriptor arithmetic
   reg  [32:0]  sum_bases_q;
   reg  [34:0]  sum_rest_q;
   reg          sum_valid_q;
+  reg          sum_next_q;
 
   // Credits and outputs
   reg  [2:0]   pos_credit_q;
@@ -123,6 +134,10 @@ module rfd_header (
   wire         take;
   wire         size_event;
   wire         mate_event_now;
+  wire         next_side;
+  wire         next_block;
+  wire         pos_fire;
+  wire         mate_fire;
   wire [31:0]  size;
   wire [7:0]   name;
   wire [15:0]  cigar;
@@ -131,9 +146,13 @@ module rfd_header (
   wire         bad;
   wire         desc_push;
   wire         desc_hold;
+  wire         desc_discard;
+  wire         marker_push;
+  wire         bad_now;
+  wire         bad_next;
   wire         cut_early;
   wire [90:0]  desc_entry;
-  wire [90:0]  desc_head;
+  wire [91:0]  desc_head;
   wire         desc_empty;
   wire         desc_full;
   wire         fixed_take;
@@ -162,11 +181,20 @@ module rfd_header (
   assign size_inside = !in_last | ({1'b0, size_byte} < in_bytes);
   assign mate_inside = !in_last | ({1'b0, mate_byte} < in_bytes);
 
+  // Take the next batch while this one ends
+  // After the last beat the header goes on into the next batch, but captures
+  // at most one record of it before the batch end, and only once the end
+  // marker is queued and the batch is known to be well formed. That record's
+  // FIXED, POS and MATE results are held until the batch end, so that they
+  // follow it in every stream. The next batch's own last beat waits.
+  assign next_side = ended_q & !release_batch;
+  assign next_block = (ended_q & (drop_q | marker_pending_q)) | pos_held_q | (capture_q & capture_next_q);
+
   // Hold a beat that has no room for its results
-  // Credits stop counting after a bad descriptor, so they are ignored then.
+  // Captures stop after a bad descriptor, so the credits are ignored then.
   // FIXED needs no credit. The captured fields are its first 16 bytes, and
   // the next capture waits until they have been taken.
-  assign size_block = size_here & !drop_q & (fixed_first_q | (pos_credit_q == POS_CREDITS) | (desc_credit_q == DESC_CREDITS));
+  assign size_block = size_here & (next_block | (!drop_q & (fixed_first_q | (pos_credit_q == POS_CREDITS) | (desc_credit_q == DESC_CREDITS))));
   assign mate_block = mate_here & !drop_q & (mate_credit_q == MATE_CREDITS);
 
   // Advance the beat pipeline
@@ -174,7 +202,7 @@ module rfd_header (
   assign stage2_free = !stage2_valid_q | stage3_load;
   assign stage2_load = stage1_valid_q & stage2_free;
   assign stage1_free = !stage1_valid_q | stage2_load;
-  assign in_ready = stage1_free & !ended_q & !size_block & !mate_block;
+  assign in_ready = stage1_free & !(ended_q & in_last) & !size_block & !mate_block;
   assign take = in_valid & in_ready;
   assign size_event = take & size_here & size_inside & !drop_q;
   assign mate_event_now = take & mate_here & mate_inside & !drop_q;
@@ -219,28 +247,32 @@ module rfd_header (
       count_q <= 2'd0;
       size_pending_q <= 1'b0;
       mate_pending_q <= 1'b0;
-    end else if (release_batch) begin
-      ended_q <= 1'b0;
-    end else if (take) begin
-      in_batch_q <= !in_last;
-      if (in_last) begin
+    end else begin
+      if (release_batch) begin
+        ended_q <= 1'b0;
+      end else if (take & in_last) begin
         ended_q <= 1'b1;
-        size_pending_q <= 1'b0;
-        mate_pending_q <= 1'b0;
-      end else if (in_start) begin
-        offset_q <= in_offset;
-        count_q <= 2'd1;
-        size_pending_q <= 1'b1;
-        mate_pending_q <= 1'b1;
-      end else begin
-        if (count_q != 2'd3) begin
-          count_q <= count_q + 2'd1;
-        end
-        if (size_here) begin
+      end
+      if (take) begin
+        in_batch_q <= !in_last;
+        if (in_last) begin
           size_pending_q <= 1'b0;
-        end
-        if (mate_here) begin
           mate_pending_q <= 1'b0;
+        end else if (in_start) begin
+          offset_q <= in_offset;
+          count_q <= 2'd1;
+          size_pending_q <= 1'b1;
+          mate_pending_q <= 1'b1;
+        end else begin
+          if (count_q != 2'd3) begin
+            count_q <= count_q + 2'd1;
+          end
+          if (size_here) begin
+            size_pending_q <= 1'b0;
+          end
+          if (mate_here) begin
+            mate_pending_q <= 1'b0;
+          end
         end
       end
     end
@@ -249,13 +281,28 @@ module rfd_header (
   // Capture the fixed fields
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      pos_event_q <= 1'b0;
-      mate_event_q <= 1'b0;
+      capture_q <= 1'b0;
+      capture_next_q <= 1'b0;
+      mate_capture_q <= 1'b0;
+      mate_next_q <= 1'b0;
+      pos_held_q <= 1'b0;
+      mate_held_q <= 1'b0;
+      release_q <= 1'b0;
     end else begin
-      pos_event_q <= size_event;
-      mate_event_q <= mate_event_now;
+      capture_q <= size_event;
+      capture_next_q <= size_event & next_side;
+      mate_capture_q <= mate_event_now;
+      mate_next_q <= mate_event_now & next_side;
+      pos_held_q <= (pos_held_q & !release_q) | (capture_q & capture_next_q);
+      mate_held_q <= (mate_held_q & !release_q) | (mate_capture_q & mate_next_q);
+      release_q <= release_batch;
     end
   end
+
+  // Release the held results a cycle after the batch end
+  // The delay lets a flagged batch end clear the history before the lookup.
+  assign pos_fire = (capture_q & !capture_next_q) | (pos_held_q & release_q);
+  assign mate_fire = (mate_capture_q & !mate_next_q) | (mate_held_q & release_q);
 
   always @(posedge core_clk) begin
     if (size_event) begin
@@ -276,7 +323,7 @@ module rfd_header (
 
   // Sum the section lengths
   always @(posedge core_clk) begin
-    if (pos_event_q) begin
+    if (capture_q) begin
       sum_bases_q <= {1'b0, bases} + {2'd0, bases[31:1]} + {32'd0, bases[0]};
       sum_rest_q <= {3'd0, size} - {27'd0, name} - {17'd0, cigar, 2'd0} - 35'd32;
     end
@@ -291,26 +338,45 @@ module rfd_header (
   assign bad = (size[31:5] == 27'd0) | tags_long[34];
   assign desc_hold = sum_valid_q & desc_full & !desc_pop;
   assign desc_push = sum_valid_q & !desc_hold & !drop_q;
+  assign desc_discard = sum_valid_q & drop_q;
   assign desc_entry = {bad, name, cigar, bases, tags_long[33:0]};
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
+      sum_next_q <= 1'b0;
     end else begin
-      sum_valid_q <= pos_event_q | (desc_hold & !drop_q);
+      sum_valid_q <= capture_q | (desc_hold & !drop_q);
+      sum_next_q <= (capture_q ? capture_next_q : sum_next_q) & !release_batch;
+    end
+  end
+
+  // Queue an end marker behind the batch's last descriptor
+  // The walker reads the marker as the end of the batch's descriptors, so a
+  // record cut before its descriptor does not hold it, and it discards what
+  // is left of the batch up to the marker.
+  assign marker_push = marker_pending_q & !capture_q & !sum_valid_q & (!desc_full | desc_pop);
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      marker_pending_q <= 1'b0;
+    end else if (take & in_last) begin
+      marker_pending_q <= 1'b1;
+    end else if (marker_push) begin
+      marker_pending_q <= 1'b0;
     end
   end
 
   // Queue the descriptors without the SEQ length, which follows from l_seq
   rfd_header_queue #(
-    .WIDTH(91),
+    .WIDTH(92),
     .DEPTH(3)
   ) u_desc_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .clear(release_batch),
-    .push(desc_push),
-    .push_data(desc_entry),
+    .clear(1'b0),
+    .push(desc_push | marker_push),
+    .push_data(marker_push ? {1'b1, 91'd0} : {1'b0, desc_entry}),
     .pop(desc_pop),
     .head_valid(desc_valid),
     .head_data(desc_head),
@@ -323,17 +389,28 @@ module rfd_header (
 
   // Stop the batch after a bad descriptor
   // The flag is set two cycles after the fields are captured, which is before
-  // the delta issues the history write of the next record.
+  // the delta issues the history write of the next record. A bad descriptor
+  // of the next batch takes effect, and raises its error, at the batch end.
+  assign bad_now = desc_push & bad & !sum_next_q;
+  assign bad_next = desc_push & bad & sum_next_q;
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       drop_q <= 1'b0;
+      drop_next_q <= 1'b0;
       err_q <= 1'b0;
     end else begin
-      err_q <= (desc_push & bad) | cut_early;
+      err_q <= bad_now | cut_early | (release_batch & (drop_next_q | bad_next));
       if (release_batch) begin
-        drop_q <= 1'b0;
-      end else if (desc_push & bad) begin
-        drop_q <= 1'b1;
+        drop_q <= drop_next_q | bad_next;
+        drop_next_q <= 1'b0;
+      end else begin
+        if (bad_now) begin
+          drop_q <= 1'b1;
+        end
+        if (bad_next) begin
+          drop_next_q <= 1'b1;
+        end
       end
     end
   end
@@ -345,11 +422,11 @@ module rfd_header (
   assign fixed_take = (fixed_first_q | fixed_second_q) & app_ready;
 
   always @(posedge core_clk) begin
-    if (!rst_n | drop_q) begin
+    if (!rst_n) begin
       fixed_first_q <= 1'b0;
       fixed_second_q <= 1'b0;
     end else begin
-      if (size_event) begin
+      if ((size_event & !next_side) | (pos_held_q & release_q)) begin
         fixed_first_q <= 1'b1;
       end else if (fixed_take & !fixed_second_q) begin
         fixed_first_q <= 1'b0;
@@ -369,14 +446,16 @@ module rfd_header (
   end
 
   // Count room in every result queue
+  // A descriptor credit is also taken by each end marker and given back by a
+  // descriptor that a bad one before it discards.
   always @(posedge core_clk) begin
-    if (!rst_n | release_batch) begin
+    if (!rst_n) begin
       pos_credit_q <= 3'd0;
       desc_credit_q <= 3'd0;
       mate_credit_q <= 3'd0;
     end else begin
       pos_credit_q <= pos_credit_q + {2'd0, size_event} - {2'd0, pos_release};
-      desc_credit_q <= desc_credit_q + {2'd0, size_event} - {2'd0, desc_pop & (desc_credit_q != 3'd0)};
+      desc_credit_q <= desc_credit_q + {2'd0, size_event} + {2'd0, marker_push} - {2'd0, desc_pop} - {2'd0, desc_discard};
       mate_credit_q <= mate_credit_q + {2'd0, mate_event_now} - {2'd0, mate_release};
     end
   end
@@ -386,7 +465,8 @@ module rfd_header (
     if (!rst_n | release_batch) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= ended_q & !pos_event_q & !sum_valid_q & !mate_event_q & !fixed_first_q & !fixed_second_q;
+      done_q <= ended_q & !marker_pending_q & !(capture_q & !capture_next_q) & !(sum_valid_q & !sum_next_q) &
+                !(mate_capture_q & !mate_next_q) & !fixed_first_q & !fixed_second_q;
     end
   end
 
@@ -395,6 +475,7 @@ module rfd_header (
   assign out_bytes = stage3_bytes_q;
   assign out_last = stage3_last_q;
 
+  assign desc_end = desc_head[91];
   assign desc_bad = desc_head[90];
   assign desc_name = desc_head[89:82];
   assign desc_cigar = {desc_head[81:66], 2'd0};
@@ -406,12 +487,12 @@ module rfd_header (
   assign fixed_data = fixed_second_q ? {96'd0, fixed_second_data_q} : fixed_q[127:0];
   assign fixed_count = fixed_second_q ? 5'd4 : 5'd16;
 
-  assign pos_event = pos_event_q;
+  assign pos_event = pos_fire;
   assign pos_write = pos_write_q;
   assign pos_ref = fixed_q[39:32];
   assign pos_value = pos_q;
 
-  assign mate_event = mate_event_q;
+  assign mate_event = mate_fire;
   assign mate_ref = mate_fields_q[31:0];
   assign mate_next = mate_fields_q[63:32];
   assign mate_tlen = mate_fields_q[95:64];
@@ -420,7 +501,8 @@ module rfd_header (
 
   assign drop = drop_q;
   assign done = done_q;
-  assign idle = !in_batch_q & !ended_q & !stage1_valid_q & !stage2_valid_q & !stage3_valid_q & !pos_event_q & !sum_valid_q & !mate_event_q & !fixed_first_q & !fixed_second_q & desc_empty;
+  assign idle = !in_batch_q & !ended_q & !stage1_valid_q & !stage2_valid_q & !stage3_valid_q & !capture_q & !sum_valid_q & !mate_capture_q &
+                !pos_held_q & !mate_held_q & !marker_pending_q & !fixed_first_q & !fixed_second_q & desc_empty;
   assign err_pulse = err_q;
 
 endmodule

@@ -80,6 +80,7 @@ module rfd_lane (
   wire         beat_last;
   wire         desc_valid;
   wire         desc_pop;
+  wire         desc_end;
   wire         desc_bad;
   wire [7:0]   desc_name;
   wire [17:0]  desc_cigar;
@@ -233,6 +234,7 @@ module rfd_lane (
     .out_last(beat_last),
     .desc_valid(desc_valid),
     .desc_pop(desc_pop),
+    .desc_end(desc_end),
     .desc_bad(desc_bad),
     .desc_name(desc_name),
     .desc_cigar(desc_cigar),
@@ -307,6 +309,7 @@ module rfd_lane (
     .in_last(beat_last),
     .desc_valid(desc_valid),
     .desc_pop(desc_pop),
+    .desc_end(desc_end),
     .desc_bad(desc_bad),
     .desc_name(desc_name),
     .desc_cigar(desc_cigar),

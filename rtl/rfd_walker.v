@@ -11,6 +11,7 @@ module rfd_walker (
 
   input          desc_valid,
   output         desc_pop,
+  input          desc_end,
   input          desc_bad,
   input  [7:0]   desc_name,
   input  [17:0]  desc_cigar,
@@ -50,7 +51,6 @@ module rfd_walker (
   reg          queue_read_q;
   reg          queue_write_q;
   reg          ready_q;
-  reg          closed_q;
 
   // Beat stages, two ahead, one ahead and current
   reg          far_valid_q;
@@ -70,9 +70,10 @@ module rfd_walker (
   reg  [14:0]  current_nul_end_q;
 
   // Descriptor store
-  reg  [129:0] store_q [0:1];
+  reg  [130:0] store_q [0:1];
   reg  [1:0]   store_count_q;
   reg          pop_q;
+  reg          flush_q;
 
   // Walk state
   reg  [2:0]   kind_q;
@@ -87,7 +88,6 @@ module rfd_walker (
   reg  [3:0]   array_start_q;
   reg          failed_q;
   reg          record_failed_q;
-  reg          ending_q;
   reg          batch_start_q;
 
   // Outputs
@@ -102,7 +102,6 @@ module rfd_walker (
   wire         push;
   wire         queue_take;
   wire [1:0]   queue_count_next;
-  wire         closed_next;
   wire [133:0] queue_head;
   wire         far_take;
   wire         near_take;
@@ -112,8 +111,11 @@ module rfd_walker (
   wire [2:0]   table_nul_found;
   wire [14:0]  table_nul_end;
 
-  wire [129:0] head;
+  wire [130:0] head;
+  wire         head_present;
+  wire         head_marker;
   wire         head_valid;
+  wire         head_end;
   wire         head_bad;
   wire [4:0]   head_nonzero;
   wire [7:0]   head_name;
@@ -121,8 +123,9 @@ module rfd_walker (
   wire [31:0]  head_seq;
   wire [31:0]  head_qual;
   wire [33:0]  head_tags;
-  wire [129:0] incoming;
+  wire [130:0] incoming;
   wire         store_free;
+  wire         store_flush;
   wire         pop_next;
 
   wire [4:0]   beat_bytes;
@@ -189,7 +192,6 @@ module rfd_walker (
   wire [34:0]  record_base;
   wire [34:0]  array_full;
   reg  [34:0]  segment_next;
-  wire         end_done;
 
   wire [183:0] window;
   wire [31:0]  array_count_here;
@@ -209,7 +211,6 @@ module rfd_walker (
   assign queue_head = queue_q[queue_read_q];
   assign queue_take = (queue_count_q != 2'd0) & (!far_valid_q | near_take);
   assign queue_count_next = queue_count_q + {1'b0, push} - {1'b0, queue_take};
-  assign closed_next = (closed_q | (push & in_last)) & !end_done;
 
   always @(posedge core_clk) begin
     if (push) begin
@@ -217,20 +218,18 @@ module rfd_walker (
     end
   end
 
-  // Close the input after a last beat until the batch end is taken
+  // Count the queued beats
   always @(posedge core_clk) begin
     if (!rst_n) begin
       queue_count_q <= 2'd0;
       queue_read_q <= 1'b0;
       queue_write_q <= 1'b0;
       ready_q <= 1'b0;
-      closed_q <= 1'b0;
     end else begin
       queue_count_q <= queue_count_next;
       queue_read_q <= queue_read_q ^ queue_take;
       queue_write_q <= queue_write_q ^ push;
-      ready_q <= !closed_next & (queue_count_next != 2'd2);
-      closed_q <= closed_next;
+      ready_q <= (queue_count_next != 2'd2);
     end
   end
 
@@ -239,7 +238,7 @@ module rfd_walker (
   // after its beat reaches the input is in the store before the beat is walked.
   assign far_take = queue_take;
   assign near_take = far_valid_q & (!near_valid_q | current_take);
-  assign current_take = near_valid_q & (near_last_q | far_valid_q) & (!current_valid_q | (current_leave & !current_last_q));
+  assign current_take = near_valid_q & (near_last_q | far_valid_q) & (!current_valid_q | (current_leave & !current_last_q) | finish);
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -288,18 +287,23 @@ module rfd_walker (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n | finish) begin
+    if (!rst_n) begin
       current_valid_q <= 1'b0;
     end else if (current_take) begin
       current_valid_q <= 1'b1;
-    end else if (current_leave) begin
+    end else if (current_leave | finish) begin
       current_valid_q <= 1'b0;
     end
   end
 
   // Read the descriptor store head
+  // After a batch end the store is flushed up to that batch's end marker, and
+  // its head serves no record until then.
   assign head = store_q[0];
-  assign head_valid = store_count_q != 2'd0;
+  assign head_present = store_count_q != 2'd0;
+  assign head_marker = head[130];
+  assign head_valid = head_present & !head_marker & !flush_q;
+  assign head_end = head_present & head_marker & !flush_q;
   assign head_bad = head[129];
   assign head_nonzero = head[128:124];
   assign head_name = head[123:116];
@@ -309,23 +313,36 @@ module rfd_walker (
   assign head_tags = head[33:0];
 
   // Pop descriptors ahead of use
-  // The store is emptied at every batch end and takes no pops while a batch ends, because no descriptor
-  // of the next batch is pushed before the batch end is taken.
-  assign incoming = {desc_bad, desc_tags != 34'd0, desc_qual != 32'd0, desc_seq != 32'd0, desc_cigar != 18'd0, desc_name != 8'd0, desc_name, desc_cigar, desc_seq, desc_qual, desc_tags};
-  assign pop_next = desc_valid & !pop_q & (store_count_q != 2'd2) & !ending_q;
+  assign incoming = {desc_end, desc_bad, desc_tags != 34'd0, desc_qual != 32'd0, desc_seq != 32'd0, desc_cigar != 18'd0, desc_name != 8'd0, desc_name, desc_cigar, desc_seq, desc_qual, desc_tags};
+  assign pop_next = desc_valid & !pop_q & (store_count_q != 2'd2);
 
   always @(posedge core_clk) begin
-    if (!rst_n | end_done) begin
+    if (!rst_n) begin
       store_count_q <= 2'd0;
       pop_q <= 1'b0;
     end else begin
-      store_count_q <= store_count_q + {1'b0, pop_q} - {1'b0, store_free};
+      store_count_q <= store_count_q + {1'b0, pop_q} - {1'b0, store_free | store_flush};
       pop_q <= pop_next;
     end
   end
 
+  // Flush the store after a batch end
+  // What is left of the batch before its end marker belongs to a record that
+  // the batch end cut.
+  assign store_flush = flush_q & head_present;
+
   always @(posedge core_clk) begin
-    if (store_free) begin
+    if (!rst_n) begin
+      flush_q <= 1'b0;
+    end else if (finish) begin
+      flush_q <= 1'b1;
+    end else if (store_flush & head_marker) begin
+      flush_q <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (store_free | store_flush) begin
       store_q[0] <= (store_count_q == 2'd2) ? store_q[1] : incoming;
       if (pop_q & (store_count_q == 2'd2)) begin
         store_q[1] <= incoming;
@@ -377,7 +394,7 @@ module rfd_walker (
       KIND_TAG: next_kind = (record_near & ({1'b0, position} == record_low)) ? KIND_HEADER : KIND_TAG;
       KIND_SKIP: next_kind = KIND_HEADER;
       KIND_DROP: next_kind = KIND_DROP;
-      KIND_HEADER: next_kind = head_bad ? KIND_DROP : ((remaining != 4'd0) ? section_next : after_sections);
+      KIND_HEADER: next_kind = (head_bad | !head_valid) ? KIND_DROP : ((remaining != 4'd0) ? section_next : after_sections);
       default: next_kind = (remaining != 4'd0) ? section_next : after_sections;
     endcase
   end
@@ -425,9 +442,11 @@ module rfd_walker (
   assign run_over = (kind_q == KIND_TAG) & record_near & (in_string ? (string_stop > {1'b0, record_low}) : ((segment_end_q[34:5] != 30'd0) | (segment_end_q[4:0] > record_low)));
   assign tag_error = !failed_q & !at_end & (run_over | (boundary & (next_kind == KIND_TAG) & (tag_bad | tag_over)));
 
-  // Stall at a header end until its descriptor is here
-  assign stall = (kind_q == KIND_HEADER) & !head_valid & (boundary | (current_last_q & (segment_end_q == 35'd16)));
-  assign step = out_ready & current_valid_q & !ending_q & !stall;
+  // Stall at a header end until its descriptor or the end marker is here
+  // A step while the batch end waits is taken only with the end, so that the
+  // next batch's appends follow it.
+  assign stall = (kind_q == KIND_HEADER) & !head_valid & !head_end & (boundary | (current_last_q & (segment_end_q == 35'd16)));
+  assign step = out_ready & current_valid_q & !stall & (!end_valid_q | end_ack);
 
   // Stay in the beat while the opened segment ends inside it
   assign open_stays = (next_kind == KIND_TAG) ? tag_small : (((next_kind == KIND_HEADER) | (next_kind == KIND_DROP)) ? 1'b0 : open_small);
@@ -438,7 +457,7 @@ module rfd_walker (
 
   // End the batch in the cycle whose last segment reaches the end of a last beat
   assign final_kind = boundary ? next_kind : kind_q;
-  assign full_end = in_string ? (string_found ? {30'd0, string_end} : 35'd17) : segment_end_q;
+  assign full_end = (kind_q == KIND_DROP) ? 35'd36 : (in_string ? (string_found ? {30'd0, string_end} : 35'd17) : segment_end_q);
   assign final_end = !boundary ? full_end : ((next_kind == KIND_TAG) ? {29'd0, tag_stop} : (((next_kind == KIND_HEADER) | (next_kind == KIND_DROP)) ? 35'd36 : open_sum));
   assign final_exact = final_end == {30'd0, beat_bytes};
   assign final_record = (boundary & (next_kind == KIND_TAG)) ? (check_near & (tag_stop == {1'b0, check_low})) : (record_near & (final_end[4:0] == record_low));
@@ -451,11 +470,10 @@ module rfd_walker (
       KIND_TAG: final_clean = final_exact & final_record;
       KIND_SKIP: final_clean = final_exact;
       KIND_DROP: final_clean = 1'b0;
-      KIND_HEADER: final_clean = final_exact & sections_done & !head_bad;
+      KIND_HEADER: final_clean = final_exact & sections_done & head_valid & !head_bad;
       default: final_clean = final_exact & sections_done;
     endcase
   end
-  assign end_done = end_valid_q & end_ack;
 
   // Count the record end from the start of the tags
   assign tags_start = boundary & ((next_kind == KIND_TAG) | (next_kind == KIND_SKIP)) & (kind_q != KIND_TAG) & (kind_q != KIND_SKIP);
@@ -492,7 +510,7 @@ module rfd_walker (
 
   // Update the walk state
   always @(posedge core_clk) begin
-    if (!rst_n | end_done) begin
+    if (!rst_n | finish) begin
       kind_q <= KIND_SKIP;
       fresh_q <= 1'b1;
       segment_end_q <= 35'd0;
@@ -551,20 +569,16 @@ module rfd_walker (
   end
 
   // Free the descriptor once the tags or the next record open
-  assign store_free = step & boundary & !at_end & !tag_error & ((kind_q == KIND_HEADER) | !kind_q[2]) & next_kind[2];
+  assign store_free = step & boundary & !at_end & !tag_error & ((kind_q == KIND_HEADER) | !kind_q[2]) & next_kind[2] & head_valid;
 
   // End the batch
+  // The end goes out with the batch's last appends, which the scatter takes
+  // ahead of it in the same cycle.
   always @(posedge core_clk) begin
-    if (!rst_n | end_done) begin
-      ending_q <= 1'b0;
+    if (!rst_n) begin
       end_valid_q <= 1'b0;
     end else begin
-      if (finish) begin
-        ending_q <= 1'b1;
-      end
-      if (ending_q & out_ready) begin
-        end_valid_q <= 1'b1;
-      end
+      end_valid_q <= finish | (end_valid_q & !end_ack);
     end
   end
 
@@ -622,10 +636,12 @@ module rfd_walker (
 
   // Report idle at a batch boundary with nothing held
   always @(posedge core_clk) begin
-    if (!rst_n | end_done) begin
+    if (!rst_n) begin
       batch_start_q <= 1'b1;
     end else if (current_take) begin
       batch_start_q <= 1'b0;
+    end else if (finish) begin
+      batch_start_q <= 1'b1;
     end
   end
 
@@ -633,7 +649,7 @@ module rfd_walker (
     if (!rst_n) begin
       idle_q <= 1'b0;
     end else begin
-      idle_q <= batch_start_q & !ending_q & !closed_q & !current_valid_q & !near_valid_q & !far_valid_q & (queue_count_q == 2'd0) & (store_count_q == 2'd0) & !pop_q & (app_valid_q == 5'd0);
+      idle_q <= batch_start_q & !end_valid_q & !flush_q & !current_valid_q & !near_valid_q & !far_valid_q & (queue_count_q == 2'd0) & (store_count_q == 2'd0) & !pop_q & (app_valid_q == 5'd0);
     end
   end
 
