@@ -82,8 +82,10 @@ Counted instead from the mean of all registers, nearly all of them in the
 lanes, a port path into a top register has 31.5 ps less at SS (runs 21).
 
 In ``shift`` mode the tester drives both clock ports at 10 ns, with
-``scan_en`` high. ``scan_en`` must be held low in functional and MBIST
-mode.
+``scan_en`` high while it shifts. Sign-off times ``scan_en`` in this mode as
+a data input with the 4 ns scan budget, setup and hold, to every scan enable
+and clock-gate test enable, which covers its switch between shift and
+capture cycles. ``scan_en`` must be held low in functional and MBIST mode.
 
 Resets
 ------

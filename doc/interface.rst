@@ -93,6 +93,12 @@ high, with the same data, until the beat is transferred. A batch is a
 sequence of whole records, and its last beat carries ``ing<l>_last``. The
 valid bytes of the last beat are bytes 0 to ``ing<l>_bytes`` - 1.
 
+The lane walks a beat once it has taken the next beat of the batch, or when
+the beat is the last of its batch, so the words of the most recent beat
+become readable only then. A disabled lane keeps that beat until it is
+enabled again and takes the next one. The next batch may follow its last
+beat at once, and the lane takes it while the batch ends.
+
 .. list-table:: Drain port ``drn<p>``, east edge, on ``core_clk``
    :header-rows: 1
 
@@ -171,10 +177,17 @@ The slave handles one write and one read at a time, and the write and read
 channels work independently. It raises ``axi_awready`` and ``axi_wready``
 together for one cycle, in the cycle after one in which ``axi_awvalid`` and
 ``axi_wvalid`` are both high and the previous write response has been
-accepted. The address and the data are therefore always taken in the same
-cycle, whether you raise the two valid inputs together or one after the
-other. It raises ``axi_arready`` for one cycle, in the cycle after one in
-which ``axi_arvalid`` is high and no read data is waiting. Byte lanes whose
+accepted. A response accepted at an edge lets the next ready pulse rise just
+after the following edge at the earliest. The address and the data are
+therefore always taken in the same cycle, whether you raise the two valid
+inputs together or one after the other. It raises ``axi_arready`` for one
+cycle, in the cycle after one in which ``axi_arvalid`` is high and no read
+data is waiting, and read data accepted at an edge likewise lets the next
+``axi_arready`` pulse rise just after the following edge at the earliest.
+``axi_rvalid`` rises just after the edge that takes the read address.
+``axi_bvalid`` rises just after the edge that takes the write, or one
+``ctl_clk`` cycle later for a write to ``LANE_EN``, ``DRAIN_MAP``,
+``LANE_ERR`` or ``MBIST_CTRL`` that gets ``OKAY``. Byte lanes whose
 ``axi_wstrb`` bit is low are not written. In ``LANE_EN`` and ``DRAIN_MAP``
 they keep the value of the last write, even one that has not yet taken
 effect. Addresses are byte addresses of 32-bit registers, and the two low
@@ -252,8 +265,9 @@ type other than ``AcCsSiIfZHB``, when a ``B`` tag has a subtype other than
 ``cCsSiIf``, when a tag or its value runs past the end of the record, or when
 ``ing<l>_last`` comes before the end of the record. Lengths are compared in
 at least 34 bits, so a ``B`` count near 2\ :sup:`32` is caught. A malformed
-record raises the lane's error bit in ``LANE_ERR``. The streams then hold the
-records before it intact. What they hold of the malformed record and of the
+record raises the lane's error bit in ``LANE_ERR``, before the first batch end
+of its batch leaves the drain port. The streams then hold the records before
+it intact. What they hold of the malformed record and of the
 rest of its batch is unspecified, because the lane drops record bytes from
 the fault up to the end of the batch while the fixed fields of later records
 can already have been taken. The batch
@@ -278,8 +292,10 @@ word always has ``rsp_count`` 16 and ``rsp_last`` 0. Every batch end carries
 above its count read as zero.
 
 Each stream holds up to 128 words and up to four batch ends that have not
-been read. The lane stops taking beats while a stream is full, and holds a
-last beat while any stream already holds four batch ends.
+been read. A stream that holds 128 words, or four batch ends, takes nothing
+more until you read it. The lane then stops walking once it has a word or a
+batch end for that stream, and it takes at most six more beats, which it
+holds inside the lane and walks once the stream has room again.
 
 Drain requests
 ~~~~~~~~~~~~~~
@@ -295,16 +311,18 @@ holds nothing to read at that point leaves ``drn<p>_rsp_valid`` low in its
 response cycle, and the stream is unchanged. Responses leave in request
 order, and each stream is read in order, word by word, with each batch end
 in its place. Sample ``rsp_data``, ``rsp_count`` and ``rsp_last`` only while
-``rsp_valid`` is high, because they keep the last response's values between
-responses.
+``rsp_valid`` is high, because between responses they keep the values of the
+last response with ``rsp_valid`` high. ``core_rst_n`` sets ``rsp_count`` and
+``rsp_last`` to 0.
 
 Because ``DRAIN_MAP`` never names one lane for two ports, requests of two
 ports never meet in a lane, and the crossbar has no arbitration. Each
 mapped port has a fixed path to its lane and back.
 
-``drn<p>_avail`` follows the stream with a delay of a few cycles, so a
-request made on a high bit can still find the stream empty when earlier
-requests in flight have taken its last word. A port sees ``avail`` bits only
+``drn<p>_avail`` shows each stream as it stood three cycles before, so a
+request that takes the last item clears its bit just after the fifth edge
+after the edge that took it, and a request made on a high bit can still find
+the stream empty when earlier requests in flight have taken its last word. A port sees ``avail`` bits only
 of its own lane.
 
 A request for one stream and a word being written to another stream in the
@@ -369,7 +387,7 @@ writes.
      - RO
      - 0
      - [0] running, [1] the last run is done, [2] a macro failed in the last
-       completed run, [3] the last start was refused
+       completed run (0 during a run), [3] the last start was refused
    * - 0x020
      - ``MBIST_CYCLES``
      - RO
@@ -379,17 +397,17 @@ writes.
      - ``MBIST_FAIL0``
      - RO
      - 0
-     - Fail bits 0 to 31 of the last completed run
+     - Fail bits 0 to 31 of the last completed run (0 during a run)
    * - 0x028
      - ``MBIST_FAIL1``
      - RO
      - 0
-     - Fail bits 32 to 63 of the last completed run
+     - Fail bits 32 to 63 of the last completed run (0 during a run)
    * - 0x02C
      - ``MBIST_FAIL2``
      - RO
      - 0
-     - [7:0] fail bits 64 to 71 of the last completed run
+     - [7:0] fail bits 64 to 71 of the last completed run (0 during a run)
 
 Fail bit 9l + m belongs to macro m of lane l (see the BIST map below). Bits
 at and above 9 x ``LANES`` read as 0.
@@ -416,13 +434,15 @@ A ``DRAIN_MAP`` write that names a lane at or above ``LANES``, a code from 8
 to 14, or one lane for two ports gets ``SLVERR`` and changes nothing. The
 check applies to the map after the byte lanes of the write are merged in. A
 new map or lane enable takes effect only once every drain port is idle. From
-the write until then, every ``drn<p>_req_ready`` is low, and requests
-already taken are answered under the old map. A lane that is disabled in
-``LANE_EN`` holds its ``ing<l>_ready`` low and still drains. A second
+the third ``core_clk`` edge after the edge that takes the write until then,
+every ``drn<p>_req_ready`` is low, and requests already taken are answered
+under the old map. A lane that is disabled in ``LANE_EN`` holds its
+``ing<l>_ready`` low and still drains, and the words of the last beat it
+took become readable once it takes the next beat (see Ingest link). A second
 ``LANE_EN`` or ``DRAIN_MAP`` write that arrives before the first has taken
 effect is merged with it, and both take effect together.
 
-While the core side is in reset, reads of ``LANE_EN`` and ``DRAIN_MAP``
+While ``STATUS`` bit 0 is set, reads of ``LANE_EN`` and ``DRAIN_MAP``
 return the register file's values, ``STATUS`` bit 0 is set and writes to
 ``LANE_EN``, ``DRAIN_MAP``, ``LANE_ERR`` and ``MBIST_CTRL`` get ``SLVERR``
 and change nothing.
@@ -439,7 +459,8 @@ outcome is as follows.
    * - Case
      - Outcome
    * - Read and write of the same register taken in the same ``ctl_clk``
-       cycle
+       cycle, or a read of ``STATUS`` taken in the same cycle as a
+       ``LANE_EN`` or ``DRAIN_MAP`` write
      - The read returns the value from before the write.
    * - Read of ``LANE_ERR``, ``MBIST_STATUS`` or ``STATUS`` bit 2 after a
        write to ``LANE_ERR`` or ``MBIST_CTRL``
@@ -512,7 +533,8 @@ the state that the reset clears.
 
 At power-up ``ctl_rst_n`` must be asserted no later than ``core_rst_n`` is
 released, since the core side loads its copy from the register file when
-its reset ends. Both resets together reset everything. A transfer offered in the first cycle
+its reset ends. The core side then waits for ``ctl_rst_n`` to end, and the
+ready outputs rise within 16 cycles after ``ctl_rst_n`` is sampled high. Both resets together reset everything. A transfer offered in the first cycle
 after a reset ends is held off by its ready output and taken once the port
 is open.
 
@@ -522,11 +544,14 @@ MBIST
 A write of 1 to ``MBIST_CTRL`` bit 0 starts a run and clears
 ``MBIST_STATUS`` bits 1 and 3, unless a run is already in progress (see
 Concurrent requests). The start first holds every ``ing<l>_ready`` and
-``drn<p>_req_ready`` low for 16 cycles, so that nothing is in flight. It
+``drn<p>_req_ready`` low for 16 cycles, so that nothing is in flight. Every
+``drn<p>_req_ready`` is low from the third ``core_clk`` edge after the edge
+that takes the write, and every ``ing<l>_ready`` from the fourth. The start
 then checks that every lane is idle. If one is not, the run is refused.
-``MBIST_STATUS`` bit 3 is then set, bit 0 falls and the ports open again,
-while bit 2, ``MBIST_CYCLES`` and the fail bits keep the values of the last
-completed run. Otherwise the run clears the fail bits and tests the 9 x
+``MBIST_STATUS`` bit 3 is then set, bit 0 falls and the ports open again by
+the 21st edge, while bit 2, ``MBIST_CYCLES`` and the fail bits keep the
+values of the last completed run. Otherwise the run clears bit 2 and the
+fail bits, which read 0 from then until the run ends, and tests the 9 x
 ``LANES`` macros with March C- and a solid background (10 operations per
 word), one macro of every lane at a time, in the order of the BIST map.
 Ingest and drain ports take nothing during a run, so a drain request or an

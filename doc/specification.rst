@@ -46,7 +46,8 @@ Paths between them are then timed as synchronous paths within one
      - March C- on all macros, started and read over AXI4-Lite
    * - ``shift``
      - Both clock ports at 10 ns from the tester
-     - Scan load and unload, with ``scan_en`` high
+     - Scan load and unload with ``scan_en`` high, and the switch to and from
+       capture, with ``scan_en`` timed as a data input
 
 Lane
 ----
@@ -112,7 +113,10 @@ and the start of each tag. A section of zero length has no boundary. The
 lane retires one boundary per cycle. A beat with k boundaries therefore
 takes max(1, k) cycles and no more. This is the specification's rule of one
 16-byte beat per cycle plus one cycle for each boundary after the first in a
-beat. In the cycle that retires a boundary, the bytes before it close the
+beat. A batch end costs no cycle of its own: the walker raises the end
+together with the batch's last appends, and the next batch's beats are
+already in the header and the walker, so the walker steps on into the next
+batch in the cycle that ends the batch. In the cycle that retires a boundary, the bytes before it close the
 current segment and the bytes after it, up to the next boundary or the end
 of the beat, open the next one. A cycle makes at most two beat appends, and
 they go to different streams. Consecutive tags both belong to TAGS and form
@@ -154,7 +158,7 @@ in short queues.
      - The capture register, then a 4-byte register
      - None
    * - Descriptor
-     - 3 queue entries of 91 bits and the sum stage
+     - 3 queue entries of 92 bits and the sum stage
      - 4, returned when the walker pops the descriptor
    * - POS
      - 3 queue entries of 43 bits and the last stage of the delta coder
@@ -173,6 +177,19 @@ hold, because the history read data is there for one cycle only. A
 descriptor keeps ``l_seq`` in place of the SEQ length, which is formed as
 (``l_seq`` + 1) / 2 at the queue head. Captures are at least two cycles apart, and in a lane
 that neither the walker nor the scatter stalls, no capture waits on a credit.
+
+After the last beat of a batch the header queues an end marker behind the
+batch's last descriptor. The marker takes a descriptor credit until the
+walker pops it. The walker reads it as the end of the batch's descriptors,
+so a record that the batch end cuts before its byte 24, and that has no
+descriptor, does not hold the walker, and after the batch end the walker
+discards its store up to the marker. The header goes on into the next batch
+while a batch ends, but it captures at most one record of the next batch,
+and only once the marker is queued and the ending batch has no bad
+descriptor. That record's FIXED, POS and MATE results wait until the cycle
+after the batch end, so that they follow it in every stream, while its
+descriptor goes to the walker at once. The next batch's last beat waits for
+the batch end.
 
 Boundary step
 ~~~~~~~~~~~~~
@@ -218,8 +235,11 @@ streams. Section and array lengths are computed in 34 bits, or compared
 against the bytes left in the record, so that a ``B`` array whose count
 overflows 32 bits is caught. A malformed record raises the error pulse of
 the lane, which sets its sticky bit in ``LANE_ERR``. The lane then drops
-bytes up to the end of the batch and does not hang. Each ``ing_last``
-returns the splitter, the header unit and the walker to a record start.
+bytes up to the end of the batch and does not hang, wherever the fault lies
+against the end of the batch. Each ``ing_last`` returns the splitter, the
+header unit and the walker to a record start. A bad descriptor stops the
+header's later captures, but the results of the records before it, still
+in the header and the delta coder, go out as usual.
 
 The lane keeps an error flag for the batch, which includes a fault raised in
 the cycle of the batch end itself. The scatter carries it with the batch end
@@ -295,7 +315,7 @@ Batch ends
 ~~~~~~~~~~
 
 At the end of a batch (``ing_last``) the partial word of each stream is
-written, and ingest is held during that flush. A bank word holds 128 data
+written, and the next batch's beats enter the lane meanwhile. A bank word holds 128 data
 bits with no spare bits, which leaves no room for the byte count and the
 batch-end flag. Each stream instead keeps a batch-end queue of four entries,
 each holding a word index and a byte count from 0 to 15. A stream whose
@@ -304,9 +324,10 @@ takes a zero-byte end, so an end never holds 16 bytes. Each ``ing_last``
 adds an entry to all eight queues, with a count of 0 for a stream that has
 no pending bytes. The coder thus sees the end of each batch in each column.
 The read port takes the count and the batch-end flag from the head of the
-queue, and answers a zero-byte entry without an SRAM read. Ingest holds a
-last beat while the batch-end queue of any stream is full. The responses
-that you see are given in Interface, Batch ends.
+queue, and answers a zero-byte entry without an SRAM read. A stream whose
+batch-end queue is full takes no word and no end, and the scatter then
+holds the lane. The responses that you see are given in Interface, Batch
+ends.
 
 Drain path and crossbar
 -----------------------
@@ -348,7 +369,7 @@ samples the request at the port.
 
 The latency is 6 cycles against the specification's 8, which leaves two
 cycles for transport stages if placement needs them. The 300 um follows from
-the floorplan. The drain ports sit around the middle of the 616 um east
+the floorplan. The drain ports sit around the middle of the 670 um east
 edge, and the centre of the farthest lane is about 270 um from it along the
 edge, plus the run across the 50 um east strip.
 
@@ -704,52 +725,63 @@ Budgets
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-You time the lane against its own mean register clock arrival. The top
-builds its clock tree against the insertion delay in the lane's timing
-view, so the lane's registers and the top's own see the clock within 30 ps
-of each other, and every budget allows for that. Each budget carries one of
-the top's figures to the lane's pin. The budgets stand in the lane's
-sign-off configuration and in its constraints.
+You time the lane against its own mean register clock arrival. Each budget
+is the arrival that the routed top gives at the lanes' pins, earliest at FF
+and latest at SS over all six lanes, widened by 10 ps and rounded out to
+5 ps. The lane's constraints and its sign-off configuration hold these
+figures, and Integration notes, Lane port budgets gives the arrivals that
+each routed top derives.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Input delay
-     - Output delay
-     - Made up of
-   * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last``, ``ing_ready``
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``ing_valid``, ``ing_data``, ``ing_bytes``, ``ing_last``
      - west
-     - 505 ps (4,055 ps in shift)
-     - 505 ps (4,055 ps in shift)
-     - the top's 450 ps (4,000 ps in shift), 25 ps for the port buffer and
-       5 um of wire in the west strip, 30 ps of clock arrival
-   * - ``drn_req_*``, ``bist_*`` inputs, ``ing_hold``, ``core_rst_n``
-     - east
-     - 240 ps
+     - -50 and 560 ps (4,110 ps in shift)
      -
-     - 60 ps clock to output of the top's register, 150 ps for up to 300 um
-       of buffered wire across the east strip, 30 ps of clock arrival
+   * - ``ing_ready``
+     - west
+     -
+     - 0 and 495 ps (4,060 ps in shift)
+   * - ``drn_req_valid``, ``drn_req_stream``
+     - east
+     - 30 and 720 ps
+     -
+   * - ``ing_hold``
+     - east
+     - 35 and 425 ps
+     -
+   * - ``core_rst_n``
+     - east
+     - 5 and 470 ps
+     -
+   * - ``bist_*`` inputs
+     - east
+     - -5 and 310 ps
+     -
    * - ``drn_rsp_*``, ``drn_avail``, ``bist_fail``, ``sta_*``
      - east
      -
-     - 210 ps
-     - 150 ps of wire to the top's register, 30 ps of its setup, 30 ps of
-       clock arrival
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 0 and 210 ps
+   * - ``scan_in``, ``scan_en``
      - east
-     - 4,330 ps
-     - 4,330 ps
-     - the tester's 4,000 ps at the south edge, 300 ps for up to 600 um of
-       wire, 30 ps of clock arrival; setup is timed in shift only
+     - 0 and 4,330 ps
+     -
+   * - ``scan_out``
+     - east
+     -
+     - 0 and 4,330 ps
 
 Every input is driven by a BUFx2, ``ing_ready`` carries a 5 fF load and the
-east outputs 10 fF. In the 715 um column of six lanes, the middle of the
-farthest lane lies about 300 um from the middle of the east edge, within
-the budgeted wire, but the scan wires run up to 700 um, which adds about
-30 ps to scan. These margins are checked by flat timing once both levels
-are routed.
+east outputs 10 fF. Scan ports are timed for setup in shift and for hold in
+every mode. ``scan_en`` is held at 0 in func and mbist, so its own paths, to
+the scan enables of the flops and the test enables of the clock gates, are
+timed in shift, where it is a data input. Flat timing of both levels checks
+these budgets against the routed top in every mode.
 
 Lane count
 ----------
@@ -776,11 +808,10 @@ accept.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c0bc032. Both levels of it have been taken to
-GDS and judged in full by the sign-off command (runs pages, lane to GDS and
-sign-off, top to GDS and sign-off). The misses of those runs in timing,
-slew and the clock trees lie in the layout, its ECOs and the port budgets,
-and none of them calls for a change in the RTL.
+The RTL is frozen at commit 3ca7da1. It differs from the RTL of commit
+c0bc032, whose two levels are signed off (runs pages), in the lane's
+handling of malformed records and of batch ends, and in the constraints on
+``scan_en``. The layouts of this RTL are recorded in the runs pages.
 
 Two misses follow from the size of the RTL and stay open with the freeze:
 
@@ -792,11 +823,9 @@ Two misses follow from the size of the RTL and stay open with the freeze:
 The design review's R24 is closed without a change: removing the packers'
 third-slot count, end and error registers (commit 59ffd0e) broke the random
 phase of the back-end unit testbench, so they stay and the RTL is that of
-the freeze. The descriptor queue's third entry (R25) stays too. It never
-fills from the lane's ports, by the cycle argument of the review and by the
-queue case of the lane unit testbench, but dropping its 91 flops a lane
-would change the frozen RTL. R26 concerns diagnosis, which the
-requirements do not ask for.
+the freeze. The descriptor queue's third entry (R25) now also holds the end
+marker of a batch. R26 concerns diagnosis, which the requirements do not
+ask for.
 
 Outline at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,7 +855,6 @@ keeps its 1 : 1.80, its strips and its 4 um channels.
    * - North edge
      - no pins
 
-The GDS of both levels are still in the outline of the larger lane of
-commit 7e54189 (lane 342.47 x 109.89 um, top 397.47 x 715.34 um), where the
-lane is at 45.5%. The outline above has not been laid out.
+Both levels are laid out in this outline, with the pin sides above (runs
+pages).
 
