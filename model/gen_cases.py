@@ -8,7 +8,7 @@ import sys
 
 import rfd_model
 
-CASES = ("workload", "edge", "malformed", "short", "stall", "queue")
+CASES = ("workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep", "prefix")
 CIGAR_OPS = "MIDNSHP=X"
 BASE_CODES = "=ACMGRSVTWYHKDBN"
 INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
@@ -132,13 +132,12 @@ def mate_fields(rng, ref_id, pos, length):
 
 # build the workload case
 
-def workload_lane(lane):
-    rng = random.Random(0x52460000 + lane)
+def short_reads(rng, lane, count):
     references = [lane, lane + 1, lane + 2, lane + 257]
     positions = {ref_id: rng.randint(1000000, 200000000) for ref_id in references}
     group = "sample%02d.L%03d" % (lane + 1, rng.randint(1, 8))
-    batch = b""
-    for index in range(48):
+    records = []
+    for index in range(count):
         ref_id = rng.choice(references)
         positions[ref_id] += rng.randint(0, 600)
         pos = positions[ref_id]
@@ -157,9 +156,28 @@ def workload_lane(lane):
         tags.append(tag("RG", "Z", group))
 
         name = "HS%d:8:%d:%d:%d" % (lane, 1101 + index // 16, rng.randint(1000, 21000), rng.randint(1000, 99999))
-        batch += build_record(name, ref_id, pos, cigar, random_bases(rng, 150), random_qualities(rng, 150),
-                              tags, rng.randint(0, 60), flag, next_ref_id, next_pos, tlen)
-    return [batch], 48
+        records.append(build_record(name, ref_id, pos, cigar, random_bases(rng, 150), random_qualities(rng, 150),
+                                    tags, rng.randint(0, 60), flag, next_ref_id, next_pos, tlen))
+    return records
+
+
+def workload_lane(lane):
+    rng = random.Random(0x52460000 + lane)
+    return [b"".join(short_reads(rng, lane, 48))], 48
+
+
+# build the single-record and 16-record batch cases
+
+def singles_lane(lane):
+    # Send four batches, as many as the batch-end queues hold with nothing drained
+    rng = random.Random(0x53490000 + lane)
+    return short_reads(rng, lane, 4), 4
+
+
+def batches_lane(lane):
+    rng = random.Random(0x42410000 + lane)
+    records = short_reads(rng, lane, 48)
+    return [b"".join(records[first:first + 16]) for first in range(0, 48, 16)], 48
 
 
 # build the edge case
@@ -505,8 +523,345 @@ def queue_lane(lane):
     return batches, records
 
 
+# build the fault sweep and intact prefix cases
+
+SWEEP_KINDS = ("block_size", "sections", "tag_type", "subtype", "tag_header", "value", "string_z", "string_h",
+               "array_header", "array_count", "array_values", "cut")
+SWEEP_SPANS = 6
+PREFIX_KINDS = ("block_size", "sections", "cut", "tag_type", "string_z")
+PREFIX_LEADS = 4
+CUT_PLACES = ("block_size", "fields", "mate", "sections", "tags", "last tag bytes")
+TAIL_STYLES = ("records", "letters", "zeros")
+
+# The sweeps are spread over six lanes, the least lane count, and lanes 6 and 7 repeat lanes 0 and 1
+SWEEP_LANES = 6
+
+BAD_TYPES = b"xa\0bzjdY\xff"
+BAD_SUBTYPES = b"qZBAdx\0"
+SHORT_VALUES = ((b"XIi", 4), (b"XSs", 2), (b"XAA", 1), (b"Xff", 4), (b"XCC", 1))
+WRAPPED_ARRAYS = ((b"I", 4, 0x40000001), (b"i", 4, 0x40000003), (b"f", 4, 0x40000002), (b"S", 2, 0x80000001),
+                  (b"s", 2, 0x80000004))
+BLOCK_SIZES = (0, 8, 24, 31, 16)
+
+
+def filler(rng, length):
+    return bytes(rng.choice(b"ACGTNacgtn") for _ in range(length))
+
+
+def sized_record(rng, ref_id, pos, length, bases=0, tags=()):
+    """Pack a record of exactly length bytes, with the read name taking up the slack."""
+    cigar = [(bases, "M")] if bases else []
+    sequence = random_bases(rng, bases)
+    qualities = random_qualities(rng, bases)
+    fields = (ref_id, pos, cigar, sequence, qualities, list(tags), 40, 0, ref_id, pos + 120, 200)
+    name_length = length - len(build_record(None, *fields))
+    if not 0 <= name_length <= 255:
+        raise ValueError("no name fits a record of %d bytes" % length)
+    return build_record(random_name(rng, name_length) if name_length else None, *fields)
+
+
+def lead_records(rng, offset, kind, ref_id, pos):
+    """Return good records whose length leaves the next record at offset in its beat.
+
+    Kind 0 gives one record of fixed fields and a name, kind 1 one record with every
+    section and two tags, kind 2 that record followed by two of 36 bytes, and kind 3 four
+    records of fixed fields whose positions and mates lie far apart.
+    """
+    if kind == 0:
+        return sized_record(rng, ref_id, pos, 36 + (offset - 36) % 16)
+    if kind == 3:
+        name_length = (offset - 36 * 4) % 16
+        records = b""
+        for index in range(4):
+            name = random_name(rng, name_length) if index == 0 and name_length else None
+            far = rng.randint(0, 0x7FFFFFFF)
+            records += build_record(name, ref_id, rng.randint(0, 0x7FFFFFFF), [], "", [], [], 30, 4, ref_id, far,
+                                    rng.randint(-1000, 1000))
+        return records
+    tags = (tag("NM", "i", 2), tag("MD", "Z", "7A4"))
+    rest = 72 if kind == 2 else 0
+    base = len(build_record(None, ref_id, pos, [(12, "M")], "A" * 12, [30] * 12, list(tags)))
+    records = sized_record(rng, ref_id, pos, base + (offset - base - rest) % 16 + 16, 12, tags)
+    for index in range(rest // 36):
+        records += sized_record(rng, ref_id, pos + 10 * (index + 1), 36)
+    return records
+
+
+def following_bytes(rng, ref_id, pos, length, style="records"):
+    """Fill length bytes with good records and the start of one below 36 bytes, letters or zeros."""
+    if style == "letters":
+        return filler(rng, length)
+    if style == "zeros":
+        return bytes(length)
+    data = b""
+    while length - len(data) >= 36:
+        size = min(length - len(data), 36 + 255)
+        if 0 < length - len(data) - size < 36:
+            size -= 36
+        data += sized_record(rng, ref_id, pos + len(data), size)
+    if len(data) < length:
+        data += sized_record(rng, ref_id, pos, 48)[:length - len(data)]
+    return data
+
+
+def fault_record(rng, kind, variant, ref_id, pos, extra=0, pick=None):
+    """Pack one malformed record with extra bytes after its fault where the kind allows.
+
+    The variant sets the layout and pick the bad value where it leaves the layout alone.
+    Return the record, the offset of the byte that shows the fault, whether bytes may
+    follow the fault inside the record, and a note on the fault.
+    """
+    pick = variant if pick is None else pick
+    bases = 4 + variant % 5
+    sequence = random_bases(rng, bases)
+    qualities = random_qualities(rng, bases)
+    first = [tag("NM", "i", variant)] if variant % 2 else []
+
+    def packed(last):
+        return build_record("f%d" % variant, ref_id, pos, [(bases, "M")], sequence, qualities, first + [last], 30, 0,
+                            ref_id, pos + 150, 180)
+
+    pad = filler(rng, extra)
+    if kind == "block_size":
+        size = BLOCK_SIZES[pick % len(BLOCK_SIZES)]
+        record = struct.pack("<IiiBBHHHiiii", size, ref_id, pos, 0, 0, 4680, 0, 4, 0, ref_id, pos, 0)
+        return record, 3, False, "block_size %d" % size
+    if kind == "sections":
+        record = build_record(None, ref_id, pos, [], "", [], [pad], 30, 4, ref_id, pos + 150, 180)
+        choice = pick % 5
+        if choice == 0:
+            return patch(record, 20, "<I", 0x0FFFFFFF), 23, True, "l_seq 0x0FFFFFFF"
+        if choice == 1:
+            return patch(record, 20, "<I", 0xFFFFFFFF), 23, True, "l_seq 0xFFFFFFFF"
+        if choice == 2 and extra < 255:
+            return patch(record, 12, "<B", extra + 1), 23, True, "l_read_name %d over %d bytes" % (extra + 1, extra)
+        if choice == 3:
+            return patch(record, 16, "<H", 0xFFFF), 23, True, "n_cigar_op 0xFFFF"
+        count = 1
+        while (count + 1) // 2 + count <= extra:
+            count += 1
+        return patch(record, 20, "<I", count), 23, True, "l_seq %d over %d bytes" % (count, extra)
+    if kind == "tag_type":
+        bad = BAD_TYPES[pick % len(BAD_TYPES)]
+        record = packed(b"XQ" + bytes([bad]) + pad)
+        return record, len(record) - extra - 1, True, "type 0x%02x" % bad
+    if kind == "subtype":
+        bad = BAD_SUBTYPES[pick % len(BAD_SUBTYPES)]
+        record = packed(b"XBB" + bytes([bad]) + pad)
+        return record, len(record) - extra - 1, True, "subtype 0x%02x" % bad
+    if kind == "tag_header":
+        head = b"XY"[:1 + variant % 2]
+        note = "%d tag bytes" % len(head)
+    elif kind == "value":
+        head, size = SHORT_VALUES[variant % len(SHORT_VALUES)]
+        head += bytes(variant % size)
+        note = "%s with %d of %d value bytes" % (head[:3].decode(), len(head) - 3, size)
+    elif kind in ("string_z", "string_h"):
+        letters = "ACGT" if kind == "string_z" else "0123456789ABCDEF"
+        text = "".join(rng.choice(letters) for _ in range(3 * variant + 2 * (variant % 2)))
+        head = (b"XZZ" if kind == "string_z" else b"XHH") + text.encode()
+        note = "%d characters without NUL" % len(text)
+    elif kind == "array_header":
+        head = b"XBB" + (b"I" + struct.pack("<I", 3))[:variant % 5]
+        note = "%d of 5 subtype and count bytes" % (len(head) - 3)
+    elif kind == "array_count":
+        subtype, size, count = WRAPPED_ARRAYS[variant % len(WRAPPED_ARRAYS)]
+        wrapped = count * size & 0xFFFFFFFF
+        head = b"XBB" + subtype + struct.pack("<I", count) + bytes(wrapped)
+        note = "%s count 0x%08X, %d bytes in 32 bits" % (subtype.decode(), count, wrapped)
+    elif kind == "array_values":
+        subtype = "cCsSiIf"[variant % 7]
+        size = rfd_model.ARRAY_SIZES[subtype]
+        count = 2 + variant
+        given = count * size - 1 - variant % size
+        head = b"XBB" + subtype.encode() + struct.pack("<I", count) + bytes(given)
+        note = "%s count %d with %d value bytes" % (subtype, count, given)
+    else:
+        raise ValueError("unknown fault kind %s" % kind)
+    record = packed(head)
+    return record, len(record) - 1, False, note
+
+
+def cut_record(rng, variant, ref_id, pos):
+    # Give the cut every section and two tags, and return where its tags start
+    bases = 8 + variant % 4
+    cigar = [(bases - 2, "M"), (2, "S")]
+    record = build_record("cut%d" % variant, ref_id, pos, cigar, random_bases(rng, bases), random_qualities(rng, bases),
+                          [tag("NM", "i", 1), tag("MD", "Z", "%dA1" % (bases - 4))], 30, 0, ref_id, pos + 90, 150)
+    return record, 36 + len("cut%d" % variant) + 1 + 8 + (bases + 1) // 2 + bases
+
+
+def cut_point(place, variant, tags_start, length):
+    low, high = ((1, 3), (4, 23), (24, 35), (36, tags_start - 1), (tags_start, length - 4), (length - 3, length - 1))[place]
+    return low + (5 * variant) % (high - low + 1)
+
+
+def sweep_batch(rng, kind, offset, span, lead_kind, ref_id, pos):
+    """Build one malformed batch of the sweep and a note on it.
+
+    The fault record starts at offset in its beat, and the batch ends span beats after
+    the beat with the byte that shows the fault. A cut takes span as its place instead.
+    """
+    lead = lead_records(rng, offset, lead_kind, ref_id, pos) if offset or lead_kind else b""
+    start = len(lead)
+
+    # Keep one layout for each span, so that the offsets move the fault through the beat
+    variant = span
+    pick = span + offset
+    if kind == "cut":
+        record, tags_start = cut_record(rng, pick, ref_id, pos + 500)
+        cut = cut_point(span, pick, tags_start, len(record))
+        batch = lead + record[:cut]
+        return batch, start + cut - 1, "cut at byte %d of %d, in %s" % (cut, len(record), CUT_PLACES[span])
+
+    # Place the batch end
+    seed = rng.getrandbits(32)
+    record, fault, slack, note = fault_record(random.Random(seed), kind, variant, ref_id, pos + 500, 0, pick)
+    fault_at = start + fault
+    low = fault_at % 16 + 1 if span == 0 else 1
+    choice = (offset + span) % 3
+    last = low if choice == 0 else 16 if choice == 1 else rng.randint(low, 16)
+    length = 16 * (fault_at // 16 + span) + last
+    tail = length - fault_at - 1
+    own = len(record) - fault - 1
+
+    # Fill the tail inside the record, with bytes after it, or cut the record
+    if tail < own:
+        return lead + record[:fault + 1 + tail], fault_at, note + ", cut %d bytes after the fault" % tail
+    after = tail - own
+    style = TAIL_STYLES[(offset // 2 + span) % len(TAIL_STYLES)]
+    if slack:
+        following = 0
+        if (offset + span) % 2 and style == "records" and after >= 36:
+            following = 36 + rng.randint(0, min(15, after - 36))
+        elif (offset + span) % 2 and after:
+            following = rng.randint(1, min(24, after))
+        record, _, _, note = fault_record(random.Random(seed), kind, variant, ref_id, pos + 500, after - following, pick)
+        after = following
+    batch = lead + record + following_bytes(rng, ref_id, pos + 900, after, style)
+    assert len(batch) == length
+    if after:
+        note += ", then %d bytes of %s" % (after, style)
+    return batch, fault_at, note
+
+
+def next_batch(rng, lane, ref_id, pos):
+    bases = rng.randint(3, 12)
+    return build_record("next.%d" % lane, ref_id, pos, [(bases, "M")], random_bases(rng, bases),
+                        random_qualities(rng, bases), [tag("NM", "i", rng.randint(0, 3)), tag("RG", "Z", "s")], 50, 0,
+                        ref_id, pos + 200, 250)
+
+
+def example_batches(lane, ref_id):
+    # Lead lanes 0 to 2 with a section fault, a cut and a short block_size in small batches
+    if lane == 0:
+        record = struct.pack("<IiiBBHHHiiii", 58, 1, 100, 0, 0, 0, 0, 0, 30, 0, 0, 0) + b"A" * 26
+        return record, 23, "sections offset 0 span 2 fault 23 length 62 example: l_seq 30 over block_size 58"
+    if lane == 1:
+        rng = random.Random(0x4341)
+        first = build_record(random_name(rng, 24), ref_id, 4000, [], "", [], [], 30, 4, ref_id, 4100, 0)
+        batch = first + following_bytes(rng, ref_id, 5000, 48)[:21]
+        return batch, 80, "cut offset 12 span 1 fault 80 length 81 example: cut at byte 21 after a 60-byte record"
+    record = struct.pack("<IiiBBHHHiiii", 8, ref_id, 300, 0, 0, 4680, 0, 4, 0, ref_id, 300, 0)
+    record += following_bytes(random.Random(0x4253), ref_id, 6000, 18)
+    return record, 3, "block_size offset 0 span 3 fault 3 length 54 example: block_size 8"
+
+
+def sweep_lane(lane):
+    rng = random.Random(0x53570000 + lane)
+    share = lane % SWEEP_LANES
+    references = [lane, lane + 16, lane + 16 + 256]
+    pos = rng.randint(1 << 20, 1 << 28)
+    items = [(kind, span, offset) for kind in SWEEP_KINDS for span in range(SWEEP_SPANS) for offset in range(16)]
+    batches = []
+    notes = []
+    records = 0
+    for index, (kind, span, offset) in enumerate([(None, 0, 0)] + items):
+        if index and (index - 1) % SWEEP_LANES != share:
+            continue
+
+        # Rotate the refIDs, so that no record before a fault codes against a written entry
+        ref_id = references[len(batches) // 2 % len(references)]
+        if index == 0 and lane < 3:
+            batch, fault_at, note = example_batches(lane, ref_id)
+            lead_count = 1 if lane == 1 else 0
+        elif index == 0:
+            continue
+        else:
+            lead_kind = (offset // 6 + span) % PREFIX_LEADS
+            batch, fault_at, note = sweep_batch(rng, kind, offset, span, lead_kind, ref_id, pos)
+            note = "%s offset %d span %d fault %d length %d %s" % (kind, offset, span, fault_at, len(batch), note)
+            lead_count = (1, 1, 3, 4)[lead_kind] if offset or lead_kind else 0
+        batches.append(batch)
+        notes.append(note)
+        records += lead_count + 1
+
+        # Code the next batch against the entry that the flagged batch cleared
+        pos += rng.randint(1000, 100000)
+        batches.append(next_batch(rng, lane, ref_id, pos))
+        notes.append("good length %d" % len(batches[-1]))
+        records += 1
+    return batches, records, notes
+
+
+def prefix_fault(rng, kind, variant, ref_id, pos):
+    """Pack the header fault of the prefix case with the records after it."""
+    if kind == "cut":
+        record, _ = cut_record(rng, variant, ref_id, pos)
+        cut = 1 + (7 * variant) % 35
+        return record[:cut], cut - 1, "cut at byte %d of %d" % (cut, len(record))
+    extra = (3 * variant) % 20 if kind in ("sections", "tag_type") else 0
+    record, fault, _, note = fault_record(rng, kind, variant, ref_id, pos, extra)
+    after = b"".join(sized_record(rng, ref_id, pos + 50 * index, 36 + (5 * index + variant) % 24) for index in range(4))
+    return record + after, fault, note
+
+
+def prefix_lane(lane):
+    rng = random.Random(0x50520000 + lane)
+    share = lane % SWEEP_LANES
+    leads = [lane, lane + 32, lane + 32 + 256]
+    goods = [lane + 128, lane + 128 + 256]
+    items = [(kind, lead_kind, offset) for kind in PREFIX_KINDS for lead_kind in range(PREFIX_LEADS)
+             for offset in range(16)]
+    batches = []
+    notes = []
+    records = 0
+    for index, (kind, lead_kind, offset) in enumerate([(None, 0, 0)] + items):
+        if index and (index - 1) % SWEEP_LANES != share:
+            continue
+        if index == 0 and lane == 0:
+            # Follow a good record of 36 bytes by a section fault and four good records
+            first = struct.pack("<IiiBBHHHiiii", 32, 0, 0x12345678, 0, 0, 0, 0, 0, 0, 0, 0x123456DC, 0)
+            second = struct.pack("<IiiBBHHHiiii", 32, 0, 0, 0, 0, 0, 0, 0, 0x0FFFFFFF, 0, 0, 0)
+            after = b"".join(sized_record(rng, 0, 1000 * (number + 1), 40 + 4 * number) for number in range(4))
+            batch = first + second + after
+            note = "sections offset 4 lead 0 records 1 fault 59 length %d example: pos 0x12345678, then l_seq 0x0FFFFFFF" % (
+                len(batch))
+            lead_count = 1
+        elif index == 0:
+            continue
+        else:
+            pos = rng.randint(0, 0x7FFFFFF0)
+            lead = lead_records(rng, offset, lead_kind, leads[index % 3], pos)
+            lead_count = (1, 1, 3, 4)[lead_kind]
+            fault, fault_at, note = prefix_fault(rng, kind, index // SWEEP_LANES, leads[(index + 1) % 3], pos + 77)
+            batch = lead + fault
+            note = "%s offset %d lead %d records %d fault %d length %d %s" % (
+                kind, offset, lead_kind, lead_count, len(lead) + fault_at, len(batch), note)
+        batches.append(batch)
+        notes.append(note)
+        records += lead_count + 1
+
+        # Code the next batch against a cleared history, in entries that no lead uses
+        batches.append(next_batch(rng, lane, goods[len(batches) // 2 % 2], rng.randint(0, 1 << 30)))
+        notes.append("good length %d" % len(batches[-1]))
+        records += 1
+    return batches, records, notes
+
+
 MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane,
-          "stall": stall_lane, "queue": queue_lane}
+          "stall": stall_lane, "queue": queue_lane, "singles": singles_lane, "batches": batches_lane,
+          "sweep": sweep_lane, "prefix": prefix_lane}
 
 
 def generate(directory, cases=CASES, report=True):
@@ -514,18 +869,23 @@ def generate(directory, cases=CASES, report=True):
     summary = {}
     for case in cases:
         # drop stale files of the case
-        for path in glob.glob(os.path.join(directory, "%s.lane*.hex" % case)):
+        for path in glob.glob(os.path.join(directory, "%s.lane*.hex" % case)) + glob.glob(
+                os.path.join(directory, "%s.lane*.txt" % case)):
             os.remove(path)
 
         cycles = 0
         records = 0
         for lane in range(rfd_model.LANES):
-            batches, count = MAKERS[case](lane)
+            batches, count, *notes = MAKERS[case](lane)
             results, info = rfd_model.write_lane(directory, case, lane, batches, count)
+            if notes:
+                rfd_model.write_lines(rfd_model.notes_path(directory, case, lane), notes[0])
             cycles += info[3]
             records += count
             if report:
                 errors = [result.error for result in results if result.error]
+                if len(errors) > 9:
+                    errors = ["%d batches" % len(errors)]
                 print("%s lane %d: %d batches, %d records, %d beats, %d rule cycles, malformed %s" % (
                     case, lane, len(batches), count, info[0], info[3], errors or "none"), flush=True)
         summary[case] = (cycles, records)

@@ -19,6 +19,10 @@ LAST_BIT = 133
 ERROR_BIT = 134
 END_BIT = 136
 SKIP_BIT = 137
+PREFIX_BIT = 138
+
+# Cases whose malformed batches also give the streams of the records before the fault
+PREFIX_CASES = ("sweep", "prefix")
 
 
 class StreamError(ValueError):
@@ -77,11 +81,17 @@ class BatchResult:
         self.history_writes = 0
         self.error = None
         self.error_offset = None
+        self.marks = [0] * len(STREAMS)
+        self.intact = None
+
+    def mark(self):
+        self.marks = [len(stream) for stream in self.streams]
 
     def flag(self, offset, reason):
         if self.error is None:
             self.error = reason
             self.error_offset = offset
+            self.intact = [bytes(stream[:length]) for stream, length in zip(self.streams, self.marks)]
 
     def beat_cycles(self):
         return beat_cycles(self.length, self.boundaries)
@@ -130,7 +140,8 @@ def decompose_batch(batch, history):
     History follows the lane's rule: a record writes its pos when its
     block_size is at least 32, its bytes 0 to 23 lie in the batch and no
     earlier record of the batch had a bad descriptor. A fault found in the
-    sections or tags ends the streams but not the record chain.
+    sections or tags ends the streams but not the record chain. The result's
+    intact streams hold the bytes of the records ahead of the first fault.
     """
     result = BatchResult(len(batch))
     offset = 0
@@ -140,6 +151,7 @@ def decompose_batch(batch, history):
         result.records += 1
         if result.error is None:
             result.boundaries.append(start)
+            result.mark()
 
         # read block size
         if left < 4:
@@ -301,10 +313,17 @@ def batch_beats(batch):
     return beats
 
 
-def hex_line(data=b"", count=0, last=False, end=False, skip=False, error=False):
+def hex_line(data=b"", count=0, last=False, end=False, skip=False, error=False, prefix=False):
     value = int.from_bytes(bytes(data).ljust(WORD_BYTES, b"\0"), "little")
     value |= count << 128 | int(last) << LAST_BIT | int(error) << ERROR_BIT | int(end) << END_BIT | int(skip) << SKIP_BIT
+    value |= int(prefix) << PREFIX_BIT
     return "%036x" % value
+
+
+def prefix_lines(data):
+    """Cut the intact bytes of a flagged batch into prefix lines of up to 16 bytes."""
+    return [hex_line(data[begin:begin + WORD_BYTES], len(data[begin:begin + WORD_BYTES]), prefix=True)
+            for begin in range(0, len(data), WORD_BYTES)]
 
 
 def parse_line(line):
@@ -312,13 +331,15 @@ def parse_line(line):
     if len(text) != 36:
         raise StreamError("line of %d digits: %r" % (len(text), text))
     value = int(text, 16)
-    if value >> 138 or (value >> 135) & 0x1:
+    if value >> (PREFIX_BIT + 1) or (value >> 135) & 0x1:
         raise StreamError("reserved bits set: %s" % text)
     if value >> ERROR_BIT & 1 and not value >> LAST_BIT & 1:
         raise StreamError("error flag on a line that does not end a batch: %s" % text)
     count = (value >> 128) & 0x1F
     if count > WORD_BYTES:
         raise StreamError("count %d over 16" % count)
+    if value >> PREFIX_BIT & 1 and (value >> LAST_BIT & 0x1F or not count):
+        raise StreamError("prefix line with flags or without bytes: %s" % text)
     data = (value & ((1 << 128) - 1)).to_bytes(WORD_BYTES, "little")
     if any(data[count:]):
         raise StreamError("bytes at and above the count are not zero: %s" % text)
@@ -329,6 +350,7 @@ def parse_line(line):
         "error": bool(value >> ERROR_BIT & 1),
         "end": bool(value >> END_BIT & 1),
         "skip": bool(value >> SKIP_BIT & 1),
+        "prefix": bool(value >> PREFIX_BIT & 1),
         "value": value,
     }
 
@@ -364,28 +386,45 @@ def read_ingest(path):
     return batches
 
 
-def read_stream(path):
-    """Return the batches of a stream file, None for a skipped batch."""
+def read_stream(path, prefixes=None):
+    """Return the batches of a stream file, None for a skipped batch.
+
+    Given a list, also append the prefix bytes of each batch to it, empty for a batch
+    that is not skipped.
+    """
     batches = []
     batch = bytearray()
+    prefix = bytearray()
     for line in read_lines(path):
+        if line["prefix"]:
+            if batch or len(prefix) % WORD_BYTES:
+                raise StreamError("%s has a prefix line after data or a short prefix line" % path)
+            prefix += line["data"]
+            continue
         if line["skip"]:
             if batch or line["value"] != 1 << SKIP_BIT:
                 raise StreamError("%s has a skip line that is not alone" % path)
             batches.append(None)
+            if prefixes is not None:
+                prefixes.append(bytes(prefix))
+            prefix = bytearray()
             continue
+        if prefix:
+            raise StreamError("%s has a prefix line outside a skipped batch" % path)
         if line["last"]:
             if line["count"] == WORD_BYTES:
                 raise StreamError("%s has a full word marked last" % path)
             if line["error"]:
                 raise StreamError("%s has the error flag on a batch that is not skipped" % path)
             batches.append(bytes(batch + line["data"]))
+            if prefixes is not None:
+                prefixes.append(b"")
             batch = bytearray()
         elif line["count"] != WORD_BYTES:
             raise StreamError("%s has a partial word not marked last" % path)
         else:
             batch += line["data"]
-    if batch:
+    if batch or prefix:
         raise StreamError("%s ends inside a batch" % path)
     return batches
 
@@ -399,6 +438,10 @@ def case_path(directory, case, lane, suffix):
     return os.path.join(directory, "%s.lane%d.%s.hex" % (case, lane, suffix))
 
 
+def notes_path(directory, case, lane):
+    return os.path.join(directory, "%s.lane%d.txt" % (case, lane))
+
+
 def check_lane(directory, case, lane):
     """Check one lane of a case against the model and rebuild its records.
 
@@ -406,7 +449,8 @@ def check_lane(directory, case, lane):
     flag, so the rebuild clears its history after it, as a decoder does.
     """
     batches = read_ingest(case_path(directory, case, lane, "ing"))
-    streams = [read_stream(case_path(directory, case, lane, "s%d" % k)) for k in range(len(STREAMS))]
+    prefixes = [[] for _ in STREAMS]
+    streams = [read_stream(case_path(directory, case, lane, "s%d" % k), prefixes[k]) for k in range(len(STREAMS))]
     for k, batches_of_stream in enumerate(streams):
         if len(batches_of_stream) != len(batches):
             raise StreamError("%s lane %d: %s has %d batches, ingest %d" % (
@@ -432,6 +476,11 @@ def check_lane(directory, case, lane):
         if skipped[index] != (result.error is not None):
             raise StreamError("%s lane %d batch %d: skip lines %s, model finds %s" % (
                 case, lane, index, skipped[index], result.error))
+        for k in range(len(STREAMS)):
+            intact = result.intact[k] if result.error is not None and case in PREFIX_CASES else b""
+            if prefixes[k][index] != intact:
+                raise StreamError("%s lane %d batch %d: %s prefix differs from the model" % (
+                    case, lane, index, STREAMS[k]))
         if result.error is None:
             for k in range(len(STREAMS)):
                 if streams[k][index] != bytes(result.streams[k]):
@@ -440,26 +489,28 @@ def check_lane(directory, case, lane):
 
     # check info lines
     info = read_info(case_path(directory, case, lane, "info"))
-    expected = lane_info(batches, results, info[1] if len(info) > 1 else 0)
+    expected = lane_info(batches, results, info[1] if len(info) > 1 else 0, case in PREFIX_CASES)
     if info != expected:
         raise StreamError("%s lane %d: info %s, model %s" % (case, lane, info, expected))
     return results
 
 
-def lane_lines(batches, results):
+def lane_lines(batches, results, prefixes=False):
     """Return the expected drain lines of every stream of a lane."""
     lines = [[] for _ in STREAMS]
     for result in results:
         for k in range(len(STREAMS)):
             if result.error is not None:
+                if prefixes:
+                    lines[k].extend(prefix_lines(result.intact[k]))
                 lines[k].append(hex_line(skip=True))
             else:
                 lines[k].extend(hex_line(*word, error=False) for word in stream_words(result.streams[k]))
     return lines
 
 
-def lane_info(batches, results, records):
-    stream_lines = lane_lines(batches, results)
+def lane_info(batches, results, records, prefixes=False):
+    stream_lines = lane_lines(batches, results, prefixes)
     return [
         sum(len(batch_beats(batch)) for batch in batches),
         records,
@@ -472,17 +523,18 @@ def lane_info(batches, results, records):
 def write_lane(directory, case, lane, batches, records):
     """Write the ingest, stream and info files of one lane."""
     results = decompose_lane(batches)
+    prefixes = case in PREFIX_CASES
 
     # write ingest beats
     ingest = [hex_line(*beat) for batch in batches for beat in batch_beats(batch)]
     write_lines(case_path(directory, case, lane, "ing"), ingest + [hex_line(end=True)])
 
     # write expected streams
-    for k, lines in enumerate(lane_lines(batches, results)):
+    for k, lines in enumerate(lane_lines(batches, results, prefixes)):
         write_lines(case_path(directory, case, lane, "s%d" % k), lines + [hex_line(end=True)])
 
     # write counts
-    info = lane_info(batches, results, records)
+    info = lane_info(batches, results, records, prefixes)
     write_lines(case_path(directory, case, lane, "info"), ["%08x" % value for value in info])
     return results, info
 
@@ -497,7 +549,8 @@ def main(arguments):
     if arguments[:1] == ["--cases"]:
         directory = arguments[1]
         arguments = arguments[2:]
-    cases = arguments or ["workload", "edge", "malformed", "short", "stall", "queue"]
+    cases = arguments or ["workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep",
+                          "prefix"]
 
     # check each lane of each case
     failures = 0

@@ -114,6 +114,37 @@ class HandRecords(unittest.TestCase):
         with self.assertRaises(rfd_model.StreamError):
             rfd_model.read_stream(path)
 
+    def test_prefix_lines(self):
+        # cut the intact bytes into lines and read them back before the skip line
+        data = bytes(range(1, 21))
+        lines = rfd_model.prefix_lines(data)
+        self.assertEqual([rfd_model.parse_line(line)["count"] for line in lines], [16, 4])
+        path = os.path.join(BUILD, "prefix.hex")
+        os.makedirs(BUILD, exist_ok=True)
+        rfd_model.write_lines(path, lines + [rfd_model.hex_line(skip=True), rfd_model.hex_line(b"\x07", 1, True),
+                                             rfd_model.hex_line(end=True)])
+        prefixes = []
+        self.assertEqual(rfd_model.read_stream(path, prefixes), [None, b"\x07"])
+        self.assertEqual(prefixes, [data, b""])
+
+        # refuse a prefix line with flags, after a short one, or outside a skipped batch
+        with self.assertRaises(rfd_model.StreamError):
+            rfd_model.parse_line(rfd_model.hex_line(b"\x01", 1, True, prefix=True))
+        for bad in (lines[::-1], lines + [rfd_model.hex_line(b"\x07", 1, True)]):
+            rfd_model.write_lines(path, bad + [rfd_model.hex_line(skip=True), rfd_model.hex_line(end=True)])
+            with self.assertRaises(rfd_model.StreamError):
+                rfd_model.read_stream(path)
+
+    def test_intact_records(self):
+        # keep the records before a fault, but not the faulty record's own fields
+        good = sample(3, 1000) + minimum(4, 77)
+        for fault in (record(block_size=24) + minimum(), record(base_count=0x0FFFFFFF) + minimum(),
+                      record(tags=b"XXx") + minimum(), minimum()[:30]):
+            result = rfd_model.decompose_batch(good + fault, [0] * 256)
+            self.assertEqual(result.error_offset, len(good))
+            clean = rfd_model.decompose_batch(good, [0] * 256)
+            self.assertEqual(result.intact, [bytes(stream) for stream in clean.streams])
+
     def test_rebuild(self):
         batch = sample(7, 50) + minimum(263, 40) + sample(-1, -1) + minimum(255, 0x7FFFFFFF) + sample(7, 0)
         history = [0] * 256
@@ -229,6 +260,29 @@ class HistoryRule(unittest.TestCase):
         rfd_model.decompose_batch(minimum(-1, 70) + minimum(511, 80), history)
         result = rfd_model.decompose_batch(minimum(255, 81), history)
         self.assertEqual(bytes(result.streams[POS]), rfd_model.varint(rfd_model.zigzag(1)))
+
+
+REASONS = {"block_size": "block_size under 32", "sections": "sections longer than the record",
+           "tag_type": "unknown tag type", "subtype": "unknown B subtype", "tag_header": "tag runs past the record end",
+           "value": "tag runs past the record end", "string_z": "string without NUL before the record end",
+           "string_h": "string without NUL before the record end", "array_header": "tag runs past the record end",
+           "array_count": "tag runs past the record end", "array_values": "tag runs past the record end",
+           "cut": "record cut by the batch end"}
+
+
+def read_notes(case, lane):
+    """Return the fields of each batch's line in a case's notes."""
+    notes = []
+    with open(rfd_model.notes_path(CASES, case, lane)) as handle:
+        for text in handle:
+            words = text.split()
+            fields = {"kind": words[0]}
+            for name, value in zip(words[1::2], words[2::2]):
+                if name not in ("offset", "span", "lead", "records", "fault", "length") or not value.isdigit():
+                    break
+                fields[name] = int(value)
+            notes.append(fields)
+    return notes
 
 
 def records_of(batch):
@@ -357,6 +411,80 @@ class GeneratedCases(unittest.TestCase):
                 failures += 1
         return failures
 
+    def check_faults(self, case, lanes, place):
+        """Check every malformed batch against its note, and return what the lanes cover."""
+        covered = {}
+        fault_places = {}
+        for lane, (batches, results, info) in enumerate(lanes):
+            notes = read_notes(case, lane)
+            self.assertEqual(len(notes), len(batches), lane)
+            self.assertEqual(info[4], len(batches) // 2, lane)
+            for index, (batch, result, note) in enumerate(zip(batches, results, notes)):
+                self.assertEqual(note["length"], len(batch), (lane, index))
+                if index % 2:
+                    self.assertEqual((note["kind"], result.error), ("good", None), (lane, index))
+                    continue
+
+                # Find the fault at the noted record and byte
+                self.assertEqual(result.error, REASONS[note["kind"]], (lane, index, note))
+                self.assertEqual(result.error_offset % 16, note["offset"], (lane, index, note))
+                self.assertTrue(result.error_offset <= note["fault"] < len(batch), (lane, index, note))
+                if lane < gen_cases.SWEEP_LANES:
+                    covered.setdefault((note["kind"], note[place]), set()).add(note["offset"])
+                    fault_places.setdefault(note["kind"], set()).add(note["fault"] % 16)
+        return covered, fault_places
+
+    def test_sweep(self):
+        covered, fault_places = self.check_faults("sweep", self.check_case("sweep"), "span")
+        for kind in gen_cases.SWEEP_KINDS:
+            self.assertEqual(fault_places[kind], set(range(16)), kind)
+            for span in range(gen_cases.SWEEP_SPANS):
+                self.assertEqual(covered[(kind, span)], set(range(16)), (kind, span))
+
+        # Place the batch end span beats after the fault, or cut the record in the noted part
+        for lane in range(rfd_model.LANES):
+            batches = rfd_model.read_ingest(rfd_model.case_path(CASES, "sweep", lane, "ing"))
+            results = rfd_model.decompose_lane(batches)
+            kinds = set()
+            for note, result in zip(read_notes("sweep", lane)[0::2], results[0::2]):
+                kinds.add(note["kind"])
+                if note["kind"] != "cut":
+                    self.assertEqual((note["length"] - 1) // 16 - note["fault"] // 16, note["span"], (lane, note))
+                    continue
+                cut = note["length"] - result.error_offset
+                limits = (4, 24, 36)
+                self.assertEqual(sum(cut >= limit for limit in limits), min(note["span"], 3), (lane, note))
+            self.assertEqual(kinds, set(gen_cases.SWEEP_KINDS), lane)
+
+    def test_prefix(self):
+        lanes = self.check_case("prefix")
+        covered, _ = self.check_faults("prefix", lanes, "lead")
+        for kind in gen_cases.PREFIX_KINDS:
+            for lead in range(gen_cases.PREFIX_LEADS):
+                self.assertEqual(covered[(kind, lead)], set(range(16)), (kind, lead))
+
+        # Put every fault after good records, and lead lane 0 with the POS example
+        for lane, (batches, results, info) in enumerate(lanes):
+            for result in results[0::2]:
+                self.assertGreater(result.error_offset, 0, lane)
+                self.assertEqual(len(result.intact[FIXED]) % 20, 0, lane)
+                self.assertTrue(result.intact[FIXED] and result.intact[POS] and result.intact[MATE], lane)
+        first = lanes[0][1][0]
+        self.assertEqual(first.intact[POS].hex(), "f0d9a2a302")
+        self.assertEqual(first.intact[MATE].hex(), "00000000" + "c801" + "00000000")
+
+    def test_singles(self):
+        for batches, results, info in self.check_case("singles"):
+            self.assertEqual(len(batches), 4)
+            for batch in batches:
+                records = records_of(batch)
+                self.assertEqual(len(records), 1)
+                self.assertEqual(records[0][1][8], 150)
+
+    def test_batches(self):
+        for batches, results, info in self.check_case("batches"):
+            self.assertEqual([len(records_of(batch)) for batch in batches], [16, 16, 16])
+
     def test_short(self):
         for batches, results, info in self.check_case("short"):
             self.assertEqual(len(batches), 2)
@@ -414,8 +542,10 @@ class Determinism(unittest.TestCase):
         target = os.path.join(BUILD, "cases")
         print("  generating into %s" % target, flush=True)
         gen_cases.generate(target, report=False)
-        expected = sorted(os.path.basename(path) for path in glob.glob(os.path.join(CASES, "*.hex")))
-        produced = sorted(os.path.basename(path) for path in glob.glob(os.path.join(target, "*.hex")))
+        expected = sorted(os.path.basename(path) for path in glob.glob(os.path.join(CASES, "*.hex")) +
+                          glob.glob(os.path.join(CASES, "*.txt")))
+        produced = sorted(os.path.basename(path) for path in glob.glob(os.path.join(target, "*.hex")) +
+                          glob.glob(os.path.join(target, "*.txt")))
         self.assertEqual(produced, expected)
         _, mismatch, errors = filecmp.cmpfiles(CASES, target, produced, shallow=False)
         self.assertEqual(mismatch + errors, [])

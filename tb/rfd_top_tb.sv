@@ -9,13 +9,20 @@ module rfd_top_tb;
   localparam int LATENCY = 6;
   localparam int ING_DEPTH = 4096;
   localparam int EXP_DEPTH = 2048;
-  localparam int MAX_BATCHES = 64;
+  localparam int MAX_BATCHES = 512;
   localparam int INFLIGHT_DEPTH = 16;
   localparam int NO_LANE = 15;
   localparam int OPEN_BOUND = 16;
   localparam int POS_STREAM = 1;
   localparam int SKIP_BIT = 137;
+  localparam int PREFIX_BIT = 138;
   localparam int ERROR_BIT = 134;
+  localparam int QUIET_LIMIT = 200;
+  localparam int DRAIN_CODER = -1;
+  localparam int DRAIN_IDLE = -2;
+  localparam int FAULT_STOPPED = 1 << 8;
+  localparam int FAULT_AVAIL = 1 << 9;
+  localparam int FAULT_LANE_ERR = 1 << 10;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -236,6 +243,7 @@ module rfd_top_tb;
   int           exp_len [LINKS][STREAMS];
   int           exp_batches [LINKS][STREAMS];
   int           exp_batch_start [LINKS][STREAMS][MAX_BATCHES+1];
+  string        batch_note [LINKS][MAX_BATCHES];
 
   // Ingest drivers
   bit feed_on [LINKS];
@@ -267,6 +275,7 @@ module rfd_top_tb;
   int inflight_head [PORTS];
   int inflight_count [PORTS];
   int stream_inflight [PORTS][STREAMS];
+  int hammer_stream;
   bit rsp_ignore;
   int latency_max;
   int unsigned last_request_edge;
@@ -278,6 +287,7 @@ module rfd_top_tb;
   int words_checked;
   int empty_responses;
   int skipped_words;
+  int lane_faults [LINKS];
 
   // Lane count, read from ID
   logic [31:0] id_expected;
@@ -449,6 +459,25 @@ module rfd_top_tb;
       end
       if (info[l][2] != ing_batches[l]) begin
         abort($sformatf("%s gives %0d batches, the ingest file holds %0d", path, info[l][2], ing_batches[l]));
+      end
+
+      // Read the batch notes, where the case has them
+      path = $sformatf("tests/cases/%s.lane%0d.txt", name, l);
+      for (int b = 0; b < ing_batches[l]; b++) batch_note[l][b] = "";
+      begin
+        int handle;
+        int b;
+        string text;
+        handle = $fopen(path, "r");
+        b = 0;
+        if (handle != 0) begin
+          while (b < ing_batches[l] && $fgets(text, handle) > 0) begin
+            if (text.len() > 0 && text.getc(text.len() - 1) == "\n") text = text.substr(0, text.len() - 2);
+            batch_note[l][b] = text;
+            b++;
+          end
+          $fclose(handle);
+        end
       end
 
       // Read expected streams
@@ -638,9 +667,42 @@ module rfd_top_tb;
     logic expected;
     expected = last & exp_mem[l][s][exp_ptr[l][s]][ERROR_BIT];
     if (error !== expected) begin
+      lane_faults[l] |= 1 << s;
       fail($sformatf("port %0d lane %0d stream %0d line %0d: error flag %0d in a skipped batch (last %0d), expected %0d",
                      p, l, s, exp_ptr[l][s], error, last, expected));
     end
+  endfunction
+
+  // Check a word of a flagged batch against the bytes of the records before the fault. The
+  // word may hold more bytes than the line, and the batch goes on as a skipped one.
+  function automatic void check_prefix(int p, int l, int s, logic [127:0] data, logic [4:0] count, logic last, logic error);
+    logic [143:0] line;
+    logic [127:0] mask;
+    int needed;
+    bit cut_short;
+    line = exp_mem[l][s][exp_ptr[l][s]];
+    needed = int'(line[132:128]);
+    mask = (needed >= 16) ? '1 : (128'd1 << (8 * needed)) - 128'd1;
+    if (int'(count) < needed || (data & mask) !== line[127:0] || error !== last || (last !== 1'b1 && count != 5'd16)) begin
+      lane_faults[l] |= 1 << s;
+      fail($sformatf("port %0d lane %0d stream %0d line %0d: got count %0d last %0d error %0d data %h, expected the intact bytes %h (count %0d) of a flagged batch",
+                     p, l, s, exp_ptr[l][s], count, last, error, data, line[127:0], needed));
+    end
+    exp_ptr[l][s]++;
+    words_checked++;
+    if (last !== 1'b1) return;
+
+    // Step over the rest of the flagged batch
+    cut_short = 1'b0;
+    while (exp_ptr[l][s] < exp_stop[l][s] && exp_mem[l][s][exp_ptr[l][s]][PREFIX_BIT]) begin
+      cut_short = 1'b1;
+      exp_ptr[l][s]++;
+    end
+    if (cut_short) begin
+      lane_faults[l] |= 1 << s;
+      fail($sformatf("port %0d lane %0d stream %0d: the flagged batch ends before the bytes of the records ahead of its fault", p, l, s));
+    end
+    exp_ptr[l][s]++;
   endfunction
 
   function automatic void check_word(int p, int l, int s, logic [127:0] data, logic [4:0] count, logic last, logic error);
@@ -655,11 +717,16 @@ module rfd_top_tb;
       return;
     end
     if (exp_ptr[l][s] >= exp_stop[l][s]) begin
+      lane_faults[l] |= 1 << s;
       fail($sformatf("port %0d lane %0d stream %0d: word beyond the expected end (count %0d last %0d data %h)",
                      p, l, s, count, last, data));
       return;
     end
     line = exp_mem[l][s][exp_ptr[l][s]];
+    if (line[PREFIX_BIT]) begin
+      check_prefix(p, l, s, data, count, last, error);
+      return;
+    end
     if (line[137]) begin
       skipped_words++;
       check_skipped_error(p, l, s, last, error);
@@ -668,6 +735,7 @@ module rfd_top_tb;
       return;
     end
     if (data !== line[127:0] || count !== line[132:128] || last !== line[133] || error !== line[ERROR_BIT]) begin
+      lane_faults[l] |= 1 << s;
       fail($sformatf("port %0d lane %0d stream %0d line %0d: got count %0d last %0d error %0d data %h, expected count %0d last %0d error %0d data %h",
                      p, l, s, exp_ptr[l][s], count, last, error, data, line[132:128], line[133], line[ERROR_BIT], line[127:0]));
     end
@@ -770,6 +838,8 @@ module rfd_top_tb;
     s = -1;
     if (req_hold[p] >= 0) begin
       s = req_hold[p];
+    end else if (hammer_stream >= 0 && drn_req_ready[p] && port_lane[p] < lane_total && inflight_count[p] < INFLIGHT_DEPTH - 2) begin
+      s = hammer_stream;
     end else if (coder_on[p] && drn_req_ready[p] && port_lane[p] < lane_total && inflight_count[p] < INFLIGHT_DEPTH - 2) begin
       s = choose_stream(p);
     end
@@ -1363,35 +1433,77 @@ module rfd_top_tb;
   endtask
 
   // Runs
-  task automatic run_workload();
+  real         worst_per_record;
+  int          worst_excess;
+  int          case_cycles;
+
+  // Feed every batch of a case back to back and hold each lane to the throughput rule. The
+  // span from the first beat to the last takes in every batch end but the last.
+  task automatic measure_throughput(string name, bit drain_feeding);
     real per_record;
     real total;
     int measured;
     int excess;
-    int excess_max;
+    int waited;
     int unsigned start;
-    load_case("workload");
+    string how;
+    load_case(name);
     reset_both();
-    coders(1'b1);
+    for (int l = 0; l < lane_total; l++) begin
+      feed_first_edge[l] = -1;
+      feed_last_edge[l] = -1;
+      feed_count[l] = 0;
+    end
+    coders(drain_feeding);
     plan_all(0, MAX_BATCHES);
     start = edge_count;
-    run_until_drained(60000, "workload");
+
+    // Read nothing until every beat is in
+    waited = 0;
+    while (!drain_feeding && !feeds_done() && waited < 20000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 20000) abort($sformatf("%s: beats still waiting after %0d cycles with nothing drained: %s", name, waited, progress_text()));
+    coders(1'b1);
+    run_until_drained(60000, name);
+    case_cycles = edge_count - start;
+
+    // Compare each lane with the rule
     total = 0.0;
-    excess_max = -1000000;
     for (int l = 0; l < lane_total; l++) begin
       measured = feed_last_edge[l] - feed_first_edge[l] + 1;
       per_record = real'(measured) / real'(info[l][1]);
       excess = measured - int'(info[l][3]);
-      if (excess > excess_max) excess_max = excess;
+      if (excess > worst_excess) worst_excess = excess;
       total += per_record;
-      $display("lane %0d: %0d beats, %0d records, %0d cycles, rule %0d, %0.2f cycles per record",
-               l, feed_count[l], info[l][1], measured, info[l][3], per_record);
+      $display("%s lane %0d: %0d beats in %0d batches, %0d records, %0d cycles, rule %0d, %0.2f cycles per record",
+               name, l, feed_count[l], ing_batches[l], info[l][1], measured, info[l][3], per_record);
+      if (excess > 0) begin
+        fail($sformatf("%s lane %0d: %0d cycles for %0d batches, %0d beyond the rule of %0d", name, l, measured, ing_batches[l], excess, info[l][3]));
+      end
+      if (per_record > 28.0) fail($sformatf("%s lane %0d: %0.2f cycles per record, over 28", name, l, per_record));
     end
-    $display("FIGURE cycles %0d", edge_count - start);
-    $display("FIGURE cycles_per_record %0.2f", total / lane_total);
-    $display("FIGURE rule_excess_cycles %0d", excess_max);
+    if (total / lane_total > worst_per_record) worst_per_record = total / lane_total;
+    how = "drained while fed";
+    if (!drain_feeding) how = "drained after the last beat";
+    $display("[%0d] %s: %0.2f cycles per record over %0d lanes, %s", edge_count, name, total / lane_total, lane_total, how);
+    check_quiet(8'h00, name);
+  endtask
+
+  // Measure one batch of 48 records, batches of 16 and single-record batches, and give the worst
+  task automatic run_workload();
+    int cycles;
+    worst_per_record = 0.0;
+    worst_excess = -1000000;
+    measure_throughput("workload", 1'b1);
+    cycles = case_cycles;
+    measure_throughput("batches", 1'b1);
+    measure_throughput("singles", 1'b0);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE cycles_per_record %0.2f", worst_per_record);
+    $display("FIGURE rule_excess_cycles %0d", worst_excess);
     $display("FIGURE drain_latency_cycles %0d", latency_max);
-    check_quiet(8'h00, "workload");
   endtask
 
   task automatic run_mbist();
@@ -1522,6 +1634,208 @@ module rfd_top_tb;
       check_quiet(8'h00, what);
     end
     $display("[%0d] %0d batch pairs, %0d words discarded in malformed batches", edge_count, pairs, skipped_words);
+  endtask
+
+  // Count the malformed batches and failures of each fault kind
+  int          kind_total [string];
+  int          kind_failed [string];
+
+  function automatic string note_kind(string note);
+    for (int i = 0; i < note.len(); i++) if (note.getc(i) == " ") return note.substr(0, i - 1);
+    if (note.len() == 0) return "unnoted";
+    return note;
+  endfunction
+
+  function automatic string joined(string text, string item);
+    if (text.len() == 0) return item;
+    return {text, ", ", item};
+  endfunction
+
+  function automatic string fault_text(int faults);
+    string text;
+    text = "";
+    for (int s = 0; s < stream_total; s++) if (faults[s]) text = joined(text, $sformatf("stream %0d", s));
+    if ((faults & FAULT_STOPPED) != 0) text = joined(text, "stopped");
+    if ((faults & FAULT_AVAIL) != 0) text = joined(text, "avail");
+    if ((faults & FAULT_LANE_ERR) != 0) text = joined(text, "LANE_ERR");
+    return text;
+  endfunction
+
+  function automatic bit batch_flagged(int l, int b);
+    if (b >= ing_batches[l]) return 1'b0;
+    return exp_mem[l][0][exp_batch_start[l][0][b+1] - 1][SKIP_BIT];
+  endfunction
+
+  function automatic string drain_name(int mode);
+    string text;
+    if (mode == DRAIN_CODER) text = "drain on avail";
+    else if (mode == DRAIN_IDLE) text = "drain idle while fed";
+    else text = $sformatf("stream %0d requested every cycle while fed", mode);
+    if (feed_gap[0] > 0) text = {text, ", gaps between the beats"};
+    return text;
+  endfunction
+
+  // Wait until the lanes have taken every beat, or also drained every stream, and give up
+  // when no beat and no word moves for QUIET_LIMIT cycles
+  task automatic wait_lanes(bit feeds_only, output bit moving);
+    int quiet;
+    int previous;
+    int progress;
+    quiet = 0;
+    previous = -1;
+    while (!(feeds_done() && (feeds_only || streams_done())) && quiet < QUIET_LIMIT) begin
+      tick();
+      progress = words_checked + skipped_words;
+      for (int l = 0; l < lane_total; l++) progress += feed_count[l];
+      if (progress == previous) quiet++;
+      else quiet = 0;
+      previous = progress;
+    end
+    moving = quiet < QUIET_LIMIT;
+  endtask
+
+  // Send batches first to last back to back to every lane that has them, drain them as the
+  // mode asks and check LANE_ERR. A lane that stops is reported and all lanes are reset, so
+  // that the next batches can run.
+  task automatic run_fault_batch(int first, int last, int mode, string what);
+    bit moving;
+    logic [7:0] expected;
+    logic [31:0] value;
+    string waiting;
+    string batches;
+    int stop;
+    expected = '0;
+    for (int l = 0; l < lane_total; l++) begin
+      plan_lane(l, first, last);
+      for (int b = first; b <= last; b++) expected[l] |= batch_flagged(l, b);
+    end
+    batches = $sformatf("batch %0d", first);
+    if (last > first) batches = $sformatf("batches %0d and %0d", first, last);
+
+    // Hold the drain until every beat is in
+    if (mode != DRAIN_CODER) coders(1'b0);
+    if (mode >= 0) hammer_stream = mode;
+    wait_lanes(1'b1, moving);
+    hammer_stream = -1;
+    coders(1'b1);
+    if (moving) wait_lanes(1'b0, moving);
+
+    // Report the lanes that stopped
+    if (!moving) begin
+      for (int l = 0; l < lane_total; l++) begin
+        if (first >= ing_batches[l] || (lane_drained(l) && feed_next[l] >= feed_stop[l] && !ing_valid[l])) continue;
+        waiting = "";
+        for (int s = 0; s < stream_total; s++) if (exp_ptr[l][s] < exp_stop[l][s] || exp_skipping[l][s]) waiting = {waiting, $sformatf(" %0d", s)};
+        stop = (last < ing_batches[l]) ? last : ing_batches[l] - 1;
+        lane_faults[l] |= FAULT_STOPPED;
+        fail($sformatf("%s: lane %0d stopped in %s (%s) with %0d of %0d beats taken, ing_ready %b, streams waiting for a batch end:%s",
+                       what, l, batches, batch_note[l][first], feed_next[l] - ing_batch_start[l][first],
+                       ing_batch_start[l][stop+1] - ing_batch_start[l][first], ing_ready[l], waiting));
+      end
+      core_reset_restart(4, -1);
+      wait_open();
+      return;
+    end
+
+    // Check avail and LANE_ERR once every stream is read out
+    ticks(12);
+    for (int p = 0; p < port_total; p++) begin
+      if (port_lane[p] < lane_total && drn_avail[p] != 0) begin
+        lane_faults[port_lane[p]] |= FAULT_AVAIL;
+        fail($sformatf("%s: port %0d avail %b after %s of lane %0d are read out", what, p, drn_avail[p], batches, port_lane[p]));
+      end
+    end
+    read_value(REG_LANE_ERR, value);
+    for (int l = 0; l < lane_total; l++) begin
+      if (value[l] !== expected[l]) begin
+        lane_faults[l] |= FAULT_LANE_ERR;
+        fail($sformatf("%s: LANE_ERR bit %0d is %0d after %s (%s), expected %0d", what, l, value[l], batches, batch_note[l][first], expected[l]));
+      end
+    end
+    if (value != 0) write_expect(REG_LANE_ERR, 32'hFF, RESP_OKAY, {what, ", LANE_ERR clear"});
+  endtask
+
+  // Run each malformed batch of the loaded case and the good batch after it in every lane,
+  // back to back when together is set. Alternate runs every odd pair apart, with the drain
+  // idle while the malformed batch goes in.
+  task automatic run_fault_case(string what, int mode, bit together, bit alternate);
+    int steps;
+    int failed;
+    int total;
+    string note;
+    string kind;
+    string how;
+    steps = 0;
+    for (int l = 0; l < lane_total; l++) if ((ing_batches[l] + 1) / 2 > steps) steps = (ing_batches[l] + 1) / 2;
+    kind_total.delete();
+    kind_failed.delete();
+    failed = 0;
+    total = 0;
+    how = drain_name(mode);
+    if (together) how = {how, ", each pair back to back"};
+    if (alternate) how = {how, ", odd pairs apart with the drain idle"};
+    $display("[%0d] %s: %0d batch pairs a lane, %s", edge_count, what, steps, how);
+    for (int step = 0; step < steps; step++) begin
+      for (int l = 0; l < lane_total; l++) lane_faults[l] = 0;
+      if (alternate && step % 2 == 1) begin
+        run_fault_batch(2 * step, 2 * step, DRAIN_IDLE, what);
+        run_fault_batch(2 * step + 1, 2 * step + 1, DRAIN_CODER, what);
+      end else if (together) begin
+        run_fault_batch(2 * step, 2 * step + 1, mode, what);
+      end else begin
+        run_fault_batch(2 * step, 2 * step, mode, what);
+        run_fault_batch(2 * step + 1, 2 * step + 1, DRAIN_CODER, what);
+      end
+
+      // Count the pair under the kind of its malformed batch
+      for (int l = 0; l < lane_total; l++) begin
+        if (2 * step >= ing_batches[l] || !batch_flagged(l, 2 * step)) continue;
+        note = batch_note[l][2 * step];
+        kind = note_kind(note);
+        total++;
+        kind_total[kind] = kind_total.exists(kind) ? kind_total[kind] + 1 : 1;
+        if (!kind_failed.exists(kind)) kind_failed[kind] = 0;
+        if (lane_faults[l] != 0) begin
+          failed++;
+          kind_failed[kind]++;
+          $display("[%0d] %s: lane %0d batch %0d failed (%s): %s", edge_count, what, l, 2 * step, fault_text(lane_faults[l]), note);
+        end
+      end
+      if (step % 20 == 19) $display("[%0d] %s: %0d of %0d pairs, %0d malformed batches failed so far", edge_count, what, step + 1, steps, failed);
+    end
+
+    // Sum up by kind
+    foreach (kind_total[name]) begin
+      $display("%s: %s, %0d malformed batches, %0d failed", what, name, kind_total[name], kind_failed[name]);
+    end
+    $display("[%0d] %s: %0d of %0d malformed batches failed", edge_count, what, failed, total);
+  endtask
+
+  // Sweep every fault kind over the record offsets and the distances to the batch end
+  task automatic run_malformed_sweep();
+    load_case("sweep");
+    reset_both();
+    coders(1'b1);
+    run_fault_case("sweep", DRAIN_CODER, 1'b1, 1'b1);
+    check_quiet(8'h00, "sweep");
+  endtask
+
+  // Check the bytes of the records ahead of a fault under each drain pattern, then with each
+  // pair back to back and with gaps between the beats
+  task automatic run_malformed_prefix();
+    int modes [6];
+    string what;
+    modes = '{0, 1, 2, DRAIN_IDLE, DRAIN_CODER, DRAIN_CODER};
+    load_case("prefix");
+    foreach (modes[i]) begin
+      reset_both();
+      coders(1'b1);
+      what = $sformatf("prefix pass %0d", i + 1);
+      if (i == 5) for (int l = 0; l < lane_total; l++) feed_gap[l] = 30;
+      run_fault_case(what, modes[i], i == 4, 1'b0);
+    end
+    for (int l = 0; l < lane_total; l++) feed_gap[l] = 0;
+    check_quiet(8'h00, "prefix");
   endtask
 
   // Write the map under traffic
@@ -2817,6 +3131,7 @@ module rfd_top_tb;
       clear_inflight(p);
     end
     coder_shuffle = 1'b0;
+    hammer_stream = -1;
     blocked_stream = -1;
     slow_stream = -1;
     slow_gap = 0;
@@ -2891,6 +3206,8 @@ module rfd_top_tb;
       "mbist_race": watchdog_edges = 200000;
       "edge": watchdog_edges = 550000;
       "read_race": watchdog_edges = 300000;
+      "malformed_sweep": watchdog_edges = 300000;
+      "malformed_prefix": watchdog_edges = 300000;
       default: watchdog_edges = 120000;
     endcase
     #1;
@@ -2906,6 +3223,8 @@ module rfd_top_tb;
         run_read_race();
       end
       "malformed": run_malformed();
+      "malformed_sweep": run_malformed_sweep();
+      "malformed_prefix": run_malformed_prefix();
       "drainmap": run_drainmap();
       "mbist_race": run_mbist_race();
       "reset": begin
