@@ -15,7 +15,9 @@ finding gets a row here, from R11 on. R11 to R13 came from the trial
 synthesis and placement and from the first mutant run, R14 to R18 from a
 second review of the plan, R19 from the four-state reset check, R20 from
 the flop count of the front end, R21 to R23 from that of the back end and
-R24 to R26 from the stall run and its mutants.
+R24 to R26 from the stall run and its mutants, R27 to R30 from faults of
+the RTL of commit c0bc032 against the Interface page, which the RTL of
+commit 3ca7da1 repairs, and R31 from the unit testbench of that repair.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -340,8 +342,10 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        header's capture, where the two stages hold 8 beats. The third entry
        (91 flops a lane) may never be filled from the ports.
      - Low
-     - Confirmed: the third entry never fills, and it stays in the frozen
-       RTL. Three entries at cycle t need the newest record captured by
+     - Confirmed for record descriptors, and the third entry stays. Since
+       commit 3ca7da1 the queue also carries one end marker a batch, which
+       takes the third entry for a few cycles at some batch ends. Three
+       record descriptors at cycle t need the newest record captured by
        t - 3 while the walker's store still holds the descriptor of the
        record two before the queue's head. The store takes a descriptor only
        while it holds fewer than two, pops one a cycle after it has room,
@@ -356,12 +360,12 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        the start of the walker's beat. The figure of about 200 bytes above
        was too high, and the margin is 4 bytes. The argument is by hand and
        has not been run through a formal tool. The queue case reaches two
-       entries and the 127-byte limit on all eight lanes, four of them with
-       drain pauses that stall the scatter, and never a third.
+       record descriptors and the 127-byte limit on all eight lanes, and
+       three entries in all only with a marker among them (3 times a lane).
      - ``make unit-lane-queue``, the queue case of ``make unit-lane``, which
-       fails on a third entry, on a capture more than 3 records or 7 beats
-       ahead of the walker and on a run short of two entries or 127 bytes;
-       ``+test=stall`` (two entries with pops)
+       fails on three record descriptors, on a capture more than 3 records
+       or 7 beats ahead of the walker and on a run short of two entries or
+       127 bytes; ``+test=stall`` (two entries with pops)
    * - R26
      - Each collar keeps its own sticky fail bit, and the fail registers are
        loaded only at the end of the MBIST run. A collar that decodes the
@@ -372,3 +376,61 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        Specification, so the result register is left as it is.
      - ``+test=mbist``, ``+test=stuck``; the mutant run leaves the select
        constant of lane 2's bank 0 high half as a survivor
+   * - R27
+     - A lane stops for good after some malformed records: sections or a
+       tag value that run past the record end, a ``block_size`` under 32,
+       or a batch that ends inside a record before its byte 24. The
+       walker's drop state ended a batch only when its segment reached the
+       end of the last beat, and a header end whose record had no
+       descriptor waited for one without limit.
+     - High
+     - Fixed in commit 3ca7da1: the drop state ends the batch on any last
+       beat, and an end marker behind each batch's last descriptor tells
+       the walker that no descriptor comes.
+     - ``+test=malformed_sweep`` (every fault kind at every record offset
+       and 0 to 5 beats from the batch end; 96 of 1,155 batches fail on the
+       RTL of c0bc032)
+   * - R28
+     - A bad descriptor cleared the POS and MATE queues and the header's
+       FIXED parts, so the record just before a malformed one lost its POS
+       bytes (and could lose MATE and the last 4 FIXED bytes).
+     - High
+     - Fixed in commit 3ca7da1: a bad descriptor only stops later captures.
+     - ``+test=malformed_prefix`` (six drain patterns; the POS bytes of the
+       record before the fault are lost in 25 of 321 batches a pass on the
+       RTL of c0bc032)
+   * - R29
+     - Every batch end cost 8 to 10 cycles beyond the throughput rule,
+       because the header closed its input from a last beat to the batch
+       end and the pipeline then refilled.
+     - Medium
+     - Fixed in commit 3ca7da1: the header and the walker take the next
+       batch while a batch ends, and the walker steps on into it in the
+       cycle that ends the batch.
+     - ``+test=workload`` with one-record batches (30.83 cycles a record
+       and 25 beyond the rule on the RTL of c0bc032, 24.21 and none on
+       3ca7da1)
+   * - R30
+     - Every named mode held ``scan_en`` constant, so no sign-off mode
+       timed ``scan_en`` to the scan enables and clock-gate test enables.
+     - Medium
+     - Fixed in commit 3ca7da1: shift leaves ``scan_en`` free and times it
+       with the 4 ns scan budget, setup and hold.
+     - Sign-off of both levels in shift, and flat timing in shift
+   * - R31
+     - After a batch end the walker flushes its descriptor store up to that
+       batch's end marker with a single flag, which counts no markers. If
+       the next batch ended before the flush is through, its own marker
+       would stay in the store, and every later batch would lose its first
+       record until reset.
+     - Low
+     - Holds with a margin of 4 cycles, by hand. The flush frees the
+       marker by the fifth cycle after the finishing step (at most a
+       leftover descriptor and the marker, one pop every other cycle). The
+       header takes the next batch's last beat only after the batch end,
+       and that beat needs its three header stages and the walker's queue
+       and stages before the walker can finish on it, the ninth cycle at
+       the earliest.
+     - ``make unit-walker``, whose stand-in header holds the next batch's
+       last beat as the header does; without that hold the bench fails
+       (3,368 failures after the first lost marker)

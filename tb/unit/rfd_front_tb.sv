@@ -4,6 +4,7 @@
 module rfd_front_tb;
 
   localparam int BATCHES_MAX = 64;
+  localparam int FULL_RATE_SLACK = 2;
 
   bit clk = 0;
   bit rst_n = 0;
@@ -43,6 +44,7 @@ module rfd_front_tb;
   wire          beat_last;
   wire          desc_valid;
   wire          desc_pop;
+  wire          desc_end;
   wire          desc_bad;
   wire [7:0]    desc_name;
   wire [17:0]   desc_cigar;
@@ -102,7 +104,7 @@ module rfd_front_tb;
     .in_offset(split_offset), .in_trunc(split_trunc),
     .out_valid(beat_valid), .out_ready(beat_ready), .out_data(beat_data),
     .out_bytes(beat_bytes), .out_last(beat_last),
-    .desc_valid(desc_valid), .desc_pop(desc_pop), .desc_bad(desc_bad), .desc_name(desc_name),
+    .desc_valid(desc_valid), .desc_pop(desc_pop), .desc_end(desc_end), .desc_bad(desc_bad), .desc_name(desc_name),
     .desc_cigar(desc_cigar), .desc_seq(desc_seq), .desc_qual(desc_qual), .desc_tags(desc_tags),
     .app_ready(app_ready), .fixed_valid(fixed_valid), .fixed_data(fixed_data), .fixed_count(fixed_count),
     .pos_event(pos_event), .pos_write(pos_write), .pos_ref(pos_ref), .pos_value(pos_value),
@@ -132,7 +134,9 @@ module rfd_front_tb;
   int          desc_index = 0;
   int          desc_wait = 0;
   bit          end_valid = 0;
+  bit          marker_taken = 0;
   bit          need_pop;
+  bit          need_marker;
   int          out_first = 0;
   int          out_last_cycle = 0;
 
@@ -153,6 +157,7 @@ module rfd_front_tb;
   bit          batch_full_rate [BATCHES_MAX];
   int          batch_count = 0;
   int          errors = 0;
+  int          full_rate_most = 0;
 
   desc_t       exp_desc [BATCHES_MAX][$];
   bytes_t      exp_fixed [BATCHES_MAX][$];
@@ -491,15 +496,20 @@ module rfd_front_tb;
   end
 
   // Walker stand-in: hold the beat with byte 23 until its descriptor is popped
-
+  // The end marker is popped as soon as it is due, as the walker pops ahead of use.
   always @* begin
     need_pop = 0;
-    if (done_batch < batch_count && beat_valid && !end_valid && desc_index < exp_desc[done_batch].size()) begin
-      need_pop = exp_desc[done_batch][desc_index].byte23 < rx_offset + 16;
+    need_marker = 0;
+    if (done_batch < batch_count && !marker_taken) begin
+      if (desc_index < exp_desc[done_batch].size()) begin
+        need_pop = beat_valid && !end_valid && (exp_desc[done_batch][desc_index].byte23 < rx_offset + 16);
+      end else begin
+        need_marker = 1;
+      end
     end
   end
 
-  assign desc_pop = need_pop & desc_valid;
+  assign desc_pop = (need_pop | need_marker) & desc_valid;
   assign beat_ready = sink_random & !end_valid & !(need_pop & !desc_valid);
   assign release_batch = end_valid & header_done & delta_done & app_ready;
 
@@ -512,7 +522,25 @@ module rfd_front_tb;
           errors++;
         end
       end
-      if (desc_pop) begin
+
+      // check the end marker behind the last descriptor
+      if (desc_pop && need_marker) begin
+        if (desc_end !== 1'b1) begin
+          $display("ERROR front: batch %0d entry %0d is a descriptor where the end marker was due", done_batch, desc_index);
+          errors++;
+        end else if (desc_bad !== 1'b0 || desc_name !== 8'd0 || desc_cigar !== 18'd0 || desc_seq !== 32'd0 ||
+                     desc_qual !== 32'd0 || desc_tags !== 34'd0) begin
+          $display("ERROR front: batch %0d end marker with fields set: bad %0d name %0d cigar %0d seq %0d qual %0d tags %0d",
+                   done_batch, desc_bad, desc_name, desc_cigar, desc_seq, desc_qual, desc_tags);
+          errors++;
+        end
+        marker_taken <= 1;
+      end
+      if (desc_pop && need_pop && desc_end !== 1'b0) begin
+        $display("ERROR front: batch %0d end marker in place of descriptor %0d", done_batch, desc_index);
+        errors++;
+      end
+      if (desc_pop && need_pop) begin
         desc_t d;
         d = exp_desc[done_batch][desc_index];
         if (desc_bad !== d.bad || (!d.bad && (desc_name !== d.name[7:0] || desc_cigar !== d.cigar[17:0] ||
@@ -537,6 +565,11 @@ module rfd_front_tb;
       end
       if (release_batch) begin
         check_batch_end();
+        if (!marker_taken && !(desc_pop && need_marker)) begin
+          $display("ERROR front: batch %0d released without its end marker", done_batch);
+          errors++;
+        end
+        marker_taken <= 0;
         end_valid <= 0;
         desc_index <= 0;
         desc_wait <= 0;
@@ -620,13 +653,22 @@ module rfd_front_tb;
     end
     beats = (batch_bytes[done_batch].size() + 15) / 16;
     taken = out_last_cycle - out_first + 1;
-    if (batch_full_rate[done_batch] && taken != beats) begin
-      $display("ERROR front: batch %0d took %0d cycles for %0d beats at full rate", done_batch, taken, beats);
+
+    // Hold full-rate batches to their beat count
+    // A batch after the first can take up to 2 cycles more. The header holds
+    // its first record's FIXED part until two cycles after the previous batch
+    // end and takes the beat with the second record's byte 23 only after that,
+    // so its three stages cover just the first three cycles after the end.
+    if (batch_full_rate[done_batch] && (taken < beats || taken > beats + ((done_batch == 0) ? 0 : FULL_RATE_SLACK))) begin
+      $display("ERROR front: batch %0d took %0d cycles for %0d beats at full rate, %0d allowed", done_batch, taken, beats,
+               beats + ((done_batch == 0) ? 0 : FULL_RATE_SLACK));
       errors++;
     end
-    $display("front: batch %0d (%s) %0d bytes, %0d records, %s, %0d beats in %0d cycles at the walker input", done_batch,
+    if (batch_full_rate[done_batch] && taken - beats > full_rate_most) full_rate_most = taken - beats;
+    $display("front: batch %0d (%s) %0d bytes, %0d records, %s, %0d beats in %0d cycles at the walker input%s", done_batch,
              batch_name[done_batch], batch_bytes[done_batch].size(), exp_desc[done_batch].size(),
-             exp_malformed[done_batch] ? "malformed" : "checked", beats, taken);
+             exp_malformed[done_batch] ? "malformed" : "checked", beats, taken,
+             batch_full_rate[done_batch] ? $sformatf(", %0d beyond at full rate", taken - beats) : "");
     fixed_index = 0;
     pos_index = 0;
     mate_index = 0;
@@ -662,6 +704,12 @@ module rfd_front_tb;
       $display("ERROR front: units not idle after the last batch");
       errors++;
     end
+    if (desc_valid) begin
+      $display("ERROR front: descriptor queue not empty after the last batch (end marker %0d)", desc_end);
+      errors++;
+    end
+    $display("front: full-rate batches took at most %0d cycles beyond their beats, %0d allowed after the first",
+             full_rate_most, FULL_RATE_SLACK);
     $display("front: %0d header error pulses, %0d expected", header_errors, exp_header_errors);
     if (header_errors != exp_header_errors) errors++;
     if (errors == 0) $display("front: PASS, %0d batches", batch_count);

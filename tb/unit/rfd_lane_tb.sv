@@ -170,41 +170,71 @@ module rfd_lane_tb;
   always @(posedge clk) if (core_rst_n && u_lane.batch_end) batch_ends++;
 
   // Watch the descriptor queue
-  // A third entry needs a capture while the walker still holds the descriptor
-  // four records back, so three whole records and 24 bytes, at least 132 bytes,
-  // would lie between the walker and the header's input. At a take, the stages
-  // from the walker's current beat to the header's first hold at most seven
-  // beats, which puts a capture at most 127 bytes past the walker's beat.
+  // A third record descriptor needs a capture while the walker still holds
+  // the descriptor four records back, so three whole records and 24 bytes, at
+  // least 132 bytes, would lie between the walker and the header's input. At
+  // a take, the stages from the walker's current beat to the header's first
+  // hold at most seven beats, which puts a capture at most 127 bytes past the
+  // walker's beat. An end marker is not a record, and it can fill the third
+  // entry behind two descriptors, so the bound is on descriptors alone.
   bit  queue_check = $test$plusargs("queue_check");
   int  queue_most;
-  int  queue_two_first;
-  int  queue_two_cycles;
-  int  queue_three_first;
+  int  descriptor_most;
+  int  marker_most;
+  int  descriptor_two_first;
+  int  descriptor_two_cycles;
+  int  descriptor_three_first;
+  int  full_first;
+  int  full_cycles;
+  int  full_times;
+  int  full_markers;
   int  capture_lead_most;
   int  capture_reach_most;
   int  take_held_most;
   int  captures;
   int  frees;
+  int  entries_before;
   always @(posedge clk) begin
     int entries;
+    int markers;
+    int descriptors;
     int held;
     int lead;
     int reach;
+    int released;
     if (core_rst_n) begin
       entries = $countones(u_lane.u_header.u_desc_queue.valid_q);
+      markers = 0;
+      for (int i = 0; i < 3; i++) begin
+        if (u_lane.u_header.u_desc_queue.valid_q[i] && u_lane.u_header.u_desc_queue.data_q[i][91]) markers++;
+      end
+      descriptors = entries - markers;
       held = u_lane.u_header.stage1_valid_q + u_lane.u_header.stage2_valid_q + u_lane.u_header.stage3_valid_q +
              u_lane.u_walker.queue_count_q + u_lane.u_walker.far_valid_q + u_lane.u_walker.near_valid_q +
              u_lane.u_walker.current_valid_q;
-      lead = captures - frees - u_lane.u_walker.store_free;
+      released = u_lane.u_walker.store_free + (u_lane.u_walker.store_flush && !u_lane.u_walker.head_marker) +
+                 u_lane.u_header.desc_discard;
+      lead = captures - frees - released;
       reach = 16 * held + u_lane.u_header.size_byte;
 
-      // count the entries
+      // count descriptors and markers
       if (entries > queue_most) queue_most = entries;
-      if (entries == 2) begin
-        if (queue_two_first < 0) queue_two_first = cycle;
-        queue_two_cycles++;
+      if (descriptors > descriptor_most) descriptor_most = descriptors;
+      if (markers > marker_most) marker_most = markers;
+      if (descriptors == 2) begin
+        if (descriptor_two_first < 0) descriptor_two_first = cycle;
+        descriptor_two_cycles++;
       end
-      if (entries == 3 && queue_three_first < 0) queue_three_first = cycle;
+      if (descriptors == 3 && descriptor_three_first < 0) descriptor_three_first = cycle;
+      if (entries == 3) begin
+        if (full_first < 0) full_first = cycle;
+        full_cycles++;
+        if (entries_before != 3) begin
+          full_times++;
+          if (markers != 0) full_markers++;
+        end
+      end
+      entries_before = entries;
 
       // measure the capture against the walker
       if (u_lane.u_header.take && held > take_held_most) take_held_most = held;
@@ -213,14 +243,12 @@ module rfd_lane_tb;
         if (reach > capture_reach_most) capture_reach_most = reach;
       end
 
-      // count the records of the batch
-      if (u_lane.batch_end) begin
-        captures = 0;
-        frees = 0;
-      end else begin
-        captures += u_lane.u_header.size_event;
-        frees += u_lane.u_walker.store_free;
-      end
+      // count the records across batch ends
+      // The next batch's first record can be captured before the batch end,
+      // and a cut record's descriptor is flushed after it, so the counts run
+      // over the whole lane.
+      captures += u_lane.u_header.size_event;
+      frees += released;
     end
   end
 
@@ -258,14 +286,21 @@ module rfd_lane_tb;
   task automatic check_queue(input string name, input int lane);
     string two;
     string three;
-    two = (queue_two_first < 0) ? "never" : $sformatf("from cycle %0d for %0d cycles", queue_two_first, queue_two_cycles);
-    three = (queue_three_first < 0) ? "never" : $sformatf("at cycle %0d", queue_three_first);
-    $display("lane: %s lane %0d: descriptor queue peak %0d of 3 entries, two held %s, three held %s", name, lane,
-             queue_most, two, three);
+    string full;
+    two = (descriptor_two_first < 0) ? "never" :
+          $sformatf("from cycle %0d for %0d cycles", descriptor_two_first, descriptor_two_cycles);
+    three = (descriptor_three_first < 0) ? "never" : $sformatf("at cycle %0d", descriptor_three_first);
+    full = (full_first < 0) ? "never" :
+           $sformatf("%0d times from cycle %0d for %0d cycles, %0d of them with a marker", full_times, full_first,
+                     full_cycles, full_markers);
+    $display("lane: %s lane %0d: descriptor queue peak %0d descriptors, %0d markers, %0d of 3 entries in all", name, lane,
+             descriptor_most, marker_most, queue_most);
+    $display("lane: %s lane %0d: two descriptors held %s, three held %s, three entries in all %s", name, lane, two,
+             three, full);
     $display("lane: %s lane %0d: a capture came at most %0d records and %0d bytes ahead of the walker, %0d beats held at a take",
              name, lane, capture_lead_most, capture_reach_most, take_held_most);
-    if (queue_three_first >= 0) begin
-      $display("ERROR lane: the descriptor queue held three entries at cycle %0d", queue_three_first);
+    if (descriptor_three_first >= 0) begin
+      $display("ERROR lane: the descriptor queue held three record descriptors at cycle %0d", descriptor_three_first);
       run_errors++;
     end
     if (capture_lead_most > 3 || take_held_most > 7) begin
@@ -273,9 +308,13 @@ module rfd_lane_tb;
                capture_lead_most, take_held_most);
       run_errors++;
     end
-    if (queue_most < 2 || capture_reach_most < 127) begin
-      $display("ERROR lane: the run fell short of the bound, a peak of %0d of 2 entries and %0d of 127 bytes",
-               queue_most, capture_reach_most);
+    if (descriptor_most < 2 || capture_reach_most < 127) begin
+      $display("ERROR lane: the run fell short of the bound, a peak of %0d of 2 descriptors and %0d of 127 bytes",
+               descriptor_most, capture_reach_most);
+      run_errors++;
+    end
+    if (captures != frees) begin
+      $display("ERROR lane: %0d records captured, %0d descriptors used, flushed or discarded", captures, frees);
       run_errors++;
     end
   endtask
@@ -323,9 +362,16 @@ module rfd_lane_tb;
     pause_left = 0;
     drain_left = 0;
     queue_most = 0;
-    queue_two_first = -1;
-    queue_two_cycles = 0;
-    queue_three_first = -1;
+    descriptor_most = 0;
+    marker_most = 0;
+    descriptor_two_first = -1;
+    descriptor_two_cycles = 0;
+    descriptor_three_first = -1;
+    full_first = -1;
+    full_cycles = 0;
+    full_times = 0;
+    full_markers = 0;
+    entries_before = 0;
     capture_lead_most = 0;
     capture_reach_most = 0;
     take_held_most = 0;

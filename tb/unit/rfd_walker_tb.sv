@@ -4,6 +4,7 @@
 module rfd_walker_tb;
 
   typedef struct packed {
+    logic        end_mark;
     logic        bad;
     logic [7:0]  name;
     logic [17:0] cigar;
@@ -26,6 +27,7 @@ module rfd_walker_tb;
   logic         in_last;
   logic         desc_valid;
   logic         desc_pop;
+  logic         desc_end;
   logic         desc_bad;
   logic [7:0]   desc_name;
   logic [17:0]  desc_cigar;
@@ -52,6 +54,7 @@ module rfd_walker_tb;
     .in_last(in_last),
     .desc_valid(desc_valid),
     .desc_pop(desc_pop),
+    .desc_end(desc_end),
     .desc_bad(desc_bad),
     .desc_name(desc_name),
     .desc_cigar(desc_cigar),
@@ -96,25 +99,62 @@ module rfd_walker_tb;
   int           rule_cycles;
   bit           vector_expect;
   bit           vector_skip;
+  int           beat_count;
+
+  // Batches in flight
+  // A batch is queued once the one before the batch in flight has ended, so
+  // two slots are enough.
+  localparam int SLOTS = 2;
+  localparam int BATCH_LIMIT = 65536;
+  localparam int BEAT_LIMIT = BATCH_LIMIT / 16;
+  localparam int DESC_LIMIT = 2048;
+
+  byte unsigned slot_bytes[SLOTS][0:BATCH_LIMIT-1];
+  int           slot_size[SLOTS];
+  int           slot_beats[SLOTS];
+  byte unsigned slot_expect[SLOTS][5][0:BATCH_LIMIT-1];
+  int           slot_expect_length[SLOTS][5];
+  int           slot_prefix_length[SLOTS][5];
+  desc_t        slot_desc[SLOTS][0:DESC_LIMIT-1];
+  int           slot_desc_beat[SLOTS][0:DESC_LIMIT-1];
+  int           slot_desc_delay[SLOTS][0:DESC_LIMIT-1];
+  int           slot_desc_count[SLOTS];
+  int           slot_marker_delay[SLOTS];
+  bit           slot_bad[SLOTS];
+  bit           slot_error[SLOTS];
+  string        slot_reason[SLOTS];
+  int           slot_rule[SLOTS];
+  string        slot_test[SLOTS];
+  int           slot_queued_at[SLOTS];
+  int           slot_present[SLOTS][0:BEAT_LIMIT-1];
+  int           slot_presented[SLOTS];
+  bit           slot_marker_sent[SLOTS];
+  int           slot_first_accept[SLOTS];
+  int           slot_current_first[SLOTS];
+  int           slot_current_last[SLOTS];
+  int           slot_busy[SLOTS];
+  int           slot_last_accept[SLOTS];
 
   // Run state
   int           pace;
   int           cycle;
   bit           active;
-  bit           done;
-  int           beat_count;
+  int           queued;
+  int           ended;
+  int           ended_at;
+  int           feed_id;
   int           beat_next;
   bit           presented;
-  int           present_cycle[$];
-  int           desc_next;
-  int           desc_delay[$];
+  int           release_id;
+  int           release_next;
   desc_t        desc_fifo[$];
-  int           err_count;
-  int           first_accept;
+  int           beat_owner[$];
+  int           current_owner;
+  bit           end_seen;
+  bit           end_ready_seen;
+  bit           finish_before;
   int           first_end;
-  int           current_first;
-  int           current_last;
-  int           current_cycles;
+  int           err_count;
 
   // Results
   int           failures;
@@ -124,6 +164,13 @@ module rfd_walker_tb;
   int           measured_total;
   int           excess_worst;
   int           latency_worst;
+  int           cut_marker_batches;
+  int           cut_flush_batches;
+  int           overlap_beats;
+  int           end_wait_cycles;
+  int           last_wait_cycles;
+  int           overlap_batches;
+  bit           overlap_seen;
   string        test_name;
   bit           trace;
 
@@ -131,6 +178,13 @@ module rfd_walker_tb;
     failures++;
     if (failures <= 40) begin
       $display("FAIL %s batch %0d: %s", test_name, batches_run, message);
+    end
+  endtask
+
+  task automatic fail_batch(input int id, input string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("FAIL %s batch %0d: %s", slot_test[id % SLOTS], id, message);
     end
   endtask
 
@@ -252,6 +306,7 @@ module rfd_walker_tb;
       // Push a descriptor when byte 23 is in the batch
       if (pushing && left >= 24) begin
         desc_t entry;
+        entry.end_mark = 1'b0;
         block_size = longint'(read32(start));
         sections[0] = longint'(batch[start + 12]);
         sections[1] = 4 * read16(start + 16);
@@ -480,68 +535,142 @@ module rfd_walker_tb;
     put_record($urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 30), $urandom_range(0, 4), ($urandom_range(0, 5) == 0) ? 0 : $urandom_range(1, 160), 0);
   endtask
 
-  // Drive, observe and check one batch
+  // Queue one batch behind the batch in flight
   task automatic run_batch();
-    int timeout;
+    int slot;
     parse_batch();
     if (trace) begin
-      $display("batch %0d of %0d bytes, %0d boundaries, %0d descriptors, expected %0d %0d %0d %0d %0d, rule %0d, %s", batches_run, batch.size(), boundary_list.size(), desc_list.size(),
+      $display("batch %0d of %0d bytes, %0d boundaries, %0d descriptors, expected %0d %0d %0d %0d %0d, rule %0d, %s", queued, batch.size(), boundary_list.size(), desc_list.size(),
                expect_length[0], expect_length[1], expect_length[2], expect_length[3], expect_length[4], rule_cycles, expect_reason);
     end
+    wait_ended(queued - 1);
+
+    // Copy the batch and its expectations into a free slot
+    slot = queued % SLOTS;
+    slot_size[slot] = batch.size();
+    slot_beats[slot] = beat_count;
+    foreach (batch[k]) begin
+      slot_bytes[slot][k] = batch[k];
+    end
+    for (int s = 0; s < 5; s++) begin
+      slot_expect_length[slot][s] = expect_length[s];
+      slot_prefix_length[slot][s] = prefix_length[s];
+      for (int k = 0; k < expect_length[s]; k++) begin
+        slot_expect[slot][s][k] = expect_stream[s][k];
+      end
+    end
+    slot_desc_count[slot] = desc_list.size();
+    slot_bad[slot] = 0;
+    foreach (desc_list[k]) begin
+      slot_desc[slot][k] = desc_list[k];
+      slot_desc_beat[slot][k] = desc_beat[k];
+      slot_bad[slot] |= desc_list[k].bad;
+      if (pace == PACE_STEADY) begin
+        slot_desc_delay[slot][k] = 2;
+      end else if (pace == PACE_LATE) begin
+        slot_desc_delay[slot][k] = $urandom_range(0, 12);
+      end else begin
+        slot_desc_delay[slot][k] = $urandom_range(0, 2);
+      end
+    end
+    slot_marker_delay[slot] = (pace == PACE_STEADY) ? 2 : ((pace == PACE_LATE) ? $urandom_range(0, 12) : $urandom_range(0, 2));
+    slot_error[slot] = vector_expect ? vector_skip : expect_error;
+    slot_reason[slot] = expect_reason;
+    slot_rule[slot] = rule_cycles;
+    slot_test[slot] = test_name;
+    slot_queued_at[slot] = cycle;
+    slot_presented[slot] = 0;
+    slot_marker_sent[slot] = 0;
+    slot_first_accept[slot] = -1;
+    slot_current_first[slot] = -1;
+    slot_current_last[slot] = -1;
+    slot_busy[slot] = 0;
+    queued++;
+  endtask
+
+  // Wait until the given number of batches have ended
+  task automatic wait_ended(input int count);
+    int slot;
+    int start;
+    while (ended < count) begin
+      @(posedge core_clk);
+      slot = ended % SLOTS;
+      start = (slot_queued_at[slot] > ended_at) ? slot_queued_at[slot] : ended_at;
+      if (ended < queued && cycle - start > 40 * slot_beats[slot] + 400) begin
+        fail_batch(ended, $sformatf("no batch end (beat %0d of %0d)", (feed_id == ended) ? beat_next : slot_beats[slot], slot_beats[slot]));
+        recover();
+      end
+    end
+  endtask
+
+  task automatic finish_batches();
+    wait_ended(queued);
+  endtask
+
+  // Reset the walker after a hang and drop the batches in flight
+  task automatic recover();
+    active = 0;
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    batches_run += queued - ended;
+    ended = queued;
+    ended_at = cycle;
+    feed_id = queued;
+    release_id = queued;
+    release_next = 0;
+    beat_next = 0;
+    presented = 0;
+    desc_fifo.delete();
+    beat_owner.delete();
+    end_seen = 0;
+    end_ready_seen = 0;
+    finish_before = 0;
+    err_count = 0;
     for (int s = 0; s < 5; s++) begin
       got_length[s] = 0;
     end
-    present_cycle.delete();
-    desc_delay.delete();
-    foreach (desc_list[k]) begin
-      if (pace == PACE_STEADY) begin
-        desc_delay.push_back(2);
-      end else if (pace == PACE_LATE) begin
-        desc_delay.push_back($urandom_range(0, 12));
-      end else begin
-        desc_delay.push_back($urandom_range(0, 2));
-      end
-    end
-    beat_next = 0;
-    presented = 0;
-    desc_next = 0;
-    err_count = 0;
-    first_accept = -1;
-    first_end = -1;
-    current_first = -1;
-    current_last = -1;
-    current_cycles = 0;
-    done = 0;
     active = 1;
-    timeout = 40 * beat_count + 400;
-    while (!done && timeout > 0) begin
-      @(posedge core_clk);
-      timeout--;
-    end
-    @(negedge core_clk);
-    active = 0;
-    if (!done) begin
-      fail($sformatf("no batch end (beat %0d of %0d)", beat_next, beat_count));
-    end
-    check_batch();
-    batches_run++;
-    desc_fifo.delete();
   endtask
 
-  task automatic check_batch();
+  // Let every batch end, then check that the walker goes idle
+  // Idle needs an empty descriptor store, so a descriptor left behind by a
+  // batch end is caught here.
+  task automatic settle(input string after);
+    int wait_cycles;
+    finish_batches();
+    wait_cycles = 0;
+    while (!idle && wait_cycles < 60) begin
+      @(posedge core_clk);
+      wait_cycles++;
+    end
+    if (!idle) begin
+      fail_batch(queued - 1, $sformatf("not idle 60 cycles after %s (store count %0d, flushing %0d)", after, u_dut.store_count_q, u_dut.flush_q));
+    end
+    if (desc_fifo.size() != 0 || release_id != queued) begin
+      fail_batch(queued - 1, $sformatf("%0d descriptor queue entries left after %s", desc_fifo.size(), after));
+    end
+  endtask
+
+  task automatic check_batch(input int id);
+    int slot;
     bit error_now;
-    error_now = vector_expect ? vector_skip : expect_error;
+    slot = id % SLOTS;
+    error_now = slot_error[slot];
     if (error_now) begin
       if (err_count != 1) begin
-        fail($sformatf("%0d error pulses for one malformed record (%s)", err_count, expect_reason));
+        fail_batch(id, $sformatf("%0d error pulses for one malformed record (%s)", err_count, slot_reason[slot]));
       end
       for (int s = 0; s < 5; s++) begin
-        if (got_length[s] < prefix_length[s]) begin
-          fail($sformatf("stream %0d lost records before the malformed one (%0d of %0d bytes)", s + 3, got_length[s], prefix_length[s]));
+        if (got_length[s] < slot_prefix_length[slot][s]) begin
+          fail_batch(id, $sformatf("stream %0d lost records before the malformed one (%0d of %0d bytes)", s + 3, got_length[s], slot_prefix_length[slot][s]));
         end else begin
-          for (int k = 0; k < prefix_length[s]; k++) begin
-            if (got_stream[s][k] != expect_stream[s][k]) begin
-              fail($sformatf("stream %0d byte %0d before the malformed record differs", s + 3, k));
+          for (int k = 0; k < slot_prefix_length[slot][s]; k++) begin
+            if (got_stream[s][k] != slot_expect[slot][s][k]) begin
+              fail_batch(id, $sformatf("stream %0d byte %0d before the malformed record differs", s + 3, k));
               break;
             end
           end
@@ -549,15 +678,15 @@ module rfd_walker_tb;
       end
     end else begin
       if (err_count != 0) begin
-        fail($sformatf("%0d error pulses on a good batch", err_count));
+        fail_batch(id, $sformatf("%0d error pulses on a good batch", err_count));
       end
       for (int s = 0; s < 5; s++) begin
-        if (got_length[s] != expect_length[s]) begin
-          fail($sformatf("stream %0d has %0d bytes, expected %0d", s + 3, got_length[s], expect_length[s]));
+        if (got_length[s] != slot_expect_length[slot][s]) begin
+          fail_batch(id, $sformatf("stream %0d has %0d bytes, expected %0d", s + 3, got_length[s], slot_expect_length[slot][s]));
         end else begin
-          for (int k = 0; k < expect_length[s]; k++) begin
-            if (got_stream[s][k] != expect_stream[s][k]) begin
-              fail($sformatf("stream %0d byte %0d is %02x, expected %02x", s + 3, k, got_stream[s][k], expect_stream[s][k]));
+          for (int k = 0; k < slot_expect_length[slot][s]; k++) begin
+            if (got_stream[s][k] != slot_expect[slot][s][k]) begin
+              fail_batch(id, $sformatf("stream %0d byte %0d is %02x, expected %02x", s + 3, k, got_stream[s][k], slot_expect[slot][s][k]));
               break;
             end
           end
@@ -567,34 +696,50 @@ module rfd_walker_tb;
       // Hold the beat cycles to the rule
       if (pace == PACE_STEADY) begin
         int measured;
-        measured = current_last - current_first + 1;
-        rule_total += rule_cycles;
+        measured = slot_busy[slot];
+        rule_total += slot_rule[slot];
         measured_total += measured;
-        if (measured - rule_cycles > excess_worst) begin
-          excess_worst = measured - rule_cycles;
+        if (measured - slot_rule[slot] > excess_worst) begin
+          excess_worst = measured - slot_rule[slot];
         end
-        if (measured > rule_cycles) begin
-          fail($sformatf("%0d beat cycles against %0d by the rule", measured, rule_cycles));
+        if (measured > slot_rule[slot]) begin
+          fail_batch(id, $sformatf("%0d beat cycles against %0d by the rule", measured, slot_rule[slot]));
         end
-        if (first_end - first_accept - rule_cycles > latency_worst) begin
-          latency_worst = first_end - first_accept - rule_cycles;
+        if (first_end - slot_first_accept[slot] - slot_rule[slot] > latency_worst) begin
+          latency_worst = first_end - slot_first_accept[slot] - slot_rule[slot];
         end
       end
     end
   endtask
 
   // Cycle-by-cycle driver and monitor
+  // Batches follow each other without a gap, so the walker takes beats of
+  // the next batch while an end waits. A batch's last beat is held until the
+  // end before has been taken, as the header holds it until release_batch.
   always @(posedge core_clk) begin
+    int slot;
+    bit ready_next;
     cycle++;
     if (active) begin
 
       // Take the handshakes of the last cycle
       if (in_valid && in_ready) begin
-        if (first_accept < 0) begin
-          first_accept = cycle - 1;
+        slot = feed_id % SLOTS;
+        if (slot_first_accept[slot] < 0) begin
+          slot_first_accept[slot] = cycle - 1;
         end
+        slot_last_accept[slot] = cycle - 1;
+        if (end_valid && !end_ack) begin
+          overlap_beats++;
+          overlap_seen = 1;
+        end
+        beat_owner.push_back(feed_id);
         beat_next++;
         presented = 0;
+        if (beat_next == slot_beats[slot]) begin
+          feed_id++;
+          beat_next = 0;
+        end
       end
       if (trace && desc_pop) begin
         $display("cycle %0d descriptor pop, %0d queued", cycle - 1, desc_fifo.size());
@@ -604,13 +749,52 @@ module rfd_walker_tb;
       end
       if (desc_pop) begin
         if (!desc_valid || desc_fifo.size() == 0) begin
-          fail("descriptor popped while none is valid");
+          fail_batch(ended, "descriptor popped while none is valid");
         end else begin
           void'(desc_fifo.pop_front());
         end
       end
+
+      // Count the cycles that the walker spends on beats
+      // A beat that waits in the current stage for the end of the batch before
+      // is not counted, and neither is an empty stage while the held last beat
+      // is still on its way, which takes four cycles from the input.
+      if (u_dut.current_valid_q && !(end_valid && !end_ack)) begin
+        slot = current_owner % SLOTS;
+        if (slot_current_first[slot] < 0) begin
+          slot_current_first[slot] = cycle - 1;
+        end
+        slot_current_last[slot] = cycle - 1;
+        slot_busy[slot]++;
+      end else if (u_dut.current_valid_q) begin
+        if (pace == PACE_STEADY) end_wait_cycles++;
+      end else if (!end_valid && ended < queued && slot_current_first[ended % SLOTS] >= 0) begin
+        slot = ended % SLOTS;
+        if (!(feed_id == ended && beat_next == slot_beats[slot] - 1) && !(feed_id > ended && slot_last_accept[slot] > cycle - 5)) begin
+          slot_busy[slot]++;
+        end else begin
+          if (pace == PACE_STEADY) last_wait_cycles++;
+        end
+      end
+      if (u_dut.current_take) begin
+        if (beat_owner.size() == 0) begin
+          fail_batch(ended, "a beat reached the current stage without being taken");
+        end else begin
+          current_owner = beat_owner.pop_front();
+        end
+      end
+
+      // Check the end against the steps and appends of the next batch
+      // Once the scatter has been ready since the end was raised, the last
+      // appends of the batch have gone, and any further one belongs to the next.
+      if (u_dut.step && end_valid && !end_ack) begin
+        fail_batch(ended, "the walker stepped into the next batch before end_ack");
+      end
+      if ((app_valid != 5'd0) && end_seen && end_ready_seen) begin
+        fail_batch(ended, "append of the next batch before the batch end");
+      end
       if ((app_valid != 5'd0) && !out_ready) begin
-        fail("append while out_ready is low");
+        fail_batch(ended, "append while out_ready is low");
       end
       for (int s = 0; s < 5; s++) begin
         if (app_valid[s]) begin
@@ -622,7 +806,7 @@ module rfd_walker_tb;
             $display("cycle %0d stream %0d offset %0d count %0d", cycle - 1, s + 3, offset, count);
           end
           if (count < 1 || count > 16 || offset + count > 16) begin
-            fail($sformatf("stream %0d append offset %0d count %0d", s + 3, offset, count));
+            fail_batch(ended, $sformatf("stream %0d append offset %0d count %0d", s + 3, offset, count));
           end else begin
             for (int k = offset; k < offset + count; k++) begin
               got_stream[s][got_length[s]] = app_data[8*k +: 8];
@@ -634,35 +818,57 @@ module rfd_walker_tb;
       if (err_pulse) begin
         err_count++;
       end
-      if (end_valid && first_end < 0) begin
+
+      // Take the batch end
+      if (finish_before && !end_valid) begin
+        fail_batch(ended, "no end in the cycle after the step that finished the batch");
+      end
+      finish_before = u_dut.finish;
+      if (end_valid && !end_seen) begin
+        end_seen = 1;
         first_end = cycle - 1;
-        if (beat_next != beat_count) begin
-          fail("batch end before every beat was taken");
+        if (ended >= queued || feed_id == ended) begin
+          fail_batch(ended, "batch end before every beat was taken");
         end
+      end
+      if (end_seen && out_ready) begin
+        end_ready_seen = 1;
       end
       if (end_valid && end_ack) begin
-        done = 1;
-      end
-
-      // Count the cycles that the walker spends on beats
-      if (u_dut.current_valid_q) begin
-        if (current_first < 0) begin
-          current_first = cycle - 1;
+        if (trace) begin
+          $display("cycle %0d batch %0d end taken", cycle - 1, ended);
         end
-        current_last = cycle - 1;
+        if (ended < queued) begin
+          check_batch(ended);
+        end
+        if (overlap_seen) begin
+          overlap_batches++;
+        end
+        overlap_seen = 0;
+        ended++;
+        ended_at = cycle;
+        batches_run = ended;
+        end_seen = 0;
+        end_ready_seen = 0;
+        err_count = 0;
+        for (int s = 0; s < 5; s++) begin
+          got_length[s] = 0;
+        end
       end
 
       // Present the next beat
-      if (beat_next < beat_count) begin
-        if (!presented && (pace == PACE_STEADY || $urandom_range(0, 3) != 0)) begin
+      if (feed_id < queued) begin
+        slot = feed_id % SLOTS;
+        if (!presented && (beat_next < slot_beats[slot] - 1 || feed_id == ended) && (pace == PACE_STEADY || $urandom_range(0, 3) != 0)) begin
           presented = 1;
-          present_cycle.push_back(cycle);
+          slot_present[slot][beat_next] = cycle;
+          slot_presented[slot] = beat_next + 1;
           in_valid <= 1'b1;
           for (int k = 0; k < 16; k++) begin
-            in_data[8*k +: 8] <= (16 * beat_next + k < batch.size()) ? batch[16 * beat_next + k] : 8'd0;
+            in_data[8*k +: 8] <= (16 * beat_next + k < slot_size[slot]) ? slot_bytes[slot][16 * beat_next + k] : 8'd0;
           end
-          in_last <= beat_next == beat_count - 1;
-          in_bytes <= (beat_next == beat_count - 1) ? 5'(batch.size() - 16 * beat_next) : 5'd16;
+          in_last <= beat_next == slot_beats[slot] - 1;
+          in_bytes <= (beat_next == slot_beats[slot] - 1) ? 5'(slot_size[slot] - 16 * beat_next) : 5'd16;
         end else if (!presented) begin
           in_valid <= 1'b0;
         end
@@ -671,16 +877,56 @@ module rfd_walker_tb;
       end
 
       // Release descriptors in order once their byte 23 has been presented
-      // Late descriptors are still released two cycles after the last beat, since the batch end relies on that.
-      while (desc_next < desc_list.size() && desc_beat[desc_next] < present_cycle.size() && (present_cycle[desc_beat[desc_next]] + desc_delay[desc_next] <= cycle || (present_cycle.size() == beat_count && present_cycle[beat_count - 1] + 2 <= cycle))) begin
-        desc_fifo.push_back(desc_list[desc_next]);
-        if (trace) begin
-          $display("cycle %0d descriptor %0d ready", cycle, desc_next);
+      // Under steady and random pacing every descriptor and the end marker are
+      // out two cycles after the last beat, as from the header. Late pacing
+      // lets them trail the batch end, which the walker's flush must wait for.
+      while (release_id < queued) begin
+        bit due;
+        bit last_shown;
+        slot = release_id % SLOTS;
+        last_shown = slot_presented[slot] == slot_beats[slot];
+        if (release_next < slot_desc_count[slot]) begin
+          int beat;
+          beat = slot_desc_beat[slot][release_next];
+          due = beat < slot_presented[slot] && slot_present[slot][beat] + slot_desc_delay[slot][release_next] <= cycle;
+          if (pace != PACE_LATE && last_shown && slot_present[slot][slot_beats[slot] - 1] + 2 <= cycle) begin
+            due = 1;
+          end
+
+          // Hold the next batch to one descriptor, and none after a bad one
+          // Steady pacing leaves this out, so that no descriptor comes late and
+          // the beat cycles can be held to the rule.
+          if (pace != PACE_STEADY && release_id > ended && (release_next > 0 || slot_bad[ended % SLOTS])) begin
+            due = 0;
+          end
+          if (!due) begin
+            break;
+          end
+          desc_fifo.push_back(slot_desc[slot][release_next]);
+          if (trace) begin
+            $display("cycle %0d batch %0d descriptor %0d ready", cycle, release_id, release_next);
+          end
+          release_next++;
+        end else begin
+          desc_t marker;
+          due = last_shown && slot_present[slot][slot_beats[slot] - 1] + slot_marker_delay[slot] <= cycle;
+          if (!due) begin
+            break;
+          end
+          marker = '0;
+          marker.end_mark = 1'b1;
+          desc_fifo.push_back(marker);
+          if (trace) begin
+            $display("cycle %0d batch %0d end marker ready", cycle, release_id);
+          end
+          slot_marker_sent[slot] = 1;
+          release_id++;
+          release_next = 0;
         end
-        desc_next++;
       end
       desc_valid <= desc_fifo.size() != 0;
       if (desc_fifo.size() != 0) begin
+        desc_end <= desc_fifo[0].end_mark;
         desc_bad <= desc_fifo[0].bad;
         desc_name <= desc_fifo[0].name;
         desc_cigar <= desc_fifo[0].cigar;
@@ -690,8 +936,12 @@ module rfd_walker_tb;
       end
 
       // Pace the scatter and the batch end
-      out_ready <= (pace == PACE_STEADY) || ($urandom_range(0, 4) != 0);
-      end_ack <= end_valid && !(end_valid && end_ack) && ((pace == PACE_STEADY) || ($urandom_range(0, 2) == 0));
+      // The end is taken only with out_ready and once its marker is out, as
+      // the lane's batch end needs the scatter ready and the header done.
+      ready_next = (pace == PACE_STEADY) || ($urandom_range(0, 4) != 0);
+      out_ready <= ready_next;
+      end_ack <= end_valid && !(end_valid && end_ack) && ready_next && ended < queued && slot_marker_sent[ended % SLOTS] &&
+                 ((pace == PACE_STEADY) || ($urandom_range(0, 2) == 0));
     end else begin
       in_valid <= 1'b0;
       desc_valid <= 1'b0;
@@ -890,6 +1140,77 @@ module rfd_walker_tb;
     end
   endtask
 
+  // Cut the last record inside its fixed fields or just after them
+  // A record with fewer than 24 bytes in the batch has no descriptor, and the
+  // walker must end the batch at the end marker. With 24 to 35 bytes its
+  // descriptor is left over and must be flushed before the next batch. Half
+  // of the cut batches are followed at once by a good batch, the others by a
+  // wait for idle.
+  task automatic test_cut();
+    int start;
+    int shape;
+    test_name = "cut";
+    $display("test %s", test_name);
+    for (int keep = 1; keep <= 40; keep++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        batch.delete();
+        if (offset != 0 || keep % 2 == 0) begin
+          put_record((offset + 12) % 16, 0, 0, 0);
+        end
+        start = batch.size();
+        add_fixed("C");
+        put_record(3, 1, 6, 0);
+        while (batch.size() > start + keep) begin
+          void'(batch.pop_back());
+        end
+        run_batch();
+        if (!expect_error) begin
+          fail($sformatf("cut after %0d bytes built a good batch", keep));
+        end
+        if (keep < 24) begin
+          cut_marker_batches++;
+        end else begin
+          cut_flush_batches++;
+        end
+        if ((keep + offset) % 2 == 0) begin
+          settle($sformatf("a record cut after %0d bytes", keep));
+        end
+
+        // Follow with a good batch
+        batch.delete();
+        for (int r = $urandom_range(1, 2); r > 0; r--) begin
+          put_random_record();
+        end
+        run_batch();
+      end
+    end
+
+    // Run short batches back to back, so that ends and flushes follow closely
+    for (int k = 0; k < 96; k++) begin
+      batch.delete();
+      shape = $urandom_range(0, 3);
+      if (shape == 0) begin
+        put_record(0, 0, 0, 0);
+      end else if (shape == 1) begin
+        put_record(0, 0, 0, 0);
+        while (batch.size() > 1 + k % 15) begin
+          void'(batch.pop_back());
+        end
+      end else if (shape == 2) begin
+        put_record(0, 0, 0, 0);
+        start = batch.size();
+        put_record(0, 0, 0, 0);
+        while (batch.size() > start + 24 + k % 12) begin
+          void'(batch.pop_back());
+        end
+      end else begin
+        put_random_record();
+      end
+      run_batch();
+    end
+    settle("the short batches");
+  endtask
+
   // Replay the reference vectors of one case
   logic [143:0] vector_beats [0:65535];
   logic [143:0] vector_stream [5][0:65535];
@@ -999,15 +1320,25 @@ module rfd_walker_tb;
         fail($sformatf("rule cycles %0d, model says %0d", lane_rule, vector_info[3]));
       end
     end
+    finish_batches();
   endtask
 
+  // Run the tests, or only the one named by +test
+  string test_only;
+
+  function automatic bit selected(input string name);
+    return test_only == "" || test_only == name;
+  endfunction
+
   task automatic run_all(input int random_batches);
-    test_straddle();
-    test_empty();
-    test_tags();
-    test_long();
-    test_malformed();
-    test_random(random_batches);
+    if (selected("straddle")) test_straddle();
+    if (selected("empty")) test_empty();
+    if (selected("tags")) test_tags();
+    if (selected("long")) test_long();
+    if (selected("malformed")) test_malformed();
+    if (selected("cut")) test_cut();
+    if (selected("random")) test_random(random_batches);
+    finish_batches();
   endtask
 
   initial begin
@@ -1018,12 +1349,38 @@ module rfd_walker_tb;
       seed = 1;
     end
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_only)) begin
+      test_only = "";
+    end
     if (!$value$plusargs("random=%d", random_batches)) begin
       random_batches = 300;
     end
     void'($urandom(seed));
     failures = 0;
     batches_run = 0;
+    queued = 0;
+    ended = 0;
+    ended_at = 0;
+    feed_id = 0;
+    beat_next = 0;
+    presented = 0;
+    release_id = 0;
+    release_next = 0;
+    current_owner = 0;
+    end_seen = 0;
+    end_ready_seen = 0;
+    finish_before = 0;
+    err_count = 0;
+    overlap_beats = 0;
+    end_wait_cycles = 0;
+    last_wait_cycles = 0;
+    overlap_batches = 0;
+    overlap_seen = 0;
+    cut_marker_batches = 0;
+    cut_flush_batches = 0;
+    for (int s = 0; s < 5; s++) begin
+      got_length[s] = 0;
+    end
     rule_total = 0;
     measured_total = 0;
     excess_worst = 0;
@@ -1036,6 +1393,7 @@ module rfd_walker_tb;
     in_bytes = 5'd0;
     in_last = 1'b0;
     desc_valid = 1'b0;
+    desc_end = 1'b0;
     desc_bad = 1'b0;
     desc_name = 8'd0;
     desc_cigar = 18'd0;
@@ -1048,6 +1406,7 @@ module rfd_walker_tb;
     repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
     repeat (3) @(posedge core_clk);
+    active = 1;
 
     // Run every test at full rate, then with random pacing, then with late descriptors
     pace = PACE_STEADY;
@@ -1061,7 +1420,7 @@ module rfd_walker_tb;
     run_all(random_batches / 4);
 
     // Replay the reference vectors when they are there
-    if ($value$plusargs("vectors=%s", vectors)) begin
+    if ($value$plusargs("vectors=%s", vectors) && selected("vectors")) begin
       pace = PACE_STEADY;
       $display("pacing: steady, vectors from %s", vectors);
       test_vectors(vectors, "edge");
@@ -1075,13 +1434,26 @@ module rfd_walker_tb;
     end
 
     // Check that the walker goes idle
+    finish_batches();
     repeat (10) @(posedge core_clk);
     if (!idle) begin
       fail("not idle after the last batch");
     end
+    if (desc_fifo.size() != 0) begin
+      fail($sformatf("%0d descriptor queue entries never popped", desc_fifo.size()));
+    end
+
+    // Check that the next batch's beats came in while ends waited
+    if (overlap_beats == 0) begin
+      fail("no beat of a next batch was taken while a batch end waited");
+    end
 
     $display("batches %0d, rule cycles %0d, beat cycles %0d at full rate, worst excess %0d, worst end latency beyond the rule %0d",
              batches_run, rule_total, measured_total, excess_worst, latency_worst);
+    $display("beat cycles left out at full rate: %0d waiting for the end before, %0d waiting for a held last beat",
+             end_wait_cycles, last_wait_cycles);
+    $display("cut batches %0d without a descriptor, %0d with a descriptor to flush", cut_marker_batches, cut_flush_batches);
+    $display("next batch beats taken while an end waited %0d, at %0d batch ends", overlap_beats, overlap_batches);
     $display("rule_excess_cycles %0d", excess_worst);
     if (failures == 0) begin
       $display("PASS rfd_walker_tb");
