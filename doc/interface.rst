@@ -293,9 +293,10 @@ above its count read as zero.
 
 Each stream holds up to 128 words and up to four batch ends that have not
 been read. A stream that holds 128 words, or four batch ends, takes nothing
-more until you read it. The lane then stops walking once it has a word or a
-batch end for that stream, and it takes at most six more beats, which it
-holds inside the lane and walks once the stream has room again.
+more until you read it, and the lane stops taking beats soon after. From the
+cycle in which a stream first holds four batch ends, the lane takes at most
+six more beats, which it holds inside until a batch end of that stream is
+read.
 
 Drain requests
 ~~~~~~~~~~~~~~
