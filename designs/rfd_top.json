@@ -83,8 +83,6 @@
       "+test=stuck_all +stuck_path=u_macro +stuck_bit=17 +stuck_value=1",
       "+test=edge",
       "+test=malformed",
-      "+test=malformed_sweep",
-      "+test=malformed_prefix",
       "+test=drainmap",
       "+test=mbist_race",
       "+test=reset",

@@ -387,7 +387,8 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
      - Fixed in commit 3ca7da1: the drop state ends the batch on any last
        beat, and an end marker behind each batch's last descriptor tells
        the walker that no descriptor comes.
-     - ``+test=malformed_sweep`` (every fault kind at every record offset
+     - The sweep phase of ``+test=malformed`` (``+test=malformed_sweep``
+       alone; every fault kind at every record offset
        and 0 to 5 beats from the batch end; 96 of 1,155 batches fail on the
        RTL of c0bc032)
    * - R28
@@ -396,7 +397,8 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        bytes (and could lose MATE and the last 4 FIXED bytes).
      - High
      - Fixed in commit 3ca7da1: a bad descriptor only stops later captures.
-     - ``+test=malformed_prefix`` (six drain patterns; the POS bytes of the
+     - The prefix phase of ``+test=malformed`` (``+test=malformed_prefix``
+       alone; six drain patterns; the POS bytes of the
        record before the fault are lost in 25 of 321 batches a pass on the
        RTL of c0bc032)
    * - R29

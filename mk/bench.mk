@@ -6,7 +6,7 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH_TB := tb/rfd_top_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_TESTS := workload mbist stuck stuck_all edge malformed malformed_sweep malformed_prefix drainmap mbist_race reset registers backpressure stall
+BENCH_TESTS := workload mbist stuck stuck_all edge malformed drainmap mbist_race reset registers backpressure stall
 BENCH_STUCK := +stuck_path=g_lane[3].u_lane.u_banks.g_bank[2].u_sram_hi.u_macro +stuck_bit=17 +stuck_value=1
 BENCH_STUCK_ALL := +stuck_path=u_macro +stuck_bit=17 +stuck_value=1
 

@@ -22,10 +22,16 @@ except (OSError, subprocess.CalledProcessError) as error:
     sys.exit(1)
 
 # Load the last run's record
+# A record cut short, as when two make runs start at once, restores no
+# date, so the stages behind the files are redone rather than trusted.
 record = {}
 if os.path.exists(record_path):
-    with open(record_path) as handle:
-        record = json.load(handle)
+    try:
+        with open(record_path) as handle:
+            record = json.load(handle)
+    except ValueError as error:
+        print(f"restamp: {record_path} unreadable ({error}), no dates restored", file=sys.stderr)
+        record = {}
 
 # Restore dates of unchanged files and note the others
 restored = 0
@@ -43,7 +49,10 @@ for name in listed:
         restored += 1
     updated[name] = [digest, mtime]
 
+# Write the record through a file of this process's own, then rename it
 os.makedirs(build, exist_ok=True)
-with open(record_path, "w") as handle:
+temporary = f"{record_path}.{os.getpid()}"
+with open(temporary, "w") as handle:
     json.dump(updated, handle)
+os.replace(temporary, record_path)
 print(f"restamp: {len(updated)} files, {restored} dates restored")

@@ -3206,6 +3206,7 @@ module rfd_top_tb;
       "mbist_race": watchdog_edges = 200000;
       "edge": watchdog_edges = 550000;
       "read_race": watchdog_edges = 300000;
+      "malformed": watchdog_edges = 720000;
       "malformed_sweep": watchdog_edges = 300000;
       "malformed_prefix": watchdog_edges = 300000;
       default: watchdog_edges = 120000;
@@ -3222,7 +3223,11 @@ module rfd_top_tb;
         run_edge();
         run_read_race();
       end
-      "malformed": run_malformed();
+      "malformed": begin
+        run_malformed();
+        run_malformed_sweep();
+        run_malformed_prefix();
+      end
       "malformed_sweep": run_malformed_sweep();
       "malformed_prefix": run_malformed_prefix();
       "drainmap": run_drainmap();

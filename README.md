@@ -9,63 +9,66 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. The design has six lanes
 (`LANES` = 6) with nine macros each.
 
-Both levels of the frozen
-RTL (commit c0bc032) are laid out in the frozen outline, the top at
-371.71 x 669.98 um with six lanes of 316.71 x 102.33 um. The lane reads
-SIGNOFF PASS (runs 21), and its release run (`signoff run --release`)
-reads SIGNOFF PASS with 29 groups passed (runs 22). The top is the routed
-top of runs 20, taken through its ECO on the lane's views of runs 21 and
-bound to the lane's current LEF view (`make rebind-top`); its full
-sign-off run reads SIGNOFF PASS with 29 groups passed, DRC over 510
-windows among them, and wrote its figures to `runs/signoff.csv` (runs
-22). Both levels are thus signed off on these databases; the release is
-not yet recorded. Flat timing of both levels now
-counts the top's port budgets from the register that the top's own
-sign-off counts from, and meets setup and hold in every mode at SS and FF
-(runs 22).
+The RTL is frozen at commit 3ca7da1 (Specification, RTL freeze). Against
+the RTL of commit c0bc032 it repairs three faults of the lane and a gap in
+the constraints. A lane no longer stops after a malformed record, wherever
+the fault lies against the batch end. The records before a malformed one
+keep their results in every stream. A batch end costs no cycle beyond the
+throughput rule. `scan_en` is timed in shift as a data input with the
+4 ns scan budget, setup and hold. The top-level testbench has a run for
+each fault (the sweep and prefix phases of `malformed`, which also run
+alone as `malformed_sweep` and `malformed_prefix`, and `workload` with
+one-record batches), and each fails on the RTL of c0bc032 and passes on
+this RTL (design review R27 to R30).
+
+The layout of this RTL is under way and not signed off. The lane was built
+again from synthesis in the frozen outline with the pin sides unchanged
+(runs 23): at global route it meets setup (0.0 ps) and hold (+6.6 ps) with
+no overflow, and its detailed route had not finished when this revision
+was written. The top of this RTL has been taken only to global route on
+views written from the lane's global route, to try the mended tree stage.
+The signed-off databases of runs 21 and 22 are of the RTL of c0bc032, and
+the layout figures of the table below (runs 20 to 22) belong to them.
 
 What stays open:
 
-- The top built again from its floorplan on the lane's current view
-  (runs 22, variant t22) misses sign-off on its clock tree: port registers
-  68.8 ps from their mean at SS against 50, and 87.6 ps of clock slew at
-  TT on one register against 60, besides 0.2 ps of hold that the ECO's new
-  clock step now repairs in the flow (+1.9 ps). `make` builds the top from
-  its floorplan again, since its stages are older than the lane's view, so
-  a build from a clean checkout gives that top until its tree is mended.
-- `make signoff` from a clean checkout and `signoff run --release` at the
-  top have not been run, and release 1.0 is not recorded.
+- Both levels of this RTL: the lane's detailed route and sign-off, the
+  top's layout and sign-off, flat timing in every mode, `make
+  mbist-netlist`, the scan shift checks and `make handoff` on the new
+  netlists, `make signoff` from a clean checkout and the release.
+- The top built from its floorplan missed sign-off's clocks group in runs
+  22 (port registers 68.8 ps from their mean at SS against 50, clock slew
+  87.6 ps at TT against 60). The tree stage now gives registers on trunk
+  nets a leaf buffer and balances the port registers again on the global
+  routes (runs 23); the routed result is still to come.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
-  meets every mode with the held figures, and changing them builds the
-  lane again from synthesis.
-- The listed misses: 1,261 flops in the lane's longest chain against
+  met every mode with the held figures on the layouts of runs 21 and 22.
+- Six mutants survive the top-level testbench (runs 23), and no better
+  test for them has been written yet.
+- The listed misses: 1,263 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
-The MBIST run on the final netlists of the lane and the top passes every
-macro in 23,079 cycles, and with one macro stuck exactly that macro fails
-(`make mbist-netlist`, runs 21). `make scan-shift-lane` shifts all 8 lane
-chains; `make scan-shift-top` shifts all 56 chains of the final top, and
-`make scan-map` writes the same Scan chain map from them (runs 21). Each
-open item stands in `signoff/pending` with its figure and cause, and the
-runs pages record each run.
+`make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
+hold-patch-lane` changed databases of runs 17 to 22 after they were
+written. The layouts of this RTL are built without them, and they stay in
+the tree outside `make signoff` and CI, to be run at commit 646c352.
 
-The RTL is frozen at commit c0bc032 (Specification, RTL freeze). The
-outline that 53% lane utilization gives stands in the locked limits; the
-routed lane holds 53.2% (runs 21).
+Each open item stands in `signoff/pending` with its figure and cause, and
+the runs pages record each run.
 
-![Top, routed in the frozen outline (runs 20 and 21)](runs/top_lane20_routed.png)
+![Top, routed in the frozen outline (runs 20 and 21, RTL of c0bc032)](runs/top_lane20_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 150-base records of about 350 bytes | at most 28 cycles a record | 24.18 | bench `workload`, c0bc032 |
-| Cycles beyond the throughput rule | 0 | -1 (none) | bench `workload`, c0bc032 |
-| Drain latency | at most 8 cycles | 6 | bench `workload`, c0bc032 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21, every macro passing, and only the stuck macro failing in the stuck run | bench `mbist`, c0bc032; `make mbist-netlist` on the top and lane of runs 21 |
-| Line and branch coverage | at least 90% | 97.4%, 99.2% | `make coverage`, c0bc032 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 86.7%, 85%; lane 90%, 70% | `signoff run --only mutants` at both levels, dfaaf56 (runs 11) |
+| Throughput, 150-base records of about 350 bytes, batch ends counted | at most 28 cycles a record | 24.21 (worst of one batch of 48 records, batches of 16 and one-record batches) | bench `workload`, fd36075 |
+| Cycles beyond the throughput rule | 0 | 0 | bench `workload`, fd36075 |
+| Drain latency | at most 8 cycles | 6 | bench `workload`, fd36075 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, fd36075; `make mbist-netlist` on the top and lane of runs 21 |
+| Line and branch coverage | at least 90% | 98.2%, 99.0% | `make coverage`, fd36075 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 90.0%, 85.0% (6 survivors, runs 23); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at fd36075, lane at dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
 | Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.6 ps; port registers within 36.4 ps of the mean (SS) | lane sign-off, 16f7bf5 (runs 21) |
 | Lane signal slew | at most 0.32 ns | none over; worst 0.2643 ns at SS | lane sign-off, 16f7bf5 (runs 21) |
