@@ -270,3 +270,59 @@ proc ::rfd_clock_spots {point width height blocks core} {
   }
   return $spots
 }
+
+# Give registers on a trunk net a leaf buffer of their own
+# On the top rebuilt in runs 22, u_xbar/idle_q took its clock straight from
+# the net of clkbuf_3_3_1_core_clk_regs, which also drives the next tree
+# level: sign-off read 87.57 ps of clock slew at TT on that pin against 60.
+# For every clock net that a buffer or inverter drives and that reaches both
+# two or more tree buffers or inverters and register clock pins, the
+# register pins get one buffer between them and the net. A leaf net whose
+# only other load is a clock gate is left as it is. The centring pass then
+# places the new buffer among its registers, and the group balancing counts
+# its delay.
+#
+# Returns the number of buffers put in.
+proc ::rfd_leaf_register_sinks {buffer_cell label} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set tree 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        incr tree
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$tree >= 2 && [llength $sinks] > 0} {
+      lappend nets [list [$net getName] $sinks $tree]
+    }
+  }
+  set inserted 0
+  foreach entry $nets {
+    lassign $entry name sinks tree
+    incr inserted
+    set buffer ${label}_${inserted}
+    set pins {}
+    foreach sink $sinks {
+      lappend pins [get_pins $sink]
+    }
+    insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $buffer_cell \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts "clock_leaves: $name drives $tree tree cells and [llength $sinks] registers, which get $buffer"
+  }
+  puts "clock_leaves: $inserted leaf buffers for registers on trunk nets"
+  return $inserted
+}

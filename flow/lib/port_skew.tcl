@@ -61,17 +61,18 @@ proc ::rfd_clock_pin_arrival {pin clock corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
-proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell BUFx4_ASAP7_75t_L}} {
+proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell BUFx4_ASAP7_75t_L} {label port_skew} {refresh {estimate_parasitics -placement}}} {
   set pins [::rfd_port_register_clock_pins]
   if {![llength $pins]} {
     error "port_skew: no register on a port path"
   }
-  return [::rfd_balance_register_group $pins $clock $corner $window $buffer_cell $strong_cell port_skew]
+  return [::rfd_balance_register_group $pins $clock $corner $window $buffer_cell $strong_cell $label $refresh]
 }
 
 # Balance any group of register clock pins the same way, naming the delay
-# buffers after the group
-proc ::rfd_balance_register_group {pins clock corner window buffer_cell strong_cell label} {
+# buffers after the group. The refresh script brings the parasitics up to
+# date after each round of buffers.
+proc ::rfd_balance_register_group {pins clock corner window buffer_cell strong_cell label {refresh {estimate_parasitics -placement}}} {
   set inserted 0
   for {set round 1} {$round <= 4} {incr round} {
     sta::find_timing_cmd 1
@@ -127,7 +128,7 @@ proc ::rfd_balance_register_group {pins clock corner window buffer_cell strong_c
       insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $cell \
         -buffer_name $buffer -net_name ${buffer}_net
     }
-    estimate_parasitics -placement
+    uplevel #0 $refresh
   }
   puts "$label: $inserted delay buffers on the group's clock"
   return $inserted

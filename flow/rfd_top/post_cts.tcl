@@ -15,6 +15,7 @@ close $file
 # ahead of every measurement below. The detailed placement at the end of
 # this hook legalises them.
 source $::env(RFD_FLOW)/lib/clock_leaves.tcl
+::rfd_leaf_register_sinks BUFx4_ASAP7_75t_L trunk_leaf
 ::rfd_centre_clock_buffers 10.0 2.0 40.0 BUFx12_ASAP7_75t_L
 
 set ::clock_tree_built 1

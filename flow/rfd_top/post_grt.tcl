@@ -38,4 +38,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Balance the port registers again on global-route parasitics
+# On the top rebuilt in runs 22, the tree stage left the port registers
+# within 40.6 ps of their mean on placement estimates, and sign-off read
+# 68.8 ps on the routed top: the crossbar's output registers behind the clock
+# gate u_xbar/_28046_ were routed 20 to 45 ps later than estimated. Here the
+# arrivals are read on the global routes, and each round's delay buffers are
+# routed before the next reading.
+source $::env(RFD_FLOW)/lib/port_skew.tcl
+proc ::rfd_route_delay_buffers {} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_skew.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+set inserted [::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L port_skew_grt ::rfd_route_delay_buffers]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_skew.rpt
+estimate_parasitics -global_routing
+if {$inserted > 0} {
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_skew_timing.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 source $::env(RFD_FLOW)/lib/post_grt.tcl
