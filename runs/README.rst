@@ -261,3 +261,21 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - top: 0 router violations, DRC (510 windows) and LVS pass
      - as runs 21
+   * - Lane of the repaired RTL, from synthesis (:doc:`23_repaired_lane_rtl`)
+     - 3ca7da1
+     - global route; detailed route under way
+     - 0.0 (global route)
+     - 0
+     - +6.6 ps (global route)
+     - 0
+     - not routed
+     - 79,672 cells at global route, SLVT 25.3%, frozen outline
+   * - Top through its tree stage on views from the lane's global route (variant pre, not kept) (:doc:`23_repaired_lane_rtl`)
+     - 8c7fe42
+     - tree stage
+     - -2.6 (tree stage)
+     - not judged
+     - +20.0 ps (tree stage)
+     - not routed
+     - not routed
+     - port registers within 135.1 ps of their mean after the group balancing (over 50)

@@ -25,8 +25,9 @@ The layout of this RTL is under way and not signed off. The lane was built
 again from synthesis in the frozen outline with the pin sides unchanged
 (runs 23): at global route it meets setup (0.0 ps) and hold (+6.6 ps) with
 no overflow, and its detailed route had not finished when this revision
-was written. The top of this RTL has been taken only to global route on
-views written from the lane's global route, to try the mended tree stage.
+was written. The top of this RTL has been taken through its tree stage
+only, on views written from the lane's global route, to try the new tree
+steps.
 The signed-off databases of runs 21 and 22 are of the RTL of c0bc032, and
 the layout figures of the table below (runs 20 to 22) belong to them.
 
@@ -40,7 +41,10 @@ What stays open:
   22 (port registers 68.8 ps from their mean at SS against 50, clock slew
   87.6 ps at TT against 60). The tree stage now gives registers on trunk
   nets a leaf buffer and balances the port registers again on the global
-  routes (runs 23); the routed result is still to come.
+  routes (runs 23). On the trial top of runs 23 its group balancing did not
+  converge (port registers within 135.1 ps of their mean after four rounds,
+  the control clock 98 ps short of its target), and the cause is not yet
+  found.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
@@ -119,12 +123,11 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of 9849866, with CI set and an empty HOME,
-passed 19 of 19 steps in 5,446 s at the lowest priority beside the top's full sign-off and its DRC (runs 22); a clone of 5b7427a
-passed in 2,340 s beside the top's sign-off of runs 21; a clone of
-634fa40 took 2,614 s beside the top's sign-off of runs 19, and a clone
-of cd02b1f took 1,431 s beside the top's sign-off of runs 18, against 51 minutes for the steps one
-after another. CI writes no lane views, so its early run of the
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 8c7fe42, with CI set
+and an empty HOME, passed 19 of 19 steps in 3,707 s at the lowest priority
+beside the lane's detailed route at 12 threads (runs 23); the mutant run and
+coverage took 2,682 s and 3,364 s of it. Earlier clones passed in 1,431 to
+5,446 s beside sign-off runs (runs 18 to 22). CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
 
