@@ -120,6 +120,11 @@ Lane layout
    * - Global route
      - 46 min
      - setup 0.0 ps, hold +6.6 ps, no overflow, 79,672 cells, SLVT 25.3%
+   * - Detailed route
+     - over 3 h 15 min at 12 threads, not finished
+     - 33,135, 7,060 and 5,676 violations after the first three passes
+       (runs 21: 37,188, 7,705 and 6,747); the fourth pass was running when
+       this record was written, at up to 31 GB
 
 The tree stage's worst paths were the enables of the walker's beat-stage
 clock gates (``u_walker/_9819_`` to ``_9821_`` on ``near_take``,
@@ -163,7 +168,9 @@ stops at its limit of 40 buffers 98 ps short of its target. In t22 the same
 steps left the port registers within 40.6 ps. The raw tree of this trial is
 about 270 ps wide at the port registers, and its cause (the views from the
 lane's global route, or the tree builder's result on this placement) is not
-yet found. TRIAL_GRT
+yet found. The trial's global route was stopped in its slew repair, before
+the second balancing, to leave the machine to the lane's detailed route, so
+the balancing on the global routes has not run yet.
 
 Not run
 -------

@@ -263,7 +263,7 @@ estimates until a routed run with extracted parasitics replaces them.
      - as runs 21
    * - Lane of the repaired RTL, from synthesis (:doc:`23_repaired_lane_rtl`)
      - 3ca7da1
-     - global route; detailed route under way
+     - global route; detailed route not finished (5,676 violations after three passes)
      - 0.0 (global route)
      - 0
      - +6.6 ps (global route)
@@ -272,7 +272,7 @@ estimates until a routed run with extracted parasitics replaces them.
      - 79,672 cells at global route, SLVT 25.3%, frozen outline
    * - Top through its tree stage on views from the lane's global route (variant pre, not kept) (:doc:`23_repaired_lane_rtl`)
      - 8c7fe42
-     - tree stage
+     - tree stage; global route stopped in its slew repair
      - -2.6 (tree stage)
      - not judged
      - +20.0 ps (tree stage)

@@ -25,7 +25,7 @@ The layout of this RTL is under way and not signed off. The lane was built
 again from synthesis in the frozen outline with the pin sides unchanged
 (runs 23): at global route it meets setup (0.0 ps) and hold (+6.6 ps) with
 no overflow, and its detailed route had not finished when this revision
-was written. The top of this RTL has been taken through its tree stage
+was written (5,676 violations after three passes, as runs 21 had 6,747). The top of this RTL has been taken through its tree stage
 only, on views written from the lane's global route, to try the new tree
 steps.
 The signed-off databases of runs 21 and 22 are of the RTL of c0bc032, and
