@@ -72,9 +72,12 @@ proc ::rfd_balance_port_registers {clock corner window buffer_cell {strong_cell 
 # Balance any group of register clock pins the same way, naming the delay
 # buffers after the group. The refresh script brings the parasitics up to
 # date after each round of buffers.
+# Each round delays an early leaf by one buffer, about 18 ps at SS. The top's
+# tree spread its port registers over 162 ps before balancing (runs 24), so
+# up to ten rounds are allowed, and the loop ends as soon as the group fits.
 proc ::rfd_balance_register_group {pins clock corner window buffer_cell strong_cell label {refresh {estimate_parasitics -placement}}} {
   set inserted 0
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 10} {incr round} {
     sta::find_timing_cmd 1
     set arrivals [dict create]
     set sum 0.0

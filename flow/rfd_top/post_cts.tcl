@@ -58,10 +58,10 @@ proc ::rfd_lane_arrival {} {
 # Delay one branch by a chain of buffers at its root
 # Each step puts one buffer between the branch's driver net and the loads
 # given, then measures again.
-proc ::rfd_delay_branch {name net loads measure target} {
+proc ::rfd_delay_branch {name net loads measure target {limit 40}} {
   set step 0
   set now [{*}$measure]
-  while {$now < $target - 10.0 && $step < 40} {
+  while {$now < $target - 10.0 && $step < $limit} {
     incr step
     set buffer ${name}_delay_$step
     insert_buffer -net $net -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
@@ -97,8 +97,10 @@ foreach pin $::rfd_lane_clocks {
 set core_mean [::rfd_mean_arrival $core_registers core_clk]
 set control_net [get_nets [[[[ord::get_db_block] findBTerm ctl_clk] getNet] getName]]
 set control_loads [get_pins -of_objects $control_net -filter "direction == input"]
+# Its tree is short, so the chain is long: 40 buffers left it 73 ps short
+# of the core registers on the top of runs 24.
 ::rfd_delay_branch control_clock $control_net $control_loads \
-  [list ::rfd_mean_arrival $control_registers ctl_clk] $core_mean
+  [list ::rfd_mean_arrival $control_registers ctl_clk] $core_mean 60
 puts [format "clock: lane registers %.1f ps, top core %.1f ps, top control %.1f ps" \
   [expr {[::rfd_lane_arrival] + $lane_latency}] \
   [::rfd_mean_arrival $core_registers core_clk] [::rfd_mean_arrival $control_registers ctl_clk]]
@@ -160,6 +162,21 @@ if {[::rfd_balance_register_group $lane_registers core_clk slow 25.0 \
 
 # Balance the top's own port registers as a group
 ::rfd_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
+
+# Delay each lane again to the registers it exchanges data with
+# Balancing raises the group's mean: on the top of runs 24 it went from
+# 901.6 to 936.3 ps after four rounds, while the lanes stood at 896 to 910 ps.
+source $::env(RFD_SDC)
+estimate_parasitics -placement
+set group_mean [::rfd_mean_arrival $lane_registers core_clk]
+foreach pin $::rfd_lane_clocks {
+  set lane [get_full_name [get_cells -of_objects $pin]]
+  set measure [list apply {{pin latency} {expr {[::rfd_mean_arrival [list $pin] core_clk] + $latency}}} $pin $lane_latency]
+  if {[{*}$measure] < $group_mean - 15.0} {
+    set name [regsub -all {[^A-Za-z0-9]} $lane _]_group
+    ::rfd_delay_branch $name [get_nets -of_objects $pin] [list $pin] $measure $group_mean
+  }
+}
 
 # Budget the ports against the balanced tree
 source $::env(RFD_SDC)
