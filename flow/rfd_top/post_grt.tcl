@@ -45,6 +45,11 @@ report_worst_slack -min -digits 1
 # gate u_xbar/_28046_ were routed 20 to 45 ps later than estimated. Here the
 # arrivals are read on the global routes, and each round's delay buffers are
 # routed before the next reading.
+# The stage loads the written constraints, which lack the clock arrival
+# procedures, so the source constraints are read again first.
+set ::clock_tree_built 1
+source $::env(RFD_SDC)
+estimate_parasitics -global_routing
 source $::env(RFD_FLOW)/lib/port_skew.tcl
 proc ::rfd_route_delay_buffers {} {
   detailed_placement
