@@ -64,6 +64,19 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "grt_repair: after round $round"
   lassign [::rfd_lane_grt_state] setup slew cap
 }
+
+# Split again the nets that the round made
+# On the lane of runs 24 the round's slew repair put the buffer wire19628
+# ahead of all 81 loads of a bank queue net after the split, estimated at
+# 206.3 ps and routed at 363.3 ps against 320.
+if {[::rfd_grt_split] > 0} {
+  lassign [::rfd_lane_grt_state] setup slew cap
+  if {$setup < 0 || $slew > 0 || $cap > 0} {
+    ::rfd_lane_grt_round 3
+    puts "grt_repair: after round 3"
+    ::rfd_lane_grt_state
+  }
+}
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 source $::env(RFD_FLOW)/lib/post_grt.tcl
