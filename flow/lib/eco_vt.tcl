@@ -60,23 +60,27 @@ proc ::rfd_cell_slack {inst kind} {
 # Read the cells that drive each path, with their delays
 # The endpoint's own cell is left out of the list and given apart. All paths
 # are read before any slack query or swap, which make the found paths stale.
+# A path that starts or ends at a port of the block has no register there:
+# on the lane of runs 24 a hold path from an input port stopped the ECO
+# ('TypeError in method sta_to_db_inst').
+proc ::rfd_path_inst {point} {
+  if {[string first / [get_full_name $point]] < 0} {
+    return NULL
+  }
+  set cell [get_cells -quiet -of_objects $point]
+  if {[llength $cell] != 1} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [lindex $cell 0]]
+}
+
 proc ::rfd_read_paths {paths} {
   set result {}
   set ::rfd_path_ends {}
   set ::rfd_path_starts {}
   foreach path $paths {
-    set end_inst NULL
-    set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {[llength $end_cell] > 0} {
-      set end_inst [sta::sta_to_db_inst $end_cell]
-    }
-    lappend ::rfd_path_ends $end_inst
-    set start_inst NULL
-    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {[llength $start_cell] > 0} {
-      set start_inst [sta::sta_to_db_inst $start_cell]
-    }
-    lappend ::rfd_path_starts $start_inst
+    lappend ::rfd_path_ends [::rfd_path_inst [get_property $path endpoint]]
+    lappend ::rfd_path_starts [::rfd_path_inst [get_property $path startpoint]]
     set cells {}
     set previous ""
     foreach point [lrange [get_property $path points] 0 end-1] {
