@@ -279,3 +279,21 @@ estimates until a routed run with extracted parasitics replaces them.
      - not routed
      - not routed
      - port registers within 135.1 ps of their mean after the group balancing (over 50)
+   * - Lane of the repaired RTL, from synthesis again (:doc:`24_both_levels_repaired_rtl`)
+     - 3ca7da1, flow of 11e7e39
+     - detailed route (0 violations after eight passes); ECO stopped
+     - -40.8 (routed, extracted, before the ECO)
+     - not judged
+     - -10.7 ps (routed, extracted, before the ECO)
+     - 0
+     - 0 router violations; DRC, LVS not run
+     - one net at 363.3 ps of slew against 320 (split again in the hook since)
+   * - Top placed and taken to global route on views of the lane's global route (:doc:`24_both_levels_repaired_rtl`)
+     - 3ca7da1, flow of 2f7d836
+     - global route; detailed route not finished
+     - +22.1 (global route)
+     - 0
+     - +20.0 ps (global route)
+     - 0
+     - not routed
+     - port registers within 24.9 ps of their mean after the tree stage, 28.8 ps on the global routes

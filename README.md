@@ -21,30 +21,27 @@ alone as `malformed_sweep` and `malformed_prefix`, and `workload` with
 one-record batches), and each fails on the RTL of c0bc032 and passes on
 this RTL (design review R27 to R30).
 
-The layout of this RTL is under way and not signed off. The lane was built
-again from synthesis in the frozen outline with the pin sides unchanged
-(runs 23): at global route it meets setup (0.0 ps) and hold (+6.6 ps) with
-no overflow, and its detailed route had not finished when this revision
-was written (5,676 violations after three passes, as runs 21 had 6,747). The top of this RTL has been taken through its tree stage
-only, on views written from the lane's global route, to try the new tree
-steps.
+The layout of this RTL is under way and not signed off. Both levels were
+built again from synthesis in runs 24. The lane routed with no violation,
+but its ECO stopped on a hold path from an input port, and one routed net
+read 363.3 ps of slew against 320. Both causes are mended in the flow and
+need a new route of the lane. The top's tree stage now fits its port
+registers within 24.9 ps of their mean (135.1 ps in runs 23), and its
+global route meets setup (+22.1 ps) and hold (+20.0 ps) with no overflow,
+on views of the lane's global route. The top has not been routed on the
+final lane views.
 The signed-off databases of runs 21 and 22 are of the RTL of c0bc032, and
 the layout figures of the table below (runs 20 to 22) belong to them.
 
 What stays open:
 
-- Both levels of this RTL: the lane's detailed route and sign-off, the
-  top's layout and sign-off, flat timing in every mode, `make
-  mbist-netlist`, the scan shift checks and `make handoff` on the new
-  netlists, `make signoff` from a clean checkout and the release.
-- The top built from its floorplan missed sign-off's clocks group in runs
-  22 (port registers 68.8 ps from their mean at SS against 50, clock slew
-  87.6 ps at TT against 60). The tree stage now gives registers on trunk
-  nets a leaf buffer and balances the port registers again on the global
-  routes (runs 23). On the trial top of runs 23 its group balancing did not
-  converge (port registers within 135.1 ps of their mean after four rounds,
-  the control clock 98 ps short of its target), and the cause is not yet
-  found.
+- Both levels of this RTL: sign-off of each level, flat timing in every
+  mode, `make mbist-netlist`, the scan shift checks and `make handoff` on
+  the new netlists, `make signoff` from a clean checkout and the release.
+- The lane's new route with the mended hook and ECO, then the top's
+  route and ECO on the lane's final views. The top's tree stage,
+  which missed the clocks group in runs 22, meets at global route (runs
+  24), but no routed top of this RTL has been through sign-off.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
