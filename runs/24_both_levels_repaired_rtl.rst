@@ -128,3 +128,16 @@ database in a variant (``make grt-hook-lane FLOW_VARIANT=hook``): its first
 split parted the bank queue net (206.3 ps) and four other nets, one more
 of them made by the round, and the split after the round found none. Both changes
 need a new global and detailed route of the lane.
+
+Not run
+-------
+
+The lane's new route, both levels' sign-off, flat timing, ``make
+mbist-netlist``, the scan shift checks, ``make handoff`` and ``make
+signoff`` from a clean checkout. The top's detailed route on views of the
+lane's global route was still running when this record was written (8,329
+violations after its first pass at 8 threads).
+
+CI dry run on a clean clone of 09117ec with CI set and an empty HOME: 19 of
+19 steps in 1,404 s at the lowest priority beside the top's detailed route
+(mutants 977 s, coverage 1,404 s).

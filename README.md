@@ -120,11 +120,11 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of 8c7fe42, with CI set
-and an empty HOME, passed 19 of 19 steps in 3,707 s at the lowest priority
-beside the lane's detailed route at 12 threads (runs 23); the mutant run and
-coverage took 2,682 s and 3,364 s of it. Earlier clones passed in 1,431 to
-5,446 s beside sign-off runs (runs 18 to 22). CI writes no lane views, so its early run of the
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 09117ec, with CI set
+and an empty HOME, passed 19 of 19 steps in 1,404 s at the lowest priority
+beside the top's detailed route at 8 threads (runs 24); the mutant run and
+coverage took 977 s and 1,404 s of it. Earlier clones passed in 1,431 to
+5,446 s beside sign-off and flow runs (runs 18 to 23). CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
 
