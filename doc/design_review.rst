@@ -335,7 +335,9 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        top-level bench. The registers are back (commit c3b68b0), and
        the RTL is that of the freeze again.
      - The random phase of the back-end unit testbench (``make
-       unit-backend``), which fails without the registers; ``+test=stall``
+       unit-backend``), which fails without the registers; the spill phase
+       of ``+test=stall`` (``+test=stall_spill`` alone), in which the third
+       slot of every walker stream's packer takes a batch end
    * - R25
      - No run holds more than two entries in the descriptor queue, and the
        descriptor hold needs about 200 bytes between the walker and the
@@ -374,8 +376,11 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
      - Low
      - Open. A diagnosis of the failing step is not a requirement of the
        Specification, so the result register is left as it is.
-     - ``+test=mbist``, ``+test=stuck``; the mutant run leaves the select
-       constant of lane 2's bank 0 high half as a survivor
+     - ``+test=mbist``, ``+test=stuck``, and the steps phase of
+       ``+test=stuck_all`` (``+test=stuck_steps`` alone), which sticks a bit
+       in each macro only while its own step runs (even lanes) or only while
+       the other steps run (odd lanes), so that a collar that tests its
+       macro in another step changes the result
    * - R27
      - A lane stops for good after some malformed records: sections or a
        tag value that run past the record end, a ``block_size`` under 32,

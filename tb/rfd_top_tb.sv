@@ -1432,6 +1432,52 @@ module rfd_top_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
   endtask
 
+  // Step faults
+  localparam int STEP_CYCLES = 2560;
+  localparam int STEP_MARGIN = 200;
+  bit          step_faults_on;
+  logic [71:0] step_fault;
+
+  // Choose the faulty macros of this cycle
+  always @(negedge core_clk) begin
+    int offset;
+    int step;
+    step_fault = '0;
+    if (step_faults_on && mbist_closed_seen) begin
+      offset = int'(edge_count - mbist_close_edge);
+      step = offset / STEP_CYCLES;
+      if (step < 9 && offset % STEP_CYCLES >= STEP_MARGIN && offset % STEP_CYCLES < STEP_CYCLES - STEP_MARGIN) begin
+        for (int l = 0; l < LINKS; l++) begin
+          for (int m = 0; m < 9; m++) step_fault[9*l + m] = (l % 2 == 0) == (m == step);
+        end
+      end
+    end
+  end
+
+  // Let every macro model take its step fault. The models are bound by module, because a
+  // netlist names the instances above them otherwise than the RTL.
+  bind fakeram_256x64 rfd_step_fault_wide u_step_fault ();
+  bind fakeram7_256x32 rfd_step_fault_narrow u_step_fault ();
+
+  // Find the fail bit of the macro that a path names, or -1
+  function automatic int bist_bit(string path);
+    int lane;
+    int macro;
+    int position;
+    lane = -1;
+    macro = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[") lane = int'(path.getc(i + 7)) - 48;
+      if (path.substr(i, i + 6) == "g_bank[") macro = 2 * (int'(path.getc(i + 7)) - 48);
+    end
+    position = -1;
+    for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 7) == "u_sram_h") position = i;
+    if (macro >= 0 && position >= 0) macro = macro + 1;
+    for (int i = 0; i + 8 < path.len(); i++) if (path.substr(i, i + 8) == "u_history") macro = 8;
+    if (lane < 0 || lane >= LINKS || macro < 0 || macro > 8) return -1;
+    return 9 * lane + macro;
+  endfunction
+
   // Runs
   real         worst_per_record;
   int          worst_excess;
@@ -1520,19 +1566,10 @@ module rfd_top_tb;
     string path;
     int lane;
     int macro;
-    int position;
     if (!$value$plusargs("stuck_path=%s", path)) abort("run stuck needs +stuck_path");
-    lane = -1;
-    macro = -1;
-    for (int i = 0; i + 7 < path.len(); i++) begin
-      if (path.substr(i, i + 6) == "g_lane[") lane = int'(path.getc(i + 7)) - 48;
-      if (path.substr(i, i + 6) == "g_bank[") macro = 2 * (int'(path.getc(i + 7)) - 48);
-    end
-    position = -1;
-    for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 7) == "u_sram_h") position = i;
-    if (macro >= 0 && position >= 0) macro = macro + 1;
-    for (int i = 0; i + 8 < path.len(); i++) if (path.substr(i, i + 8) == "u_history") macro = 8;
-    if (lane < 0 || lane >= lane_total || macro < 0) abort($sformatf("cannot place %s in the BIST map", path));
+    lane = bist_bit(path) / 9;
+    macro = bist_bit(path) % 9;
+    if (bist_bit(path) < 0 || lane >= lane_total) abort($sformatf("cannot place %s in the BIST map", path));
     $display("[%0d] stuck bit in lane %0d macro %0d, fail bit %0d", edge_count, lane, macro, 9*lane + macro);
     load_case("short");
     reset_both();
@@ -1550,6 +1587,24 @@ module rfd_top_tb;
     load_case("short");
     reset_both();
     mbist_check(expected, 1'b0);
+  endtask
+
+  // Fault each macro during part of the MBIST run, in even lanes only while the step of the
+  // macro runs and in odd lanes only while another step runs. Every macro of an even lane
+  // must fail and every macro of an odd lane pass. The window of step m is taken from the
+  // cycle in which the ports close, with a margin for the start sequence at each end.
+  task automatic run_stuck_steps();
+    logic [71:0] expected;
+    load_case("short");
+    reset_both();
+    expected = '0;
+    for (int l = 0; l < lane_total; l += 2) expected[9*l +: 9] = '1;
+    $display("[%0d] MBIST with faults in even lanes inside their steps, in odd lanes outside", edge_count);
+    step_fault = '0;
+    step_faults_on = 1'b1;
+    mbist_check(expected, 1'b0);
+    ticks(2);
+    step_faults_on = 1'b0;
   endtask
 
   task automatic run_edge();
@@ -2536,26 +2591,28 @@ module rfd_top_tb;
     // Hold each stream in turn against the batch-end limit
     load_case("edge");
     repeat_case(2);
-    for (int s = 0; s < stream_total; s++) fill_one_stream(s, 7, 0);
+    for (int s = 0; s < stream_total; s++) fill_one_stream(s, 7, 0, 0);
 
     // Hold the streams that fill 128 words against the word limit
     load_case("workload");
     repeat_case(3);
-    fill_one_stream(0, 2, 0);
-    fill_one_stream(3, 2, 0);
-    for (int s = 5; s < stream_total; s++) fill_one_stream(s, 0, 0);
+    fill_one_stream(0, 2, 0, 0);
+    fill_one_stream(3, 2, 0, 0);
+    for (int s = 5; s < stream_total; s++) fill_one_stream(s, 0, 0, 0);
   endtask
 
   // Drain every stream but one until the lanes stall, then drain that one in bursts of one
   // to four requests about release_gap cycles apart, so that the lanes stall and resume many
-  // times
-  task automatic fill_one_stream(int held, int last_batch, int release_gap);
+  // times. The first request of the held stream comes delay cycles later than it would.
+  task automatic fill_one_stream(int held, int last_batch, int release_gap, int delay);
     string what;
     int quiet;
     int waited;
     int beats;
     int previous;
     what = $sformatf("%s batches 0 to %0d, stream %0d held", case_name, last_batch, held);
+    if (delay == 1) what = {what, ", released a cycle later"};
+    if (delay > 1) what = {what, $sformatf(", released %0d cycles later", delay)};
     reset_both();
     blocked_stream = held;
     coders(1'b1);
@@ -2592,6 +2649,7 @@ module rfd_top_tb;
     read_expect(REG_LANE_IDLE, 32'h0, '1, {what, ", LANE_IDLE"});
 
     // Drain the held stream
+    ticks(delay);
     blocked_stream = -1;
     slow_stream = (release_gap > 0) ? held : -1;
     slow_gap = release_gap;
@@ -2606,7 +2664,7 @@ module rfd_top_tb;
     int gap;
     if (!$value$plusargs("release_gap=%d", gap)) gap = 16;
     load_case("stall");
-    for (int s = 0; s < stream_total; s++) fill_one_stream(s, MAX_BATCHES, gap);
+    for (int s = 0; s < stream_total; s++) fill_one_stream(s, MAX_BATCHES, gap, 0);
   endtask
 
   // Records built in the bench
@@ -2815,6 +2873,183 @@ module rfd_top_tb;
     $display("[%0d] %0d last beats taken, %0d TAGS ends read, %0d empty responses", edge_count, last_taken[lane], exp_ptr[lane][7], empty_responses);
     if (last_taken[lane] != batches) fail($sformatf("lane %0d took %0d last beats, expected %0d", lane, last_taken[lane], batches));
     check_quiet(8'h00, "avail_only");
+  endtask
+
+  // Records of chosen shape
+  int          shaped_count;
+
+  // Append one record with the given section lengths and a B:C array tag of array_length
+  // values (none for 0), and its stream bytes. The bytes of every field and section are
+  // nonzero and change from record to record and along each section, so that a byte lost
+  // in a packer's staging slots shows in the drained words.
+  function automatic void add_shaped_record(logic [31:0] ref_id, logic [31:0] position, logic [31:0] mate_position,
+                                            int name_length, int cigar_ops, int seq_length, int array_length);
+    logic [31:0] block_size;
+    logic [31:0] mate_ref;
+    logic [31:0] template_length;
+    logic [31:0] value;
+    int tag_length;
+    int start;
+    tag_length = (array_length > 0) ? 8 + array_length : 0;
+    block_size = 32'(32 + name_length + 4 * cigar_ops + (seq_length + 1) / 2 + seq_length + tag_length);
+    mate_ref = ref_id ^ 32'h0302_0100;
+    template_length = -32'(200 + shaped_count);
+    start = record_length;
+
+    // Write the fixed fields
+    record_put(block_size, 4);
+    record_put(ref_id, 4);
+    record_put(position, 4);
+    record_put(32'(name_length), 1);
+    record_put(32'(1 + shaped_count % 60), 1);
+    record_put(32'h4681 + 32'(shaped_count), 2);
+    record_put(32'(cigar_ops), 2);
+    record_put(32'h0163, 2);
+    record_put(32'(seq_length), 4);
+    record_put(mate_ref, 4);
+    record_put(mate_position, 4);
+    record_put(template_length, 4);
+    for (int i = 0; i < 8; i++) field_put(0, {24'd0, record_buffer[start + i]}, 1);
+    for (int i = 12; i < 24; i++) field_put(0, {24'd0, record_buffer[start + i]}, 1);
+    varint_put(1, position - history_model[ref_id[7:0]]);
+    history_model[ref_id[7:0]] = position;
+    field_put(2, mate_ref, 4);
+    varint_put(2, mate_position - position);
+    field_put(2, template_length, 4);
+
+    // Write the sections
+    for (int i = 0; i < name_length; i++) begin
+      value = (i == name_length - 1) ? 32'd0 : 32'h41 + 32'(i % 26);
+      record_put(value, 1);
+      field_put(3, value, 1);
+    end
+    for (int i = 0; i < cigar_ops; i++) begin
+      value = {8'(8'h01 + i % 7), 8'(8'h40 + i % 150), 8'(8'h21 + i % 200), 8'(8'h10 + i % 9)};
+      record_put(value, 4);
+      field_put(4, value, 4);
+    end
+    for (int i = 0; i < (seq_length + 1) / 2; i++) begin
+      value = 32'h11 + 32'(i % 200);
+      record_put(value, 1);
+      field_put(5, value, 1);
+    end
+    for (int i = 0; i < seq_length; i++) begin
+      value = 32'h02 + 32'(i % 60);
+      record_put(value, 1);
+      field_put(6, value, 1);
+    end
+
+    // Write the tag XB:B:C
+    if (array_length > 0) begin
+      record_put(32'h4342_4258, 4);
+      field_put(7, 32'h4342_4258, 4);
+      record_put(32'(array_length), 4);
+      field_put(7, 32'(array_length), 4);
+      for (int i = 0; i < array_length; i++) begin
+        value = 32'h30 + 32'(i % 200);
+        record_put(value, 1);
+        field_put(7, value, 1);
+      end
+    end
+    shaped_count++;
+  endfunction
+
+  // Build the batches of one spill round in every lane. The held stream first takes four
+  // batch ends, so that the next word it closes waits at the head of its packer. The batch
+  // after them closes a second word behind that one and spills the rest of an append into
+  // the third staging slot, in its last append together with the batch end (at_end) or in
+  // the middle of a section. The spill is the longest that the stream can make: 15 bytes
+  // in a walker stream (12 in CIGAR and 4 in SEQ at a batch end), 12 in MATE and 4 in POS.
+  // FIXED starts every batch at the same fill, so its round holds the stream against the
+  // word limit instead, which the third word of its third batch meets, and spills 12 bytes.
+  function automatic void build_spill_case(int held, bit at_end);
+    case_name = at_end ? "spill at a batch end" : "spill";
+    record_length = 0;
+    for (int l = 0; l < lane_total; l++) begin
+      ing_len[l] = 0;
+      ing_batches[l] = 0;
+      ing_batch_start[l][0] = 0;
+      for (int s = 0; s < stream_total; s++) begin
+        field_length[s] = 0;
+        exp_len[l][s] = 0;
+        exp_batches[l][s] = 0;
+        exp_batch_start[l][s][0] = 0;
+      end
+      for (int i = 0; i < 256; i++) history_model[i] = '0;
+      shaped_count = 0;
+
+      // Fill FIXED with 126 words, two of them the partial words of batch ends, then with
+      // two words of the third batch
+      if (held == 0) begin
+        for (int r = 0; r < 97; r++) add_shaped_record(1, 32'(100 * r), 32'(100 * r + 40), 1, 0, 0, 0);
+        close_untagged_batch(l);
+        for (int r = 0; r < 3; r++) add_shaped_record(1, 32'(10000 + 100 * r), 32'(10040 + 100 * r), 1, 0, 0, 0);
+        close_untagged_batch(l);
+        for (int r = 0; r < 3; r++) add_shaped_record(1, 32'(20000 + 100 * r), 32'(20040 + 100 * r), 1, 0, 0, 0);
+        add_shaped_record(32'h0403_0205, 32'd30000, 32'd30040, 1, 257, 0, 0);
+        for (int r = 0; r < 3; r++) add_shaped_record(1, 32'(40000 + 100 * r), 32'(40040 + 100 * r), 1, 0, 0, 0);
+        close_untagged_batch(l);
+      end else begin
+
+        // Queue four batch ends
+        for (int b = 0; b < 4; b++) begin
+          add_shaped_record(7, 32'(1000 + 10 * b), 32'(1030 + 10 * b), 1, 0, 0, 0);
+          close_untagged_batch(l);
+        end
+
+        // Spill into the third slot. The record of 45 bytes ahead of the NAME moves it to
+        // offset 1 of a beat.
+        case (held)
+          1: begin
+            for (int r = 0; r < 6; r++) add_shaped_record(3, (r % 2 == 0) ? 32'h1000_0000 : 32'd0, 32'd20, 1, 0, 0, 0);
+            add_shaped_record(3, 32'd10, 32'd30, 1, 0, 0, 0);
+            add_shaped_record(3, 32'h1000_000A, 32'h1000_0020, 1, 0, 0, 0);
+          end
+          2: begin
+            add_shaped_record(4, 32'd5000, 32'd5010, 1, 0, 0, 0);
+            add_shaped_record(4, 32'd5100, 32'd5110, 1, 0, 0, 0);
+            add_shaped_record(4, 32'd5200, 32'h1000_1450, 1, 0, 0, 0);
+            add_shaped_record(4, 32'd5300, 32'd5300 - 32'h1000_0000, 1, 0, 0, 0);
+          end
+          3: begin
+            add_shaped_record(5, 32'd6000, 32'd6040, 0, 1, 3, 0);
+            add_shaped_record(5, 32'd6100, 32'd6140, at_end ? 47 : 60, 0, 0, 0);
+          end
+          4: add_shaped_record(5, 32'd6000, 32'd6040, at_end ? 16 : 13, at_end ? 11 : 13, 0, 0);
+          5: begin
+            if (at_end) begin
+              add_shaped_record(5, 32'd6000, 32'd6040, 1, 0, 60, 0);
+              add_shaped_record(5, 32'd6100, 32'd6140, 12, 0, 11, 0);
+            end else begin
+              add_shaped_record(5, 32'd6000, 32'd6040, 13, 0, 100, 0);
+            end
+          end
+          6: add_shaped_record(5, 32'd6000, 32'd6040, 5, 0, 47, 0);
+          default: add_shaped_record(5, 32'd6000, 32'd6040, 13, 0, 0, 39);
+        endcase
+        if (!at_end) add_shaped_record(5, 32'd6200, 32'd6240, 20, 2, 30, 0);
+        close_untagged_batch(l);
+      end
+
+      // Keep beats waiting behind the stall
+      for (int r = 0; r < 3; r++) add_shaped_record(6, 32'(7000 + 100 * r), 32'(7040 + 100 * r), 20, 2, 30, 0);
+      close_untagged_batch(l);
+    end
+  endfunction
+
+  // Spill into the third staging slot of every packer while its head word waits. A batch
+  // end spilled there is released in two runs, one cycle apart, because the slot's end flag
+  // is read only in the cycle that moves the slot up.
+  task automatic run_stall_spill();
+    for (int s = 3; s < stream_total; s++) begin
+      build_spill_case(s, 1'b1);
+      fill_one_stream(s, MAX_BATCHES, 0, 0);
+      fill_one_stream(s, MAX_BATCHES, 0, 1);
+    end
+    for (int s = 0; s < 6; s++) begin
+      build_spill_case(s, 1'b0);
+      fill_one_stream(s, MAX_BATCHES, 0, 0);
+    end
   endtask
 
   // Drain as fast as the ports allow
@@ -3187,6 +3422,8 @@ module rfd_top_tb;
     mbist_watch = 1'b0;
     mbist_closed_seen = 1'b0;
     mbist_open_seen = 1'b0;
+    step_faults_on = 1'b0;
+    step_fault = '0;
     error_count = 0;
     first_error = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3202,7 +3439,8 @@ module rfd_top_tb;
       "workload": watchdog_edges = 80000;
       "mbist": watchdog_edges = 60000;
       "stuck": watchdog_edges = 60000;
-      "stuck_all": watchdog_edges = 60000;
+      "stuck_all": watchdog_edges = 100000;
+      "stuck_steps": watchdog_edges = 60000;
       "mbist_race": watchdog_edges = 200000;
       "edge": watchdog_edges = 550000;
       "read_race": watchdog_edges = 300000;
@@ -3218,7 +3456,11 @@ module rfd_top_tb;
       "workload": run_workload();
       "mbist": run_mbist();
       "stuck": run_stuck();
-      "stuck_all": run_stuck_all();
+      "stuck_all": begin
+        run_stuck_all();
+        run_stuck_steps();
+      end
+      "stuck_steps": run_stuck_steps();
       "edge": begin
         run_edge();
         run_read_race();
@@ -3241,7 +3483,11 @@ module rfd_top_tb;
         run_backpressure();
         run_avail_only();
       end
-      "stall": run_stall();
+      "stall": begin
+        run_stall();
+        run_stall_spill();
+      end
+      "stall_spill": run_stall_spill();
       "avail_only": run_avail_only();
       "read_race": run_read_race();
       "reset_sequence": run_reset_sequence();
@@ -3263,6 +3509,38 @@ module rfd_top_tb;
       ctl_clk = ~ctl_clk;
       #(period_ns / 2.0);
       core_clk = 1'b0;
+    end
+  end
+
+endmodule
+
+// Step fault of a bank macro model
+module rfd_step_fault_wide;
+  int fail_bit;
+
+  initial fail_bit = rfd_top_tb.bist_bit($sformatf("%m"));
+
+  always @(posedge fakeram_256x64.clk) begin
+    if (rfd_top_tb.step_faults_on && fail_bit >= 0) begin
+      fakeram_256x64.stuck_bit = 5;
+      fakeram_256x64.stuck_value = 1;
+      fakeram_256x64.stuck_on = rfd_top_tb.step_fault[fail_bit];
+    end
+  end
+
+endmodule
+
+// Step fault of a history macro model
+module rfd_step_fault_narrow;
+  int fail_bit;
+
+  initial fail_bit = rfd_top_tb.bist_bit($sformatf("%m"));
+
+  always @(posedge fakeram7_256x32.clk) begin
+    if (rfd_top_tb.step_faults_on && fail_bit >= 0) begin
+      fakeram7_256x32.stuck_bit = 5;
+      fakeram7_256x32.stuck_value = 1;
+      fakeram7_256x32.stuck_on = rfd_top_tb.step_fault[fail_bit];
     end
   end
 
