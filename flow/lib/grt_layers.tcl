@@ -12,3 +12,14 @@ set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRouti
 for {set level 4} {$level <= $top_level} {incr level} {
   set_global_routing_layer_adjustment M$level 0.20
 }
+
+# Keep the clock nets on the layers that the tree stage estimates
+# The tree stage times clock wires as M5, but the router put the lane's
+# clock nets of runs 24 mostly on M2 to M4 (18.6, 13.7 and 13.9 mm of
+# guides against 6.7 mm on M5), and the port registers on the east branches
+# came out 51.5 ps after their group's mean at SS on the global routes
+# (28.3 ps after the tree stage), and 59.0 ps once routed, against sign-off's
+# 50. The same tree routed with its clock on M5 and M6 read 29.9 ps.
+if {[info exists ::env(RFD_CLOCK_LAYERS)] && $::env(RFD_CLOCK_LAYERS) ne ""} {
+  set_routing_layers -clock $::env(RFD_CLOCK_LAYERS)
+}

@@ -89,6 +89,8 @@ export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
+# Clock nets on the layers that the tree stage estimates (flow/lib/grt_layers.tcl)
+export RFD_CLOCK_LAYERS = M5-M6
 # The stock iteration limit, with a violation report after every pass
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/rfd_lane/post_grt.tcl
