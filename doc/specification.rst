@@ -116,9 +116,11 @@ takes max(1, k) cycles and no more. This is the specification's rule of one
 beat. A batch end costs no cycle of its own: the walker raises the end
 together with the batch's last appends, and the next batch's beats are
 already in the header and the walker, so the walker steps on into the next
-batch in the cycle that ends the batch. In the cycle that retires a boundary, the bytes before it close the
-current segment and the bytes after it, up to the next boundary or the end
-of the beat, open the next one. A cycle makes at most two beat appends, and
+batch in the cycle that ends the batch. This holds for batches of any
+length, down to one record of three beats (see `Header results`_). In the
+cycle that retires a boundary, the bytes before it close the current
+segment and the bytes after it, up to the next boundary or the end of the
+beat, open the next one. A cycle makes at most two beat appends, and
 they go to different streams. Consecutive tags both belong to TAGS and form
 one contiguous append.
 
@@ -142,11 +144,12 @@ Header results
 
 The header captures record bytes 0 to 23 in the cycle that takes the beat
 holding byte 23, and bytes 24 to 35 in the cycle that takes the beat holding
-byte 35. The captured bytes 0 to 7 and 12 to 23 are the FIXED bytes, and the
-first 16 of them are appended straight from the capture register. When that
-append is taken, the last 4 move to a register of their own and go out in a
-later cycle, ahead of the next record's FIXED bytes. The other results wait
-in short queues.
+byte 35. The captured bytes 0 to 7 and 12 to 23 are the FIXED bytes. They
+move from the capture register to a queue in the next cycle, and they are
+appended from its head. When the first 16 are taken, the last 4 move to a
+register of their own and go out in a later cycle, ahead of the next
+record's FIXED bytes. The POS and MATE results are formed in the delta coder
+and wait in short queues there.
 
 .. list-table:: Header results
    :header-rows: 1
@@ -155,41 +158,65 @@ in short queues.
      - Held in
      - Credits
    * - FIXED
-     - The capture register, then a 4-byte register
+     - The capture register, 2 queue entries of 162 bits, then a 4-byte
+       register
      - None
    * - Descriptor
      - 3 queue entries of 92 bits and the sum stage
      - 4, returned when the walker pops the descriptor
    * - POS
-     - 3 queue entries of 43 bits and the last stage of the delta coder
+     - 4 record entries of 43 bits, then 3 queue entries of 43 bits and the
+       last stage of the delta coder
      - 4, returned when the scatter takes the POS bytes
    * - MATE
-     - 1 queue entry of 108 bits and the last stage of the delta coder
-     - 2, returned when the scatter takes the MATE bytes
+     - 2 queue entries of 108 bits with their tags, and the last stage of
+       the delta coder
+     - 3, returned when the scatter takes the MATE bytes
 
 A credit is taken when a record's fields are captured, and a beat that would
-capture fields waits while a credit it needs is used up, or while the first
-16 FIXED bytes of the last record have not been taken. The stage just
-ahead of each queue holds its result while the queue is full. Every credit
-is taken then, so no later record is behind that stage and the header keeps
-the fields that it reads. The earlier stages of the delta coder cannot
-hold, because the history read data is there for one cycle only. A
-descriptor keeps ``l_seq`` in place of the SEQ length, which is formed as
-(``l_seq`` + 1) / 2 at the queue head. Captures are at least two cycles apart, and in a lane
-that neither the walker nor the scatter stalls, no capture waits on a credit.
+capture fields waits while a credit it needs is used up, or while the last
+record's FIXED bytes have found no room in their queue. The stage just ahead
+of each queue holds its result while the queue is full. Every credit is
+taken then, so no later record is behind that stage and the header keeps the
+fields that it reads. The earlier stages of the delta coder cannot hold,
+because the history read data is there for one cycle only. A descriptor
+keeps ``l_seq`` in place of the SEQ length, which is formed as
+(``l_seq`` + 1) / 2 at the queue head. Captures are at least two cycles
+apart, and in a lane that neither the walker nor the scatter stalls, no
+capture waits on a credit.
+
+The header goes on into the next batches while a batch ends. It gives each
+batch a 2-bit tag and holds up to three whole batches behind the one that
+ends next, besides the batch at its input. The last beat of a fourth waits
+for the batch end. Every FIXED, POS and MATE result carries the tag of its
+batch and is appended only once its batch is the one that ends next, so it
+follows the batch ends before it in every stream. Descriptors go to the
+walker at once.
 
 After the last beat of a batch the header queues an end marker behind the
-batch's last descriptor. The marker takes a descriptor credit until the
-walker pops it. The walker reads it as the end of the batch's descriptors,
-so a record that the batch end cuts before its byte 24, and that has no
-descriptor, does not hold the walker, and after the batch end the walker
-discards its store up to the marker. The header goes on into the next batch
-while a batch ends, but it captures at most one record of the next batch,
-and only once the marker is queued and the ending batch has no bad
-descriptor. That record's FIXED, POS and MATE results wait until the cycle
-after the batch end, so that they follow it in every stream, while its
-descriptor goes to the walker at once. The next batch's last beat waits for
-the batch end.
+batch's last descriptor and ahead of the next batch's first. The marker
+takes a descriptor credit until the walker pops it. The walker reads it as
+the end of the batch's descriptors, so a record that the batch end cuts
+before its byte 24, and that has no descriptor, does not hold the walker,
+and after the batch end the walker discards its store up to the marker. The
+walker pops one entry a cycle.
+
+The batch ends once the walker has walked it, the header has queued its
+marker and sent its FIXED bytes, and the delta coder has sent its POS and
+MATE results. The header and the delta coder report this for the batch that
+ends next from a register that takes in the appends of its own cycle, so
+the flag is up in the cycle after the batch's last append.
+
+The sizes are set by one-record batches of three beats, taken at one beat a
+cycle. A batch then ends every three cycles and eight cycles after the
+header takes its last beat, so the header takes the last beat of a batch in
+the cycle after the batch end three batches back. That is the most that the
+2-bit tags allow. At a batch end the FIXED bytes of the next two batches
+wait in their queue while the third is captured, and the oldest leaves in
+the next cycle to make room for it. The third batch's MATE fields are taken
+in the cycle in which the oldest MATE result goes out, while both results
+still hold their credits, which takes the third credit. POS holds three
+records then, within its four credits.
 
 Boundary step
 ~~~~~~~~~~~~~
@@ -220,12 +247,20 @@ each record from its streams. The testbench checks this round trip.
 The history SRAM has 256 entries of 32 bits per lane. It is single-ported,
 and a record's read and write take separate cycles. Its contents are
 undefined after reset and after MBIST, and a valid bit per entry, cleared by
-reset, by MBIST and by a batch end that carries the error flag, makes the first record of a reference code against 0.
-A record's write follows its read by one cycle and does not wait for the
-read data, which is registered at the macro before the subtract. Records are
-captured at least two cycles apart, so the next record's read comes after
-the write and sees the new entry, and no value is forwarded. Which records
-write the history is given in Interface, Field streams.
+reset, by MBIST and by a batch end that carries the error flag, makes the
+first record of a reference code against 0. A record's write follows its
+read by one cycle and does not wait for the read data, which is registered
+at the macro before the subtract. Which records write the history is given
+in Interface, Field streams.
+
+The delta coder keeps each record's ``refID``, ``pos``, write flag and batch
+tag from its capture until its POS bytes are taken. It reads the records in
+order and at least two cycles apart, so each read comes after the write
+before it and sees the new entry, and no value is forwarded. A record with
+no read waiting ahead of it is read without delay. The POS
+bytes of a later batch are formed before the batch ends ahead of it, as if
+those ends were clean. A batch end that carries the error flag discards them
+and has the records read again (see `Malformed records`_).
 
 Malformed records
 ~~~~~~~~~~~~~~~~~
@@ -238,16 +273,26 @@ the lane, which sets its sticky bit in ``LANE_ERR``. The lane then drops
 bytes up to the end of the batch and does not hang, wherever the fault lies
 against the end of the batch. Each ``ing_last`` returns the splitter, the
 header unit and the walker to a record start. A bad descriptor stops the
-header's later captures, but the results of the records before it, still
-in the header and the delta coder, go out as usual.
+header's later captures of its batch, but the results of the records before
+it, still in the header and the delta coder, go out as usual. A record
+captured while the bad descriptor is still in the sum stage already writes
+no history.
 
 The lane keeps an error flag for the batch, which includes a fault raised in
-the cycle of the batch end itself. The scatter carries it with the batch end
-of each stream into the batch-end queue, and the read port returns it as
-``rsp_error``. The same batch end clears every valid bit of the history. The
-clear holds until the next record's position lookup, and it wins over a
-write in the same cycle, so that no write of the flagged batch can land
-after it.
+the cycle of the batch end itself. The header raises the error of a later
+batch only once that batch is the one that ends next, so that it flags its
+own batch end. The scatter carries the flag with the batch end of each
+stream into the batch-end queue, and the read port returns it as
+``rsp_error``.
+
+The same batch end clears every valid bit of the history. The clear holds
+until the delta coder's next read, and it wins over a write in the same
+cycle. Every read and write then in flight belongs to a later batch, because
+the batch end waits for its own records. The batch end empties the delta
+coder's POS stages and queue, and the delta coder reads every record that it
+still keeps again, in order, against the cleared history. A read issued in
+the batch-end cycle would see the entries before the clear, so it is dropped
+in the next stage and issued again.
 
 Banks
 -----
@@ -324,10 +369,20 @@ takes a zero-byte end, so an end never holds 16 bytes. Each ``ing_last``
 adds an entry to all eight queues, with a count of 0 for a stream that has
 no pending bytes. The coder thus sees the end of each batch in each column.
 The read port takes the count and the batch-end flag from the head of the
-queue, and answers a zero-byte entry without an SRAM read. A stream whose
+queue, and answers a zero-byte entry without an SRAM read.
+
+The scatter gives the lane two ready flags, both registered. Appends need
+room for one more append in every packer, and a batch end needs room for an
+end as well. A packer that holds two closed words and no partial bytes has
+room for an append but not for an end, so a word that closes in the cycle
+of a batch end holds back a following batch end only, not the appends of
+the next cycles. A stream whose
 batch-end queue is full takes no word and no end, and the scatter then
-holds the lane. The responses that you see are given in Interface, Batch
-ends.
+holds the lane. Its packer still takes the next batch's end, unless that
+batch fills the packer first, and the scatter's ready falls one or two
+cycles later. The beats that the lane takes meanwhile wait in the ingest
+buffer (2 beats), the header's stages (3) and the walker's queue and stages
+(5). The responses that you see are given in Interface, Batch ends.
 
 Drain path and crossbar
 -----------------------

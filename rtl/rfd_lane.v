@@ -93,14 +93,16 @@ module rfd_lane (
   wire         pos_write;
   wire [7:0]   pos_ref;
   wire [31:0]  pos_value;
+  wire [1:0]   pos_tag;
   wire         pos_release;
   wire         mate_event;
   wire [31:0]  mate_ref;
   wire [31:0]  mate_next;
   wire [31:0]  mate_pos;
   wire [31:0]  mate_tlen;
+  wire [1:0]   mate_tag;
   wire         mate_release;
-  wire         header_drop;
+  wire [1:0]   end_tag;
   wire         header_done;
   wire         header_idle;
   wire         header_error;
@@ -109,6 +111,7 @@ module rfd_lane (
 
   // Appends
   wire         sc_ready;
+  wire         sc_append_ready;
   wire         sc_empty;
   wire         fixed_valid;
   wire [127:0] fixed_data;
@@ -241,7 +244,7 @@ module rfd_lane (
     .desc_seq(desc_seq),
     .desc_qual(desc_qual),
     .desc_tags(desc_tags),
-    .app_ready(sc_ready),
+    .app_ready(sc_append_ready),
     .fixed_valid(fixed_valid),
     .fixed_data(fixed_data),
     .fixed_count(fixed_count),
@@ -249,14 +252,16 @@ module rfd_lane (
     .pos_write(pos_write),
     .pos_ref(pos_ref),
     .pos_value(pos_value),
+    .pos_tag(pos_tag),
     .pos_release(pos_release),
     .mate_event(mate_event),
     .mate_ref(mate_ref),
     .mate_next(mate_next),
     .mate_pos(mate_pos),
     .mate_tlen(mate_tlen),
+    .mate_tag(mate_tag),
     .mate_release(mate_release),
-    .drop(header_drop),
+    .end_tag(end_tag),
     .release_batch(batch_end),
     .done(header_done),
     .idle(header_idle),
@@ -270,14 +275,17 @@ module rfd_lane (
     .pos_write(pos_write),
     .pos_ref(pos_ref),
     .pos_value(pos_value),
+    .pos_tag(pos_tag),
     .mate_event(mate_event),
     .mate_ref(mate_ref),
     .mate_next(mate_next),
     .mate_pos(mate_pos),
     .mate_tlen(mate_tlen),
-    .drop(header_drop),
+    .mate_tag(mate_tag),
+    .end_tag(end_tag),
+    .release_batch(batch_end),
     .history_clear(history_clear),
-    .app_ready(sc_ready),
+    .app_ready(sc_append_ready),
     .pos_valid(pos_valid),
     .pos_data(pos_data),
     .pos_count(pos_count),
@@ -316,7 +324,7 @@ module rfd_lane (
     .desc_seq(desc_seq),
     .desc_qual(desc_qual),
     .desc_tags(desc_tags),
-    .out_ready(sc_ready),
+    .out_ready(sc_append_ready),
     .app_valid(walker_app_valid),
     .app_data(walker_app_data),
     .app_offset(walker_app_offset),
@@ -349,6 +357,7 @@ module rfd_lane (
     .batch_end(batch_end),
     .batch_error(batch_error),
     .sc_ready(sc_ready),
+    .sc_append_ready(sc_append_ready),
     .sc_empty(sc_empty),
     .wq_valid(wq_valid),
     .wq_data(wq_data),

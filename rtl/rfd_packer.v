@@ -21,6 +21,7 @@ module rfd_packer (
   output         next_head_valid,
   output         next_head_word,
   output         next_space,
+  output         next_room,
   output         next_urgent,
   output         next_empty
 );
@@ -241,6 +242,7 @@ module rfd_packer (
   assign next_head_valid = (closed_next != 2'd0);
   assign next_head_word = next_head_valid & ~(slot0_end_next & (slot0_count_next == 4'd0));
   assign next_space = (closed_next <= 2'd1);
+  assign next_room = (closed_next <= 2'd1) | ((closed_next == 2'd2) & (fill_next == 4'd0));
   assign next_urgent = (closed_next >= 2'd2);
   assign next_empty = (closed_next == 2'd0) & (fill_next == 4'd0);
 

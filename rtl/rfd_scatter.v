@@ -11,6 +11,7 @@ module rfd_scatter (
   input           batch_end,
   input           batch_error,
   output          sc_ready,
+  output          sc_append_ready,
   output          sc_empty,
 
   output [7:0]    wq_valid,
@@ -25,6 +26,7 @@ module rfd_scatter (
   wire [7:0]  next_head_valid;
   wire [7:0]  next_head_word;
   wire [7:0]  next_space;
+  wire [7:0]  next_room;
   wire [7:0]  next_urgent;
   wire [7:0]  next_empty;
   wire [7:0]  head_pop;
@@ -40,6 +42,7 @@ module rfd_scatter (
   reg  [7:0]  offer;
   reg  [15:0] word_index;
   reg         ready_q;
+  reg         append_ready_q;
   reg         empty_q;
 
   genvar s;
@@ -72,6 +75,7 @@ module rfd_scatter (
         .next_head_valid(next_head_valid[s]),
         .next_head_word(next_head_word[s]),
         .next_space(next_space[s]),
+        .next_room(next_room[s]),
         .next_urgent(next_urgent[s]),
         .next_empty(next_empty[s])
       );
@@ -148,15 +152,18 @@ module rfd_scatter (
   always @(posedge core_clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      append_ready_q <= 1'b0;
       empty_q <= 1'b1;
     end else begin
       ready_q <= (&next_space) & ~end_refused;
+      append_ready_q <= (&next_room) & ~end_refused;
       empty_q <= &next_empty;
     end
   end
 
   assign wq_valid = offer;
   assign sc_ready = ready_q;
+  assign sc_append_ready = append_ready_q;
   assign sc_empty = empty_q;
 
 endmodule

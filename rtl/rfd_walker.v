@@ -72,7 +72,6 @@ module rfd_walker (
   // Descriptor store
   reg  [130:0] store_q [0:1];
   reg  [1:0]   store_count_q;
-  reg          pop_q;
   reg          flush_q;
 
   // Walk state
@@ -126,7 +125,7 @@ module rfd_walker (
   wire [130:0] incoming;
   wire         store_free;
   wire         store_flush;
-  wire         pop_next;
+  wire         pop;
 
   wire [4:0]   beat_bytes;
   wire [3:0]   string_found_all;
@@ -313,16 +312,17 @@ module rfd_walker (
   assign head_tags = head[33:0];
 
   // Pop descriptors ahead of use
+  // A pop takes the head in the cycle it is offered, so that a batch of one
+  // short record, whose descriptor and end marker both pass the store, costs
+  // no cycle at its end.
   assign incoming = {desc_end, desc_bad, desc_tags != 34'd0, desc_qual != 32'd0, desc_seq != 32'd0, desc_cigar != 18'd0, desc_name != 8'd0, desc_name, desc_cigar, desc_seq, desc_qual, desc_tags};
-  assign pop_next = desc_valid & !pop_q & (store_count_q != 2'd2);
+  assign pop = desc_valid & (store_count_q != 2'd2);
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       store_count_q <= 2'd0;
-      pop_q <= 1'b0;
     end else begin
-      store_count_q <= store_count_q + {1'b0, pop_q} - {1'b0, store_free | store_flush};
-      pop_q <= pop_next;
+      store_count_q <= store_count_q + {1'b0, pop} - {1'b0, store_free | store_flush};
     end
   end
 
@@ -344,10 +344,7 @@ module rfd_walker (
   always @(posedge core_clk) begin
     if (store_free | store_flush) begin
       store_q[0] <= (store_count_q == 2'd2) ? store_q[1] : incoming;
-      if (pop_q & (store_count_q == 2'd2)) begin
-        store_q[1] <= incoming;
-      end
-    end else if (pop_q) begin
+    end else if (pop) begin
       if (store_count_q == 2'd0) begin
         store_q[0] <= incoming;
       end else begin
@@ -649,12 +646,12 @@ module rfd_walker (
     if (!rst_n) begin
       idle_q <= 1'b0;
     end else begin
-      idle_q <= batch_start_q & !end_valid_q & !flush_q & !current_valid_q & !near_valid_q & !far_valid_q & (queue_count_q == 2'd0) & (store_count_q == 2'd0) & !pop_q & (app_valid_q == 5'd0);
+      idle_q <= batch_start_q & !end_valid_q & !flush_q & !current_valid_q & !near_valid_q & !far_valid_q & (queue_count_q == 2'd0) & (store_count_q == 2'd0) & (app_valid_q == 5'd0);
     end
   end
 
   assign in_ready = ready_q;
-  assign desc_pop = pop_q;
+  assign desc_pop = pop;
   // Mask the held appends in cycles where the scatter takes none
   assign app_valid = app_valid_q & {5{out_ready}};
   assign app_data = app_data_q;

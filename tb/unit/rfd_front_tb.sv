@@ -4,7 +4,7 @@
 module rfd_front_tb;
 
   localparam int BATCHES_MAX = 64;
-  localparam int FULL_RATE_SLACK = 2;
+  localparam int FULL_RATE_SLACK = 0;
 
   bit clk = 0;
   bit rst_n = 0;
@@ -65,7 +65,9 @@ module rfd_front_tb;
   wire [31:0]   mate_pos;
   wire [31:0]   mate_tlen;
   wire          mate_release;
-  wire          header_drop;
+  wire [1:0]    pos_tag;
+  wire [1:0]    mate_tag;
+  wire [1:0]    end_tag;
   wire          header_done;
   wire          header_idle;
   wire          header_error;
@@ -108,19 +110,19 @@ module rfd_front_tb;
     .desc_cigar(desc_cigar), .desc_seq(desc_seq), .desc_qual(desc_qual), .desc_tags(desc_tags),
     .app_ready(app_ready), .fixed_valid(fixed_valid), .fixed_data(fixed_data), .fixed_count(fixed_count),
     .pos_event(pos_event), .pos_write(pos_write), .pos_ref(pos_ref), .pos_value(pos_value),
-    .pos_release(pos_release),
+    .pos_tag(pos_tag), .pos_release(pos_release),
     .mate_event(mate_event), .mate_ref(mate_ref), .mate_next(mate_next), .mate_pos(mate_pos),
-    .mate_tlen(mate_tlen), .mate_release(mate_release),
-    .drop(header_drop), .release_batch(release_batch), .done(header_done), .idle(header_idle),
+    .mate_tlen(mate_tlen), .mate_tag(mate_tag), .mate_release(mate_release),
+    .end_tag(end_tag), .release_batch(release_batch), .done(header_done), .idle(header_idle),
     .err_pulse(header_error)
   );
 
   rfd_delta u_delta (
     .core_clk(clk), .rst_n(rst_n),
-    .pos_event(pos_event), .pos_write(pos_write), .pos_ref(pos_ref), .pos_value(pos_value),
+    .pos_event(pos_event), .pos_write(pos_write), .pos_ref(pos_ref), .pos_value(pos_value), .pos_tag(pos_tag),
     .mate_event(mate_event), .mate_ref(mate_ref), .mate_next(mate_next), .mate_pos(mate_pos),
-    .mate_tlen(mate_tlen),
-    .drop(header_drop), .history_clear(1'b0), .app_ready(app_ready),
+    .mate_tlen(mate_tlen), .mate_tag(mate_tag),
+    .end_tag(end_tag), .release_batch(release_batch), .history_clear(1'b0), .app_ready(app_ready),
     .pos_valid(pos_valid), .pos_data(pos_data), .pos_count(pos_count), .pos_release(pos_release),
     .mate_valid(mate_valid), .mate_data(mate_data), .mate_count(mate_count), .mate_release(mate_release),
     .done(delta_done), .idle(delta_idle),
@@ -655,10 +657,8 @@ module rfd_front_tb;
     taken = out_last_cycle - out_first + 1;
 
     // Hold full-rate batches to their beat count
-    // A batch after the first can take up to 2 cycles more. The header holds
-    // its first record's FIXED part until two cycles after the previous batch
-    // end and takes the beat with the second record's byte 23 only after that,
-    // so its three stages cover just the first three cycles after the end.
+    // The header takes the next batches while a batch ends, so a batch after
+    // the first gets no cycle more than the first.
     if (batch_full_rate[done_batch] && (taken < beats || taken > beats + ((done_batch == 0) ? 0 : FULL_RATE_SLACK))) begin
       $display("ERROR front: batch %0d took %0d cycles for %0d beats at full rate, %0d allowed", done_batch, taken, beats,
                beats + ((done_batch == 0) ? 0 : FULL_RATE_SLACK));
