@@ -17,7 +17,8 @@ second review of the plan, R19 from the four-state reset check, R20 from
 the flop count of the front end, R21 to R23 from that of the back end and
 R24 to R26 from the stall run and its mutants, R27 to R30 from faults of
 the RTL of commit c0bc032 against the Interface page, which the RTL of
-commit 3ca7da1 repairs, and R31 from the unit testbench of that repair.
+commit 3ca7da1 repairs, R31 from the unit testbench of that repair, and R32
+from a fault of the RTL of commit 3ca7da1 against the throughput rule.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -441,3 +442,28 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
      - ``make unit-walker``, whose stand-in header holds the next batch's
        last beat as the header does; without that hold the bench fails
        (3,368 failures after the first lost marker)
+   * - R32
+     - A batch shorter than the lane's pipeline waited for the end of the
+       batch before it, so one-record batches cost cycles beyond the
+       throughput rule at every batch end. The header captured a record of
+       the next batch only once the ending batch's end marker was queued,
+       captured at most one, and held the next batch's last beat until the
+       batch end. Batch ends then followed one another at the pipeline's
+       latency, 12 cycles a batch for one record of 45 bytes whose rule is
+       6.
+     - Medium
+     - Fixed in commit 018017c: the header tags each batch and carries up
+       to three whole batches behind the one that ends next. FIXED, POS and
+       MATE results are appended only in their own batch's turn, and the
+       delta coder forms the POS bytes of later batches ahead of the batch
+       ends and forms them again after a flagged one. The scatter holds
+       back appends only when a packer has no room for one more
+       (Specification, Header results and Batch ends).
+     - The short batches phase of ``+test=workload``
+       (``+test=short_batches`` alone), which sends eight one-record
+       batches of 45 bytes back to back and one-record batches of 3 to 8
+       beats in groups of four, with the drain port reading. On the RTL of
+       3ca7da1 the 45-byte batches take 78 cycles against a rule of 48, and
+       17 of 18 groups of the others go 4 to 11 cycles beyond the rule. On
+       the repaired RTL the 45-byte batches take 36 cycles and no group goes
+       beyond the rule.

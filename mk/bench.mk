@@ -13,9 +13,11 @@ BENCH_STUCK_ALL := +stuck_path=u_macro +stuck_bit=17 +stuck_value=1
 .PHONY: bench bench-build bench-run
 
 # Build the bench
+# The testbench's own class comes to about 29 MB of C++, which took over 45
+# minutes to compile at Verilator's default -Os and under 2 at -O0.
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) \
+	verilator --binary --timing -j 4 -Wno-fatal -MAKEFLAGS OPT_FAST=-O0 --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS)
 
 bench-build: $(BENCH_BIN)

@@ -50,7 +50,7 @@ COVERAGE_MIN ?= 90
 # Build the bench with line and branch points
 $(COVERAGE_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	@mkdir -p $(COVERAGE_DIR)
-	verilator --binary --timing --coverage-line -j 2 --threads 1 -Wno-fatal --top-module $(BENCH_TOP) \
+	verilator --binary --timing --coverage-line -j 2 --threads 1 -Wno-fatal -MAKEFLAGS OPT_FAST=-O0 --top-module $(BENCH_TOP) \
 	  -Mdir $(COVERAGE_DIR)/obj $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS)
 
 coverage-build: $(COVERAGE_BIN)

@@ -8,7 +8,8 @@ import sys
 
 import rfd_model
 
-CASES = ("workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep", "prefix")
+CASES = ("workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep", "prefix", "tiny",
+         "small")
 CIGAR_OPS = "MIDNSHP=X"
 BASE_CODES = "=ACMGRSVTWYHKDBN"
 INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
@@ -178,6 +179,72 @@ def batches_lane(lane):
     rng = random.Random(0x42410000 + lane)
     records = short_reads(rng, lane, 48)
     return [b"".join(records[first:first + 16]) for first in range(0, 48, 16)], 48
+
+
+# build the short one-record batch cases
+
+def rule_notes(batches):
+    return ["good length %d beats %d rule %d" % (len(batch), (len(batch) + 15) // 16, sum(result.beat_cycles()))
+            for batch, result in zip(batches, rfd_model.decompose_lane(batches))]
+
+
+def tiny_lane(lane):
+    # Place the record's boundaries at bytes 0, 36, 38, 42 and 43 of its three beats
+    batches = []
+    for index in range(8):
+        pos = 1000 + 10 * index
+        record = build_record("a", 1, pos, [(2, "M")], "AC", [30, 31], [], 0, 0, 1, pos + 100, 150)
+        batches.append(patch(record, 14, "<H", 0))
+    return batches, len(batches), rule_notes(batches)
+
+
+def short_tag(rng):
+    kind = rng.randrange(6)
+    if kind == 0:
+        return tag("NM", "i", rng.randint(0, 5))
+    if kind == 1:
+        return tag("AS", "C", rng.randint(0, 255))
+    if kind == 2:
+        return tag("XA", "A", rng.choice("ACGT"))
+    if kind == 3:
+        return tag("XS", "s", rng.randint(-300, 300))
+    if kind == 4:
+        return tag("MD", "Z", "%dA%d" % (rng.randint(0, 20), rng.randint(0, 20)))
+    return array_tag("XB", "C", [rng.randint(0, 255) for _ in range(rng.randint(1, 3))])
+
+
+def one_record_batch(rng, beats, ref_id, pos):
+    """Pack one record of the given number of beats, with the read name taking up the slack."""
+    while True:
+        length = rng.randint(max(36, 16 * beats - 15), 16 * beats)
+        bases = rng.choice((0, rng.randint(1, 12), rng.randint(1, 30)))
+        cigar = [(bases, "M")] if bases and rng.random() < 0.8 else []
+        tags = [short_tag(rng) for _ in range(rng.choice((0, 1, 2, 4)))]
+        fields = (ref_id, pos, cigar, random_bases(rng, bases), random_qualities(rng, bases), tags, rng.randint(0, 60),
+                  0 if cigar else 4, ref_id, pos + rng.randint(-300, 300), rng.randint(-500, 500))
+        name_length = length - len(build_record(None, *fields))
+        if 0 <= name_length <= 255:
+            return build_record(random_name(rng, name_length) if name_length else None, *fields)
+
+
+def small_lane(lane):
+    rng = random.Random(0x534D0000 + lane)
+    references = [lane, lane + 256]
+    pos = rng.randint(1 << 20, 1 << 28)
+
+    # Draw every length from 3 to 8 beats, three records of fixed fields alone and three more
+    lengths = list(range(3, 9)) + [None] * 3 + [rng.randint(3, 8) for _ in range(3)]
+    rng.shuffle(lengths)
+    batches = []
+    for beats in lengths:
+        pos += rng.randint(0, 400)
+        ref_id = rng.choice(references)
+        if beats is None:
+            batches.append(build_record(None, ref_id, pos, [], "", [], [], rng.randint(0, 60), 4, ref_id,
+                                        pos + rng.randint(-300, 300), 0))
+        else:
+            batches.append(one_record_batch(rng, beats, ref_id, pos))
+    return batches, len(batches), rule_notes(batches)
 
 
 # build the edge case
@@ -861,7 +928,7 @@ def prefix_lane(lane):
 
 MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane,
           "stall": stall_lane, "queue": queue_lane, "singles": singles_lane, "batches": batches_lane,
-          "sweep": sweep_lane, "prefix": prefix_lane}
+          "sweep": sweep_lane, "prefix": prefix_lane, "tiny": tiny_lane, "small": small_lane}
 
 
 def generate(directory, cases=CASES, report=True):

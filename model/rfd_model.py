@@ -550,7 +550,7 @@ def main(arguments):
         directory = arguments[1]
         arguments = arguments[2:]
     cases = arguments or ["workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep",
-                          "prefix"]
+                          "prefix", "tiny", "small"]
 
     # check each lane of each case
     failures = 0

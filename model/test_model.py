@@ -492,6 +492,34 @@ class GeneratedCases(unittest.TestCase):
                 self.assertTrue(3 <= len(records_of(batch)) <= 6)
 
 
+    def test_tiny(self):
+        for batches, results, info in self.check_case("tiny"):
+            self.assertEqual(len(batches), 8)
+            self.assertEqual(info[3], 48)
+            for index, (batch, result) in enumerate(zip(batches, results)):
+                self.assertEqual(len(batch), 45)
+                self.assertEqual(result.boundaries, [0, 36, 38, 42, 43])
+                self.assertEqual(result.beat_cycles(), [1, 1, 4])
+                fields = records_of(batch)[0][1]
+                self.assertEqual(fields[:9], (41, 1, 1000 + 10 * index, 2, 0, 0, 1, 0, 2))
+                self.assertEqual(fields[9:], (1, 1100 + 10 * index, 150))
+
+    def test_small(self):
+        for lane, (batches, results, info) in enumerate(self.check_case("small")):
+            beats = [(len(batch) + 15) // 16 for batch in batches]
+            self.assertEqual(set(beats), set(range(3, 9)), lane)
+            self.assertTrue(all(len(records_of(batch)) == 1 for batch in batches), lane)
+            self.assertIn(36, [len(batch) for batch in batches], lane)
+            self.assertTrue(any(records_of(batch)[0][2] for batch in batches), lane)
+
+            # Give the rule of every batch in its note
+            notes = read_notes("small", lane)
+            self.assertEqual([note["length"] for note in notes], [len(batch) for batch in batches], lane)
+            with open(rfd_model.notes_path(CASES, "small", lane)) as handle:
+                rules = [int(text.split()[-1]) for text in handle]
+            self.assertEqual(rules, [sum(result.beat_cycles()) for result in results], lane)
+            self.assertEqual(sum(rules), info[3], lane)
+
     def test_stall(self):
         for lane, (batches, results, info) in enumerate(self.check_case("stall")):
             self.assertEqual(len(batches), 13, lane)

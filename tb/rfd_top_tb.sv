@@ -24,6 +24,10 @@ module rfd_top_tb;
   localparam int FAULT_AVAIL = 1 << 9;
   localparam int FAULT_LANE_ERR = 1 << 10;
 
+  // Beats that a lane may take, with nothing drained, after the last beat of a batch whose
+  // end is the fourth unread one of a stream
+  localparam int FOURTH_END_BEATS = 20;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_LANE_EN = 12'h008;
@@ -255,6 +259,8 @@ module rfd_top_tb;
   int feed_first_edge [LINKS];
   int feed_last_edge [LINKS];
   int feed_count [LINKS];
+  int feed_batch [LINKS];
+  int batch_taken_edge [LINKS][MAX_BATCHES];
 
   // Drain coders
   int port_lane [PORTS];
@@ -577,6 +583,7 @@ module rfd_top_tb;
     end
     feed_next[l] = ing_batch_start[l][first];
     feed_stop[l] = ing_batch_start[l][last+1];
+    feed_batch[l] = first;
     feed_on[l] = 1'b1;
     for (int s = 0; s < stream_total; s++) begin
       exp_ptr[l][s] = exp_batch_start[l][s][first];
@@ -651,6 +658,10 @@ module rfd_top_tb;
       feed_last_edge[l] = now;
       feed_count[l]++;
       feed_next[l] = feed_offered[l] + 1;
+      if (ing_mem[l][feed_offered[l]][133] && feed_batch[l] < MAX_BATCHES) begin
+        batch_taken_edge[l][feed_batch[l]] = now;
+        feed_batch[l]++;
+      end
       if (lane_check && !lane_enabled[l]) fail($sformatf("lane %0d took a beat while disabled", l));
     end
     feed_ready_seen[l] = ing_ready[l];
@@ -1452,12 +1463,11 @@ module rfd_top_tb;
         end
       end
     end
+    fakeram_256x64_faults::on = step_faults_on;
+    fakeram_256x64_faults::fault = step_fault;
+    fakeram7_256x32_faults::on = step_faults_on;
+    fakeram7_256x32_faults::fault = step_fault;
   end
-
-  // Let every macro model take its step fault. The models are bound by module, because a
-  // netlist names the instances above them otherwise than the RTL.
-  bind fakeram_256x64 rfd_step_fault_wide u_step_fault ();
-  bind fakeram7_256x32 rfd_step_fault_narrow u_step_fault ();
 
   // Find the fail bit of the macro that a path names, or -1
   function automatic int bist_bit(string path);
@@ -1537,7 +1547,117 @@ module rfd_top_tb;
     check_quiet(8'h00, name);
   endtask
 
-  // Measure one batch of 48 records, batches of 16 and single-record batches, and give the worst
+  // Read a number that follows its name in a batch note, or -1
+  function automatic int note_number(string note, string name);
+    int value;
+    string key;
+    key = {" ", name, " "};
+    for (int i = 0; i + key.len() <= note.len(); i++) begin
+      if (note.substr(i, i + key.len() - 1) == key && $sscanf(note.substr(i + key.len(), note.len() - 1), "%d", value) == 1) begin
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  int          batch_rule [LINKS][MAX_BATCHES];
+  int          short_excess;
+
+  // Feed the one-record batches of a case in groups, each back to back with the drain port
+  // reading, and hold the span from the group's first beat to the last beat of each batch
+  // to the rule of the batches so far. Keep the groups short, because such batches make
+  // more words and batch ends than the port reads at one a cycle, and a stream that holds
+  // four batch ends stalls the lane whatever the rule.
+  task automatic measure_short_batches(string name, int group);
+    int batches;
+    int last;
+    int stop;
+    int rule_sum;
+    int span;
+    int excess;
+    int previous;
+    int group_excess;
+    int lane_cycles [LINKS];
+    int lane_rule [LINKS];
+    bit lane_failed;
+    string cycles_text;
+    string rule_text;
+    load_case(name);
+    reset_both();
+    coders(1'b1);
+
+    // Take the rule of each batch from its note
+    batches = 0;
+    for (int l = 0; l < lane_total; l++) begin
+      rule_sum = 0;
+      for (int b = 0; b < ing_batches[l]; b++) begin
+        batch_rule[l][b] = note_number(batch_note[l][b], "rule");
+        if (batch_rule[l][b] < 0) abort($sformatf("%s lane %0d batch %0d: no rule in the note '%s'", name, l, b, batch_note[l][b]));
+        rule_sum += batch_rule[l][b];
+      end
+      if (rule_sum != int'(info[l][3])) abort($sformatf("%s lane %0d: batch rules add up to %0d, the info file gives %0d", name, l, rule_sum, info[l][3]));
+      if (ing_batches[l] > batches) batches = ing_batches[l];
+      lane_cycles[l] = 0;
+      lane_rule[l] = 0;
+    end
+
+    for (int first = 0; first < batches; first += group) begin
+      last = first + group - 1;
+      for (int l = 0; l < lane_total; l++) feed_first_edge[l] = -1;
+      plan_all(first, last);
+      run_until_drained(20000, $sformatf("%s batches %0d to %0d", name, first, last));
+
+      // Compare each batch with the rule
+      for (int l = 0; l < lane_total; l++) begin
+        if (first >= ing_batches[l]) continue;
+        stop = (last < ing_batches[l]) ? last : ing_batches[l] - 1;
+        rule_sum = 0;
+        previous = feed_first_edge[l] - 1;
+        cycles_text = "";
+        rule_text = "";
+        lane_failed = 1'b0;
+        group_excess = -1000000;
+        for (int b = first; b <= stop; b++) begin
+          rule_sum += batch_rule[l][b];
+          span = batch_taken_edge[l][b] - feed_first_edge[l] + 1;
+          excess = span - rule_sum;
+          cycles_text = {cycles_text, $sformatf(" %0d", batch_taken_edge[l][b] - previous)};
+          rule_text = {rule_text, $sformatf(" %0d", batch_rule[l][b])};
+          previous = batch_taken_edge[l][b];
+          if (excess > worst_excess) worst_excess = excess;
+          if (excess > short_excess) short_excess = excess;
+          if (excess > group_excess) group_excess = excess;
+          if (excess > 0 && !lane_failed) begin
+            lane_failed = 1'b1;
+            fail($sformatf("%s lane %0d: last beat of batch %0d taken %0d cycles after the first beat of batch %0d, %0d beyond the rule of %0d",
+                           name, l, b, span, first, excess, rule_sum));
+          end
+        end
+        lane_cycles[l] += span;
+        lane_rule[l] += rule_sum;
+        $display("%s lane %0d batches %0d to %0d: cycles a batch%s, rule%s, worst %0d beyond the rule", name, l, first, stop,
+                 cycles_text, rule_text, group_excess);
+      end
+    end
+
+    for (int l = 0; l < lane_total; l++) begin
+      $display("%s lane %0d: %0d batches, %0d cycles, rule %0d, %0.2f cycles a batch against %0.2f", name, l, ing_batches[l],
+               lane_cycles[l], lane_rule[l], real'(lane_cycles[l]) / real'(ing_batches[l]), real'(lane_rule[l]) / real'(ing_batches[l]));
+    end
+    check_quiet(8'h00, name);
+  endtask
+
+  // Send one-record batches of 45 bytes, eight back to back, and batches of 3 to 8 beats in
+  // groups of four
+  task automatic run_short_batches();
+    short_excess = -1000000;
+    measure_short_batches("tiny", 8);
+    measure_short_batches("small", 4);
+    $display("[%0d] short batches: worst %0d cycles beyond the rule", edge_count, short_excess);
+  endtask
+
+  // Measure one batch of 48 records, batches of 16, single-record batches and short batches,
+  // and give the worst
   task automatic run_workload();
     int cycles;
     worst_per_record = 0.0;
@@ -1546,6 +1666,7 @@ module rfd_top_tb;
     cycles = case_cycles;
     measure_throughput("batches", 1'b1);
     measure_throughput("singles", 1'b0);
+    run_short_batches();
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE cycles_per_record %0.2f", worst_per_record);
     $display("FIGURE rule_excess_cycles %0d", worst_excess);
@@ -2863,6 +2984,14 @@ module rfd_top_tb;
     end
     $display("[%0d] lane %0d stalled with %0d of %0d last beats taken, avail %b", edge_count, lane, last_taken[lane], batches, drn_avail[port]);
     if (last_taken[lane] < 4) fail($sformatf("lane %0d stalled after %0d last beats, below the four batch ends a stream holds", lane, last_taken[lane]));
+
+    // Count the beats after the last beat of batch 3
+    $display("[%0d] lane %0d took %0d beats after the last beat of batch 3, at most %0d allowed", edge_count, lane,
+             feed_next[lane] - ing_batch_start[lane][4], FOURTH_END_BEATS);
+    if (feed_next[lane] - ing_batch_start[lane][4] > FOURTH_END_BEATS) begin
+      fail($sformatf("lane %0d took %0d beats after the last beat of batch 3 with four batch ends held, over %0d", lane,
+                     feed_next[lane] - ing_batch_start[lane][4], FOURTH_END_BEATS));
+    end
     if (last_taken[lane] >= batches) fail($sformatf("lane %0d took all %0d last beats with nothing drained", lane, batches));
     if (ing_ready[lane]) fail($sformatf("ing%0d_ready high with four batch ends held", lane));
     if (drn_avail[port] != 8'hFF) fail($sformatf("port %0d avail %b with batch ends held in every stream", port, drn_avail[port]));
@@ -3346,6 +3475,7 @@ module rfd_top_tb;
       feed_first_edge[l] = -1;
       feed_last_edge[l] = -1;
       feed_count[l] = 0;
+      feed_batch[l] = 0;
       ing_len[l] = 0;
       ing_batches[l] = 0;
       for (int s = 0; s < stream_total; s++) begin
@@ -3454,6 +3584,10 @@ module rfd_top_tb;
     read_lanes();
     case (test_name)
       "workload": run_workload();
+      "short_batches": begin
+        worst_excess = -1000000;
+        run_short_batches();
+      end
       "mbist": run_mbist();
       "stuck": run_stuck();
       "stuck_all": begin
@@ -3509,38 +3643,6 @@ module rfd_top_tb;
       ctl_clk = ~ctl_clk;
       #(period_ns / 2.0);
       core_clk = 1'b0;
-    end
-  end
-
-endmodule
-
-// Step fault of a bank macro model
-module rfd_step_fault_wide;
-  int fail_bit;
-
-  initial fail_bit = rfd_top_tb.bist_bit($sformatf("%m"));
-
-  always @(posedge fakeram_256x64.clk) begin
-    if (rfd_top_tb.step_faults_on && fail_bit >= 0) begin
-      fakeram_256x64.stuck_bit = 5;
-      fakeram_256x64.stuck_value = 1;
-      fakeram_256x64.stuck_on = rfd_top_tb.step_fault[fail_bit];
-    end
-  end
-
-endmodule
-
-// Step fault of a history macro model
-module rfd_step_fault_narrow;
-  int fail_bit;
-
-  initial fail_bit = rfd_top_tb.bist_bit($sformatf("%m"));
-
-  always @(posedge fakeram7_256x32.clk) begin
-    if (rfd_top_tb.step_faults_on && fail_bit >= 0) begin
-      fakeram7_256x32.stuck_bit = 5;
-      fakeram7_256x32.stuck_value = 1;
-      fakeram7_256x32.stuck_on = rfd_top_tb.step_fault[fail_bit];
     end
   end
 

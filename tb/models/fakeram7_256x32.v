@@ -1,4 +1,11 @@
 // fakeram7_256x32 behavioural model
+// Faults that a testbench switches while it runs, one bit a macro in the
+// order of the MBIST fail bits
+package fakeram7_256x32_faults;
+  bit          on;
+  logic [71:0] fault;
+endpackage
+
 module fakeram7_256x32 (
   output reg [31:0] rd_out,
   input      [7:0]  addr_in,
@@ -65,6 +72,30 @@ module fakeram7_256x32 (
     end
     if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
     if (!$value$plusargs("stuck_value=%d", stuck_value)) stuck_value = 0;
+  end
+
+  // Find this macro's fail bit from its path, or -1
+  function automatic int fail_bit_of(string path);
+    int lane;
+    lane = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[") lane = int'(path[i + 7]) - 48;
+    end
+    if (lane < 0 || lane > 7) return -1;
+    return 9 * lane + 8;
+  endfunction
+
+  // Take the fault that the testbench switches for this macro
+  int fail_bit;
+
+  initial fail_bit = fail_bit_of($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (fakeram7_256x32_faults::on && fail_bit >= 0) begin
+      stuck_bit = 5;
+      stuck_value = 1;
+      stuck_on = fakeram7_256x32_faults::fault[fail_bit];
+    end
   end
 
   // Read before write, one access a cycle

@@ -1,4 +1,11 @@
 // fakeram_256x64 behavioural model
+// Faults that a testbench switches while it runs, one bit a macro in the
+// order of the MBIST fail bits
+package fakeram_256x64_faults;
+  bit          on;
+  logic [71:0] fault;
+endpackage
+
 module fakeram_256x64 (
   output reg [63:0] rd_out,
   input      [7:0]  addr_in,
@@ -65,6 +72,34 @@ module fakeram_256x64 (
     end
     if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
     if (!$value$plusargs("stuck_value=%d", stuck_value)) stuck_value = 0;
+  end
+
+  // Find this macro's fail bit from its path, or -1
+  function automatic int fail_bit_of(string path);
+    int lane;
+    int macro;
+    lane = -1;
+    macro = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[") lane = int'(path[i + 7]) - 48;
+      if (path.substr(i, i + 6) == "g_bank[") macro = 2 * (int'(path[i + 7]) - 48);
+    end
+    for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 7) == "u_sram_h" && macro >= 0 && macro % 2 == 0) macro = macro + 1;
+    if (lane < 0 || lane > 7 || macro < 0 || macro > 7) return -1;
+    return 9 * lane + macro;
+  endfunction
+
+  // Take the fault that the testbench switches for this macro
+  int fail_bit;
+
+  initial fail_bit = fail_bit_of($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (fakeram_256x64_faults::on && fail_bit >= 0) begin
+      stuck_bit = 5;
+      stuck_value = 1;
+      stuck_on = fakeram_256x64_faults::fault[fail_bit];
+    end
   end
 
   // Read before write, one access a cycle
