@@ -294,9 +294,10 @@ above its count read as zero.
 Each stream holds up to 128 words and up to four batch ends that have not
 been read. A stream that holds 128 words, or four batch ends, takes nothing
 more until you read it, and the lane stops taking beats soon after. From the
-cycle in which a stream first holds four batch ends, the lane takes at most
-six more beats, which it holds inside until a batch end of that stream is
-read.
+edge that takes the last beat of a batch whose batch end is a stream's
+fourth unread one, the lane takes at most the beats of the next batch and
+12 more, and holds them inside until a batch end of that stream is read. It
+stops sooner when the next batch fills a stream.
 
 Drain requests
 ~~~~~~~~~~~~~~

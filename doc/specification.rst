@@ -863,16 +863,17 @@ accept.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ca7da1. It differs from the RTL of commit
+The RTL is frozen at commit 018017c. It differs from the RTL of commit
 c0bc032, whose two levels are signed off (runs pages), in the lane's
-handling of malformed records and of batch ends, and in the constraints on
+handling of malformed records and of batch ends, in the header's batch tags
+and the scatter's ready for appends, and in the constraints on
 ``scan_en``. The layouts of this RTL are recorded in the runs pages.
 
 Two misses follow from the size of the RTL and stay open with the freeze:
 
-- Scan chains: a lane holds 10,086 scan flops, so its eight chains are up to
-  1,261 flops long against the 1,000 allowed. Three attempts to cut the
-  flops missed (runs pages, smaller lane global route).
+- Scan chains: a lane holds 10,732 scan flops at synthesis, so its eight
+  chains are about 1,342 flops long against the 1,000 allowed. Three
+  attempts to cut the flops missed (runs pages, smaller lane global route).
 - Cell count: about 490,000 placed cells against about 210,000.
 
 The design review's R24 is closed without a change: removing the packers'

@@ -297,3 +297,21 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - port registers within 24.9 ps of their mean after the tree stage, 28.8 ps on the global routes
+   * - Lane of runs 24 taken through the mended ECO and signed off as a flow check (:doc:`25_flow_check_and_short_batches`)
+     - 3ca7da1, flow of 14c7d43
+     - GDS; SIGNOFF FAIL on design (bench ``bind``), electrical (one net's slew), clocks (port registers) and record, not recorded
+     - +5.0 (after the ECO, routed); sign-off slack passes
+     - 0
+     - +4.2 ps (after the ECO, routed); sign-off slack passes
+     - 0
+     - DRC, LVS and routing pass
+     - port registers 59.0 ps from their mean (over 50); clock nets now on M5 and M6
+   * - Lane of the RTL of 018017c, from synthesis (:doc:`25_flow_check_and_short_batches`)
+     - 018017c, flow of b0d3ad1
+     - tree stage; global route running
+     - -20.5 (placement, timing-driven)
+     - not judged
+     - not judged
+     - 0 (first global route)
+     - not routed
+     - 10,732 flops, chains of 1,341 and 1,342

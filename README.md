@@ -9,45 +9,47 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. The design has six lanes
 (`LANES` = 6) with nine macros each.
 
-The RTL is frozen at commit 3ca7da1 (Specification, RTL freeze). Against
-the RTL of commit c0bc032 it repairs three faults of the lane and a gap in
+The RTL is frozen at commit 018017c (Specification, RTL freeze). Against
+the RTL of commit c0bc032 it repairs four faults of the lane and a gap in
 the constraints. A lane no longer stops after a malformed record, wherever
 the fault lies against the batch end. The records before a malformed one
 keep their results in every stream. A batch end costs no cycle beyond the
-throughput rule. `scan_en` is timed in shift as a data input with the
-4 ns scan budget, setup and hold. The top-level testbench has a run for
-each fault (the sweep and prefix phases of `malformed`, which also run
-alone as `malformed_sweep` and `malformed_prefix`, and `workload` with
-one-record batches), and each fails on the RTL of c0bc032 and passes on
-this RTL (design review R27 to R30).
+throughput rule, for batches of any length down to one record of three
+beats. `scan_en` is timed in shift as a data input with the 4 ns scan
+budget, setup and hold. The top-level testbench has a run for each fault
+(the sweep and prefix phases of `malformed`, which also run alone as
+`malformed_sweep` and `malformed_prefix`, and the one-record and short
+batch phases of `workload`, the latter also alone as `short_batches`).
+Each fails on the RTL before its repair and passes on this RTL (design
+review R27 to R30 and R32).
 
-The layout of this RTL is under way and not signed off. Both levels were
-built again from synthesis in runs 24. The lane routed with no violation,
-but its ECO stopped on a hold path from an input port, and one routed net
-read 363.3 ps of slew against 320. Both causes are mended in the flow and
-need a new route of the lane. The top's tree stage now fits its port
-registers within 24.9 ps of their mean (135.1 ps in runs 23), and its
-global route meets setup (+22.1 ps) and hold (+20.0 ps) with no overflow,
-on views of the lane's global route. The top has not been routed on the
-final lane views.
-The signed-off databases of runs 21 and 22 are of the RTL of c0bc032, and
-the layout figures of the table below (runs 20 to 22) belong to them.
+The layout of this RTL is under way and not signed off. The lane of the
+RTL of 3ca7da1 was finished on the current flow and signed off as a check
+of the flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass,
+and it failed only on the port register window (59.0 ps against 50), on
+the slew net that the global-route hook now splits, and on the bench's
+reach into the macro models, all three mended since. The lane of this RTL
+was started from synthesis in runs 25. The signed-off databases of runs 21
+and 22 are of the RTL of c0bc032, and the layout figures of the table
+below (runs 20 to 22) belong to them.
 
 What stays open:
 
-- Both levels of this RTL: sign-off of each level, flat timing in every
-  mode, `make mbist-netlist`, the scan shift checks and `make handoff` on
-  the new netlists, `make signoff` from a clean checkout and the release.
-- The lane's new route with the mended hook and ECO, then the top's
-  route and ECO on the lane's final views. The top's tree stage,
-  which missed the clocks group in runs 22, meets at global route (runs
-  24), but no routed top of this RTL has been through sign-off.
+- Both levels of this RTL: the lane's route, ECO and sign-off, then the
+  top's route, ECO and sign-off on the lane's final views, flat timing in
+  every mode, `make mbist-netlist`, the scan shift checks and `make
+  handoff` on the new netlists, `make signoff` from a clean checkout and
+  the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
-- Six mutants survive the top-level testbench (runs 23), and no better
-  test for them has been written yet.
-- The listed misses: 1,263 flops in the lane's longest chain against
+- Three mutants survive the top-level testbench on the RTL of 3ca7da1
+  (runs 25). Mutant 11 (the scatter's `waiting` flag) moves the lane's
+  ready by a cycle, which no rule of the Interface bounds, so no test
+  catches it. Mutants 90 and 97 (the third packer slot) were argued
+  equivalent in the instances drawn (runs 25), not proved. The mutant run
+  has not been repeated on this RTL.
+- The listed misses: 1,342 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
 `make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
@@ -64,12 +66,12 @@ the runs pages record each run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 150-base records of about 350 bytes, batch ends counted | at most 28 cycles a record | 24.21 (worst of one batch of 48 records, batches of 16 and one-record batches) | bench `workload`, fd36075 |
-| Cycles beyond the throughput rule | 0 | 0 | bench `workload`, fd36075 |
-| Drain latency | at most 8 cycles | 6 | bench `workload`, fd36075 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, fd36075; `make mbist-netlist` on the top and lane of runs 21 |
+| Throughput, 150-base records of about 350 bytes, batch ends counted | at most 28 cycles a record | 24.18 (worst of one batch of 48 records, batches of 16, one-record batches and short batches) | bench `workload`, d5a7883 |
+| Cycles beyond the throughput rule | 0 | 0, one-record batches of 3 to 8 beats included | bench `workload`, d5a7883 |
+| Drain latency | at most 8 cycles | 6 | bench `workload`, d5a7883 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, d5a7883; `make mbist-netlist` on the top and lane of runs 21 |
 | Line and branch coverage | at least 90% | 98.2%, 99.0% | `make coverage`, fd36075 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 90.0%, 85.0% (6 survivors, runs 23); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at fd36075, lane at dfaaf56 (runs 11) |
+| Mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0% (3 survivors, RTL of 3ca7da1, runs 25); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 053da40, lane at dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
 | Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.6 ps; port registers within 36.4 ps of the mean (SS) | lane sign-off, 16f7bf5 (runs 21) |
 | Lane signal slew | at most 0.32 ns | none over; worst 0.2643 ns at SS | lane sign-off, 16f7bf5 (runs 21) |
