@@ -432,16 +432,17 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        would stay in the store, and every later batch would lose its first
        record until reset.
      - Low
-     - Holds with a margin of 4 cycles, by hand. The flush frees the
-       marker by the fifth cycle after the finishing step (at most a
-       leftover descriptor and the marker, one pop every other cycle). The
-       header takes the next batch's last beat only after the batch end,
-       and that beat needs its three header stages and the walker's queue
-       and stages before the walker can finish on it, the ninth cycle at
-       the earliest.
-     - ``make unit-walker``, whose stand-in header holds the next batch's
-       last beat as the header does; without that hold the bench fails
-       (3,368 failures after the first lost marker)
+     - Open at commit 018017c. The margin was argued by hand for the RTL
+       of 3ca7da1, whose header took the next batch's last beat only after
+       the batch end and whose walker popped every other cycle. At 018017c
+       the header carries up to three batches and the walker pops every
+       cycle, so that argument no longer applies, and it has not been made
+       again. Batches that end every three cycles lose no record in the
+       short batches phase of ``+test=workload``.
+     - ``make unit-walker``, whose stand-in header still holds the next
+       batch's last beat as the header of 3ca7da1 did (without that hold
+       the bench failed, 3,368 failures after the first lost marker); the
+       short batches phase of ``+test=workload``
    * - R32
      - A batch shorter than the lane's pipeline waited for the end of the
        batch before it, so one-record batches cost cycles beyond the

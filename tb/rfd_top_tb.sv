@@ -24,9 +24,9 @@ module rfd_top_tb;
   localparam int FAULT_AVAIL = 1 << 9;
   localparam int FAULT_LANE_ERR = 1 << 10;
 
-  // Beats that a lane may take, with nothing drained, after the last beat of a batch whose
-  // end is the fourth unread one of a stream
-  localparam int FOURTH_END_BEATS = 20;
+  // Beats beyond the next batch's own that a lane may take, with nothing drained, after the
+  // last beat of a batch whose end is the fourth unread one of a stream
+  localparam int FOURTH_END_BEATS = 12;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -2957,6 +2957,7 @@ module rfd_top_tb;
     int quiet;
     int waited;
     int previous;
+    int limit;
     lane = 1;
     port = 1;
     batches = 8;
@@ -2985,12 +2986,13 @@ module rfd_top_tb;
     $display("[%0d] lane %0d stalled with %0d of %0d last beats taken, avail %b", edge_count, lane, last_taken[lane], batches, drn_avail[port]);
     if (last_taken[lane] < 4) fail($sformatf("lane %0d stalled after %0d last beats, below the four batch ends a stream holds", lane, last_taken[lane]));
 
-    // Count the beats after the last beat of batch 3
+    // Count the beats after the last beat of batch 3, against batch 4 and the bound beyond it
+    limit = ing_batch_start[lane][5] - ing_batch_start[lane][4] + FOURTH_END_BEATS;
     $display("[%0d] lane %0d took %0d beats after the last beat of batch 3, at most %0d allowed", edge_count, lane,
-             feed_next[lane] - ing_batch_start[lane][4], FOURTH_END_BEATS);
-    if (feed_next[lane] - ing_batch_start[lane][4] > FOURTH_END_BEATS) begin
+             feed_next[lane] - ing_batch_start[lane][4], limit);
+    if (feed_next[lane] - ing_batch_start[lane][4] > limit) begin
       fail($sformatf("lane %0d took %0d beats after the last beat of batch 3 with four batch ends held, over %0d", lane,
-                     feed_next[lane] - ing_batch_start[lane][4], FOURTH_END_BEATS));
+                     feed_next[lane] - ing_batch_start[lane][4], limit));
     end
     if (last_taken[lane] >= batches) fail($sformatf("lane %0d took all %0d last beats with nothing drained", lane, batches));
     if (ing_ready[lane]) fail($sformatf("ing%0d_ready high with four batch ends held", lane));

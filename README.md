@@ -49,6 +49,10 @@ What stays open:
   catches it. Mutants 90 and 97 (the third packer slot) were argued
   equivalent in the instances drawn (runs 25), not proved. The mutant run
   has not been repeated on this RTL.
+- Design review R31: the walker's flush of its descriptor store after a
+  batch end was argued safe for the RTL of 3ca7da1 only. The short batch
+  phase, with a batch end every three cycles, loses no record on this RTL,
+  but the margin has not been argued again.
 - The listed misses: 1,342 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
