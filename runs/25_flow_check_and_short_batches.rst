@@ -138,10 +138,17 @@ Lane of 018017c
    * - Tree stage
      - no port register delay buffer needed; 1,539 hold buffers
    * - Global route
-     - no overflow on the first pass (34.05% of the derated resources); the
-       global-route hook's repairs were still running at the end of this
-       record
+     - no overflow (34.05% of the derated resources); the hook's repair
+       round reached -52.5 ps of setup (bank 1's write queue), and the
+       stage then stopped in the threshold-voltage trade with EST-0104
+       (inconsistent parasitics state) at -8.5 ps; not yet read
+
+The mutant run on 95af4f5 (RTL of 018017c) caught 93.3% of all and 90.0%
+of the control mutants. Besides 10, 91 and 98 (the survivors above,
+renumbered), mutant 5 survives: ``in_last`` stuck at 1 in the header's
+hold of a fourth waiting batch's last beat, so that every beat of that
+batch waits. No test reaches that state with a beat to lose yet.
 
 Not run on this RTL: the detailed route and everything after it, the
-top, the mutant run, coverage, gate-level simulation, ``make
+top, gate-level simulation, ``make
 mbist-netlist`` and the scan shift checks.

@@ -29,7 +29,8 @@ of the flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass,
 and it failed only on the port register window (59.0 ps against 50), on
 the slew net that the global-route hook now splits, and on the bench's
 reach into the macro models, all three mended since. The lane of this RTL
-was started from synthesis in runs 25. The signed-off databases of runs 21
+was started from synthesis in runs 25 and stopped in its global-route
+hook (EST-0104, not yet read). The signed-off databases of runs 21
 and 22 are of the RTL of c0bc032, and the layout figures of the table
 below (runs 20 to 22) belong to them.
 
@@ -43,12 +44,14 @@ What stays open:
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
-- Three mutants survive the top-level testbench on the RTL of 3ca7da1
-  (runs 25). Mutant 11 (the scatter's `waiting` flag) moves the lane's
-  ready by a cycle, which no rule of the Interface bounds, so no test
-  catches it. Mutants 90 and 97 (the third packer slot) were argued
-  equivalent in the instances drawn (runs 25), not proved. The mutant run
-  has not been repeated on this RTL.
+- Four mutants survive the top-level testbench on this RTL (runs 25).
+  Mutant 5 (`in_last` stuck at 1 in the header's hold of a fourth
+  batch's last beat) stalls beats of the fourth batch before its last one,
+  and no test yet reaches that state with a beat to lose; a better test is
+  still to be written. Mutant 10 (the scatter's `waiting` flag) moves the
+  lane's ready by a cycle, which no rule of the Interface bounds, so no
+  test catches it. Mutants 91 and 98 (the third packer slot) were argued
+  equivalent where they were drawn on the RTL of 3ca7da1, not proved.
 - Design review R31: the walker's flush of its descriptor store after a
   batch end was argued safe for the RTL of 3ca7da1 only. The short batch
   phase, with a batch end every three cycles, loses no record on this RTL,
@@ -74,8 +77,8 @@ the runs pages record each run.
 | Cycles beyond the throughput rule | 0 | 0, one-record batches of 3 to 8 beats included | bench `workload`, d5a7883 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, d5a7883 |
 | MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, d5a7883; `make mbist-netlist` on the top and lane of runs 21 |
-| Line and branch coverage | at least 90% | 98.2%, 99.0% | `make coverage`, fd36075 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0% (3 survivors, RTL of 3ca7da1, runs 25); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 053da40, lane at dfaaf56 (runs 11) |
+| Line and branch coverage | at least 90% | 98.6%, 99.6% | `make coverage`, 95af4f5 (CI dry run) |
+| Mutants caught | 85% of 30, 70% of 20 control | top 93.3%, 90.0% (4 survivors, runs 25); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 95af4f5, lane at dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
 | Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.6 ps; port registers within 36.4 ps of the mean (SS) | lane sign-off, 16f7bf5 (runs 21) |
 | Lane signal slew | at most 0.32 ns | none over; worst 0.2643 ns at SS | lane sign-off, 16f7bf5 (runs 21) |
@@ -126,11 +129,10 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of 09117ec, with CI set
-and an empty HOME, passed 19 of 19 steps in 1,404 s at the lowest priority
-beside the top's detailed route at 8 threads (runs 24); the mutant run and
-coverage took 977 s and 1,404 s of it. Earlier clones passed in 1,431 to
-5,446 s beside sign-off and flow runs (runs 18 to 23). CI writes no lane views, so its early run of the
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 65affda, with CI set
+and an empty HOME, passed 19 of 19 steps in 1,112 s at the lowest priority
+beside the lane's global route at 8 threads (runs 25). Earlier clones
+passed in 1,382 to 5,446 s beside sign-off and flow runs (runs 18 to 25). CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
 
