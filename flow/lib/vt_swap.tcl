@@ -1,35 +1,21 @@
-# Trade SLVT cells for LVT after global routing
+# Trade SLVT cells for LVT on the routed, extracted parasitics (routed ECO)
 
 # Set the share and the slack kept
 # Each level may hold at most 28% SLVT cells. A cell is traded only where
 # every path through it keeps 60 ps of setup slack at the slow corner, and the
 # trade is taken back in steps if the worst slack ends below zero. An SLVT
 # and an LVT cell of one name have the same footprint and pins, so the
-# global routes stand. The slack is read from the global routes with the
-# propagated tree. Extraction is left to later stages, because a session that
-# extracts and then writes the routed database loses the router's patches.
+# wires stand. The slack is read from the extracted parasitics with the
+# propagated tree. On global-route parasitics the swaps are not read back
+# consistently (flow/lib/post_grt.tcl), so the trade is made only after
+# extraction.
 set share_target 0.27
 set slack_floor 60.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Count the cells
-proc ::rfd_vt_count {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL $name]} {
-      incr slvt
-    }
-  }
-  return [list $cells $slvt]
-}
+source $::env(RFD_FLOW)/lib/vt_count.tcl
 
 lassign [::rfd_vt_count] cells slvt
 set allowed [expr {int($share_target * $cells)}]

@@ -11,17 +11,22 @@
 # estimates; routed, they were longer.
 #
 # What
-# The shared steps (threshold-voltage trade, hold patch) run first, as in
+# The shared steps (SLVT count, hold patch) run first, as in
 # every global-route stage of the project. Then up to two rounds of slew
 # repair at the stage's margin and timing repair that keeps repair_design's
 # buffers (-skip_buffer_removal), each followed by an incremental global
 # route, until setup and slew are met on the routed estimate. The shared
-# steps then run again on the result, since the round moves SLVT share and
-# hold.
+# steps then run again on the result, since the round moves hold.
 #
 # Before the round, nets of many loads whose estimated slew passes 47% of
 # the limit are split by place (flow/lib/grt_split.tcl): routed, such a net
 # of the lane of runs 20 read 2.01 times its estimate.
+
+# Keep the stage's database ahead of the hook, so that a changed hook can be
+# applied to it (as a variant's 5_1_grt.odb, make grt-hook-lane) without the
+# hour of the stage before it.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_hook.odb
+
 source $::env(RFD_FLOW)/lib/post_grt.tcl
 
 proc ::rfd_lane_grt_state {} {

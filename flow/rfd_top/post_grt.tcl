@@ -14,7 +14,7 @@
 # Every net longer than 140 um gets repeaters, and every pin is repaired to
 # 55% of the slew limit (a margin of 45%, where the estimate's worst ratio of
 # 1.72 on logic pins then ends at 0.30 ns). The changed nets are routed again,
-# and timing is repaired on them, before the threshold-voltage trade and the
+# and timing is repaired on them, before the SLVT count and the
 # hold patch read it.
 detailed_placement
 estimate_parasitics -global_routing
