@@ -138,10 +138,12 @@ Lane of 018017c
    * - Tree stage
      - no port register delay buffer needed; 1,539 hold buffers
    * - Global route
-     - no overflow (34.05% of the derated resources); the hook's repair
-       round reached -52.5 ps of setup (bank 1's write queue), and the
-       stage then stopped in the threshold-voltage trade with EST-0104
-       (inconsistent parasitics state) at -8.5 ps; not yet read
+     - no overflow (34.05% of the derated resources); the stage's hold
+       repair took bank 1's write queue from -79.5 to +5.6 ps (it passed
+       -52.5 ps on the way), setup ended at -2.4 ps, and the hook then
+       stopped with EST-0104 (inconsistent parasitics state) in its hold
+       patch, after the threshold-voltage trade had taken back every step
+       at -8.5 ps (cause in runs 26)
 
 The mutant run on 95af4f5 (RTL of 018017c) caught 93.3% of all and 90.0%
 of the control mutants. Besides 10, 91 and 98 (the survivors above,

@@ -308,7 +308,7 @@ estimates until a routed run with extracted parasitics replaces them.
      - port registers 59.0 ps from their mean (over 50); clock nets now on M5 and M6
    * - Lane of the RTL of 018017c, from synthesis (:doc:`25_flow_check_and_short_batches`)
      - 018017c, flow of b0d3ad1
-     - global route stopped in its hook (EST-0104 in the threshold-voltage trade)
+     - global route stopped in its hook (EST-0104 in the hold patch, after the threshold-voltage trade; cause in runs 26)
      - -8.5 (global route, before the stop)
      - not judged
      - not judged
