@@ -19,6 +19,8 @@ R24 to R26 from the stall run and its mutants, R27 to R30 from faults of
 the RTL of commit c0bc032 against the Interface page, which the RTL of
 commit 3ca7da1 repairs, R31 from the unit testbench of that repair, and R32
 from a fault of the RTL of commit 3ca7da1 against the throughput rule.
+R31 was then found to fail on the RTL of commit 018017c, by a lane test of
+batch ends right behind a flush, and is not yet repaired.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -431,18 +433,23 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        the next batch ended before the flush is through, its own marker
        would stay in the store, and every later batch would lose its first
        record until reset.
-     - Low
-     - Open at commit 018017c. The margin was argued by hand for the RTL
-       of 3ca7da1, whose header took the next batch's last beat only after
-       the batch end and whose walker popped every other cycle. At 018017c
-       the header carries up to three batches and the walker pops every
-       cycle, so that argument no longer applies, and it has not been made
-       again. Batches that end every three cycles lose no record in the
-       short batches phase of ``+test=workload``.
-     - ``make unit-walker``, whose stand-in header still holds the next
-       batch's last beat as the header of 3ca7da1 did (without that hold
-       the bench failed, 3,368 failures after the first lost marker); the
-       short batches phase of ``+test=workload``
+     - High
+     - Fails at commit 018017c. Batch A ends at a record's header end (a
+       36-byte record, or a record cut at its byte 36), so the walker ends
+       it with that record's descriptor still in the store. Batch B behind
+       it is one malformed beat, which needs no descriptor and ends while
+       the flush is still dropping A's descriptor. The flush then stops at
+       A's marker and leaves B's, so the first record of the next batch
+       meets B's marker and is dropped as malformed, and every later batch
+       reads its neighbour's descriptors until reset. It fails for a gap of
+       0 to 3 cycles between A and B, and never with B of two beats or
+       more. The walker must count the markers still to flush. Batches
+       that end every three cycles lose no record in the short batches
+       phase of ``+test=workload``, since they are well formed.
+     - ``make unit-lane-flush`` (the flush phase of the lane unit
+       testbench, 3,264 sequences of A, B and two clean batches, checked
+       against the reference model): 1,064 sequences fail, all with B of
+       one beat. It stays out of ``make ci`` until the walker is repaired.
    * - R32
      - A batch shorter than the lane's pipeline waited for the end of the
        batch before it, so one-record batches cost cycles beyond the

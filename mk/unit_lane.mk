@@ -7,7 +7,7 @@ UNIT_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/
 FRONT_RTL := rtl/rfd_ingest.v rtl/rfd_splitter.v rtl/rfd_header_queue.v rtl/rfd_header.v \
 	rtl/rfd_delta_varint.v rtl/rfd_delta.v rtl/rfd_sram_256x32.v rtl/rfd_collar.v
 
-.PHONY: unit-front unit-lane unit-lane-queue
+.PHONY: unit-front unit-lane unit-lane-queue unit-lane-flush
 
 unit-front:
 	@mkdir -p $(UNIT_BUILD)
@@ -31,3 +31,12 @@ unit-lane-queue:
 	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim $(LANE_SOURCES)
 	$(UNIT_BUILD)/lane/lane_sim +case=queue | tee $(UNIT_BUILD)/lane/queue.log
 	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/queue.log
+
+# Batch ends right behind a flush of the walker's store (design review R31)
+# It fails on the RTL of 018017c and stays out of make ci until the walker is
+# repaired.
+unit-lane-flush:
+	@mkdir -p $(UNIT_BUILD)
+	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim $(LANE_SOURCES)
+	$(UNIT_BUILD)/lane/lane_sim +case=flush | tee $(UNIT_BUILD)/lane/flush.log
+	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/flush.log

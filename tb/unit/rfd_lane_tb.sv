@@ -495,6 +495,593 @@ module rfd_lane_tb;
     end
   endtask
 
+  // Batch ends behind a flush
+  // Each sequence waits for an idle lane, then sends batch A, whose last
+  // record ends at its byte 36, a malformed batch B of 1 to 48 bytes, a
+  // well-formed batch C and a well-formed batch D. The walker ends A at the
+  // header end, so its flush drops A's last descriptor and marker while B,
+  // which needs no descriptor, can already end.
+  typedef logic [7:0] byte_list [$];
+
+  localparam int FLUSH_SHAPES = 17;
+  localparam int FLUSH_LENGTH_MOST = 48;
+
+  logic [143:0] flush_beats [$];
+  int           flush_gaps [$];
+  bit           flush_waits [$];
+  int           flush_beat_sequence [$];
+  string        flush_batch_notes [$];
+  int           flush_sequences;
+  int           flush_flagged;
+  int           flush_batches;
+
+  logic [7:0]   batch_bytes [$];
+  logic [7:0]   batch_streams [8][$];
+  bit           batch_flagged;
+  logic [31:0]  model_history [256];
+
+  logic [7:0]   expected_bytes [8][$];
+  int           expected_length [8][$];
+  bit           expected_flag [8][$];
+  int           expected_batch [8][$];
+  int           stream_got [8];
+  bit           stream_bad [8];
+  int           stream_batches [8];
+  int           flush_errors;
+  int           flush_error_ends;
+  int           flush_clean_ends;
+
+  // Pack little-endian numbers
+  function automatic void put_word(ref logic [7:0] data [$], input logic [31:0] value, input int size);
+    for (int i = 0; i < size; i++) data.push_back(value[8*i +: 8]);
+  endfunction
+
+  function automatic logic [31:0] read_word(input logic [7:0] data [$], input int offset);
+    return {data[offset + 3], data[offset + 2], data[offset + 1], data[offset]};
+  endfunction
+
+  // Append a varint of the zigzag of a difference
+  function automatic void put_varint(ref logic [7:0] data [$], input logic [31:0] difference);
+    logic [31:0] code;
+    code = {difference[30:0], 1'b0} ^ {32{difference[31]}};
+    while (code >= 32'h80) begin
+      data.push_back({1'b1, code[6:0]});
+      code = code >> 7;
+    end
+    data.push_back(code[7:0]);
+  endfunction
+
+  // Build one record
+  // A name length of 0 leaves the name out, and tag set 0 gives no tags.
+  function automatic byte_list make_record(input int ref_id, input logic [31:0] pos, input int name_length,
+                                           input int operations, input int bases, input int tag_set);
+    logic [7:0] data [$];
+    logic [7:0] body [$];
+    for (int i = 0; i + 1 < name_length; i++) body.push_back(8'h41 + $urandom_range(0, 25));
+    if (name_length > 0) body.push_back(8'h00);
+    for (int i = 0; i < operations; i++) put_word(body, {$urandom_range(1, 200), 4'($urandom_range(0, 8))}, 4);
+    for (int i = 0; i < (bases + 1) / 2; i++) body.push_back($urandom_range(0, 255));
+    for (int i = 0; i < bases; i++) body.push_back($urandom_range(2, 41));
+    if (tag_set >= 1) begin
+      body.push_back("N");
+      body.push_back("M");
+      body.push_back("C");
+      body.push_back($urandom_range(0, 9));
+    end
+    if (tag_set >= 2) begin
+      body.push_back("M");
+      body.push_back("D");
+      body.push_back("Z");
+      for (int i = 0; i < 4; i++) body.push_back(8'h30 + $urandom_range(0, 9));
+      body.push_back(8'h00);
+      body.push_back("X");
+      body.push_back("S");
+      body.push_back("s");
+      put_word(body, $urandom_range(0, 65535), 2);
+    end
+    put_word(data, 32 + body.size(), 4);
+    put_word(data, ref_id, 4);
+    put_word(data, pos, 4);
+    data.push_back(name_length[7:0]);
+    data.push_back($urandom_range(0, 60));
+    put_word(data, $urandom_range(0, 65535), 2);
+    put_word(data, operations, 2);
+    put_word(data, $urandom_range(0, 65535), 2);
+    put_word(data, bases, 4);
+    put_word(data, ref_id, 4);
+    put_word(data, pos + $urandom_range(0, 600) - 300, 4);
+    put_word(data, $urandom_range(0, 1000) - 500, 4);
+    return {data, body};
+  endfunction
+
+  // Size a record exactly
+  function automatic byte_list sized_record(input int ref_id, input logic [31:0] pos, input int length);
+    int name_length;
+    name_length = length - 36 - 4 - (3 + 5) - 4;
+    if (name_length < 0) begin
+      $display("ERROR lane: flush: no record of %0d bytes", length);
+      return make_record(ref_id, pos, 0, 0, 0, 0);
+    end
+    return make_record(ref_id, pos, name_length, 1, 5, 1);
+  endfunction
+
+  // Append a whole record to the batch and to its expected streams
+  task automatic add_record(input byte_list record);
+    int start;
+    logic [31:0] block_size;
+    logic [31:0] ref_id;
+    logic [31:0] pos;
+    int name_length;
+    int cigar_length;
+    int bases;
+    int sections [4];
+    int offset;
+    start = batch_bytes.size();
+    foreach (record[i]) batch_bytes.push_back(record[i]);
+    if (batch_flagged) return;
+
+    // append the header streams
+    block_size = read_word(record, 0);
+    ref_id = read_word(record, 4);
+    pos = read_word(record, 8);
+    for (int i = 0; i < 8; i++) batch_streams[0].push_back(record[i]);
+    for (int i = 12; i < 24; i++) batch_streams[0].push_back(record[i]);
+    put_varint(batch_streams[1], pos - model_history[ref_id[7:0]]);
+    model_history[ref_id[7:0]] = pos;
+    for (int i = 24; i < 28; i++) batch_streams[2].push_back(record[i]);
+    put_varint(batch_streams[2], read_word(record, 28) - pos);
+    for (int i = 32; i < 36; i++) batch_streams[2].push_back(record[i]);
+
+    // append the sections and tags
+    name_length = record[12];
+    cigar_length = 4 * {record[17], record[16]};
+    bases = read_word(record, 20);
+    sections = '{name_length, cigar_length, (bases + 1) / 2, bases};
+    offset = 36;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < sections[k]; i++) batch_streams[3 + k].push_back(record[offset + i]);
+      offset += sections[k];
+    end
+    for (int i = offset; i < 4 + block_size; i++) batch_streams[7].push_back(record[i]);
+  endtask
+
+  // Append a malformed tail, which flags the batch
+  task automatic add_fault(input byte_list data);
+    foreach (data[i]) batch_bytes.push_back(data[i]);
+    batch_flagged = 1;
+  endtask
+
+  // Write the batch in the layout of the case files
+  // The reference model can then check the expected streams with
+  // +flush_dump=PREFIX, which writes PREFIX.ing.hex and PREFIX.s0.hex to s7.
+  int  flush_files [9];
+  bit  flush_dumping = 0;
+
+  function automatic void dump_batch(input int beats);
+    for (int b = flush_beats.size() - beats; b < flush_beats.size(); b++) $fdisplay(flush_files[8], "%036x", flush_beats[b]);
+    for (int k = 0; k < 8; k++) begin
+      int size;
+      size = expected_length[k][expected_length[k].size() - 1];
+      for (int at = 0; at < size || (!batch_flagged && at == size); at += 16) begin
+        logic [143:0] line;
+        int count;
+        line = '0;
+        count = (size - at > 16) ? 16 : size - at;
+        for (int i = 0; i < count; i++) line[8*i +: 8] = expected_bytes[k][expected_bytes[k].size() - size + at + i];
+        line[132:128] = count;
+        if (batch_flagged) line[138] = 1;
+        else if (count < 16) line[133] = 1;
+        $fdisplay(flush_files[k], "%036x", line);
+      end
+      if (batch_flagged) $fdisplay(flush_files[k], "%036x", 144'd1 << 137);
+    end
+  endfunction
+
+  // Close the batch into beats and expected streams
+  task automatic close_batch(input int gap, input bit wait_idle, input int number, input string note);
+    int beats;
+    beats = (batch_bytes.size() + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      logic [127:0] data;
+      int count;
+      data = '0;
+      count = 0;
+      for (int i = 0; i < 16 && 16 * b + i < batch_bytes.size(); i++) begin
+        data[8*i +: 8] = batch_bytes[16 * b + i];
+        count++;
+      end
+      flush_beats.push_back({10'd0, b == beats - 1, 5'(count), data});
+      flush_gaps.push_back(b == 0 ? gap : 0);
+      flush_waits.push_back(b == 0 && wait_idle);
+      flush_beat_sequence.push_back(number);
+    end
+    for (int k = 0; k < 8; k++) begin
+      foreach (batch_streams[k][i]) expected_bytes[k].push_back(batch_streams[k][i]);
+      expected_length[k].push_back(batch_streams[k].size());
+      expected_flag[k].push_back(batch_flagged);
+      expected_batch[k].push_back(flush_batches);
+      batch_streams[k] = {};
+    end
+    if (batch_flagged) note = {note, ", malformed"};
+    flush_batch_notes.push_back($sformatf("sequence %0d %s, %0d bytes", number, note, batch_bytes.size()));
+    if (flush_dumping) dump_batch(beats);
+    if (batch_flagged) begin
+      flush_flagged++;
+      for (int i = 0; i < 256; i++) model_history[i] = 0;
+    end
+    flush_batches++;
+    batch_bytes = {};
+    batch_flagged = 0;
+  endtask
+
+  // Build one sequence of A, B, C and D
+  // Shape 0 sends A as its last record alone, and shape 1 + o places that
+  // record at offset o of its beat behind one or two records.
+  task automatic add_sequence(input int number, input bit cut, input int shape, input int length, input bit bad_size,
+                              input int gap_before, input int gap_after);
+    int ref_id;
+    logic [31:0] pos;
+    byte_list record;
+    byte_list tail;
+    string note;
+    ref_id = number % 7 + 256 * (number % 3);
+    pos = $urandom_range(0, 32'h3FFF_FFFF);
+
+    // lead A's last record
+    if (shape > 0) begin
+      int offset;
+      offset = shape - 1;
+      if (offset % 2 == 0) begin
+        add_record(sized_record(ref_id + 1, pos + 100, 64 + offset));
+      end else begin
+        add_record(make_record(ref_id + 2, pos + 200, 0, 0, 0, 0));
+        add_record(sized_record(ref_id + 1, pos + 100, 60 + offset));
+      end
+    end
+
+    // end A at a header end
+    if (cut) begin
+      record = make_record(ref_id, pos, 6, 2, 9, 2);
+      record = record[0:35];
+      add_fault(record);
+    end else begin
+      add_record(make_record(ref_id, pos, 0, 0, 0, 0));
+    end
+    note = $sformatf("A %s, %s", cut ? "cut at byte 36" : "ends in a record of 36 bytes",
+                     shape == 0 ? "one record" : $sformatf("last record at offset %0d", shape - 1));
+    close_batch(0, 1, number, note);
+
+    // cut B before its end or give it a short block_size
+    if (bad_size) begin
+      tail = make_record(ref_id + 3, pos + 300, 0, 0, 0, 0);
+      tail[0] = $urandom_range(0, 31);
+      tail[1] = 0;
+      for (int i = 36; i < length; i++) tail.push_back($urandom_range(0, 255));
+    end else begin
+      tail = make_record(ref_id + 3, pos + 300, 9, 3, 14, 2);
+    end
+    tail = tail[0:length - 1];
+    add_fault(tail);
+    close_batch(gap_before, 0, number, $sformatf("B %s, %0d bytes", bad_size ? "block_size under 32" : "cut", length));
+
+    // follow with two well-formed batches
+    add_record(make_record(ref_id + 4, pos + 400, 11, 2, 20, 2));
+    add_record(make_record(ref_id, pos + 500, 0, 0, 0, 0));
+    close_batch(gap_after, 0, number, "C");
+    add_record(make_record(ref_id + 4, pos + 900, 5, 1, 7, 1));
+    close_batch(0, 0, number, "D");
+    flush_sequences++;
+  endtask
+
+  // Check one response of the flush sequences
+  function automatic void check_flush_response(input int stream);
+    int length;
+    int batch;
+    bit flagged;
+    if (expected_length[stream].size() == 0) begin
+      if (flush_errors < 20) $display("ERROR lane: flush: stream %0d response after its last batch", stream);
+      flush_errors++;
+      return;
+    end
+    length = expected_length[stream][0];
+    flagged = expected_flag[stream][0];
+    batch = expected_batch[stream][0];
+
+    // compare the bytes in place
+    if (drn_rsp_count > 16 || (!drn_rsp_last && drn_rsp_count != 16) || (drn_rsp_last && drn_rsp_count == 16) ||
+        (!drn_rsp_last && drn_rsp_error) || (drn_rsp_data >> (8 * drn_rsp_count)) != 0) begin
+      stream_bad[stream] = 1;
+      if (flush_errors < 20)
+        $display("ERROR lane: flush: stream %0d of %s: count %0d last %0d error %0d data %032x", stream,
+                 flush_batch_notes[batch], drn_rsp_count, drn_rsp_last, drn_rsp_error, drn_rsp_data);
+      flush_errors++;
+    end
+    for (int i = 0; i < drn_rsp_count && i < 16; i++) begin
+      int at;
+      at = stream_got[stream] + i;
+      if (at < length ? drn_rsp_data[8*i +: 8] !== expected_bytes[stream][at] : !flagged) begin
+        if (!stream_bad[stream] && flush_errors < 20)
+          $display("ERROR lane: flush: stream %0d of %s: byte %0d is %02x, expected %s", stream,
+                   flush_batch_notes[batch], at, drn_rsp_data[8*i +: 8],
+                   at < length ? $sformatf("%02x", expected_bytes[stream][at]) : $sformatf("the end at %0d", length));
+        if (!stream_bad[stream]) flush_errors++;
+        stream_bad[stream] = 1;
+      end
+    end
+    stream_got[stream] += drn_rsp_count;
+    if (!drn_rsp_last) return;
+
+    // close the batch in this stream
+    if (drn_rsp_error !== flagged || stream_got[stream] < length) begin
+      if (flush_errors < 20)
+        $display("ERROR lane: flush: stream %0d of %s: batch end with error %0d after %0d bytes, expected error %0d after %0d",
+                 stream, flush_batch_notes[batch], drn_rsp_error, stream_got[stream], flagged, length);
+      flush_errors++;
+    end
+    if (drn_rsp_error) flush_error_ends++;
+    else flush_clean_ends++;
+    for (int i = 0; i < length; i++) void'(expected_bytes[stream].pop_front());
+    void'(expected_length[stream].pop_front());
+    void'(expected_flag[stream].pop_front());
+    void'(expected_batch[stream].pop_front());
+    stream_got[stream] = 0;
+    stream_bad[stream] = 0;
+    stream_batches[stream]++;
+  endfunction
+
+  function automatic bit read_out(input int batches);
+    for (int k = 0; k < 8; k++) if (stream_batches[k] != batches) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit flush_drained();
+    for (int k = 0; k < 8; k++) if (expected_length[k].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  // Show the walker and header around the sequence being traced
+  bit  flush_tracing = 0;
+  always @(posedge clk) begin
+    if (flush_tracing) begin
+      $display("trace %0d: take %0d last %0d | hdr desc_push %0d marker_push %0d desc_valid %0d end %0d | wk step %0d stall %0d finish %0d kind %0d store %0d head_marker %0d flush %0d store_flush %0d free %0d pop %0d | end_valid %0d batch_end %0d err %0d",
+               cycle, ing_valid & ing_ready, ing_last, u_lane.u_header.desc_push, u_lane.u_header.marker_push,
+               u_lane.u_walker.desc_valid, u_lane.u_walker.desc_end, u_lane.u_walker.step, u_lane.u_walker.stall,
+               u_lane.u_walker.finish, u_lane.u_walker.kind_q, u_lane.u_walker.store_count_q,
+               u_lane.u_walker.head_marker, u_lane.u_walker.flush_q, u_lane.u_walker.store_flush,
+               u_lane.u_walker.store_free, u_lane.u_walker.pop, u_lane.u_walker.end_valid_q, u_lane.batch_end,
+               sta_error);
+    end
+  end
+
+  // Run the flush sequences
+  task automatic run_flush();
+    int only;
+    bit have_only;
+    int trace;
+    bit full;
+    string dump;
+    int index;
+    int gap_pair;
+    int feed;
+    int gap_left;
+    int idle_wait;
+    int start;
+    int quiet;
+    int progress;
+    int not_idle;
+    int flagged_ends;
+    int requests;
+    int empty_responses;
+    int sequence_now;
+    int sent_batches;
+
+    have_only = $value$plusargs("flush_sequence=%d", only);
+    if (!$value$plusargs("flush_trace=%d", trace)) trace = -1;
+    full = $test$plusargs("flush_full");
+    flush_dumping = $value$plusargs("flush_dump=%s", dump);
+    if (flush_dumping) begin
+      flush_files[8] = $fopen({dump, ".ing.hex"}, "w");
+      for (int k = 0; k < 8; k++) flush_files[k] = $fopen($sformatf("%s.s%0d.hex", dump, k), "w");
+    end
+    void'($urandom(32'h5233_3100));
+    flush_beats = {};
+    flush_gaps = {};
+    flush_waits = {};
+    flush_beat_sequence = {};
+    flush_batch_notes = {};
+    flush_sequences = 0;
+    flush_flagged = 0;
+    flush_batches = 0;
+    batch_bytes = {};
+    batch_flagged = 0;
+    for (int i = 0; i < 256; i++) model_history[i] = 0;
+    for (int k = 0; k < 8; k++) begin
+      batch_streams[k] = {};
+      expected_bytes[k] = {};
+      expected_length[k] = {};
+      expected_flag[k] = {};
+      expected_batch[k] = {};
+      stream_got[k] = 0;
+      stream_bad[k] = 0;
+      stream_batches[k] = 0;
+      inflight[k] = 0;
+    end
+    flush_errors = 0;
+    flush_error_ends = 0;
+    flush_clean_ends = 0;
+
+    // build every sequence, with gaps of none and of 1 to 4 cycles
+    // Every combination gets no gaps and one other pair of gaps in turn, or
+    // every pair with +flush_full.
+    index = 0;
+    gap_pair = 0;
+    for (int cut = 0; cut < 2; cut++) begin
+      for (int shape = 0; shape < FLUSH_SHAPES; shape++) begin
+        for (int length = 1; length <= FLUSH_LENGTH_MOST; length++) begin
+          for (int pair = 0; pair < 25; pair++) begin
+            int gaps;
+            if (!full && pair != 0) begin
+              if (pair != 1) continue;
+              gap_pair = gap_pair % 24 + 1;
+              gaps = gap_pair;
+            end else begin
+              gaps = pair;
+            end
+            if (!have_only || index == only)
+              add_sequence(index, cut, shape, length, (shape + length / 3) % 2 == 1, gaps / 5, gaps % 5);
+            index++;
+          end
+        end
+      end
+    end
+    $display("lane: flush: %0d sequences, %0d batches (%0d malformed), %0d beats", flush_sequences, flush_batches,
+             flush_flagged, flush_beats.size());
+    if (flush_dumping) begin
+      for (int k = 0; k < 9; k++) begin
+        $fdisplay(flush_files[k], "%036x", 144'd1 << 136);
+        $fclose(flush_files[k]);
+      end
+      flush_dumping = 0;
+    end
+
+    // reset
+    @(negedge clk);
+    core_rst_n = 0;
+    ing_valid = 0;
+    drn_req_valid = 0;
+    repeat (4) @(negedge clk);
+    core_rst_n = 1;
+    repeat (2) @(negedge clk);
+    error_pulses = 0;
+    request_stream = {};
+    request_valid = {};
+    round = 0;
+    feed = 0;
+    gap_left = -1;
+    idle_wait = 0;
+    not_idle = 0;
+    start = cycle;
+    quiet = 0;
+    progress = 0;
+    requests = 0;
+    empty_responses = 0;
+    sequence_now = -1;
+    sent_batches = 0;
+
+    while (1) begin
+      @(negedge clk);
+      quiet++;
+
+      // ingest, holding the first beat of a batch for its gap or for an idle lane
+      if (took) begin
+        if (ing_last) sent_batches++;
+        feed++;
+        gap_left = -1;
+        quiet = 0;
+      end
+      if (feed < flush_beats.size() && (!ing_valid || took)) begin
+        if (gap_left < 0) begin
+          gap_left = flush_gaps[feed];
+          idle_wait = 0;
+        end
+        if (flush_waits[feed] && !sta_idle && idle_wait < 300) begin
+          idle_wait++;
+          if (idle_wait == 300 && read_out(sent_batches)) begin
+            if (not_idle < 5)
+              $display("ERROR lane: flush: lane not idle 300 cycles before sequence %0d, every stream read out (walker store %0d, flushing %0d)",
+                       flush_beat_sequence[feed], u_lane.u_walker.store_count_q, u_lane.u_walker.flush_q);
+            not_idle++;
+          end
+          ing_valid = 0;
+        end else if (gap_left > 0) begin
+          gap_left--;
+          ing_valid = 0;
+        end else begin
+          ing_data = flush_beats[feed][127:0];
+          ing_bytes = flush_beats[feed][132:128];
+          ing_last = flush_beats[feed][133];
+          ing_valid = 1;
+          if (flush_beat_sequence[feed] != sequence_now) begin
+            sequence_now = flush_beat_sequence[feed];
+            flush_tracing = sequence_now == trace;
+            if (sequence_now % 400 == 0)
+              $display("lane: flush: sequence %0d of %0d at cycle %0d, %0d errors so far", sequence_now, index,
+                       cycle - start, flush_errors);
+          end
+        end
+      end else if (feed >= flush_beats.size()) begin
+        ing_valid = 0;
+      end
+
+      // responses to requests made LATENCY cycles ago
+      if (request_stream.size() >= LATENCY) begin
+        int stream;
+        bit valid;
+        stream = request_stream.pop_front();
+        valid = request_valid.pop_front();
+        if (valid) begin
+          inflight[stream]--;
+          if (drn_rsp_valid) begin
+            check_flush_response(stream);
+            quiet = 0;
+          end else begin
+            empty_responses++;
+          end
+        end else if (drn_rsp_valid) begin
+          $display("ERROR lane: flush: response without a request");
+          flush_errors++;
+        end
+      end
+
+      // request every stream that shows data, round robin
+      drn_req_valid = 0;
+      for (int j = 0; j < 8; j++) begin
+        int k;
+        k = (round + j) % 8;
+        if (drn_avail[k] && inflight[k] < 2) begin
+          drn_req_valid = 1;
+          drn_req_stream = k[2:0];
+          inflight[k]++;
+          round = k + 1;
+          requests++;
+          break;
+        end
+      end
+      request_stream.push_back(drn_req_stream);
+      request_valid.push_back(drn_req_valid);
+
+      if (feed >= flush_beats.size() && flush_drained() && sta_idle && request_stream.size() == LATENCY &&
+          inflight.sum() == 0) break;
+      if (quiet > 2000) begin
+        $display("ERROR lane: flush: nothing moved for 2000 cycles at beat %0d of %0d (sequence %0d), batch ends read %0d %0d %0d %0d %0d %0d %0d %0d of %0d",
+                 feed, flush_beats.size(), feed < flush_beats.size() ? flush_beat_sequence[feed] : -1,
+                 stream_batches[0], stream_batches[1], stream_batches[2], stream_batches[3], stream_batches[4],
+                 stream_batches[5], stream_batches[6], stream_batches[7], flush_batches);
+        flush_errors++;
+        break;
+      end
+    end
+    drn_req_valid = 0;
+    flush_tracing = 0;
+
+    // report
+    if (error_pulses != flush_flagged) begin
+      $display("ERROR lane: flush: %0d error pulses, %0d malformed batches sent", error_pulses, flush_flagged);
+      flush_errors++;
+    end
+    flush_errors += not_idle;
+    $display("lane: flush: %0d cycles, %0d requests (%0d found the stream empty), %0d flagged and %0d clean batch ends read, %0d error pulses",
+             cycle - start, requests, empty_responses, flush_error_ends, flush_clean_ends, error_pulses);
+    if (flush_errors == 0) begin
+      $display("lane: flush pass");
+    end else begin
+      $display("lane: flush FAIL, %0d errors", flush_errors);
+      errors += flush_errors;
+      misses++;
+      miss_list = {miss_list, " flush"};
+    end
+  endtask
+
   initial begin : main
     string cases [5] = '{"workload", "edge", "malformed", "short", "queue"};
     string only;
@@ -504,6 +1091,8 @@ module rfd_lane_tb;
       if (have_only && cases[c] != only) continue;
       for (int lane = 0; lane < 8; lane++) run_lane(cases[c], lane);
     end
+    // Run the flush phase only when asked, since it fails on this RTL (design review R31)
+    if (have_only && only == "flush") run_flush();
     if (errors == 0) $display("lane: PASS");
     else $display("lane: FAIL, %0d errors in%s", errors, miss_list);
     $finish;
