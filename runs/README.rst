@@ -315,3 +315,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 10,732 flops, chains of 1,341 and 1,342
+   * - Lane of the RTL of 018017c, global route with the hooks of 7c0ba23 (:doc:`26_lane_global_route_and_walker_flush`)
+     - 018017c, flow of 7c0ba23
+     - global route; detailed route stopped unfinished (the walker's flush fault, R31, replaces this netlist)
+     - 0.0 (global route)
+     - 0.0
+     - +10.0 ps (global route)
+     - 0
+     - not routed
+     - 82,144 cells, 30.5% SLVT before the routed ECO

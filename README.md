@@ -29,8 +29,10 @@ of the flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass,
 and it failed only on the port register window (59.0 ps against 50), on
 the slew net that the global-route hook now splits, and on the bench's
 reach into the macro models, all three mended since. The lane of this RTL
-was started from synthesis in runs 25 and stopped in its global-route
-hook (EST-0104, not yet read). The signed-off databases of runs 21
+reached its global route in runs 26 (setup 0.0 ps, hold +10.0 ps, no
+overflow), after the global-route hooks left the SLVT trade to the routed
+ECO (runs 26 give the cause of the stop of runs 25). It was not routed,
+since the walker fault below replaces this netlist. The signed-off databases of runs 21
 and 22 are of the RTL of c0bc032, and the layout figures of the table
 below (runs 20 to 22) belong to them.
 
@@ -52,10 +54,13 @@ What stays open:
   lane's ready by a cycle, which no rule of the Interface bounds, so no
   test catches it. Mutants 91 and 98 (the third packer slot) were argued
   equivalent where they were drawn on the RTL of 3ca7da1, not proved.
-- Design review R31: the walker's flush of its descriptor store after a
-  batch end was argued safe for the RTL of 3ca7da1 only. The short batch
-  phase, with a batch end every three cycles, loses no record on this RTL,
-  but the margin has not been argued again.
+- Design review R31 fails on this RTL: after a batch that ends at a
+  record's header end, a malformed batch of one beat within three cycles
+  leaves its end marker in the walker's store, and every later batch
+  loses or misreads its first record until reset (runs 26). `make
+  unit-lane-flush` shows it (1,064 of 3,264 sequences fail) and stays out
+  of `make ci` until the walker is repaired. The repair builds the lane
+  again from synthesis.
 - The listed misses: 1,342 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
@@ -142,6 +147,7 @@ lane's views in place. Other targets:
 | `make vectors` | rewrites `tests/cases` with the reference model |
 | `make final-lane`, `make final-top` | the flow to GDS (`place-*`, `cts-*`, `route-*` stop earlier) |
 | `make signoff` | builds both levels to GDS, writes the lane's views and runs `signoff` at both levels and the own checks |
+| `make unit-lane-flush` | batch ends right behind the walker's flush, on the lane unit testbench; fails on this RTL (design review R31) and is not part of `make ci` |
 | `make reset-check` | four-state Icarus simulation: no control output unknown after each reset order |
 | `make coverage` | line and branch coverage of the RTL over the bench runs |
 | `make scan-shift-lane`, `make scan-shift-top` | shifts a pattern through every scan chain of the routed netlist |
