@@ -33,8 +33,7 @@ unit-lane-queue:
 	@grep -q "lane: PASS" $(UNIT_BUILD)/lane/queue.log
 
 # Batch ends right behind a flush of the walker's store (design review R31)
-# It fails on the RTL of 018017c and stays out of make ci until the walker is
-# repaired.
+# The phase also runs at the end of unit-lane.
 unit-lane-flush:
 	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module rfd_lane_tb --Mdir $(UNIT_BUILD)/lane -o lane_sim $(LANE_SOURCES)

@@ -72,7 +72,8 @@ module rfd_walker (
   // Descriptor store
   reg  [130:0] store_q [0:1];
   reg  [1:0]   store_count_q;
-  reg          flush_q;
+  reg  [2:0]   flush_count_q;
+  wire         flush_q;
 
   // Walk state
   reg  [2:0]   kind_q;
@@ -331,15 +332,18 @@ module rfd_walker (
   // the batch end cut.
   assign store_flush = flush_q & head_present;
 
+  // Count the batch ends still to flush
+  // A one-beat batch that needs no descriptor can end while the flush of the
+  // batch before it still runs, so each batch end adds one marker to flush.
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      flush_q <= 1'b0;
-    end else if (finish) begin
-      flush_q <= 1'b1;
-    end else if (store_flush & head_marker) begin
-      flush_q <= 1'b0;
+      flush_count_q <= 3'd0;
+    end else begin
+      flush_count_q <= flush_count_q + {2'd0, finish} - {2'd0, store_flush & head_marker};
     end
   end
+
+  assign flush_q = flush_count_q != 3'd0;
 
   always @(posedge core_clk) begin
     if (store_free | store_flush) begin

@@ -1091,8 +1091,7 @@ module rfd_lane_tb;
       if (have_only && cases[c] != only) continue;
       for (int lane = 0; lane < 8; lane++) run_lane(cases[c], lane);
     end
-    // Run the flush phase only when asked, since it fails on this RTL (design review R31)
-    if (have_only && only == "flush") run_flush();
+    if (!have_only || only == "flush") run_flush();
     if (errors == 0) $display("lane: PASS");
     else $display("lane: FAIL, %0d errors in%s", errors, miss_list);
     $finish;
