@@ -9,7 +9,7 @@ import sys
 import rfd_model
 
 CASES = ("workload", "edge", "malformed", "short", "stall", "queue", "singles", "batches", "sweep", "prefix", "tiny",
-         "small")
+         "small", "bare")
 CIGAR_OPS = "MIDNSHP=X"
 BASE_CODES = "=ACMGRSVTWYHKDBN"
 INTEGER_FORMATS = {"c": "b", "C": "B", "s": "h", "S": "H", "i": "i", "I": "I", "f": "f"}
@@ -244,6 +244,21 @@ def small_lane(lane):
                                         pos + rng.randint(-300, 300), 0))
         else:
             batches.append(one_record_batch(rng, beats, ref_id, pos))
+    return batches, len(batches), rule_notes(batches)
+
+
+def bare_lane(lane):
+    # Send one-record batches of fixed fields alone, 36 bytes with one boundary, which the rule
+    # takes at one beat a cycle
+    rng = random.Random(0x42520000 + lane)
+    references = [lane, lane + 256]
+    pos = rng.randint(1 << 20, 1 << 28)
+    batches = []
+    for index in range(8):
+        pos += rng.randint(0, 400)
+        ref_id = rng.choice(references)
+        batches.append(build_record(None, ref_id, pos, [], "", [], [], rng.randint(0, 60), 4, ref_id,
+                                    pos + rng.randint(-300, 300), rng.randint(-500, 500)))
     return batches, len(batches), rule_notes(batches)
 
 
@@ -928,7 +943,8 @@ def prefix_lane(lane):
 
 MAKERS = {"workload": workload_lane, "edge": edge_lane, "malformed": malformed_lane, "short": short_lane,
           "stall": stall_lane, "queue": queue_lane, "singles": singles_lane, "batches": batches_lane,
-          "sweep": sweep_lane, "prefix": prefix_lane, "tiny": tiny_lane, "small": small_lane}
+          "sweep": sweep_lane, "prefix": prefix_lane, "tiny": tiny_lane, "small": small_lane,
+          "bare": bare_lane}
 
 
 def generate(directory, cases=CASES, report=True):

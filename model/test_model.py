@@ -520,6 +520,18 @@ class GeneratedCases(unittest.TestCase):
             self.assertEqual(rules, [sum(result.beat_cycles()) for result in results], lane)
             self.assertEqual(sum(rules), info[3], lane)
 
+    def test_bare(self):
+        for lane, (batches, results, info) in enumerate(self.check_case("bare")):
+            self.assertEqual(len(batches), 8, lane)
+            self.assertEqual(info[3], 24, lane)
+            for batch, result in zip(batches, results):
+                self.assertEqual(len(batch), 36, lane)
+                self.assertEqual(result.boundaries, [0], lane)
+                self.assertEqual(result.beat_cycles(), [1, 1, 1], lane)
+            with open(rfd_model.notes_path(CASES, "bare", lane)) as handle:
+                rules = [int(text.split()[-1]) for text in handle]
+            self.assertEqual(rules, [3] * 8, lane)
+
     def test_stall(self):
         for lane, (batches, results, info) in enumerate(self.check_case("stall")):
             self.assertEqual(len(batches), 13, lane)

@@ -1647,17 +1647,20 @@ module rfd_top_tb;
     check_quiet(8'h00, name);
   endtask
 
-  // Send one-record batches of 45 bytes, eight back to back, and batches of 3 to 8 beats in
-  // groups of four
+  // Send one-record batches of 45 bytes, eight back to back, batches of 3 to 8 beats in groups
+  // of four, and eight batches of fixed fields alone back to back. The last come at a beat a
+  // cycle, so the header still holds three whole batches when the next one arrives, and every
+  // beat of that batch but its last must be taken at once.
   task automatic run_short_batches();
     short_excess = -1000000;
     measure_short_batches("tiny", 8);
     measure_short_batches("small", 4);
+    measure_short_batches("bare", 8);
     $display("[%0d] short batches: worst %0d cycles beyond the rule", edge_count, short_excess);
   endtask
 
-  // Measure one batch of 48 records, batches of 16, single-record batches and short batches,
-  // and give the worst
+  // Measure one batch of 48 records, batches of 16, single-record batches and short batches
+  // (45-byte records, 3 to 8 beats, and fixed fields alone at a beat a cycle), and give the worst
   task automatic run_workload();
     int cycles;
     worst_per_record = 0.0;
