@@ -20,7 +20,7 @@ the RTL of commit c0bc032 against the Interface page, which the RTL of
 commit 3ca7da1 repairs, R31 from the unit testbench of that repair, and R32
 from a fault of the RTL of commit 3ca7da1 against the throughput rule.
 R31 was then found to fail on the RTL of commit 018017c, by a lane test of
-batch ends right behind a flush, and is not yet repaired.
+batch ends right behind a flush, and commit 7e0b331 repairs it.
 
 The last column names the test or run that covers each finding. The
 ``+test=`` names are runs of the top-level testbench, which pass at this
@@ -434,22 +434,21 @@ against 2.5% (R9, runs pages, top to GDS and sign-off).
        would stay in the store, and every later batch would lose its first
        record until reset.
      - High
-     - Fails at commit 018017c. Batch A ends at a record's header end (a
-       36-byte record, or a record cut at its byte 36), so the walker ends
-       it with that record's descriptor still in the store. Batch B behind
-       it is one malformed beat, which needs no descriptor and ends while
-       the flush is still dropping A's descriptor. The flush then stops at
-       A's marker and leaves B's, so the first record of the next batch
-       meets B's marker and is dropped as malformed, and every later batch
-       reads its neighbour's descriptors until reset. It fails for a gap of
-       0 to 3 cycles between A and B, and never with B of two beats or
-       more. The walker must count the markers still to flush. Batches
-       that end every three cycles lose no record in the short batches
-       phase of ``+test=workload``, since they are well formed.
-     - ``make unit-lane-flush`` (the flush phase of the lane unit
-       testbench, 3,264 sequences of A, B and two clean batches, checked
-       against the reference model): 1,064 sequences fail, all with B of
-       one beat. It stays out of ``make ci`` until the walker is repaired.
+     - Fixed in commit 7e0b331, which counts the batch ends still to
+       flush. On the RTL of 018017c a batch A that ends at a record's header
+       end (a 36-byte record, or a record cut at its byte 36) left that
+       record's descriptor in the store, and a malformed batch B of one
+       beat, which needs no descriptor, ended while the flush was still
+       dropping it. The flush stopped at A's marker and left B's, so the
+       next batch's first record met B's marker and was dropped as
+       malformed, and every later batch read its neighbour's descriptors
+       until reset. It failed for a gap of 0 to 3 cycles between A and B,
+       and never with B of two beats or more.
+     - ``make unit-lane-flush`` (also the last phase of ``make unit-lane``):
+       3,264 sequences of A, B of 1 to 48 bytes and two clean batches,
+       checked against the reference model. On 018017c 1,064 sequences
+       fail, all with B of one beat; on 7e0b331 all pass. It also fails on
+       a copy of the walker whose flush stops at any marker.
    * - R32
      - A batch shorter than the lane's pipeline waited for the end of the
        batch before it, so one-record batches cost cycles beyond the

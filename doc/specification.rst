@@ -863,15 +863,16 @@ accept.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 018017c. It differs from the RTL of commit
+The RTL is frozen at commit 7e0b331. It differs from the RTL of commit
 c0bc032, whose two levels are signed off (runs pages), in the lane's
 handling of malformed records and of batch ends, in the header's batch tags
-and the scatter's ready for appends, and in the constraints on
-``scan_en``. The layouts of this RTL are recorded in the runs pages.
+and the scatter's ready for appends, in the walker's count of batch ends
+still to flush, and in the constraints on ``scan_en``. The layouts of this RTL are recorded in the runs pages.
 
 Two misses follow from the size of the RTL and stay open with the freeze:
 
-- Scan chains: a lane holds 10,732 scan flops at synthesis, so its eight
+- Scan chains: a lane held 10,732 scan flops at synthesis of commit
+  018017c (commit 7e0b331 adds two), so its eight
   chains are about 1,342 flops long against the 1,000 allowed. Three
   attempts to cut the flops missed (runs pages, smaller lane global route).
 - Cell count: about 490,000 placed cells against about 210,000.

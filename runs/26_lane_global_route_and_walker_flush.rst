@@ -4,8 +4,8 @@ Lane global route of 018017c, and batch ends behind the walker's flush
 The lane of the RTL of 018017c was taken through its global route again,
 after the stop of runs 25 was traced to the SLVT trade. A new lane test
 then found that the walker's flush after a batch end (design review R31)
-fails on this RTL, so the lane must be built again from synthesis once the
-walker is repaired.
+fails on this RTL. Commit 7e0b331 repairs the walker, so the lane must be
+built again from synthesis.
 
 Global-route hook
 -----------------
@@ -107,14 +107,40 @@ the flush is dropping that descriptor. The flush stops at A's marker and
 leaves B's, so the next batch's first record meets B's marker and is
 dropped as malformed (eight flagged batch ends with empty NAME to TAGS),
 and every later batch reads its neighbour's descriptors until reset. The
-walker must count the markers still to flush. The test stays out of
-``make ci`` until then, and R31 in the design review now reads as failing.
-The check also fails on a copy of the walker whose flush stops at any
-marker.
+walker must count the markers still to flush. The check also fails on a
+copy of the walker whose flush stops at any marker.
+
+Commit 7e0b331 replaces the walker's flush flag with a three-bit count of
+the batch ends still to flush (two more flops a lane). On it ``make
+unit-lane`` (now ending with the flush phase), ``make unit-lane-flush``,
+``make unit-walker``, ``make unit-front`` and ``make unit-backend`` pass,
+and ``make bench`` passes 12 of 12 with the workload FIGUREs unchanged
+(cycles 1365, 24.18 a record, 0 beyond the rule, drain latency 6, MBIST
+23,079 cycles).
+
+Fourth waiting batch in the header
+----------------------------------
+
+Mutant 5 of runs 25 (``in_last`` stuck at 1 in the header's hold of a
+fourth waiting batch) stalls every beat of that batch, not only its last.
+Batches of a single 36-byte record of fixed fields alone, sent back to
+back, bring the header to that state in normal flow, since the rule takes
+them at a beat a cycle. The short batches phase of ``+test=workload`` (and
+``+test=short_batches``) now ends with eight such batches a lane (case
+``bare``, commit 484b55c). The design takes them at 3 cycles a batch. With
+the mutant's change drawn by hand in the module (so in every lane), the
+phase fails on all six lanes::
+
+  ERROR bare lane 0: last beat of batch 3 taken 14 cycles after the first beat of batch 0, 2 beyond the rule of 12
+
+That change also failed the existing ``small`` group on lanes 1 and 5 by
+one cycle, but not on lane 0.
 
 Not run
 -------
 
 The lane's detailed route, ECO and sign-off, the top, flat timing, ``make
-mbist-netlist`` and the scan shift checks on this RTL. The walker repair
-and the new layout are the next work.
+mbist-netlist`` and the scan shift checks on this RTL. A layout of
+7e0b331 is the next work. The flush phase's full table of gaps
+(``+flush_full``, 81,600 sequences) was not run in one piece, only for two
+shapes of A.

@@ -9,13 +9,15 @@ for the chip's entropy coders. The top also holds the AXI4-Lite registers and
 one March C- MBIST controller for all macros. The design has six lanes
 (`LANES` = 6) with nine macros each.
 
-The RTL is frozen at commit 018017c (Specification, RTL freeze). Against
+The RTL is frozen at commit 7e0b331 (Specification, RTL freeze). Against
 the RTL of commit c0bc032 it repairs four faults of the lane and a gap in
 the constraints. A lane no longer stops after a malformed record, wherever
 the fault lies against the batch end. The records before a malformed one
 keep their results in every stream. A batch end costs no cycle beyond the
 throughput rule, for batches of any length down to one record of three
-beats. `scan_en` is timed in shift as a data input with the 4 ns scan
+beats. A one-beat malformed batch right behind a batch end no longer
+leaves its end marker in the walker's store (design review R31, commit
+7e0b331). `scan_en` is timed in shift as a data input with the 4 ns scan
 budget, setup and hold. The top-level testbench has a run for each fault
 (the sweep and prefix phases of `malformed`, which also run alone as
 `malformed_sweep` and `malformed_prefix`, and the one-record and short
@@ -32,7 +34,7 @@ reach into the macro models, all three mended since. The lane of this RTL
 reached its global route in runs 26 (setup 0.0 ps, hold +10.0 ps, no
 overflow), after the global-route hooks left the SLVT trade to the routed
 ECO (runs 26 give the cause of the stop of runs 25). It was not routed,
-since the walker fault below replaces this netlist. The signed-off databases of runs 21
+since the walker repair of 7e0b331 replaces this netlist. The signed-off databases of runs 21
 and 22 are of the RTL of c0bc032, and the layout figures of the table
 below (runs 20 to 22) belong to them.
 
@@ -54,13 +56,13 @@ What stays open:
   lane's ready by a cycle, which no rule of the Interface bounds, so no
   test catches it. Mutants 91 and 98 (the third packer slot) were argued
   equivalent where they were drawn on the RTL of 3ca7da1, not proved.
-- Design review R31 fails on this RTL: after a batch that ends at a
-  record's header end, a malformed batch of one beat within three cycles
-  leaves its end marker in the walker's store, and every later batch
-  loses or misreads its first record until reset (runs 26). `make
-  unit-lane-flush` shows it (1,064 of 3,264 sequences fail) and stays out
-  of `make ci` until the walker is repaired. The repair builds the lane
-  again from synthesis.
+- Design review R31 failed on the RTL of 018017c: after a batch that
+  ends at a record's header end, a malformed batch of one beat within
+  three cycles left its end marker in the walker's store, and every later
+  batch lost or misread its first record until reset. `make
+  unit-lane-flush` (also part of `make unit-lane`) fails there on 1,064 of
+  3,264 sequences and passes on 7e0b331, which counts the batch ends still
+  to flush. No layout of 7e0b331 exists yet.
 - The listed misses: 1,342 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
