@@ -351,7 +351,8 @@ and the instance path of each macro are given in Interface, MBIST.
 All 8 x ``LANES`` + 8 scan chains (56 at six lanes) are on the south
 edge. The specification allows 1,000 flops a chain; each of the lane's
 eight chains holds up to 1,342 at this revision (10,732 scan flops at
-synthesis of the RTL of 018017c, open, ``signoff/pending``).
+synthesis of the RTL of 018017c, two more at 7e0b331, open,
+``signoff/pending``).
 ``scan_en`` is the only test control. ``make scan-map`` writes the Scan chain
 map (``doc/scan_map.rst``), which gives each chain's ports, level, clock and
 length, from the chain traces of the scan shift checks. Written again from
