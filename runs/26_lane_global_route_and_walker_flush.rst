@@ -136,6 +136,12 @@ phase fails on all six lanes::
 That change also failed the existing ``small`` group on lanes 1 and 5 by
 one cycle, but not on lane 0.
 
+A CI dry run on a clean clone of 484b55c (RTL of 7e0b331, CI set, empty
+HOME) passed 19 of 19 steps in 1,045 s. Its ``signoff run --only mutants``
+caught 96.7% of all mutants and 90.0% of the control mutants. Mutant 5 is
+caught; 10, 91 and 98 survive as before. Coverage was 98.6% line and 99.6%
+branch.
+
 Not run
 -------
 

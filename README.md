@@ -48,14 +48,13 @@ What stays open:
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
-- Four mutants survive the top-level testbench on this RTL (runs 25).
-  Mutant 5 (`in_last` stuck at 1 in the header's hold of a fourth
-  batch's last beat) stalls beats of the fourth batch before its last one,
-  and no test yet reaches that state with a beat to lose; a better test is
-  still to be written. Mutant 10 (the scatter's `waiting` flag) moves the
-  lane's ready by a cycle, which no rule of the Interface bounds, so no
-  test catches it. Mutants 91 and 98 (the third packer slot) were argued
-  equivalent where they were drawn on the RTL of 3ca7da1, not proved.
+- Three mutants survive the top-level testbench on 484b55c (RTL of
+  7e0b331, CI dry run, runs 26). Mutant 10 (the scatter's `waiting` flag)
+  moves the lane's ready by a cycle, which no rule of the Interface
+  bounds, so no test catches it. Mutants 91 and 98 (the third packer slot)
+  were argued equivalent where they were drawn on the RTL of 3ca7da1, not
+  proved. Mutant 5 of runs 25 is now caught by the group of batches of
+  fixed fields alone in the short batches phase.
 - Design review R31 failed on the RTL of 018017c: after a batch that
   ends at a record's header end, a malformed batch of one beat within
   three cycles left its end marker in the walker's store, and every later
@@ -84,8 +83,8 @@ the runs pages record each run.
 | Cycles beyond the throughput rule | 0 | 0, one-record batches of 3 to 8 beats included | bench `workload`, d5a7883 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, d5a7883 |
 | MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, d5a7883; `make mbist-netlist` on the top and lane of runs 21 |
-| Line and branch coverage | at least 90% | 98.6%, 99.6% | `make coverage`, 95af4f5 (CI dry run) |
-| Mutants caught | 85% of 30, 70% of 20 control | top 93.3%, 90.0% (4 survivors, runs 25); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 95af4f5, lane at dfaaf56 (runs 11) |
+| Line and branch coverage | at least 90% | 98.6%, 99.6% | `make coverage`, 484b55c (CI dry run) |
+| Mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0% (3 survivors, runs 26); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 484b55c (CI dry run), lane at dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
 | Lane clock slew at TT, port register window at every corner | at most 60 ps; within 50 ps of the mean | 30.6 ps; port registers within 36.4 ps of the mean (SS) | lane sign-off, 16f7bf5 (runs 21) |
 | Lane signal slew | at most 0.32 ns | none over; worst 0.2643 ns at SS | lane sign-off, 16f7bf5 (runs 21) |
@@ -136,9 +135,8 @@ coverage, the lane flow through global placement, the floorplan and scan
 check (and that it fails on a planted bad setting), and `signoff run
 --early` at both levels. The steps run in five groups side by side, and a
 step that reads another's results follows it in its group
-(`scripts/ci_steps.sh`). Its dry run on a clean clone of 65affda, with CI set
-and an empty HOME, passed 19 of 19 steps in 1,112 s at the lowest priority
-beside the lane's global route at 8 threads (runs 25). Earlier clones
+(`scripts/ci_steps.sh`). Its dry run on a clean clone of 484b55c, with CI set
+and an empty HOME, passed 19 of 19 steps in 1,045 s (runs 26). Earlier clones
 passed in 1,382 to 5,446 s beside sign-off and flow runs (runs 18 to 25). CI writes no lane views, so its early run of the
 top takes the lane as a black box; `make early-top` also passes with the
 lane's views in place. Other targets:
