@@ -855,9 +855,10 @@ the target, and the lane's 11,310 flops exceed what eight chains of 1,000
 flops can hold, so the lane's size is open until RTL freeze (runs pages,
 lane trial synthesis).
 
-The routed lane of the frozen RTL holds 77,494 cells (runs pages, smaller
-lane routed), so six lanes and the top's own 25,245 routed cells come to
-about 490,000, and ``LANES`` stays at 6, the least that the requirements
+No lane of the frozen RTL is routed yet. The routed lane of the RTL of
+commit c0bc032 holds 78,793 cells and that top 28,859 of its own (runs
+pages, lane with wire-bound nets split), so six lanes and the top come to
+about 502,000, and ``LANES`` stays at 6, the least that the requirements
 accept.
 
 RTL freeze
@@ -875,7 +876,8 @@ Two misses follow from the size of the RTL and stay open with the freeze:
   018017c (commit 7e0b331 adds two), so its eight
   chains are about 1,342 flops long against the 1,000 allowed. Three
   attempts to cut the flops missed (runs pages, smaller lane global route).
-- Cell count: about 490,000 placed cells against about 210,000.
+- Cell count: about 502,000 placed cells against about 210,000, measured
+  on the routed lane and top of the RTL of commit c0bc032.
 
 The design review's R24 is closed without a change: removing the packers'
 third-slot count, end and error registers (commit 59ffd0e) broke the random

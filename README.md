@@ -147,7 +147,7 @@ lane's views in place. Other targets:
 | `make vectors` | rewrites `tests/cases` with the reference model |
 | `make final-lane`, `make final-top` | the flow to GDS (`place-*`, `cts-*`, `route-*` stop earlier) |
 | `make signoff` | builds both levels to GDS, writes the lane's views and runs `signoff` at both levels and the own checks |
-| `make unit-lane-flush` | batch ends right behind the walker's flush, on the lane unit testbench; fails on this RTL (design review R31) and is not part of `make ci` |
+| `make unit-lane-flush` | batch ends right behind the walker's flush, on the lane unit testbench (design review R31); the phase also runs at the end of `make unit-lane` |
 | `make reset-check` | four-state Icarus simulation: no control output unknown after each reset order |
 | `make coverage` | line and branch coverage of the RTL over the bench runs |
 | `make scan-shift-lane`, `make scan-shift-top` | shifts a pattern through every scan chain of the routed netlist |
