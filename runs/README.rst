@@ -324,3 +324,21 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 82,144 cells, 30.5% SLVT before the routed ECO
+   * - Lane of the frozen RTL from synthesis, global route and detailed route (:doc:`27_frozen_rtl_global_route`)
+     - 7e0b331 (frozen RTL), flow of 7c0ba23
+     - global route; detailed route stopped unfinished in its third pass
+     - 0.0 (global route)
+     - 0.0
+     - +9.4 ps (global route)
+     - 0
+     - not routed
+     - 83,150 cells, 30.0% SLVT before the routed ECO; 10,734 flops
+   * - Top of the frozen RTL from synthesis, global route on views of the lane's global route (:doc:`27_frozen_rtl_global_route`)
+     - 7e0b331 (frozen RTL), flow of 7c0ba23
+     - global route; detailed route not run
+     - +12.1 (global route)
+     - 0
+     - +20.0 ps (global route)
+     - 0
+     - not routed
+     - 30,108 cells, 13.6% SLVT; port registers within 33.5 ps of their mean at SS on the global routes

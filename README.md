@@ -25,18 +25,20 @@ batch phases of `workload`, the latter also alone as `short_batches`).
 Each fails on the RTL before its repair and passes on this RTL (design
 review R27 to R30 and R32).
 
-The layout of this RTL is under way and not signed off. The lane of the
-RTL of 3ca7da1 was finished on the current flow and signed off as a check
-of the flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass,
-and it failed only on the port register window (59.0 ps against 50), on
-the slew net that the global-route hook now splits, and on the bench's
-reach into the macro models, all three mended since. The lane of this RTL
-reached its global route in runs 26 (setup 0.0 ps, hold +10.0 ps, no
-overflow), after the global-route hooks left the SLVT trade to the routed
-ECO (runs 26 give the cause of the stop of runs 25). It was not routed,
-since the walker repair of 7e0b331 replaces this netlist. The signed-off databases of runs 21
-and 22 are of the RTL of c0bc032, and the layout figures of the table
-below (runs 20 to 22) belong to them.
+The layout of this RTL is under way and not signed off. Both levels were
+built from synthesis with the flow of 7c0ba23 (runs 27): the lane reached
+its global route with setup 0.0 ps, hold +9.4 ps and no overflow, and the
+top, on views of that global route, setup +12.1 ps, hold +20.0 ps and no
+overflow, with its port registers within 33.5 ps of their mean at SS. The
+lane's detailed route was stopped unfinished in its third pass, so neither
+level is routed. The lane of the RTL of 3ca7da1 was finished on the
+current flow and signed off as a check of the flow (runs 25): setup, hold,
+DRC, LVS, IR drop and the bench pass, and it failed only on the port
+register window (59.0 ps against 50), on the slew net that the
+global-route hook now splits, and on the bench's reach into the macro
+models, all three mended since. The signed-off databases of runs 21 and 22
+are of the RTL of c0bc032, and the layout figures of the table below (runs
+20 to 22) belong to them.
 
 What stays open:
 
@@ -61,7 +63,7 @@ What stays open:
   batch lost or misread its first record until reset. `make
   unit-lane-flush` (also part of `make unit-lane`) fails there on 1,064 of
   3,264 sequences and passes on 7e0b331, which counts the batch ends still
-  to flush. No layout of 7e0b331 exists yet.
+  to flush. The layout of 7e0b331 is not signed off yet (runs 27).
 - The listed misses: 1,342 flops in the lane's longest chain against
   1,000, and about 502,000 cells against the estimate of about 210,000.
 
