@@ -342,3 +342,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 30,108 cells, 13.6% SLVT; port registers within 33.5 ps of their mean at SS on the global routes
+   * - Lane of the frozen RTL routed, ECO and final stages, sign-off's timing groups (:doc:`28_frozen_rtl_lane_routed`)
+     - 7e0b331 (frozen RTL), flow of 7c0ba23
+     - final stages; sign-off's timing groups only (slack fails)
+     - -3.7 (SS, func and mbist)
+     - -3.7
+     - -9.7 ps (FF, 3 endpoints)
+     - 0
+     - 0 router violations; sign-off's DRC not run
+     - 83,150 cells, 26.4% SLVT, utilization 55.1% (target 53%)

@@ -30,10 +30,14 @@ built from synthesis with the flow of 7c0ba23 (runs 27): the lane reached
 its global route with setup 0.0 ps, hold +9.4 ps and no overflow, and the
 top, on views of that global route, setup +12.1 ps, hold +20.0 ps and no
 overflow, with its port registers within 33.5 ps of their mean at SS. The
-lane's detailed route was stopped unfinished in its third pass, so neither
-level is routed. The lane of the RTL of 3ca7da1 was finished on the
-current flow and signed off as a check of the flow (runs 25): setup, hold,
-DRC, LVS, IR drop and the bench pass, and it failed only on the port
+lane is routed with no router violation and taken through the routed ECO
+and the final stages (runs 28): sign-off's electrical and parasitics
+groups pass, and its slack group fails by 3.7 ps of setup at SS on one
+endpoint and by 9.7 ps of hold at FF on an ingest input whose hold buffers
+are already at the slowest threshold; its utilization is 55.1% against
+53%. The top is not routed. The lane of the RTL of 3ca7da1 was finished on
+the current flow and signed off as a check of the flow (runs 25): setup,
+hold, DRC, LVS, IR drop and the bench pass, and it failed only on the port
 register window (59.0 ps against 50), on the slew net that the
 global-route hook now splits, and on the bench's reach into the macro
 models, all three mended since. The signed-off databases of runs 21 and 22
@@ -42,11 +46,11 @@ are of the RTL of c0bc032, and the layout figures of the table below (runs
 
 What stays open:
 
-- Both levels of this RTL: the lane's route, ECO and sign-off, then the
-  top's route, ECO and sign-off on the lane's final views, flat timing in
-  every mode, `make mbist-netlist`, the scan shift checks and `make
-  handoff` on the new netlists, `make signoff` from a clean checkout and
-  the release.
+- Both levels of this RTL: the lane's timing (a routed ECO that closes the
+  two slack misses of runs 28) and its sign-off and views, then the top's
+  route, ECO and sign-off on the lane's final views, flat timing in every
+  mode, `make mbist-netlist`, the scan shift checks and `make handoff` on
+  the new netlists, `make signoff` from a clean checkout and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
@@ -65,7 +69,8 @@ What stays open:
   3,264 sequences and passes on 7e0b331, which counts the batch ends still
   to flush. The layout of 7e0b331 is not signed off yet (runs 27).
 - The listed misses: 1,342 flops in the lane's longest chain against
-  1,000, and about 502,000 cells against the estimate of about 210,000.
+  1,000, about 502,000 cells against the estimate of about 210,000, and
+  the routed lane of this RTL at 55.1% utilization against 53% (runs 28).
 
 `make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
 hold-patch-lane` changed databases of runs 17 to 22 after they were
