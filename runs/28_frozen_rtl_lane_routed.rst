@@ -106,13 +106,17 @@ over the band.
 Top
 ---
 
-The top's detailed route on its global route of runs 27 was started when
-the lane's route ended (8 threads); the top needs the lane's final views
-for its ECO, which wait for the lane's timing. Not finished in this run.
+The top's detailed route on its global route of runs 27 (the first step
+of ``make route-top``, run alone at 8 threads; the lane's LEF is
+unchanged) started when the lane's route ended, beside the lane's ECO, its
+final stages and the probes. It took 1 h 22 min (peak 23.2 GB) and ended
+with no violation (7,939, 1,075, 713, 17, 4, 4 and 0 after its passes).
+The top's ECO, which reads the lane's views, waits for the lane's timing,
+so the top has a detailed route and nothing after it.
 
 Not run
 -------
 
 The lane's whole sign-off, its views from the routed database, the top's
-ECO, final stages and sign-off, flat timing, ``make mbist-netlist``, the
-scan shift checks, ``make handoff`` and the release.
+extraction, ECO, final stages and sign-off, flat timing, ``make
+mbist-netlist``, the scan shift checks, ``make handoff`` and the release.

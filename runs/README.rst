@@ -351,3 +351,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations; sign-off's DRC not run
      - 83,150 cells, 26.4% SLVT, utilization 55.1% (target 53%)
+   * - Top of the frozen RTL, detailed route (:doc:`28_frozen_rtl_lane_routed`)
+     - 7e0b331 (frozen RTL), flow of 7c0ba23
+     - detailed route; ECO and final stages not run
+     - +12.1 (global route)
+     - 0
+     - +20.0 ps (global route)
+     - 0
+     - 0 router violations
+     - 30,108 cells before the ECO

@@ -35,7 +35,8 @@ and the final stages (runs 28): sign-off's electrical and parasitics
 groups pass, and its slack group fails by 3.7 ps of setup at SS on one
 endpoint and by 9.7 ps of hold at FF on an ingest input whose hold buffers
 are already at the slowest threshold; its utilization is 55.1% against
-53%. The top is not routed. The lane of the RTL of 3ca7da1 was finished on
+53%. The top's detailed route ended with no violation; its ECO waits for
+the lane's final views. The lane of the RTL of 3ca7da1 was finished on
 the current flow and signed off as a check of the flow (runs 25): setup,
 hold, DRC, LVS, IR drop and the bench pass, and it failed only on the port
 register window (59.0 ps against 50), on the slew net that the
