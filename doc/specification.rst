@@ -855,10 +855,10 @@ the target, and the lane's 11,310 flops exceed what eight chains of 1,000
 flops can hold, so the lane's size is open until RTL freeze (runs pages,
 lane trial synthesis).
 
-No lane of the frozen RTL is routed yet. The routed lane of the RTL of
-commit c0bc032 holds 78,793 cells and that top 28,859 of its own (runs
-pages, lane with wire-bound nets split), so six lanes and the top come to
-about 502,000, and ``LANES`` stays at 6, the least that the requirements
+The lane of the frozen RTL is routed (runs 28) and not yet signed off. The
+routed lane of the RTL of commit c0bc032 holds 78,793 cells and that top
+28,859 of its own (runs pages, lane with wire-bound nets split), so six
+lanes and the top come to about 502,000, and ``LANES`` stays at 6, the least that the requirements
 accept.
 
 RTL freeze

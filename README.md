@@ -49,9 +49,10 @@ What stays open:
 
 - Both levels of this RTL: the lane's timing (a routed ECO that closes the
   two slack misses of runs 28) and its sign-off and views, then the top's
-  route, ECO and sign-off on the lane's final views, flat timing in every
-  mode, `make mbist-netlist`, the scan shift checks and `make handoff` on
-  the new netlists, `make signoff` from a clean checkout and the release.
+  extraction, ECO, final stages and sign-off on the lane's final views,
+  flat timing in every mode, `make mbist-netlist`, the scan shift checks
+  and `make handoff` on the new netlists, `make signoff` from a clean
+  checkout and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
