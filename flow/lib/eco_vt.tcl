@@ -185,13 +185,46 @@ proc ::rfd_clock_step {end_inst start_inst setup_floor} {
   return ""
 }
 
+# Setup with no cell of the path left to speed up: the clock moves by one
+# step, the other way from the hold step. The capturing register's clock
+# driver goes to its slower twin, or else the launching register's to its
+# faster twin, where every register on that driver keeps the hold floor and
+# the setup floor on the side that the move takes from. A clock driver sped
+# up for slew is not slowed. On the lane of runs 28,
+# u_scatter/g_stream[1].u_packer/slot0_end into
+# u_banks/g_bank[0].u_queue/entry_data[0][83] missed by 3.7 ps at SS with
+# every data cell SLVT; several registers launch into that endpoint, so the
+# launching side's clock alone gained 0.01 ps.
+set ::rfd_setup_step_floor 20.0
+
+proc ::rfd_clock_step_setup {end_inst start_inst setup_floor} {
+  set driver [::rfd_clock_driver $end_inst]
+  if {$driver ne "NULL" && ![dict exists $::rfd_vt_keep [$driver getName]]} {
+    set twin [::rfd_twin [$driver getMaster] slower]
+    if {$twin ne "NULL" && [::rfd_clock_loads_keep $driver later $setup_floor $::rfd_hold_floor]} {
+      return [list $driver $twin]
+    }
+  }
+  set driver [::rfd_clock_driver $start_inst]
+  if {$driver ne "NULL"} {
+    set twin [::rfd_twin [$driver getMaster] faster]
+    if {$twin ne "NULL" && [::rfd_clock_loads_keep $driver earlier $setup_floor $::rfd_hold_floor]} {
+      return [list $driver $twin]
+    }
+  }
+  return ""
+}
+
 # Swap one cell a path, in rounds, until no path is under its margin
+# The rounds go on while they swap, up to 40: on the lane of runs 28 the
+# setup rounds stopped at the earlier limit of twelve with a cell swapped in
+# the last round and -3.7 ps left.
 proc ::rfd_vt_rounds {kind margin floor} {
   set total 0
   set direction [expr {$kind eq "setup" ? "faster" : "slower"}]
   set delay_kind [expr {$kind eq "setup" ? "max" : "min"}]
   set guard_kind [expr {$kind eq "setup" ? "min" : "max"}]
-  for {set round 1} {$round <= 12} {incr round} {
+  for {set round 1} {$round <= 40} {incr round} {
     set paths [find_timing_paths -path_delay $delay_kind -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
     if {[llength $paths] == 0} {
       break
@@ -248,6 +281,9 @@ proc ::rfd_vt_rounds {kind margin floor} {
       # and missed by 0.2 ps.
       if {$best eq "" && $kind eq "hold"} {
         set best [::rfd_clock_step $end_inst $start_inst $floor]
+      }
+      if {$best eq "" && $kind eq "setup"} {
+        set best [::rfd_clock_step_setup $end_inst $start_inst $::rfd_setup_step_floor]
       }
       if {$best ne ""} {
         dict set chosen [[lindex $best 0] getName] $best

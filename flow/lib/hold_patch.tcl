@@ -23,12 +23,45 @@ set ::rfd_setup_floor 5.0
 set ::rfd_hold_cell BUFx2_ASAP7_75t_R
 set ::rfd_hold_passes 8
 
+# A wider margin on the paths from the ingest inputs
+# Routed, these paths lose more hold than the others against their global
+# route: on the lane of runs 28 the worst hold at global route was +9.4 ps
+# and ing_data[113] into u_ingest/tail_data_q[113] read -16.0 ps once
+# routed (25.4 ps or more lost), with four RVT hold buffers that the routed
+# ECO could not slow further; on the lane of runs 20 ing_data[122] missed so
+# behind six. Where RFD_INGEST_HOLD_MARGIN is set (the lane's flow
+# settings), the endpoints of paths from the ports it names keep that margin
+# at global route instead. The ingest inputs' setup window at SS is wide
+# (560 ps of the 1,000 ps budget is the input delay), and each cell is
+# still kept only where its endpoint keeps the setup floor.
+set ::rfd_ingest_hold_margin 0.0
+set ::rfd_ingest_ports {}
+if {[info exists ::env(RFD_INGEST_HOLD_MARGIN)] && $::env(RFD_INGEST_HOLD_MARGIN) ne ""} {
+  set ::rfd_ingest_hold_margin $::env(RFD_INGEST_HOLD_MARGIN)
+  set ::rfd_ingest_ports [get_ports -quiet $::env(RFD_INGEST_HOLD_PORTS)]
+  if {[llength $::rfd_ingest_ports] == 0} {
+    error "hold_patch: no port matches RFD_INGEST_HOLD_PORTS ($::env(RFD_INGEST_HOLD_PORTS))"
+  }
+}
+
 proc ::rfd_hold_misses {} {
   set misses {}
+  set seen [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 20000 \
                   -endpoint_path_count 1 -slack_max $::rfd_hold_margin] {
-    set pin [get_property $path endpoint]
-    lappend misses [list [get_full_name $pin] [get_property $path slack]]
+    set name [get_full_name [get_property $path endpoint]]
+    dict set seen $name 1
+    lappend misses [list $name [get_property $path slack]]
+  }
+  if {$::rfd_ingest_hold_margin > $::rfd_hold_margin} {
+    foreach path [find_timing_paths -from $::rfd_ingest_ports -path_delay min -group_path_count 20000 \
+                    -endpoint_path_count 1 -slack_max $::rfd_ingest_hold_margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $seen $name]} {
+        dict set seen $name 1
+        lappend misses [list $name [get_property $path slack]]
+      }
+    }
   }
   return $misses
 }
@@ -107,15 +140,15 @@ proc ::rfd_hold_patch {} {
       incr kept
     }
     incr inserted $kept
-    puts [format "hold_patch: pass %d, %d endpoints under %.1f ps, %d cells kept, %d taken out" \
-      $pass [llength $misses] $::rfd_hold_margin $kept [expr {$tried - $kept}]]
+    puts [format "hold_patch: pass %d, %d endpoints under %.1f ps (%.1f ps from the ingest inputs), %d cells kept, %d taken out" \
+      $pass [llength $misses] $::rfd_hold_margin $::rfd_ingest_hold_margin $kept [expr {$tried - $kept}]]
     if {$kept == 0} {
       break
     }
   }
   set left [::rfd_hold_misses]
-  puts [format "hold_patch: %d cells in all, %d taken out again, %d endpoints still under %.1f ps" \
-    $inserted $undone [llength $left] $::rfd_hold_margin]
+  puts [format "hold_patch: %d cells in all, %d taken out again, %d endpoints still under %.1f ps (%.1f ps from the ingest inputs)" \
+    $inserted $undone [llength $left] $::rfd_hold_margin $::rfd_ingest_hold_margin]
   foreach miss [lrange $left 0 19] {
     lassign $miss name slack
     set why ""

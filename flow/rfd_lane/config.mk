@@ -94,4 +94,9 @@ export RFD_CLOCK_LAYERS = M5-M6
 # The stock iteration limit, with a violation report after every pass
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/rfd_lane/post_grt.tcl
+# The global-route stage's hold patch keeps 35 ps of hold, not 8, on paths
+# from the ingest inputs (flow/lib/hold_patch.tcl): routed, the worst of them
+# lost 25.4 ps or more against its global-route figure (runs 28).
+export RFD_INGEST_HOLD_MARGIN = 35
+export RFD_INGEST_HOLD_PORTS = ing_valid ing_data* ing_bytes* ing_last
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl
