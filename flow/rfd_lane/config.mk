@@ -89,6 +89,12 @@ export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
+# The lane built again from synthesis on the flow of 1caa6cc (runs 29) kept
+# 270 overflows after the stock 30 congestion iterations, in gcells on M6
+# near the lane's centre, while the congested gcells fell from 40 to 4 over
+# its last 30 iterations. The router stops at the first iteration without
+# overflow, so a layout that routes within 30 is routed as before.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Clock nets on the layers that the tree stage estimates (flow/lib/grt_layers.tcl)
 export RFD_CLOCK_LAYERS = M5-M6
 # The stock iteration limit, with a violation report after every pass
