@@ -9,8 +9,13 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+# RFD_GRT_UPPER_ADJUST, where set, takes the place of 0.20 on M5 and above.
+set upper_adjust 0.20
+if {[info exists ::env(RFD_GRT_UPPER_ADJUST)] && $::env(RFD_GRT_UPPER_ADJUST) ne ""} {
+  set upper_adjust $::env(RFD_GRT_UPPER_ADJUST)
+}
 for {set level 4} {$level <= $top_level} {incr level} {
-  set_global_routing_layer_adjustment M$level 0.20
+  set_global_routing_layer_adjustment M$level [expr {$level >= 5 ? $upper_adjust : 0.20}]
 }
 
 # Keep the clock nets on the layers that the tree stage estimates

@@ -90,11 +90,13 @@ export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/lib/grt_layers.tcl
 # The lane built again from synthesis on the flow of 1caa6cc (runs 29) kept
-# 270 overflows after the stock 30 congestion iterations, in gcells on M6
-# near the lane's centre, while the congested gcells fell from 40 to 4 over
-# its last 30 iterations. The router stops at the first iteration without
-# overflow, so a layout that routes within 30 is routed as before.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+# 270 overflows, 248 of them on M6, in gcells near the lane's centre where
+# the data buses to the banks cross, after the stock 30 congestion
+# iterations; with 100 its congested gcells stayed at 16 from the 15th on.
+# M6 carries 27% of its capacity on average and M5 19%, so the global router
+# keeps 10% of those two layers back from the detailed router, not 20%. M4
+# keeps 20%, and M2 and M3 keep their larger shares (flow/lib/grt_layers.tcl).
+export RFD_GRT_UPPER_ADJUST = 0.10
 # Clock nets on the layers that the tree stage estimates (flow/lib/grt_layers.tcl)
 export RFD_CLOCK_LAYERS = M5-M6
 # The stock iteration limit, with a violation report after every pass
