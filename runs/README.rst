@@ -360,3 +360,30 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations
      - 30,108 cells before the ECO
+   * - Lane of the frozen RTL built again, global route (:doc:`29_frozen_rtl_rebuilt`)
+     - 7e0b331 (frozen RTL), flow of b2eaeba
+     - global route; detailed route not run
+     - -22.7 (global route)
+     - not read
+     - +0.8 ps (global route)
+     - 0 (270 with 20% of M5 and M6 kept back)
+     - not routed
+     - 87,600 cells, 29.2% SLVT, 13,898 hold buffers
+   * - Top of the frozen RTL built again, global route on views of the lane's tree stage (:doc:`29_frozen_rtl_rebuilt`)
+     - 7e0b331 (frozen RTL), flow of 1caa6cc
+     - global route; set aside
+     - -49.0 (global route, ingest inputs into the lanes)
+     - not read
+     - +11.6 ps (global route)
+     - 0
+     - not routed
+     - 28,937 cells
+   * - Top of the frozen RTL built again, global route on views of the lane's global route (:doc:`29_frozen_rtl_rebuilt`)
+     - 7e0b331 (frozen RTL), flow of b2eaeba
+     - global route; detailed route not run
+     - -30.0 (global route, u_control/idle_q[5])
+     - not read
+     - +12.8 ps (global route)
+     - 0
+     - not routed
+     - 29,913 cells, 13.8% SLVT

@@ -25,34 +25,38 @@ batch phases of `workload`, the latter also alone as `short_batches`).
 Each fails on the RTL before its repair and passes on this RTL (design
 review R27 to R30 and R32).
 
-The layout of this RTL is under way and not signed off. Both levels were
-built from synthesis with the flow of 7c0ba23 (runs 27): the lane reached
-its global route with setup 0.0 ps, hold +9.4 ps and no overflow, and the
-top, on views of that global route, setup +12.1 ps, hold +20.0 ps and no
-overflow, with its port registers within 33.5 ps of their mean at SS. The
-lane is routed with no router violation and taken through the routed ECO
-and the final stages (runs 28): sign-off's electrical and parasitics
-groups pass, and its slack group fails by 3.7 ps of setup at SS on one
-endpoint and by 9.7 ps of hold at FF on an ingest input whose hold buffers
-are already at the slowest threshold; its utilization is 55.1% against
-53%. The top's detailed route ended with no violation; its ECO waits for
-the lane's final views. The lane of the RTL of 3ca7da1 was finished on
-the current flow and signed off as a check of the flow (runs 25): setup,
-hold, DRC, LVS, IR drop and the bench pass, and it failed only on the port
-register window (59.0 ps against 50), on the slew net that the
-global-route hook now splits, and on the bench's reach into the macro
-models, all three mended since. The signed-off databases of runs 21 and 22
-are of the RTL of c0bc032, and the layout figures of the table below (runs
-20 to 22) belong to them.
+The layout of this RTL is under way and not signed off. The last finished,
+signed-off layout is the one of runs 21 and 22, on the RTL of commit
+c0bc032: the layout figures of the table below (runs 20 to 22) and the
+hand-off views belong to it, and it has the four faults that this RTL
+repairs (the hang after a malformed record, the record lost before one,
+the cycles at batch ends, and `scan_en` untimed in every mode). This RTL
+was built from synthesis with the flow of 7c0ba23 (runs 27), and its lane
+was routed with no router violation and taken through the routed ECO and
+the final stages (runs 28), where sign-off's slack group failed by 3.7 ps
+of setup at SS and 9.7 ps of hold at FF on an ingest input, at 55.1%
+utilization against 53%. Those databases are not kept. Built again from
+synthesis with the current flow (runs 29), the lane reaches its global
+route with no overflow (the global router now keeps 10% of M5 and M6 back,
+not 20%), setup -22.7 ps, hold +0.8 ps and 87,600 cells, and the top its
+global route; the MBIST run passes and every scan chain shifts on the
+netlists of those stages. The lane of the RTL of 3ca7da1 was finished and
+signed off as a check of the flow (runs 25): setup, hold, DRC, LVS, IR
+drop and the bench pass, and it failed only on the port register window
+(59.0 ps against 50), on the slew net that the global-route hook now
+splits, and on the bench's reach into the macro models, all three mended
+since.
 
 What stays open:
 
-- Both levels of this RTL: the lane's timing (a routed ECO that closes the
-  two slack misses of runs 28) and its sign-off and views, then the top's
-  extraction, ECO, final stages and sign-off on the lane's final views,
-  flat timing in every mode, `make mbist-netlist`, the scan shift checks
-  and `make handoff` on the new netlists, `make signoff` from a clean
-  checkout and the release.
+- Both levels of this RTL: the lane's detailed route, routed ECO (with
+  the 22.7 ps of setup left at global route in runs 29), sign-off and
+  views, then the top's tree, global and detailed route, ECO, final
+  stages and sign-off on the lane's views (on views of the lane's tree
+  stage its ingest inputs missed setup by 49.0 ps at global route, runs
+  29), flat timing in every mode, the scan shift checks and `make
+  mbist-netlist` on the final netlists, `make handoff`, `make signoff`
+  from a clean checkout and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
@@ -69,10 +73,12 @@ What stays open:
   batch lost or misread its first record until reset. `make
   unit-lane-flush` (also part of `make unit-lane`) fails there on 1,064 of
   3,264 sequences and passes on 7e0b331, which counts the batch ends still
-  to flush. The layout of 7e0b331 is not signed off yet (runs 27).
+  to flush. The layout of 7e0b331 is not signed off yet (runs 29).
 - The listed misses: 1,342 flops in the lane's longest chain against
   1,000, about 502,000 cells against the estimate of about 210,000, and
-  the routed lane of this RTL at 55.1% utilization against 53% (runs 28).
+  the routed lane of this RTL at 55.1% utilization against 53% (runs 28;
+  the lane of runs 29 holds 87,600 cells at global route, against 83,150
+  there).
 
 `make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
 hold-patch-lane` changed databases of runs 17 to 22 after they were
@@ -91,7 +97,7 @@ the runs pages record each run.
 | Throughput, 150-base records of about 350 bytes, batch ends counted | at most 28 cycles a record | 24.18 (worst of one batch of 48 records, batches of 16, one-record batches and short batches) | bench `workload`, d5a7883 |
 | Cycles beyond the throughput rule | 0 | 0, one-record batches of 3 to 8 beats included | bench `workload`, d5a7883 |
 | Drain latency | at most 8 cycles | 6 | bench `workload`, d5a7883 |
-| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; not yet run on netlists of this RTL | bench `mbist`, d5a7883; `make mbist-netlist` on the top and lane of runs 21 |
+| MBIST run | at most 30,000 cycles | 23,079 on RTL; 23,079 on the final netlists of the top and lanes of runs 21 (RTL of c0bc032), every macro passing, and only the stuck macro failing in the stuck run; 23,079 on the netlists of this RTL's lane tree stage and top global route, the same two results | bench `mbist`, d5a7883; `make mbist-netlist` on the top and lane of runs 21, and on those of runs 29 |
 | Line and branch coverage | at least 90% | 98.6%, 99.6% | `make coverage`, 484b55c (CI dry run) |
 | Mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0% (3 survivors, runs 26); lane 90%, 70% on the RTL of c0bc032 | `signoff run --only mutants`, top at 484b55c (CI dry run), lane at dfaaf56 (runs 11) |
 | Lane setup and hold slack, routed, extracted | not negative | +5.9 ps setup (SS), +1.0 ps hold (FF); -25.5 ps and -0.6 ps before the ECO | lane sign-off after `ECO=vt`, flow of 16f7bf5 (runs 21) |
@@ -110,7 +116,7 @@ the runs pages record each run.
 | SLVT share | at most 28% | 25.3% lane, 14.1% top | `make check-routed-lane`, `make check-routed-top`, runs 21 |
 | Lane utilization | 53% | 53.2% routed in the frozen outline | `make check-routed-lane`, 16f7bf5 (runs 21) |
 | Scan chains | at most 1,000 flops | 1,261 in the lane (open, three attempts) | `make check-floorplan`, c0bc032, runs 10 |
-| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains | `make scan-shift-lane`, `make scan-shift-top`, lane and top of runs 21 |
+| Scan shift | every chain shifts | all 8 lane chains; all 56 top chains, on the final netlists of runs 21 and on this RTL's lane tree stage and top global route (runs 29) | `make scan-shift-lane`, `make scan-shift-top`, lane and top of runs 21 and of runs 29 |
 | Cells | about 210,000 placed | 78,793 a lane and 28,859 in the top, routed, about 502,000 in all (open); by kind below | `make cells-lane`, `make cells-top` with `CELLS_STAGE=6_final` (runs 21) |
 | Top outline | about 1 : 1.8, frozen at 371.71 x 669.98 um | 371.71 x 669.98 um, 1 : 1.80, routed; goals pass (die 249,038 um2) | top sign-off, flow of 8ef4d01 (runs 22) |
 
