@@ -52,9 +52,9 @@ What stays open:
 - Both levels of this RTL: the lane's detailed route, routed ECO (with
   the 22.7 ps of setup left at global route in runs 29), sign-off and
   views, then the top's tree, global and detailed route, ECO, final
-  stages and sign-off on the lane's views (on views of the lane's tree
-  stage its ingest inputs missed setup by 49.0 ps at global route, runs
-  29), flat timing in every mode, the scan shift checks and `make
+  stages and sign-off on the lane's views (on the views of the lane's
+  global route it misses setup by 30.0 ps on `u_control/idle_q[5]` at
+  global route, runs 29), flat timing in every mode, the scan shift checks and `make
   mbist-netlist` on the final netlists, `make handoff`, `make signoff`
   from a clean checkout and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
