@@ -387,3 +387,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 29,913 cells, 13.8% SLVT
+   * - Lane of the frozen RTL, ``make signoff`` from a clean checkout (:doc:`30_clean_checkout_signoff`)
+     - 22c1438 (RTL of 7e0b331, flow of b2eaeba)
+     - final stages and sign-off; nothing later read
+     - -2.3 (SS, func and mbist, one endpoint)
+     - -2.3
+     - -8.5 ps (FF, func, 3 endpoints, 11.0 ps in all)
+     - not read
+     - no failing item named
+     - not read

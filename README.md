@@ -25,38 +25,38 @@ batch phases of `workload`, the latter also alone as `short_batches`).
 Each fails on the RTL before its repair and passes on this RTL (design
 review R27 to R30 and R32).
 
-The layout of this RTL is under way and not signed off. The last finished,
-signed-off layout is the one of runs 21 and 22, on the RTL of commit
-c0bc032: the layout figures of the table below (runs 20 to 22) and the
-hand-off views belong to it, and it has the four faults that this RTL
-repairs (the hang after a malformed record, the record lost before one,
-the cycles at batch ends, and `scan_en` untimed in every mode). This RTL
-was built from synthesis with the flow of 7c0ba23 (runs 27), and its lane
-was routed with no router violation and taken through the routed ECO and
-the final stages (runs 28), where sign-off's slack group failed by 3.7 ps
-of setup at SS and 9.7 ps of hold at FF on an ingest input, at 55.1%
-utilization against 53%. Those databases are not kept. Built again from
-synthesis with the current flow (runs 29), the lane reaches its global
-route with no overflow (the global router now keeps 10% of M5 and M6 back,
-not 20%), setup -22.7 ps, hold +0.8 ps and 87,600 cells, and the top its
-global route; the MBIST run passes and every scan chain shifts on the
-netlists of those stages. The lane of the RTL of 3ca7da1 was finished and
-signed off as a check of the flow (runs 25): setup, hold, DRC, LVS, IR
-drop and the bench pass, and it failed only on the port register window
-(59.0 ps against 50), on the slew net that the global-route hook now
-splits, and on the bench's reach into the macro models, all three mended
-since.
+The layout of this RTL is not signed off. The last finished, signed-off
+layout is the one of runs 21 and 22, on the RTL of commit c0bc032: the
+layout figures of the table below (runs 20 to 22) and the hand-off views
+belong to it, and it has the four faults that this RTL repairs (the hang
+after a malformed record, the record lost before one, the cycles at batch
+ends, and `scan_en` untimed in every mode). `make signoff` from a clean
+checkout of 22c1438 (runs 30) took the lane of this RTL through detailed
+routing, the routed ECO and its final stages. Its sign-off named failing
+items in the slack group alone: setup misses by 2.3 ps at SS in func and
+mbist on one endpoint of a bank's write queue, and hold by 8.5 ps at FF
+on three endpoints, the worst from the scan input `scan_in[6]`, with two
+more slack items whose names were not printed. Both stand in
+`signoff/pending` as misses with these figures. The lane's views, the
+top's stages and sign-off and the own checks come after the lane's
+sign-off in `make signoff`; nothing of them was read from that run. The
+lane of the RTL of 3ca7da1 was finished and signed off as a check of the
+flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass, and it
+failed only on the port register window (59.0 ps against 50), on the
+slew net that the global-route hook now splits, and on the bench's reach
+into the macro models, all three mended since.
 
 What stays open:
 
-- Both levels of this RTL: the lane's detailed route, routed ECO (with
-  the 22.7 ps of setup left at global route in runs 29), sign-off and
-  views, then the top's tree, global and detailed route, ECO, final
-  stages and sign-off on the lane's views (on the views of the lane's
-  global route it misses setup by 30.0 ps on `u_control/idle_q[5]` at
-  global route, runs 29), flat timing in every mode, the scan shift checks and `make
-  mbist-netlist` on the final netlists, `make handoff`, `make signoff`
-  from a clean checkout and the release.
+- Both levels of this RTL: the lane's slack misses of runs 30 (2.3 ps of
+  setup at SS, 8.5 ps of hold at FF), which the routed ECO, swapping
+  threshold voltages only, left; the lane's views, then the top's tree,
+  global and detailed route, ECO, final stages and sign-off on the lane's
+  views (on the views of the lane's global route it misses setup by
+  30.0 ps on `u_control/idle_q[5]` at global route, runs 29), flat timing
+  in every mode, the scan shift checks and `make mbist-netlist` on the
+  final netlists, `make handoff`, a `make signoff` that gets past the
+  lane's sign-off, and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
@@ -74,11 +74,11 @@ What stays open:
   unit-lane-flush` (also part of `make unit-lane`) fails there on 1,064 of
   3,264 sequences and passes on 7e0b331, which counts the batch ends still
   to flush. The layout of 7e0b331 is not signed off yet (runs 29).
-- The listed misses: 1,342 flops in the lane's longest chain against
-  1,000, about 502,000 cells against the estimate of about 210,000, and
-  the routed lane of this RTL at 55.1% utilization against 53% (runs 28;
-  the lane of runs 29 holds 87,600 cells at global route, against 83,150
-  there).
+- The listed misses: the lane's slack above (runs 30), 1,342 flops in the
+  lane's longest chain against 1,000, about 502,000 cells against the
+  estimate of about 210,000, and the routed lane of this RTL at 55.1%
+  utilization against 53% (runs 28; the lane of runs 29 holds 87,600
+  cells at global route, against 83,150 there).
 
 `make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
 hold-patch-lane` changed databases of runs 17 to 22 after they were
