@@ -40,11 +40,41 @@ repairs hold to 10 ps on these paths (``HOLD_SLACK_MARGIN``), and to
 35 ps only on paths from the ingest inputs; the routed ECO slows a path
 only by threshold swaps and adds no cell.
 
+Read here on a lane built again
+------------------------------
+
+``make grt-lane`` with the default ``FLOW_THREADS`` (6), the thread count
+that ``make signoff`` uses unless told otherwise, built the lane from
+synthesis to its global route on e3c5933, whose flow is that of 22c1438,
+in 1 h 14 min. The global route has no overflow (32.36% usage); setup is
+-29.4 ps (``u_walker/kind_q[2]`` into a clock gate's enable), hold
+-4.0 ps (``ing_valid`` into ``u_ingest/ready_q``), 88,849 cells. A
+script in the flow's timing view (both corners loaded, global-route
+parasitics) read the worst hold path from each scan input::
+
+  scan_in[2]  10.4 ps    scan_in[5]  18.9 ps    scan_in[1]  62.2 ps
+  scan_in[7]  11.3 ps    scan_in[4]  20.8 ps    scan_in[0]  70.2 ps
+  scan_in[6]  12.9 ps    scan_in[3]  39.2 ps
+
+Five of the eight keep less than 21 ps at global route, which the
+detailed route and the routed ECO must not take away; the ingest inputs,
+with 35 ps asked of them, lost 25.4 ps or more between the global route
+and the routed layout of runs 28.
+
+This database is not the one of the clean-checkout run: here
+``scan_in[6]`` leads to ``u_banks/g_bank[0].u_queue/entry_data[3][122]``,
+and the setup path of that run holds 187.7 ps. The layout depends on the
+thread count. The tree stage's hold repair put in 2,040 hold buffers at 6
+threads, 336 at 8 (runs 29) and 100 at 10 (a start here, stopped after the
+tree stage), and the ingest clock gates moved by other numbers of levels
+and delay buffers. So a run repeats another only at the same
+``FLOW_THREADS``, and the clean-checkout run's thread count is not known
+here.
+
 Listed
 ------
 
 Both stand in ``signoff/pending`` as misses with these figures, under
 ``rfd_lane:slack:setup/*/SS`` and ``rfd_lane:slack:hold/*/FF``. The
 flow is unchanged, so a run that repeats these items ends the lane's
-sign-off open on them, not failed. No run here has repeated them: the
-lane's detailed route alone takes about 4 h at 14 threads (runs 28).
+sign-off open on them, not failed. No run here has repeated them.

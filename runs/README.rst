@@ -396,3 +396,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - not read
      - no failing item named
      - not read
+   * - Lane of the frozen RTL built again at the default 6 threads, global route (:doc:`30_clean_checkout_signoff`)
+     - e3c5933 (RTL of 7e0b331, flow of b2eaeba)
+     - global route
+     - -29.4 (global route, u_walker/kind_q[2] into a clock gate's enable)
+     - not read
+     - -4.0 ps (global route, ing_valid); scan inputs 10.4 to 70.2 ps
+     - 0
+     - not routed
+     - 88,849 cells
