@@ -71,10 +71,36 @@ and delay buffers. So a run repeats another only at the same
 ``FLOW_THREADS``, and the clean-checkout run's thread count is not known
 here.
 
+Routed here
+~~~~~~~~~~~
+
+``make final-lane FLOW_THREADS=14`` took that global route on: the
+detailed route took 1 h 40 min and ended with no violation (33,489,
+7,355, 6,297, 234, 15, 15, 5 and 0 after its passes). The routed ECO
+(``ECO=vt``) read setup -44.1 ps and hold -3.1 ps before it, swapped 469
+cells (189 for setup, 322 for hold) and ended at setup +3.1 ps and hold
+-0.8 ps, its hold rounds stopping with 24 paths under 10 ps and no cell
+left to swap. ``signoff run signoff/rfd_lane.toml --only
+parasitics,slack,electrical -j 12`` on that final database::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        51 of 55 items passed
+    fail hold/func/FF:  -0.000785 ns, scan_in[6] to u_banks/g_bank[0].u_queue/entry_data[3][122]$_DFFE_PP_/SI; 1 of 22569 endpoints miss
+    fail hold/mbist/FF: the same path and figure
+    fail hold/shift/FF: the same path and figure, 1 of 33780 endpoints
+  figures: setup_slack_ns=0.003094 hold_slack_ns=-0.000785
+
+Setup passes on this layout, so the row for setup had nothing under it
+here (signoff failed that row, as it must). Hold misses at FF in func,
+mbist and shift alike on one path from a scan input, which bears out the
+reading of the constraints above: the scan-input paths are the ones
+that the routed ECO leaves.
+
 Listed
 ------
 
 Both stand in ``signoff/pending`` as misses with these figures, under
 ``rfd_lane:slack:setup/*/SS`` and ``rfd_lane:slack:hold/*/FF``. The
 flow is unchanged, so a run that repeats these items ends the lane's
-sign-off open on them, not failed. No run here has repeated them.
+sign-off open on them, not failed. No run here has repeated them: the lane routed here differs in its layout.
