@@ -405,3 +405,12 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - not routed
      - 88,849 cells
+   * - Lane of the frozen RTL built again at 6 threads, routed and ECO here (:doc:`30_clean_checkout_signoff`)
+     - 22661eb (RTL of 7e0b331, flow of b2eaeba)
+     - final stages; sign-off's parasitics, slack and electrical groups
+     - +3.1 (sign-off, SS)
+     - 0
+     - -0.8 ps (FF, func, mbist and shift, scan_in[6])
+     - 0
+     - 0 router violations
+     - 84,874 cells
