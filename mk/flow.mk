@@ -2,7 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(abspath $(BUILD))/flow
-FLOW_THREADS ?= 6
+# The layout depends on the thread count (runs 30): the default is the count
+# of the project's runs.
+FLOW_THREADS ?= 12
 FLOW_VARIANT ?= base
 # The timing ECO on the routed database (flow/lib/eco.tcl): vt swaps threshold
 # voltages only and keeps every wire, wire also splits wire-bound nets and

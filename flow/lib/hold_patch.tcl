@@ -23,25 +23,37 @@ set ::rfd_setup_floor 5.0
 set ::rfd_hold_cell BUFx2_ASAP7_75t_R
 set ::rfd_hold_passes 8
 
-# A wider margin on the paths from the ingest inputs
-# Routed, these paths lose more hold than the others against their global
-# route: on the lane of runs 28 the worst hold at global route was +9.4 ps
-# and ing_data[113] into u_ingest/tail_data_q[113] read -16.0 ps once
-# routed (25.4 ps or more lost), with four RVT hold buffers that the routed
-# ECO could not slow further; on the lane of runs 20 ing_data[122] missed so
-# behind six. Where RFD_INGEST_HOLD_MARGIN is set (the lane's flow
-# settings), the endpoints of paths from the ports it names keep that margin
-# at global route instead. The ingest inputs' setup window at SS is wide
-# (560 ps of the 1,000 ps budget is the input delay), and each cell is
-# still kept only where its endpoint keeps the setup floor.
-set ::rfd_ingest_hold_margin 0.0
-set ::rfd_ingest_ports {}
-if {[info exists ::env(RFD_INGEST_HOLD_MARGIN)] && $::env(RFD_INGEST_HOLD_MARGIN) ne ""} {
-  set ::rfd_ingest_hold_margin $::env(RFD_INGEST_HOLD_MARGIN)
-  set ::rfd_ingest_ports [get_ports -quiet $::env(RFD_INGEST_HOLD_PORTS)]
-  if {[llength $::rfd_ingest_ports] == 0} {
-    error "hold_patch: no port matches RFD_INGEST_HOLD_PORTS ($::env(RFD_INGEST_HOLD_PORTS))"
+# A wider margin on the paths from the input ports
+# Routed, paths from the lane's inputs lose more hold than paths between its
+# registers against their global route, since an input's budget counts from
+# one reference register while each capture register's clock moves on its
+# own: on the lane of runs 28 ing_data[113] into u_ingest/tail_data_q[113]
+# lost 25.4 ps or more, and on the lane of runs 30 the scan inputs, kept to
+# 10 ps here, missed hold at FF by 0.8 ps after the routed ECO, which adds no
+# cell. Where RFD_INPUT_HOLD_MARGIN is set (the lane's flow settings), the
+# endpoints of paths from every input port but the clock keep that margin at
+# global route instead. Each cell is still kept only where its endpoint
+# keeps the setup floor, so an input whose setup window is narrow keeps what
+# the floor allows.
+set ::rfd_input_hold_margin 0.0
+set ::rfd_input_ports {}
+if {[info exists ::env(RFD_INPUT_HOLD_MARGIN)] && $::env(RFD_INPUT_HOLD_MARGIN) ne ""} {
+  set ::rfd_input_hold_margin $::env(RFD_INPUT_HOLD_MARGIN)
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ::rfd_input_ports $port
+    }
+  }
+  if {[llength $::rfd_input_ports] == 0} {
+    error "hold_patch: no input port but the clock"
+  }
+  puts "hold_patch: [llength $::rfd_input_ports] input ports keep $::rfd_input_hold_margin ps of hold"
 }
 
 proc ::rfd_hold_misses {} {
@@ -53,9 +65,9 @@ proc ::rfd_hold_misses {} {
     dict set seen $name 1
     lappend misses [list $name [get_property $path slack]]
   }
-  if {$::rfd_ingest_hold_margin > $::rfd_hold_margin} {
-    foreach path [find_timing_paths -from $::rfd_ingest_ports -path_delay min -group_path_count 20000 \
-                    -endpoint_path_count 1 -slack_max $::rfd_ingest_hold_margin] {
+  if {$::rfd_input_hold_margin > $::rfd_hold_margin} {
+    foreach path [find_timing_paths -from $::rfd_input_ports -path_delay min -group_path_count 20000 \
+                    -endpoint_path_count 1 -slack_max $::rfd_input_hold_margin] {
       set name [get_full_name [get_property $path endpoint]]
       if {![dict exists $seen $name]} {
         dict set seen $name 1
@@ -140,15 +152,15 @@ proc ::rfd_hold_patch {} {
       incr kept
     }
     incr inserted $kept
-    puts [format "hold_patch: pass %d, %d endpoints under %.1f ps (%.1f ps from the ingest inputs), %d cells kept, %d taken out" \
-      $pass [llength $misses] $::rfd_hold_margin $::rfd_ingest_hold_margin $kept [expr {$tried - $kept}]]
+    puts [format "hold_patch: pass %d, %d endpoints under %.1f ps (%.1f ps from the inputs), %d cells kept, %d taken out" \
+      $pass [llength $misses] $::rfd_hold_margin $::rfd_input_hold_margin $kept [expr {$tried - $kept}]]
     if {$kept == 0} {
       break
     }
   }
   set left [::rfd_hold_misses]
-  puts [format "hold_patch: %d cells in all, %d taken out again, %d endpoints still under %.1f ps (%.1f ps from the ingest inputs)" \
-    $inserted $undone [llength $left] $::rfd_hold_margin $::rfd_ingest_hold_margin]
+  puts [format "hold_patch: %d cells in all, %d taken out again, %d endpoints still under %.1f ps (%.1f ps from the inputs)" \
+    $inserted $undone [llength $left] $::rfd_hold_margin $::rfd_input_hold_margin]
   foreach miss [lrange $left 0 19] {
     lassign $miss name slack
     set why ""

@@ -73,6 +73,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
+# Timing repair keeps 10 ps of setup slack, as in the top: the routed ECO
+# (ECO=vt) only swaps threshold voltages, and on the lane of runs 30 setup
+# fell from -29.4 ps at global route to -44.1 ps routed before it.
+export SETUP_SLACK_MARGIN = 10
 # The ingest registers' clock gates move up the tree after the tree is built
 # (flow/lib/ingest_skew.tcl), which opens the ingest window by about 40 ps
 # (runs 16). The lane routed in runs 16 was built with 0.
@@ -103,8 +107,9 @@ export RFD_CLOCK_LAYERS = M5-M6
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_GLOBAL_ROUTE_TCL = $(RFD_FLOW)/rfd_lane/post_grt.tcl
 # The global-route stage's hold patch keeps 35 ps of hold, not 8, on paths
-# from the ingest inputs (flow/lib/hold_patch.tcl): routed, the worst of them
-# lost 25.4 ps or more against its global-route figure (runs 28).
-export RFD_INGEST_HOLD_MARGIN = 35
-export RFD_INGEST_HOLD_PORTS = ing_valid ing_data* ing_bytes* ing_last
+# from every input port but the clock (flow/lib/hold_patch.tcl): routed, the
+# worst ingest path lost 25.4 ps or more against its global-route figure
+# (runs 28), and a scan-input path kept to 10 ps missed by 0.8 ps after the
+# routed ECO (runs 30).
+export RFD_INPUT_HOLD_MARGIN = 35
 export PRE_FILLCELL_TCL = $(RFD_FLOW)/lib/eco.tcl

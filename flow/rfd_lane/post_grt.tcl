@@ -29,6 +29,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_hook.odb
 
 source $::env(RFD_FLOW)/lib/post_grt.tcl
 
+# The rounds aim at the flow's setup margin (SETUP_SLACK_MARGIN, in ps)
+set ::rfd_grt_setup_goal 0.0
+if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""} {
+  set ::rfd_grt_setup_goal [expr {$::env(SETUP_SLACK_MARGIN) * 1e-12}]
+}
+
 proc ::rfd_lane_grt_state {} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack_cmd max]
@@ -61,7 +67,7 @@ source $::env(RFD_FLOW)/lib/grt_split.tcl
 
 lassign [::rfd_lane_grt_state] setup slew cap
 for {set round 1} {$round <= 2} {incr round} {
-  if {$setup >= 0 && $slew == 0 && $cap == 0} {
+  if {$setup >= $::rfd_grt_setup_goal && $slew == 0 && $cap == 0} {
     puts "grt_repair: met before round $round"
     break
   }
@@ -76,7 +82,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # 206.3 ps and routed at 363.3 ps against 320.
 if {[::rfd_grt_split] > 0} {
   lassign [::rfd_lane_grt_state] setup slew cap
-  if {$setup < 0 || $slew > 0 || $cap > 0} {
+  if {$setup < $::rfd_grt_setup_goal || $slew > 0 || $cap > 0} {
     ::rfd_lane_grt_round 3
     puts "grt_repair: after round 3"
     ::rfd_lane_grt_state

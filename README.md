@@ -161,7 +161,7 @@ lane's views in place. Other targets:
 | `make bench` | builds and runs every run of the top-level testbench |
 | `make vectors` | rewrites `tests/cases` with the reference model |
 | `make final-lane`, `make final-top` | the flow to GDS (`place-*`, `cts-*`, `route-*` stop earlier) |
-| `make signoff` | builds both levels to GDS, writes the lane's views and runs `signoff` at both levels and the own checks; the layout depends on `FLOW_THREADS` (default 6), so a run repeats another only at the same count (runs 30) |
+| `make signoff` | builds both levels to GDS, writes the lane's views and runs `signoff` at both levels and the own checks; the layout depends on `FLOW_THREADS` (default 12), so a run repeats another only at the same count (runs 30) |
 | `make unit-lane-flush` | batch ends right behind the walker's flush, on the lane unit testbench (design review R31); the phase also runs at the end of `make unit-lane` |
 | `make reset-check` | four-state Icarus simulation: no control output unknown after each reset order |
 | `make coverage` | line and branch coverage of the RTL over the bench runs |
