@@ -67,8 +67,17 @@ check-sram-bad:
 		tail -20 $(FLOW_BUILD)/check_sram_bad.log; echo "check-sram-bad: no failed SRAM side named"; exit 1; \
 	fi
 
-own-checks: reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad flat-timing flat-timing-bad \
-	check-sram-lane check-sram-bad scan-shift-lane scan-shift-top
+# Every own check runs, whatever an earlier one gave; the target fails at the
+# end and names each check that failed.
+OWN_CHECKS := reset-check reset-check-bad coverage check-routed-lane check-routed-top check-routed-bad flat-timing \
+	flat-timing-bad check-sram-lane check-sram-bad scan-shift-lane scan-shift-top
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: all $(words $(OWN_CHECKS)) passed"
 
 # Time both levels flat, in every mode at both corners
 FLAT_LANE_OUT ?= $(SIGNOFF_OUT)/rfd_lane
