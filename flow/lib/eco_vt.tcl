@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set hold_floor 15.0
 set ::rfd_hold_floor $hold_floor
 set setup_floor 60.0
+set hold_step_floor 20.0
 
 
 proc ::rfd_twin {master direction} {
@@ -421,6 +422,13 @@ foreach net [$block getNets] {
 
 set setup_swaps [::rfd_vt_rounds setup $setup_margin $hold_floor]
 set hold_swaps [::rfd_vt_rounds hold $hold_margin $setup_floor]
+# Hold paths still under the margin may slow a cell that keeps a smaller
+# setup floor, which one threshold step does not use up. On the lane of
+# runs 31 the rounds above stopped with 23 paths under 10 ps and
+# ing_valid into u_ingest/tail_valid_q missed hold at FF by 1.6 ps in
+# sign-off, while that endpoint kept 28.2 ps of setup at SS: every cell of
+# the path had less than 60 ps.
+incr hold_swaps [::rfd_vt_rounds hold $hold_margin $hold_step_floor]
 
 # Check that every change is a swap within one footprint, with its wires
 set swaps 0

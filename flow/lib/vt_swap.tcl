@@ -66,6 +66,11 @@ puts "vt_swap: [llength $candidates] SLVT cells keep $slack_floor ps or more"
 set traded 0
 set needed [expr {$slvt - $allowed}]
 set floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+# A step is also taken back where it puts a pin over its slew limit: on the
+# lane of runs 31 the trade slowed the driver u_banks/_5395_, and sign-off
+# read 0.3376 ns at u_banks/response_data[50] against 0.32.
+set slew_over [sta::max_slew_violation_count]
+puts "vt_swap: $slew_over pins over their slew limit before the trade"
 set position 0
 set size 1000
 set failures 0
@@ -78,12 +83,12 @@ while {$traded < $needed && $position < [llength $candidates] && $failures < 20}
     $inst swapMaster $twin
   }
   set worst [sta::worst_slack_cmd max]
-  if {$worst < $floor} {
+  if {$worst < $floor || [sta::max_slew_violation_count] > $slew_over} {
     foreach item $undo {
       lassign $item inst master
       $inst swapMaster $master
     }
-    puts [format "vt_swap: step of %d taken back, worst slack %.1f ps" [llength $step] [sta::time_sta_ui $worst]]
+    puts [format "vt_swap: step of %d taken back, worst slack %.1f ps, %d pins over their slew limit" [llength $step] [sta::time_sta_ui $worst] [sta::max_slew_violation_count]]
     if {$size > 50} {
       set size [expr {$size / 2}]
     } else {
