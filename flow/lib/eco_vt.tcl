@@ -177,7 +177,7 @@ proc ::rfd_clock_step {end_inst start_inst setup_floor} {
     }
   }
   set driver [::rfd_clock_driver $start_inst]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && ![dict exists $::rfd_vt_keep [$driver getName]]} {
     set twin [::rfd_twin [$driver getMaster] slower]
     if {$twin ne "NULL" && [::rfd_clock_loads_keep $driver later $setup_floor $::rfd_hold_floor]} {
       return [list $driver $twin]
@@ -389,11 +389,82 @@ proc ::rfd_slew_rounds {margin floor} {
   return $total
 }
 
+# Speed up the drivers of clock nets whose slew nears the clock limit
+# Sign-off holds the clock slew to 60 ps at TT; the ECO loads the slow and
+# the fast corner. On the lane of runs 31 a register hung on a trunk net of
+# the tree, u_scatter/g_stream[7].u_packer/closed[0], read 60.9 ps at TT and
+# 72.7 ps at SS, and the clock pins over 60 ps at TT read 1.13 to 1.24
+# times that at SS; so a clock net whose slew passes 60 ps at SS gets the
+# faster twin of its driver, which no later round slows again.
+set ::rfd_clock_slew_bound 60.0
+proc ::rfd_clock_slew_rounds {bound} {
+  set total 0
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets 0
+    set over {}
+    set chosen [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      incr nets
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $bound} {
+        continue
+      }
+      set inst [$driver getInst]
+      set twin [::rfd_twin [$inst getMaster] faster]
+      if {$twin eq "NULL"} {
+        lappend over [format "%s (%s, %.1f ps)" [$net getName] [[$inst getMaster] getName] $worst]
+        continue
+      }
+      dict set chosen [$inst getName] [list $inst $twin]
+    }
+    if {$nets == 0} {
+      error "eco: no clock net found for the clock slew round"
+    }
+    dict for {name item} $chosen {
+      lassign $item inst twin
+      $inst swapMaster $twin
+      dict set ::rfd_vt_keep $name 1
+    }
+    set swapped [dict size $chosen]
+    incr total $swapped
+    puts [format "eco: clock slew round %d, %d clock nets, %d drivers swapped faster, %d over %.0f ps with no faster twin" \
+      $round $nets $swapped [llength $over] $bound]
+    if {$swapped == 0} {
+      foreach item $over {
+        puts "eco: clock slew left on $item"
+      }
+      break
+    }
+  }
+  return $total
+}
+
 # Speed up drivers, then split the nets that stay over (ECO=wire)
 # The split, and the move of far clock drivers, route their nets again. The checks below hold
 # the swaps that follow it to the footprint and the wires.
 set ::rfd_vt_keep [dict create]
 set slew_swaps [::rfd_slew_rounds 5.0 $hold_floor]
+incr slew_swaps [::rfd_clock_slew_rounds $::rfd_clock_slew_bound]
 set ::rfd_split_nets $::rfd_slew_stuck
 if {$::rfd_eco_wire} {
   source $::env(RFD_FLOW)/lib/eco_split.tcl

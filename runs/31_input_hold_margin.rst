@@ -1,0 +1,120 @@
+Lane of the frozen RTL from a clean checkout: hold margin on every input
+=======================================================================
+
+The lane's sign-off from a clean checkout of 22c1438 missed setup by
+2.3 ps and hold by 8.5 ps at FF on a scan input (runs 30). The lane built
+again on that flow met setup after the routed ECO and missed hold by
+0.8 ps on ``scan_in[6]``; at its global route five of the eight scan
+inputs kept under 21 ps of hold, while the detailed route takes about
+25 ps from paths that start at an input port. The routed ECO
+(``ECO=vt``) adds no cell, so what the global route leaves on those
+paths stays.
+
+Flow changes
+------------
+
+Commit a5dde37:
+
+- The global-route stage's hold patch (``flow/lib/hold_patch.tcl``)
+  keeps 35 ps of hold on the paths from every input port but the clock
+  (168 ports), where it kept 35 ps only on the ingest inputs and 8 ps
+  elsewhere (``RFD_INPUT_HOLD_MARGIN``).
+- The lane's timing repair keeps 10 ps of setup slack
+  (``SETUP_SLACK_MARGIN``, as at the top), and the global-route stage's
+  repair rounds aim at it.
+- ``FLOW_THREADS`` defaults to 12, the count of the run below; the
+  layout depends on the thread count (runs 30).
+
+Commit 6ca5c97, after the first sign-off below:
+
+- The routed ECO's hold rounds, once they stop with a setup floor of
+  60 ps, run again with a floor of 20 ps on the paths still under the
+  10 ps margin.
+- The ECO's SLVT trade takes back a step that puts a pin over its slew
+  limit, as it takes back one that ends below zero setup slack.
+
+Trial on the global route of runs 30
+------------------------------------
+
+``make grt-hook-lane FLOW_VARIANT=x31 FLOW_THREADS=3`` applied the new
+global-route hook to the database of runs 30 written ahead of it. Read
+in the flow's timing view (both corners, global-route parasitics), the
+scan inputs kept 36.8 to 70.0 ps of hold (10.4 to 70.2 ps in runs 30);
+setup was -31.5 ps on ``u_walker/kind_q[2]`` into a clock gate's enable
+and hold -1.0 ps on ``ing_valid`` into ``u_ingest/ready_q``, 89,014
+cells. That database was built ahead of the setup margin, so its repair
+rounds could not reach it.
+
+``make signoff`` from a clean checkout of a5dde37
+-------------------------------------------------
+
+A clean clone of a5dde37 ran ``make signoff`` at its defaults
+(``FLOW_THREADS`` 12, ``ECO=vt``, ``SIGNOFF_JOBS`` 12) with the build
+folder on a new cache folder. Synthesis to the tree stage took 20 min,
+the global-route stage 48 min and the detailed route 2 h 1 min.
+
+Global route: no overflow (31.33% usage). The repair rounds ended at
+setup +10.0 ps in the stage's own reading and the hold patch at setup
++4.6 ps and hold -1.4 ps. Read again in a session of its own, the worst
+setup is -1.1 ps on ingest data inputs (46 endpoints under 10 ps), hold
+-1.4 ps on ``ing_valid`` into ``u_ingest/tail_valid_q``, 85,778 cells,
+and the scan inputs keep 39.2 to 93.4 ps of hold::
+
+  scan_in[0]  93.4 ps    scan_in[3]  42.7 ps    scan_in[6]  40.6 ps
+  scan_in[1]  47.2 ps    scan_in[4]  42.5 ps    scan_in[7]  39.2 ps
+  scan_in[2]  50.6 ps    scan_in[5]  52.5 ps
+
+Detailed route: no violation (33,085, 6,786, 5,871, 236, 33, 6, 6 and 0
+after its passes).
+
+Routed ECO on the flow of a5dde37: setup -23.0 ps and hold -1.8 ps
+before it, 58 swaps for setup and 277 for hold (313 cells changed), then the SLVT
+trade (4,000 cells, 25.8% SLVT after it); setup +5.1 ps, hold -1.8 ps,
+and two pins over the slew limit after the trade. The lane's sign-off
+failed two groups::
+
+  FAIL  electrical   16 of 19 items passed
+    fail slew/func/SS: 2 pins over; worst u_banks/response_data[50]$_DFF_P_/D 0.3376 ns (at most 0.32), u_banks/_5395_/Y 0.3304 ns (at most 0.32)
+    (mbist and shift alike)
+  FAIL  slack        51 of 55 items passed
+    fail pending/setup/*/SS: nothing fails under the pending row rfd_lane:slack:setup/*/SS: remove the row
+    fail hold/func/FF: -0.001618 ns (at least 0), ing_valid to u_ingest/tail_valid_q$_SDFF_PN0_/D; 2 of 22569 endpoints miss, by 0.002984 ns in all
+    (mbist and shift alike)
+
+Every other group that had run passed (placement, size, structure, grid,
+design, crossings, equiv, rtl, lvs, macros, parasitics, corners); the
+run was stopped there. No scan input misses hold. The two hold misses
+are ``ing_valid`` into ``u_ingest/tail_valid_q`` (-1.6 ps) and
+``drn_req_stream[2]`` into ``u_banks/request_stream[2]`` (-1.4 ps). A
+session on sign-off's own database and parasitics read 28.2 ps of setup
+at SS on ``u_ingest/tail_valid_q``: the window is open, but every cell
+of the path held less than the 60 ps of setup slack that the ECO's hold
+rounds asked of a cell they slow. The slew pins are on a net whose
+driver the SLVT trade had slowed; the trade watched setup alone.
+
+Routed ECO and sign-off on the flow of 6ca5c97
+----------------------------------------------
+
+The clone was brought to 6ca5c97 and then 4ffd05d (the two slack rows
+of runs 30 taken out of the pending list), the results from the ECO on
+were removed, and ``make signoff`` ran again on the same routed
+database. The ECO made the same swaps, then hold rounds at the 20 ps
+floor (23, 7 and 5 paths under 10 ps, 24 cells slowed): 58 swaps for
+setup and 301 for hold, 335 cells changed. The SLVT trade took back six steps and
+traded 3,019 cells (27.0% SLVT after it), with no pin over its slew
+limit before or after. Setup +5.1 ps, hold +1.1 ps.
+
+SIGNOFF_PLACEHOLDER
+
+Top on the views of runs 30
+---------------------------
+
+While the lane ran, ``make grt-top ABSTRACT_SOURCE=6_final
+FLOW_THREADS=3`` wrote the views of the routed lane of runs 30 and built
+the top on them through its global route: no overflow (12.70% usage),
+setup +11.7 ps, hold +20.1 ps, 29,558 cells, 13.8% SLVT; the port
+registers within 24.6 ps of their mean on the global routes. Its
+detailed route was stopped in its second pass (7,741 violations after
+the first, 26 min at 3 threads): beside the lane's detailed route, which
+took 30 GB, the machine's 47 GB were full. The lane's and the top's
+detailed routes do not run side by side here.
