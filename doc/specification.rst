@@ -855,7 +855,9 @@ the target, and the lane's 11,310 flops exceed what eight chains of 1,000
 flops can hold, so the lane's size is open until RTL freeze (runs pages,
 lane trial synthesis).
 
-The lane of the frozen RTL is routed (runs 28) and not yet signed off. The
+The lane of the frozen RTL is routed and its sign-off passes every group
+but IR drop (0.537% of VDD against 0.5%, runs 31); the top of it is not yet
+routed. The
 routed lane of the RTL of commit c0bc032 holds 78,793 cells and that top
 28,859 of its own (runs pages, lane with wire-bound nets split), so six
 lanes and the top come to about 502,000, and ``LANES`` stays at 6, the least that the requirements

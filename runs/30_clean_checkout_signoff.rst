@@ -100,7 +100,7 @@ that the routed ECO leaves.
 Listed
 ------
 
-Both stand in ``signoff/pending`` as misses with these figures, under
-``rfd_lane:slack:setup/*/SS`` and ``rfd_lane:slack:hold/*/FF``. The
-flow is unchanged, so a run that repeats these items ends the lane's
-sign-off open on them, not failed. No run here has repeated them: the lane routed here differs in its layout.
+Both stood in ``signoff/pending`` as misses with these figures, under
+``rfd_lane:slack:setup/*/SS`` and ``rfd_lane:slack:hold/*/FF``, until
+commit 4ffd05d removed them (runs 31). No run here repeated them: the
+lane routed here differs in its layout.

@@ -100,11 +100,72 @@ of runs 30 taken out of the pending list), the results from the ECO on
 were removed, and ``make signoff`` ran again on the same routed
 database. The ECO made the same swaps, then hold rounds at the 20 ps
 floor (23, 7 and 5 paths under 10 ps, 24 cells slowed): 58 swaps for
-setup and 301 for hold, 335 cells changed. The SLVT trade took back six steps and
-traded 3,019 cells (27.0% SLVT after it), with no pin over its slew
-limit before or after. Setup +5.1 ps, hold +1.1 ps.
+setup and 301 for hold, 335 cells changed. The SLVT trade took back six
+steps and traded 3,019 cells (27.0% SLVT after it), with no pin over its
+slew limit before or after. Setup +5.1 ps, hold +1.1 ps. The sign-off
+passed the electrical and slack groups (54 of 54 items) and failed the
+clocks group::
 
-SIGNOFF_PLACEHOLDER
+  fail slew/func/TT: 60.888 ps (at most 60), u_scatter/g_stream[7].u_packer/closed[0]$_SDFF_PN0_/CLK; 1 of 10734 pins over
+  (mbist and shift alike)
+
+That register hangs on a trunk net of the tree
+(``clknet_4_9__leaf_core_clk_regs``, a BUFx12 driving seven leaf buffers
+and two registers). Read on sign-off's database and parasitics, it had
+72.7 ps of slew at SS, and the clock pins over 60 ps at TT had 1.13 to
+1.24 times their TT figure at SS. The run was stopped there.
+
+Routed ECO and sign-off on the flow of 5a17b8d
+----------------------------------------------
+
+Commit 5a17b8d gives the routed ECO a clock slew round: a clock net whose
+slew passes 60 ps at SS gets the faster twin of its driver, which no
+later round slows. The clone was brought to 5a17b8d, the results from the
+ECO on were removed, and ``make signoff`` ran again on the same routed
+database. The ECO::
+
+  eco: before setup -23.0 ps, hold -1.8 ps
+  eco: clock slew round 1, 2984 clock nets, 5 drivers swapped faster, 6 over 60 ps with no faster twin
+  eco: 288 cells swapped by threshold voltage (5 for slew, 89 for setup, 208 for hold), 79008 nets keep their wires
+  vt_swap: 22085 SLVT of 81803 cells (27.0%) after 3081 trades
+  eco: after, with the routed parasitics setup 5.2 ps, hold 1.3 ps
+
+The nets left over 60 ps at SS are six driven by clock gates (ICGx1,
+which has no faster twin; up to 170.9 ps at SS on the staging clock of
+stream 7's packer, whose loads are the gated branch's buffers) and five
+whose drivers were already SLVT. ``u_scatter/g_stream[7].u_packer/closed[0]``
+read 58.3 ps at TT afterwards, in a session on sign-off's database.
+
+The lane's sign-off (``signoff run signoff/rfd_lane.toml -j 12
+--record``, 1,304 s)::
+
+  SIGNOFF FAIL rfd_lane (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  FAIL  ir           1 of 2 items passed
+    fail drop/VDD: 0.53743 % (at most 0.5), 3.76 mV at sram_clock_75863 (232.038, 100.71)
+  figures: setup_slack_ns=0.003347 hold_slack_ns=0.002463 power_mw=86.0204 cell_area_um2=11284.6
+
+Every other group passed: placement, size, structure, grid, design,
+crossings, equiv, rtl, lvs, bench, coverage, electrical, parasitics,
+corners, slack (54 of 54), macros, power, exceptions, clocks (15 of 15),
+constrained, sdc, gatesim, drc, routing, mutants and goals. The lock group was not applicable
+only because the clone had no folder beside it with the locked limits.
+VSS drops 0.48%. The worst point is an SRAM clock driver, a BUFx12 at
+y = 100.44 um in the lane's top rows beside a second one at 100.71 um,
+both above the top M6 strap (99.03 to 99.32 um); the lane of runs 21
+dropped 0.29%. The cause was not analysed further, and the miss stands
+in ``signoff/pending`` with these figures.
+
+The routed lane (``make check-routed-lane``, ``make cells-lane
+CELLS_STAGE=6_final``): 81,803 cells (10,734 flops, 477 clock gates,
+45,869 logic, 13,173 buffers and inverters, 8,571 hold buffers, 2,979
+clock tree cells; 3,966 taps beside them), 11,285 um2 of cells, 54.8%
+utilization (the listed miss), 27.0% SLVT.
+
+Nothing after the lane's sign-off ran in this ``make signoff``: the
+lane's views, the top's stages and sign-off and the own checks.
+
+.. image:: lane_frozen_rtl_final.png
+   :alt: The lane of runs 31, final database, cells coloured by unit (make pictures PICTURE_STAGE=6_final)
 
 Top on the views of runs 30
 ---------------------------

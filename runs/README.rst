@@ -414,3 +414,39 @@ estimates until a routed run with extracted parasitics replaces them.
      - 0
      - 0 router violations
      - 84,874 cells
+   * - Lane of the frozen RTL, ``make signoff`` from a clean checkout, 12 threads (:doc:`31_input_hold_margin`)
+     - a5dde37 (RTL of 7e0b331), global route
+     - global route
+     - -1.1 (global route, ingest data inputs)
+     - not read
+     - -1.4 ps (global route, ing_valid); scan inputs 39.2 to 93.4 ps
+     - 0
+     - not routed
+     - 85,778 cells
+   * - The same lane routed, ECO of 6ca5c97 (:doc:`31_input_hold_margin`)
+     - a5dde37 to 4ffd05d (RTL of 7e0b331)
+     - sign-off, stopped after the clocks group
+     - +5.1 (ECO's reading)
+     - 0
+     - +1.1 ps (ECO's reading); slack group passes
+     - 0
+     - 0 router violations; clock slew 60.888 ps at TT against 60
+     - 81,803 cells
+   * - The same lane, ECO of 5a17b8d, lane sign-off (:doc:`31_input_hold_margin`)
+     - 5a17b8d (RTL of 7e0b331)
+     - lane sign-off: all groups pass but ir
+     - +3.3 (sign-off, SS)
+     - 0
+     - +2.5 ps (sign-off, FF)
+     - 0
+     - DRC and LVS pass; IR drop 0.537% of VDD against 0.5%
+     - 81,803 cells, 11,285 um2, 54.8%, 27.0% SLVT
+   * - Top of the frozen RTL on the views of the lane of runs 30, global route (:doc:`31_input_hold_margin`)
+     - a5dde37 (RTL of 7e0b331)
+     - global route; detailed route stopped
+     - +11.7 (global route)
+     - 0
+     - +20.1 ps (global route)
+     - 0
+     - not routed
+     - 29,558 cells, 13.8% SLVT

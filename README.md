@@ -25,38 +25,29 @@ batch phases of `workload`, the latter also alone as `short_batches`).
 Each fails on the RTL before its repair and passes on this RTL (design
 review R27 to R30 and R32).
 
-The layout of this RTL is not signed off. The last finished, signed-off
-layout is the one of runs 21 and 22, on the RTL of commit c0bc032: the
-layout figures of the table below (runs 20 to 22) and the hand-off views
-belong to it, and it has the four faults that this RTL repairs (the hang
-after a malformed record, the record lost before one, the cycles at batch
-ends, and `scan_en` untimed in every mode). `make signoff` from a clean
-checkout of 22c1438 (runs 30) took the lane of this RTL through detailed
-routing, the routed ECO and its final stages. Its sign-off named failing
-items in the slack group alone: setup misses by 2.3 ps at SS in func and
-mbist on one endpoint of a bank's write queue, and hold by 8.5 ps at FF
-on three endpoints, the worst from the scan input `scan_in[6]`, with two
-more slack items whose names were not printed. Both stand in
-`signoff/pending` as misses with these figures. The lane's views, the
-top's stages and sign-off and the own checks come after the lane's
-sign-off in `make signoff`; nothing of them was read from that run. The
-lane of the RTL of 3ca7da1 was finished and signed off as a check of the
-flow (runs 25): setup, hold, DRC, LVS, IR drop and the bench pass, and it
-failed only on the port register window (59.0 ps against 50), on the
-slew net that the global-route hook now splits, and on the bench's reach
-into the macro models, all three mended since.
+The layout of this RTL is not finished and not signed off. `make signoff`
+from a clean checkout (runs 31, flow of 5a17b8d, at the default
+`FLOW_THREADS` of 12) built the lane, and its sign-off passed every group
+but one: setup +3.3 ps and hold +2.5 ps in every mode, no router, DRC or
+LVS violation, clock and signal slew within their limits, and IR drop
+0.537% of VDD against the lane's 0.5% (0.48% of VSS), a listed miss. The
+lane's views, the top's stages and sign-off on them and the own checks
+come after the lane's sign-off in `make signoff` and have not run on
+this RTL's final lane. The last finished, signed-off layout of both
+levels is therefore the one of runs 21 and 22, on the RTL of commit
+c0bc032: the layout figures of the table below (runs 20 to 22) and the
+hand-off views belong to it, and it has the four faults that this RTL
+repairs (the hang after a malformed record, the record lost before one,
+the cycles at batch ends, and `scan_en` untimed in every mode).
 
 What stays open:
 
-- Both levels of this RTL: the lane's slack misses of runs 30 (2.3 ps of
-  setup at SS, 8.5 ps of hold at FF), which the routed ECO, swapping
-  threshold voltages only, left; the lane's views, then the top's tree,
-  global and detailed route, ECO, final stages and sign-off on the lane's
-  views (on the views of the lane's global route it misses setup by
-  30.0 ps on `u_control/idle_q[5]` at global route, runs 29), flat timing
-  in every mode, the scan shift checks and `make mbist-netlist` on the
-  final netlists, `make handoff`, a `make signoff` that gets past the
-  lane's sign-off, and the release.
+- The top of this RTL: its tree, global and detailed route, ECO, final
+  stages and sign-off on the lane's final views (on the final views of
+  the lane of runs 30 it reached its global route with setup +11.7 ps
+  and hold +20.1 ps, runs 31), flat timing in every mode, the scan shift
+  checks and `make mbist-netlist` on the final netlists, `make handoff`,
+  a `make signoff` that passes the top, and the release.
 - Lane port budgets: the routed top derives other budgets than the lane's
   constraints hold (Integration notes, Lane port budgets); flat timing
   met every mode with the held figures on the layouts of runs 21 and 22.
@@ -73,12 +64,13 @@ What stays open:
   batch lost or misread its first record until reset. `make
   unit-lane-flush` (also part of `make unit-lane`) fails there on 1,064 of
   3,264 sequences and passes on 7e0b331, which counts the batch ends still
-  to flush. The layout of 7e0b331 is not signed off yet (runs 29).
-- The listed misses: the lane's slack above (runs 30), 1,342 flops in the
+  to flush. The top of the layout of 7e0b331 is not signed off yet (runs 31).
+- The lane's IR drop of runs 31: 0.537% of VDD against 0.5%, at an SRAM
+  clock driver in the lane's top rows.
+- The listed misses: 1,342 flops in the
   lane's longest chain against 1,000, about 502,000 cells against the
-  estimate of about 210,000, and the routed lane of this RTL at 55.1%
-  utilization against 53% (runs 28; the lane of runs 29 holds 87,600
-  cells at global route, against 83,150 there).
+  estimate of about 210,000, and the routed lane of this RTL at 54.8%
+  utilization against 53% (runs 31).
 
 `make rebind-top`, `make lane-clearance`, `make grt-hook-lane` and `make
 hold-patch-lane` changed databases of runs 17 to 22 after they were
