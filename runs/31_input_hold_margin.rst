@@ -179,3 +179,12 @@ detailed route was stopped in its second pass (7,741 violations after
 the first, 26 min at 3 threads): beside the lane's detailed route, which
 took 30 GB, the machine's 47 GB were full. The lane's and the top's
 detailed routes do not run side by side here.
+
+Top on the final views of this lane
+-----------------------------------
+
+``make signoff-top`` then ran in the same clone (6c87ea8, 12 threads): it
+wrote the lane's views from the final database and built the top through
+its global route, setup +24.0 ps and hold +20.0 ps in the stage's own
+reading, 28,838 cells, 14.3% SLVT. Its detailed route had started when
+the run was stopped; its stages after that and its sign-off have not run.
